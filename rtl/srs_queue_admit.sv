@@ -1,0 +1,483 @@
+module srs_queue_admit
+  import srs_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        reset,
+
+  // ingress lanes of two line cycles, group 0 is the older
+  input  logic [1:0][2:0]                             line_valid,
+  input  logic [1:0][2:0]                             line_length,
+  input  logic [1:0][2:0]                             line_last,
+  input  logic [1:0][ID_BITS-1:0]                     line_trib,
+  input  logic [1:0][2:0][ID_BITS-1:0]                line_client,
+  input  logic [1:0][2:0][WORD_BITS-1:0]              line_data,
+
+  // regions, words released by reads, write buffer state
+  input  logic [CLIENTS-1:0][ROW_BITS-1:0]            base,
+  input  logic [CLIENTS-1:0][ROW_BITS-1:0]            span,
+  input  logic [CLIENTS-1:0][1:0]                     release_count,
+  input  logic                                        buffer_room,
+
+  output logic [CLIENTS-1:0]                          idle,
+  output logic [CLIENTS-1:0]                          drop,
+
+  // accepted words, lanes 0 to 5 in order
+  output logic [5:0]                                  lane_valid,
+  output logic [5:0][2:0]                             lane_bank,
+  output logic [5:0][ROW_BITS-1:0]                    lane_row,
+  output logic [5:0][WORD_BITS-1:0]                   lane_data,
+
+  // packets complete at the ingress, one per group at most
+  output logic [1:0]                                  commit_valid,
+  output logic [1:0][2:0]                             commit_lane,
+  output logic [1:0][ID_BITS-1:0]                     commit_client,
+  output logic [1:0][LENGTH_BITS-1:0]                 commit_length,
+  output logic [1:0][LENGTH_BITS-1:0]                 commit_end
+);
+
+  localparam int INDEX_BITS = 7;
+  localparam int OFFSET_BITS = LENGTH_BITS;
+  localparam int SPACE_BITS = OFFSET_BITS + 1;
+
+  function automatic logic [INDEX_BITS-1:0] packet_words(input logic [LENGTH_BITS-1:0] length);
+    return length[LENGTH_BITS-1:4] + INDEX_BITS'(length[3:0] != 4'd0) + 7'd1;
+  endfunction
+
+  function automatic logic [SPACE_BITS-1:0] region_words(input logic [ROW_BITS-1:0] rows_less_one);
+    return {({1'b0, rows_less_one} + 9'd1), 3'b000};
+  endfunction
+
+  function automatic logic [OFFSET_BITS-1:0] wrap_offset(input logic [SPACE_BITS-1:0] sum,
+                                                         input logic [SPACE_BITS-1:0] size);
+    logic [SPACE_BITS-1:0] wrapped;
+    wrapped = (sum >= size) ? sum - size : sum;
+    return wrapped[OFFSET_BITS-1:0];
+  endfunction
+
+  // groups as captured from the line side
+  logic [1:0][2:0] group_valid;
+  logic [1:0][2:0] group_length;
+  logic [1:0][2:0] group_last;
+  logic [1:0][ID_BITS-1:0] group_trib;
+  logic [1:0][2:0][ID_BITS-1:0] group_client;
+  logic [1:0][2:0][WORD_BITS-1:0] group_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_valid <= '0;
+      group_length <= '0;
+      group_last <= '0;
+      group_trib <= '0;
+      group_client <= '0;
+    end else begin
+      group_valid <= line_valid;
+      group_length <= line_length;
+      group_last <= line_last;
+      group_trib <= line_trib;
+      group_client <= line_client;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_data <= line_data;
+  end
+
+  // open packet of each ingress tributary
+  logic [CLIENTS-1:0] trib_open;
+  logic [CLIENTS-1:0] trib_drop;
+  logic [CLIENTS-1:0][ID_BITS-1:0] trib_client;
+  logic [CLIENTS-1:0][INDEX_BITS-1:0] trib_index;
+  logic [CLIENTS-1:0][OFFSET_BITS-1:0] trib_start;
+  logic [CLIENTS-1:0][ROW_BITS-1:0] trib_span;
+  logic [CLIENTS-1:0][ROW_BITS-1:0] trib_base;
+  logic [CLIENTS-1:0][LENGTH_BITS-1:0] trib_length;
+
+  // client queues
+  logic [CLIENTS-1:0] client_open;
+  logic [CLIENTS-1:0][OFFSET_BITS-1:0] client_reserve;
+  logic [CLIENTS-1:0][SPACE_BITS-1:0] client_free;
+  logic [CLIENTS-1:0][SPACE_BITS-1:0] client_used;
+
+  // second stage
+  logic [5:0] stage_write;
+  logic [5:0][ID_BITS-1:0] stage_client;
+  logic [5:0][INDEX_BITS-1:0] stage_index;
+  logic [5:0][OFFSET_BITS-1:0] stage_start;
+  logic [5:0][ROW_BITS-1:0] stage_span;
+  logic [5:0][ROW_BITS-1:0] stage_base;
+  logic [5:0][WORD_BITS-1:0] stage_data;
+  logic [1:0] stage_accept;
+  logic [1:0][ID_BITS-1:0] stage_accept_client;
+  logic [1:0][INDEX_BITS-1:0] stage_accept_words;
+  logic [1:0][OFFSET_BITS-1:0] stage_accept_start;
+  logic [1:0][ROW_BITS-1:0] stage_accept_span;
+  logic [1:0] stage_commit;
+  logic [1:0][2:0] stage_commit_lane;
+  logic [1:0][ID_BITS-1:0] stage_commit_client;
+  logic [1:0][LENGTH_BITS-1:0] stage_commit_length;
+  logic [1:0][OFFSET_BITS-1:0] stage_commit_start;
+  logic [1:0][ROW_BITS-1:0] stage_commit_span;
+
+  // idle queues restart at offset 0 with the current region
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      logic pending;
+      pending = 1'b0;
+      for (int g = 0; g < 2; g++) begin
+        if (stage_accept[g] && stage_accept_client[g] == ID_BITS'(c)) begin
+          pending = 1'b1;
+        end
+      end
+      idle[c] = client_used[c] == '0 && !client_open[c] && !pending;
+    end
+  end
+
+  // admission of both groups
+  logic [5:0] next_write;
+  logic [5:0][ID_BITS-1:0] next_client;
+  logic [5:0][INDEX_BITS-1:0] next_index;
+  logic [5:0][OFFSET_BITS-1:0] next_start;
+  logic [5:0][ROW_BITS-1:0] next_span;
+  logic [5:0][ROW_BITS-1:0] next_base;
+  logic [1:0] next_accept;
+  logic [1:0][ID_BITS-1:0] next_accept_client;
+  logic [1:0][INDEX_BITS-1:0] next_accept_words;
+  logic [1:0][OFFSET_BITS-1:0] next_accept_start;
+  logic [1:0][ROW_BITS-1:0] next_accept_span;
+  logic [1:0] next_commit;
+  logic [1:0][2:0] next_commit_lane;
+  logic [1:0][ID_BITS-1:0] next_commit_client;
+  logic [1:0][LENGTH_BITS-1:0] next_commit_length;
+  logic [1:0][OFFSET_BITS-1:0] next_commit_start;
+  logic [1:0][ROW_BITS-1:0] next_commit_span;
+  logic [CLIENTS-1:0] drop_event;
+  logic [1:0] final_open;
+  logic [1:0] final_drop;
+  logic [1:0][ID_BITS-1:0] final_client;
+  logic [1:0][INDEX_BITS-1:0] final_index;
+  logic [1:0][OFFSET_BITS-1:0] final_start;
+  logic [1:0][ROW_BITS-1:0] final_span;
+  logic [1:0][ROW_BITS-1:0] final_base;
+  logic [1:0][LENGTH_BITS-1:0] final_length;
+  logic [1:0] stray_length;
+
+  always_comb begin
+    next_write = '0;
+    next_client = '0;
+    next_index = '0;
+    next_start = '0;
+    next_span = '0;
+    next_base = '0;
+    next_accept = '0;
+    next_accept_client = '0;
+    next_accept_words = '0;
+    next_accept_start = '0;
+    next_accept_span = '0;
+    next_commit = '0;
+    next_commit_lane = '0;
+    next_commit_client = '0;
+    next_commit_length = '0;
+    next_commit_start = '0;
+    next_commit_span = '0;
+    drop_event = '0;
+    final_open = '0;
+    final_drop = '0;
+    final_client = '0;
+    final_index = '0;
+    final_start = '0;
+    final_span = '0;
+    final_base = '0;
+    final_length = '0;
+    stray_length = '0;
+
+    for (int g = 0; g < 2; g++) begin
+      logic [ID_BITS-1:0] trib;
+      logic open;
+      logic dropping;
+      logic [ID_BITS-1:0] client;
+      logic [INDEX_BITS-1:0] index;
+      logic [OFFSET_BITS-1:0] start;
+      logic [ROW_BITS-1:0] span_rows;
+      logic [ROW_BITS-1:0] base_row;
+      logic [LENGTH_BITS-1:0] length;
+      logic candidate_found;
+      logic [1:0] candidate_lane;
+      logic [ID_BITS-1:0] candidate_client;
+      logic [LENGTH_BITS-1:0] candidate_length;
+      logic [INDEX_BITS-1:0] candidate_words;
+      logic busy_open;
+      logic busy_stage;
+      logic fits;
+      logic accept;
+
+      // tributary state, from the older group when both name it
+      trib = group_trib[g];
+      if (g == 1 && group_trib[1] == group_trib[0]) begin
+        open = final_open[0];
+        dropping = final_drop[0];
+        client = final_client[0];
+        index = final_index[0];
+        start = final_start[0];
+        span_rows = final_span[0];
+        base_row = final_base[0];
+        length = final_length[0];
+      end else begin
+        open = trib_open[trib];
+        dropping = trib_drop[trib];
+        client = trib_client[trib];
+        index = trib_index[trib];
+        start = trib_start[trib];
+        span_rows = trib_span[trib];
+        base_row = trib_base[trib];
+        length = trib_length[trib];
+      end
+
+      // the one length word of the group that can be accepted
+      candidate_found = 1'b0;
+      candidate_lane = 2'd0;
+      for (int j = 2; j >= 0; j--) begin
+        logic [LENGTH_BITS-1:0] lane_length;
+        lane_length = group_data[g][j][LENGTH_BITS-1:0];
+        if (group_valid[g][j] && group_length[g][j] && !group_last[g][j]
+            && lane_length >= LENGTH_BITS'(MIN_PACKET_BYTES)
+            && lane_length <= LENGTH_BITS'(MAX_PACKET_BYTES)) begin
+          candidate_found = 1'b1;
+          candidate_lane = 2'(j);
+        end
+      end
+      candidate_client = group_client[g][candidate_lane];
+      candidate_length = group_data[g][candidate_lane][LENGTH_BITS-1:0];
+      candidate_words = packet_words(candidate_length);
+      accept = 1'b0;
+
+      // a queue stays busy while a packet is open on it or its last admission is still in flight
+      busy_open = client_open[candidate_client];
+      busy_stage = 1'b0;
+      for (int s = 0; s < 2; s++) begin
+        if (stage_accept[s] && stage_accept_client[s] == candidate_client) begin
+          busy_stage = 1'b1;
+        end
+      end
+      if (g == 1) begin
+        if (next_commit[0] && next_commit_client[0] == candidate_client) begin
+          busy_open = 1'b0;
+        end
+        if (next_accept[0] && next_accept_client[0] == candidate_client) begin
+          busy_stage = 1'b1;
+        end
+      end
+      fits = buffer_room && SPACE_BITS'(candidate_words) <= client_free[candidate_client];
+
+      // lanes in order
+      for (int j = 0; j < 3; j++) begin
+        int lane;
+        lane = g * 3 + j;
+        if (group_valid[g][j]) begin
+          if (group_length[g][j]) begin
+            stray_length[g] = stray_length[g] | (open && !dropping);
+            accept = fits && !busy_stage
+                     && !(busy_open && !(next_commit[g] && next_commit_client[g] == candidate_client));
+            if (candidate_found && candidate_lane == 2'(j) && accept) begin
+              open = 1'b1;
+              dropping = 1'b0;
+              client = candidate_client;
+              index = 7'd1;
+              start = idle[candidate_client] ? '0 : client_reserve[candidate_client];
+              span_rows = span[candidate_client];
+              base_row = base[candidate_client];
+              length = candidate_length;
+              next_write[lane] = 1'b1;
+              next_index[lane] = '0;
+              next_accept[g] = 1'b1;
+              next_accept_client[g] = candidate_client;
+              next_accept_words[g] = candidate_words;
+              next_accept_start[g] = start;
+              next_accept_span[g] = span_rows;
+            end else begin
+              open = 1'b1;
+              dropping = 1'b1;
+              drop_event[group_client[g][j]] = 1'b1;
+            end
+            if (group_last[g][j]) begin
+              open = 1'b0;
+            end
+          end else if (open && !dropping) begin
+            if (index < packet_words(length)) begin
+              next_write[lane] = 1'b1;
+              next_index[lane] = index;
+              index = index + 7'd1;
+            end
+            if (group_last[g][j]) begin
+              next_commit[g] = 1'b1;
+              next_commit_lane[g] = 3'(lane);
+              next_commit_client[g] = client;
+              next_commit_length[g] = length;
+              next_commit_start[g] = start;
+              next_commit_span[g] = span_rows;
+              open = 1'b0;
+            end
+          end else if (group_last[g][j]) begin
+            open = 1'b0;
+          end
+          next_client[lane] = client;
+          next_start[lane] = start;
+          next_span[lane] = span_rows;
+          next_base[lane] = base_row;
+        end
+      end
+
+      final_open[g] = open;
+      final_drop[g] = dropping;
+      final_client[g] = client;
+      final_index[g] = index;
+      final_start[g] = start;
+      final_span[g] = span_rows;
+      final_base[g] = base_row;
+      final_length[g] = length;
+    end
+  end
+
+  // tributary and client state
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      trib_open <= '0;
+      trib_drop <= '0;
+      trib_client <= '0;
+      trib_index <= '0;
+      trib_start <= '0;
+      trib_span <= '0;
+      trib_base <= '0;
+      trib_length <= '0;
+      client_open <= '0;
+      drop <= '0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        if (group_valid[g] != 3'b000) begin
+          trib_open[group_trib[g]] <= final_open[g];
+          trib_drop[group_trib[g]] <= final_drop[g];
+          trib_client[group_trib[g]] <= final_client[g];
+          trib_index[group_trib[g]] <= final_index[g];
+          trib_start[group_trib[g]] <= final_start[g];
+          trib_span[group_trib[g]] <= final_span[g];
+          trib_base[group_trib[g]] <= final_base[g];
+          trib_length[group_trib[g]] <= final_length[g];
+        end
+      end
+      for (int g = 0; g < 2; g++) begin
+        if (next_commit[g]) begin
+          client_open[next_commit_client[g]] <= 1'b0;
+        end
+      end
+      for (int g = 0; g < 2; g++) begin
+        if (next_accept[g]) begin
+          client_open[next_accept_client[g]] <= 1'b1;
+        end
+      end
+      drop <= drop_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stage_write <= '0;
+      stage_client <= '0;
+      stage_index <= '0;
+      stage_start <= '0;
+      stage_span <= '0;
+      stage_base <= '0;
+      stage_accept <= '0;
+      stage_accept_client <= '0;
+      stage_accept_words <= '0;
+      stage_accept_start <= '0;
+      stage_accept_span <= '0;
+      stage_commit <= '0;
+      stage_commit_lane <= '0;
+      stage_commit_client <= '0;
+      stage_commit_length <= '0;
+      stage_commit_start <= '0;
+      stage_commit_span <= '0;
+    end else begin
+      stage_write <= next_write;
+      stage_client <= next_client;
+      stage_index <= next_index;
+      stage_start <= next_start;
+      stage_span <= next_span;
+      stage_base <= next_base;
+      stage_accept <= next_accept;
+      stage_accept_client <= next_accept_client;
+      stage_accept_words <= next_accept_words;
+      stage_accept_start <= next_accept_start;
+      stage_accept_span <= next_accept_span;
+      stage_commit <= next_commit;
+      stage_commit_lane <= next_commit_lane;
+      stage_commit_client <= next_commit_client;
+      stage_commit_length <= next_commit_length;
+      stage_commit_start <= next_commit_start;
+      stage_commit_span <= next_commit_span;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_data <= group_data;
+  end
+
+  // word addresses
+  always_comb begin
+    for (int lane = 0; lane < 6; lane++) begin
+      logic [OFFSET_BITS-1:0] offset;
+      offset = wrap_offset(SPACE_BITS'(stage_start[lane]) + SPACE_BITS'(stage_index[lane]),
+                           region_words(stage_span[lane]));
+      lane_valid[lane] = stage_write[lane];
+      lane_bank[lane] = offset[2:0] + stage_client[lane][2:0];
+      lane_row[lane] = stage_base[lane] + offset[OFFSET_BITS-1:3];
+      lane_data[lane] = stage_data[lane];
+    end
+    for (int g = 0; g < 2; g++) begin
+      commit_valid[g] = stage_commit[g];
+      commit_lane[g] = stage_commit_lane[g];
+      commit_client[g] = stage_commit_client[g];
+      commit_length[g] = stage_commit_length[g];
+      commit_end[g] = wrap_offset(SPACE_BITS'(stage_commit_start[g])
+                                  + SPACE_BITS'(packet_words(stage_commit_length[g])),
+                                  region_words(stage_commit_span[g]));
+    end
+  end
+
+  // reserve pointers and free space
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      client_reserve <= '0;
+      client_free <= '0;
+      client_used <= '0;
+    end else begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        logic [SPACE_BITS-1:0] taken;
+        taken = '0;
+        for (int g = 0; g < 2; g++) begin
+          if (stage_accept[g] && stage_accept_client[g] == ID_BITS'(c)) begin
+            taken = SPACE_BITS'(stage_accept_words[g]);
+            client_reserve[c] <= wrap_offset(SPACE_BITS'(stage_accept_start[g])
+                                             + SPACE_BITS'(stage_accept_words[g]),
+                                             region_words(stage_accept_span[g]));
+          end
+        end
+        if (idle[c]) begin
+          client_free[c] <= region_words(span[c]);
+          client_used[c] <= '0;
+        end else begin
+          client_free[c] <= client_free[c] - taken + SPACE_BITS'(release_count[c]);
+          client_used[c] <= client_used[c] + taken - SPACE_BITS'(release_count[c]);
+        end
+      end
+    end
+  end
+
+  // every packet ends with its last word before the next length word
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (stray_length == 2'b00)
+        else $error("queue: length word inside an open packet");
+    end
+  end
+
+endmodule

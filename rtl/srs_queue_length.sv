@@ -1,0 +1,274 @@
+module srs_queue_length
+  import srs_pkg::*;
+#(
+  parameter int DEPTH = 16,
+  parameter int POINTER_BITS = 9
+)
+(
+  input  logic                                  clk,
+  input  logic                                  reset,
+
+  // packets complete at the ingress
+  input  logic [1:0]                            commit_valid,
+  input  logic [1:0][ID_BITS-1:0]               commit_client,
+  input  logic [1:0][LENGTH_BITS-1:0]           commit_length,
+  input  logic [1:0][LENGTH_BITS-1:0]           commit_end,
+  input  logic [1:0][POINTER_BITS-1:0]          commit_pointer,
+  input  logic [POINTER_BITS-1:0]               buffer_head,
+
+  input  logic [CLIENTS-1:0][ROW_BITS-1:0]      base,
+  input  logic [CLIENTS-1:0][ROW_BITS-1:0]      span,
+  input  logic [CLIENTS-1:0]                    idle,
+
+  // grants, scheduler domain
+  input  logic                                  grant_toggle,
+  input  logic [ID_BITS-1:0]                    grant_client,
+
+  // length word reads
+  output logic                                  length_request,
+  output logic [2:0]                            length_bank,
+  output logic [ROW_BITS-1:0]                   length_row,
+  input  logic                                  length_grant,
+  input  logic [LENGTH_BITS-1:0]                length_word,
+
+  output logic [CLIENTS-1:0][1:0]               length_count,
+  output logic [CLIENTS-1:0][LENGTH_BITS-1:0]   length_head,
+  output logic [CLIENTS-1:0][LENGTH_BITS-1:0]   length_next
+);
+
+  localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int FIFO_BITS = INDEX_BITS + 1;
+  localparam int OFFSET_BITS = LENGTH_BITS;
+  localparam int SPACE_BITS = OFFSET_BITS + 1;
+  localparam int PENDING_BITS = 9;
+
+  function automatic logic [SPACE_BITS-1:0] region_words(input logic [ROW_BITS-1:0] rows_less_one);
+    return {({1'b0, rows_less_one} + 9'd1), 3'b000};
+  endfunction
+
+  function automatic logic [OFFSET_BITS-1:0] wrap_offset(input logic [SPACE_BITS-1:0] sum,
+                                                         input logic [SPACE_BITS-1:0] size);
+    logic [SPACE_BITS-1:0] wrapped;
+    wrapped = (sum >= size) ? sum - size : sum;
+    return wrapped[OFFSET_BITS-1:0];
+  endfunction
+
+  function automatic logic [6:0] packet_words(input logic [LENGTH_BITS-1:0] length);
+    return length[LENGTH_BITS-1:4] + 7'(length[3:0] != 4'd0) + 7'd1;
+  endfunction
+
+  // completions wait until the write buffer head has passed their last word
+  logic [DEPTH-1:0][ID_BITS-1:0] fifo_client;
+  logic [DEPTH-1:0][LENGTH_BITS-1:0] fifo_length;
+  logic [DEPTH-1:0][LENGTH_BITS-1:0] fifo_end;
+  logic [DEPTH-1:0][POINTER_BITS-1:0] fifo_pointer;
+  logic [FIFO_BITS-1:0] fifo_head;
+  logic [FIFO_BITS-1:0] fifo_tail;
+  logic [1:0] written;
+  logic [1:0][ID_BITS-1:0] written_client;
+  logic [1:0][LENGTH_BITS-1:0] written_length;
+  logic [1:0][LENGTH_BITS-1:0] written_end;
+  logic [FIFO_BITS-1:0] fifo_pushed;
+
+  always_comb begin
+    logic [FIFO_BITS-1:0] filled;
+    filled = fifo_tail - fifo_head;
+    written = '0;
+    for (int k = 0; k < 2; k++) begin
+      logic [INDEX_BITS-1:0] index;
+      logic [POINTER_BITS-1:0] distance;
+      index = INDEX_BITS'(fifo_head + FIFO_BITS'(k));
+      distance = buffer_head - fifo_pointer[index];
+      written_client[k] = fifo_client[index];
+      written_length[k] = fifo_length[index];
+      written_end[k] = fifo_end[index];
+      written[k] = FIFO_BITS'(k) < filled && distance != '0 && !distance[POINTER_BITS-1];
+    end
+    if (!written[0] || written_client[1] == written_client[0]) begin
+      written[1] = 1'b0;
+    end
+    fifo_pushed = FIFO_BITS'(commit_valid[0]) + FIFO_BITS'(commit_valid[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fifo_head <= '0;
+      fifo_tail <= '0;
+    end else begin
+      fifo_head <= fifo_head + FIFO_BITS'(written[0]) + FIFO_BITS'(written[1]);
+      fifo_tail <= fifo_tail + fifo_pushed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [FIFO_BITS-1:0] position;
+    position = fifo_tail;
+    for (int k = 0; k < 2; k++) begin
+      if (commit_valid[k]) begin
+        fifo_client[INDEX_BITS'(position)] <= commit_client[k];
+        fifo_length[INDEX_BITS'(position)] <= commit_length[k];
+        fifo_end[INDEX_BITS'(position)] <= commit_end[k];
+        fifo_pointer[INDEX_BITS'(position)] <= commit_pointer[k];
+        position = position + FIFO_BITS'(1);
+      end
+    end
+  end
+
+  // grants from the scheduler, popped in the queue cycle that starts with the toggle
+  logic grant_seen;
+  logic pop;
+  logic [ID_BITS-1:0] grant_holder;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      grant_seen <= 1'b0;
+    end else begin
+      grant_seen <= grant_toggle;
+    end
+  end
+
+  assign pop = grant_toggle != grant_seen;
+  assign grant_holder = grant_client;
+
+  // length word reads in flight, four cycles to the data
+  logic [3:0] flight_valid;
+  logic [3:0][ID_BITS-1:0] flight_client;
+  logic [ID_BITS-1:0] request_client;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      flight_valid <= '0;
+      flight_client <= '0;
+    end else begin
+      flight_valid <= {flight_valid[2:0], length_request && length_grant};
+      flight_client <= {flight_client[2:0], request_client};
+    end
+  end
+
+  // per client length queues
+  logic [CLIENTS-1:0][PENDING_BITS-1:0] pending;
+  logic [CLIENTS-1:0][OFFSET_BITS-1:0] length_offset;
+  logic [CLIENTS-1:0] reading;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      length_count <= '0;
+      length_head <= '0;
+      length_next <= '0;
+      pending <= '0;
+      length_offset <= '0;
+      reading <= '0;
+    end else begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        logic [1:0] count;
+        logic [LENGTH_BITS-1:0] head_value;
+        logic [LENGTH_BITS-1:0] next_value;
+        logic push;
+        logic [LENGTH_BITS-1:0] push_value;
+        logic [PENDING_BITS-1:0] waiting;
+        logic [OFFSET_BITS-1:0] offset;
+
+        count = length_count[c];
+        head_value = length_head[c];
+        next_value = length_next[c];
+        waiting = pending[c];
+        offset = length_offset[c];
+        push = 1'b0;
+        push_value = '0;
+
+        if (pop && grant_holder == ID_BITS'(c)) begin
+          head_value = next_value;
+          count = count - 2'd1;
+        end
+
+        // length word read back
+        if (flight_valid[3] && flight_client[3] == ID_BITS'(c)) begin
+          push = 1'b1;
+          push_value = length_word;
+          offset = wrap_offset(SPACE_BITS'(offset) + SPACE_BITS'(packet_words(length_word)),
+                               region_words(span[c]));
+          waiting = waiting - PENDING_BITS'(1);
+          reading[c] <= 1'b0;
+        end
+
+        // completions in order, straight in while nothing of the client waits
+        for (int k = 0; k < 2; k++) begin
+          if (written[k] && written_client[k] == ID_BITS'(c)) begin
+            if (pending[c] == '0 && count != 2'd2) begin
+              push = 1'b1;
+              push_value = written_length[k];
+              offset = written_end[k];
+            end else begin
+              waiting = waiting + PENDING_BITS'(1);
+            end
+          end
+        end
+
+        if (push) begin
+          if (count == 2'd0) begin
+            head_value = push_value;
+          end else begin
+            next_value = push_value;
+          end
+          count = count + 2'd1;
+        end
+
+        if (length_request && length_grant && request_client == ID_BITS'(c)) begin
+          reading[c] <= 1'b1;
+        end
+
+        if (idle[c]) begin
+          offset = '0;
+        end
+
+        length_count[c] <= count;
+        length_head[c] <= head_value;
+        length_next[c] <= next_value;
+        pending[c] <= waiting;
+        length_offset[c] <= offset;
+      end
+    end
+  end
+
+  // next length word to read
+  logic [CLIENTS-1:0] needs_read;
+  logic pick_found;
+  logic [ID_BITS-1:0] pick_client;
+
+  always_comb begin
+    pick_found = 1'b0;
+    pick_client = '0;
+    for (int c = CLIENTS - 1; c >= 0; c--) begin
+      needs_read[c] = pending[c] != '0 && !reading[c] && length_count[c] != 2'd2
+                      && !(length_request && request_client == ID_BITS'(c));
+      if (needs_read[c]) begin
+        pick_found = 1'b1;
+        pick_client = ID_BITS'(c);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      length_request <= 1'b0;
+      request_client <= '0;
+      length_bank <= '0;
+      length_row <= '0;
+    end else if (!length_request || length_grant) begin
+      length_request <= pick_found;
+      request_client <= pick_client;
+      length_bank <= length_offset[pick_client][2:0] + pick_client[2:0];
+      length_row <= base[pick_client] + length_offset[pick_client][OFFSET_BITS-1:3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(pop && length_count[grant_holder] == 2'd0))
+        else $error("queue: grant for client %0d with an empty length queue", grant_holder);
+      assert (FIFO_BITS'(fifo_tail - fifo_head) + fifo_pushed <= FIFO_BITS'(DEPTH))
+        else $error("queue: completion queue overflow");
+    end
+  end
+
+endmodule
