@@ -91,7 +91,7 @@ offset         name           access reset        fields
 580 + 4t       SYNC_STATE t   RO     0            [1:0] 0 hunt, 1 presync, 2 sync
 ============== ============== ====== ============ =================================================================
 
-The reset value of REGION c splits the 256 rows evenly: base row 256 / CLIENTS x c, last row 256 / CLIENTS x (c + 1) - 1.
+The reset value of REGION c gives each client floor(256 / CLIENTS) rows: base row floor(256 / CLIENTS) x c, last row floor(256 / CLIENTS) x (c + 1) - 1.
 
 Counter reads and increments can meet in one cycle.
 The read returns the value before the increment and the counter is left at 1, so no event is lost.

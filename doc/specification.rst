@@ -84,6 +84,9 @@ In hunt, the 16 candidate headers are checked and the first valid one, at the lo
 In presync, a valid header at the expected offset moves the tributary to sync, and an invalid one returns it to hunt.
 In sync, a valid header is accepted and an invalid one returns the tributary to hunt, which then starts with the next word of that tributary.
 The payload area of every frame whose header is accepted in presync or sync is delivered.
+The payload area of the frame found in hunt is marked in ``out_payload`` without a start, so that it advances the descrambler and the first delivered frame is descrambled with the right state.
+Frames with a PLI of 1 to 11 (control frames and packets shorter than eight bytes) get no start either, so a word never holds two starts and never gives more than three queue words.
+Their payload still advances the descrambler.
 A cHEC mismatch at an expected offset in presync or sync is counted against the tributary.
 The chase of up to four headers within one word, for example through idle frames, closes in one line cycle.
 
@@ -95,7 +98,7 @@ signal            width meaning
 ``out_valid``     1     a word of tributary ``out_trib``
 ``out_trib``      5     ingress tributary
 ``out_data``      128   the word as received
-``out_payload``   16    bit i: byte i belongs to the payload area of a delivered frame
+``out_payload``   16    bit i: byte i belongs to the payload area of a frame found or delivered
 ``out_start``     16    bit i: byte i is the first payload-area byte of a frame (at most one bit)
 ``out_pli``       16    PLI of the frame whose payload area starts in this word
 ================= ===== ===========================================================
@@ -114,7 +117,8 @@ A word of the same tributary in the following cycles takes the remainder from th
 
 The client of a packet is the ingress map entry of its tributary when its type header is checked.
 A tributary whose map entry is inactive delivers nothing.
-A frame with a tHEC error or a type other than 0001 delivers no packet and is counted against the tributary.
+A frame with a tHEC error or a type other than 0001 delivers no packet and is counted against the tributary, also while its map entry is inactive.
+The map entry is sampled when the word that starts the payload area enters the extractor.
 
 The length word holds the packet length in bits [10:0], saturated at 2047, and the ingress tributary in bits [20:16].
 All other bits are zero.
@@ -126,7 +130,7 @@ signal              width     meaning
 =================== ========= =====================================================
 ``out_valid``       3         lane holds a word
 ``out_length``      3         the word is a length word, the start of a packet
-``out_last``        3         the word is the last of its packet (a length word for a packet of zero bytes)
+``out_last``        3         the word is the last of its packet
 ``out_trib``        5         ingress tributary of all lanes
 ``out_client``      3 x 5     client of each lane's packet
 ``out_data``        3 x 128   the words
@@ -154,9 +158,12 @@ Otherwise it is read from the packet's length word once room opens, in queue ord
 The scheduler reads ``length_count``, ``length_head`` and ``length_next`` and pops the head entry with a grant.
 
 Each client has a read pointer that starts at its region base and moves through its queue word by word, length words included.
-The encapsulator fetches the next word of a client by naming it on a fetch lane.
-Returned words of one client come back in the order of their fetches.
-Reads win a bank over writes, and writes wait in a write buffer.
+The encapsulator fetches the next word of a client by naming it on one of two fetch lanes, with a tag of its own choice (``fetch_tag``).
+The word comes back on one of two return lanes with the same tag (``word_tag``), client and tributary.
+Returns can come in any order, also within one client, because each bank serves its own reads oldest first.
+A fetch takes its address when it is accepted, and the word's space is released then.
+Reads win a bank over writes, so a later write to the same place always follows the read.
+Writes wait in a write buffer.
 
 Scheduler
 ---------
@@ -166,9 +173,11 @@ It keeps, for every client, its finish tag with a valid bit, and for every egres
 
 The cost of a client is floor(4096 / weight) for a weight of 1 to 255.
 A client with weight 0 is never scheduled.
-The finish tag of a client's head packet is max(previous finish tag, virtual time) + length x cost, where a clear valid bit takes the virtual time.
-Tags are 25 bits wide and compared by the sign of their difference.
-The valid bit is cleared when the client's length queue empties and when its egress tributary changes.
+The finish tag of a client's head packet is max(previous finish tag, virtual time) + length x cost.
+A head tag is computed when its packet becomes the head, and the virtual time of a tributary moves to each tag granted on it and never back, so the maximum is always the virtual time and the tag is the virtual time + length x cost.
+Tags are 25 bits wide and compared by the sign of their difference, and every pair of clients keeps an order bit set when the later of the two tags is computed, so a tag that has fallen far behind never wraps.
+A client's head tag is marked stale when its length queue empties, when its egress tributary changes and when its weight goes to 0, and it is computed afresh before the client can win.
+Costs are refreshed one client per scheduler cycle, so a weight change reaches the cost within 32 scheduler cycles, and a weight of 0 takes effect at the next decision.
 
 In each scheduler cycle the scheduler takes the next egress tributary, in round-robin order, that has a free slot and an eligible client, and grants its client with the least finish tag (the lowest client number on a tie).
 A client is eligible when its weight is not 0, its length queue is not empty, and it has no granted packet left whose last word the encapsulator has not fetched for another tributary.
@@ -204,3 +213,75 @@ The slave raises a request only while the synchronized acknowledge is low and th
 
 ``srs_registers`` holds the configuration and the counters in the line domain.
 The configuration outputs are registers that the queue and scheduler domains read directly.
+
+Floorplan
+---------
+
+The block is a strip five times longer than it is tall.
+The ODU demapper lies along the north edge and the mapper along the south edge, so the ingress pins are on the north edge and the calendar request and egress pins on the south edge.
+The AHB, clock, reset and test pins are on the west edge.
+Signals route on M1 to M7, and M8 and M9 carry the supply mesh, with the block's supply pins on M9.
+North and south pins are on M5 or M7, west-edge pins on M4 or M6.
+
+Utilization is the area of the standard cells (taps, clock and repair buffers included, fill and decap excluded) plus the macros, over the core, and it is held at 52%.
+The macros take 11,849 um2 (eight 256x128 banks of 16.72 x 84.0 um and six 32x46 memories of 6.08 x 16.8 um).
+With a cell area A after placement, the core is (A + 11,849) / 0.52, its height is the square root of a fifth of that, and its length five times the height.
+The height is rounded to whole rows of 0.27 um.
+
+====================== ================================================================
+region, west to east   contents
+====================== ================================================================
+west end               AHB slave, register bridge, fabric domain, clock and reset entry, the two root scan muxes
+ingress                delineator and extractor under the ingress pins, with the extractor's three 32x46 memories
+bank row               eight banks in facing pairs with a pin channel between each pair, queue manager logic in the channels and beside the row, dividers and bypass muxes at the row's centre
+egress                 scheduler next to the bank row, encapsulator with its three 32x46 memories and its prefetched words above the egress pins
+====================== ================================================================
+
+A 256x128 bank is 84 um tall, so the banks stand as full-height columns flush with the south core edge and the data flow runs along the strip.
+Each bank has its pins on one vertical edge, so the banks stand in pairs that face one channel: B0 mirrored (MY), channel, B1 unmirrored (R0), then B2 MY, channel, B3 R0, and so on.
+The banks block M1 to M4, and M5 and M7 run north to south, so the crossbar crosses the banks along the strip on M6 alone (1,312 tracks of 64 nm over each bank).
+The write and read buses are chained through the four channels rather than gathered at one point, and M6 over the banks is budgeted at 70%.
+
+Clock trees
+-----------
+
+``clk_line`` enters on the west edge and runs on a trunk with a non-default rule (double width and spacing) to the bank row's centre.
+The line tree and the dividers are driven from there, so the line, queue and scheduler trees share that trunk, and the crossing registers at both ends of the bank row are about equally far from the dividers.
+The bypass muxes sit beside the divider flip-flops, and only the two root muxes sit at the west end.
+The fabric tree is local to the west end.
+Clock gates sit at the roots of the per-tributary and per-client state arrays.
+
+========================= ============ ============ =====================
+clock                     period       insertion    skew
+========================= ============ ============ =====================
+``clk_line``              0.941176 ns  420 ps       80 ps
+``clk_queue``             1.882353 ns  420 ps       80 ps
+``clk_sched``             3.764706 ns  420 ps       80 ps
+``clk_fabric``            2.0 ns       350 ps       80 ps
+``clk_scan``              10.0 ns      420 ps       80 ps
+========================= ============ ============ =====================
+
+Skew is also held to 80 ps across every register pair that crosses between ``clk_line``, ``clk_queue`` and ``clk_sched``, in both modes.
+
+Timing budgets
+--------------
+
+Timing is signed off at the slow corner (SS, 0.63 V, 100 C) for setup and hold and at the fast corner for hold, with 5% OCV on cells and nets and 10% on the typical-only SRAM views.
+Setup uncertainty is 3% of each period (28.2 ps on ``clk_line``) and hold uncertainty is 10 ps.
+
+Port budgets count from the mean clock arrival at the domain's registers, so the launch latency cancels, and the registers on port paths must be clocked within 30 ps of that mean.
+An ingress or request input therefore has 941 - 400 - 28 = 513 ps to its first register, and an egress output has 941 - 420 - 28 = 493 ps from its register's clock pin to the pin, less that register's offset from the mean.
+The first and last registers of each port sit within a few microns of their pins, on the balanced part of the tree.
+AHB inputs have 2,000 - 1,000 - 60 = 940 ps and outputs 2,000 - 900 - 60 = 1,040 ps, and both are registered at the slave.
+
+The SRAM clock-to-output is 218 ps in the typical view, about 240 ps with its derate, so a bank read is registered before the crossbar and a remainder read before the merge.
+
+Scan
+----
+
+Flip-flops are replaced by scan flip-flops (SDFH) after the floorplan and stitched by location after the first global placement into eight chains.
+No chain crosses a clock domain or ends on the first stage of a synchronizer.
+The reset synchronizers and the divider flip-flops stay off the chains.
+Clock gates take ``scan_en`` on their test enable.
+In shift mode (``scan_mode`` and ``scan_en`` high) the root muxes select ``clk_scan`` for the line and fabric trees, and the bypass muxes feed the undivided root, through a delay cell matched to the divider's clock-to-output, to the queue and scheduler trees.
+While ``scan_mode`` is high the dividers are held at their reset state, and the fall of ``scan_mode`` reaches them through a synchronizer on ``clk_line``, so the divided clocks restart aligned without a reset.

@@ -119,9 +119,11 @@ module srs
   logic [1:0] enc_fetch_valid;
   logic [1:0][ID_BITS-1:0] enc_fetch_client;
   logic [1:0][ID_BITS-1:0] enc_fetch_trib;
+  logic [1:0][FETCH_TAG_BITS-1:0] enc_fetch_tag;
   logic [1:0] qm_word_valid;
   logic [1:0][ID_BITS-1:0] qm_word_client;
   logic [1:0][ID_BITS-1:0] qm_word_trib;
+  logic [1:0][FETCH_TAG_BITS-1:0] qm_word_tag;
   logic [1:0][WORD_BITS-1:0] qm_word_data;
 
   // scan chains are stitched in the layout
@@ -213,9 +215,11 @@ module srs
     .fetch_valid     (enc_fetch_valid),
     .fetch_client    (enc_fetch_client),
     .fetch_trib      (enc_fetch_trib),
+    .fetch_tag       (enc_fetch_tag),
     .word_valid      (qm_word_valid),
     .word_client     (qm_word_client),
     .word_trib       (qm_word_trib),
+    .word_tag        (qm_word_tag),
     .word_data       (qm_word_data)
   );
 
@@ -255,9 +259,11 @@ module srs
     .fetch_valid     (enc_fetch_valid),
     .fetch_client    (enc_fetch_client),
     .fetch_trib      (enc_fetch_trib),
+    .fetch_tag       (enc_fetch_tag),
     .word_valid      (qm_word_valid),
     .word_client     (qm_word_client),
     .word_trib       (qm_word_trib),
+    .word_tag        (qm_word_tag),
     .word_data       (qm_word_data),
     .bad_id          (enc_bad_id)
   );

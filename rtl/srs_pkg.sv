@@ -10,6 +10,7 @@ package srs_pkg;
   localparam int ROW_BITS = 8;
   localparam int BANKS = 8;
   localparam int WEIGHT_BITS = 8;
+  localparam int FETCH_TAG_BITS = 3;
 
   // packet and frame limits
   localparam int MIN_PACKET_BYTES = 64;
