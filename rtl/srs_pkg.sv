@@ -1,7 +1,7 @@
 package srs_pkg;
 
   // sizing
-  localparam int CLIENTS = 32;
+  localparam int CLIENTS = 20;
   localparam int TRIBS = CLIENTS;
   localparam int ID_BITS = 5;
   localparam int WORD_BITS = 128;
