@@ -1,0 +1,16 @@
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+SIGNOFF ?= signoff
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+SYNTH_EFFORT ?= medium
+
+# synthesis: the script reads its settings from the environment
+SYNTH_CMD = $(GATESYN) tools/synth.tcl
+
+# layout: one stage script a session, ending with the run's own checks
+PNR_CMD = $(LAYPNR) -exit -no_splash
+
+# messages that stop a stage: a constraint that names nothing, a pattern that matches nothing
+PNR_FATAL_MESSAGES = 'STA-[0-9]+\] .*(not found|does nothing)'
