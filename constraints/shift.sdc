@@ -1,0 +1,46 @@
+# scan clock
+# In shift the root muxes pass clk_scan to the line and fabric trees, and the bypass muxes pass the
+# undivided root to the queue and scheduler trees, so this one clock reaches every flop.
+create_clock -name clk_scan -period 10000 [get_ports clk_scan]
+
+set_clock_uncertainty -setup 300 [get_clocks clk_scan]
+set_clock_uncertainty -hold 10 [get_clocks clk_scan]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# shift mode
+# The root muxes select clk_scan and the bypass muxes select the delayed root clock.
+set_case_analysis 1 [get_ports scan_mode]
+# Every scan flop takes its scan input, and every clock gate is held open.
+set_case_analysis 1 [get_ports scan_en]
+# The functional line clock is stopped in shift.
+set_case_analysis 0 [get_ports clk_line]
+# The fabric clock is stopped in shift.
+set_case_analysis 0 [get_ports clk_fabric]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# The SRAM views are typical only, so their cells take twice the derate of the kit's corners.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
+
+source /opt/signoff/sdc.tcl
+
+# every port
+set scan_edge [at_mean_arrival clk_scan]
+set timed_inputs [get_ports -filter {direction == input} {ing_* egr_req_* ahb_* scan_in[*] rst_*}]
+set_input_delay {*}$scan_edge -max 3000 $timed_inputs
+set_input_delay {*}$scan_edge -min 0 $timed_inputs
+set_output_delay {*}$scan_edge -max 3000 [all_outputs]
+set_output_delay {*}$scan_edge -min 0 [all_outputs]

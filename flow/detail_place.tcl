@@ -1,0 +1,30 @@
+source $::env(FLOW_DIR)/setup.tcl
+
+# buffers at the ports and a tree on scan_en
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+# buffer_ports passes over the ports that case analysis holds in this mode
+foreach port {scan_en scan_mode} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_port -net_name ${port}_buffered
+}
+repair_design -case_ports
+repair_timing -setup -setup_margin 0
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# figures of the placed database
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay max -group_path_count 1 -fields {fanout cap slew}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_failing_paths -format tsv -max_count 200 -file $::env(STAGE_DIR)/failing_paths.tsv
+
+check_stage
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def

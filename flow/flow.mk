@@ -1,0 +1,91 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+SRS_BUILD ?= build/srs
+SRS_RTL ?= rtl/srs_pkg.sv $(filter-out rtl/srs_pkg.sv rtl/srs.sv,$(sort $(wildcard rtl/srs_*.sv))) rtl/srs.sv
+
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export FLOW_DIR = $(CURDIR)/flow
+export FUNC_SDC = $(CURDIR)/constraints/func.sdc
+export SHIFT_SDC = $(CURDIR)/constraints/shift.sdc
+
+# slow corner; the first threshold gives the flops
+ASAP7_LIBS = $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVORS = LVT RVT SLVT
+export SLOW_LIBS = $(foreach vt,$(VT_FLAVORS),\
+  $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+  $(ASAP7_LIBS)/fakeram_256x128.lib $(ASAP7_LIBS)/fakeregfile_32x46.lib
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export CELL_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+
+# cells that no step may pick: the kit's weak and scan cells, and DFFHQx4, which has no scan twin
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# layout may size scan flops and clock gates
+export PNR_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+# floorplan
+export UTILIZATION = 0.52
+export UTILIZATION_TOLERANCE = 0.03
+export ASPECT = 5.0
+export CELL_GROWTH = 0.10
+export CORE_MARGIN = 1.08
+export MACRO_HALO = 2.0
+export BANK_CHANNEL = 24.0
+export BANK_CENTER = 0.5
+export FILE_GAP = 24.0
+export SIGNAL_LAYERS = M2-M7
+export CLOCK_LAYERS = M4-M7
+
+# placement
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS = 8
+# the dividers stay plain and off the chains
+export SCAN_EXCLUDE = u_clock_reset/queue_divider* u_clock_reset/sched_divider*
+# no chain ends on the first stage of a synchronizer
+export SCAN_NO_TAIL = */stage1*
+export SCAN_COLUMN = 10.0
+export SCAN_ENABLE_FANOUT = 80
+
+export SYNTH_THREADS PNR_THREADS SYNTH_EFFORT
+
+SRS_STAGES = floorplan pins pdn scan_swap global_place scan_stitch detail_place
+
+$(SRS_BUILD)/synth/srs.v: $(SRS_RTL) constraints/func.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	SYNTH_DIR=$(@D) SYNTH_LIBS="$(SLOW_LIBS)" RTL_FILES="$(SRS_RTL)" SDC_FILE=constraints/func.sdc \
+	  $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep "FLOW-040" $(@D)/synth.log
+
+# Each stage reads the one before it and writes its own database; a fatal message in the log fails it too.
+define srs_stage
+$(SRS_BUILD)/$(1)/srs.odb: $(2) flow/$(1).tcl flow/setup.tcl constraints/func.sdc
+	@mkdir -p $$(@D)
+	STAGE_IN=$$(if $$(filter %.odb,$(2)),$(2)) STAGE_OUT=$$@ NETLIST=$(SRS_BUILD)/synth/srs.v STAGE_DIR=$$(@D) \
+	  $(PNR_CMD) -log $$(@D)/$(1).log flow/$(1).tcl > /dev/null 2>&1 || (tail -30 $$(@D)/$(1).log; exit 1)
+	@if grep -E $(PNR_FATAL_MESSAGES) $$(@D)/$(1).log; then rm -f $$@; exit 1; fi
+endef
+
+$(eval $(call srs_stage,floorplan,$(SRS_BUILD)/synth/srs.v))
+$(eval $(call srs_stage,pins,$(SRS_BUILD)/floorplan/srs.odb))
+$(eval $(call srs_stage,pdn,$(SRS_BUILD)/pins/srs.odb))
+$(eval $(call srs_stage,scan_swap,$(SRS_BUILD)/pdn/srs.odb))
+$(eval $(call srs_stage,global_place,$(SRS_BUILD)/scan_swap/srs.odb))
+$(eval $(call srs_stage,scan_stitch,$(SRS_BUILD)/global_place/srs.odb))
+$(eval $(call srs_stage,detail_place,$(SRS_BUILD)/scan_stitch/srs.odb))
+
+.PHONY: srs-synth srs-place srs-floorplan-check $(addprefix srs-,$(SRS_STAGES))
+srs-synth: $(SRS_BUILD)/synth/srs.v
+$(foreach stage,$(SRS_STAGES),$(eval srs-$(stage): $(SRS_BUILD)/$(stage)/srs.odb))
+srs-place: $(SRS_BUILD)/detail_place/srs.odb
+SRS_PLACED_DEF = $(SRS_BUILD)/detail_place/srs.def
+
+srs-floorplan-check: $(SRS_BUILD)/detail_place/srs.odb
+	STAGE_IN=$< $(PNR_CMD) -log $(SRS_BUILD)/detail_place/floorplan_check.log checks/floorplan_check.tcl > /dev/null 2>&1 \
+	  || (grep -E "FAULT|FLOORPLAN|Error" $(SRS_BUILD)/detail_place/floorplan_check.log; exit 1)
+	@grep -E "^core|^chain|^scan_en|FLOORPLAN" $(SRS_BUILD)/detail_place/floorplan_check.log
