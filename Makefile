@@ -1,0 +1,52 @@
+SHELL := bash
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+
+SIGNOFF_CONFIG = signoff/srs.toml
+
+.PHONY: help lint bench mutants coverage early signoff ci ci-bench ci-flow ci-equiv ci-early ci-floorplan
+
+help:
+	@echo "make lint | bench | srs-synth | srs-place | ci | signoff"
+
+# all RTL in one Verilator lint pass
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module srs \
+	  $(SRS_RTL) tb/models/*.sv $(addprefix -v ,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v))
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
+
+early: $(SRS_BUILD)/detail_place/srs.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+
+signoff:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# landing checks: each step runs even when an earlier one fails, and the last line counts them
+CI_STEPS = ci-bench ci-flow ci-equiv ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench: bench
+
+ci-flow: srs-place
+
+ci-equiv: srs-equiv
+
+ci-early: early
+
+ci-floorplan: srs-floorplan-check
