@@ -1,5 +1,8 @@
 module srs_queue_admit
   import srs_pkg::*;
+#(
+  parameter int POINTER_BITS = 8
+)
 (
   input  logic                                        clk,
   input  logic                                        reset,
@@ -10,12 +13,14 @@ module srs_queue_admit
   input  logic [1:0][2:0]                             line_last,
   input  logic [1:0][ID_BITS-1:0]                     line_trib,
   input  logic [1:0][2:0][ID_BITS-1:0]                line_client,
-  input  logic [1:0][2:0][WORD_BITS-1:0]              line_data,
+  input  logic [1:0][2:0][LENGTH_BITS-1:0]            line_value,
+  input  logic [1:0][2:0][POINTER_BITS-1:0]           line_pointer,
+  input  logic [POINTER_BITS-1:0]                     line_end,
 
   // regions, words released by reads, write buffer state
   input  logic [CLIENTS-1:0][ROW_BITS-1:0]            base,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0]            span,
-  input  logic [CLIENTS-1:0][1:0]                     release_count,
+  input  logic [CLIENTS-1:0][2:0]                     release_count,
   input  logic                                        buffer_room,
 
   output logic [CLIENTS-1:0]                          idle,
@@ -25,11 +30,12 @@ module srs_queue_admit
   output logic [5:0]                                  lane_valid,
   output logic [5:0][2:0]                             lane_bank,
   output logic [5:0][ROW_BITS-1:0]                    lane_row,
-  output logic [5:0][WORD_BITS-1:0]                   lane_data,
+  output logic [5:0][POINTER_BITS-1:0]                lane_pointer,
+  output logic [POINTER_BITS-1:0]                     lane_end,
 
   // packets complete at the ingress, one per group at most
   output logic [1:0]                                  commit_valid,
-  output logic [1:0][2:0]                             commit_lane,
+  output logic [1:0][POINTER_BITS-1:0]                commit_pointer,
   output logic [1:0][ID_BITS-1:0]                     commit_client,
   output logic [1:0][LENGTH_BITS-1:0]                 commit_length,
   output logic [1:0][LENGTH_BITS-1:0]                 commit_end
@@ -60,7 +66,9 @@ module srs_queue_admit
   logic [1:0][2:0] group_last;
   logic [1:0][ID_BITS-1:0] group_trib;
   logic [1:0][2:0][ID_BITS-1:0] group_client;
-  logic [1:0][2:0][WORD_BITS-1:0] group_data;
+  logic [1:0][2:0][LENGTH_BITS-1:0] group_value;
+  logic [1:0][2:0][POINTER_BITS-1:0] group_pointer;
+  logic [POINTER_BITS-1:0] group_end;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -79,7 +87,16 @@ module srs_queue_admit
   end
 
   always_ff @(posedge clk) begin
-    group_data <= line_data;
+    if (reset) begin
+      group_end <= '0;
+    end else begin
+      group_end <= line_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    group_value <= line_value;
+    group_pointer <= line_pointer;
   end
 
   // open packet of each ingress tributary
@@ -105,7 +122,8 @@ module srs_queue_admit
   logic [5:0][OFFSET_BITS-1:0] stage_start;
   logic [5:0][ROW_BITS-1:0] stage_span;
   logic [5:0][ROW_BITS-1:0] stage_base;
-  logic [5:0][WORD_BITS-1:0] stage_data;
+  logic [5:0][POINTER_BITS-1:0] stage_pointer;
+  logic [POINTER_BITS-1:0] stage_end;
   logic [1:0] stage_accept;
   logic [1:0][ID_BITS-1:0] stage_accept_client;
   logic [1:0][INDEX_BITS-1:0] stage_accept_words;
@@ -237,7 +255,7 @@ module srs_queue_admit
       candidate_lane = 2'd0;
       for (int j = 2; j >= 0; j--) begin
         logic [LENGTH_BITS-1:0] lane_length;
-        lane_length = group_data[g][j][LENGTH_BITS-1:0];
+        lane_length = group_value[g][j];
         if (group_valid[g][j] && group_length[g][j] && !group_last[g][j]
             && lane_length >= LENGTH_BITS'(MIN_PACKET_BYTES)
             && lane_length <= LENGTH_BITS'(MAX_PACKET_BYTES)) begin
@@ -246,7 +264,7 @@ module srs_queue_admit
         end
       end
       candidate_client = group_client[g][candidate_lane];
-      candidate_length = group_data[g][candidate_lane][LENGTH_BITS-1:0];
+      candidate_length = group_value[g][candidate_lane];
       candidate_words = packet_words(candidate_length);
       accept = 1'b0;
 
@@ -418,7 +436,15 @@ module srs_queue_admit
   end
 
   always_ff @(posedge clk) begin
-    stage_data <= group_data;
+    if (reset) begin
+      stage_end <= '0;
+    end else begin
+      stage_end <= group_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_pointer <= group_pointer;
   end
 
   // word addresses
@@ -430,11 +456,17 @@ module srs_queue_admit
       lane_valid[lane] = stage_write[lane];
       lane_bank[lane] = offset[2:0] + stage_client[lane][2:0];
       lane_row[lane] = stage_base[lane] + offset[OFFSET_BITS-1:3];
-      lane_data[lane] = stage_data[lane];
+      lane_pointer[lane] = stage_pointer[lane];
     end
+    lane_end = stage_end;
     for (int g = 0; g < 2; g++) begin
       commit_valid[g] = stage_commit[g];
-      commit_lane[g] = stage_commit_lane[g];
+      commit_pointer[g] = '0;
+      for (int lane = 0; lane < 6; lane++) begin
+        if (stage_commit_lane[g] == 3'(lane)) begin
+          commit_pointer[g] = stage_pointer[lane];
+        end
+      end
       commit_client[g] = stage_commit_client[g];
       commit_length[g] = stage_commit_length[g];
       commit_end[g] = wrap_offset(SPACE_BITS'(stage_commit_start[g])

@@ -20,15 +20,18 @@ module srs_queue_length
   input  logic [CLIENTS-1:0][ROW_BITS-1:0]      span,
   input  logic [CLIENTS-1:0]                    idle,
 
-  // grants, scheduler domain
+  // grants as sampled on the line side
   input  logic                                  grant_toggle,
   input  logic [ID_BITS-1:0]                    grant_client,
 
   // length word reads
   output logic                                  length_request,
+  output logic [ID_BITS-1:0]                    length_client,
   output logic [2:0]                            length_bank,
   output logic [ROW_BITS-1:0]                   length_row,
   input  logic                                  length_grant,
+  input  logic                                  length_return,
+  input  logic [ID_BITS-1:0]                    length_return_client,
   input  logic [LENGTH_BITS-1:0]                length_word,
 
   output logic [CLIENTS-1:0][1:0]               length_count,
@@ -114,10 +117,9 @@ module srs_queue_length
     end
   end
 
-  // grants from the scheduler, popped in the queue cycle that starts with the toggle
+  // grants, popped at the first queue edge after the line side has seen the toggle
   logic grant_seen;
   logic pop;
-  logic [ID_BITS-1:0] grant_holder;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -128,65 +130,71 @@ module srs_queue_length
   end
 
   assign pop = grant_toggle != grant_seen;
-  assign grant_holder = grant_client;
 
-  // length word reads in flight, four cycles to the data
-  logic [3:0] flight_valid;
-  logic [3:0][ID_BITS-1:0] flight_client;
-  logic [ID_BITS-1:0] request_client;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      flight_valid <= '0;
-      flight_client <= '0;
-    end else begin
-      flight_valid <= {flight_valid[2:0], length_request && length_grant};
-      flight_client <= {flight_client[2:0], request_client};
-    end
-  end
-
-  // per client length queues
+  // per client length queues; a third entry, not shown, refills the second at the pop
+  logic [CLIENTS-1:0][1:0] count;
+  logic [CLIENTS-1:0][LENGTH_BITS-1:0] third;
   logic [CLIENTS-1:0][PENDING_BITS-1:0] pending;
   logic [CLIENTS-1:0][OFFSET_BITS-1:0] length_offset;
   logic [CLIENTS-1:0] reading;
 
+  // offset after a length read back, one adder for all clients
+  logic [OFFSET_BITS-1:0] return_offset;
+
+  always_comb begin
+    logic [OFFSET_BITS-1:0] offset;
+    logic [ROW_BITS-1:0] rows;
+    offset = '0;
+    rows = '0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (length_return_client == ID_BITS'(c)) begin
+        offset = length_offset[c];
+        rows = span[c];
+      end
+    end
+    return_offset = wrap_offset(SPACE_BITS'(offset) + SPACE_BITS'(packet_words(length_word)), region_words(rows));
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      length_count <= '0;
+      count <= '0;
       length_head <= '0;
       length_next <= '0;
+      third <= '0;
       pending <= '0;
       length_offset <= '0;
       reading <= '0;
     end else begin
       for (int c = 0; c < CLIENTS; c++) begin
-        logic [1:0] count;
+        logic [1:0] filled;
         logic [LENGTH_BITS-1:0] head_value;
         logic [LENGTH_BITS-1:0] next_value;
+        logic [LENGTH_BITS-1:0] third_value;
         logic push;
         logic [LENGTH_BITS-1:0] push_value;
         logic [PENDING_BITS-1:0] waiting;
         logic [OFFSET_BITS-1:0] offset;
 
-        count = length_count[c];
+        filled = count[c];
         head_value = length_head[c];
         next_value = length_next[c];
+        third_value = third[c];
         waiting = pending[c];
         offset = length_offset[c];
         push = 1'b0;
         push_value = '0;
 
-        if (pop && grant_holder == ID_BITS'(c)) begin
+        if (pop && grant_client == ID_BITS'(c)) begin
           head_value = next_value;
-          count = count - 2'd1;
+          next_value = third_value;
+          filled = filled - 2'd1;
         end
 
         // length word read back
-        if (flight_valid[3] && flight_client[3] == ID_BITS'(c)) begin
+        if (length_return && length_return_client == ID_BITS'(c)) begin
           push = 1'b1;
           push_value = length_word;
-          offset = wrap_offset(SPACE_BITS'(offset) + SPACE_BITS'(packet_words(length_word)),
-                               region_words(span[c]));
+          offset = return_offset;
           waiting = waiting - PENDING_BITS'(1);
           reading[c] <= 1'b0;
         end
@@ -194,7 +202,7 @@ module srs_queue_length
         // completions in order, straight in while nothing of the client waits
         for (int k = 0; k < 2; k++) begin
           if (written[k] && written_client[k] == ID_BITS'(c)) begin
-            if (pending[c] == '0 && count != 2'd2) begin
+            if (pending[c] == '0 && count[c] != 2'd3) begin
               push = 1'b1;
               push_value = written_length[k];
               offset = written_end[k];
@@ -205,15 +213,15 @@ module srs_queue_length
         end
 
         if (push) begin
-          if (count == 2'd0) begin
-            head_value = push_value;
-          end else begin
-            next_value = push_value;
-          end
-          count = count + 2'd1;
+          case (filled)
+            2'd0: head_value = push_value;
+            2'd1: next_value = push_value;
+            default: third_value = push_value;
+          endcase
+          filled = filled + 2'd1;
         end
 
-        if (length_request && length_grant && request_client == ID_BITS'(c)) begin
+        if (length_request && length_grant && length_client == ID_BITS'(c)) begin
           reading[c] <= 1'b1;
         end
 
@@ -221,29 +229,40 @@ module srs_queue_length
           offset = '0;
         end
 
-        length_count[c] <= count;
+        count[c] <= filled;
         length_head[c] <= head_value;
         length_next[c] <= next_value;
+        third[c] <= third_value;
         pending[c] <= waiting;
         length_offset[c] <= offset;
       end
     end
   end
 
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      length_count[c] = (count[c] == 2'd3) ? 2'd2 : count[c];
+    end
+  end
+
   // next length word to read
-  logic [CLIENTS-1:0] needs_read;
   logic pick_found;
   logic [ID_BITS-1:0] pick_client;
+  logic [OFFSET_BITS-1:0] pick_offset;
+  logic [ROW_BITS-1:0] pick_base;
 
   always_comb begin
     pick_found = 1'b0;
     pick_client = '0;
+    pick_offset = '0;
+    pick_base = '0;
     for (int c = CLIENTS - 1; c >= 0; c--) begin
-      needs_read[c] = pending[c] != '0 && !reading[c] && length_count[c] != 2'd2
-                      && !(length_request && request_client == ID_BITS'(c));
-      if (needs_read[c]) begin
+      if (pending[c] != '0 && !reading[c] && count[c] != 2'd3
+          && !(length_request && length_client == ID_BITS'(c))) begin
         pick_found = 1'b1;
         pick_client = ID_BITS'(c);
+        pick_offset = length_offset[c];
+        pick_base = base[c];
       end
     end
   end
@@ -251,21 +270,21 @@ module srs_queue_length
   always_ff @(posedge clk) begin
     if (reset) begin
       length_request <= 1'b0;
-      request_client <= '0;
+      length_client <= '0;
       length_bank <= '0;
       length_row <= '0;
     end else if (!length_request || length_grant) begin
       length_request <= pick_found;
-      request_client <= pick_client;
-      length_bank <= length_offset[pick_client][2:0] + pick_client[2:0];
-      length_row <= base[pick_client] + length_offset[pick_client][OFFSET_BITS-1:3];
+      length_client <= pick_client;
+      length_bank <= pick_offset[2:0] + pick_client[2:0];
+      length_row <= pick_base + pick_offset[OFFSET_BITS-1:3];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(pop && length_count[grant_holder] == 2'd0))
-        else $error("queue: grant for client %0d with an empty length queue", grant_holder);
+      assert (!(pop && length_count[grant_client] == 2'd0))
+        else $error("queue: grant for client %0d with an empty length queue", grant_client);
       assert (FIFO_BITS'(fifo_tail - fifo_head) + fifo_pushed <= FIFO_BITS'(DEPTH))
         else $error("queue: completion queue overflow");
     end

@@ -34,31 +34,38 @@ module srs_queue_manager
   input  logic [1:0]                            fetch_valid,
   input  logic [1:0][ID_BITS-1:0]               fetch_client,
   input  logic [1:0][ID_BITS-1:0]               fetch_trib,
+  input  logic [1:0][FETCH_TAG_BITS-1:0]        fetch_tag,
   output logic [1:0]                            word_valid,
   output logic [1:0][ID_BITS-1:0]               word_client,
   output logic [1:0][ID_BITS-1:0]               word_trib,
+  output logic [1:0][FETCH_TAG_BITS-1:0]        word_tag,
   output logic [1:0][WORD_BITS-1:0]             word_data
 );
 
   localparam int BUFFER_DEPTH = 32;
-  localparam int BUFFER_ROOM = 12;
-  localparam int BUFFER_POINTER_BITS = $clog2(BUFFER_DEPTH) + 5;
-  localparam int READ_DEPTH = 32;
+  localparam int BUFFER_ROOM = 8;
+  localparam int BUFFER_POINTER_BITS = $clog2(BUFFER_DEPTH) + 4;
+  localparam int READ_DEPTH = 8;
   localparam int COMMIT_DEPTH = 16;
+  localparam int CHANNELS = 4;
 
-  // ingress lanes, line side
+  // ingress lanes, line side; the words go straight into the write buffer
   logic [2:0] ingress_valid;
   logic [2:0] ingress_length;
   logic [2:0] ingress_last;
   logic [ID_BITS-1:0] ingress_trib;
   logic [2:0][ID_BITS-1:0] ingress_client;
-  logic [2:0][WORD_BITS-1:0] ingress_data;
+  logic [2:0][LENGTH_BITS-1:0] ingress_value;
+  logic [2:0][BUFFER_POINTER_BITS-1:0] ingress_pointer;
   logic [2:0] held_valid;
   logic [2:0] held_length;
   logic [2:0] held_last;
   logic [ID_BITS-1:0] held_trib;
   logic [2:0][ID_BITS-1:0] held_client;
-  logic [2:0][WORD_BITS-1:0] held_data;
+  logic [2:0][LENGTH_BITS-1:0] held_value;
+  logic [2:0][BUFFER_POINTER_BITS-1:0] held_pointer;
+  logic [2:0][BUFFER_POINTER_BITS-1:0] buffer_pointer;
+  logic [BUFFER_POINTER_BITS-1:0] buffer_tail;
 
   always_ff @(posedge clk_line) begin
     if (line_reset) begin
@@ -77,7 +84,10 @@ module srs_queue_manager
   end
 
   always_ff @(posedge clk_line) begin
-    ingress_data <= write_data;
+    for (int j = 0; j < 3; j++) begin
+      ingress_value[j] <= write_data[j][LENGTH_BITS-1:0];
+    end
+    ingress_pointer <= buffer_pointer;
   end
 
   // the first line cycle of a queue cycle waits here for the second
@@ -99,7 +109,8 @@ module srs_queue_manager
 
   always_ff @(posedge clk_line) begin
     if (queue_phase) begin
-      held_data <= ingress_data;
+      held_value <= ingress_value;
+      held_pointer <= ingress_pointer;
     end
   end
 
@@ -107,52 +118,73 @@ module srs_queue_manager
   logic [1:0] held_fetch_valid;
   logic [1:0][ID_BITS-1:0] held_fetch_client;
   logic [1:0][ID_BITS-1:0] held_fetch_trib;
+  logic [1:0][FETCH_TAG_BITS-1:0] held_fetch_tag;
 
   always_ff @(posedge clk_line) begin
     if (line_reset) begin
       held_fetch_valid <= '0;
       held_fetch_client <= '0;
       held_fetch_trib <= '0;
+      held_fetch_tag <= '0;
     end else if (queue_phase) begin
       held_fetch_valid <= fetch_valid;
       held_fetch_client <= fetch_client;
       held_fetch_trib <= fetch_trib;
+      held_fetch_tag <= fetch_tag;
+    end
+  end
+
+  // grants, line side
+  logic grant_toggle_line;
+  logic [ID_BITS-1:0] grant_client_line;
+
+  always_ff @(posedge clk_line) begin
+    if (line_reset) begin
+      grant_toggle_line <= 1'b0;
+      grant_client_line <= '0;
+    end else begin
+      grant_toggle_line <= grant_toggle;
+      grant_client_line <= grant_client;
     end
   end
 
   // regions in the queue domain
   logic [CLIENTS-1:0][ROW_BITS-1:0] base;
+  logic [CLIENTS-1:0][ROW_BITS-1:0] last;
   logic [CLIENTS-1:0][ROW_BITS-1:0] span;
 
   always_ff @(posedge clk_queue) begin
     if (queue_reset) begin
       base <= '0;
+      last <= '0;
       span <= '0;
     end else begin
+      base <= region_base;
+      last <= region_last;
       for (int c = 0; c < CLIENTS; c++) begin
-        base[c] <= region_base[c];
-        span[c] <= region_last[c] - region_base[c];
+        span[c] <= last[c] - base[c];
       end
     end
   end
 
   // admission
   logic [CLIENTS-1:0] idle;
-  logic [CLIENTS-1:0][1:0] release_count;
+  logic [CLIENTS-1:0][2:0] release_count;
   logic buffer_room;
   logic [5:0] lane_valid;
   logic [5:0][2:0] lane_bank;
   logic [5:0][ROW_BITS-1:0] lane_row;
-  logic [5:0][WORD_BITS-1:0] lane_data;
   logic [5:0][BUFFER_POINTER_BITS-1:0] lane_pointer;
+  logic [BUFFER_POINTER_BITS-1:0] lane_end;
   logic [1:0] commit_valid;
-  logic [1:0][2:0] commit_lane;
+  logic [1:0][BUFFER_POINTER_BITS-1:0] commit_pointer;
   logic [1:0][ID_BITS-1:0] commit_client;
   logic [1:0][LENGTH_BITS-1:0] commit_length;
   logic [1:0][LENGTH_BITS-1:0] commit_end;
-  logic [1:0][BUFFER_POINTER_BITS-1:0] commit_pointer;
 
-  srs_queue_admit u_admit (
+  srs_queue_admit #(
+    .POINTER_BITS   (BUFFER_POINTER_BITS)
+  ) u_admit (
     .clk            (clk_queue),
     .reset          (queue_reset),
     .line_valid     ({ingress_valid, held_valid}),
@@ -160,7 +192,9 @@ module srs_queue_manager
     .line_last      ({ingress_last, held_last}),
     .line_trib      ({ingress_trib, held_trib}),
     .line_client    ({ingress_client, held_client}),
-    .line_data      ({ingress_data, held_data}),
+    .line_value     ({ingress_value, held_value}),
+    .line_pointer   ({ingress_pointer, held_pointer}),
+    .line_end       (buffer_tail),
     .base           (base),
     .span           (span),
     .release_count  (release_count),
@@ -170,61 +204,69 @@ module srs_queue_manager
     .lane_valid     (lane_valid),
     .lane_bank      (lane_bank),
     .lane_row       (lane_row),
-    .lane_data      (lane_data),
+    .lane_pointer   (lane_pointer),
+    .lane_end       (lane_end),
     .commit_valid   (commit_valid),
-    .commit_lane    (commit_lane),
+    .commit_pointer (commit_pointer),
     .commit_client  (commit_client),
     .commit_length  (commit_length),
     .commit_end     (commit_end)
   );
 
-  always_comb begin
-    for (int g = 0; g < 2; g++) begin
-      commit_pointer[g] = lane_pointer[commit_lane[g]];
-    end
-  end
-
   // write buffer
-  logic [BANKS-1:0] bank_busy;
+  logic [BANKS-1:0] read_enable;
+  logic [BANKS-1:0][ROW_BITS-1:0] read_row;
+  logic [BANKS-1:0] read_queued;
+  logic [CHANNELS-1:0] check_high;
+  logic [CHANNELS-1:0][ROW_BITS-1:0] check_row;
+  logic [CHANNELS-1:0] write_hazard;
   logic [BUFFER_POINTER_BITS-1:0] buffer_head;
-  logic [2:0] bus_valid;
-  logic [2:0][2:0] bus_bank;
-  logic [2:0][ROW_BITS-1:0] bus_row;
-  logic [2:0][WORD_BITS-1:0] bus_data;
+  logic [BANKS-1:0] write_enable;
+  logic [BANKS-1:0][ROW_BITS-1:0] write_row;
+  logic [CHANNELS-1:0][WORD_BITS-1:0] write_bus;
 
   srs_queue_write_buffer #(
     .DEPTH          (BUFFER_DEPTH),
     .ROOM           (BUFFER_ROOM),
     .POINTER_BITS   (BUFFER_POINTER_BITS)
   ) u_write_buffer (
-    .clk            (clk_queue),
-    .reset          (queue_reset),
+    .clk_line       (clk_line),
+    .clk_queue      (clk_queue),
+    .line_reset     (line_reset),
+    .queue_reset    (queue_reset),
+    .line_valid     (write_valid),
+    .line_data      (write_data),
+    .line_pointer   (buffer_pointer),
+    .line_tail      (buffer_tail),
     .lane_valid     (lane_valid),
+    .lane_pointer   (lane_pointer),
     .lane_bank      (lane_bank),
     .lane_row       (lane_row),
-    .lane_data      (lane_data),
-    .lane_pointer   (lane_pointer),
-    .bank_busy      (bank_busy),
+    .lane_end       (lane_end),
+    .read_enable    (read_enable),
+    .read_queued    (read_queued),
+    .check_high     (check_high),
+    .check_row      (check_row),
+    .hazard         (write_hazard),
     .head           (buffer_head),
     .room           (buffer_room),
-    .bus_valid      (bus_valid),
-    .bus_bank       (bus_bank),
-    .bus_row        (bus_row),
-    .bus_data       (bus_data)
+    .write_enable   (write_enable),
+    .write_row      (write_row),
+    .write_bus      (write_bus)
   );
 
   // reads
   logic length_request;
+  logic [ID_BITS-1:0] length_client;
   logic [2:0] length_bank;
   logic [ROW_BITS-1:0] length_row;
   logic length_grant;
-  logic [BANKS-1:0] read_enable;
-  logic [BANKS-1:0][ROW_BITS-1:0] read_row;
-  logic [2:0] slot_valid;
-  logic [2:0] slot_fetch;
-  logic [2:0][2:0] slot_bank;
-  logic [2:0][ID_BITS-1:0] slot_client;
-  logic [2:0][ID_BITS-1:0] slot_trib;
+  logic [CHANNELS-1:0] issue_valid;
+  logic [CHANNELS-1:0] issue_length;
+  logic [CHANNELS-1:0] issue_high;
+  logic [CHANNELS-1:0][ID_BITS-1:0] issue_client;
+  logic [CHANNELS-1:0][ID_BITS-1:0] issue_trib;
+  logic [CHANNELS-1:0][FETCH_TAG_BITS-1:0] issue_tag;
 
   srs_queue_read #(
     .DEPTH              (READ_DEPTH)
@@ -234,196 +276,142 @@ module srs_queue_manager
     .line_fetch_valid   ({fetch_valid, held_fetch_valid}),
     .line_fetch_client  ({fetch_client, held_fetch_client}),
     .line_fetch_trib    ({fetch_trib, held_fetch_trib}),
+    .line_fetch_tag     ({fetch_tag, held_fetch_tag}),
     .base               (base),
-    .span               (span),
+    .last               (last),
     .idle               (idle),
     .length_request     (length_request),
+    .length_client      (length_client),
     .length_bank        (length_bank),
     .length_row         (length_row),
     .length_grant       (length_grant),
     .read_enable        (read_enable),
     .read_row           (read_row),
-    .slot_valid         (slot_valid),
-    .slot_fetch         (slot_fetch),
-    .slot_bank          (slot_bank),
-    .slot_client        (slot_client),
-    .slot_trib          (slot_trib),
+    .read_queued        (read_queued),
+    .write_high         (check_high),
+    .write_check_row    (check_row),
+    .write_hazard       (write_hazard),
+    .issue_valid        (issue_valid),
+    .issue_length       (issue_length),
+    .issue_high         (issue_high),
+    .issue_client       (issue_client),
+    .issue_trib         (issue_trib),
+    .issue_tag          (issue_tag),
     .release_count      (release_count)
   );
 
-  assign bank_busy = read_enable;
-
-  // bank commands
-  logic [BANKS-1:0] bank_enable;
-  logic [BANKS-1:0] bank_write;
-  logic [BANKS-1:0][ROW_BITS-1:0] bank_row;
-  logic [BANKS-1:0][1:0] bank_bus;
-  logic [2:0][WORD_BITS-1:0] write_bus;
-
-  always_ff @(posedge clk_queue) begin
-    if (queue_reset) begin
-      bank_enable <= '0;
-      bank_write <= '0;
-      bank_row <= '0;
-      bank_bus <= '0;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        logic write;
-        logic [1:0] bus;
-        logic [ROW_BITS-1:0] row;
-        write = 1'b0;
-        bus = '0;
-        row = read_row[b];
-        for (int k = 0; k < 3; k++) begin
-          if (bus_valid[k] && bus_bank[k] == 3'(b)) begin
-            write = 1'b1;
-            bus = 2'(k);
-            row = bus_row[k];
-          end
-        end
-        bank_enable[b] <= read_enable[b] || write;
-        bank_write[b] <= write;
-        bank_row[b] <= row;
-        bank_bus[b] <= bus;
-      end
-    end
-  end
-
-  always_ff @(posedge clk_queue) begin
-    write_bus <= bus_data;
-  end
-
-  // banks and their read registers
+  // banks; a read takes its bank before a write
   logic [BANKS-1:0][WORD_BITS-1:0] bank_read;
-  logic [BANKS-1:0] bank_loaded;
-  logic [BANKS-1:0][WORD_BITS-1:0] bank_word;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     srs_sram_256x128 u_bank (
       .clk           (clk_queue),
-      .enable        (bank_enable[b]),
-      .write_enable  (bank_write[b]),
-      .address       (bank_row[b]),
-      .write_data    (write_bus[bank_bus[b]]),
+      .enable        (read_enable[b] || write_enable[b]),
+      .write_enable  (!read_enable[b]),
+      .address       (read_enable[b] ? read_row[b] : write_row[b]),
+      .write_data    (write_bus[b % CHANNELS]),
       .read_data     (bank_read[b])
     );
   end
 
-  always_ff @(posedge clk_queue) begin
-    if (queue_reset) begin
-      bank_loaded <= '0;
-    end else begin
-      bank_loaded <= bank_enable & ~bank_write;
-    end
-  end
-
-  always_ff @(posedge clk_queue) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (bank_loaded[b]) begin
-        bank_word[b] <= bank_read[b];
-      end
-    end
-  end
-
-  // read slots follow their banks
-  logic [2:0][2:0] slot_stage_valid;
-  logic [2:0][2:0] slot_stage_fetch;
-  logic [2:0][2:0][2:0] slot_stage_bank;
-  logic [2:0][2:0][ID_BITS-1:0] slot_stage_client;
-  logic [2:0][2:0][ID_BITS-1:0] slot_stage_trib;
-
-  always_ff @(posedge clk_queue) begin
-    if (queue_reset) begin
-      slot_stage_valid <= '0;
-      slot_stage_fetch <= '0;
-      slot_stage_bank <= '0;
-      slot_stage_client <= '0;
-      slot_stage_trib <= '0;
-    end else begin
-      slot_stage_valid <= {slot_stage_valid[1:0], slot_valid};
-      slot_stage_fetch <= {slot_stage_fetch[1:0], slot_fetch};
-      slot_stage_bank <= {slot_stage_bank[1:0], slot_bank};
-      slot_stage_client <= {slot_stage_client[1:0], slot_client};
-      slot_stage_trib <= {slot_stage_trib[1:0], slot_trib};
-    end
-  end
-
-  // read crossbar
-  logic [LENGTH_BITS-1:0] length_word;
-  logic [2:0] return_valid;
-  logic [2:0][ID_BITS-1:0] return_client;
-  logic [2:0][ID_BITS-1:0] return_trib;
-  logic [2:0][WORD_BITS-1:0] return_data;
-
-  always_comb begin
-    length_word = '0;
-    for (int k = 0; k < 3; k++) begin
-      if (slot_stage_valid[2][k] && !slot_stage_fetch[2][k]) begin
-        length_word = bank_word[slot_stage_bank[2][k]][LENGTH_BITS-1:0];
-      end
-    end
-  end
+  // returned words, registered out of the banks
+  logic [CHANNELS-1:0] return_valid;
+  logic [CHANNELS-1:0] return_length;
+  logic [CHANNELS-1:0][ID_BITS-1:0] return_client;
+  logic [CHANNELS-1:0][ID_BITS-1:0] return_trib;
+  logic [CHANNELS-1:0][FETCH_TAG_BITS-1:0] return_tag;
+  logic [CHANNELS-1:0][WORD_BITS-1:0] return_data;
 
   always_ff @(posedge clk_queue) begin
     if (queue_reset) begin
       return_valid <= '0;
+      return_length <= '0;
       return_client <= '0;
       return_trib <= '0;
+      return_tag <= '0;
     end else begin
-      return_valid <= slot_stage_valid[2] & slot_stage_fetch[2];
-      return_client <= slot_stage_client[2];
-      return_trib <= slot_stage_trib[2];
+      return_valid <= issue_valid & ~issue_length;
+      return_length <= issue_valid & issue_length;
+      return_client <= issue_client;
+      return_trib <= issue_trib;
+      return_tag <= issue_tag;
     end
   end
 
   always_ff @(posedge clk_queue) begin
-    for (int k = 0; k < 3; k++) begin
-      return_data[k] <= bank_word[slot_stage_bank[2][k]];
+    for (int q = 0; q < CHANNELS; q++) begin
+      if (issue_valid[q]) begin
+        return_data[q] <= issue_high[q] ? bank_read[q + CHANNELS] : bank_read[q];
+      end
+    end
+  end
+
+  // length words read back
+  logic length_return;
+  logic [ID_BITS-1:0] length_return_client;
+  logic [LENGTH_BITS-1:0] length_word;
+
+  always_comb begin
+    length_return = 1'b0;
+    length_return_client = '0;
+    length_word = '0;
+    for (int q = 0; q < CHANNELS; q++) begin
+      if (return_length[q]) begin
+        length_return = 1'b1;
+        length_return_client = return_client[q];
+        length_word = return_data[q][LENGTH_BITS-1:0];
+      end
     end
   end
 
   // length queues
   srs_queue_length #(
-    .DEPTH            (COMMIT_DEPTH),
-    .POINTER_BITS     (BUFFER_POINTER_BITS)
+    .DEPTH                 (COMMIT_DEPTH),
+    .POINTER_BITS          (BUFFER_POINTER_BITS)
   ) u_length (
-    .clk              (clk_queue),
-    .reset            (queue_reset),
-    .commit_valid     (commit_valid),
-    .commit_client    (commit_client),
-    .commit_length    (commit_length),
-    .commit_end       (commit_end),
-    .commit_pointer   (commit_pointer),
-    .buffer_head      (buffer_head),
-    .base             (base),
-    .span             (span),
-    .idle             (idle),
-    .grant_toggle     (grant_toggle),
-    .grant_client     (grant_client),
-    .length_request   (length_request),
-    .length_bank      (length_bank),
-    .length_row       (length_row),
-    .length_grant     (length_grant),
-    .length_word      (length_word),
-    .length_count     (length_count),
-    .length_head      (length_head),
-    .length_next      (length_next)
+    .clk                   (clk_queue),
+    .reset                 (queue_reset),
+    .commit_valid          (commit_valid),
+    .commit_client         (commit_client),
+    .commit_length         (commit_length),
+    .commit_end            (commit_end),
+    .commit_pointer        (commit_pointer),
+    .buffer_head           (buffer_head),
+    .base                  (base),
+    .span                  (span),
+    .idle                  (idle),
+    .grant_toggle          (grant_toggle_line),
+    .grant_client          (grant_client_line),
+    .length_request        (length_request),
+    .length_client         (length_client),
+    .length_bank           (length_bank),
+    .length_row            (length_row),
+    .length_grant          (length_grant),
+    .length_return         (length_return),
+    .length_return_client  (length_return_client),
+    .length_word           (length_word),
+    .length_count          (length_count),
+    .length_head           (length_head),
+    .length_next           (length_next)
   );
 
-  // returned words, two in the first line cycle of a queue cycle and one in the second
+  // channels 0 and 1 leave in the first line cycle of a queue cycle, 2 and 3 in the second
   always_ff @(posedge clk_line) begin
     if (line_reset) begin
       word_valid <= '0;
       word_client <= '0;
       word_trib <= '0;
+      word_tag <= '0;
     end else if (queue_phase) begin
       word_valid <= return_valid[1:0];
       word_client <= {return_client[1], return_client[0]};
       word_trib <= {return_trib[1], return_trib[0]};
+      word_tag <= {return_tag[1], return_tag[0]};
     end else begin
-      word_valid <= {1'b0, return_valid[2]};
-      word_client <= {return_client[1], return_client[2]};
-      word_trib <= {return_trib[1], return_trib[2]};
+      word_valid <= return_valid[3:2];
+      word_client <= {return_client[3], return_client[2]};
+      word_trib <= {return_trib[3], return_trib[2]};
+      word_tag <= {return_tag[3], return_tag[2]};
     end
   end
 
@@ -431,7 +419,7 @@ module srs_queue_manager
     if (queue_phase) begin
       word_data <= {return_data[1], return_data[0]};
     end else begin
-      word_data[0] <= return_data[2];
+      word_data <= {return_data[3], return_data[2]};
     end
   end
 

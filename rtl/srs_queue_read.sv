@@ -1,7 +1,7 @@
 module srs_queue_read
   import srs_pkg::*;
 #(
-  parameter int DEPTH = 32
+  parameter int DEPTH = 8
 )
 (
   input  logic                                  clk,
@@ -11,329 +11,290 @@ module srs_queue_read
   input  logic [1:0][1:0]                       line_fetch_valid,
   input  logic [1:0][1:0][ID_BITS-1:0]          line_fetch_client,
   input  logic [1:0][1:0][ID_BITS-1:0]          line_fetch_trib,
+  input  logic [1:0][1:0][FETCH_TAG_BITS-1:0]   line_fetch_tag,
 
   input  logic [CLIENTS-1:0][ROW_BITS-1:0]      base,
-  input  logic [CLIENTS-1:0][ROW_BITS-1:0]      span,
+  input  logic [CLIENTS-1:0][ROW_BITS-1:0]      last,
   input  logic [CLIENTS-1:0]                    idle,
 
-  // length word read, served after the fetches
+  // length word read, taken when its channel has nothing else to read
   input  logic                                  length_request,
+  input  logic [ID_BITS-1:0]                    length_client,
   input  logic [2:0]                            length_bank,
   input  logic [ROW_BITS-1:0]                   length_row,
   output logic                                  length_grant,
 
-  // reads issued this cycle, slots in age order
+  // bank reads of this cycle, to the banks
   output logic [BANKS-1:0]                      read_enable,
   output logic [BANKS-1:0][ROW_BITS-1:0]        read_row,
-  output logic [2:0]                            slot_valid,
-  output logic [2:0]                            slot_fetch,
-  output logic [2:0][2:0]                       slot_bank,
-  output logic [2:0][ID_BITS-1:0]               slot_client,
-  output logic [2:0][ID_BITS-1:0]               slot_trib,
+  output logic [BANKS-1:0]                      read_queued,
 
-  output logic [CLIENTS-1:0][1:0]               release_count
+  // a write waits while a read of its place waits
+  input  logic [3:0]                            write_high,
+  input  logic [3:0][ROW_BITS-1:0]              write_check_row,
+  output logic [3:0]                            write_hazard,
+
+  // reads issued, one per channel
+  output logic [3:0]                            issue_valid,
+  output logic [3:0]                            issue_length,
+  output logic [3:0]                            issue_high,
+  output logic [3:0][ID_BITS-1:0]               issue_client,
+  output logic [3:0][ID_BITS-1:0]               issue_trib,
+  output logic [3:0][FETCH_TAG_BITS-1:0]        issue_tag,
+
+  output logic [CLIENTS-1:0][2:0]               release_count
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int POINTER_BITS = INDEX_BITS + 1;
-  localparam int OFFSET_BITS = LENGTH_BITS;
-  localparam int SPACE_BITS = OFFSET_BITS + 1;
-
-  function automatic logic [SPACE_BITS-1:0] region_words(input logic [ROW_BITS-1:0] rows_less_one);
-    return {({1'b0, rows_less_one} + 9'd1), 3'b000};
-  endfunction
-
-  function automatic logic [OFFSET_BITS-1:0] wrap_offset(input logic [SPACE_BITS-1:0] sum,
-                                                         input logic [SPACE_BITS-1:0] size);
-    logic [SPACE_BITS-1:0] wrapped;
-    wrapped = (sum >= size) ? sum - size : sum;
-    return wrapped[OFFSET_BITS-1:0];
-  endfunction
+  localparam int CHANNELS = 4;
 
   // fetches as captured, in age order
   logic [3:0] fetch_valid;
   logic [3:0][ID_BITS-1:0] fetch_client;
   logic [3:0][ID_BITS-1:0] fetch_trib;
+  logic [3:0][FETCH_TAG_BITS-1:0] fetch_tag;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_valid <= '0;
       fetch_client <= '0;
       fetch_trib <= '0;
+      fetch_tag <= '0;
     end else begin
       fetch_valid <= {line_fetch_valid[1], line_fetch_valid[0]};
       fetch_client <= {line_fetch_client[1], line_fetch_client[0]};
       fetch_trib <= {line_fetch_trib[1], line_fetch_trib[0]};
+      fetch_tag <= {line_fetch_tag[1], line_fetch_tag[0]};
     end
   end
 
-  // read pointers
-  logic [CLIENTS-1:0][OFFSET_BITS-1:0] read_offset;
+  // read pointers: row, word within the row, and the row after it
+  logic [CLIENTS-1:0][ROW_BITS-1:0] pointer_row;
+  logic [CLIENTS-1:0][ROW_BITS-1:0] pointer_next_row;
+  logic [CLIENTS-1:0][2:0] pointer_word;
+
+  // addresses of the four fetches
   logic [3:0][2:0] fetch_bank;
   logic [3:0][ROW_BITS-1:0] fetch_row;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic [ID_BITS-1:0] client;
-      logic [SPACE_BITS-1:0] earlier;
-      logic [OFFSET_BITS-1:0] offset;
-      client = fetch_client[k];
-      earlier = '0;
-      for (int j = 0; j < k; j++) begin
-        if (fetch_valid[j] && fetch_client[j] == client) begin
-          earlier = earlier + SPACE_BITS'(1);
+      logic [ROW_BITS-1:0] row;
+      logic [ROW_BITS-1:0] next_row;
+      logic [2:0] word;
+      logic [3:0] position;
+      row = '0;
+      next_row = '0;
+      word = '0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (fetch_client[k] == ID_BITS'(c)) begin
+          row = pointer_row[c];
+          next_row = pointer_next_row[c];
+          word = pointer_word[c];
         end
       end
-      offset = wrap_offset(SPACE_BITS'(read_offset[client]) + earlier, region_words(span[client]));
-      fetch_bank[k] = offset[2:0] + client[2:0];
-      fetch_row[k] = base[client] + offset[OFFSET_BITS-1:3];
+      position = {1'b0, word};
+      for (int j = 0; j < k; j++) begin
+        if (fetch_valid[j] && fetch_client[j] == fetch_client[k]) begin
+          position = position + 4'd1;
+        end
+      end
+      fetch_bank[k] = position[2:0] + fetch_client[k][2:0];
+      fetch_row[k] = position[3] ? next_row : row;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_offset <= '0;
+      pointer_row <= '0;
+      pointer_next_row <= '0;
+      pointer_word <= '0;
+      release_count <= '0;
     end else begin
       for (int c = 0; c < CLIENTS; c++) begin
-        logic [SPACE_BITS-1:0] count;
+        logic [3:0] position;
+        logic [2:0] count;
         count = '0;
         for (int k = 0; k < 4; k++) begin
           if (fetch_valid[k] && fetch_client[k] == ID_BITS'(c)) begin
-            count = count + SPACE_BITS'(1);
+            count = count + 3'd1;
           end
         end
+        position = {1'b0, pointer_word[c]} + {1'b0, count};
+        release_count[c] <= count;
         if (idle[c]) begin
-          read_offset[c] <= '0;
+          pointer_row[c] <= base[c];
+          pointer_next_row[c] <= (base[c] == last[c]) ? base[c] : base[c] + 8'd1;
+          pointer_word[c] <= '0;
         end else begin
-          read_offset[c] <= wrap_offset(SPACE_BITS'(read_offset[c]) + count, region_words(span[c]));
+          pointer_word[c] <= position[2:0];
+          if (position[3]) begin
+            pointer_row[c] <= pointer_next_row[c];
+            pointer_next_row[c] <= (pointer_next_row[c] == last[c]) ? base[c] : pointer_next_row[c] + 8'd1;
+          end
         end
       end
     end
   end
 
-  // waiting reads
-  logic [DEPTH-1:0] entry_valid;
-  logic [DEPTH-1:0][2:0] entry_bank;
-  logic [DEPTH-1:0][ROW_BITS-1:0] entry_row;
-  logic [DEPTH-1:0][ID_BITS-1:0] entry_client;
-  logic [DEPTH-1:0][ID_BITS-1:0] entry_trib;
-  logic [POINTER_BITS-1:0] head;
-  logic [POINTER_BITS-1:0] tail;
-  logic [3:0][POINTER_BITS-1:0] fetch_pointer;
-  logic [POINTER_BITS-1:0] allocated;
+  // per channel queues of waiting reads; channel k serves banks k and k + 4
+  logic [CHANNELS-1:0][DEPTH-1:0] entry_valid;
+  logic [CHANNELS-1:0][DEPTH-1:0] entry_high;
+  logic [CHANNELS-1:0][DEPTH-1:0][ROW_BITS-1:0] entry_row;
+  logic [CHANNELS-1:0][DEPTH-1:0][ID_BITS-1:0] entry_client;
+  logic [CHANNELS-1:0][DEPTH-1:0][ID_BITS-1:0] entry_trib;
+  logic [CHANNELS-1:0][DEPTH-1:0][FETCH_TAG_BITS-1:0] entry_tag;
+  logic [CHANNELS-1:0][POINTER_BITS-1:0] head;
+  logic [CHANNELS-1:0][POINTER_BITS-1:0] tail;
+
+  // the oldest fetch of each channel goes straight to its bank when the queue is empty
+  logic [CHANNELS-1:0] queue_empty;
+  logic [CHANNELS-1:0] direct;
+  logic [CHANNELS-1:0][1:0] direct_slot;
+  logic [3:0] push;
+  logic [3:0][INDEX_BITS-1:0] push_index;
+  logic [CHANNELS-1:0][POINTER_BITS-1:0] pushed;
+  logic [CHANNELS-1:0] from_queue;
 
   always_comb begin
-    allocated = '0;
+    for (int q = 0; q < CHANNELS; q++) begin
+      queue_empty[q] = head[q] == tail[q];
+      direct[q] = 1'b0;
+      direct_slot[q] = '0;
+      pushed[q] = '0;
+      for (int k = 3; k >= 0; k--) begin
+        if (fetch_valid[k] && fetch_bank[k][1:0] == 2'(q)) begin
+          direct[q] = queue_empty[q];
+          direct_slot[q] = 2'(k);
+        end
+      end
+      from_queue[q] = !queue_empty[q];
+    end
     for (int k = 0; k < 4; k++) begin
-      fetch_pointer[k] = tail + allocated;
-      if (fetch_valid[k]) begin
-        allocated = allocated + POINTER_BITS'(1);
+      logic [1:0] q;
+      q = fetch_bank[k][1:0];
+      push[k] = fetch_valid[k] && !(direct[q] && direct_slot[q] == 2'(k));
+      push_index[k] = INDEX_BITS'(tail[q] + pushed[q]);
+      if (push[k]) begin
+        pushed[q] = pushed[q] + POINTER_BITS'(1);
       end
     end
   end
 
-  // entries in age order
-  logic [INDEX_BITS-1:0] head_index;
-  logic [2*DEPTH-1:0] doubled_valid;
-  logic [2*DEPTH-1:0][2:0] doubled_bank;
-  logic [2*DEPTH-1:0][ID_BITS-1:0] doubled_client;
-  logic [DEPTH-1:0] age_valid;
-  logic [DEPTH-1:0][2:0] age_bank;
-  logic [DEPTH-1:0][ID_BITS-1:0] age_client;
-
-  assign head_index = head[INDEX_BITS-1:0];
-  assign doubled_valid = {entry_valid, entry_valid};
-  assign doubled_bank = {entry_bank, entry_bank};
-  assign doubled_client = {entry_client, entry_client};
-  assign age_valid = doubled_valid[{1'b0, head_index} +: DEPTH];
-  assign age_bank = doubled_bank[{1'b0, head_index} +: DEPTH];
-  assign age_client = doubled_client[{1'b0, head_index} +: DEPTH];
-
-  // oldest read of each bank, unless an older read of its client must wait
-  logic [DEPTH-1:0] age_first;
-  logic [DEPTH-1:0] age_ready;
-  logic [DEPTH-1:0][2:0] age_selected;
+  // reads of this cycle
+  logic [CHANNELS-1:0] next_valid;
+  logic [CHANNELS-1:0] next_length;
+  logic [CHANNELS-1:0] next_high;
+  logic [CHANNELS-1:0][ROW_BITS-1:0] next_row;
+  logic [CHANNELS-1:0][ID_BITS-1:0] next_client;
+  logic [CHANNELS-1:0][ID_BITS-1:0] next_trib;
+  logic [CHANNELS-1:0][FETCH_TAG_BITS-1:0] next_tag;
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      logic older;
-      older = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        older = older | (age_valid[j] && age_bank[j] == age_bank[i]);
+    length_grant = 1'b0;
+    for (int q = 0; q < CHANNELS; q++) begin
+      logic [INDEX_BITS-1:0] index;
+      index = head[q][INDEX_BITS-1:0];
+      next_valid[q] = from_queue[q] || direct[q];
+      next_length[q] = 1'b0;
+      if (from_queue[q]) begin
+        next_high[q] = entry_high[q][index];
+        next_row[q] = entry_row[q][index];
+        next_client[q] = entry_client[q][index];
+        next_trib[q] = entry_trib[q][index];
+        next_tag[q] = entry_tag[q][index];
+      end else begin
+        next_high[q] = fetch_bank[direct_slot[q]][2];
+        next_row[q] = fetch_row[direct_slot[q]];
+        next_client[q] = fetch_client[direct_slot[q]];
+        next_trib[q] = fetch_trib[direct_slot[q]];
+        next_tag[q] = fetch_tag[direct_slot[q]];
       end
-      age_first[i] = age_valid[i] && !older;
+      if (length_request && length_bank[1:0] == 2'(q) && !next_valid[q]) begin
+        length_grant = 1'b1;
+        next_valid[q] = 1'b1;
+        next_length[q] = 1'b1;
+        next_high[q] = length_bank[2];
+        next_row[q] = length_row;
+        next_client[q] = length_client;
+      end
     end
-    for (int i = 0; i < DEPTH; i++) begin
-      logic blocked;
-      blocked = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        blocked = blocked | (age_valid[j] && !age_first[j] && age_client[j] == age_client[i]);
-      end
-      age_ready[i] = age_first[i] && !blocked;
-    end
-    for (int i = 0; i < DEPTH; i++) begin
-      logic [DEPTH-1:0] below;
-      int rank;
-      below = age_ready & ((DEPTH'(1) << i) - DEPTH'(1));
-      rank = $countones(below);
-      for (int k = 0; k < 3; k++) begin
-        age_selected[i][k] = age_ready[i] && rank == k;
-      end
+    for (int b = 0; b < BANKS; b++) begin
+      read_enable[b] = next_valid[b % CHANNELS] && next_high[b % CHANNELS] == (b >= CHANNELS);
+      read_row[b] = next_row[b % CHANNELS];
+      read_queued[b] = from_queue[b % CHANNELS] && entry_high[b % CHANNELS][head[b % CHANNELS][INDEX_BITS-1:0]] == (b >= CHANNELS);
     end
   end
 
-  // back to entry order
-  logic [2:0][DEPTH-1:0] entry_selected;
-  logic [DEPTH-1:0] entry_taken;
-  logic [2:0] fetch_slot;
-
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      logic [DEPTH-1:0] slot;
-      logic [2*DEPTH-1:0] doubled;
-      for (int i = 0; i < DEPTH; i++) begin
-        slot[i] = age_selected[i][k];
-      end
-      doubled = {slot, slot};
-      entry_selected[k] = doubled[(DEPTH - int'(head_index)) % DEPTH +: DEPTH];
-      fetch_slot[k] = slot != '0;
-    end
-    entry_taken = entry_selected[0] | entry_selected[1] | entry_selected[2];
-  end
-
-  // banks with a waiting fetch read
-  logic [BANKS-1:0] fetch_busy;
-
-  always_comb begin
-    fetch_busy = '0;
-    for (int e = 0; e < DEPTH; e++) begin
-      if (entry_valid[e]) begin
-        fetch_busy[entry_bank[e]] = 1'b1;
-      end
-    end
-  end
-
-  // slots and bank reads of the next cycle
-  logic [BANKS-1:0] next_enable;
-  logic [BANKS-1:0][ROW_BITS-1:0] next_row;
-  logic [2:0] next_valid;
-  logic [2:0][2:0] next_bank;
-  logic [2:0][ID_BITS-1:0] next_client;
-  logic [2:0][ID_BITS-1:0] next_trib;
-
-  always_comb begin
-    length_grant = length_request && !fetch_busy[length_bank] && !fetch_slot[2];
-    next_enable = '0;
-    next_row = '0;
-    for (int k = 0; k < 3; k++) begin
-      next_valid[k] = fetch_slot[k];
-      next_bank[k] = '0;
-      next_client[k] = '0;
-      next_trib[k] = '0;
+    for (int q = 0; q < CHANNELS; q++) begin
+      write_hazard[q] = 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
-        next_bank[k] = next_bank[k] | (entry_bank[e] & {3{entry_selected[k][e]}});
-        next_client[k] = next_client[k] | (entry_client[e] & {ID_BITS{entry_selected[k][e]}});
-        next_trib[k] = next_trib[k] | (entry_trib[e] & {ID_BITS{entry_selected[k][e]}});
-      end
-    end
-    for (int e = 0; e < DEPTH; e++) begin
-      if (entry_taken[e]) begin
-        next_enable[entry_bank[e]] = 1'b1;
-        next_row[entry_bank[e]] = entry_row[e];
-      end
-    end
-    if (length_grant) begin
-      next_enable[length_bank] = 1'b1;
-      next_row[length_bank] = length_row;
-    end
-    for (int k = 0; k < 3; k++) begin
-      if (length_grant && !fetch_slot[k] && (k == 0 || fetch_slot[k == 0 ? 0 : k - 1])) begin
-        next_valid[k] = 1'b1;
-        next_bank[k] = length_bank;
+        if (entry_valid[q][e] && entry_high[q][e] == write_high[q] && entry_row[q][e] == write_check_row[q]) begin
+          write_hazard[q] = 1'b1;
+        end
       end
     end
   end
 
-  // reads are chosen a cycle ahead, so the writes see their banks at the start of the cycle
   always_ff @(posedge clk) begin
     if (reset) begin
-      read_enable <= '0;
-      read_row <= '0;
-      slot_valid <= '0;
-      slot_fetch <= '0;
-      slot_bank <= '0;
-      slot_client <= '0;
-      slot_trib <= '0;
+      issue_valid <= '0;
+      issue_length <= '0;
+      issue_high <= '0;
+      issue_client <= '0;
+      issue_trib <= '0;
+      issue_tag <= '0;
     end else begin
-      read_enable <= next_enable;
-      read_row <= next_row;
-      slot_valid <= next_valid;
-      slot_fetch <= fetch_slot;
-      slot_bank <= next_bank;
-      slot_client <= next_client;
-      slot_trib <= next_trib;
-    end
-  end
-
-  // head moves to the oldest read left
-  logic [POINTER_BITS-1:0] next_head;
-
-  always_comb begin
-    logic found;
-    found = 1'b0;
-    next_head = tail;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (!found && age_valid[i] && !(age_selected[i] != 3'b000)) begin
-        found = 1'b1;
-        next_head = head + POINTER_BITS'(i);
-      end
+      issue_valid <= next_valid;
+      issue_length <= next_length;
+      issue_high <= next_high;
+      issue_client <= next_client;
+      issue_trib <= next_trib;
+      issue_tag <= next_tag;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= '0;
-      entry_bank <= '0;
-      entry_row <= '0;
-      entry_client <= '0;
-      entry_trib <= '0;
       head <= '0;
       tail <= '0;
-      release_count <= '0;
     end else begin
-      for (int e = 0; e < DEPTH; e++) begin
-        if (entry_taken[e]) begin
-          entry_valid[e] <= 1'b0;
+      for (int q = 0; q < CHANNELS; q++) begin
+        if (from_queue[q]) begin
+          entry_valid[q][head[q][INDEX_BITS-1:0]] <= 1'b0;
+          head[q] <= head[q] + POINTER_BITS'(1);
         end
+        tail[q] <= tail[q] + pushed[q];
       end
       for (int k = 0; k < 4; k++) begin
-        if (fetch_valid[k]) begin
-          entry_valid[fetch_pointer[k][INDEX_BITS-1:0]] <= 1'b1;
-          entry_bank[fetch_pointer[k][INDEX_BITS-1:0]] <= fetch_bank[k];
-          entry_row[fetch_pointer[k][INDEX_BITS-1:0]] <= fetch_row[k];
-          entry_client[fetch_pointer[k][INDEX_BITS-1:0]] <= fetch_client[k];
-          entry_trib[fetch_pointer[k][INDEX_BITS-1:0]] <= fetch_trib[k];
+        if (push[k]) begin
+          entry_valid[fetch_bank[k][1:0]][push_index[k]] <= 1'b1;
         end
       end
-      head <= next_head;
-      tail <= tail + allocated;
-      for (int c = 0; c < CLIENTS; c++) begin
-        logic [1:0] count;
-        count = '0;
-        for (int k = 0; k < 3; k++) begin
-          if (fetch_slot[k] && next_client[k] == ID_BITS'(c)) begin
-            count = count + 2'd1;
-          end
-        end
-        release_count[c] <= count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (push[k]) begin
+        entry_high[fetch_bank[k][1:0]][push_index[k]] <= fetch_bank[k][2];
+        entry_row[fetch_bank[k][1:0]][push_index[k]] <= fetch_row[k];
+        entry_client[fetch_bank[k][1:0]][push_index[k]] <= fetch_client[k];
+        entry_trib[fetch_bank[k][1:0]][push_index[k]] <= fetch_trib[k];
+        entry_tag[fetch_bank[k][1:0]][push_index[k]] <= fetch_tag[k];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (int'(POINTER_BITS'(tail - head)) + int'(allocated) <= DEPTH)
-        else $error("queue: more than %0d fetches wait for a bank", DEPTH);
+      for (int q = 0; q < CHANNELS; q++) begin
+        assert (int'(POINTER_BITS'(tail[q] - head[q])) + int'(pushed[q]) - int'(from_queue[q]) <= DEPTH)
+          else $error("queue: more than %0d reads wait on channel %0d", DEPTH, q);
+      end
     end
   end
 

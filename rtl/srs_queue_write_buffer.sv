@@ -2,177 +2,185 @@ module srs_queue_write_buffer
   import srs_pkg::*;
 #(
   parameter int DEPTH = 16,
-  parameter int ROOM = 12,
-  parameter int POINTER_BITS = $clog2(DEPTH) + 5
+  parameter int ROOM = 6,
+  parameter int POINTER_BITS = $clog2(DEPTH) + 4
 )
 (
-  input  logic                                  clk,
-  input  logic                                  reset,
+  input  logic                                  clk_line,
+  input  logic                                  clk_queue,
+  input  logic                                  line_reset,
+  input  logic                                  queue_reset,
 
-  // accepted words in order
+  // words from the extractor, every valid lane takes an entry
+  input  logic [2:0]                            line_valid,
+  input  logic [2:0][WORD_BITS-1:0]             line_data,
+  output logic [2:0][POINTER_BITS-1:0]          line_pointer,
+  output logic [POINTER_BITS-1:0]               line_tail,
+
+  // admitted words, addressed
   input  logic [5:0]                            lane_valid,
+  input  logic [5:0][POINTER_BITS-1:0]          lane_pointer,
   input  logic [5:0][2:0]                       lane_bank,
   input  logic [5:0][ROW_BITS-1:0]              lane_row,
-  input  logic [5:0][WORD_BITS-1:0]             lane_data,
-  output logic [5:0][POINTER_BITS-1:0]          lane_pointer,
+  input  logic [POINTER_BITS-1:0]               lane_end,
 
-  // banks that reads keep this cycle
-  input  logic [BANKS-1:0]                      bank_busy,
+  // banks that reads take, known early from the read queues and late in all
+  input  logic [BANKS-1:0]                      read_enable,
+  input  logic [BANKS-1:0]                      read_queued,
+  output logic [3:0]                            check_high,
+  output logic [3:0][ROW_BITS-1:0]              check_row,
+  input  logic [3:0]                            hazard,
 
   output logic [POINTER_BITS-1:0]               head,
   output logic                                  room,
 
-  // up to three writes, oldest first
-  output logic [2:0]                            bus_valid,
-  output logic [2:0][2:0]                       bus_bank,
-  output logic [2:0][ROW_BITS-1:0]              bus_row,
-  output logic [2:0][WORD_BITS-1:0]             bus_data
+  // one write per channel, channel k serves banks k and k + 4
+  output logic [BANKS-1:0]                      write_enable,
+  output logic [BANKS-1:0][ROW_BITS-1:0]        write_row,
+  output logic [3:0][WORD_BITS-1:0]             write_bus
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
+  localparam int CHANNELS = 4;
 
-  logic [DEPTH-1:0] entry_valid;
-  logic [DEPTH-1:0][2:0] entry_bank;
-  logic [DEPTH-1:0][ROW_BITS-1:0] entry_row;
+  // line side: words land in order at the tail
   logic [DEPTH-1:0][WORD_BITS-1:0] entry_data;
   logic [POINTER_BITS-1:0] tail;
 
-  // allocation in order, each lane names the newest entry at or before it
-  logic [POINTER_BITS-1:0] allocated;
-
   always_comb begin
-    allocated = '0;
-    for (int lane = 0; lane < 6; lane++) begin
-      if (lane_valid[lane]) begin
-        allocated = allocated + POINTER_BITS'(1);
-      end
-      lane_pointer[lane] = tail + allocated - POINTER_BITS'(1);
+    for (int j = 0; j < 3; j++) begin
+      line_pointer[j] = tail + POINTER_BITS'(j);
     end
   end
 
-  // entries in age order
-  logic [INDEX_BITS-1:0] head_index;
-  logic [2*DEPTH-1:0] doubled_valid;
-  logic [2*DEPTH-1:0][2:0] doubled_bank;
-  logic [DEPTH-1:0] age_valid;
-  logic [DEPTH-1:0][2:0] age_bank;
-
-  assign head_index = head[INDEX_BITS-1:0];
-  assign doubled_valid = {entry_valid, entry_valid};
-  assign doubled_bank = {entry_bank, entry_bank};
-  assign age_valid = doubled_valid[{1'b0, head_index} +: DEPTH];
-  assign age_bank = doubled_bank[{1'b0, head_index} +: DEPTH];
-
-  // oldest word of each free bank, then the three oldest of those
-  logic [DEPTH-1:0] age_first;
-  logic [DEPTH-1:0][2:0] age_selected;
-
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      logic older;
-      older = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        older = older | (age_valid[j] && age_bank[j] == age_bank[i]);
-      end
-      age_first[i] = age_valid[i] && !bank_busy[age_bank[i]] && !older;
+  always_ff @(posedge clk_line) begin
+    if (line_reset) begin
+      tail <= '0;
+    end else begin
+      tail <= tail + POINTER_BITS'(line_valid[0]) + POINTER_BITS'(line_valid[1]) + POINTER_BITS'(line_valid[2]);
     end
-    for (int i = 0; i < DEPTH; i++) begin
-      logic [DEPTH-1:0] below;
-      int rank;
-      below = age_first & ((DEPTH'(1) << i) - DEPTH'(1));
-      rank = $countones(below);
-      for (int k = 0; k < 3; k++) begin
-        age_selected[i][k] = age_first[i] && rank == k;
+  end
+
+  always_ff @(posedge clk_line) begin
+    for (int j = 0; j < 3; j++) begin
+      if (line_valid[j]) begin
+        entry_data[line_pointer[j][INDEX_BITS-1:0]] <= line_data[j];
       end
     end
   end
 
-  // back to entry order
-  logic [2:0][DEPTH-1:0] entry_selected;
-  logic [DEPTH-1:0] entry_taken;
+  assign line_tail = tail;
+
+  // queue side: addresses of admitted words, the oldest first per channel
+  logic [DEPTH-1:0] entry_ready;
+  logic [DEPTH-1:0][2:0] entry_bank;
+  logic [DEPTH-1:0][ROW_BITS-1:0] entry_row;
+  logic [POINTER_BITS-1:0] settled;
+  logic [POINTER_BITS-1:0] line_tail_seen;
+
+  logic [DEPTH-1:0] at_or_after_head;
+  logic [CHANNELS-1:0][DEPTH-1:0] request;
+  logic [CHANNELS-1:0][DEPTH-1:0] select;
+  logic [DEPTH-1:0] written;
 
   always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      logic [DEPTH-1:0] slot;
-      logic [2*DEPTH-1:0] doubled;
-      for (int i = 0; i < DEPTH; i++) begin
-        slot[i] = age_selected[i][k];
-      end
-      doubled = {slot, slot};
-      entry_selected[k] = doubled[(DEPTH - int'(head_index)) % DEPTH +: DEPTH];
+    for (int e = 0; e < DEPTH; e++) begin
+      at_or_after_head[e] = INDEX_BITS'(e) >= head[INDEX_BITS-1:0];
     end
-    entry_taken = entry_selected[0] | entry_selected[1] | entry_selected[2];
-  end
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      bus_valid[k] = entry_selected[k] != '0;
-      bus_bank[k] = '0;
-      bus_row[k] = '0;
-      bus_data[k] = '0;
+    for (int q = 0; q < CHANNELS; q++) begin
+      logic [DEPTH-1:0] later;
+      logic found;
       for (int e = 0; e < DEPTH; e++) begin
-        bus_bank[k] = bus_bank[k] | (entry_bank[e] & {3{entry_selected[k][e]}});
-        bus_row[k] = bus_row[k] | (entry_row[e] & {ROW_BITS{entry_selected[k][e]}});
-        bus_data[k] = bus_data[k] | (entry_data[e] & {WORD_BITS{entry_selected[k][e]}});
+        request[q][e] = entry_ready[e] && entry_bank[e][1:0] == 2'(q) && !read_queued[entry_bank[e]];
+      end
+      later = request[q] & at_or_after_head;
+      if (later == '0) begin
+        later = request[q];
+      end
+      found = 1'b0;
+      for (int e = 0; e < DEPTH; e++) begin
+        select[q][e] = later[e] && !found;
+        found = found | later[e];
       end
     end
   end
 
-  // head moves to the oldest word left
+  always_comb begin
+    for (int q = 0; q < CHANNELS; q++) begin
+      write_bus[q] = '0;
+      check_high[q] = 1'b0;
+      check_row[q] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        write_bus[q] = write_bus[q] | (entry_data[e] & {WORD_BITS{select[q][e]}});
+        if (select[q][e]) begin
+          check_high[q] = entry_bank[e][2];
+          check_row[q] = entry_row[e];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    write_enable = '0;
+    write_row = '0;
+    written = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      write_row[b] = check_row[b % CHANNELS];
+      for (int e = 0; e < DEPTH; e++) begin
+        if (select[b % CHANNELS][e] && entry_bank[e][2] == (b >= CHANNELS) && !hazard[b % CHANNELS] && !read_enable[b]) begin
+          write_enable[b] = 1'b1;
+          written[e] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // the head is the oldest word not yet in its bank
   logic [POINTER_BITS-1:0] next_head;
-  logic [POINTER_BITS-1:0] next_tail;
 
   always_comb begin
     logic found;
     found = 1'b0;
-    next_head = tail;
+    next_head = settled;
     for (int i = 0; i < DEPTH; i++) begin
-      if (!found && age_valid[i] && !(age_selected[i] != 3'b000)) begin
+      logic [POINTER_BITS-1:0] position;
+      position = head + POINTER_BITS'(i);
+      if (!found && POINTER_BITS'(i) < POINTER_BITS'(settled - head) && entry_ready[position[INDEX_BITS-1:0]]
+          && !written[position[INDEX_BITS-1:0]]) begin
         found = 1'b1;
-        next_head = head + POINTER_BITS'(i);
+        next_head = position;
       end
     end
-    next_tail = tail + allocated;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      entry_valid <= '0;
+  always_ff @(posedge clk_queue) begin
+    if (queue_reset) begin
+      entry_ready <= '0;
       entry_bank <= '0;
       entry_row <= '0;
+      settled <= '0;
       head <= '0;
-      tail <= '0;
+      line_tail_seen <= '0;
       room <= 1'b0;
     end else begin
-      for (int e = 0; e < DEPTH; e++) begin
-        if (entry_taken[e]) begin
-          entry_valid[e] <= 1'b0;
-        end
-      end
+      entry_ready <= entry_ready & ~written;
       for (int lane = 0; lane < 6; lane++) begin
         if (lane_valid[lane]) begin
-          entry_valid[lane_pointer[lane][INDEX_BITS-1:0]] <= 1'b1;
+          entry_ready[lane_pointer[lane][INDEX_BITS-1:0]] <= 1'b1;
           entry_bank[lane_pointer[lane][INDEX_BITS-1:0]] <= lane_bank[lane];
           entry_row[lane_pointer[lane][INDEX_BITS-1:0]] <= lane_row[lane];
         end
       end
+      settled <= lane_end;
       head <= next_head;
-      tail <= next_tail;
-      room <= POINTER_BITS'(DEPTH) - (next_tail - next_head) >= POINTER_BITS'(ROOM);
+      line_tail_seen <= tail;
+      room <= POINTER_BITS'(line_tail_seen - head) <= POINTER_BITS'(DEPTH - ROOM);
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 6; lane++) begin
-      if (lane_valid[lane]) begin
-        entry_data[lane_pointer[lane][INDEX_BITS-1:0]] <= lane_data[lane];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (int'(POINTER_BITS'(tail - head)) + int'(allocated) <= DEPTH)
+  always_ff @(posedge clk_line) begin
+    if (!line_reset) begin
+      assert (int'(POINTER_BITS'(tail - head)) <= DEPTH)
         else $error("queue: write buffer overflow");
     end
   end
