@@ -152,7 +152,7 @@ A packet is dropped whole, and counted against its client, when its length is be
 The tail pointer is committed only when every word of the packet is in its bank.
 Free space is counted from a release pointer that advances as words are read out.
 
-Each client has a length queue of two entries, the lengths of its next packets in queue order.
+Each client has a length queue of two entries, the lengths of its next packets in queue order, with a third hidden entry behind them, so that the second entry is refilled at the edge of the pop itself.
 A length enters at tail commit when the queue has room and no earlier packet of the client is still waiting for its length.
 Otherwise it is read from the packet's length word once room opens, in queue order.
 The scheduler reads ``length_count``, ``length_head`` and ``length_next`` and pops the head entry with a grant.
@@ -162,7 +162,7 @@ The encapsulator fetches the next word of a client by naming it on one of two fe
 The word comes back on one of two return lanes with the same tag (``word_tag``), client and tributary.
 Returns can come in any order, also within one client, because each bank serves its own reads oldest first.
 A fetch takes its address when it is accepted, and the word's space is released then.
-Reads win a bank over writes, so a later write to the same place always follows the read.
+Reads win a bank over writes, and a write waits while a read of its own address is still queued, so a later write to the same place always follows the read.
 Writes wait in a write buffer.
 
 Scheduler
