@@ -1,8 +1,7 @@
 module srs_encapsulator
   import srs_pkg::*;
 #(
-  parameter int BODY_DEPTH = 4,
-  parameter int TAG_DEPTH = 16,
+  parameter int BODY_DEPTH = 3,
   parameter int INDEX_BITS = (BODY_DEPTH > 1) ? $clog2(BODY_DEPTH) : 1
 )
 (
@@ -24,9 +23,11 @@ module srs_encapsulator
   output logic [1:0]                      fetch_valid,
   output logic [1:0][ID_BITS-1:0]         fetch_client,
   output logic [1:0][ID_BITS-1:0]         fetch_trib,
+  output logic [1:0][FETCH_TAG_BITS-1:0]  fetch_tag,
   input  logic [1:0]                      word_valid,
   input  logic [1:0][ID_BITS-1:0]         word_client,
   input  logic [1:0][ID_BITS-1:0]         word_trib,
+  input  logic [1:0][FETCH_TAG_BITS-1:0]  word_tag,
   input  logic [1:0][WORD_BITS-1:0]       word_data,
   output logic                            bad_id
 );
@@ -47,17 +48,14 @@ module srs_encapsulator
   localparam logic [1:0] LINE_CORE = 2'd2;
   localparam logic [1:0] LINE_IDLE = 2'd3;
 
-  // fetch and prefetch
-  logic consume_valid;
-  logic take_valid;
-  logic take_slot;
+  // prefetched words and their fetches
   logic [TRIBS-1:0][1:0][LENGTH_BITS-1:0] slot_length;
-  logic [TRIBS-1:0][1:0] first_valid;
-  logic [1:0] fill_valid;
-  logic [1:0] fill_first;
-  logic [1:0][ID_BITS-1:0] fill_trib;
-  logic [1:0][INDEX_BITS-1:0] fill_index;
+  logic [TRIBS-1:0] first_valid;
   logic [1:0][WORD_BITS-1:0] fill_data;
+  logic [TRIBS-1:0] fill_first;
+  logic [TRIBS-1:0][BODY_DEPTH-1:0] fill_body;
+  logic [TRIBS-1:0] fill_first_lane;
+  logic [TRIBS-1:0][BODY_DEPTH-1:0] fill_body_lane;
   logic [WORD_BITS-1:0] body_word;
   logic body_hit;
   logic [WORD_BITS-1:0] first_word;
@@ -80,6 +78,7 @@ module srs_encapsulator
   logic s1_valid;
   logic [ID_BITS-1:0] s1_trib;
   logic s1_bad;
+  logic [ID_BITS-1:0] s1_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -92,12 +91,14 @@ module srs_encapsulator
   end
 
   assign s1_bad = ({1'b0, s1_trib} >= 6'(CLIENTS));
+  assign s1_index = s1_bad ? '0 : s1_trib;
 
   // stage 2 registers
   logic s2_valid;
   logic s2_bad;
   logic s2_enable;
   logic s2_bypass;
+  logic s2_bypass_older;
   logic [ID_BITS-1:0] s2_trib;
   logic [LEFT_BITS-1:0] s2_left;
   logic s2_data;
@@ -107,7 +108,7 @@ module srs_encapsulator
   logic [INDEX_BITS-1:0] s2_read_index;
   logic [LENGTH_BITS-1:0] s2_length;
   logic [1:0][LENGTH_BITS-1:0] s2_slot_length;
-  logic [1:0] s2_ready;
+  logic s2_ready;
 
   // stage 3 registers, the new stream position among them
   logic s3_valid;
@@ -120,6 +121,7 @@ module srs_encapsulator
   logic [1:0] s3_taken_next;
   logic [INDEX_BITS-1:0] s3_read_index_next;
   logic [LENGTH_BITS-1:0] s3_length_next;
+  logic [INDEX_BITS-1:0] s3_read_index;
   logic s3_take;
   logic s3_consume;
   logic s3_boundary;
@@ -129,8 +131,27 @@ module srs_encapsulator
   logic [4:0] s3_remainder;
   logic [4:0] s3_packet_bytes;
   logic [LENGTH_BITS-1:0] s3_header_length;
-  logic [TRIBS-1:0][BODY_DEPTH-1:0] s3_body_select;
-  logic [TRIBS-1:0][1:0] s3_first_select;
+  logic [TRIBS-1:0] s3_select;
+
+  // stage 4 copy of the stream position, for the older bypass
+  logic s4_valid;
+  logic s4_bad;
+  logic [ID_BITS-1:0] s4_trib;
+  logic [LEFT_BITS-1:0] s4_left_next;
+  logic s4_data_next;
+  logic [2:0] s4_pending_next;
+  logic [4:0] s4_remainder_next;
+  logic [1:0] s4_taken_next;
+  logic [INDEX_BITS-1:0] s4_read_index_next;
+  logic [LENGTH_BITS-1:0] s4_length_next;
+  logic s4_take;
+  logic s4_consume;
+
+  logic s2_go;
+  logic s3_go;
+
+  assign s2_go = s2_valid && !s2_bad;
+  assign s3_go = s3_valid && !s3_bad;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -138,6 +159,7 @@ module srs_encapsulator
       s2_bad <= 1'b0;
       s2_enable <= 1'b0;
       s2_bypass <= 1'b0;
+      s2_bypass_older <= 1'b0;
       s2_trib <= '0;
       s2_left <= '0;
       s2_data <= 1'b0;
@@ -147,29 +169,29 @@ module srs_encapsulator
       s2_read_index <= '0;
       s2_length <= '0;
       s2_slot_length <= '0;
-      s2_ready <= '0;
+      s2_ready <= 1'b0;
       bad_id <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
       s2_bad <= s1_bad;
       s2_enable <= egress_enable;
-      s2_bypass <= s1_valid && s2_valid && !s2_bad && (s1_trib == s2_trib);
+      s2_bypass <= s1_valid && !s1_bad && s2_go && (s1_trib == s2_trib);
+      s2_bypass_older <= s1_valid && !s1_bad && s3_go && (s1_trib == s3_trib);
       s2_trib <= s1_trib;
-      s2_left <= frame_left[s1_trib];
-      s2_data <= frame_data[s1_trib];
-      s2_pending <= header_pending[s1_trib];
-      s2_remainder <= remainder_count[s1_trib];
-      s2_taken <= taken_count[s1_trib];
-      s2_read_index <= read_index[s1_trib];
-      s2_length <= frame_length[s1_trib];
-      s2_slot_length <= slot_length[s1_trib];
-      s2_ready <= first_valid[s1_trib];
+      s2_left <= frame_left[s1_index];
+      s2_data <= frame_data[s1_index];
+      s2_pending <= header_pending[s1_index];
+      s2_remainder <= remainder_count[s1_index];
+      s2_taken <= taken_count[s1_index];
+      s2_read_index <= read_index[s1_index];
+      s2_length <= frame_length[s1_index];
+      s2_slot_length <= slot_length[s1_index];
+      s2_ready <= first_valid[s1_index];
       bad_id <= s1_valid && s1_bad;
     end
   end
 
-  // stage 2: stream position, one cycle with a bypass for the same tributary
-  logic s2_go;
+  // stage 2: stream position, one cycle with bypasses from the two newer results
   logic [LEFT_BITS-1:0] cur_left;
   logic cur_data;
   logic [2:0] cur_pending;
@@ -177,12 +199,12 @@ module srs_encapsulator
   logic [1:0] cur_taken;
   logic [INDEX_BITS-1:0] cur_read_index;
   logic [LENGTH_BITS-1:0] cur_length;
+  logic ready;
   logic boundary;
   logic [3:0] offset;
   logic [4:0] segment_bytes;
   logic [4:0] packet_bytes;
   logic consume;
-  logic head_slot;
   logic take;
   logic [LENGTH_BITS-1:0] head_length;
   logic [LEFT_BITS-1:0] left_next;
@@ -193,8 +215,6 @@ module srs_encapsulator
   logic [INDEX_BITS-1:0] read_index_next;
   logic [LENGTH_BITS-1:0] length_next;
 
-  assign s2_go = s2_valid && !s2_bad;
-
   always_comb begin
     if (s2_bypass) begin
       cur_left = s3_left_next;
@@ -204,6 +224,14 @@ module srs_encapsulator
       cur_taken = s3_taken_next;
       cur_read_index = s3_read_index_next;
       cur_length = s3_length_next;
+    end else if (s2_bypass_older) begin
+      cur_left = s4_left_next;
+      cur_data = s4_data_next;
+      cur_pending = s4_pending_next;
+      cur_remainder = s4_remainder_next;
+      cur_taken = s4_taken_next;
+      cur_read_index = s4_read_index_next;
+      cur_length = s4_length_next;
     end else begin
       cur_left = s2_left;
       cur_data = s2_data;
@@ -214,6 +242,10 @@ module srs_encapsulator
       cur_length = s2_length;
     end
 
+    // The first word of a take in either newer stage is gone, and its
+    // successor is at least ten cycles away.
+    ready = s2_ready && !(s2_bypass && s3_take) && !(s2_bypass_older && s4_take);
+
     // bytes of the current frame in this word
     boundary = (cur_left[LEFT_BITS-1:4] == '0);
     offset = cur_left[3:0];
@@ -222,9 +254,8 @@ module srs_encapsulator
     consume = cur_data && (packet_bytes > cur_remainder);
 
     // next frame at the boundary
-    head_slot = cur_taken[0];
-    head_length = s2_slot_length[head_slot];
-    take = s2_enable && boundary && s2_ready[head_slot];
+    head_length = s2_slot_length[cur_taken[0]];
+    take = s2_enable && boundary && ready;
 
     if (take) begin
       left_next = LEFT_BITS'(head_length) + LEFT_BITS'(offset) - LEFT_BITS'(8);
@@ -254,30 +285,6 @@ module srs_encapsulator
     end
   end
 
-  assign consume_valid = s2_go && consume;
-  assign take_valid = s2_go && take;
-  assign take_slot = head_slot;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      frame_left <= '0;
-      frame_data <= '0;
-      header_pending <= '0;
-      remainder_count <= '0;
-      taken_count <= '0;
-      read_index <= '0;
-      frame_length <= '0;
-    end else if (s2_go) begin
-      frame_left[s2_trib] <= left_next;
-      frame_data[s2_trib] <= data_next;
-      header_pending[s2_trib] <= pending_next;
-      remainder_count[s2_trib] <= remainder_next;
-      taken_count[s2_trib] <= taken_next;
-      read_index[s2_trib] <= read_index_next;
-      frame_length[s2_trib] <= length_next;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (reset) begin
       s3_valid <= 1'b0;
@@ -290,6 +297,7 @@ module srs_encapsulator
       s3_taken_next <= '0;
       s3_read_index_next <= '0;
       s3_length_next <= '0;
+      s3_read_index <= '0;
       s3_take <= 1'b0;
       s3_consume <= 1'b0;
       s3_boundary <= 1'b0;
@@ -299,8 +307,7 @@ module srs_encapsulator
       s3_remainder <= '0;
       s3_packet_bytes <= '0;
       s3_header_length <= '0;
-      s3_body_select <= '0;
-      s3_first_select <= '0;
+      s3_select <= '0;
     end else begin
       s3_valid <= s2_valid;
       s3_bad <= s2_bad;
@@ -312,6 +319,7 @@ module srs_encapsulator
       s3_taken_next <= taken_next;
       s3_read_index_next <= read_index_next;
       s3_length_next <= length_next;
+      s3_read_index <= cur_read_index;
       s3_take <= s2_go && take;
       s3_consume <= s2_go && consume;
       s3_boundary <= boundary;
@@ -320,22 +328,106 @@ module srs_encapsulator
       s3_pending <= cur_pending;
       s3_remainder <= cur_remainder;
       s3_packet_bytes <= packet_bytes;
-      s3_header_length <= take ? head_length : cur_length;
+      s3_header_length <= length_next;
       for (int trib = 0; trib < TRIBS; trib++) begin
-        for (int index = 0; index < BODY_DEPTH; index++) begin
-          s3_body_select[trib][index] <= s2_go && consume && (s2_trib == ID_BITS'(trib)) && (cur_read_index == INDEX_BITS'(index));
-        end
-        for (int slot = 0; slot < 2; slot++) begin
-          s3_first_select[trib][slot] <= s2_go && take && (s2_trib == ID_BITS'(trib)) && (head_slot == slot[0]);
+        s3_select[trib] <= s2_go && (s2_trib == ID_BITS'(trib));
+      end
+    end
+  end
+
+  // stage 3: write the stream position, decode the reads of the prefetched words
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_left <= '0;
+      frame_data <= '0;
+      header_pending <= '0;
+      remainder_count <= '0;
+      taken_count <= '0;
+      read_index <= '0;
+      frame_length <= '0;
+    end else begin
+      for (int trib = 0; trib < TRIBS; trib++) begin
+        if (s3_select[trib]) begin
+          frame_left[trib] <= s3_left_next;
+          frame_data[trib] <= s3_data_next;
+          header_pending[trib] <= s3_pending_next;
+          remainder_count[trib] <= s3_remainder_next;
+          taken_count[trib] <= s3_taken_next;
+          read_index[trib] <= s3_read_index_next;
+          frame_length[trib] <= s3_length_next;
         end
       end
     end
   end
 
-  // fetches, grants and returned words
+  logic [TRIBS-1:0][BODY_DEPTH-1:0] s4_body_select;
+  logic [TRIBS-1:0] s4_first_select;
+  logic [TRIBS-1:0] s4_consume_trib;
+  logic s4_boundary;
+  logic [3:0] s4_offset;
+  logic s4_data;
+  logic [2:0] s4_pending;
+  logic [4:0] s4_remainder;
+  logic [4:0] s4_packet_bytes;
+  logic [LENGTH_BITS-1:0] s4_header_length;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s4_valid <= 1'b0;
+      s4_bad <= 1'b0;
+      s4_trib <= '0;
+      s4_left_next <= '0;
+      s4_data_next <= 1'b0;
+      s4_pending_next <= '0;
+      s4_remainder_next <= '0;
+      s4_taken_next <= '0;
+      s4_read_index_next <= '0;
+      s4_length_next <= '0;
+      s4_take <= 1'b0;
+      s4_consume <= 1'b0;
+      s4_boundary <= 1'b0;
+      s4_offset <= '0;
+      s4_data <= 1'b0;
+      s4_pending <= '0;
+      s4_remainder <= '0;
+      s4_packet_bytes <= '0;
+      s4_header_length <= '0;
+      s4_body_select <= '0;
+      s4_first_select <= '0;
+      s4_consume_trib <= '0;
+    end else begin
+      s4_valid <= s3_valid;
+      s4_bad <= s3_bad;
+      s4_trib <= s3_trib;
+      s4_left_next <= s3_left_next;
+      s4_data_next <= s3_data_next;
+      s4_pending_next <= s3_pending_next;
+      s4_remainder_next <= s3_remainder_next;
+      s4_taken_next <= s3_taken_next;
+      s4_read_index_next <= s3_read_index_next;
+      s4_length_next <= s3_length_next;
+      s4_take <= s3_take;
+      s4_consume <= s3_consume;
+      s4_boundary <= s3_boundary;
+      s4_offset <= s3_offset;
+      s4_data <= s3_data;
+      s4_pending <= s3_pending;
+      s4_remainder <= s3_remainder;
+      s4_packet_bytes <= s3_packet_bytes;
+      s4_header_length <= s3_header_length;
+      for (int trib = 0; trib < TRIBS; trib++) begin
+        s4_first_select[trib] <= s3_take && s3_select[trib];
+        s4_consume_trib[trib] <= s3_consume && s3_select[trib];
+        for (int index = 0; index < BODY_DEPTH; index++) begin
+          s4_body_select[trib][index] <= s3_consume && s3_select[trib] && (s3_read_index == INDEX_BITS'(index));
+        end
+      end
+    end
+  end
+
+  // fetches and grants
   srs_encapsulator_fetch #(
     .BODY_DEPTH (BODY_DEPTH),
-    .TAG_DEPTH  (TAG_DEPTH),
     .INDEX_BITS (INDEX_BITS)
   ) u_fetch (
     .clk            (clk),
@@ -345,43 +437,50 @@ module srs_encapsulator
     .grant_trib     (grant_trib),
     .grant_length   (grant_length),
     .slot_taken     (taken_count),
-    .consume_valid  (consume_valid),
-    .consume_trib   (s2_trib),
+    .consume        (s4_consume_trib),
     .slot_length    (slot_length),
     .packet_fetched (packet_fetched),
     .fetch_valid    (fetch_valid),
     .fetch_client   (fetch_client),
     .fetch_trib     (fetch_trib),
-    .word_valid     (word_valid),
-    .word_client    (word_client),
-    .word_trib      (word_trib),
-    .word_data      (word_data),
-    .fill_valid     (fill_valid),
-    .fill_first     (fill_first),
-    .fill_trib      (fill_trib),
-    .fill_index     (fill_index),
-    .fill_data      (fill_data)
+    .fetch_tag      (fetch_tag)
+  );
+
+  // returned words, each written straight into the entry its tag names
+  srs_encapsulator_fill #(
+    .BODY_DEPTH (BODY_DEPTH)
+  ) u_fill (
+    .clk             (clk),
+    .reset           (reset),
+    .word_valid      (word_valid),
+    .word_client     (word_client),
+    .word_trib       (word_trib),
+    .word_tag        (word_tag),
+    .word_data       (word_data),
+    .fill_data       (fill_data),
+    .fill_first      (fill_first),
+    .fill_body       (fill_body),
+    .fill_first_lane (fill_first_lane),
+    .fill_body_lane  (fill_body_lane)
   );
 
   // prefetched words
   srs_encapsulator_store #(
-    .BODY_DEPTH (BODY_DEPTH),
-    .INDEX_BITS (INDEX_BITS)
+    .BODY_DEPTH (BODY_DEPTH)
   ) u_store (
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
-    .fill_valid   (fill_valid),
-    .fill_first   (fill_first),
-    .fill_trib    (fill_trib),
-    .fill_index   (fill_index),
     .fill_data    (fill_data),
-    .take_valid   (take_valid),
-    .take_trib    (s2_trib),
-    .take_slot    (take_slot),
+    .fill_first   (fill_first),
+    .fill_body    (fill_body),
+    .fill_first_lane (fill_first_lane),
+    .fill_body_lane  (fill_body_lane),
+    .take_valid   (s3_take),
+    .take_trib    (s3_trib),
     .first_valid  (first_valid),
-    .body_select  (s3_body_select),
-    .first_select (s3_first_select),
+    .body_select  (s4_body_select),
+    .first_select (s4_first_select),
     .body_word    (body_word),
     .body_hit     (body_hit),
     .first_word   (first_word)
@@ -402,97 +501,97 @@ module srs_encapsulator
       .write_enable  (remainder_write),
       .write_address (remainder_write_trib),
       .write_data    (remainder_write_word[46*part +: 46]),
-      .read_enable   (s2_go),
-      .read_address  (s2_trib),
+      .read_enable   (s3_go),
+      .read_address  (s3_trib),
       .read_data     (remainder_read_word[46*part +: 46])
     );
   end
 
-  // stage 3: read the prefetched words and the remainder
-  logic s4_valid;
-  logic s4_bad;
-  logic [ID_BITS-1:0] s4_trib;
-  logic s4_take;
-  logic s4_consume;
-  logic s4_boundary;
-  logic [3:0] s4_offset;
-  logic s4_data;
-  logic [2:0] s4_pending;
-  logic [4:0] s4_remainder;
-  logic [4:0] s4_packet_bytes;
-  logic [LENGTH_BITS-1:0] s4_header_length;
-  logic [WORD_BITS-1:0] s4_body_word;
-  logic [WORD_BITS-1:0] s4_first_word;
-  logic [WORD_BITS-1:0] s4_memory_word;
-  logic [2:0] s4_recent;
-
-  // later stages that hold a newer remainder of the same tributary
+  // stage 4: read the prefetched words, the remainder arrives
   logic s5_valid;
   logic s5_bad;
   logic [ID_BITS-1:0] s5_trib;
+  logic s5_take;
+  logic s5_consume;
+  logic s5_boundary;
+  logic [3:0] s5_offset;
+  logic s5_data;
+  logic [2:0] s5_pending;
+  logic [4:0] s5_remainder;
+  logic [4:0] s5_packet_bytes;
+  logic [LENGTH_BITS-1:0] s5_header_length;
+  logic [WORD_BITS-1:0] s5_body_word;
+  logic [WORD_BITS-1:0] s5_first_word;
+  logic [WORD_BITS-1:0] s5_memory_word;
+  logic [2:0] s5_recent;
+
+  // later stages that hold a newer remainder of the same tributary
   logic s6_valid;
   logic s6_bad;
   logic [ID_BITS-1:0] s6_trib;
   logic s7_valid;
   logic s7_bad;
   logic [ID_BITS-1:0] s7_trib;
+  logic s8_valid;
+  logic s8_bad;
+  logic [ID_BITS-1:0] s8_trib;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s4_valid <= 1'b0;
-      s4_bad <= 1'b0;
-      s4_trib <= '0;
-      s4_take <= 1'b0;
-      s4_consume <= 1'b0;
-      s4_boundary <= 1'b0;
-      s4_offset <= '0;
-      s4_data <= 1'b0;
-      s4_pending <= '0;
-      s4_remainder <= '0;
-      s4_packet_bytes <= '0;
-      s4_header_length <= '0;
-      s4_recent <= '0;
+      s5_valid <= 1'b0;
+      s5_bad <= 1'b0;
+      s5_trib <= '0;
+      s5_take <= 1'b0;
+      s5_consume <= 1'b0;
+      s5_boundary <= 1'b0;
+      s5_offset <= '0;
+      s5_data <= 1'b0;
+      s5_pending <= '0;
+      s5_remainder <= '0;
+      s5_packet_bytes <= '0;
+      s5_header_length <= '0;
+      s5_recent <= '0;
     end else begin
-      s4_valid <= s3_valid;
-      s4_bad <= s3_bad;
-      s4_trib <= s3_trib;
-      s4_take <= s3_take;
-      s4_consume <= s3_consume;
-      s4_boundary <= s3_boundary;
-      s4_offset <= s3_offset;
-      s4_data <= s3_data;
-      s4_pending <= s3_pending;
-      s4_remainder <= s3_remainder;
-      s4_packet_bytes <= s3_packet_bytes;
-      s4_header_length <= s3_header_length;
-      s4_recent[0] <= s4_valid && !s4_bad && (s4_trib == s3_trib);
-      s4_recent[1] <= s5_valid && !s5_bad && (s5_trib == s3_trib);
-      s4_recent[2] <= s6_valid && !s6_bad && (s6_trib == s3_trib);
+      s5_valid <= s4_valid;
+      s5_bad <= s4_bad;
+      s5_trib <= s4_trib;
+      s5_take <= s4_take;
+      s5_consume <= s4_consume;
+      s5_boundary <= s4_boundary;
+      s5_offset <= s4_offset;
+      s5_data <= s4_data;
+      s5_pending <= s4_pending;
+      s5_remainder <= s4_remainder;
+      s5_packet_bytes <= s4_packet_bytes;
+      s5_header_length <= s4_header_length;
+      s5_recent[0] <= s5_valid && !s5_bad && (s5_trib == s4_trib);
+      s5_recent[1] <= s6_valid && !s6_bad && (s6_trib == s4_trib);
+      s5_recent[2] <= s7_valid && !s7_bad && (s7_trib == s4_trib);
     end
   end
 
-  // An underrun sends zero bytes in place of the missing word.
+  // A missing body word reads as zero bytes.
   always_ff @(posedge clk) begin
-    s4_body_word <= body_hit ? body_word : '0;
-    s4_first_word <= first_word;
-    s4_memory_word <= remainder_read_word[WORD_BITS-1:0];
+    s5_body_word <= body_word;
+    s5_first_word <= first_word;
+    s5_memory_word <= remainder_read_word[WORD_BITS-1:0];
   end
 
   always_ff @(posedge clk) begin
-    if (!reset && s3_consume) begin
-      assert (body_hit) else $error("encapsulator underrun on tributary %0d", s3_trib);
+    if (!reset && s4_consume) begin
+      assert (body_hit) else $error("encapsulator underrun on tributary %0d", s4_trib);
     end
   end
 
-  // stage 4: resolve the remainder and plan the payload bytes
-  logic [WORD_BITS-1:0] s5_old_word;
-  logic [WORD_BITS-1:0] s5_body_word;
-  logic [WORD_BITS-1:0] s5_first_word;
-  logic s5_take;
-  logic s5_consume;
-  logic [WORD_BITS-1:0] s5_next_word;
+  // stage 5: resolve the remainder and plan the payload bytes
+  logic [WORD_BITS-1:0] s6_old_word;
+  logic [WORD_BITS-1:0] s6_body_word;
+  logic [WORD_BITS-1:0] s6_first_word;
+  logic s6_take;
+  logic s6_consume;
   logic [WORD_BITS-1:0] s6_next_word;
   logic [WORD_BITS-1:0] s7_next_word;
+  logic [WORD_BITS-1:0] s8_next_word;
   logic [WORD_BITS-1:0] old_word;
   logic [2:0] type_pending;
   logic [1:0] core_pending;
@@ -507,41 +606,41 @@ module srs_encapsulator
   logic [15:0][1:0] payload_type_index;
 
   always_comb begin
-    if (s4_recent[0]) begin
-      old_word = s5_next_word;
-    end else if (s4_recent[1]) begin
+    if (s5_recent[0]) begin
       old_word = s6_next_word;
-    end else if (s4_recent[2]) begin
+    end else if (s5_recent[1]) begin
       old_word = s7_next_word;
+    end else if (s5_recent[2]) begin
+      old_word = s8_next_word;
     end else begin
-      old_word = s4_memory_word;
+      old_word = s5_memory_word;
     end
   end
 
   always_comb begin
-    type_pending = (s4_data && s4_pending > 3'd4) ? 3'd4 : (s4_data ? s4_pending : 3'd0);
-    core_pending = (s4_data && s4_pending > 3'd4) ? 2'(s4_pending - 3'd4) : 2'd0;
-    if (!s4_take || s4_offset >= 4'd12) begin
+    type_pending = (s5_data && s5_pending > 3'd4) ? 3'd4 : (s5_data ? s5_pending : 3'd0);
+    core_pending = (s5_data && s5_pending > 3'd4) ? 2'(s5_pending - 3'd4) : 2'd0;
+    if (!s5_take || s5_offset >= 4'd12) begin
       type_new = 5'd0;
-    end else if (s4_offset <= 4'd8) begin
+    end else if (s5_offset <= 4'd8) begin
       type_new = 5'd4;
     end else begin
-      type_new = 5'd12 - 5'(s4_offset);
+      type_new = 5'd12 - 5'(s5_offset);
     end
-    first_bytes = (s4_take && s4_offset < 4'd8) ? 5'd8 - 5'(s4_offset) : 5'd0;
-    payload_bytes = 5'(type_pending) + s4_packet_bytes + type_new + first_bytes;
-    packet_shift = 5'd16 - s4_remainder - 5'(type_pending);
-    first_shift = 4'(5'(type_pending) + s4_packet_bytes + 5'd4);
+    first_bytes = (s5_take && s5_offset < 4'd8) ? 5'd8 - 5'(s5_offset) : 5'd0;
+    payload_bytes = 5'(type_pending) + s5_packet_bytes + type_new + first_bytes;
+    packet_shift = 5'd16 - s5_remainder - 5'(type_pending);
+    first_shift = 4'(5'(type_pending) + s5_packet_bytes + 5'd4);
     type_shift_old = 2'(type_pending);
-    type_shift_new = 2'(5'(type_pending) + s4_packet_bytes);
+    type_shift_new = 2'(5'(type_pending) + s5_packet_bytes);
     for (int index = 0; index < 16; index++) begin
       if (5'(index) < 5'(type_pending)) begin
         payload_code[index] = PAYLOAD_TYPE;
         payload_type_index[index] = 2'(index) - type_shift_old;
-      end else if (5'(index) < 5'(type_pending) + s4_packet_bytes) begin
+      end else if (5'(index) < 5'(type_pending) + s5_packet_bytes) begin
         payload_code[index] = PAYLOAD_PACKET;
         payload_type_index[index] = 2'd0;
-      end else if (5'(index) < 5'(type_pending) + s4_packet_bytes + type_new) begin
+      end else if (5'(index) < 5'(type_pending) + s5_packet_bytes + type_new) begin
         payload_code[index] = PAYLOAD_TYPE;
         payload_type_index[index] = 2'(index) - type_shift_new;
       end else begin
@@ -551,147 +650,152 @@ module srs_encapsulator
     end
   end
 
-  logic s5_boundary;
-  logic [3:0] s5_offset;
-  logic s5_data;
-  logic [1:0] s5_core_pending;
-  logic [LENGTH_BITS-1:0] s5_header_length;
-  logic [4:0] s5_payload_bytes;
-  logic [4:0] s5_packet_shift;
-  logic [3:0] s5_first_shift;
-  logic [15:0][1:0] s5_payload_code;
-  logic [15:0][1:0] s5_payload_type_index;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      s5_valid <= 1'b0;
-      s5_bad <= 1'b0;
-      s5_trib <= '0;
-      s5_take <= 1'b0;
-      s5_consume <= 1'b0;
-      s5_boundary <= 1'b0;
-      s5_offset <= '0;
-      s5_data <= 1'b0;
-      s5_core_pending <= '0;
-      s5_header_length <= '0;
-      s5_payload_bytes <= '0;
-      s5_packet_shift <= '0;
-      s5_first_shift <= '0;
-      s5_payload_code <= '0;
-      s5_payload_type_index <= '0;
-    end else begin
-      s5_valid <= s4_valid;
-      s5_bad <= s4_bad;
-      s5_trib <= s4_trib;
-      s5_take <= s4_take;
-      s5_consume <= s4_consume;
-      s5_boundary <= s4_boundary;
-      s5_offset <= s4_offset;
-      s5_data <= s4_data;
-      s5_core_pending <= core_pending;
-      s5_header_length <= s4_header_length;
-      s5_payload_bytes <= payload_bytes;
-      s5_packet_shift <= packet_shift;
-      s5_first_shift <= first_shift;
-      s5_payload_code <= payload_code;
-      s5_payload_type_index <= payload_type_index;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s5_old_word <= old_word;
-    s5_body_word <= s4_body_word;
-    s5_first_word <= s4_first_word;
-    s6_next_word <= s5_next_word;
-    s7_next_word <= s6_next_word;
-  end
-
-  // stage 5: write back the remainder and gather the payload bytes
-  logic [31:0][7:0] joined_bytes;
-  logic [15:0][7:0] first_bytes_in;
-  logic [15:0][7:0] payload;
-
-  always_comb begin
-    if (s5_take) begin
-      s5_next_word = s5_first_word;
-    end else if (s5_consume) begin
-      s5_next_word = s5_body_word;
-    end else begin
-      s5_next_word = s5_old_word;
-    end
-  end
-
-  assign remainder_write = s5_valid && !s5_bad && (s5_take || s5_consume);
-  assign remainder_write_trib = s5_trib;
-  assign remainder_write_word = {10'd0, s5_next_word};
-
-  always_comb begin
-    for (int index = 0; index < 16; index++) begin
-      joined_bytes[31-index] = s5_old_word[WORD_BITS-1-8*index -: 8];
-      joined_bytes[15-index] = s5_body_word[WORD_BITS-1-8*index -: 8];
-      first_bytes_in[15-index] = s5_first_word[WORD_BITS-1-8*index -: 8];
-    end
-    for (int index = 0; index < 16; index++) begin
-      case (s5_payload_code[index])
-        PAYLOAD_TYPE: payload[15-index] = TYPE_HEADER[31-8*s5_payload_type_index[index] -: 8];
-        PAYLOAD_PACKET: payload[15-index] = joined_bytes[5'd31 - 5'(5'(index) + s5_packet_shift)];
-        default: payload[15-index] = first_bytes_in[4'd15 - 4'(4'(index) - s5_first_shift)];
-      endcase
-    end
-  end
-
-  // stage 6 registers
-  logic [LENGTH_BITS-1:0] s6_header_length;
-  logic [4:0] s6_payload_bytes;
-  logic [15:0][7:0] s6_payload;
-  logic s6_take;
   logic s6_boundary;
   logic [3:0] s6_offset;
   logic s6_data;
   logic [1:0] s6_core_pending;
+  logic [LENGTH_BITS-1:0] s6_header_length;
+  logic [4:0] s6_payload_bytes;
+  logic [4:0] s6_packet_shift;
+  logic [3:0] s6_first_shift;
+  logic [15:0][1:0] s6_payload_code;
+  logic [15:0][1:0] s6_payload_type_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       s6_valid <= 1'b0;
       s6_bad <= 1'b0;
       s6_trib <= '0;
-      s6_header_length <= '0;
-      s6_payload_bytes <= '0;
       s6_take <= 1'b0;
+      s6_consume <= 1'b0;
       s6_boundary <= 1'b0;
       s6_offset <= '0;
       s6_data <= 1'b0;
       s6_core_pending <= '0;
+      s6_header_length <= '0;
+      s6_payload_bytes <= '0;
+      s6_packet_shift <= '0;
+      s6_first_shift <= '0;
+      s6_payload_code <= '0;
+      s6_payload_type_index <= '0;
     end else begin
       s6_valid <= s5_valid;
       s6_bad <= s5_bad;
       s6_trib <= s5_trib;
-      s6_header_length <= s5_header_length;
-      s6_payload_bytes <= s5_payload_bytes;
       s6_take <= s5_take;
+      s6_consume <= s5_consume;
       s6_boundary <= s5_boundary;
       s6_offset <= s5_offset;
       s6_data <= s5_data;
-      s6_core_pending <= s5_core_pending;
+      s6_core_pending <= core_pending;
+      s6_header_length <= s5_header_length;
+      s6_payload_bytes <= payload_bytes;
+      s6_packet_shift <= packet_shift;
+      s6_first_shift <= first_shift;
+      s6_payload_code <= payload_code;
+      s6_payload_type_index <= payload_type_index;
     end
   end
 
   always_ff @(posedge clk) begin
-    s6_payload <= payload;
+    s6_old_word <= old_word;
+    s6_body_word <= s5_body_word;
+    s6_first_word <= s5_first_word;
+    s7_next_word <= s6_next_word;
+    s8_next_word <= s7_next_word;
   end
 
-  // stage 6: scramble against a zero state, read the tributary state, plan the line bytes
+  // stage 6: write back the remainder and gather the payload bytes
+  logic [31:0][7:0] joined_bytes;
+  logic [15:0][7:0] first_bytes_in;
+  logic [15:0][7:0] payload;
+
+  always_comb begin
+    if (s6_take) begin
+      s6_next_word = s6_first_word;
+    end else if (s6_consume) begin
+      s6_next_word = s6_body_word;
+    end else begin
+      s6_next_word = s6_old_word;
+    end
+  end
+
+  assign remainder_write = s6_valid && !s6_bad && (s6_take || s6_consume);
+  assign remainder_write_trib = s6_trib;
+  assign remainder_write_word = {10'd0, s6_next_word};
+
+  always_comb begin
+    for (int index = 0; index < 16; index++) begin
+      joined_bytes[31-index] = s6_old_word[WORD_BITS-1-8*index -: 8];
+      joined_bytes[15-index] = s6_body_word[WORD_BITS-1-8*index -: 8];
+      first_bytes_in[15-index] = s6_first_word[WORD_BITS-1-8*index -: 8];
+    end
+    for (int index = 0; index < 16; index++) begin
+      case (s6_payload_code[index])
+        PAYLOAD_TYPE: payload[15-index] = TYPE_HEADER[31-8*s6_payload_type_index[index] -: 8];
+        PAYLOAD_PACKET: payload[15-index] = joined_bytes[5'd31 - 5'(5'(index) + s6_packet_shift)];
+        default: payload[15-index] = first_bytes_in[4'd15 - 4'(4'(index) - s6_first_shift)];
+      endcase
+    end
+  end
+
+  // stage 7 registers
+  logic [LENGTH_BITS-1:0] s7_header_length;
+  logic [16:0] s7_payload_select;
+  logic [15:0][7:0] s7_payload;
+  logic s7_take;
+  logic s7_boundary;
+  logic [3:0] s7_offset;
+  logic s7_data;
+  logic [1:0] s7_core_pending;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s7_valid <= 1'b0;
+      s7_bad <= 1'b0;
+      s7_trib <= '0;
+      s7_header_length <= '0;
+      s7_payload_select <= '0;
+      s7_take <= 1'b0;
+      s7_boundary <= 1'b0;
+      s7_offset <= '0;
+      s7_data <= 1'b0;
+      s7_core_pending <= '0;
+    end else begin
+      s7_valid <= s6_valid;
+      s7_bad <= s6_bad;
+      s7_trib <= s6_trib;
+      s7_header_length <= s6_header_length;
+      for (int bytes = 0; bytes <= 16; bytes++) begin
+        s7_payload_select[bytes] <= (s6_payload_bytes == 5'(bytes));
+      end
+      s7_take <= s6_take;
+      s7_boundary <= s6_boundary;
+      s7_offset <= s6_offset;
+      s7_data <= s6_data;
+      s7_core_pending <= s6_core_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s7_payload <= payload;
+  end
+
+  // stage 7: scramble against a zero state, read the tributary state, plan the line bytes
   logic [127:0] payload_sequence;
   logic [127:0] zero_state_sequence;
-  logic [STATE_BITS+255:0] zero_state_extended;
+  logic [STATE_BITS+127:0] zero_state_extended;
   logic [STATE_BITS-1:0] zero_state_next;
   logic [15:0][1:0] line_code;
   logic [15:0][1:0] line_index;
   logic [3:0] new_shift;
+  logic [ID_BITS-1:0] s7_index;
+
+  assign s7_index = s7_bad ? '0 : s7_trib;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 128; bit_index++) begin
-      payload_sequence[bit_index] = s6_payload[15 - bit_index / 8][7 - bit_index % 8];
+      payload_sequence[bit_index] = s7_payload[15 - bit_index / 8][7 - bit_index % 8];
     end
     for (int bit_index = 0; bit_index < 128; bit_index++) begin
       zero_state_sequence[bit_index] = payload_sequence[bit_index];
@@ -702,141 +806,67 @@ module srs_encapsulator
         zero_state_sequence[bit_index] = zero_state_sequence[bit_index] ^ payload_sequence[bit_index - 2 * STATE_BITS];
       end
     end
-    zero_state_extended = {128'd0, zero_state_sequence, {STATE_BITS{1'b0}}};
-    zero_state_next = zero_state_extended[8*s6_payload_bytes +: STATE_BITS];
+    zero_state_extended = {zero_state_sequence, {STATE_BITS{1'b0}}};
+    zero_state_next = '0;
+    for (int bytes = 0; bytes <= 16; bytes++) begin
+      zero_state_next = zero_state_next | ({STATE_BITS{s7_payload_select[bytes]}} & zero_state_extended[8*bytes +: STATE_BITS]);
+    end
   end
 
   always_comb begin
-    new_shift = 4'd4 + (s6_data ? 4'(s6_core_pending) : s6_offset);
+    new_shift = 4'd4 + (s7_data ? 4'(s7_core_pending) : s7_offset);
     for (int index = 0; index < 16; index++) begin
-      line_index[index] = 2'(4'(index) - s6_offset);
-      if (s6_bad) begin
+      line_index[index] = 2'(4'(index) - s7_offset);
+      if (s7_bad) begin
         line_code[index] = LINE_IDLE;
         line_index[index] = 2'(index);
-      end else if (!s6_boundary || 4'(index) < s6_offset) begin
-        if (!s6_data) begin
+      end else if (!s7_boundary || 4'(index) < s7_offset) begin
+        if (!s7_data) begin
           line_code[index] = LINE_IDLE;
-        end else if (2'(index) < s6_core_pending && index < 4) begin
+        end else if (2'(index) < s7_core_pending && index < 4) begin
           line_code[index] = LINE_CORE;
-          line_index[index] = 2'(index) - s6_core_pending;
+          line_index[index] = 2'(index) - s7_core_pending;
         end else begin
           line_code[index] = LINE_OLD;
         end
-      end else if (s6_take) begin
-        line_code[index] = (4'(index) - s6_offset < 4'd4) ? LINE_CORE : LINE_NEW;
+      end else if (s7_take) begin
+        line_code[index] = (4'(index) - s7_offset < 4'd4) ? LINE_CORE : LINE_NEW;
       end else begin
         line_code[index] = LINE_IDLE;
       end
     end
   end
 
-  logic s7_sequence_bypass;
-  logic s7_sequence_bypass_older;
-  logic [LENGTH_BITS-1:0] s7_header_length;
-  logic [4:0] s7_payload_bytes;
-  logic [127:0] s7_zero_state_sequence;
-  logic [STATE_BITS-1:0] s7_zero_state_next;
-  logic [STATE_BITS-1:0] s7_state;
-  logic [15:0][1:0] s7_line_code;
-  logic [15:0][1:0] s7_line_index;
-  logic [1:0] s7_core_pending;
-  logic [3:0] s7_new_shift;
-
-  // scrambler state, stage 7 result
-  logic s8_valid;
-  logic s8_bad;
-  logic [ID_BITS-1:0] s8_trib;
-  logic [STATE_BITS-1:0] s8_state_next;
-  logic [STATE_BITS-1:0] s9_state_next;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      s7_valid <= 1'b0;
-      s7_bad <= 1'b0;
-      s7_trib <= '0;
-      s7_sequence_bypass <= 1'b0;
-      s7_sequence_bypass_older <= 1'b0;
-      s7_header_length <= '0;
-      s7_payload_bytes <= '0;
-      s7_zero_state_next <= '0;
-      s7_state <= '0;
-      s7_line_code <= '0;
-      s7_line_index <= '0;
-      s7_core_pending <= '0;
-      s7_new_shift <= '0;
-    end else begin
-      s7_valid <= s6_valid;
-      s7_bad <= s6_bad;
-      s7_trib <= s6_trib;
-      s7_sequence_bypass <= s6_valid && s7_valid && !s7_bad && (s6_trib == s7_trib);
-      s7_sequence_bypass_older <= s6_valid && s8_valid && !s8_bad && (s6_trib == s8_trib);
-      s7_header_length <= s6_header_length;
-      s7_payload_bytes <= s6_payload_bytes;
-      s7_zero_state_next <= zero_state_next;
-      s7_state <= scrambler[s6_trib];
-      s7_line_code <= line_code;
-      s7_line_index <= line_index;
-      s7_core_pending <= s6_core_pending;
-      s7_new_shift <= new_shift;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s7_zero_state_sequence <= zero_state_sequence;
-  end
-
-  // stage 7: apply the tributary state, one cycle with a bypass
-  // The state array is written from the stage 8 register to keep its write
-  // decode out of the loop, so two newer results can be in flight.
-  logic [STATE_BITS-1:0] state_in;
-  logic [STATE_BITS-1:0] state_next;
-  logic [127:0] scrambled_sequence;
-  logic [5:0] rotation;
-  logic [15:0] pli;
-  logic [31:0] core_header;
-
-  always_comb begin
-    if (s7_sequence_bypass) begin
-      state_in = s8_state_next;
-    end else if (s7_sequence_bypass_older) begin
-      state_in = s9_state_next;
-    end else begin
-      state_in = s7_state;
-    end
-    for (int bit_index = 0; bit_index < 128; bit_index++) begin
-      scrambled_sequence[bit_index] = s7_zero_state_sequence[bit_index] ^ state_in[bit_index % STATE_BITS];
-    end
-    rotation = 6'((8 * s7_payload_bytes) % STATE_BITS);
-    for (int bit_index = 0; bit_index < STATE_BITS; bit_index++) begin
-      state_next[bit_index] = s7_zero_state_next[bit_index] ^ state_in[(32'(rotation) + bit_index) % STATE_BITS];
-    end
-    pli = 16'(s7_header_length) + 16'd4;
-    core_header = {pli, crc16_field(pli)} ^ CORE_HEADER_SCRAMBLE;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      scrambler <= '0;
-    end else if (s8_valid && !s8_bad) begin
-      scrambler[s8_trib] <= s8_state_next;
-    end
-  end
-
-  logic [127:0] s8_scrambled_sequence;
-  logic [31:0] s8_core_header;
+  logic s8_bypass;
+  logic s8_bypass_older;
+  logic [LENGTH_BITS-1:0] s8_header_length;
+  logic [16:0] s8_payload_select;
+  logic [127:0] s8_zero_state_sequence;
+  logic [STATE_BITS-1:0] s8_zero_state_next;
+  logic [STATE_BITS-1:0] s8_state;
   logic [15:0][1:0] s8_line_code;
   logic [15:0][1:0] s8_line_index;
   logic [1:0] s8_core_pending;
   logic [3:0] s8_new_shift;
 
+  // scrambler state results
+  logic s9_valid;
+  logic s9_bad;
+  logic [ID_BITS-1:0] s9_trib;
+  logic [STATE_BITS-1:0] s9_state_next;
+  logic [STATE_BITS-1:0] s10_state_next;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       s8_valid <= 1'b0;
       s8_bad <= 1'b0;
-      s9_state_next <= '0;
       s8_trib <= '0;
-      s8_state_next <= '0;
-      s8_core_header <= '0;
+      s8_bypass <= 1'b0;
+      s8_bypass_older <= 1'b0;
+      s8_header_length <= '0;
+      s8_payload_select <= '0;
+      s8_zero_state_next <= '0;
+      s8_state <= '0;
       s8_line_code <= '0;
       s8_line_index <= '0;
       s8_core_pending <= '0;
@@ -844,45 +874,151 @@ module srs_encapsulator
     end else begin
       s8_valid <= s7_valid;
       s8_bad <= s7_bad;
-      s9_state_next <= s8_state_next;
       s8_trib <= s7_trib;
-      s8_state_next <= state_next;
-      s8_core_header <= core_header;
-      s8_line_code <= s7_line_code;
-      s8_line_index <= s7_line_index;
+      s8_bypass <= s7_valid && s8_valid && !s8_bad && (s7_trib == s8_trib);
+      s8_bypass_older <= s7_valid && s9_valid && !s9_bad && (s7_trib == s9_trib);
+      s8_header_length <= s7_header_length;
+      s8_payload_select <= s7_payload_select;
+      s8_zero_state_next <= zero_state_next;
+      s8_state <= scrambler[s7_index];
+      s8_line_code <= line_code;
+      s8_line_index <= line_index;
       s8_core_pending <= s7_core_pending;
-      s8_new_shift <= s7_new_shift;
+      s8_new_shift <= new_shift;
     end
   end
 
   always_ff @(posedge clk) begin
-    s8_scrambled_sequence <= scrambled_sequence;
+    s8_zero_state_sequence <= zero_state_sequence;
   end
 
-  // stage 8: place payload, core headers and idle frames on the line
+  // stage 8: apply the tributary state, one cycle with bypasses
+  // The state array is written from the stage 9 register to keep its write
+  // decode out of the loop, so two newer results can be in flight.
+  logic [STATE_BITS-1:0] state_in;
+  logic [STATE_BITS-1:0] state_next;
+  logic [2:0][STATE_BITS-1:0] state_rotated;
+  logic [127:0] scrambled_sequence;
+  logic [15:0] pli;
+  logic [31:0] core_header;
+
+  always_comb begin
+    if (s8_bypass) begin
+      state_in = s9_state_next;
+    end else if (s8_bypass_older) begin
+      state_in = s10_state_next;
+    end else begin
+      state_in = s8_state;
+    end
+    for (int bit_index = 0; bit_index < 128; bit_index++) begin
+      scrambled_sequence[bit_index] = s8_zero_state_sequence[bit_index] ^ state_in[bit_index % STATE_BITS];
+    end
+    // The state moves by 8 bits a payload byte, one of 17 fixed rotations.
+    // Each candidate is rotated before the bypass select to shorten the loop.
+    state_rotated = '0;
+    for (int bytes = 0; bytes <= 16; bytes++) begin
+      for (int bit_index = 0; bit_index < STATE_BITS; bit_index++) begin
+        state_rotated[0][bit_index] = state_rotated[0][bit_index]
+                                    | (s8_payload_select[bytes] & s9_state_next[(8 * bytes + bit_index) % STATE_BITS]);
+        state_rotated[1][bit_index] = state_rotated[1][bit_index]
+                                    | (s8_payload_select[bytes] & s10_state_next[(8 * bytes + bit_index) % STATE_BITS]);
+        state_rotated[2][bit_index] = state_rotated[2][bit_index]
+                                    | (s8_payload_select[bytes] & s8_state[(8 * bytes + bit_index) % STATE_BITS]);
+      end
+    end
+    if (s8_bypass) begin
+      state_next = s8_zero_state_next ^ state_rotated[0];
+    end else if (s8_bypass_older) begin
+      state_next = s8_zero_state_next ^ state_rotated[1];
+    end else begin
+      state_next = s8_zero_state_next ^ state_rotated[2];
+    end
+    pli = 16'(s8_header_length) + 16'd4;
+    core_header = {pli, crc16_field(pli)} ^ CORE_HEADER_SCRAMBLE;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scrambler <= '0;
+    end else if (s9_valid && !s9_bad) begin
+      scrambler[s9_trib] <= s9_state_next;
+    end
+  end
+
+  logic [127:0] s9_scrambled_sequence;
+  logic [31:0] s9_core_header;
+  logic [15:0][1:0] s9_line_code;
+  logic [15:0][1:0] s9_line_index;
+  logic [3:0] s9_old_select;
+  logic [15:0] s9_new_select;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s9_valid <= 1'b0;
+      s9_bad <= 1'b0;
+      s9_trib <= '0;
+      s9_state_next <= '0;
+      s10_state_next <= '0;
+      s9_core_header <= '0;
+      s9_line_code <= '0;
+      s9_line_index <= '0;
+      s9_old_select <= '0;
+      s9_new_select <= '0;
+    end else begin
+      s9_valid <= s8_valid;
+      s9_bad <= s8_bad;
+      s9_trib <= s8_trib;
+      s9_state_next <= state_next;
+      s10_state_next <= s9_state_next;
+      s9_core_header <= core_header;
+      s9_line_code <= s8_line_code;
+      s9_line_index <= s8_line_index;
+      for (int shift = 0; shift < 4; shift++) begin
+        s9_old_select[shift] <= (s8_core_pending == 2'(shift));
+      end
+      for (int shift = 0; shift < 16; shift++) begin
+        s9_new_select[shift] <= (s8_new_shift == 4'(shift));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s9_scrambled_sequence <= scrambled_sequence;
+  end
+
+  // stage 9: place payload, core headers and idle frames on the line
   logic [15:0][7:0] scrambled_bytes;
+  logic [15:0][7:0] old_bytes;
+  logic [15:0][7:0] new_bytes;
   logic [15:0][7:0] line_bytes;
   logic [WORD_BITS-1:0] line_word;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 128; bit_index++) begin
-      scrambled_bytes[15 - bit_index / 8][7 - bit_index % 8] = s8_scrambled_sequence[bit_index];
+      scrambled_bytes[15 - bit_index / 8][7 - bit_index % 8] = s9_scrambled_sequence[bit_index];
     end
     for (int index = 0; index < 16; index++) begin
-      case (s8_line_code[index])
-        LINE_OLD: line_bytes[15-index] = scrambled_bytes[4'd15 - 4'(4'(index) - 4'(s8_core_pending))];
-        LINE_NEW: line_bytes[15-index] = scrambled_bytes[4'd15 - 4'(4'(index) - s8_new_shift)];
-        LINE_CORE: line_bytes[15-index] = s8_core_header[31-8*s8_line_index[index] -: 8];
-        default: line_bytes[15-index] = CORE_HEADER_SCRAMBLE[31-8*s8_line_index[index] -: 8];
+      old_bytes[15-index] = '0;
+      new_bytes[15-index] = '0;
+      for (int shift = 0; shift < 4; shift++) begin
+        old_bytes[15-index] = old_bytes[15-index] | ({8{s9_old_select[shift]}} & scrambled_bytes[4'd15 - 4'(index - shift)]);
+      end
+      for (int shift = 0; shift < 16; shift++) begin
+        new_bytes[15-index] = new_bytes[15-index] | ({8{s9_new_select[shift]}} & scrambled_bytes[4'd15 - 4'(index - shift)]);
+      end
+    end
+    for (int index = 0; index < 16; index++) begin
+      case (s9_line_code[index])
+        LINE_OLD: line_bytes[15-index] = old_bytes[15-index];
+        LINE_NEW: line_bytes[15-index] = new_bytes[15-index];
+        LINE_CORE: line_bytes[15-index] = s9_core_header[31-8*s9_line_index[index] -: 8];
+        default: line_bytes[15-index] = CORE_HEADER_SCRAMBLE[31-8*s9_line_index[index] -: 8];
       endcase
     end
     line_word = line_bytes;
   end
 
-  // stages 9 to 11: delay to the fixed latency
-  logic s9_valid;
-  logic [ID_BITS-1:0] s9_trib;
-  logic [WORD_BITS-1:0] s9_data;
+  // stages 10 and 11: delay to the fixed latency
   logic s10_valid;
   logic [ID_BITS-1:0] s10_trib;
   logic [WORD_BITS-1:0] s10_data;
@@ -892,8 +1028,6 @@ module srs_encapsulator
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s9_valid <= 1'b0;
-      s9_trib <= '0;
       s10_valid <= 1'b0;
       s10_trib <= '0;
       s11_valid <= 1'b0;
@@ -902,8 +1036,6 @@ module srs_encapsulator
       out_trib <= '0;
       out_data <= '0;
     end else begin
-      s9_valid <= s8_valid;
-      s9_trib <= s8_trib;
       s10_valid <= s9_valid;
       s10_trib <= s9_trib;
       s11_valid <= s10_valid;
@@ -915,8 +1047,7 @@ module srs_encapsulator
   end
 
   always_ff @(posedge clk) begin
-    s9_data <= line_word;
-    s10_data <= s9_data;
+    s10_data <= line_word;
     s11_data <= s10_data;
   end
 
