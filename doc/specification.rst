@@ -195,6 +195,8 @@ Each egress tributary has its own stream, scrambler state, remainder (in three 3
 
 At each frame boundary of a tributary, the first packet in its next-packet slots starts a frame if that slot is ready, and an idle frame is sent otherwise.
 A slot is ready once the first data word of its packet is held.
+Each tributary holds one first word, for its first slot, apart from a ring of three words for the frame in progress.
+A tributary fetches one packet whole (length word, first word, then the rest) before the next, and fetches a packet's first word only once the frame before it has started, so one client's packets always leave in grant order.
 A data frame is its core header (PLI = length + 4), the type header 0001 with its tHEC, and the client packet, with the payload area scrambled.
 
 The encapsulator fetches each word before it is needed and issues a fetch only when it has room for the returned word.
