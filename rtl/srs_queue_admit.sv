@@ -14,6 +14,8 @@ module srs_queue_admit
   input  logic [1:0][ID_BITS-1:0]                     line_trib,
   input  logic [1:0][2:0][ID_BITS-1:0]                line_client,
   input  logic [1:0][2:0][LENGTH_BITS-1:0]            line_value,
+  input  logic [1:0][2:0]                             line_fits,
+  input  logic [1:0][2:0][6:0]                        line_words,
   input  logic [1:0][2:0][POINTER_BITS-1:0]           line_pointer,
   input  logic [POINTER_BITS-1:0]                     line_end,
 
@@ -67,6 +69,8 @@ module srs_queue_admit
   logic [1:0][ID_BITS-1:0] group_trib;
   logic [1:0][2:0][ID_BITS-1:0] group_client;
   logic [1:0][2:0][LENGTH_BITS-1:0] group_value;
+  logic [1:0][2:0] group_fits;
+  logic [1:0][2:0][INDEX_BITS-1:0] group_words;
   logic [1:0][2:0][POINTER_BITS-1:0] group_pointer;
   logic [POINTER_BITS-1:0] group_end;
 
@@ -96,6 +100,8 @@ module srs_queue_admit
 
   always_ff @(posedge clk) begin
     group_value <= line_value;
+    group_fits <= line_fits;
+    group_words <= line_words;
     group_pointer <= line_pointer;
   end
 
@@ -108,6 +114,7 @@ module srs_queue_admit
   logic [CLIENTS-1:0][ROW_BITS-1:0] trib_span;
   logic [CLIENTS-1:0][ROW_BITS-1:0] trib_base;
   logic [CLIENTS-1:0][LENGTH_BITS-1:0] trib_length;
+  logic [CLIENTS-1:0][INDEX_BITS-1:0] trib_words;
 
   // client queues
   logic [CLIENTS-1:0] client_open;
@@ -177,6 +184,7 @@ module srs_queue_admit
   logic [1:0][ROW_BITS-1:0] final_span;
   logic [1:0][ROW_BITS-1:0] final_base;
   logic [1:0][LENGTH_BITS-1:0] final_length;
+  logic [1:0][INDEX_BITS-1:0] final_words;
   logic [1:0] stray_length;
 
   always_comb begin
@@ -206,6 +214,7 @@ module srs_queue_admit
     final_span = '0;
     final_base = '0;
     final_length = '0;
+    final_words = '0;
     stray_length = '0;
 
     for (int g = 0; g < 2; g++) begin
@@ -218,6 +227,7 @@ module srs_queue_admit
       logic [ROW_BITS-1:0] span_rows;
       logic [ROW_BITS-1:0] base_row;
       logic [LENGTH_BITS-1:0] length;
+      logic [INDEX_BITS-1:0] words;
       logic candidate_found;
       logic [1:0] candidate_lane;
       logic [ID_BITS-1:0] candidate_client;
@@ -239,6 +249,7 @@ module srs_queue_admit
         span_rows = final_span[0];
         base_row = final_base[0];
         length = final_length[0];
+        words = final_words[0];
       end else begin
         open = trib_open[trib];
         dropping = trib_drop[trib];
@@ -248,24 +259,21 @@ module srs_queue_admit
         span_rows = trib_span[trib];
         base_row = trib_base[trib];
         length = trib_length[trib];
+        words = trib_words[trib];
       end
 
       // the one length word of the group that can be accepted
       candidate_found = 1'b0;
       candidate_lane = 2'd0;
       for (int j = 2; j >= 0; j--) begin
-        logic [LENGTH_BITS-1:0] lane_length;
-        lane_length = group_value[g][j];
-        if (group_valid[g][j] && group_length[g][j] && !group_last[g][j]
-            && lane_length >= LENGTH_BITS'(MIN_PACKET_BYTES)
-            && lane_length <= LENGTH_BITS'(MAX_PACKET_BYTES)) begin
+        if (group_valid[g][j] && group_length[g][j] && !group_last[g][j] && group_fits[g][j]) begin
           candidate_found = 1'b1;
           candidate_lane = 2'(j);
         end
       end
       candidate_client = group_client[g][candidate_lane];
       candidate_length = group_value[g][candidate_lane];
-      candidate_words = packet_words(candidate_length);
+      candidate_words = group_words[g][candidate_lane];
       accept = 1'b0;
 
       // a queue stays busy while a packet is open on it or its last admission is still in flight
@@ -304,6 +312,7 @@ module srs_queue_admit
               span_rows = span[candidate_client];
               base_row = base[candidate_client];
               length = candidate_length;
+              words = candidate_words;
               next_write[lane] = 1'b1;
               next_index[lane] = '0;
               next_accept[g] = 1'b1;
@@ -320,7 +329,7 @@ module srs_queue_admit
               open = 1'b0;
             end
           end else if (open && !dropping) begin
-            if (index < packet_words(length)) begin
+            if (index < words) begin
               next_write[lane] = 1'b1;
               next_index[lane] = index;
               index = index + 7'd1;
@@ -352,6 +361,7 @@ module srs_queue_admit
       final_span[g] = span_rows;
       final_base[g] = base_row;
       final_length[g] = length;
+      final_words[g] = words;
     end
   end
 
@@ -360,12 +370,6 @@ module srs_queue_admit
     if (reset) begin
       trib_open <= '0;
       trib_drop <= '0;
-      trib_client <= '0;
-      trib_index <= '0;
-      trib_start <= '0;
-      trib_span <= '0;
-      trib_base <= '0;
-      trib_length <= '0;
       client_open <= '0;
       drop <= '0;
     end else begin
@@ -373,12 +377,6 @@ module srs_queue_admit
         if (group_valid[g] != 3'b000) begin
           trib_open[group_trib[g]] <= final_open[g];
           trib_drop[group_trib[g]] <= final_drop[g];
-          trib_client[group_trib[g]] <= final_client[g];
-          trib_index[group_trib[g]] <= final_index[g];
-          trib_start[group_trib[g]] <= final_start[g];
-          trib_span[group_trib[g]] <= final_span[g];
-          trib_base[group_trib[g]] <= final_base[g];
-          trib_length[group_trib[g]] <= final_length[g];
         end
       end
       for (int g = 0; g < 2; g++) begin
@@ -396,43 +394,46 @@ module srs_queue_admit
   end
 
   always_ff @(posedge clk) begin
+    for (int g = 0; g < 2; g++) begin
+      if (group_valid[g] != 3'b000) begin
+        trib_client[group_trib[g]] <= final_client[g];
+        trib_index[group_trib[g]] <= final_index[g];
+        trib_start[group_trib[g]] <= final_start[g];
+        trib_span[group_trib[g]] <= final_span[g];
+        trib_base[group_trib[g]] <= final_base[g];
+        trib_length[group_trib[g]] <= final_length[g];
+        trib_words[group_trib[g]] <= final_words[g];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (reset) begin
       stage_write <= '0;
-      stage_client <= '0;
-      stage_index <= '0;
-      stage_start <= '0;
-      stage_span <= '0;
-      stage_base <= '0;
       stage_accept <= '0;
-      stage_accept_client <= '0;
-      stage_accept_words <= '0;
-      stage_accept_start <= '0;
-      stage_accept_span <= '0;
       stage_commit <= '0;
-      stage_commit_lane <= '0;
-      stage_commit_client <= '0;
-      stage_commit_length <= '0;
-      stage_commit_start <= '0;
-      stage_commit_span <= '0;
     end else begin
       stage_write <= next_write;
-      stage_client <= next_client;
-      stage_index <= next_index;
-      stage_start <= next_start;
-      stage_span <= next_span;
-      stage_base <= next_base;
       stage_accept <= next_accept;
-      stage_accept_client <= next_accept_client;
-      stage_accept_words <= next_accept_words;
-      stage_accept_start <= next_accept_start;
-      stage_accept_span <= next_accept_span;
       stage_commit <= next_commit;
-      stage_commit_lane <= next_commit_lane;
-      stage_commit_client <= next_commit_client;
-      stage_commit_length <= next_commit_length;
-      stage_commit_start <= next_commit_start;
-      stage_commit_span <= next_commit_span;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_client <= next_client;
+    stage_index <= next_index;
+    stage_start <= next_start;
+    stage_span <= next_span;
+    stage_base <= next_base;
+    stage_accept_client <= next_accept_client;
+    stage_accept_words <= next_accept_words;
+    stage_accept_start <= next_accept_start;
+    stage_accept_span <= next_accept_span;
+    stage_commit_lane <= next_commit_lane;
+    stage_commit_client <= next_commit_client;
+    stage_commit_length <= next_commit_length;
+    stage_commit_start <= next_commit_start;
+    stage_commit_span <= next_commit_span;
   end
 
   always_ff @(posedge clk) begin

@@ -22,7 +22,7 @@ module srs_queue_length
 
   // grants as sampled on the line side
   input  logic                                  grant_toggle,
-  input  logic [ID_BITS-1:0]                    grant_client,
+  input  logic [CLIENTS-1:0]                    grant_select,
 
   // length word reads
   output logic                                  length_request,
@@ -67,6 +67,10 @@ module srs_queue_length
   logic [DEPTH-1:0][POINTER_BITS-1:0] fifo_pointer;
   logic [FIFO_BITS-1:0] fifo_head;
   logic [FIFO_BITS-1:0] fifo_tail;
+  logic [1:0] leaving;
+  logic [1:0][ID_BITS-1:0] leaving_client;
+  logic [1:0][LENGTH_BITS-1:0] leaving_length;
+  logic [1:0][LENGTH_BITS-1:0] leaving_end;
   logic [1:0] written;
   logic [1:0][ID_BITS-1:0] written_client;
   logic [1:0][LENGTH_BITS-1:0] written_length;
@@ -76,19 +80,19 @@ module srs_queue_length
   always_comb begin
     logic [FIFO_BITS-1:0] filled;
     filled = fifo_tail - fifo_head;
-    written = '0;
+    leaving = '0;
     for (int k = 0; k < 2; k++) begin
       logic [INDEX_BITS-1:0] index;
       logic [POINTER_BITS-1:0] distance;
       index = INDEX_BITS'(fifo_head + FIFO_BITS'(k));
       distance = buffer_head - fifo_pointer[index];
-      written_client[k] = fifo_client[index];
-      written_length[k] = fifo_length[index];
-      written_end[k] = fifo_end[index];
-      written[k] = FIFO_BITS'(k) < filled && distance != '0 && !distance[POINTER_BITS-1];
+      leaving_client[k] = fifo_client[index];
+      leaving_length[k] = fifo_length[index];
+      leaving_end[k] = fifo_end[index];
+      leaving[k] = FIFO_BITS'(k) < filled && distance != '0 && !distance[POINTER_BITS-1];
     end
-    if (!written[0] || written_client[1] == written_client[0]) begin
-      written[1] = 1'b0;
+    if (!leaving[0] || leaving_client[1] == leaving_client[0]) begin
+      leaving[1] = 1'b0;
     end
     fifo_pushed = FIFO_BITS'(commit_valid[0]) + FIFO_BITS'(commit_valid[1]);
   end
@@ -98,9 +102,24 @@ module srs_queue_length
       fifo_head <= '0;
       fifo_tail <= '0;
     end else begin
-      fifo_head <= fifo_head + FIFO_BITS'(written[0]) + FIFO_BITS'(written[1]);
+      fifo_head <= fifo_head + FIFO_BITS'(leaving[0]) + FIFO_BITS'(leaving[1]);
       fifo_tail <= fifo_tail + fifo_pushed;
     end
+  end
+
+  // completed packets reach the length queues a cycle after they leave the completion queue
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      written <= '0;
+    end else begin
+      written <= leaving;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_client <= leaving_client;
+    written_length <= leaving_length;
+    written_end <= leaving_end;
   end
 
   always_ff @(posedge clk) begin
@@ -184,7 +203,7 @@ module srs_queue_length
         push = 1'b0;
         push_value = '0;
 
-        if (pop && grant_client == ID_BITS'(c)) begin
+        if (pop && grant_select[c]) begin
           head_value = next_value;
           next_value = third_value;
           filled = filled - 2'd1;
@@ -283,8 +302,10 @@ module srs_queue_length
 
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!(pop && length_count[grant_client] == 2'd0))
-        else $error("queue: grant for client %0d with an empty length queue", grant_client);
+      for (int c = 0; c < CLIENTS; c++) begin
+        assert (!(pop && grant_select[c] && count[c] == 2'd0))
+          else $error("queue: grant for client %0d with an empty length queue", c);
+      end
       assert (FIFO_BITS'(fifo_tail - fifo_head) + fifo_pushed <= FIFO_BITS'(DEPTH))
         else $error("queue: completion queue overflow");
     end

@@ -45,7 +45,7 @@ module srs_queue_manager
   localparam int BUFFER_DEPTH = 32;
   localparam int BUFFER_ROOM = 8;
   localparam int BUFFER_POINTER_BITS = $clog2(BUFFER_DEPTH) + 4;
-  localparam int READ_DEPTH = 8;
+  localparam int READ_DEPTH = 4;
   localparam int COMMIT_DEPTH = 16;
   localparam int CHANNELS = 4;
 
@@ -56,6 +56,8 @@ module srs_queue_manager
   logic [ID_BITS-1:0] ingress_trib;
   logic [2:0][ID_BITS-1:0] ingress_client;
   logic [2:0][LENGTH_BITS-1:0] ingress_value;
+  logic [2:0] ingress_fits;
+  logic [2:0][6:0] ingress_words;
   logic [2:0][BUFFER_POINTER_BITS-1:0] ingress_pointer;
   logic [2:0] held_valid;
   logic [2:0] held_length;
@@ -63,6 +65,8 @@ module srs_queue_manager
   logic [ID_BITS-1:0] held_trib;
   logic [2:0][ID_BITS-1:0] held_client;
   logic [2:0][LENGTH_BITS-1:0] held_value;
+  logic [2:0] held_fits;
+  logic [2:0][6:0] held_words;
   logic [2:0][BUFFER_POINTER_BITS-1:0] held_pointer;
   logic [2:0][BUFFER_POINTER_BITS-1:0] buffer_pointer;
   logic [BUFFER_POINTER_BITS-1:0] buffer_tail;
@@ -85,7 +89,11 @@ module srs_queue_manager
 
   always_ff @(posedge clk_line) begin
     for (int j = 0; j < 3; j++) begin
-      ingress_value[j] <= write_data[j][LENGTH_BITS-1:0];
+      logic [LENGTH_BITS-1:0] value;
+      value = write_data[j][LENGTH_BITS-1:0];
+      ingress_value[j] <= value;
+      ingress_fits[j] <= value >= LENGTH_BITS'(MIN_PACKET_BYTES) && value <= LENGTH_BITS'(MAX_PACKET_BYTES);
+      ingress_words[j] <= value[LENGTH_BITS-1:4] + 7'(value[3:0] != 4'd0) + 7'd1;
     end
     ingress_pointer <= buffer_pointer;
   end
@@ -110,6 +118,8 @@ module srs_queue_manager
   always_ff @(posedge clk_line) begin
     if (queue_phase) begin
       held_value <= ingress_value;
+      held_fits <= ingress_fits;
+      held_words <= ingress_words;
       held_pointer <= ingress_pointer;
     end
   end
@@ -136,15 +146,17 @@ module srs_queue_manager
 
   // grants, line side
   logic grant_toggle_line;
-  logic [ID_BITS-1:0] grant_client_line;
+  logic [CLIENTS-1:0] grant_select_line;
 
   always_ff @(posedge clk_line) begin
     if (line_reset) begin
       grant_toggle_line <= 1'b0;
-      grant_client_line <= '0;
+      grant_select_line <= '0;
     end else begin
       grant_toggle_line <= grant_toggle;
-      grant_client_line <= grant_client;
+      for (int c = 0; c < CLIENTS; c++) begin
+        grant_select_line[c] <= grant_client == ID_BITS'(c);
+      end
     end
   end
 
@@ -193,6 +205,8 @@ module srs_queue_manager
     .line_trib      ({ingress_trib, held_trib}),
     .line_client    ({ingress_client, held_client}),
     .line_value     ({ingress_value, held_value}),
+    .line_fits      ({ingress_fits, held_fits}),
+    .line_words     ({ingress_words, held_words}),
     .line_pointer   ({ingress_pointer, held_pointer}),
     .line_end       (buffer_tail),
     .base           (base),
@@ -216,10 +230,8 @@ module srs_queue_manager
   // write buffer
   logic [BANKS-1:0] read_enable;
   logic [BANKS-1:0][ROW_BITS-1:0] read_row;
-  logic [BANKS-1:0] read_queued;
-  logic [CHANNELS-1:0] check_high;
-  logic [CHANNELS-1:0][ROW_BITS-1:0] check_row;
-  logic [CHANNELS-1:0] write_hazard;
+  logic [BANKS-1:0][ROW_BITS-1:0] check_row;
+  logic [BANKS-1:0] write_hazard;
   logic [BUFFER_POINTER_BITS-1:0] buffer_head;
   logic [BANKS-1:0] write_enable;
   logic [BANKS-1:0][ROW_BITS-1:0] write_row;
@@ -244,8 +256,6 @@ module srs_queue_manager
     .lane_row       (lane_row),
     .lane_end       (lane_end),
     .read_enable    (read_enable),
-    .read_queued    (read_queued),
-    .check_high     (check_high),
     .check_row      (check_row),
     .hazard         (write_hazard),
     .head           (buffer_head),
@@ -287,8 +297,6 @@ module srs_queue_manager
     .length_grant       (length_grant),
     .read_enable        (read_enable),
     .read_row           (read_row),
-    .read_queued        (read_queued),
-    .write_high         (check_high),
     .write_check_row    (check_row),
     .write_hazard       (write_hazard),
     .issue_valid        (issue_valid),
@@ -381,7 +389,7 @@ module srs_queue_manager
     .span                  (span),
     .idle                  (idle),
     .grant_toggle          (grant_toggle_line),
-    .grant_client          (grant_client_line),
+    .grant_select          (grant_select_line),
     .length_request        (length_request),
     .length_client         (length_client),
     .length_bank           (length_bank),

@@ -27,12 +27,10 @@ module srs_queue_read
   // bank reads of this cycle, to the banks
   output logic [BANKS-1:0]                      read_enable,
   output logic [BANKS-1:0][ROW_BITS-1:0]        read_row,
-  output logic [BANKS-1:0]                      read_queued,
 
   // a write waits while a read of its place waits
-  input  logic [3:0]                            write_high,
-  input  logic [3:0][ROW_BITS-1:0]              write_check_row,
-  output logic [3:0]                            write_hazard,
+  input  logic [BANKS-1:0][ROW_BITS-1:0]        write_check_row,
+  output logic [BANKS-1:0]                      write_hazard,
 
   // reads issued, one per channel
   output logic [3:0]                            issue_valid,
@@ -73,6 +71,7 @@ module srs_queue_read
   logic [CLIENTS-1:0][ROW_BITS-1:0] pointer_row;
   logic [CLIENTS-1:0][ROW_BITS-1:0] pointer_next_row;
   logic [CLIENTS-1:0][2:0] pointer_word;
+  logic [CLIENTS-1:0][2:0] pointer_bank;
 
   // addresses of the four fetches
   logic [3:0][2:0] fetch_bank;
@@ -83,25 +82,28 @@ module srs_queue_read
       logic [ROW_BITS-1:0] row;
       logic [ROW_BITS-1:0] next_row;
       logic [2:0] word;
-      logic [3:0] position;
+      logic [2:0] bank;
+      logic [2:0] earlier;
       row = '0;
       next_row = '0;
       word = '0;
+      bank = '0;
       for (int c = 0; c < CLIENTS; c++) begin
         if (fetch_client[k] == ID_BITS'(c)) begin
           row = pointer_row[c];
           next_row = pointer_next_row[c];
           word = pointer_word[c];
+          bank = pointer_bank[c];
         end
       end
-      position = {1'b0, word};
+      earlier = '0;
       for (int j = 0; j < k; j++) begin
         if (fetch_valid[j] && fetch_client[j] == fetch_client[k]) begin
-          position = position + 4'd1;
+          earlier = earlier + 3'd1;
         end
       end
-      fetch_bank[k] = position[2:0] + fetch_client[k][2:0];
-      fetch_row[k] = position[3] ? next_row : row;
+      fetch_bank[k] = bank + earlier;
+      fetch_row[k] = ({1'b0, word} + {1'b0, earlier}) >= 4'd8 ? next_row : row;
     end
   end
 
@@ -110,6 +112,7 @@ module srs_queue_read
       pointer_row <= '0;
       pointer_next_row <= '0;
       pointer_word <= '0;
+      pointer_bank <= '0;
       release_count <= '0;
     end else begin
       for (int c = 0; c < CLIENTS; c++) begin
@@ -127,8 +130,10 @@ module srs_queue_read
           pointer_row[c] <= base[c];
           pointer_next_row[c] <= (base[c] == last[c]) ? base[c] : base[c] + 8'd1;
           pointer_word[c] <= '0;
+          pointer_bank[c] <= 3'(c);
         end else begin
           pointer_word[c] <= position[2:0];
+          pointer_bank[c] <= pointer_bank[c] + count;
           if (position[3]) begin
             pointer_row[c] <= pointer_next_row[c];
             pointer_next_row[c] <= (pointer_next_row[c] == last[c]) ? base[c] : pointer_next_row[c] + 8'd1;
@@ -223,16 +228,16 @@ module srs_queue_read
     for (int b = 0; b < BANKS; b++) begin
       read_enable[b] = next_valid[b % CHANNELS] && next_high[b % CHANNELS] == (b >= CHANNELS);
       read_row[b] = next_row[b % CHANNELS];
-      read_queued[b] = from_queue[b % CHANNELS] && entry_high[b % CHANNELS][head[b % CHANNELS][INDEX_BITS-1:0]] == (b >= CHANNELS);
     end
   end
 
   always_comb begin
-    for (int q = 0; q < CHANNELS; q++) begin
-      write_hazard[q] = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      write_hazard[b] = 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
-        if (entry_valid[q][e] && entry_high[q][e] == write_high[q] && entry_row[q][e] == write_check_row[q]) begin
-          write_hazard[q] = 1'b1;
+        if (entry_valid[b % CHANNELS][e] && entry_high[b % CHANNELS][e] == (b >= CHANNELS)
+            && entry_row[b % CHANNELS][e] == write_check_row[b]) begin
+          write_hazard[b] = 1'b1;
         end
       end
     end
