@@ -338,6 +338,21 @@ if {$widest > $::env(SCAN_ENABLE_FANOUT)} {
   fault "a net of the scan_en tree drives $widest pins"
 }
 
+# shift mode: every chain and flop timed against clk_scan
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty $lib
+}
+read_sdc $::env(SHIFT_SDC)
+set report $::env(STAGE_DIR)/check_setup_shift.txt
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
+set file [open $report]
+set gaps [string trim [read $file]]
+close $file
+if {$gaps ne ""} {
+  puts $gaps
+  fault "shift mode leaves endpoints or registers untimed"
+}
+
 if {$faults} {
   puts "FLOORPLAN CHECK FAIL: $faults faults"
   exit 1

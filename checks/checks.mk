@@ -1,0 +1,79 @@
+include tools/checks.mk
+
+# the database and netlist under check, and where the results go
+CHECK_DB ?= $(SRS_BUILD)/detail_place/srs.odb
+CHECK_SPEF ?=
+CHECK_DIR ?= $(SRS_BUILD)/checks
+CHECK_NETLIST ?= $(CHECK_DIR)/srs.v
+CHECK_RTL_NETLIST ?= $(SRS_BUILD)/synth/srs.v
+CHECK_THREADS ?= 4
+
+# limits
+UTILIZATION_LIMIT_PCT = 52
+SLVT_LIMIT_PCT = 35
+SKEW_LIMIT_PS = 80
+INSERTION_LIMITS_PS = clk_line 420 clk_queue 420 clk_sched 420 clk_fabric 350 clk_scan 420
+
+export CHECK_DB CHECK_SPEF CHECK_DIR CHECK_THREADS UTILIZATION_LIMIT_PCT SLVT_LIMIT_PCT SKEW_LIMIT_PS INSERTION_LIMITS_PS
+
+CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
+MACRO_MODELS = $(wildcard tb/models/*.sv)
+
+# the skew check in shift reads the trees and crossings that the functional run wrote, so it runs second
+OWN_CHECKS = check-utilization check-slvt check-skew-func check-skew-shift check-insertion-func \
+  check-insertion-shift check-scan-shift check-reset-x
+
+.PHONY: srs-own-checks $(OWN_CHECKS)
+
+srs-own-checks:
+	@passed=0; failed=0; \
+	for step in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own checks: $$step failed"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# a layout check passes only on exit 0 with its own PASS line in the log
+define layout_check
+@mkdir -p $(CHECK_DIR)
+@CHECK_MODE=$(2) $(PNR_CMD) -log $(CHECK_DIR)/$(1)$(if $(2),_$(2)).log checks/$(1).tcl > /dev/null 2>&1; status=$$?; \
+  grep -v -E "^(read|wrote) |^\[INFO|^generated-by" $(CHECK_DIR)/$(1)$(if $(2),_$(2)).log; \
+  test $$status -eq 0 && grep -q -E "^[A-Z ]+ PASS$$" $(CHECK_DIR)/$(1)$(if $(2),_$(2)).log
+endef
+
+check-utilization:
+	$(call layout_check,utilization)
+
+check-slvt:
+	$(call layout_check,slvt_share)
+
+check-skew-func:
+	$(call layout_check,clock_skew,func)
+
+check-skew-shift:
+	$(call layout_check,clock_skew,shift)
+
+check-insertion-func:
+	$(call layout_check,insertion_delay,func)
+
+check-insertion-shift:
+	$(call layout_check,insertion_delay,shift)
+
+$(CHECK_DIR)/srs.v: $(CHECK_DB)
+	@mkdir -p $(@D)
+	CHECK_NETLIST=$@ $(PNR_CMD) -log $(CHECK_DIR)/write_netlist.log checks/write_netlist.tcl > /dev/null 2>&1 \
+	  || (tail -5 $(CHECK_DIR)/write_netlist.log; exit 1)
+
+check-scan-shift: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	@python3 checks/scan_shift.py --netlist $(CHECK_NETLIST) --work $(CHECK_DIR)/scan_shift --cells $(CELL_MODELS) \
+	  --models $(MACRO_MODELS) --testbench checks/scan_shift_tb.sv | tee $(CHECK_DIR)/scan_shift.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -q "^SCAN SHIFT PASS$$" $(CHECK_DIR)/scan_shift.log
+
+# the synthesized netlist runs too where it exists
+check-reset-x:
+	@mkdir -p $(CHECK_DIR)
+	@python3 checks/reset_x.py --rtl $(SRS_RTL) $(if $(wildcard $(CHECK_RTL_NETLIST)),--netlist $(CHECK_RTL_NETLIST)) \
+	  --work $(CHECK_DIR)/reset_x --cells $(CELL_MODELS) --models $(MACRO_MODELS) --testbench checks/reset_x_tb.sv \
+	  | tee $(CHECK_DIR)/reset_x.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -q "^RESET X PASS$$" $(CHECK_DIR)/reset_x.log
