@@ -1,11 +1,11 @@
 # line clock and its divided clocks
 create_clock -name clk_line -period 941.176 [get_ports clk_line]
 
-# The divided clocks stand on the bypass mux outputs, not on the divider flip-flops, so that their
+# the divided clocks stand on the bypass mux outputs, not on the divider flip-flops, so that their
 # latency runs through the divider's clock pin and each tree below a mux has one clock.
 create_generated_clock -name clk_queue -source [get_pins u_clock_reset/u_line_root_mux/u_cell/Y] \
   -master_clock clk_line -divide_by 2 [get_pins u_clock_reset/u_queue_bypass_mux/u_cell/Y]
-# The scheduler clock stands on its own bypass mux output in the same way.
+# the scheduler clock stands on its own bypass mux output in the same way.
 create_generated_clock -name clk_sched -source [get_pins u_clock_reset/u_line_root_mux/u_cell/Y] \
   -master_clock clk_line -divide_by 4 [get_pins u_clock_reset/u_sched_bypass_mux/u_cell/Y]
 
@@ -23,11 +23,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # functional mode
-# The root and bypass muxes select the functional clocks.
+# the root and bypass muxes select the functional clocks.
 set_case_analysis 0 [get_ports scan_mode]
-# Every scan flop takes its D input, and every clock gate follows its enable alone.
+# every scan flop takes its D input, and every clock gate follows its enable alone.
 set_case_analysis 0 [get_ports scan_en]
-# The scan clock is stopped outside shift.
+# the scan clock is stopped outside shift.
 set_case_analysis 0 [get_ports clk_scan]
 
 # drivers and loads
@@ -39,7 +39,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM views are typical only, so their cells take twice the derate of the kit's corners.
+# the SRAM views are typical only, so their cells take twice the derate of the kit's corners.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]
@@ -69,30 +69,30 @@ set_output_delay {*}$fabric_edge -max 900 $ahb_outputs
 set_output_delay {*}$fabric_edge -min 0 $ahb_outputs
 
 # resets
-# Both resets are asynchronous and reach only reset synchronizers. One line period keeps their
+# both resets are asynchronous and reach only reset synchronizers. One line period keeps their
 # assertion and release within one edge at every synchronizer flop.
 set_max_delay -ignore_clock_latency 941 -from [get_ports {rst_line_n rst_fabric_n}]
-# An asynchronous assertion has no hold relation to any clock.
+# an asynchronous assertion has no hold relation to any clock.
 set_false_path -hold -from [get_ports {rst_line_n rst_fabric_n}]
 
 # scan ports
-# The scan inputs are held low outside shift, where they carry no data.
+# the scan inputs are held low outside shift, where they carry no data.
 set_case_analysis 0 [get_ports {scan_in[*]}]
-# The scan outputs carry functional flops here. Shift mode times them against clk_scan, and here they keep
+# the scan outputs carry functional flops here. Shift mode times them against clk_scan, and here they keep
 # the shift budget of 3 ns as a plain bound, because the chains end on four different clocks.
 set_max_delay -ignore_clock_latency 3000 -to [get_ports {scan_out[*]}]
-# The scan outputs carry no data outside shift, so they have no hold requirement here.
+# the scan outputs carry no data outside shift, so they have no hold requirement here.
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
 # register bridge
-# The bridge holds address, data and read data stable from the request or acknowledge edge until the
+# the bridge holds address, data and read data stable from the request or acknowledge edge until the
 # next one, and both levels reach the other side through two-flop synchronizers, which take at least
 # one receiving period. One line period bounds every bridge path in both directions, so the held words
 # settle before the synchronized level that qualifies them can be seen.
 set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_fabric] -to [get_clocks clk_line]
-# The acknowledge and the held read data return to the fabric side under the same bound.
+# the acknowledge and the held read data return to the fabric side under the same bound.
 set_max_delay -ignore_clock_latency 941 -from [get_clocks clk_line] -to [get_clocks clk_fabric]
-# The two clocks have no phase relation, so hold between them is not defined.
+# the two clocks have no phase relation, so hold between them is not defined.
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_line]
-# The return paths have no hold relation to the fabric clock either.
+# the return paths have no hold relation to the fabric clock either.
 set_false_path -hold -from [get_clocks clk_line] -to [get_clocks clk_fabric]

@@ -1,5 +1,5 @@
 # scan clock
-# In shift the root muxes pass clk_scan to the line and fabric trees, and the bypass muxes pass the
+# in shift the root muxes pass clk_scan to the line and fabric trees, and the bypass muxes pass the
 # undivided root to the queue and scheduler trees, so this one clock reaches every flop.
 create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 
@@ -11,13 +11,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # shift mode
-# The root muxes select clk_scan and the bypass muxes select the delayed root clock.
+# the root muxes select clk_scan and the bypass muxes select the delayed root clock.
 set_case_analysis 1 [get_ports scan_mode]
-# Every scan flop takes its scan input, and every clock gate is held open.
+# every scan flop takes its scan input, and every clock gate is held open.
 set_case_analysis 1 [get_ports scan_en]
-# The functional line clock is stopped in shift.
+# the functional line clock is stopped in shift.
 set_case_analysis 0 [get_ports clk_line]
-# The fabric clock is stopped in shift.
+# the fabric clock is stopped in shift.
 set_case_analysis 0 [get_ports clk_fabric]
 
 # drivers and loads
@@ -29,7 +29,7 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# The SRAM views are typical only, so their cells take twice the derate of the kit's corners.
+# the SRAM views are typical only, so their cells take twice the derate of the kit's corners.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]

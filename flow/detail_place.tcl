@@ -7,6 +7,8 @@ buffer_ports -inputs -outputs
 foreach port {scan_en scan_mode} {
   insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $port -buffer_name ${port}_port -net_name ${port}_buffered
 }
+# the fanout bound also shapes the scan_en tree
+set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -case_ports
 repair_timing -setup -setup_margin 0
 

@@ -40,7 +40,6 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
 set core_ly [expr {[$core yMin] / double($dbu)}]
-set core_ux [expr {[$core xMax] / double($dbu)}]
 set core_uy [expr {[$core yMax] / double($dbu)}]
 
 # macros by master
@@ -107,7 +106,7 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
-# Pin a group of cells along one row from x on, beside whatever the row already holds.
+# pin a group of cells along one row from x on, beside whatever the row already holds.
 proc pin_cells {names x y} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -9,7 +9,7 @@ export FLOW_DIR = $(CURDIR)/flow
 export FUNC_SDC = $(CURDIR)/constraints/func.sdc
 export SHIFT_SDC = $(CURDIR)/constraints/shift.sdc
 
-# slow corner; the first threshold gives the flops
+# slow corner, LVT first so that it gives the flops
 ASAP7_LIBS = $(PLATFORM_DIR)/lib/NLDM
 VT_FLAVORS = LVT RVT SLVT
 export SLOW_LIBS = $(foreach vt,$(VT_FLAVORS),\
@@ -50,7 +50,8 @@ export SCAN_EXCLUDE = u_clock_reset/queue_divider* u_clock_reset/sched_divider*
 # no chain ends on the first stage of a synchronizer
 export SCAN_NO_TAIL = */stage1*
 export SCAN_COLUMN = 10.0
-export SCAN_ENABLE_FANOUT = 80
+export MAX_FANOUT = 64
+export SCAN_ENABLE_FANOUT = $(MAX_FANOUT)
 
 export SYNTH_THREADS PNR_THREADS SYNTH_EFFORT
 
@@ -62,7 +63,7 @@ $(SRS_BUILD)/synth/srs.v: $(SRS_RTL) constraints/func.sdc tools/synth.tcl
 	  $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@grep "FLOW-040" $(@D)/synth.log
 
-# Each stage reads the one before it and writes its own database; a fatal message in the log fails it too.
+# each stage reads the one before it and writes its own database, and a fatal message in its log fails it
 define srs_stage
 $(SRS_BUILD)/$(1)/srs.odb: $(2) flow/$(1).tcl flow/setup.tcl constraints/func.sdc
 	@mkdir -p $$(@D)
@@ -83,9 +84,12 @@ $(eval $(call srs_stage,detail_place,$(SRS_BUILD)/scan_stitch/srs.odb))
 srs-synth: $(SRS_BUILD)/synth/srs.v
 $(foreach stage,$(SRS_STAGES),$(eval srs-$(stage): $(SRS_BUILD)/$(stage)/srs.odb))
 srs-place: $(SRS_BUILD)/detail_place/srs.odb
-SRS_PLACED_DEF = $(SRS_BUILD)/detail_place/srs.def
+# the placed DEF for the early sign-off run comes with the database
+$(SRS_BUILD)/detail_place/srs.def: $(SRS_BUILD)/detail_place/srs.odb
+	@test -f $@
 
 srs-floorplan-check: $(SRS_BUILD)/detail_place/srs.odb
-	STAGE_IN=$< $(PNR_CMD) -log $(SRS_BUILD)/detail_place/floorplan_check.log checks/floorplan_check.tcl > /dev/null 2>&1 \
-	  || (grep -E "FAULT|FLOORPLAN|Error" $(SRS_BUILD)/detail_place/floorplan_check.log; exit 1)
-	@grep -E "^core|^chain|^scan_en|FLOORPLAN" $(SRS_BUILD)/detail_place/floorplan_check.log
+	STAGE_IN=$< STAGE_DIR=$(<D) $(PNR_CMD) -log $(<D)/floorplan_check.log checks/floorplan_check.tcl > /dev/null 2>&1 \
+	  || (grep -E "FAULT|FLOORPLAN|Error" $(<D)/floorplan_check.log; exit 1)
+	@if grep -E $(PNR_FATAL_MESSAGES) $(<D)/floorplan_check.log; then exit 1; fi
+	@grep -E "^core|^chain|^scan_en|FLOORPLAN" $(<D)/floorplan_check.log

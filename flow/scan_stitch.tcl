@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/setup.tcl
 
 set dbu [$block getDbUnitsPerMicron]
 
-# The clock of a flop is the clock mux that its clock net leads back to, through buffers and gates.
+# the clock of a flop is the clock mux that its clock net leads back to, through buffers and gates.
 proc clock_source {inst} {
   set net [[$inst findITerm CLK] getNet]
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
@@ -62,7 +62,7 @@ for {set given [dict size $flops]} {$given < $::env(SCAN_CHAINS)} {incr given} {
   dict incr chains $best
 }
 
-# Order each clock's flops up and down columns from west to east, then cut the order into its chains.
+# order each clock's flops up and down columns from west to east, then cut the order into its chains.
 set column [expr {round($::env(SCAN_COLUMN) * $dbu)}]
 proc order_key {inst} {
   upvar column column
@@ -81,7 +81,7 @@ dict for {domain insts} $flops {
   for {set piece 0} {$piece < $count} {incr piece} {
     set chain [lrange $ordered [expr {$piece * $length}] [expr {($piece + 1) * $length - 1}]]
 
-    # A chain must not end on the first stage of a synchronizer.
+    # a chain must not end on the first stage of a synchronizer.
     set last [expr {[llength $chain] - 1}]
     while {$last > 0 && [string match $::env(SCAN_NO_TAIL) [string map {\\ {}} [[lindex $chain $last] getName]]]} {
       set chain [lreplace $chain $last-1 $last [lindex $chain $last] [lindex $chain $last-1]]

@@ -4,7 +4,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 set kept 0
 set swapped 0
 
-# Plain flops become SDFH of the same drive and threshold. Scan flops have no asynchronous reset, so
+# plain flops become SDFH of the same drive and threshold. Scan flops have no asynchronous reset, so
 # the reset synchronizers stay as they are, and the dividers stay off the chains.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

@@ -63,7 +63,7 @@ proc check_stage {{supplies 1}} {
   set die [$block getDieArea]
   set grid [[ord::get_db_tech] getManufacturingGrid]
   foreach inst $macros {
-    set name [$inst getName]
+    set name [string map {\\ {}} [$inst getName]]
     if {![$inst isFixed]} {
       stage_fail "macro $name is not fixed"
     }
@@ -78,7 +78,7 @@ proc check_stage {{supplies 1}} {
       if {$other eq $inst} continue
       set box2 [$other getBBox]
       if {[$box xMin] < [$box2 xMax] && [$box2 xMin] < [$box xMax] && [$box yMin] < [$box2 yMax] && [$box2 yMin] < [$box yMax]} {
-        stage_fail "macros $name and [$other getName] overlap"
+        stage_fail "macros $name and [string map {\\ {}} [$other getName]] overlap"
       }
     }
   }

@@ -17,5 +17,9 @@ A copy of the functional constraints without ``clk_fabric`` and with a misspelt 
   [WARNING STA-0366] port 'rst_fabric_nx' not found. Near it: rst_fabric_n.
   [WARNING STA-0471] set_max_delay does nothing: one of its lists is empty.
 
+A bank moved 1 um east into its neighbour stopped the stage check::
+
+  STAGE FAIL: macros u_queue_manager/g_bank[1].u_bank/u_macro and u_queue_manager/g_bank[2].u_bank/u_macro overlap
+
 An earlier grid without M6 straps over the extractor's register files stopped the power grid stage on ``PSM-0069`` (see r01).
-The check of an illegal macro (off the grid, outside the die, overlapping) was not seen to fail.
+A macro off the manufacturing grid or outside the die was not tried.

@@ -1,4 +1,7 @@
 run,rtl,stage,wns_ps,wns_line_ps,wns_queue_ps,wns_sched_ps,wns_fabric_ps,tns_ps,hold_ps,overflow,drc,cells_synth,cells_placed,core_um,utilization_pct,flow_s,record
-r01,two units stubbed,detail_place,,,,,,0,,0.099,,87173,,523.85 x 104.76,57.2,35,r01-scan-order.rst
+r01,two units stubbed,detail_place,,,,,,0,,0.099,,87173,,523.85 x 104.76,57.2,,r01-scan-order.rst
 r02,two units stubbed,detail_place,60.7,,,,,0,14.9,0.099,,87173,95509,523.85 x 104.76,51.4,52,r01-scan-order.rst
-r03,full,detail_place,29.6,29.6,71.7,533.4,729.3,0,,0.099,,256814,283005,765.50 x 153.09,50.4,112,r03-full-rtl.rst
+r03,first full,detail_place,29.6,29.6,71.7,533.4,729.3,0,,0.099,,256814,283005,765.50 x 153.09,50.4,112,r03-full-rtl.rst
+r08,reworked queue and egress,detail_place,60.1,60.1,188.3,543.6,721.0,0,5.6,0.0995,,133530,147082,598.10 x 119.61,50.9,79,r08-placed.rst
+r09a,write buffer reworked,detail_place,45.6,45.6,113.1,539.6,712.2,0,16.8,0.099,,165537,,642.60 x 128.52,50.7,75,r09-scan-enable-tree.rst
+r09,write buffer reworked,detail_place,52.3,71.2,52.3,538.5,713.2,0,16.7,0.099,,165537,181765,642.60 x 128.52,50.8,75,r09-scan-enable-tree.rst

@@ -1,0 +1,38 @@
+r05: equivalence of the placed netlist
+======================================
+
+The placed netlist was proved equal to the RTL with ``make srs-equiv``.
+The RTL was a copy of the tree taken while the queue manager and the encapsulator were being reworked, with the two tag connections of the top removed so that it compiled.
+It was synthesized and placed by the project's own rules into a scratch build folder (218,460 cells and 49,378 registers after synthesis, three minutes from synthesis to the placed database on 4 threads).
+
+Passing run
+-----------
+
+The rule took 3 min 56 s, of which the proof took 232 s of wall time and 629 s of processor time on 4 threads, in 7.9 GB::
+
+  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+  (not paired one to one), assuming inputs held at constants: scan_en=0, scan_mode=0; the run starts from a reset,
+  no tick of any clock counted: rst_line_n=0, rst_fabric_n=0, all at once; the golden powers up in whatever state
+  serves; golden_x: dont_care (an x in the golden may be any value); control_rule: off (glitches on clocks and
+  resets are not looked for); boxes, compared at their pins alone: 14
+
+It compared 168 outputs and 1,748 pins of the 14 macros, over 49,742 register bits of the RTL and 49,638 of the netlist.
+
+A first try on the synthesized netlist, with ``golden_x: free`` and no reset, ended after 17 minutes with no answer (exit 2).
+The reference holds x where a read can pass the end of an array, and without a reset the checker found no relation between the registers.
+Both settings were changed before the run above.
+
+Spoiled netlist
+---------------
+
+A copy of the placed database was made in which one ``AND2x2`` on a data path of the delineator (``_232708_``, feeding ``exit_offset_q[50]``) became an ``OR2x2``.
+The netlist that the rule wrote from it differs from the good one in that line alone.
+The rule failed on it::
+
+  SPOILED_VERDICT
+
+Not checked
+-----------
+
+The proof does not cover scan shift, the ``scan_out`` ports, glitches on clocks and resets, or the crossings between clock domains.
+It was not run on the tree as it now stands, since the top and the reworked units did not yet compile together.
