@@ -28,13 +28,17 @@ puts $job "verilog_design1_top: 'srs'"
 puts $job "verilog_design2_top: 'srs'"
 puts $job "liberty_files: [quoted $::env(SLOW_LIBS)]"
 puts $job "mode: replace"
-puts $job "golden_x: free"
+# the reference holds x where reads can pass the end of an array, and any value may stand for it there
+puts $job "golden_x: dont_care"
 puts $job "coarse_cells: true"
 puts $job "clock: [quoted {clk_line clk_fabric clk_scan}]"
 # several clocks: no check of pulses or crossings
 puts $job "control_rule: off"
 # functional mode only
 puts $job {constants: {scan_en: 0, scan_mode: 0}}
+# held long enough to flush the scan mode synchronizer ahead of the dividers
+puts $job {reset: {rst_line_n: 0, rst_fabric_n: 0}}
+puts $job "reset_cycles: 4"
 puts $job "hints: [quoted [list $::env(EQUIV_STAGES)]]"
 puts $job "threads: $::env(EQUIV_THREADS)"
 puts $job "budget_wall_s: $::env(EQUIV_BUDGET)"
