@@ -2,6 +2,8 @@ SHELL := bash
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include tools/equiv.mk
+include checks/checks.mk
 
 SIGNOFF_CONFIG = signoff/srs.toml
 
