@@ -54,9 +54,10 @@ Calendar request and egress data
 
 A request in cycle n is answered in cycle n + 12 with ``egr_valid`` high, ``egr_trib`` equal to the requested ID, and the next 16 bytes of that tributary's GFP stream on ``egr_data``.
 Requests come in any order, and one tributary can be requested in back-to-back cycles.
-``egr_valid`` is low in every cycle that answers no request.
+``egr_valid`` is low, and ``egr_data`` is zero, in every cycle that answers no request.
 While the line domain is in reset, requests are not answered.
-With the egress disabled (CONTROL bit 1 clear) or an ID at or above ``CLIENTS``, the answer holds idle frames, and the second case is counted in BAD_IDS.
+An ID at or above ``CLIENTS`` is answered with four idle frames and counted in BAD_IDS, and the stream of no tributary changes.
+When the egress is disabled (CONTROL bit 1 clear), a frame in progress is finished, no new packet is started, and idle frames follow.
 
 AHB-Lite
 --------
@@ -65,6 +66,7 @@ Only 32-bit transfers (``ahb_hsize`` = 2) to a word-aligned address are accepted
 Other sizes and unmapped addresses end with a two-cycle ERROR response and change nothing.
 Each access to a register is made in the line domain through the register bridge, so it takes several wait states.
 While the line domain is in reset, a register access ends with an ERROR response and changes nothing.
+The fabric side learns of the reset through a synchronizer, so an access that starts within three fabric cycles of the reset's assertion or release can see either state: it is done and answered OKAY, or it is not done and answered ERROR.
 A fabric reset abandons the access in flight, leaves the core registers as they are, and holds new accesses in wait states until the line half of the bridge has finished the abandoned one.
 
 Registers
@@ -72,7 +74,9 @@ Registers
 
 Offsets are byte addresses.
 RW registers read back what was written, RO registers ignore writes, and RC registers are counters that saturate at FFFF and clear when read.
+A write to an RO or RC register is answered OKAY and changes nothing.
 Reserved bits read 0.
+Entries of client or tributary numbers at or above ``CLIENTS``, and offsets between the listed registers, answer ERROR.
 
 ============== ============== ====== ============ =================================================================
 offset         name           access reset        fields
