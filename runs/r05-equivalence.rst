@@ -27,9 +27,15 @@ Spoiled netlist
 
 A copy of the placed database was made in which one ``AND2x2`` on a data path of the delineator (``_232708_``, feeding ``exit_offset_q[50]``) became an ``OR2x2``.
 The netlist that the rule wrote from it differs from the good one in that line alone.
-The rule failed on it::
+The rule failed on it, but with no answer rather than a difference, when the wall budget of that run ran out (2,400 s, and 3,687 s of processor time)::
 
-  SPOILED_VERDICT
+  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
+  srs-equiv: eqcheck exit 2
+  make: *** [tools/equiv.mk:15: srs-equiv] Error 2
+
+The inner stages of synthesis did not lead the search to an answer on this netlist, and no point of difference was named.
+A fault is therefore reported as a failed rule, and its place has to be found by other means.
+The budget is now 1,200 s, about five times the passing run, so that a spoiled netlist costs less time in the landing checks.
 
 Not checked
 -----------

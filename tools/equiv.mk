@@ -1,6 +1,6 @@
 EQCHECK ?= eqcheck
 EQUIV_THREADS ?= 4
-EQUIV_BUDGET ?= 2400
+EQUIV_BUDGET ?= 1200
 
 SRS_MACROS = fakeram_256x128 fakeregfile_32x46
 
