@@ -1,0 +1,1577 @@
+`timescale 1ns/1ps
+
+module srs_tb;
+  import srs_pkg::*;
+  import srs_model::*;
+
+  // clocks, resets and test pins
+  logic clk_line;
+  logic clk_fabric;
+  logic clk_scan;
+  logic rst_line_n;
+  logic rst_fabric_n;
+  logic scan_mode;
+  logic scan_en;
+  logic [7:0] scan_in;
+  logic [7:0] scan_out;
+
+  // line side
+  logic ing_valid;
+  logic [4:0] ing_trib;
+  logic [127:0] ing_data;
+  logic egr_req_valid;
+  logic [4:0] egr_req_trib;
+  logic egr_valid;
+  logic [4:0] egr_trib;
+  logic [127:0] egr_data;
+
+  // AHB-Lite
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [2:0] ahb_hburst;
+  logic [3:0] ahb_hprot;
+  logic [31:0] ahb_hwdata;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+
+  assign ahb_hready = ahb_hreadyout;
+
+  srs dut (
+    .clk_line(clk_line),
+    .clk_fabric(clk_fabric),
+    .clk_scan(clk_scan),
+    .rst_line_n(rst_line_n),
+    .rst_fabric_n(rst_fabric_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ing_valid(ing_valid),
+    .ing_trib(ing_trib),
+    .ing_data(ing_data),
+    .egr_req_valid(egr_req_valid),
+    .egr_req_trib(egr_req_trib),
+    .egr_valid(egr_valid),
+    .egr_trib(egr_trib),
+    .egr_data(egr_data),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata)
+  );
+
+  // register map
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h004;
+  localparam logic [11:0] ADDRESS_BAD_IDS = 12'h008;
+  localparam logic [11:0] ADDRESS_SIZE = 12'h00C;
+  localparam logic [11:0] ADDRESS_WEIGHT = 12'h100;
+  localparam logic [11:0] ADDRESS_REGION = 12'h200;
+  localparam logic [11:0] ADDRESS_INGRESS_MAP = 12'h300;
+  localparam logic [11:0] ADDRESS_EGRESS_MAP = 12'h380;
+  localparam logic [11:0] ADDRESS_CHEC_ERRORS = 12'h400;
+  localparam logic [11:0] ADDRESS_THEC_ERRORS = 12'h480;
+  localparam logic [11:0] ADDRESS_DROPS = 12'h500;
+  localparam logic [11:0] ADDRESS_SYNC_STATE = 12'h580;
+
+  localparam int RESPONSE_OKAY = 0;
+  localparam int RESPONSE_ERROR = 1;
+  localparam int RESPONSE_ABANDONED = 2;
+
+  localparam int PATTERN_OFF = 0;
+  localparam int PATTERN_SEQUENCE = 1;
+  localparam int PATTERN_RANDOM = 2;
+
+  localparam int REQUEST_NONE = 0;
+  localparam int REQUEST_REQUIRED = 1;
+  localparam int REQUEST_OPTIONAL = 2;
+  localparam int REQUEST_FORBIDDEN = 3;
+
+  // the block may take some line cycles after rst_line_n rises to leave reset
+  localparam int RELEASE_CYCLES = 40;
+
+  // settings
+  string test;
+  int seed;
+  real period_ns;
+  real fabric_offset_ns;
+  srs_reference model;
+  bit bench_ready = 1'b0;
+  longint cycle = 0;
+  event line_tick;
+  event fabric_tick;
+
+  // traffic patterns
+  int ingress_mode;
+  int ingress_sequence[$];
+  int ingress_position;
+  int ingress_list[$];
+  int ingress_percent;
+  int ingress_burst_max;
+  int ingress_burst_left;
+  int ingress_burst_trib;
+  int ingress_budget[CLIENTS];
+  int calendar_mode;
+  int calendar_sequence[$];
+  int calendar_position;
+  int calendar_list[$];
+  int calendar_percent;
+  int calendar_burst_max;
+  int calendar_burst_left;
+  int calendar_burst_trib;
+  bit release_word_pending;
+
+  // request history for the fixed latency
+  int history_kind[16];
+  int history_trib[16];
+  longint history_cycle[16];
+  bit answer_checking;
+  bit line_in_reset;
+  longint line_assert_cycle;
+  longint line_release_cycle;
+  longint answers;
+  bit fabric_checking;
+  bit scan_clock_run = 1'b0;
+
+  // counters read so far, since the last line reset
+  int chec_read[CLIENTS];
+  int thec_read[CLIENTS];
+  int drops_read[CLIENTS];
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  // clocks
+
+  initial begin
+    real edge_ns;
+    clk_line = 1'b0;
+    wait (bench_ready);
+    edge_ns = $realtime;
+    forever begin
+      edge_ns = edge_ns + period_ns / 2.0;
+      #(edge_ns - $realtime);
+      clk_line = ~clk_line;
+    end
+  end
+
+  initial begin
+    clk_fabric = 1'b0;
+    wait (bench_ready);
+    #(fabric_offset_ns);
+    forever begin
+      #1.0;
+      clk_fabric = ~clk_fabric;
+    end
+  end
+
+  initial begin
+    clk_scan = 1'b0;
+    forever begin
+      wait (scan_clock_run);
+      #5.0;
+      clk_scan = ~clk_scan;
+    end
+  end
+
+  // line side: check the answers, then drive the next word and request
+
+  always @(negedge clk_line) begin
+    if (bench_ready) begin
+      cycle++;
+      model.cycle = cycle;
+      model.time_ns = $realtime;
+      check_answer();
+      drive_ingress();
+      drive_request();
+      -> line_tick;
+    end
+  end
+
+  always @(negedge clk_fabric) begin
+    if (bench_ready) begin
+      if (fabric_checking && ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))) begin
+        fail("ahb_hreadyout or ahb_hresp is unknown");
+      end
+      -> fabric_tick;
+    end
+  end
+
+  task automatic check_answer();
+    int slot;
+    int kind;
+    slot = int'((cycle - EGRESS_LATENCY) % 16);
+    kind = history_kind[slot];
+    if (kind != REQUEST_NONE && line_assert_cycle >= history_cycle[slot]) begin
+      kind = cycle >= line_assert_cycle + 2 ? REQUEST_FORBIDDEN : REQUEST_OPTIONAL;
+    end
+    if (!answer_checking) begin
+      return;
+    end
+    if ($isunknown(egr_valid)) begin
+      fail("egr_valid is unknown");
+      return;
+    end
+    if (line_in_reset && cycle >= line_assert_cycle + 2 && egr_valid) begin
+      fail("egr_valid is high while the line domain is in reset");
+      return;
+    end
+    if (!egr_valid) begin
+      if (kind == REQUEST_REQUIRED) begin
+        fail($sformatf("request for tributary %0d in line cycle %0d was not answered %0d cycles later%s", history_trib[slot], history_cycle[slot],
+          EGRESS_LATENCY, late_answer_hint()));
+      end
+      return;
+    end
+    if (kind == REQUEST_NONE || kind == REQUEST_FORBIDDEN) begin
+      fail($sformatf("egr_valid is high (tributary %0d) with no request %0d cycles earlier%s", egr_trib, EGRESS_LATENCY, early_answer_hint()));
+      return;
+    end
+    if ($isunknown(egr_trib) || $isunknown(egr_data)) begin
+      fail("egr_trib or egr_data is unknown in an answer");
+      return;
+    end
+    if (egr_trib != history_trib[slot]) begin
+      fail($sformatf("answer names tributary %0d, the request %0d cycles earlier named %0d", egr_trib, EGRESS_LATENCY, history_trib[slot]));
+      return;
+    end
+    answers++;
+    if (egr_trib >= CLIENTS) begin
+      if (egr_data != {4{CORE_HEADER_SCRAMBLE}}) begin
+        fail($sformatf("answer for tributary %0d, at or above CLIENTS, is %032h, expected idle frames", egr_trib, egr_data));
+      end
+    end else if (history_cycle[slot] > line_assert_cycle) begin
+      model.egress_word(egr_trib, egr_data);
+    end
+  endtask
+
+  function automatic string late_answer_hint();
+    int slot;
+    slot = int'((cycle - EGRESS_LATENCY + 1) % 16);
+    if (history_kind[slot] == REQUEST_NONE) begin
+      return " (the answer may come one cycle early)";
+    end
+    return "";
+  endfunction
+
+  function automatic string early_answer_hint();
+    int slot;
+    slot = int'((cycle - EGRESS_LATENCY - 1) % 16);
+    if (history_kind[slot] != REQUEST_NONE && history_trib[slot] == egr_trib) begin
+      return " (it matches the request one cycle earlier, so the latency looks like 13)";
+    end
+    slot = int'((cycle - EGRESS_LATENCY + 1) % 16);
+    if (history_kind[slot] != REQUEST_NONE && history_trib[slot] == egr_trib) begin
+      return " (it matches the request one cycle later, so the latency looks like 11)";
+    end
+    return "";
+  endfunction
+
+  function automatic bit word_accepted(int t);
+    return rst_line_n && !line_in_reset && cycle > line_release_cycle + RELEASE_CYCLES && model.ingress_enable && t < CLIENTS;
+  endfunction
+
+  function automatic bit trib_allowed(int t);
+    return t >= CLIENTS || t >= 0 && ingress_budget[t] != 0;
+  endfunction
+
+  function automatic int pick_ingress();
+    int t;
+    int tries;
+    case (ingress_mode)
+      PATTERN_SEQUENCE: begin
+        t = ingress_sequence[ingress_position % ingress_sequence.size()];
+        ingress_position++;
+        return trib_allowed(t) ? t : -1;
+      end
+      PATTERN_RANDOM: begin
+        if (model.random.below(100) >= ingress_percent) begin
+          return -1;
+        end
+        if (ingress_burst_left > 0 && trib_allowed(ingress_burst_trib)) begin
+          ingress_burst_left--;
+          return ingress_burst_trib;
+        end
+        for (tries = 0; tries < 8; tries++) begin
+          t = ingress_list[model.random.below(ingress_list.size())];
+          if (trib_allowed(t)) begin
+            ingress_burst_trib = t;
+            ingress_burst_left = model.random.below(ingress_burst_max);
+            return t;
+          end
+        end
+        return -1;
+      end
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic drive_ingress();
+    int t;
+    logic [127:0] word;
+    ing_valid <= 1'b0;
+    if (release_word_pending) begin
+
+      // a word in the first cycle after the line reset ends, on a tributary that carries nothing else
+      release_word_pending = 0;
+      ing_valid <= 1'b1;
+      ing_trib <= 5'(CLIENTS - 1);
+      ing_data <= '0;
+      return;
+    end
+    t = pick_ingress();
+    if (t < 0) begin
+      return;
+    end
+    if (t >= CLIENTS) begin
+      ing_valid <= 1'b1;
+      ing_trib <= 5'(t);
+      ing_data <= {4{model.random.next()}};
+      return;
+    end
+    if (ingress_budget[t] > 0) begin
+      ingress_budget[t]--;
+    end
+    word = model.send_word(t, word_accepted(t));
+    ing_valid <= 1'b1;
+    ing_trib <= 5'(t);
+    ing_data <= word;
+  endtask
+
+  function automatic int pick_request();
+    int t;
+    case (calendar_mode)
+      PATTERN_SEQUENCE: begin
+        t = calendar_sequence[calendar_position % calendar_sequence.size()];
+        calendar_position++;
+        return t;
+      end
+      PATTERN_RANDOM: begin
+        if (model.random.below(100) >= calendar_percent) begin
+          return -1;
+        end
+        if (calendar_burst_left > 0) begin
+          calendar_burst_left--;
+          return calendar_burst_trib;
+        end
+        t = calendar_list[model.random.below(calendar_list.size())];
+        calendar_burst_trib = t;
+        calendar_burst_left = model.random.below(calendar_burst_max);
+        return t;
+      end
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic drive_request();
+    int t;
+    int slot;
+    slot = int'(cycle % 16);
+    t = pick_request();
+    history_cycle[slot] = cycle;
+    if (t < 0) begin
+      history_kind[slot] = REQUEST_NONE;
+      egr_req_valid <= 1'b0;
+      return;
+    end
+    history_trib[slot] = t;
+    if (!rst_line_n || line_in_reset) begin
+      history_kind[slot] = REQUEST_FORBIDDEN;
+    end else if (cycle <= line_release_cycle + RELEASE_CYCLES) begin
+      history_kind[slot] = REQUEST_OPTIONAL;
+    end else begin
+      history_kind[slot] = REQUEST_REQUIRED;
+    end
+    egr_req_valid <= 1'b1;
+    egr_req_trib <= 5'(t);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(line_tick);
+  endtask
+
+  task automatic wait_fabric(int count);
+    repeat (count) @(fabric_tick);
+  endtask
+
+  // traffic set-up
+
+  task automatic set_ingress_round_robin(int first, int last);
+    ingress_sequence.delete();
+    for (int t = first; t <= last; t++) begin
+      ingress_sequence.push_back(t);
+    end
+    ingress_position = 0;
+    ingress_mode = PATTERN_SEQUENCE;
+  endtask
+
+  task automatic set_calendar_round_robin(int first, int last);
+    calendar_sequence.delete();
+    for (int t = first; t <= last; t++) begin
+      calendar_sequence.push_back(t);
+    end
+    calendar_position = 0;
+    calendar_mode = PATTERN_SEQUENCE;
+  endtask
+
+  task automatic set_ingress_random(int first, int last, int percent, int burst);
+    ingress_list.delete();
+    for (int t = first; t <= last; t++) begin
+      ingress_list.push_back(t);
+    end
+    ingress_percent = percent;
+    ingress_burst_max = burst;
+    ingress_burst_left = 0;
+    ingress_mode = PATTERN_RANDOM;
+  endtask
+
+  task automatic set_calendar_random(int first, int last, int percent, int burst);
+    calendar_list.delete();
+    for (int t = first; t <= last; t++) begin
+      calendar_list.push_back(t);
+    end
+    calendar_percent = percent;
+    calendar_burst_max = burst;
+    calendar_burst_left = 0;
+    calendar_mode = PATTERN_RANDOM;
+  endtask
+
+  function automatic void push_frame(int t, int kind, int length, bit bad_chec, bit bad_thec, bit bad_type);
+    frame_request_t request;
+    request.kind = kind;
+    request.length = length;
+    request.bad_chec = bad_chec;
+    request.bad_thec = bad_thec;
+    request.bad_type = bad_type;
+    model.script[t].push_back(request);
+  endfunction
+
+  // start each stream with a word of idle frames so that the first data frame is delivered
+  function automatic void start_stream(int t, int length_min, int length_max, int idle_max, bit pace);
+    for (int i = 0; i < 4; i++) begin
+      push_frame(t, FRAME_IDLE, 0, 0, 0, 0);
+    end
+    model.generate_data[t] = 1;
+    model.length_min[t] = length_min;
+    model.length_max[t] = length_max;
+    model.idle_min[t] = 0;
+    model.idle_max[t] = idle_max;
+    model.pace[t] = pace;
+  endfunction
+
+  // AHB-Lite master, one transfer at a time
+
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data, input logic [2:0] size, input bit immediate,
+                              output logic [31:0] read_data, output int response);
+    int waits;
+    bit previous_error;
+    read_data = '0;
+    if (!immediate) begin
+      @(fabric_tick);
+    end
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = size;
+    waits = 0;
+    while (ahb_hreadyout !== 1'b1) begin
+      @(fabric_tick);
+      waits++;
+      if (waits > 4000 || !rst_fabric_n) begin
+        if (rst_fabric_n) begin
+          fail($sformatf("AHB address phase to %03h is never taken", address));
+        end
+        ahb_hsel = 1'b0;
+        ahb_htrans = 2'b00;
+        response = RESPONSE_ABANDONED;
+        return;
+      end
+    end
+    @(fabric_tick);
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwdata = write ? data : 32'(model.random.next());
+    previous_error = 0;
+    waits = 0;
+    while (1) begin
+      if (!rst_fabric_n) begin
+        response = RESPONSE_ABANDONED;
+        return;
+      end
+      if (ahb_hreadyout === 1'b1) begin
+        break;
+      end
+      previous_error = ahb_hresp;
+      @(fabric_tick);
+      waits++;
+      if (waits > 4000) begin
+        fail($sformatf("AHB access to %03h never completes", address));
+        response = RESPONSE_ABANDONED;
+        return;
+      end
+    end
+    if (ahb_hresp === 1'b1) begin
+      if (!previous_error) begin
+        fail($sformatf("AHB ERROR response to %03h is not two cycles long", address));
+      end
+      response = RESPONSE_ERROR;
+    end else begin
+      if (previous_error) begin
+        fail($sformatf("AHB access to %03h ends OKAY after a cycle with ahb_hresp high", address));
+      end
+      response = RESPONSE_OKAY;
+      read_data = ahb_hrdata;
+      if (!write && $isunknown(ahb_hrdata)) begin
+        fail($sformatf("AHB read of %03h returns unknown bits", address));
+      end
+    end
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] value);
+    int response;
+    ahb_transfer(0, address, '0, 3'd2, 0, value, response);
+    if (response != RESPONSE_OKAY) begin
+      fail($sformatf("read of %03h ends with response %0d", address, response));
+    end
+    note_counter(address, value);
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
+    int response;
+    logic [31:0] unused;
+    ahb_transfer(1, address, value, 3'd2, 0, unused, response);
+    if (response != RESPONSE_OKAY) begin
+      fail($sformatf("write of %08h to %03h ends with response %0d", value, address, response));
+      return;
+    end
+    shadow_write(address, value);
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s (%03h) reads %08h, expected %08h", name, address, value, expected));
+    end
+  endtask
+
+  task automatic reg_expect_error(input bit write, input logic [11:0] address, input logic [2:0] size, input string what);
+    int response;
+    logic [31:0] unused;
+    ahb_transfer(write, address, 32'h0, size, 0, unused, response);
+    if (response != RESPONSE_ERROR) begin
+      fail($sformatf("%s: %s of %03h with size %0d ends with response %0d, expected ERROR", what, write ? "write" : "read", address, size, response));
+    end
+  endtask
+
+  function automatic void note_counter(logic [11:0] address, logic [31:0] value);
+    int index;
+    index = int'(address[6:2]);
+    if (address >= ADDRESS_CHEC_ERRORS && address < ADDRESS_CHEC_ERRORS + 12'h80) begin
+      chec_read[index] += int'(value[15:0]);
+    end else if (address >= ADDRESS_THEC_ERRORS && address < ADDRESS_THEC_ERRORS + 12'h80) begin
+      thec_read[index] += int'(value[15:0]);
+    end else if (address >= ADDRESS_DROPS && address < ADDRESS_DROPS + 12'h80) begin
+      drops_read[index] += int'(value[15:0]);
+    end
+  endfunction
+
+  function automatic void shadow_write(logic [11:0] address, logic [31:0] value);
+    int index;
+    index = int'(address[6:2]);
+    if (address == ADDRESS_CONTROL) begin
+      model.ingress_enable = value[0];
+      model.egress_enable = value[1];
+    end else if (address >= ADDRESS_WEIGHT && address < ADDRESS_WEIGHT + 12'h80) begin
+      model.weight[index] = int'(value[7:0]);
+    end else if (address >= ADDRESS_REGION && address < ADDRESS_REGION + 12'h80) begin
+      model.region_base[index] = int'(value[7:0]);
+      model.region_last[index] = int'(value[15:8]);
+    end else if (address >= ADDRESS_INGRESS_MAP && address < ADDRESS_INGRESS_MAP + 12'h80) begin
+      if (!model.ingress_changing[index]) begin
+        model.ingress_client[index] = int'(value[4:0]);
+        model.ingress_active[index] = value[8];
+      end
+    end else if (address >= ADDRESS_EGRESS_MAP && address < ADDRESS_EGRESS_MAP + 12'h80) begin
+      model.egress_trib[index] = int'(value[4:0]);
+      if (!model.reorder_tolerant[index]) begin
+        model.egress_allowed[index] = 32'h1 << value[4:0];
+      end
+    end
+  endfunction
+
+  function automatic void clear_counter_reads();
+    for (int t = 0; t < CLIENTS; t++) begin
+      chec_read[t] = 0;
+      thec_read[t] = 0;
+      drops_read[t] = 0;
+    end
+  endfunction
+
+  // resets
+
+  task automatic assert_line_reset();
+    @(line_tick);
+    rst_line_n = 1'b0;
+    line_in_reset = 1;
+    line_assert_cycle = cycle;
+    model.line_reset();
+    clear_counter_reads();
+  endtask
+
+  task automatic release_line_reset();
+    rst_line_n = 1'b1;
+    line_in_reset = 0;
+    line_release_cycle = cycle;
+  endtask
+
+  task automatic start_bench();
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941176;
+    end
+    model = new(longint'(seed));
+    void'($value$plusargs("errors=%d", model.print_limit));
+    fabric_offset_ns = 0.137 + 0.001 * model.random.below(700);
+    cycle = 0;
+    answers = 0;
+    bench_ready = 0;
+    answer_checking = 0;
+    fabric_checking = 0;
+    scan_clock_run = 0;
+    line_in_reset = 1;
+    line_assert_cycle = -1;
+    line_release_cycle = 0;
+    release_word_pending = 0;
+    ingress_mode = PATTERN_OFF;
+    calendar_mode = PATTERN_OFF;
+    ingress_position = 0;
+    calendar_position = 0;
+    ingress_burst_left = 0;
+    calendar_burst_left = 0;
+    ingress_burst_trib = 0;
+    calendar_burst_trib = 0;
+    ingress_percent = 100;
+    calendar_percent = 100;
+    ingress_burst_max = 1;
+    calendar_burst_max = 1;
+    for (int t = 0; t < CLIENTS; t++) begin
+      ingress_budget[t] = -1;
+    end
+    for (int i = 0; i < 16; i++) begin
+      history_kind[i] = REQUEST_NONE;
+      history_trib[i] = 0;
+      history_cycle[i] = 0;
+    end
+    clear_counter_reads();
+    rst_line_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ing_valid = 1'b0;
+    ing_trib = '0;
+    ing_data = '0;
+    egr_req_valid = 1'b0;
+    egr_req_trib = '0;
+    ahb_hsel = 1'b0;
+    ahb_haddr = '0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = 3'd2;
+    ahb_hburst = 3'd0;
+    ahb_hprot = 4'b0011;
+    ahb_hwdata = '0;
+    $display("test %s, seed %0d, line period %0.6f ns, CLIENTS %0d", test, seed, period_ns, CLIENTS);
+    bench_ready = 1;
+
+    // both resets from the start, judged once they have acted
+    wait_cycles(6);
+    answer_checking = 1;
+    wait_cycles(14);
+    fabric_checking = 1;
+    rst_fabric_n = 1'b1;
+    release_line_reset();
+    wait_cycles(RELEASE_CYCLES + 24);
+  endtask
+
+  // end of traffic: send what was generated, drain the egress and compare the counters
+
+  task automatic finish_traffic(int idle_limit);
+    longint start;
+    bit busy;
+    for (int t = 0; t < CLIENTS; t++) begin
+      model.generate_data[t] = 0;
+      model.length_list[t].delete();
+    end
+    start = cycle;
+    busy = ingress_mode != PATTERN_OFF;
+    while (busy && cycle - start < 40000) begin
+      wait_cycles(16);
+      busy = 0;
+      for (int t = 0; t < CLIENTS; t++) begin
+        if (ingress_budget[t] != 0 && model.data_pending(t)) begin
+          busy = 1;
+        end
+      end
+    end
+    wait_cycles(4 * CLIENTS);
+    ingress_mode = PATTERN_OFF;
+    start = cycle;
+    while (model.undelivered_total() > 0 && cycle - model.last_delivery_cycle < idle_limit) begin
+      wait_cycles(8);
+    end
+    wait_cycles(64);
+    $display("traffic ends at line cycle %0d: %0d packets queued, %0d answers, drain took %0d cycles", cycle, model.packets_enqueued, answers, cycle - start);
+  endtask
+
+  task automatic check_counters(bit check_sync);
+    logic [31:0] value;
+    for (int t = 0; t < CLIENTS; t++) begin
+      reg_read(ADDRESS_CHEC_ERRORS + 12'(4 * t), value);
+      if (chec_read[t] != model.chec_errors[t]) begin
+        fail($sformatf("CHEC_ERRORS %0d totals %0d, expected %0d", t, chec_read[t], model.chec_errors[t]));
+      end
+      reg_read(ADDRESS_THEC_ERRORS + 12'(4 * t), value);
+      if (thec_read[t] < model.thec_errors[t] || thec_read[t] > model.thec_errors[t] + model.thec_uncertain[t]) begin
+        fail($sformatf("THEC_ERRORS %0d totals %0d, expected %0d to %0d", t, thec_read[t], model.thec_errors[t],
+          model.thec_errors[t] + model.thec_uncertain[t]));
+      end
+      reg_read(ADDRESS_DROPS + 12'(4 * t), value);
+      if (check_sync) begin
+        reg_expect(ADDRESS_SYNC_STATE + 12'(4 * t), 32'(model.rx_state[t]), $sformatf("SYNC_STATE %0d", t));
+      end
+    end
+    model.check_drops(drops_read);
+  endtask
+
+  task automatic check_sync_states();
+    for (int t = 0; t < CLIENTS; t++) begin
+      reg_expect(ADDRESS_SYNC_STATE + 12'(4 * t), 32'(model.rx_state[t]), $sformatf("SYNC_STATE %0d", t));
+    end
+  endtask
+
+  // runs
+
+  task automatic test_workload();
+    real gigabits;
+    real window_ns;
+    longint window_start;
+    longint idle_frames;
+    for (int t = 0; t < CLIENTS; t++) begin
+      start_stream(t, 64, 64, 0, 0);
+    end
+    set_ingress_round_robin(0, CLIENTS - 1);
+    set_calendar_round_robin(0, CLIENTS - 1);
+    wait_cycles(3000);
+
+    model.window_open = 1;
+    model.window_words = 0;
+    model.window_idle_bytes = 0;
+    window_start = cycle;
+    $display("FIGURE window_start_ns %0.1f", $realtime);
+    wait_cycles(4000);
+    model.window_open = 0;
+    $display("FIGURE window_end_ns %0.1f", $realtime);
+    window_ns = real'(cycle - window_start) * period_ns;
+    gigabits = real'(model.window_words * 16 - model.window_idle_bytes) * 8.0 / window_ns;
+    idle_frames = 0;
+    for (int t = 0; t < CLIENTS; t++) begin
+      idle_frames += model.window_idle_frames[t];
+    end
+    $display("window of %0d line cycles: %0d words answered, %0d idle frames", cycle - window_start, model.window_words, idle_frames);
+    $display("FIGURE egress_gbps %0.3f", gigabits);
+    if (gigabits < 136.0) begin
+      fail($sformatf("egress rate %0.3f Gb/s is below 136.0", gigabits));
+    end
+
+    finish_traffic(1000);
+    check_counters(1);
+    $display("FIGURE cycles %0d", cycle);
+  endtask
+
+  task automatic test_delineation();
+    int special_first;
+    special_first = 12;
+    for (int t = 0; t < special_first; t++) begin
+      start_stream(t, 64, 110, 3, 1);
+    end
+
+    // hunt from garbage, then frames
+    push_frame(special_first, FRAME_GARBAGE, 41, 0, 0, 0);
+    model.generate_data[special_first] = 1;
+    model.length_min[special_first] = 64;
+    model.length_max[special_first] = 100;
+    model.idle_max[special_first] = 2;
+    model.pace[special_first] = 1;
+
+    // left in presync: a header found in hunt whose successor never arrives
+    push_frame(special_first + 1, FRAME_GARBAGE, 23, 0, 0, 0);
+    push_frame(special_first + 1, FRAME_DATA, 1000, 0, 0, 0);
+    ingress_budget[special_first + 1] = 4;
+
+    // presync back to hunt on a bad header where the first one pointed
+    push_frame(special_first + 2, FRAME_GARBAGE, 30, 0, 0, 0);
+    push_frame(special_first + 2, FRAME_DATA, 64, 0, 0, 0);
+    push_frame(special_first + 2, FRAME_DATA, 64, 1, 0, 0);
+    push_frame(special_first + 2, FRAME_GARBAGE, 40, 0, 0, 0);
+    ingress_budget[special_first + 2] = 13;
+
+    // garbage only
+    push_frame(special_first + 3, FRAME_GARBAGE, 200, 0, 0, 0);
+    ingress_budget[special_first + 3] = 12;
+
+    set_ingress_random(0, special_first + 3, 90, 6);
+    set_calendar_round_robin(0, special_first);
+
+    for (int round = 0; round < 8; round++) begin
+      wait_cycles(700);
+      push_frame(3, FRAME_DATA, 64 + round, 1, 0, 0);
+      push_frame(4, FRAME_DATA, 70 + round, 0, 1, 0);
+      push_frame(5, FRAME_DATA, 80 + round, 0, 0, 1);
+      push_frame(6, FRAME_IDLE, 0, 0, 0, 0);
+      push_frame(6, FRAME_DATA, 64, round[0], 0, 0);
+      if (round == 3) begin
+
+        // states held while no word arrives
+        ingress_mode = PATTERN_OFF;
+        wait_cycles(60);
+        check_sync_states();
+        ingress_mode = PATTERN_RANDOM;
+      end
+    end
+
+    finish_traffic(1000);
+    check_counters(1);
+    for (int i = 0; i < 16; i++) begin
+      if (model.offset_hits[i] == 0) begin
+        fail($sformatf("no header was accepted at byte offset %0d", i - 3));
+      end
+    end
+  endtask
+
+  task automatic test_lengths();
+    int rows[8];
+    int base;
+    int limit;
+    rows = '{13, 13, 2, 1, 4, 8, 10, 12};
+
+    // regions change only with the queue empty and no active tributary mapped to it
+    base = 0;
+    for (int c = 0; c < 8; c++) begin
+      reg_write(ADDRESS_INGRESS_MAP + 12'(4 * c), 32'(c));
+      reg_write(ADDRESS_REGION + 12'(4 * c), {16'h0, 8'(base + rows[c] - 1), 8'(base)});
+      base += rows[c];
+    end
+    for (int c = 0; c < 8; c++) begin
+      reg_write(ADDRESS_INGRESS_MAP + 12'(4 * c), 32'h100 | 32'(c));
+      reg_expect(ADDRESS_REGION + 12'(4 * c), {16'h0, 8'(model.region_last[c]), 8'(model.region_base[c])}, "REGION");
+    end
+
+    for (int c = 0; c < 8; c++) begin
+      limit = model.packet_limit(c);
+      $display("client %0d: %0d rows, packets up to %0d bytes", c, rows[c], limit);
+      start_stream(c, 64, limit, 1, 1);
+      model.length_list[c] = '{64, 65, 79, 80, 81, limit, 63, limit + 1, 0, 1};
+      for (int i = 0; i < 3; i++) begin
+        model.length_list[c].push_back(model.random.range(64, limit));
+      end
+      model.length_list[c].push_back(limit - 1);
+      model.length_list[c].push_back(limit);
+      if (rows[c] >= 13) begin
+        model.length_list[c].push_back(1536);
+        model.length_list[c].push_back(1600);
+        model.length_list[c].push_back(2100);
+      end
+      model.length_list[c].push_back(64);
+    end
+
+    // the long regions get more of both directions
+    ingress_sequence = '{0, 1, 2, 0, 1, 3, 0, 1, 4, 0, 1, 5, 6, 7, 6, 7};
+    ingress_position = 0;
+    ingress_mode = PATTERN_SEQUENCE;
+    calendar_sequence = ingress_sequence;
+    calendar_position = 0;
+    calendar_mode = PATTERN_SEQUENCE;
+
+    // the length lists run out first
+    while (1) begin
+      bit left;
+      wait_cycles(100);
+      left = 0;
+      for (int c = 0; c < 8; c++) begin
+        if (model.length_list[c].size() > 0) begin
+          left = 1;
+        end
+      end
+      if (!left || cycle > 30000) begin
+        break;
+      end
+    end
+    finish_traffic(3000);
+    check_counters(0);
+  endtask
+
+  task automatic test_drops();
+    int slow;
+    slow = 7;
+    for (int t = 0; t < CLIENTS; t++) begin
+      start_stream(t, 64, 64, 0, 0);
+    end
+    model.drops_possible[slow] = 1;
+
+    // the slow tributary is asked for once in eight rounds
+    calendar_sequence.delete();
+    for (int round = 0; round < 8; round++) begin
+      for (int t = 0; t < CLIENTS; t++) begin
+        calendar_sequence.push_back(t == slow && round != 0 ? -1 : t);
+      end
+    end
+    calendar_position = 0;
+    calendar_mode = PATTERN_SEQUENCE;
+    set_ingress_round_robin(0, CLIENTS - 1);
+    wait_cycles(5000);
+
+    for (int t = 0; t < CLIENTS; t++) begin
+      model.generate_data[t] = 0;
+    end
+    calendar_sequence.delete();
+    for (int t = 0; t < CLIENTS; t++) begin
+      calendar_sequence.push_back(t);
+      calendar_sequence.push_back(slow);
+    end
+    finish_traffic(1500);
+    check_counters(1);
+    if (drops_read[slow] == 0) begin
+      fail($sformatf("client %0d behind the slow tributary dropped nothing", slow));
+    end
+    $display("client %0d: %0d delivered, %0d dropped", slow, model.delivered_packets[slow], drops_read[slow]);
+  endtask
+
+  task automatic test_single();
+    start_stream(0, 64, 64, 0, 0);
+    ingress_sequence = '{0, 0, 0, -1};
+    ingress_position = 0;
+    ingress_mode = PATTERN_SEQUENCE;
+    calendar_sequence.delete();
+    for (int t = 1; t < CLIENTS; t++) begin
+      calendar_sequence.push_back(0);
+      calendar_sequence.push_back(0);
+      calendar_sequence.push_back(0);
+      calendar_sequence.push_back(t);
+    end
+    calendar_position = 0;
+    calendar_mode = PATTERN_SEQUENCE;
+    wait_cycles(1500);
+    model.window_open = 1;
+    wait_cycles(3000);
+    model.window_open = 0;
+    $display("tributary 0: %0d idle frames and %0d packets in the window", model.window_idle_frames[0], model.window_packets[0]);
+    if (model.window_idle_frames[0] != 0) begin
+      fail($sformatf("tributary 0 sent %0d idle frames in steady state", model.window_idle_frames[0]));
+    end
+    finish_traffic(1000);
+    check_counters(0);
+  endtask
+
+  task automatic test_wfq();
+    int clients[5];
+    int weights[5];
+    int share_weight;
+    int returning;
+    int idle_client;
+    int first;
+    int count;
+    int total;
+    real limit;
+    real cost_i;
+    real cost_j;
+    real deviation;
+    clients = '{1, 2, 3, 4, 6};
+    weights = '{1, 2, 4, 8, 4};
+    returning = 6;
+    idle_client = 5;
+
+    for (int i = 0; i < 5; i++) begin
+      reg_write(ADDRESS_WEIGHT + 12'(4 * clients[i]), 32'(weights[i]));
+      reg_write(ADDRESS_EGRESS_MAP + 12'(4 * clients[i]), 32'h0);
+    end
+    reg_write(ADDRESS_WEIGHT + 12'(4 * idle_client), 32'h0);
+    reg_write(ADDRESS_EGRESS_MAP + 12'(4 * idle_client), 32'h0);
+    for (int c = 1; c <= 6; c++) begin
+      start_stream(c, 64, 64, 0, 0);
+      model.drops_possible[c] = 1;
+    end
+    model.no_drain[idle_client] = 1;
+
+    // tributary 0 every third cycle, so that every client stays backlogged
+    calendar_sequence.delete();
+    for (int t = 7; t < CLIENTS; t++) begin
+      calendar_sequence.push_back(0);
+      calendar_sequence.push_back(t);
+      calendar_sequence.push_back(t);
+    end
+    calendar_position = 0;
+    calendar_mode = PATTERN_SEQUENCE;
+    set_ingress_round_robin(1, 6);
+    wait_cycles(1500);
+
+    model.window_open = 1;
+    wait_cycles(4000);
+    model.window_open = 0;
+
+    // normalized service of two backlogged clients differs by at most one packet of each under self-clocked fair queueing,
+    // and two more because output is measured behind the two next-packet slots
+    for (int i = 0; i < 5; i++) begin
+      $display("client %0d weight %0d: %0d packets, %0d bytes in the window", clients[i], weights[i], model.window_packets[clients[i]],
+        model.window_packet_bytes[clients[i]]);
+    end
+    for (int i = 0; i < 5; i++) begin
+      for (int j = i + 1; j < 5; j++) begin
+        cost_i = real'(4096 / weights[i]);
+        cost_j = real'(4096 / weights[j]);
+        deviation = real'(model.window_packet_bytes[clients[i]]) * cost_i - real'(model.window_packet_bytes[clients[j]]) * cost_j;
+        limit = 3.0 * 64.0 * (cost_i + cost_j);
+        if (deviation > limit || deviation < -limit) begin
+          fail($sformatf("clients %0d and %0d: normalized service differs by %0.0f, limit %0.0f", clients[i], clients[j], deviation, limit));
+        end
+      end
+    end
+    if (model.delivered_packets[idle_client] != 0) begin
+      fail($sformatf("client %0d with weight 0 sent %0d packets", idle_client, model.delivered_packets[idle_client]));
+    end
+
+    // the returning client idles until its queue is empty, then competes again
+    set_ingress_round_robin(1, 5);
+    wait_cycles(2500);
+    model.log_client.delete();
+    model.logging = 1;
+    set_ingress_round_robin(1, 6);
+    wait_cycles(2000);
+    model.logging = 0;
+    first = -1;
+    for (int k = 0; k < model.log_client.size(); k++) begin
+      if (model.log_client[k] == returning) begin
+        first = k;
+        break;
+      end
+    end
+    share_weight = 0;
+    for (int i = 0; i < 5; i++) begin
+      share_weight += weights[i];
+    end
+    if (first < 0) begin
+      fail($sformatf("client %0d sent nothing after it returned", returning));
+    end else begin
+      count = 0;
+      total = 0;
+      for (int k = first; k < model.log_client.size() && total < 60; k++) begin
+        if (model.log_trib[k] == 0) begin
+          total++;
+          if (model.log_client[k] == returning) begin
+            count++;
+          end
+        end
+      end
+      limit = real'(total) * 4.0 / real'(share_weight) + 4.0;
+      $display("client %0d after its return: %0d of the next %0d packets, limit %0.1f", returning, count, total, limit);
+      if (real'(count) > limit) begin
+        fail($sformatf("client %0d took %0d of %0d packets after it returned, limit %0.1f", returning, count, total, limit));
+      end
+    end
+
+    calendar_sequence = '{0};
+    calendar_position = 0;
+    finish_traffic(1500);
+    check_counters(0);
+    if (drops_read[idle_client] == 0) begin
+      fail($sformatf("client %0d with weight 0 dropped nothing", idle_client));
+    end
+  endtask
+
+  // the window opens before the write, since a type header sent earlier can be checked after it
+  task automatic change_ingress_map(int t, int client, bit active);
+    model.begin_ingress_change(t, client, active);
+    wait_cycles(48);
+    reg_write(ADDRESS_INGRESS_MAP + 12'(4 * t), (active ? 32'h100 : 32'h0) | 32'(client));
+  endtask
+
+  task automatic swap_ingress_maps(int first, int second);
+    int first_client;
+    first_client = model.ingress_client[first];
+    model.begin_ingress_change(first, model.ingress_client[second], 1);
+    model.begin_ingress_change(second, first_client, 1);
+    wait_cycles(48);
+    reg_write(ADDRESS_INGRESS_MAP + 12'(4 * first), 32'h100 | 32'(model.ingress_client[first]));
+    reg_write(ADDRESS_INGRESS_MAP + 12'(4 * second), 32'h100 | 32'(model.ingress_client[second]));
+    wait_cycles(400);
+    model.end_ingress_change(first);
+    model.end_ingress_change(second);
+  endtask
+
+  task automatic change_egress_map(int c, int trib);
+    model.begin_egress_change(c, trib);
+    reg_write(ADDRESS_EGRESS_MAP + 12'(4 * c), 32'(trib));
+  endtask
+
+  task automatic test_remap();
+    for (int t = 0; t < 8; t++) begin
+      start_stream(t, 64, 128, 3, 1);
+    end
+    set_ingress_random(0, 7, 50, 3);
+    set_calendar_round_robin(0, 15);
+    wait_cycles(1000);
+
+    change_egress_map(2, 9);
+    wait_cycles(800);
+    change_egress_map(3, 4);
+    wait_cycles(800);
+
+    // a swap maps two tributaries to one client between the two writes
+    swap_ingress_maps(5, 6);
+    wait_cycles(800);
+
+    change_ingress_map(7, 7, 0);
+    wait_cycles(400);
+    model.end_ingress_change(7);
+    wait_cycles(400);
+    change_ingress_map(7, 7, 1);
+    wait_cycles(400);
+    model.end_ingress_change(7);
+
+    change_egress_map(2, 2);
+    change_egress_map(3, 3);
+    swap_ingress_maps(5, 6);
+    wait_cycles(800);
+
+    finish_traffic(1500);
+    check_counters(0);
+  endtask
+
+  task automatic test_calendar();
+    int busy;
+    for (int i = 0; i < 16; i++) begin
+      model.shared_lengths.push_back(model.random.range(64, 200));
+    end
+    model.use_shared_lengths = 1;
+    for (int t = 0; t < CLIENTS; t++) begin
+      start_stream(t, 64, 200, 0, 1);
+    end
+
+    // aligned queues, every tributary in the same order
+    set_ingress_round_robin(0, CLIENTS - 1);
+    set_calendar_round_robin(0, CLIENTS - 1);
+    wait_cycles(2000);
+
+    // one tributary back to back once its queue is full
+    busy = 5;
+    calendar_sequence.delete();
+    for (int t = 0; t < CLIENTS; t++) begin
+      if (t != busy) begin
+        calendar_sequence.push_back(t);
+      end
+    end
+    calendar_position = 0;
+    wait_cycles(1200);
+    calendar_sequence = '{busy};
+    calendar_position = 0;
+    wait_cycles(250);
+
+    // random orders and bursts
+    model.use_shared_lengths = 0;
+    set_ingress_random(0, CLIENTS - 1, 95, 6);
+    set_calendar_random(0, CLIENTS - 1, 90, 8);
+    wait_cycles(2500);
+
+    set_calendar_round_robin(0, CLIENTS - 1);
+    finish_traffic(1000);
+    check_counters(1);
+  endtask
+
+  task automatic test_ahb();
+    logic [31:0] value;
+    logic [31:0] saved;
+    int response;
+    int picks[8];
+    picks = '{0, 1, 2, 7, 8, 15, 16, CLIENTS - 1};
+
+    // reset values
+    reg_expect(ADDRESS_ID, 32'h5352_5331, "ID");
+    reg_expect(ADDRESS_CONTROL, 32'h3, "CONTROL");
+    reg_expect(ADDRESS_BAD_IDS, 32'h0, "BAD_IDS");
+    reg_expect(ADDRESS_SIZE, 32'(CLIENTS), "SIZE");
+    for (int c = 0; c < CLIENTS; c++) begin
+      reg_expect(ADDRESS_WEIGHT + 12'(4 * c), 32'h1, $sformatf("WEIGHT %0d", c));
+      reg_expect(ADDRESS_REGION + 12'(4 * c), {16'h0, 8'(256 / CLIENTS * (c + 1) - 1), 8'(256 / CLIENTS * c)}, $sformatf("REGION %0d", c));
+      reg_expect(ADDRESS_INGRESS_MAP + 12'(4 * c), 32'h100 + 32'(c), $sformatf("INGRESS_MAP %0d", c));
+      reg_expect(ADDRESS_EGRESS_MAP + 12'(4 * c), 32'(c), $sformatf("EGRESS_MAP %0d", c));
+      reg_expect(ADDRESS_CHEC_ERRORS + 12'(4 * c), 32'h0, $sformatf("CHEC_ERRORS %0d", c));
+      reg_expect(ADDRESS_THEC_ERRORS + 12'(4 * c), 32'h0, $sformatf("THEC_ERRORS %0d", c));
+      reg_expect(ADDRESS_DROPS + 12'(4 * c), 32'h0, $sformatf("DROPS %0d", c));
+      reg_expect(ADDRESS_SYNC_STATE + 12'(4 * c), 32'h0, $sformatf("SYNC_STATE %0d", c));
+    end
+
+    // read and write, reserved bits read 0
+    reg_write(ADDRESS_CONTROL, 32'hFFFF_FFFC);
+    reg_expect(ADDRESS_CONTROL, 32'h0, "CONTROL");
+    reg_write(ADDRESS_CONTROL, 32'hA5A5_A5A5);
+    reg_expect(ADDRESS_CONTROL, 32'h1, "CONTROL");
+    reg_write(ADDRESS_CONTROL, 32'h0000_0002);
+    reg_expect(ADDRESS_CONTROL, 32'h2, "CONTROL");
+    reg_write(ADDRESS_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(ADDRESS_CONTROL, 32'h3, "CONTROL");
+    foreach (picks[i]) begin
+      int c;
+      c = picks[i];
+      value = model.random.next();
+      reg_write(ADDRESS_WEIGHT + 12'(4 * c), value);
+      reg_expect(ADDRESS_WEIGHT + 12'(4 * c), {24'h0, value[7:0]}, $sformatf("WEIGHT %0d", c));
+      reg_write(ADDRESS_WEIGHT + 12'(4 * c), 32'h1);
+      value = model.random.next();
+      reg_write(ADDRESS_EGRESS_MAP + 12'(4 * c), value);
+      reg_expect(ADDRESS_EGRESS_MAP + 12'(4 * c), {27'h0, value[4:0]}, $sformatf("EGRESS_MAP %0d", c));
+      reg_write(ADDRESS_EGRESS_MAP + 12'(4 * c), 32'(c));
+
+      // a region is written only with no active tributary mapped to its client
+      value = model.random.next();
+      reg_write(ADDRESS_INGRESS_MAP + 12'(4 * c), value & ~32'h100);
+      reg_expect(ADDRESS_INGRESS_MAP + 12'(4 * c), {27'h0, value[4:0]}, $sformatf("INGRESS_MAP %0d", c));
+      reg_write(ADDRESS_INGRESS_MAP + 12'(4 * c), 32'(c));
+      saved = {16'h0, 8'(model.region_last[c]), 8'(model.region_base[c])};
+      value = model.random.next();
+      reg_write(ADDRESS_REGION + 12'(4 * c), value);
+      reg_expect(ADDRESS_REGION + 12'(4 * c), {16'h0, value[15:0]}, $sformatf("REGION %0d", c));
+      reg_write(ADDRESS_REGION + 12'(4 * c), saved);
+      reg_write(ADDRESS_INGRESS_MAP + 12'(4 * c), 32'h1FF & (32'h100 | value));
+      reg_expect(ADDRESS_INGRESS_MAP + 12'(4 * c), 32'h100 | {27'h0, value[4:0]}, $sformatf("INGRESS_MAP %0d", c));
+      reg_write(ADDRESS_INGRESS_MAP + 12'(4 * c), 32'h100 | 32'(c));
+    end
+
+    // read-only registers ignore writes
+    reg_write(ADDRESS_ID, 32'h0);
+    reg_expect(ADDRESS_ID, 32'h5352_5331, "ID");
+    reg_write(ADDRESS_SIZE, 32'hFFFF_FFFF);
+    reg_expect(ADDRESS_SIZE, 32'(CLIENTS), "SIZE");
+    reg_write(ADDRESS_SYNC_STATE + 12'h4, 32'h2);
+    reg_expect(ADDRESS_SYNC_STATE + 12'h4, 32'h0, "SYNC_STATE 1");
+
+    // bad sizes, misaligned and unmapped addresses
+    reg_expect_error(1, ADDRESS_CONTROL, 3'd0, "byte size");
+    reg_expect_error(1, ADDRESS_CONTROL + 12'h2, 3'd1, "halfword size");
+    reg_expect_error(0, ADDRESS_CONTROL, 3'd1, "halfword size");
+    reg_expect_error(0, ADDRESS_ID, 3'd3, "doubleword size");
+    reg_expect_error(1, ADDRESS_CONTROL + 12'h1, 3'd2, "misaligned");
+    reg_expect_error(0, ADDRESS_CONTROL + 12'h2, 3'd2, "misaligned");
+    reg_expect_error(0, 12'h010, 3'd2, "unmapped");
+    reg_expect_error(1, 12'h0FC, 3'd2, "unmapped");
+    reg_expect_error(0, 12'h180, 3'd2, "unmapped");
+    reg_expect_error(1, 12'h280, 3'd2, "unmapped");
+    reg_expect_error(0, 12'h2FC, 3'd2, "unmapped");
+    reg_expect_error(1, 12'h600, 3'd2, "unmapped");
+    reg_expect_error(0, 12'hFFC, 3'd2, "unmapped");
+    reg_expect(ADDRESS_CONTROL, 32'h3, "CONTROL after refused writes");
+    reg_expect(ADDRESS_WEIGHT, 32'h1, "WEIGHT 0 after refused writes");
+    reg_expect(ADDRESS_WEIGHT + 12'(4 * (CLIENTS - 1)), 32'h1, "last WEIGHT after refused writes");
+    reg_expect(ADDRESS_REGION, {16'h0, 8'(256 / CLIENTS - 1), 8'h0}, "REGION 0 after refused writes");
+    reg_expect(ADDRESS_INGRESS_MAP, 32'h100, "INGRESS_MAP 0 after refused writes");
+
+    // counters that clear when read: a bad size read leaves them
+    for (int i = 0; i < 4; i++) begin
+      push_frame(3, FRAME_IDLE, 0, 0, 0, 0);
+    end
+    push_frame(3, FRAME_DATA, 64, 0, 0, 0);
+    push_frame(3, FRAME_DATA, 64, 0, 1, 0);
+    push_frame(3, FRAME_DATA, 63, 0, 0, 0);
+    push_frame(3, FRAME_DATA, 64, 0, 0, 0);
+    push_frame(3, FRAME_DATA, 64, 1, 0, 0);
+    for (int i = 0; i < 12; i++) begin
+      push_frame(3, FRAME_IDLE, 0, 0, 0, 0);
+    end
+    ingress_budget[3] = 30;
+    set_ingress_round_robin(3, 3);
+    set_calendar_round_robin(0, CLIENTS - 1);
+    wait_cycles(400);
+    ingress_mode = PATTERN_OFF;
+    reg_expect_error(0, ADDRESS_DROPS + 12'hC, 3'd1, "halfword read of DROPS 3");
+    reg_expect(ADDRESS_CHEC_ERRORS + 12'hC, 32'(model.chec_errors[3]), "CHEC_ERRORS 3");
+    reg_expect(ADDRESS_CHEC_ERRORS + 12'hC, 32'h0, "CHEC_ERRORS 3 after a read");
+    reg_read(ADDRESS_THEC_ERRORS + 12'hC, value);
+    if (value < 32'(model.thec_errors[3]) || value > 32'(model.thec_errors[3] + model.thec_uncertain[3])) begin
+      fail($sformatf("THEC_ERRORS 3 reads %0d, expected %0d to %0d", value, model.thec_errors[3], model.thec_errors[3] + model.thec_uncertain[3]));
+    end
+    reg_expect(ADDRESS_THEC_ERRORS + 12'hC, 32'h0, "THEC_ERRORS 3 after a read");
+    reg_expect(ADDRESS_DROPS + 12'hC, 32'(model.predicted_drops[3]), "DROPS 3");
+    reg_expect(ADDRESS_DROPS + 12'hC, 32'h0, "DROPS 3 after a read");
+    reg_expect(ADDRESS_SYNC_STATE + 12'hC, 32'(model.rx_state[3]), "SYNC_STATE 3");
+
+    // egress disabled: packets wait in their queue and the stream carries idle frames
+    reg_write(ADDRESS_CONTROL, 32'h1);
+    ingress_budget[4] = -1;
+    start_stream(4, 64, 100, 0, 1);
+    set_ingress_round_robin(4, 4);
+    set_calendar_round_robin(0, 7);
+    wait_cycles(600);
+    model.generate_data[4] = 0;
+    wait_cycles(200);
+    ingress_mode = PATTERN_OFF;
+    if (model.data_frames[4] != 0) begin
+      fail($sformatf("tributary 4 sent %0d data frames with the egress disabled", model.data_frames[4]));
+    end
+    reg_write(ADDRESS_CONTROL, 32'h3);
+    wait_cycles(1500);
+    if (model.undelivered(4) != 0) begin
+      fail($sformatf("client 4 still holds %0d packets after the egress was enabled", model.undelivered(4)));
+    end
+
+    // ingress disabled: words are ignored
+    reg_write(ADDRESS_CONTROL, 32'h2);
+    start_stream(5, 64, 100, 0, 1);
+    set_ingress_round_robin(5, 5);
+    wait_cycles(300);
+    ingress_mode = PATTERN_OFF;
+    model.generate_data[5] = 0;
+    reg_write(ADDRESS_CONTROL, 32'h3);
+    reg_expect(ADDRESS_SYNC_STATE + 12'h14, 32'h0, "SYNC_STATE 5 with the ingress disabled");
+
+    // identifiers at or above CLIENTS are counted and answered with idle frames
+    if (CLIENTS < 32) begin
+      ingress_sequence = '{31, -1, 31, -1, 31, -1};
+      ingress_position = 0;
+      ingress_mode = PATTERN_SEQUENCE;
+      calendar_sequence = '{31, -1, -1, 31};
+      calendar_position = 0;
+      calendar_mode = PATTERN_SEQUENCE;
+      wait_cycles(10);
+      ingress_mode = PATTERN_OFF;
+      calendar_mode = PATTERN_OFF;
+      wait_cycles(20);
+      reg_expect(ADDRESS_BAD_IDS, 32'h0005_0005, "BAD_IDS");
+      reg_expect(ADDRESS_BAD_IDS, 32'h0, "BAD_IDS after a read");
+      set_calendar_round_robin(0, CLIENTS - 1);
+    end
+
+    // an access while the line domain is in reset ends with ERROR and changes nothing
+    reg_write(ADDRESS_WEIGHT + 12'h8, 32'h33);
+    assert_line_reset();
+    wait_fabric(8);
+    ahb_transfer(1, ADDRESS_CONTROL, 32'h0, 3'd2, 0, value, response);
+    if (response != RESPONSE_ERROR) begin
+      fail($sformatf("write of CONTROL in line reset ends with response %0d, expected ERROR", response));
+    end
+    ahb_transfer(0, ADDRESS_ID, 32'h0, 3'd2, 0, value, response);
+    if (response != RESPONSE_ERROR) begin
+      fail($sformatf("read of ID in line reset ends with response %0d, expected ERROR", response));
+    end
+    wait_cycles(20);
+    release_line_reset();
+    wait_cycles(RELEASE_CYCLES + 20);
+    reg_expect(ADDRESS_CONTROL, 32'h3, "CONTROL after a write in line reset");
+    reg_expect(ADDRESS_WEIGHT + 12'h8, 32'h1, "WEIGHT 2 after a line reset");
+
+    finish_traffic(1000);
+    check_counters(0);
+  endtask
+
+  task automatic test_resets();
+    logic [31:0] value;
+    int response;
+    int spare;
+    spare = CLIENTS - 1;
+    for (int c = 0; c < 4; c++) begin
+      reg_write(ADDRESS_WEIGHT + 12'(4 * c), 32'h11 + 32'(c));
+    end
+    for (int t = 0; t < spare; t++) begin
+      start_stream(t, 64, 128, 2, 1);
+    end
+    set_ingress_round_robin(0, spare - 1);
+    set_calendar_round_robin(0, spare - 1);
+    wait_cycles(1000);
+
+    // fabric reset with a write in flight, then an access in its first cycle
+    fork
+      ahb_transfer(1, ADDRESS_WEIGHT + 12'h10, 32'h55, 3'd2, 0, value, response);
+      begin
+        wait_fabric(3);
+        rst_fabric_n = 1'b0;
+      end
+    join
+    wait_fabric(8);
+    rst_fabric_n = 1'b1;
+    ahb_transfer(1, ADDRESS_WEIGHT + 12'h14, 32'h66, 3'd2, 1, value, response);
+    if (response == RESPONSE_OKAY) begin
+      reg_expect(ADDRESS_WEIGHT + 12'h14, 32'h66, "WEIGHT 5 written in the first cycle after the fabric reset");
+    end else if (response == RESPONSE_ERROR) begin
+      reg_expect(ADDRESS_WEIGHT + 12'h14, 32'h1, "WEIGHT 5 refused in the first cycle after the fabric reset");
+    end else begin
+      fail("the access in the first cycle after the fabric reset did not end");
+    end
+    reg_read(ADDRESS_WEIGHT + 12'h10, value);
+    if (value != 32'h1 && value != 32'h55) begin
+      fail($sformatf("WEIGHT 4 reads %08h after its write was abandoned, expected 00000001 or 00000055", value));
+    end
+    for (int c = 0; c < 4; c++) begin
+      reg_expect(ADDRESS_WEIGHT + 12'(4 * c), 32'h11 + 32'(c), "WEIGHT kept through the fabric reset");
+    end
+    reg_expect(ADDRESS_CONTROL, 32'h3, "CONTROL kept through the fabric reset");
+    wait_cycles(1000);
+
+    // line reset with a write in flight and traffic running
+    fork
+      begin
+        ahb_transfer(1, ADDRESS_WEIGHT + 12'h18, 32'h77, 3'd2, 0, value, response);
+        if (response == RESPONSE_ABANDONED) begin
+          fail("a write in flight at the line reset did not end");
+        end
+      end
+      begin
+        wait_fabric(4);
+        assert_line_reset();
+      end
+    join
+    wait_fabric(4);
+    ahb_transfer(0, ADDRESS_ID, 32'h0, 3'd2, 0, value, response);
+    if (response != RESPONSE_ERROR) begin
+      fail($sformatf("read of ID in line reset ends with response %0d, expected ERROR", response));
+    end
+    ahb_transfer(1, ADDRESS_CONTROL, 32'h0, 3'd2, 0, value, response);
+    if (response != RESPONSE_ERROR) begin
+      fail($sformatf("write of CONTROL in line reset ends with response %0d, expected ERROR", response));
+    end
+    wait_cycles(10);
+
+    // words sent in reset are ignored, and none are sent while the release may still be in progress
+    ingress_mode = PATTERN_OFF;
+
+    // an access, a word and a request in the first cycle after the line reset ends
+    @(fabric_tick);
+    release_line_reset();
+    release_word_pending = 1;
+    ahb_transfer(1, ADDRESS_WEIGHT + 12'h1C, 32'h42, 3'd2, 1, value, response);
+    wait_cycles(RELEASE_CYCLES + 10);
+    ingress_mode = PATTERN_SEQUENCE;
+    if (response == RESPONSE_OKAY) begin
+      reg_expect(ADDRESS_WEIGHT + 12'h1C, 32'h42, "WEIGHT 7 written in the first cycle after the line reset");
+      model.weight[7] = 32'h42;
+    end else if (response == RESPONSE_ERROR) begin
+      reg_expect(ADDRESS_WEIGHT + 12'h1C, 32'h1, "WEIGHT 7 refused in the first cycle after the line reset");
+    end else begin
+      fail("the access in the first cycle after the line reset did not end");
+    end
+    reg_expect(ADDRESS_CONTROL, 32'h3, "CONTROL after the line reset");
+    for (int c = 0; c < 4; c++) begin
+      reg_expect(ADDRESS_WEIGHT + 12'(4 * c), 32'h1, "WEIGHT after the line reset");
+    end
+    wait_cycles(2000);
+    finish_traffic(1000);
+    check_counters(1);
+  endtask
+
+  task automatic test_phase();
+    for (int t = 0; t < 8; t++) begin
+      start_stream(t, 64, 96, 1, 1);
+    end
+    set_ingress_round_robin(0, 7);
+    set_calendar_round_robin(0, 7);
+    wait_cycles(600);
+    finish_traffic(1000);
+    calendar_mode = PATTERN_OFF;
+    wait_cycles(20);
+
+    // scan shift with the scan clock running, then functional mode and a reset
+    answer_checking = 0;
+    fabric_checking = 0;
+    scan_mode = 1'b1;
+    scan_en = 1'b1;
+    scan_clock_run = 1;
+    for (int i = 0; i < 40; i++) begin
+      @(negedge clk_scan);
+      scan_in = 8'(model.random.next());
+    end
+    @(negedge clk_scan);
+    scan_en = 1'b0;
+    @(negedge clk_scan);
+    scan_mode = 1'b0;
+    scan_clock_run = 0;
+    scan_in = '0;
+    wait_cycles(10);
+    rst_fabric_n = 1'b0;
+    assert_line_reset();
+    model.restart_sources();
+    wait_cycles(4);
+    answer_checking = 1;
+    wait_cycles(16);
+    fabric_checking = 1;
+    rst_fabric_n = 1'b1;
+    release_line_reset();
+    wait_cycles(RELEASE_CYCLES + 24);
+
+    reg_expect(ADDRESS_ID, 32'h5352_5331, "ID after scan shift");
+    for (int t = 0; t < CLIENTS; t++) begin
+      start_stream(t, 64, 80, 0, 1);
+    end
+    set_ingress_round_robin(0, CLIENTS - 1);
+    set_calendar_round_robin(0, CLIENTS - 1);
+    wait_cycles(2500);
+    finish_traffic(1000);
+    check_counters(1);
+  endtask
+
+  // watchdog
+
+  initial begin
+    int limit_cycles;
+    wait (bench_ready);
+    limit_cycles = 120000;
+    wait (cycle >= limit_cycles);
+    $display("BENCH ERROR: watchdog after %0d line cycles", cycle);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    start_bench();
+    case (test)
+      "workload": test_workload();
+      "delineation": test_delineation();
+      "lengths": test_lengths();
+      "drops": test_drops();
+      "single": test_single();
+      "wfq": test_wfq();
+      "remap": test_remap();
+      "calendar": test_calendar();
+      "ahb": test_ahb();
+      "resets": test_resets();
+      "phase": test_phase();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    wait_cycles(20);
+    $display("%0d line cycles, %0d answers, %0d packets queued, %0d errors", cycle, answers, model.packets_enqueued, model.errors);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
