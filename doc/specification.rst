@@ -201,7 +201,8 @@ A data frame is its core header (PLI = length + 4), the type header 0001 with it
 
 The encapsulator fetches each word before it is needed and issues a fetch only when it has room for the returned word.
 An underrun of the prefetched words inside a frame is a design error.
-With the egress disabled or in reset, no slot is taken: the stream carries idle frames when enabled and ``egr_valid`` stays low in reset.
+With the egress disabled, a frame in progress is finished, no slot is taken, and idle frames follow.
+In reset, no slot is taken and ``egr_valid`` stays low.
 
 Register block
 --------------
