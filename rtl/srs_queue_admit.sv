@@ -1,8 +1,5 @@
 module srs_queue_admit
   import srs_pkg::*;
-#(
-  parameter int POINTER_BITS = 8
-)
 (
   input  logic                                        clk,
   input  logic                                        reset,
@@ -15,15 +12,13 @@ module srs_queue_admit
   input  logic [1:0][2:0][ID_BITS-1:0]                line_client,
   input  logic [1:0][2:0][LENGTH_BITS-1:0]            line_value,
   input  logic [1:0][2:0]                             line_fits,
-  input  logic [1:0][2:0][6:0]                        line_words,
-  input  logic [1:0][2:0][POINTER_BITS-1:0]           line_pointer,
-  input  logic [POINTER_BITS-1:0]                     line_end,
+  input  logic [1:0][2:0][6:0]                        line_data_words,
 
-  // regions, words released by reads, write buffer state
+  // regions, words released by reads, room in the bank write queues
   input  logic [CLIENTS-1:0][ROW_BITS-1:0]            base,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0]            span,
   input  logic [CLIENTS-1:0][2:0]                     release_count,
-  input  logic                                        buffer_room,
+  input  logic                                        write_room,
 
   output logic [CLIENTS-1:0]                          idle,
   output logic [CLIENTS-1:0]                          drop,
@@ -32,12 +27,9 @@ module srs_queue_admit
   output logic [5:0]                                  lane_valid,
   output logic [5:0][2:0]                             lane_bank,
   output logic [5:0][ROW_BITS-1:0]                    lane_row,
-  output logic [5:0][POINTER_BITS-1:0]                lane_pointer,
-  output logic [POINTER_BITS-1:0]                     lane_end,
 
   // packets complete at the ingress, one per group at most
   output logic [1:0]                                  commit_valid,
-  output logic [1:0][POINTER_BITS-1:0]                commit_pointer,
   output logic [1:0][ID_BITS-1:0]                     commit_client,
   output logic [1:0][LENGTH_BITS-1:0]                 commit_length,
   output logic [1:0][LENGTH_BITS-1:0]                 commit_end
@@ -68,11 +60,58 @@ module srs_queue_admit
   logic [1:0][2:0] group_last;
   logic [1:0][ID_BITS-1:0] group_trib;
   logic [1:0][2:0][ID_BITS-1:0] group_client;
-  logic [1:0][2:0][LENGTH_BITS-1:0] group_value;
-  logic [1:0][2:0] group_fits;
-  logic [1:0][2:0][INDEX_BITS-1:0] group_words;
-  logic [1:0][2:0][POINTER_BITS-1:0] group_pointer;
-  logic [POINTER_BITS-1:0] group_end;
+  logic [1:0][CLIENTS-1:0] group_select;
+  logic group_same;
+  logic [1:0][1:0] late_hit;
+  logic [1:0] group_candidate_found;
+  logic [1:0][1:0] group_candidate_lane;
+  logic [1:0][CLIENTS-1:0] group_candidate_select;
+  logic [1:0][ID_BITS-1:0] group_candidate_client;
+  logic [1:0][LENGTH_BITS-1:0] group_candidate_length;
+  logic [1:0][INDEX_BITS-1:0] group_candidate_rest;
+
+  // tributaries decoded and compared on the way in
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_select <= '0;
+      group_same <= 1'b0;
+      late_hit <= '0;
+      group_candidate_found <= '0;
+      group_candidate_lane <= '0;
+      group_candidate_select <= '0;
+      group_candidate_client <= '0;
+      group_candidate_length <= '0;
+      group_candidate_rest <= '0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        logic found;
+        logic [1:0] lane;
+        found = 1'b0;
+        lane = 2'd0;
+        for (int j = 2; j >= 0; j--) begin
+          if (line_valid[g][j] && line_length[g][j] && !line_last[g][j] && line_fits[g][j]) begin
+            found = 1'b1;
+            lane = 2'(j);
+          end
+        end
+        group_candidate_found[g] <= found;
+        group_candidate_lane[g] <= lane;
+        group_candidate_client[g] <= line_client[g][lane];
+        group_candidate_length[g] <= line_value[g][lane];
+        group_candidate_rest[g] <= line_data_words[g][lane];
+        for (int c = 0; c < CLIENTS; c++) begin
+          group_candidate_select[g][c] <= line_client[g][lane] == ID_BITS'(c);
+        end
+        for (int c = 0; c < CLIENTS; c++) begin
+          group_select[g][c] <= line_trib[g] == ID_BITS'(c);
+        end
+        for (int k = 0; k < 2; k++) begin
+          late_hit[g][k] <= group_valid[k] != 3'b000 && group_trib[k] == line_trib[g];
+        end
+      end
+      group_same <= line_trib[1] == line_trib[0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -90,21 +129,6 @@ module srs_queue_admit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      group_end <= '0;
-    end else begin
-      group_end <= line_end;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    group_value <= line_value;
-    group_fits <= line_fits;
-    group_words <= line_words;
-    group_pointer <= line_pointer;
-  end
-
   // open packet of each ingress tributary
   logic [CLIENTS-1:0] trib_open;
   logic [CLIENTS-1:0] trib_drop;
@@ -114,7 +138,20 @@ module srs_queue_admit
   logic [CLIENTS-1:0][ROW_BITS-1:0] trib_span;
   logic [CLIENTS-1:0][ROW_BITS-1:0] trib_base;
   logic [CLIENTS-1:0][LENGTH_BITS-1:0] trib_length;
-  logic [CLIENTS-1:0][INDEX_BITS-1:0] trib_words;
+  logic [CLIENTS-1:0][INDEX_BITS-1:0] trib_remaining;
+
+  // the state of both groups reaches the arrays a cycle late, and reads take it from here until then
+  logic [1:0] late_valid;
+  logic [1:0][ID_BITS-1:0] late_trib;
+  logic [1:0] late_open;
+  logic [1:0] late_drop;
+  logic [1:0][ID_BITS-1:0] late_client;
+  logic [1:0][INDEX_BITS-1:0] late_index;
+  logic [1:0][OFFSET_BITS-1:0] late_start;
+  logic [1:0][ROW_BITS-1:0] late_span;
+  logic [1:0][ROW_BITS-1:0] late_base;
+  logic [1:0][LENGTH_BITS-1:0] late_length;
+  logic [1:0][INDEX_BITS-1:0] late_remaining;
 
   // client queues
   logic [CLIENTS-1:0] client_open;
@@ -129,15 +166,12 @@ module srs_queue_admit
   logic [5:0][OFFSET_BITS-1:0] stage_start;
   logic [5:0][ROW_BITS-1:0] stage_span;
   logic [5:0][ROW_BITS-1:0] stage_base;
-  logic [5:0][POINTER_BITS-1:0] stage_pointer;
-  logic [POINTER_BITS-1:0] stage_end;
   logic [1:0] stage_accept;
   logic [1:0][ID_BITS-1:0] stage_accept_client;
   logic [1:0][INDEX_BITS-1:0] stage_accept_words;
   logic [1:0][OFFSET_BITS-1:0] stage_accept_start;
   logic [1:0][ROW_BITS-1:0] stage_accept_span;
   logic [1:0] stage_commit;
-  logic [1:0][2:0] stage_commit_lane;
   logic [1:0][ID_BITS-1:0] stage_commit_client;
   logic [1:0][LENGTH_BITS-1:0] stage_commit_length;
   logic [1:0][OFFSET_BITS-1:0] stage_commit_start;
@@ -170,7 +204,6 @@ module srs_queue_admit
   logic [1:0][OFFSET_BITS-1:0] next_accept_start;
   logic [1:0][ROW_BITS-1:0] next_accept_span;
   logic [1:0] next_commit;
-  logic [1:0][2:0] next_commit_lane;
   logic [1:0][ID_BITS-1:0] next_commit_client;
   logic [1:0][LENGTH_BITS-1:0] next_commit_length;
   logic [1:0][OFFSET_BITS-1:0] next_commit_start;
@@ -184,7 +217,7 @@ module srs_queue_admit
   logic [1:0][ROW_BITS-1:0] final_span;
   logic [1:0][ROW_BITS-1:0] final_base;
   logic [1:0][LENGTH_BITS-1:0] final_length;
-  logic [1:0][INDEX_BITS-1:0] final_words;
+  logic [1:0][INDEX_BITS-1:0] final_remaining;
   logic [1:0] stray_length;
 
   always_comb begin
@@ -200,7 +233,6 @@ module srs_queue_admit
     next_accept_start = '0;
     next_accept_span = '0;
     next_commit = '0;
-    next_commit_lane = '0;
     next_commit_client = '0;
     next_commit_length = '0;
     next_commit_start = '0;
@@ -214,11 +246,10 @@ module srs_queue_admit
     final_span = '0;
     final_base = '0;
     final_length = '0;
-    final_words = '0;
+    final_remaining = '0;
     stray_length = '0;
 
     for (int g = 0; g < 2; g++) begin
-      logic [ID_BITS-1:0] trib;
       logic open;
       logic dropping;
       logic [ID_BITS-1:0] client;
@@ -227,7 +258,8 @@ module srs_queue_admit
       logic [ROW_BITS-1:0] span_rows;
       logic [ROW_BITS-1:0] base_row;
       logic [LENGTH_BITS-1:0] length;
-      logic [INDEX_BITS-1:0] words;
+      logic [INDEX_BITS-1:0] remaining;
+      logic [1:0] taken;
       logic candidate_found;
       logic [1:0] candidate_lane;
       logic [ID_BITS-1:0] candidate_client;
@@ -237,10 +269,14 @@ module srs_queue_admit
       logic busy_stage;
       logic fits;
       logic accept;
+      logic [SPACE_BITS-1:0] candidate_free;
+      logic candidate_idle;
+      logic [OFFSET_BITS-1:0] candidate_reserve;
+      logic [ROW_BITS-1:0] candidate_span;
+      logic [ROW_BITS-1:0] candidate_base;
 
       // tributary state, from the older group when both name it
-      trib = group_trib[g];
-      if (g == 1 && group_trib[1] == group_trib[0]) begin
+      if (g == 1 && group_same) begin
         open = final_open[0];
         dropping = final_drop[0];
         client = final_client[0];
@@ -249,35 +285,79 @@ module srs_queue_admit
         span_rows = final_span[0];
         base_row = final_base[0];
         length = final_length[0];
-        words = final_words[0];
+        remaining = final_remaining[0];
+      end else if (late_hit[g][1]) begin
+        open = late_open[1];
+        dropping = late_drop[1];
+        client = late_client[1];
+        index = late_index[1];
+        start = late_start[1];
+        span_rows = late_span[1];
+        base_row = late_base[1];
+        length = late_length[1];
+        remaining = late_remaining[1];
+      end else if (late_hit[g][0]) begin
+        open = late_open[0];
+        dropping = late_drop[0];
+        client = late_client[0];
+        index = late_index[0];
+        start = late_start[0];
+        span_rows = late_span[0];
+        base_row = late_base[0];
+        length = late_length[0];
+        remaining = late_remaining[0];
       end else begin
-        open = trib_open[trib];
-        dropping = trib_drop[trib];
-        client = trib_client[trib];
-        index = trib_index[trib];
-        start = trib_start[trib];
-        span_rows = trib_span[trib];
-        base_row = trib_base[trib];
-        length = trib_length[trib];
-        words = trib_words[trib];
-      end
-
-      // the one length word of the group that can be accepted
-      candidate_found = 1'b0;
-      candidate_lane = 2'd0;
-      for (int j = 2; j >= 0; j--) begin
-        if (group_valid[g][j] && group_length[g][j] && !group_last[g][j] && group_fits[g][j]) begin
-          candidate_found = 1'b1;
-          candidate_lane = 2'(j);
+        open = 1'b0;
+        dropping = 1'b0;
+        client = '0;
+        index = '0;
+        start = '0;
+        span_rows = '0;
+        base_row = '0;
+        length = '0;
+        remaining = '0;
+        for (int t = 0; t < CLIENTS; t++) begin
+          if (group_select[g][t]) begin
+            open = open | trib_open[t];
+            dropping = dropping | trib_drop[t];
+            client = client | trib_client[t];
+            index = index | trib_index[t];
+            start = start | trib_start[t];
+            span_rows = span_rows | trib_span[t];
+            base_row = base_row | trib_base[t];
+            length = length | trib_length[t];
+            remaining = remaining | trib_remaining[t];
+          end
         end
       end
-      candidate_client = group_client[g][candidate_lane];
-      candidate_length = group_value[g][candidate_lane];
-      candidate_words = group_words[g][candidate_lane];
+
+      taken = '0;
+
+      // the one length word of the group that can be accepted, found on the way in
+      candidate_found = group_candidate_found[g];
+      candidate_lane = group_candidate_lane[g];
+      candidate_client = group_candidate_client[g];
+      candidate_length = group_candidate_length[g];
+      candidate_words = group_candidate_rest[g] + 7'd1;
       accept = 1'b0;
 
       // a queue stays busy while a packet is open on it or its last admission is still in flight
-      busy_open = client_open[candidate_client];
+      busy_open = 1'b0;
+      candidate_free = '0;
+      candidate_idle = 1'b0;
+      candidate_reserve = '0;
+      candidate_span = '0;
+      candidate_base = '0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (group_candidate_select[g][c]) begin
+          busy_open = busy_open | client_open[c];
+          candidate_free = candidate_free | client_free[c];
+          candidate_idle = candidate_idle | idle[c];
+          candidate_reserve = candidate_reserve | client_reserve[c];
+          candidate_span = candidate_span | span[c];
+          candidate_base = candidate_base | base[c];
+        end
+      end
       busy_stage = 1'b0;
       for (int s = 0; s < 2; s++) begin
         if (stage_accept[s] && stage_accept_client[s] == candidate_client) begin
@@ -292,7 +372,7 @@ module srs_queue_admit
           busy_stage = 1'b1;
         end
       end
-      fits = buffer_room && SPACE_BITS'(candidate_words) <= client_free[candidate_client];
+      fits = write_room && SPACE_BITS'(group_candidate_rest[g]) < candidate_free;
 
       // lanes in order
       for (int j = 0; j < 3; j++) begin
@@ -308,11 +388,12 @@ module srs_queue_admit
               dropping = 1'b0;
               client = candidate_client;
               index = 7'd1;
-              start = idle[candidate_client] ? '0 : client_reserve[candidate_client];
-              span_rows = span[candidate_client];
-              base_row = base[candidate_client];
+              taken = '0;
+              start = candidate_idle ? '0 : candidate_reserve;
+              span_rows = candidate_span;
+              base_row = candidate_base;
               length = candidate_length;
-              words = candidate_words;
+              remaining = group_candidate_rest[g];
               next_write[lane] = 1'b1;
               next_index[lane] = '0;
               next_accept[g] = 1'b1;
@@ -329,14 +410,13 @@ module srs_queue_admit
               open = 1'b0;
             end
           end else if (open && !dropping) begin
-            if (index < words) begin
+            if (remaining > INDEX_BITS'(taken)) begin
               next_write[lane] = 1'b1;
-              next_index[lane] = index;
-              index = index + 7'd1;
+              next_index[lane] = index + INDEX_BITS'(taken);
+              taken = taken + 2'd1;
             end
             if (group_last[g][j]) begin
               next_commit[g] = 1'b1;
-              next_commit_lane[g] = 3'(lane);
               next_commit_client[g] = client;
               next_commit_length[g] = length;
               next_commit_start[g] = start;
@@ -356,12 +436,12 @@ module srs_queue_admit
       final_open[g] = open;
       final_drop[g] = dropping;
       final_client[g] = client;
-      final_index[g] = index;
+      final_index[g] = index + INDEX_BITS'(taken);
       final_start[g] = start;
       final_span[g] = span_rows;
       final_base[g] = base_row;
       final_length[g] = length;
-      final_words[g] = words;
+      final_remaining[g] = remaining - INDEX_BITS'(taken);
     end
   end
 
@@ -370,13 +450,15 @@ module srs_queue_admit
     if (reset) begin
       trib_open <= '0;
       trib_drop <= '0;
+      late_valid <= '0;
       client_open <= '0;
       drop <= '0;
     end else begin
       for (int g = 0; g < 2; g++) begin
-        if (group_valid[g] != 3'b000) begin
-          trib_open[group_trib[g]] <= final_open[g];
-          trib_drop[group_trib[g]] <= final_drop[g];
+        late_valid[g] <= group_valid[g] != 3'b000;
+        if (late_valid[g]) begin
+          trib_open[late_trib[g]] <= late_open[g];
+          trib_drop[late_trib[g]] <= late_drop[g];
         end
       end
       for (int g = 0; g < 2; g++) begin
@@ -394,15 +476,25 @@ module srs_queue_admit
   end
 
   always_ff @(posedge clk) begin
+    late_trib <= group_trib;
+    late_open <= final_open;
+    late_drop <= final_drop;
+    late_client <= final_client;
+    late_index <= final_index;
+    late_start <= final_start;
+    late_span <= final_span;
+    late_base <= final_base;
+    late_length <= final_length;
+    late_remaining <= final_remaining;
     for (int g = 0; g < 2; g++) begin
-      if (group_valid[g] != 3'b000) begin
-        trib_client[group_trib[g]] <= final_client[g];
-        trib_index[group_trib[g]] <= final_index[g];
-        trib_start[group_trib[g]] <= final_start[g];
-        trib_span[group_trib[g]] <= final_span[g];
-        trib_base[group_trib[g]] <= final_base[g];
-        trib_length[group_trib[g]] <= final_length[g];
-        trib_words[group_trib[g]] <= final_words[g];
+      if (late_valid[g]) begin
+        trib_client[late_trib[g]] <= late_client[g];
+        trib_index[late_trib[g]] <= late_index[g];
+        trib_start[late_trib[g]] <= late_start[g];
+        trib_span[late_trib[g]] <= late_span[g];
+        trib_base[late_trib[g]] <= late_base[g];
+        trib_length[late_trib[g]] <= late_length[g];
+        trib_remaining[late_trib[g]] <= late_remaining[g];
       end
     end
   end
@@ -429,23 +521,10 @@ module srs_queue_admit
     stage_accept_words <= next_accept_words;
     stage_accept_start <= next_accept_start;
     stage_accept_span <= next_accept_span;
-    stage_commit_lane <= next_commit_lane;
     stage_commit_client <= next_commit_client;
     stage_commit_length <= next_commit_length;
     stage_commit_start <= next_commit_start;
     stage_commit_span <= next_commit_span;
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      stage_end <= '0;
-    end else begin
-      stage_end <= group_end;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage_pointer <= group_pointer;
   end
 
   // word addresses
@@ -457,17 +536,9 @@ module srs_queue_admit
       lane_valid[lane] = stage_write[lane];
       lane_bank[lane] = offset[2:0] + stage_client[lane][2:0];
       lane_row[lane] = stage_base[lane] + offset[OFFSET_BITS-1:3];
-      lane_pointer[lane] = stage_pointer[lane];
     end
-    lane_end = stage_end;
     for (int g = 0; g < 2; g++) begin
       commit_valid[g] = stage_commit[g];
-      commit_pointer[g] = '0;
-      for (int lane = 0; lane < 6; lane++) begin
-        if (stage_commit_lane[g] == 3'(lane)) begin
-          commit_pointer[g] = stage_pointer[lane];
-        end
-      end
       commit_client[g] = stage_commit_client[g];
       commit_length[g] = stage_commit_length[g];
       commit_end[g] = wrap_offset(SPACE_BITS'(stage_commit_start[g])

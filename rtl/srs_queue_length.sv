@@ -20,9 +20,8 @@ module srs_queue_length
   input  logic [CLIENTS-1:0][ROW_BITS-1:0]      span,
   input  logic [CLIENTS-1:0]                    idle,
 
-  // grants as sampled on the line side
-  input  logic                                  grant_toggle,
-  input  logic [CLIENTS-1:0]                    grant_select,
+  // grants as seen on the line side
+  input  logic [CLIENTS-1:0]                    pop,
 
   // length word reads
   output logic                                  length_request,
@@ -136,20 +135,6 @@ module srs_queue_length
     end
   end
 
-  // grants, popped at the first queue edge after the line side has seen the toggle
-  logic grant_seen;
-  logic pop;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      grant_seen <= 1'b0;
-    end else begin
-      grant_seen <= grant_toggle;
-    end
-  end
-
-  assign pop = grant_toggle != grant_seen;
-
   // per client length queues; a third entry, not shown, refills the second at the pop
   logic [CLIENTS-1:0][1:0] count;
   logic [CLIENTS-1:0][LENGTH_BITS-1:0] third;
@@ -193,6 +178,8 @@ module srs_queue_length
         logic [LENGTH_BITS-1:0] push_value;
         logic [PENDING_BITS-1:0] waiting;
         logic [OFFSET_BITS-1:0] offset;
+        logic returned;
+        logic deferred;
 
         filled = count[c];
         head_value = length_head[c];
@@ -202,19 +189,15 @@ module srs_queue_length
         offset = length_offset[c];
         push = 1'b0;
         push_value = '0;
-
-        if (pop && grant_select[c]) begin
-          head_value = next_value;
-          next_value = third_value;
-          filled = filled - 2'd1;
-        end
+        returned = 1'b0;
+        deferred = 1'b0;
 
         // length word read back
         if (length_return && length_return_client == ID_BITS'(c)) begin
           push = 1'b1;
           push_value = length_word;
           offset = return_offset;
-          waiting = waiting - PENDING_BITS'(1);
+          returned = 1'b1;
           reading[c] <= 1'b0;
         end
 
@@ -226,11 +209,12 @@ module srs_queue_length
               push_value = written_length[k];
               offset = written_end[k];
             end else begin
-              waiting = waiting + PENDING_BITS'(1);
+              deferred = 1'b1;
             end
           end
         end
 
+        // the push goes in first, so a pop from the line side only picks the shifted entries
         if (push) begin
           case (filled)
             2'd0: head_value = push_value;
@@ -238,6 +222,11 @@ module srs_queue_length
             default: third_value = push_value;
           endcase
           filled = filled + 2'd1;
+        end
+        if (pop[c]) begin
+          head_value = next_value;
+          next_value = third_value;
+          filled = filled - 2'd1;
         end
 
         if (length_request && length_grant && length_client == ID_BITS'(c)) begin
@@ -252,6 +241,11 @@ module srs_queue_length
         length_head[c] <= head_value;
         length_next[c] <= next_value;
         third[c] <= third_value;
+        if (deferred && !returned) begin
+          waiting = pending[c] + PENDING_BITS'(1);
+        end else if (returned && !deferred) begin
+          waiting = pending[c] - PENDING_BITS'(1);
+        end
         pending[c] <= waiting;
         length_offset[c] <= offset;
       end
@@ -303,7 +297,7 @@ module srs_queue_length
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int c = 0; c < CLIENTS; c++) begin
-        assert (!(pop && grant_select[c] && count[c] == 2'd0))
+        assert (!(pop[c] && count[c] == 2'd0))
           else $error("queue: grant for client %0d with an empty length queue", c);
       end
       assert (FIFO_BITS'(fifo_tail - fifo_head) + fifo_pushed <= FIFO_BITS'(DEPTH))

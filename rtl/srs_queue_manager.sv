@@ -42,14 +42,14 @@ module srs_queue_manager
   output logic [1:0][WORD_BITS-1:0]             word_data
 );
 
-  localparam int BUFFER_DEPTH = 32;
-  localparam int BUFFER_ROOM = 8;
-  localparam int BUFFER_POINTER_BITS = $clog2(BUFFER_DEPTH) + 4;
+  localparam int WRITE_DEPTH = 6;
+  localparam int WRITE_LIMIT = 5;
+  localparam int SEQUENCE_BITS = 9;
   localparam int READ_DEPTH = 4;
   localparam int COMMIT_DEPTH = 16;
   localparam int CHANNELS = 4;
 
-  // ingress lanes, line side; the words go straight into the write buffer
+  // ingress lanes, line side
   logic [2:0] ingress_valid;
   logic [2:0] ingress_length;
   logic [2:0] ingress_last;
@@ -57,8 +57,7 @@ module srs_queue_manager
   logic [2:0][ID_BITS-1:0] ingress_client;
   logic [2:0][LENGTH_BITS-1:0] ingress_value;
   logic [2:0] ingress_fits;
-  logic [2:0][6:0] ingress_words;
-  logic [2:0][BUFFER_POINTER_BITS-1:0] ingress_pointer;
+  logic [2:0][6:0] ingress_data_words;
   logic [2:0] held_valid;
   logic [2:0] held_length;
   logic [2:0] held_last;
@@ -66,10 +65,7 @@ module srs_queue_manager
   logic [2:0][ID_BITS-1:0] held_client;
   logic [2:0][LENGTH_BITS-1:0] held_value;
   logic [2:0] held_fits;
-  logic [2:0][6:0] held_words;
-  logic [2:0][BUFFER_POINTER_BITS-1:0] held_pointer;
-  logic [2:0][BUFFER_POINTER_BITS-1:0] buffer_pointer;
-  logic [BUFFER_POINTER_BITS-1:0] buffer_tail;
+  logic [2:0][6:0] held_data_words;
 
   always_ff @(posedge clk_line) begin
     if (line_reset) begin
@@ -93,9 +89,8 @@ module srs_queue_manager
       value = write_data[j][LENGTH_BITS-1:0];
       ingress_value[j] <= value;
       ingress_fits[j] <= value >= LENGTH_BITS'(MIN_PACKET_BYTES) && value <= LENGTH_BITS'(MAX_PACKET_BYTES);
-      ingress_words[j] <= value[LENGTH_BITS-1:4] + 7'(value[3:0] != 4'd0) + 7'd1;
+      ingress_data_words[j] <= value[LENGTH_BITS-1:4] + 7'(value[3:0] != 4'd0);
     end
-    ingress_pointer <= buffer_pointer;
   end
 
   // the first line cycle of a queue cycle waits here for the second
@@ -119,8 +114,7 @@ module srs_queue_manager
     if (queue_phase) begin
       held_value <= ingress_value;
       held_fits <= ingress_fits;
-      held_words <= ingress_words;
-      held_pointer <= ingress_pointer;
+      held_data_words <= ingress_data_words;
     end
   end
 
@@ -144,18 +138,22 @@ module srs_queue_manager
     end
   end
 
-  // grants, line side
+  // grants, line side; a pop is held for two line cycles, so exactly one queue edge takes it
   logic grant_toggle_line;
-  logic [CLIENTS-1:0] grant_select_line;
+  logic grant_toggle_previous;
+  logic [CLIENTS-1:0] pop_line;
 
   always_ff @(posedge clk_line) begin
     if (line_reset) begin
       grant_toggle_line <= 1'b0;
-      grant_select_line <= '0;
+      grant_toggle_previous <= 1'b0;
+      pop_line <= '0;
     end else begin
       grant_toggle_line <= grant_toggle;
+      grant_toggle_previous <= grant_toggle_line;
       for (int c = 0; c < CLIENTS; c++) begin
-        grant_select_line[c] <= grant_client == ID_BITS'(c);
+        pop_line[c] <= (grant_toggle != grant_toggle_line || grant_toggle_line != grant_toggle_previous)
+                       && grant_client == ID_BITS'(c);
       end
     end
   end
@@ -182,87 +180,86 @@ module srs_queue_manager
   // admission
   logic [CLIENTS-1:0] idle;
   logic [CLIENTS-1:0][2:0] release_count;
-  logic buffer_room;
+  logic write_room;
   logic [5:0] lane_valid;
   logic [5:0][2:0] lane_bank;
   logic [5:0][ROW_BITS-1:0] lane_row;
-  logic [5:0][BUFFER_POINTER_BITS-1:0] lane_pointer;
-  logic [BUFFER_POINTER_BITS-1:0] lane_end;
-  logic [1:0] commit_valid;
-  logic [1:0][BUFFER_POINTER_BITS-1:0] commit_pointer;
-  logic [1:0][ID_BITS-1:0] commit_client;
-  logic [1:0][LENGTH_BITS-1:0] commit_length;
-  logic [1:0][LENGTH_BITS-1:0] commit_end;
+  logic [1:0] complete_valid;
+  logic [1:0][ID_BITS-1:0] complete_client;
+  logic [1:0][LENGTH_BITS-1:0] complete_length;
+  logic [1:0][LENGTH_BITS-1:0] complete_end;
 
-  srs_queue_admit #(
-    .POINTER_BITS   (BUFFER_POINTER_BITS)
-  ) u_admit (
-    .clk            (clk_queue),
-    .reset          (queue_reset),
-    .line_valid     ({ingress_valid, held_valid}),
-    .line_length    ({ingress_length, held_length}),
-    .line_last      ({ingress_last, held_last}),
-    .line_trib      ({ingress_trib, held_trib}),
-    .line_client    ({ingress_client, held_client}),
-    .line_value     ({ingress_value, held_value}),
-    .line_fits      ({ingress_fits, held_fits}),
-    .line_words     ({ingress_words, held_words}),
-    .line_pointer   ({ingress_pointer, held_pointer}),
-    .line_end       (buffer_tail),
-    .base           (base),
-    .span           (span),
-    .release_count  (release_count),
-    .buffer_room    (buffer_room),
-    .idle           (idle),
-    .drop           (drop),
-    .lane_valid     (lane_valid),
-    .lane_bank      (lane_bank),
-    .lane_row       (lane_row),
-    .lane_pointer   (lane_pointer),
-    .lane_end       (lane_end),
-    .commit_valid   (commit_valid),
-    .commit_pointer (commit_pointer),
-    .commit_client  (commit_client),
-    .commit_length  (commit_length),
-    .commit_end     (commit_end)
+  srs_queue_admit u_admit (
+    .clk             (clk_queue),
+    .reset           (queue_reset),
+    .line_valid      ({ingress_valid, held_valid}),
+    .line_length     ({ingress_length, held_length}),
+    .line_last       ({ingress_last, held_last}),
+    .line_trib       ({ingress_trib, held_trib}),
+    .line_client     ({ingress_client, held_client}),
+    .line_value      ({ingress_value, held_value}),
+    .line_fits       ({ingress_fits, held_fits}),
+    .line_data_words ({ingress_data_words, held_data_words}),
+    .base            (base),
+    .span            (span),
+    .release_count   (release_count),
+    .write_room      (write_room),
+    .idle            (idle),
+    .drop            (drop),
+    .lane_valid      (lane_valid),
+    .lane_bank       (lane_bank),
+    .lane_row        (lane_row),
+    .commit_valid    (complete_valid),
+    .commit_client   (complete_client),
+    .commit_length   (complete_length),
+    .commit_end      (complete_end)
   );
 
-  // write buffer
+  // bank write queues
   logic [BANKS-1:0] read_enable;
   logic [BANKS-1:0][ROW_BITS-1:0] read_row;
   logic [BANKS-1:0][ROW_BITS-1:0] check_row;
   logic [BANKS-1:0] write_hazard;
-  logic [BUFFER_POINTER_BITS-1:0] buffer_head;
   logic [BANKS-1:0] write_enable;
   logic [BANKS-1:0][ROW_BITS-1:0] write_row;
-  logic [CHANNELS-1:0][WORD_BITS-1:0] write_bus;
+  logic [BANKS-1:0][WORD_BITS-1:0] write_bus;
+  logic [SEQUENCE_BITS-1:0] write_head;
+  logic [1:0] commit_valid;
+  logic [1:0][ID_BITS-1:0] commit_client;
+  logic [1:0][LENGTH_BITS-1:0] commit_length;
+  logic [1:0][LENGTH_BITS-1:0] commit_end;
+  logic [1:0][SEQUENCE_BITS-1:0] commit_pointer;
 
-  srs_queue_write_buffer #(
-    .DEPTH          (BUFFER_DEPTH),
-    .ROOM           (BUFFER_ROOM),
-    .POINTER_BITS   (BUFFER_POINTER_BITS)
-  ) u_write_buffer (
-    .clk_line       (clk_line),
-    .clk_queue      (clk_queue),
-    .line_reset     (line_reset),
-    .queue_reset    (queue_reset),
-    .line_valid     (write_valid),
-    .line_data      (write_data),
-    .line_pointer   (buffer_pointer),
-    .line_tail      (buffer_tail),
-    .lane_valid     (lane_valid),
-    .lane_pointer   (lane_pointer),
-    .lane_bank      (lane_bank),
-    .lane_row       (lane_row),
-    .lane_end       (lane_end),
-    .read_enable    (read_enable),
-    .check_row      (check_row),
-    .hazard         (write_hazard),
-    .head           (buffer_head),
-    .room           (buffer_room),
-    .write_enable   (write_enable),
-    .write_row      (write_row),
-    .write_bus      (write_bus)
+  srs_queue_write #(
+    .DEPTH            (WRITE_DEPTH),
+    .LIMIT            (WRITE_LIMIT),
+    .SEQUENCE_BITS    (SEQUENCE_BITS)
+  ) u_write (
+    .clk_line         (clk_line),
+    .clk              (clk_queue),
+    .reset            (queue_reset),
+    .scan_en          (scan_en),
+    .write_data       (write_data),
+    .lane_valid       (lane_valid),
+    .lane_bank        (lane_bank),
+    .lane_row         (lane_row),
+    .complete_valid   (complete_valid),
+    .complete_client  (complete_client),
+    .complete_length  (complete_length),
+    .complete_end     (complete_end),
+    .commit_valid     (commit_valid),
+    .commit_client    (commit_client),
+    .commit_length    (commit_length),
+    .commit_end       (commit_end),
+    .commit_pointer   (commit_pointer),
+    .read_enable      (read_enable),
+    .check_row        (check_row),
+    .hazard           (write_hazard),
+    .write_enable     (write_enable),
+    .write_row        (write_row),
+    .write_data_bank  (write_bus),
+    .head             (write_head),
+    .room             (write_room)
   );
 
   // reads
@@ -317,7 +314,7 @@ module srs_queue_manager
       .enable        (read_enable[b] || write_enable[b]),
       .write_enable  (!read_enable[b]),
       .address       (read_enable[b] ? read_row[b] : write_row[b]),
-      .write_data    (write_bus[b % CHANNELS]),
+      .write_data    (write_bus[b]),
       .read_data     (bank_read[b])
     );
   end
@@ -375,7 +372,7 @@ module srs_queue_manager
   // length queues
   srs_queue_length #(
     .DEPTH                 (COMMIT_DEPTH),
-    .POINTER_BITS          (BUFFER_POINTER_BITS)
+    .POINTER_BITS          (SEQUENCE_BITS)
   ) u_length (
     .clk                   (clk_queue),
     .reset                 (queue_reset),
@@ -384,12 +381,11 @@ module srs_queue_manager
     .commit_length         (commit_length),
     .commit_end            (commit_end),
     .commit_pointer        (commit_pointer),
-    .buffer_head           (buffer_head),
+    .buffer_head           (write_head),
     .base                  (base),
     .span                  (span),
     .idle                  (idle),
-    .grant_toggle          (grant_toggle_line),
-    .grant_select          (grant_select_line),
+    .pop                   (pop_line),
     .length_request        (length_request),
     .length_client         (length_client),
     .length_bank           (length_bank),

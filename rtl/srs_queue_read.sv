@@ -47,11 +47,30 @@ module srs_queue_read
   localparam int POINTER_BITS = INDEX_BITS + 1;
   localparam int CHANNELS = 4;
 
-  // fetches as captured, in age order
+  // fetches as captured, in age order, with their clients decoded and counted on the way in
   logic [3:0] fetch_valid;
   logic [3:0][ID_BITS-1:0] fetch_client;
   logic [3:0][ID_BITS-1:0] fetch_trib;
   logic [3:0][FETCH_TAG_BITS-1:0] fetch_tag;
+  logic [3:0][CLIENTS-1:0] fetch_select;
+  logic [3:0][1:0] fetch_earlier;
+  logic [3:0][ID_BITS-1:0] arriving_client;
+
+  logic [3:0] arriving_valid;
+
+  assign arriving_client = {line_fetch_client[1], line_fetch_client[0]};
+  assign arriving_valid = {line_fetch_valid[1], line_fetch_valid[0]};
+
+  logic [3:0][1:0] arriving_earlier;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      arriving_earlier[k] = '0;
+      for (int j = 0; j < k; j++) begin
+        arriving_earlier[k] = arriving_earlier[k] + 2'(arriving_valid[j] && arriving_client[j] == arriving_client[k]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -59,11 +78,19 @@ module srs_queue_read
       fetch_client <= '0;
       fetch_trib <= '0;
       fetch_tag <= '0;
+      fetch_select <= '0;
+      fetch_earlier <= '0;
     end else begin
       fetch_valid <= {line_fetch_valid[1], line_fetch_valid[0]};
-      fetch_client <= {line_fetch_client[1], line_fetch_client[0]};
+      fetch_client <= arriving_client;
       fetch_trib <= {line_fetch_trib[1], line_fetch_trib[0]};
       fetch_tag <= {line_fetch_tag[1], line_fetch_tag[0]};
+      for (int k = 0; k < 4; k++) begin
+        for (int c = 0; c < CLIENTS; c++) begin
+          fetch_select[k][c] <= arriving_client[k] == ID_BITS'(c);
+        end
+        fetch_earlier[k] <= arriving_earlier[k];
+      end
     end
   end
 
@@ -89,19 +116,12 @@ module srs_queue_read
       word = '0;
       bank = '0;
       for (int c = 0; c < CLIENTS; c++) begin
-        if (fetch_client[k] == ID_BITS'(c)) begin
-          row = pointer_row[c];
-          next_row = pointer_next_row[c];
-          word = pointer_word[c];
-          bank = pointer_bank[c];
-        end
+        row = row | (pointer_row[c] & {ROW_BITS{fetch_select[k][c]}});
+        next_row = next_row | (pointer_next_row[c] & {ROW_BITS{fetch_select[k][c]}});
+        word = word | (pointer_word[c] & {3{fetch_select[k][c]}});
+        bank = bank | (pointer_bank[c] & {3{fetch_select[k][c]}});
       end
-      earlier = '0;
-      for (int j = 0; j < k; j++) begin
-        if (fetch_valid[j] && fetch_client[j] == fetch_client[k]) begin
-          earlier = earlier + 3'd1;
-        end
-      end
+      earlier = 3'(fetch_earlier[k]);
       fetch_bank[k] = bank + earlier;
       fetch_row[k] = ({1'b0, word} + {1'b0, earlier}) >= 4'd8 ? next_row : row;
     end
@@ -120,9 +140,7 @@ module srs_queue_read
         logic [2:0] count;
         count = '0;
         for (int k = 0; k < 4; k++) begin
-          if (fetch_valid[k] && fetch_client[k] == ID_BITS'(c)) begin
-            count = count + 3'd1;
-          end
+          count = count + 3'(fetch_valid[k] && fetch_select[k][c]);
         end
         position = {1'b0, pointer_word[c]} + {1'b0, count};
         release_count[c] <= count;
