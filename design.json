@@ -10,13 +10,15 @@
     "rtl/srs_delineator.sv",
     "rtl/srs_encapsulator.sv",
     "rtl/srs_encapsulator_fetch.sv",
+    "rtl/srs_encapsulator_fill.sv",
     "rtl/srs_encapsulator_store.sv",
     "rtl/srs_extractor.sv",
     "rtl/srs_queue_admit.sv",
     "rtl/srs_queue_length.sv",
     "rtl/srs_queue_manager.sv",
     "rtl/srs_queue_read.sv",
-    "rtl/srs_queue_write_buffer.sv",
+    "rtl/srs_queue_write.sv",
+    "rtl/srs_queue_write_fifo.sv",
     "rtl/srs_register_bridge.sv",
     "rtl/srs_registers.sv",
     "rtl/srs_reset_sync.sv",
