@@ -362,7 +362,6 @@ module srs_encapsulator
 
   logic [TRIBS-1:0][BODY_DEPTH-1:0] s4_body_select;
   logic [TRIBS-1:0] s4_first_select;
-  logic [TRIBS-1:0] s4_consume_trib;
   logic s4_boundary;
   logic [3:0] s4_offset;
   logic s4_data;
@@ -394,7 +393,6 @@ module srs_encapsulator
       s4_header_length <= '0;
       s4_body_select <= '0;
       s4_first_select <= '0;
-      s4_consume_trib <= '0;
     end else begin
       s4_valid <= s3_valid;
       s4_bad <= s3_bad;
@@ -417,13 +415,18 @@ module srs_encapsulator
       s4_header_length <= s3_header_length;
       for (int trib = 0; trib < TRIBS; trib++) begin
         s4_first_select[trib] <= s3_take && s3_select[trib];
-        s4_consume_trib[trib] <= s3_consume && s3_select[trib];
         for (int index = 0; index < BODY_DEPTH; index++) begin
           s4_body_select[trib][index] <= s3_consume && s3_select[trib] && (s3_read_index == INDEX_BITS'(index));
         end
       end
     end
   end
+
+  // A refill is counted from stage 3, a cycle before its entry is read. Its
+  // word returns many cycles after the read.
+  logic [TRIBS-1:0] s3_consume_trib;
+
+  assign s3_consume_trib = s3_select & {TRIBS{s3_consume}};
 
   // fetches and grants
   srs_encapsulator_fetch #(
@@ -437,7 +440,7 @@ module srs_encapsulator
     .grant_trib     (grant_trib),
     .grant_length   (grant_length),
     .slot_taken     (taken_count),
-    .consume        (s4_consume_trib),
+    .consume        (s3_consume_trib),
     .slot_length    (slot_length),
     .packet_fetched (packet_fetched),
     .fetch_valid    (fetch_valid),

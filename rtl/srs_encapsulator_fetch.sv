@@ -181,48 +181,83 @@ module srs_encapsulator_fetch
     end
   end
 
-  // stage 1: candidates from the registered state
-  logic [TRIBS-1:0] ready;
+  // stage 1: candidates, each with the number of fetches in a row that its
+  // registered state allows, capped at three
+  logic [TRIBS-1:0][1:0] run;
   logic [TRIBS-1:0] urgent;
   logic [TRIBS-1:0] candidate_urgent;
-  logic [TRIBS-1:0] candidate_normal;
+  logic [TRIBS-1:0] candidate_one;
+  logic [TRIBS-1:0] candidate_two;
 
   always_comb begin
     for (int trib = 0; trib < TRIBS; trib++) begin
       logic head;
+      logic [WORDS_BITS-1:0] words;
+      logic [WORDS_BITS-1:0] body;
+      logic [ALLOC_BITS:0] free;
+      logic [1:0] free_run;
+      logic [1:0] body_run;
       head = (fetch_count[trib] == slot_taken[trib]);
+      words = slot_words[trib][fetch_count[trib][0]];
+      body = slot_body[trib][fetch_count[trib][0]];
+      free = (ALLOC_BITS+1)'(BODY_DEPTH) - (ALLOC_BITS+1)'(allocated[trib]) + (ALLOC_BITS+1)'(consume[trib]);
+      free_run = (free > (ALLOC_BITS+1)'(3)) ? 2'd3 : 2'(free);
       case (phase[trib])
         PHASE_LENGTH: begin
-          ready[trib] = (fetch_count[trib] != grant_count[trib]);
+          if (fetch_count[trib] == grant_count[trib]) begin
+            run[trib] = 2'd0;
+          end else if (!head) begin
+            run[trib] = 2'd1;
+          end else if (words > WORDS_BITS'(1) && free_run != 2'd0) begin
+            run[trib] = 2'd3;
+          end else begin
+            run[trib] = 2'd2;
+          end
           urgent[trib] = head;
         end
         PHASE_FIRST: begin
           // the single first word entry is free once the packet before has started
-          ready[trib] = head;
+          body_run = (body > WORDS_BITS'(1) && free_run > 2'd1) ? 2'd2 : 2'(free_run != 2'd0);
+          if (!head) begin
+            run[trib] = 2'd0;
+          end else if (words > WORDS_BITS'(1)) begin
+            run[trib] = 2'd1 + body_run;
+          end else begin
+            run[trib] = 2'd1;
+          end
           urgent[trib] = 1'b1;
         end
         default: begin
-          ready[trib] = (allocated[trib] < ALLOC_BITS'(BODY_DEPTH)) || consume[trib];
+          if (body_left[trib] < WORDS_BITS'(free_run)) begin
+            run[trib] = 2'(body_left[trib]);
+          end else begin
+            run[trib] = free_run;
+          end
           urgent[trib] = !head && (allocated[trib] < ALLOC_BITS'(consume[trib] ? 3 : 2));
         end
       endcase
     end
   end
 
-  // The state misses the picks of the last two cycles, so those tributaries
-  // wait: the older pick is masked here and the newer one at the pick.
+  // The state misses the picks of the last two cycles. The older one is taken
+  // off the count here, and the newer one at the pick.
   always_ff @(posedge clk) begin
     if (reset) begin
       candidate_urgent <= '0;
-      candidate_normal <= '0;
+      candidate_one <= '0;
+      candidate_two <= '0;
     end else begin
-      candidate_urgent <= ready & urgent & ~picked;
-      candidate_normal <= ready & ~urgent & ~picked;
+      for (int trib = 0; trib < TRIBS; trib++) begin
+        candidate_urgent[trib] <= urgent[trib];
+        candidate_one[trib] <= run[trib] > 2'(picked[trib]);
+        candidate_two[trib] <= run[trib] > 2'(picked[trib]) + 2'd1;
+      end
     end
   end
 
   // stage 2: picks from the urgent candidates if any, else from the others,
   // the lowest index on lane 0 and the highest on lane 1
+  logic [TRIBS-1:0] open;
   logic [TRIBS-1:0] open_urgent;
   logic [TRIBS-1:0] open_normal;
   logic [TRIBS-1:0] urgent_lower;
@@ -234,8 +269,9 @@ module srs_encapsulator_fetch
   logic [1:0][TRIBS-1:0] pick_next;
 
   always_comb begin
-    open_urgent = candidate_urgent & ~picked;
-    open_normal = candidate_normal & ~picked;
+    open = (candidate_two & picked) | (candidate_one & ~picked);
+    open_urgent = open & candidate_urgent;
+    open_normal = open & ~candidate_urgent;
     for (int trib = 0; trib < TRIBS; trib++) begin
       logic [TRIBS-1:0] below;
       logic [TRIBS-1:0] above;
