@@ -48,15 +48,27 @@ module srs_ahb_slave (
   assign transfer = hsel && hready && htrans[1];
   assign accepting = state == STATE_IDLE || state == STATE_ERROR_LAST;
 
+  // taken in reset as well and not reset, because the master can start a
+  // transfer in the first cycle after rst_fabric_n rises, two edges before the
+  // synchronized reset falls
   always_ff @(posedge clk) begin
-    if (reset) begin
-      address_phase_address <= '0;
-      address_phase_write <= 1'b0;
-      address_phase_size <= '0;
-    end else begin
+    if (transfer) begin
       address_phase_address <= haddr;
       address_phase_write <= hwrite;
       address_phase_size <= hsize;
+    end
+  end
+
+  // transfers taken at the last two edges in reset
+  // two, because a metastable first stage of the reset synchronizer can put
+  // off the release by one edge
+  logic [1:0] reset_transfers;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_transfers <= {reset_transfers[0], transfer};
+    end else begin
+      reset_transfers <= '0;
     end
   end
 
@@ -66,8 +78,10 @@ module srs_ahb_slave (
   assign transfer_legal = address_phase_size == 3'd2 && address_phase_address[1:0] == 2'd0;
 
   // held for the bridge, not reset
+  // loaded only as the request rises, because until the line half has seen an
+  // abandoned request fall it can still take these for that access
   always_ff @(posedge clk) begin
-    if (state == STATE_DECODE) begin
+    if (state == STATE_WAIT && bridge_ready) begin
       bridge_write <= address_phase_write;
       bridge_address <= address_phase_address[11:2];
       bridge_wdata <= hwdata;
@@ -77,8 +91,15 @@ module srs_ahb_slave (
   // response
   always_ff @(posedge clk) begin
     if (reset) begin
-      state <= STATE_IDLE;
-      hreadyout <= 1'b1;
+      // a transfer taken while the reset is being released waits for decode,
+      // one taken before the reset is abandoned
+      if (transfer || reset_transfers != 2'b00) begin
+        state <= STATE_DECODE;
+        hreadyout <= 1'b0;
+      end else begin
+        state <= STATE_IDLE;
+        hreadyout <= 1'b1;
+      end
       hresp <= 1'b0;
       hrdata <= '0;
       bridge_request <= 1'b0;
