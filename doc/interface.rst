@@ -68,6 +68,7 @@ Each access to a register is made in the line domain through the register bridge
 While the line domain is in reset, a register access ends with an ERROR response and changes nothing.
 The fabric side learns of the reset through a synchronizer, so an access that starts within three fabric cycles of the reset's assertion or release can see either state: it is done and answered OKAY, or it is not done and answered ERROR.
 A fabric reset abandons the access in flight, leaves the core registers as they are, and holds new accesses in wait states until the line half of the bridge has finished the abandoned one.
+The master must be idle while ``rst_fabric_n`` is low, and a transfer can start in the first fabric cycle after it rises.
 
 Registers
 ---------
