@@ -83,7 +83,8 @@
       "+test=calendar +seed=8",
       "+test=ahb +seed=9",
       "+test=resets +seed=10",
-      "+test=phase +seed=11"
+      "+test=phase +seed=11",
+      "+test=review +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
@@ -96,8 +97,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/func.sdc",
-      "constraints/shift.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {
