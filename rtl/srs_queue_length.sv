@@ -2,6 +2,7 @@ module srs_queue_length
   import srs_pkg::*;
 #(
   parameter int DEPTH = 16,
+  parameter int LIMIT = 12,
   parameter int POINTER_BITS = 9
 )
 (
@@ -15,6 +16,7 @@ module srs_queue_length
   input  logic [1:0][LENGTH_BITS-1:0]           commit_end,
   input  logic [1:0][POINTER_BITS-1:0]          commit_pointer,
   input  logic [POINTER_BITS-1:0]               buffer_head,
+  output logic                                  room,
 
   input  logic [CLIENTS-1:0][ROW_BITS-1:0]      base,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0]      span,
@@ -76,18 +78,34 @@ module srs_queue_length
   logic [1:0][LENGTH_BITS-1:0] written_end;
   logic [FIFO_BITS-1:0] fifo_pushed;
 
+  // the two oldest entries are one even and one odd, so each half needs a single read
   always_comb begin
     logic [FIFO_BITS-1:0] filled;
+    logic [INDEX_BITS-1:0] oldest;
+    logic [1:0][INDEX_BITS-1:0] index;
+    logic [1:0][ID_BITS-1:0] half_client;
+    logic [1:0][LENGTH_BITS-1:0] half_length;
+    logic [1:0][LENGTH_BITS-1:0] half_end;
+    logic [1:0][POINTER_BITS-1:0] half_pointer;
     filled = fifo_tail - fifo_head;
+    oldest = fifo_head[INDEX_BITS-1:0];
+    index[0] = {oldest[INDEX_BITS-1:1] + (INDEX_BITS - 1)'(oldest[0]), 1'b0};
+    index[1] = {oldest[INDEX_BITS-1:1], 1'b1};
+    for (int h = 0; h < 2; h++) begin
+      half_client[h] = fifo_client[index[h]];
+      half_length[h] = fifo_length[index[h]];
+      half_end[h] = fifo_end[index[h]];
+      half_pointer[h] = fifo_pointer[index[h]];
+    end
     leaving = '0;
     for (int k = 0; k < 2; k++) begin
-      logic [INDEX_BITS-1:0] index;
       logic [POINTER_BITS-1:0] distance;
-      index = INDEX_BITS'(fifo_head + FIFO_BITS'(k));
-      distance = buffer_head - fifo_pointer[index];
-      leaving_client[k] = fifo_client[index];
-      leaving_length[k] = fifo_length[index];
-      leaving_end[k] = fifo_end[index];
+      logic half;
+      half = (k == 1) != oldest[0];
+      distance = buffer_head - half_pointer[half];
+      leaving_client[k] = half_client[half];
+      leaving_length[k] = half_length[half];
+      leaving_end[k] = half_end[half];
       leaving[k] = FIFO_BITS'(k) < filled && distance != '0 && !distance[POINTER_BITS-1];
     end
     if (!leaving[0] || leaving_client[1] == leaving_client[0]) begin
@@ -103,6 +121,15 @@ module srs_queue_length
     end else begin
       fifo_head <= fifo_head + FIFO_BITS'(leaving[0]) + FIFO_BITS'(leaving[1]);
       fifo_tail <= fifo_tail + fifo_pushed;
+    end
+  end
+
+  // new packets are refused while the completion queue is nearly full, so open packets still find entries
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      room <= 1'b0;
+    end else begin
+      room <= FIFO_BITS'(fifo_tail - fifo_head) + fifo_pushed <= FIFO_BITS'(LIMIT);
     end
   end
 

@@ -44,9 +44,11 @@ module srs_queue_manager
 
   localparam int WRITE_DEPTH = 6;
   localparam int WRITE_LIMIT = 5;
+  localparam int WRITE_URGENT = 3;
   localparam int SEQUENCE_BITS = 9;
-  localparam int READ_DEPTH = 4;
-  localparam int COMMIT_DEPTH = 16;
+  localparam int READ_DEPTH = 8;
+  localparam int COMMIT_DEPTH = 32;
+  localparam int COMMIT_LIMIT = 24;
   localparam int CHANNELS = 4;
 
   // ingress lanes, line side
@@ -181,6 +183,7 @@ module srs_queue_manager
   logic [CLIENTS-1:0] idle;
   logic [CLIENTS-1:0][2:0] release_count;
   logic write_room;
+  logic completion_room;
   logic [5:0] lane_valid;
   logic [5:0][2:0] lane_bank;
   logic [5:0][ROW_BITS-1:0] lane_row;
@@ -203,7 +206,7 @@ module srs_queue_manager
     .base            (base),
     .span            (span),
     .release_count   (release_count),
-    .write_room      (write_room),
+    .write_room      (write_room && completion_room),
     .idle            (idle),
     .drop            (drop),
     .lane_valid      (lane_valid),
@@ -220,6 +223,7 @@ module srs_queue_manager
   logic [BANKS-1:0][ROW_BITS-1:0] read_row;
   logic [BANKS-1:0][ROW_BITS-1:0] check_row;
   logic [BANKS-1:0] write_hazard;
+  logic [BANKS-1:0] write_urgent;
   logic [BANKS-1:0] write_enable;
   logic [BANKS-1:0][ROW_BITS-1:0] write_row;
   logic [BANKS-1:0][WORD_BITS-1:0] write_bus;
@@ -233,6 +237,7 @@ module srs_queue_manager
   srs_queue_write #(
     .DEPTH            (WRITE_DEPTH),
     .LIMIT            (WRITE_LIMIT),
+    .URGENT           (WRITE_URGENT),
     .SEQUENCE_BITS    (SEQUENCE_BITS)
   ) u_write (
     .clk_line         (clk_line),
@@ -255,6 +260,7 @@ module srs_queue_manager
     .read_enable      (read_enable),
     .check_row        (check_row),
     .hazard           (write_hazard),
+    .urgent           (write_urgent),
     .write_enable     (write_enable),
     .write_row        (write_row),
     .write_data_bank  (write_bus),
@@ -296,6 +302,7 @@ module srs_queue_manager
     .read_row           (read_row),
     .write_check_row    (check_row),
     .write_hazard       (write_hazard),
+    .write_urgent       (write_urgent),
     .issue_valid        (issue_valid),
     .issue_length       (issue_length),
     .issue_high         (issue_high),
@@ -372,6 +379,7 @@ module srs_queue_manager
   // length queues
   srs_queue_length #(
     .DEPTH                 (COMMIT_DEPTH),
+    .LIMIT                 (COMMIT_LIMIT),
     .POINTER_BITS          (SEQUENCE_BITS)
   ) u_length (
     .clk                   (clk_queue),
@@ -382,6 +390,7 @@ module srs_queue_manager
     .commit_end            (commit_end),
     .commit_pointer        (commit_pointer),
     .buffer_head           (write_head),
+    .room                  (completion_room),
     .base                  (base),
     .span                  (span),
     .idle                  (idle),

@@ -31,6 +31,7 @@ module srs_queue_read
   // a write waits while a read of its place waits
   input  logic [BANKS-1:0][ROW_BITS-1:0]        write_check_row,
   output logic [BANKS-1:0]                      write_hazard,
+  input  logic [BANKS-1:0]                      write_urgent,
 
   // reads issued, one per channel
   output logic [3:0]                            issue_valid,
@@ -186,13 +187,15 @@ module srs_queue_read
       direct[q] = 1'b0;
       direct_slot[q] = '0;
       pushed[q] = '0;
+
+      // a nearly full bank write queue takes its bank, and the read waits in its queue
       for (int k = 3; k >= 0; k--) begin
         if (fetch_valid[k] && fetch_bank[k][1:0] == 2'(q)) begin
-          direct[q] = queue_empty[q];
+          direct[q] = queue_empty[q] && !write_urgent[fetch_bank[k]];
           direct_slot[q] = 2'(k);
         end
       end
-      from_queue[q] = !queue_empty[q];
+      from_queue[q] = !queue_empty[q] && !write_urgent[{entry_high[q][head[q][INDEX_BITS-1:0]], 2'(q)}];
     end
     for (int k = 0; k < 4; k++) begin
       logic [1:0] q;
@@ -234,7 +237,7 @@ module srs_queue_read
         next_trib[q] = fetch_trib[direct_slot[q]];
         next_tag[q] = fetch_tag[direct_slot[q]];
       end
-      if (length_request && length_bank[1:0] == 2'(q) && !next_valid[q]) begin
+      if (length_request && length_bank[1:0] == 2'(q) && !next_valid[q] && !write_urgent[length_bank]) begin
         length_grant = 1'b1;
         next_valid[q] = 1'b1;
         next_length[q] = 1'b1;

@@ -3,6 +3,7 @@ module srs_queue_write
 #(
   parameter int DEPTH = 6,
   parameter int LIMIT = 5,
+  parameter int URGENT = 4,
   parameter int SEQUENCE_BITS = 9
 )
 (
@@ -34,6 +35,7 @@ module srs_queue_write
   input  logic [BANKS-1:0]                      read_enable,
   output logic [BANKS-1:0][ROW_BITS-1:0]        check_row,
   input  logic [BANKS-1:0]                      hazard,
+  output logic [BANKS-1:0]                      urgent,
 
   output logic [BANKS-1:0]                      write_enable,
   output logic [BANKS-1:0][ROW_BITS-1:0]        write_row,
@@ -254,6 +256,18 @@ module srs_queue_write
         if (next_count[b] > COUNT_BITS'(LIMIT)) begin
           room <= 1'b0;
         end
+      end
+    end
+  end
+
+  // open packets keep pushing after room falls, so a filling bank queue takes its bank from the reads;
+  // a write that waits for a queued read never does, because the read must go first
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      urgent <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        urgent[b] <= next_count[b] >= COUNT_BITS'(URGENT) && !hazard[b];
       end
     end
   end
