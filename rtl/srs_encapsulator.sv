@@ -53,9 +53,11 @@ module srs_encapsulator
   logic [TRIBS-1:0] first_valid;
   logic [1:0][WORD_BITS-1:0] fill_data;
   logic [TRIBS-1:0] fill_first;
-  logic [TRIBS-1:0][BODY_DEPTH-1:0] fill_body;
+  logic [TRIBS-1:0][BODY_DEPTH:0] fill_body;
   logic [TRIBS-1:0] fill_first_lane;
-  logic [TRIBS-1:0][BODY_DEPTH-1:0] fill_body_lane;
+  logic [TRIBS-1:0][BODY_DEPTH:0] fill_body_lane;
+  logic [TRIBS-1:0] first_busy;
+  logic [TRIBS-1:0][1:0] first_sequence;
   logic [WORD_BITS-1:0] body_word;
   logic body_hit;
   logic [WORD_BITS-1:0] first_word;
@@ -67,6 +69,7 @@ module srs_encapsulator
   logic [TRIBS-1:0][4:0] remainder_count;
   logic [TRIBS-1:0][1:0] taken_count;
   logic [TRIBS-1:0][INDEX_BITS-1:0] read_index;
+  logic [TRIBS-1:0][1:0] read_sequence;
   logic [TRIBS-1:0][LENGTH_BITS-1:0] frame_length;
 
   // scrambler state, oldest bit first
@@ -106,9 +109,12 @@ module srs_encapsulator
   logic [4:0] s2_remainder;
   logic [1:0] s2_taken;
   logic [INDEX_BITS-1:0] s2_read_index;
+  logic [1:0] s2_sequence;
   logic [LENGTH_BITS-1:0] s2_length;
   logic [1:0][LENGTH_BITS-1:0] s2_slot_length;
   logic s2_ready;
+  logic s2_first_busy;
+  logic [1:0] s2_first_sequence;
 
   // stage 3 registers, the new stream position among them
   logic s3_valid;
@@ -120,10 +126,12 @@ module srs_encapsulator
   logic [4:0] s3_remainder_next;
   logic [1:0] s3_taken_next;
   logic [INDEX_BITS-1:0] s3_read_index_next;
+  logic [1:0] s3_sequence_next;
   logic [LENGTH_BITS-1:0] s3_length_next;
   logic [INDEX_BITS-1:0] s3_read_index;
   logic s3_take;
   logic s3_consume;
+  logic s3_read_first;
   logic s3_boundary;
   logic [3:0] s3_offset;
   logic s3_data;
@@ -143,6 +151,7 @@ module srs_encapsulator
   logic [4:0] s4_remainder_next;
   logic [1:0] s4_taken_next;
   logic [INDEX_BITS-1:0] s4_read_index_next;
+  logic [1:0] s4_sequence_next;
   logic [LENGTH_BITS-1:0] s4_length_next;
   logic s4_take;
   logic s4_consume;
@@ -167,9 +176,12 @@ module srs_encapsulator
       s2_remainder <= '0;
       s2_taken <= '0;
       s2_read_index <= '0;
+      s2_sequence <= '0;
       s2_length <= '0;
       s2_slot_length <= '0;
       s2_ready <= 1'b0;
+      s2_first_busy <= 1'b0;
+      s2_first_sequence <= '0;
       bad_id <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
@@ -184,9 +196,12 @@ module srs_encapsulator
       s2_remainder <= remainder_count[s1_index];
       s2_taken <= taken_count[s1_index];
       s2_read_index <= read_index[s1_index];
+      s2_sequence <= read_sequence[s1_index];
       s2_length <= frame_length[s1_index];
       s2_slot_length <= slot_length[s1_index];
       s2_ready <= first_valid[s1_index];
+      s2_first_busy <= first_busy[s1_index];
+      s2_first_sequence <= first_sequence[s1_index];
       bad_id <= s1_valid && s1_bad;
     end
   end
@@ -198,6 +213,7 @@ module srs_encapsulator
   logic [4:0] cur_remainder;
   logic [1:0] cur_taken;
   logic [INDEX_BITS-1:0] cur_read_index;
+  logic [1:0] cur_sequence;
   logic [LENGTH_BITS-1:0] cur_length;
   logic ready;
   logic boundary;
@@ -213,6 +229,8 @@ module srs_encapsulator
   logic [4:0] remainder_next;
   logic [1:0] taken_next;
   logic [INDEX_BITS-1:0] read_index_next;
+  logic [1:0] sequence_next;
+  logic read_first;
   logic [LENGTH_BITS-1:0] length_next;
 
   always_comb begin
@@ -223,6 +241,7 @@ module srs_encapsulator
       cur_remainder = s3_remainder_next;
       cur_taken = s3_taken_next;
       cur_read_index = s3_read_index_next;
+      cur_sequence = s3_sequence_next;
       cur_length = s3_length_next;
     end else if (s2_bypass_older) begin
       cur_left = s4_left_next;
@@ -231,6 +250,7 @@ module srs_encapsulator
       cur_remainder = s4_remainder_next;
       cur_taken = s4_taken_next;
       cur_read_index = s4_read_index_next;
+      cur_sequence = s4_sequence_next;
       cur_length = s4_length_next;
     end else begin
       cur_left = s2_left;
@@ -239,6 +259,7 @@ module srs_encapsulator
       cur_remainder = s2_remainder;
       cur_taken = s2_taken;
       cur_read_index = s2_read_index;
+      cur_sequence = s2_sequence;
       cur_length = s2_length;
     end
 
@@ -276,7 +297,12 @@ module srs_encapsulator
 
     taken_next = cur_taken + 2'(take);
     length_next = take ? head_length : cur_length;
-    if (!consume) begin
+
+    // The next body word is in the first word entry if that entry holds the
+    // word of this place. A word taken out in a newer stage has an older place.
+    read_first = s2_first_busy && (s2_first_sequence == cur_sequence);
+    sequence_next = cur_sequence + 2'(consume);
+    if (!consume || read_first) begin
       read_index_next = cur_read_index;
     end else if (cur_read_index == LAST_INDEX) begin
       read_index_next = '0;
@@ -296,10 +322,12 @@ module srs_encapsulator
       s3_remainder_next <= '0;
       s3_taken_next <= '0;
       s3_read_index_next <= '0;
+      s3_sequence_next <= '0;
       s3_length_next <= '0;
       s3_read_index <= '0;
       s3_take <= 1'b0;
       s3_consume <= 1'b0;
+      s3_read_first <= 1'b0;
       s3_boundary <= 1'b0;
       s3_offset <= '0;
       s3_data <= 1'b0;
@@ -318,10 +346,12 @@ module srs_encapsulator
       s3_remainder_next <= remainder_next;
       s3_taken_next <= taken_next;
       s3_read_index_next <= read_index_next;
+      s3_sequence_next <= sequence_next;
       s3_length_next <= length_next;
       s3_read_index <= cur_read_index;
       s3_take <= s2_go && take;
       s3_consume <= s2_go && consume;
+      s3_read_first <= read_first;
       s3_boundary <= boundary;
       s3_offset <= offset;
       s3_data <= cur_data;
@@ -344,6 +374,7 @@ module srs_encapsulator
       remainder_count <= '0;
       taken_count <= '0;
       read_index <= '0;
+      read_sequence <= '0;
       frame_length <= '0;
     end else begin
       for (int trib = 0; trib < TRIBS; trib++) begin
@@ -354,14 +385,16 @@ module srs_encapsulator
           remainder_count[trib] <= s3_remainder_next;
           taken_count[trib] <= s3_taken_next;
           read_index[trib] <= s3_read_index_next;
+          read_sequence[trib] <= s3_sequence_next;
           frame_length[trib] <= s3_length_next;
         end
       end
     end
   end
 
-  logic [TRIBS-1:0][BODY_DEPTH-1:0] s4_body_select;
+  logic [TRIBS-1:0][BODY_DEPTH:0] s4_body_select;
   logic [TRIBS-1:0] s4_first_select;
+  logic s4_body_first;
   logic s4_boundary;
   logic [3:0] s4_offset;
   logic s4_data;
@@ -381,6 +414,7 @@ module srs_encapsulator
       s4_remainder_next <= '0;
       s4_taken_next <= '0;
       s4_read_index_next <= '0;
+      s4_sequence_next <= '0;
       s4_length_next <= '0;
       s4_take <= 1'b0;
       s4_consume <= 1'b0;
@@ -393,6 +427,7 @@ module srs_encapsulator
       s4_header_length <= '0;
       s4_body_select <= '0;
       s4_first_select <= '0;
+      s4_body_first <= 1'b0;
     end else begin
       s4_valid <= s3_valid;
       s4_bad <= s3_bad;
@@ -403,6 +438,7 @@ module srs_encapsulator
       s4_remainder_next <= s3_remainder_next;
       s4_taken_next <= s3_taken_next;
       s4_read_index_next <= s3_read_index_next;
+      s4_sequence_next <= s3_sequence_next;
       s4_length_next <= s3_length_next;
       s4_take <= s3_take;
       s4_consume <= s3_consume;
@@ -413,11 +449,13 @@ module srs_encapsulator
       s4_remainder <= s3_remainder;
       s4_packet_bytes <= s3_packet_bytes;
       s4_header_length <= s3_header_length;
+      s4_body_first <= s3_consume && s3_read_first;
       for (int trib = 0; trib < TRIBS; trib++) begin
         s4_first_select[trib] <= s3_take && s3_select[trib];
         for (int index = 0; index < BODY_DEPTH; index++) begin
-          s4_body_select[trib][index] <= s3_consume && s3_select[trib] && (s3_read_index == INDEX_BITS'(index));
+          s4_body_select[trib][index] <= s3_consume && !s3_read_first && s3_select[trib] && (s3_read_index == INDEX_BITS'(index));
         end
+        s4_body_select[trib][BODY_DEPTH] <= s3_consume && s3_read_first && s3_select[trib];
       end
     end
   end
@@ -425,8 +463,12 @@ module srs_encapsulator
   // A refill is counted from stage 3, a cycle before its entry is read. Its
   // word returns many cycles after the read.
   logic [TRIBS-1:0] s3_consume_trib;
+  logic [TRIBS-1:0] s3_consume_first;
+  logic [TRIBS-1:0] s3_take_trib;
 
-  assign s3_consume_trib = s3_select & {TRIBS{s3_consume}};
+  assign s3_consume_trib = s3_select & {TRIBS{s3_consume && !s3_read_first}};
+  assign s3_consume_first = s3_select & {TRIBS{s3_consume && s3_read_first}};
+  assign s3_take_trib = s3_select & {TRIBS{s3_take}};
 
   // fetches and grants
   srs_encapsulator_fetch #(
@@ -440,7 +482,11 @@ module srs_encapsulator
     .grant_trib     (grant_trib),
     .grant_length   (grant_length),
     .slot_taken     (taken_count),
+    .take           (s3_take_trib),
     .consume        (s3_consume_trib),
+    .consume_first  (s3_consume_first),
+    .first_busy     (first_busy),
+    .first_sequence (first_sequence),
     .slot_length    (slot_length),
     .packet_fetched (packet_fetched),
     .fetch_valid    (fetch_valid),
@@ -484,6 +530,7 @@ module srs_encapsulator
     .first_valid  (first_valid),
     .body_select  (s4_body_select),
     .first_select (s4_first_select),
+    .body_first   (s4_body_first),
     .body_word    (body_word),
     .body_hit     (body_hit),
     .first_word   (first_word)

@@ -12,7 +12,11 @@ module srs_encapsulator_fetch
   input  logic [ID_BITS-1:0]                     grant_trib,
   input  logic [LENGTH_BITS-1:0]                 grant_length,
   input  logic [TRIBS-1:0][1:0]                  slot_taken,
+  input  logic [TRIBS-1:0]                       take,
   input  logic [TRIBS-1:0]                       consume,
+  input  logic [TRIBS-1:0]                       consume_first,
+  output logic [TRIBS-1:0]                       first_busy,
+  output logic [TRIBS-1:0][1:0]                  first_sequence,
   output logic [TRIBS-1:0][1:0][LENGTH_BITS-1:0] slot_length,
   output logic [CLIENTS-1:0][1:0]                packet_fetched,
   output logic [1:0]                             fetch_valid,
@@ -24,6 +28,7 @@ module srs_encapsulator_fetch
   localparam int WORDS_BITS = LENGTH_BITS - 3;
   localparam int ALLOC_BITS = $clog2(BODY_DEPTH + 1);
   localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(BODY_DEPTH - 1);
+  localparam logic [FETCH_TAG_BITS-1:0] TAG_ENTRY = FETCH_TAG_BITS'(BODY_DEPTH);
 
   // fetch phases of the packet in progress
   localparam logic [1:0] PHASE_LENGTH = 2'd0;
@@ -98,12 +103,21 @@ module srs_encapsulator_fetch
   logic [TRIBS-1:0][ID_BITS-1:0] body_client;
   logic [TRIBS-1:0][INDEX_BITS-1:0] write_index;
   logic [TRIBS-1:0][ALLOC_BITS-1:0] allocated;
+  logic [TRIBS-1:0][1:0] body_sequence;
+  logic [TRIBS-1:0] to_first;
 
   // picks, one-hot over tributaries per lane
   logic [1:0][TRIBS-1:0] pick;
   logic [TRIBS-1:0] picked;
 
   assign picked = pick[0] | pick[1];
+
+  // a body word takes the first word entry only with the ring full
+  always_comb begin
+    for (int trib = 0; trib < TRIBS; trib++) begin
+      to_first[trib] = allocated[trib] == ALLOC_BITS'(BODY_DEPTH) && !consume[trib];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -129,6 +143,9 @@ module srs_encapsulator_fetch
   // the next one of the tributary starts, so a client's packets leave in
   // grant order. The body keeps its own client because the slot can be
   // granted again once its frame has started.
+  // Once its frame has started, a packet's body word goes to the first word
+  // entry when the ring is full. Its place in the body, modulo 4, is kept
+  // for the reads, which look for it only after the word has come back.
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_count <= '0;
@@ -137,10 +154,15 @@ module srs_encapsulator_fetch
       body_client <= '0;
       write_index <= '0;
       allocated <= '0;
+      body_sequence <= '0;
+      first_busy <= '0;
+      first_sequence <= '0;
     end else begin
       for (int trib = 0; trib < TRIBS; trib++) begin
         logic [WORDS_BITS-1:0] words;
+        logic body_pick;
         words = slot_words[trib][fetch_count[trib][0]];
+        body_pick = picked[trib] && phase[trib] == PHASE_BODY;
         if (picked[trib]) begin
           case (phase[trib])
             PHASE_LENGTH: begin
@@ -158,7 +180,12 @@ module srs_encapsulator_fetch
             end
             default: begin
               body_left[trib] <= body_left[trib] - WORDS_BITS'(1);
-              write_index[trib] <= (write_index[trib] == LAST_INDEX) ? '0 : write_index[trib] + 1'b1;
+              body_sequence[trib] <= body_sequence[trib] + 2'd1;
+              if (to_first[trib]) begin
+                first_sequence[trib] <= body_sequence[trib];
+              end else begin
+                write_index[trib] <= (write_index[trib] == LAST_INDEX) ? '0 : write_index[trib] + 1'b1;
+              end
               if (body_left[trib] == WORDS_BITS'(1)) begin
                 phase[trib] <= PHASE_LENGTH;
                 fetch_count[trib] <= fetch_count[trib] + 2'd1;
@@ -166,7 +193,8 @@ module srs_encapsulator_fetch
             end
           endcase
         end
-        allocated[trib] <= allocated[trib] + ALLOC_BITS'(picked[trib] && phase[trib] == PHASE_BODY) - ALLOC_BITS'(consume[trib]);
+        allocated[trib] <= allocated[trib] + ALLOC_BITS'(body_pick && !to_first[trib]) - ALLOC_BITS'(consume[trib]);
+        first_busy[trib] <= (first_busy[trib] && !consume_first[trib]) || (body_pick && to_first[trib]);
       end
     end
   end
@@ -174,9 +202,13 @@ module srs_encapsulator_fetch
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int trib = 0; trib < TRIBS; trib++) begin
-        assert (!(allocated[trib] == '0 && consume[trib])
-                && !(allocated[trib] == ALLOC_BITS'(BODY_DEPTH) && picked[trib] && phase[trib] == PHASE_BODY && !consume[trib]))
+        assert (!(allocated[trib] == '0 && consume[trib]))
           else $error("encapsulator body count of tributary %0d out of range", trib);
+        assert (!(!first_busy[trib] && consume_first[trib])
+                && !(first_busy[trib] && picked[trib] && phase[trib] == PHASE_FIRST)
+                && !(picked[trib] && phase[trib] == PHASE_BODY && allocated[trib] == ALLOC_BITS'(BODY_DEPTH) && !consume[trib]
+                     && (first_busy[trib] || fetch_count[trib] == slot_taken[trib])))
+          else $error("encapsulator first word entry of tributary %0d fetched while in use", trib);
       end
     end
   end
@@ -197,16 +229,21 @@ module srs_encapsulator_fetch
       logic [ALLOC_BITS:0] free;
       logic [1:0] free_run;
       logic [1:0] body_run;
-      head = (fetch_count[trib] == slot_taken[trib]);
+      logic first_free;
+      logic first_spare;
+      // a take on its way to slot_taken already frees the first word entry
+      head = (fetch_count[trib] == slot_taken[trib]) && !take[trib];
       words = slot_words[trib][fetch_count[trib][0]];
       body = slot_body[trib][fetch_count[trib][0]];
       free = (ALLOC_BITS+1)'(BODY_DEPTH) - (ALLOC_BITS+1)'(allocated[trib]) + (ALLOC_BITS+1)'(consume[trib]);
       free_run = (free > (ALLOC_BITS+1)'(3)) ? 2'd3 : 2'(free);
+      first_free = !first_busy[trib] || consume_first[trib];
+      first_spare = first_free && !head;
       case (phase[trib])
         PHASE_LENGTH: begin
           if (fetch_count[trib] == grant_count[trib]) begin
             run[trib] = 2'd0;
-          end else if (!head) begin
+          end else if (!head || !first_free) begin
             run[trib] = 2'd1;
           end else if (words > WORDS_BITS'(1) && free_run != 2'd0) begin
             run[trib] = 2'd3;
@@ -216,9 +253,9 @@ module srs_encapsulator_fetch
           urgent[trib] = head;
         end
         PHASE_FIRST: begin
-          // the single first word entry is free once the packet before has started
+          // the first word entry is free once the packet before has started and its body has left it
           body_run = (body > WORDS_BITS'(1) && free_run > 2'd1) ? 2'd2 : 2'(free_run != 2'd0);
-          if (!head) begin
+          if (!head || !first_free) begin
             run[trib] = 2'd0;
           end else if (words > WORDS_BITS'(1)) begin
             run[trib] = 2'd1 + body_run;
@@ -228,12 +265,13 @@ module srs_encapsulator_fetch
           urgent[trib] = 1'b1;
         end
         default: begin
-          if (body_left[trib] < WORDS_BITS'(free_run)) begin
+          body_run = (first_spare && free_run != 2'd3) ? free_run + 2'd1 : free_run;
+          if (body_left[trib] < WORDS_BITS'(body_run)) begin
             run[trib] = 2'(body_left[trib]);
           end else begin
-            run[trib] = free_run;
+            run[trib] = body_run;
           end
-          urgent[trib] = !head && (allocated[trib] < ALLOC_BITS'(consume[trib] ? 3 : 2));
+          urgent[trib] = !head && (allocated[trib] < ALLOC_BITS'(consume[trib] ? 3 : 2) || first_free);
         end
       endcase
     end
@@ -255,8 +293,10 @@ module srs_encapsulator_fetch
     end
   end
 
-  // stage 2: picks from the urgent candidates if any, else from the others,
-  // the lowest index on lane 0 and the highest on lane 1
+  // stage 2: picks from the urgent candidates first, the lowest index on
+  // lane 0 and the highest on lane 1. A lane that no urgent candidate needs
+  // goes to the others, so a packet's body can be fetched ahead of its frame
+  // while other tributaries start theirs.
   logic [TRIBS-1:0] open;
   logic [TRIBS-1:0] open_urgent;
   logic [TRIBS-1:0] open_normal;
@@ -264,6 +304,7 @@ module srs_encapsulator_fetch
   logic [TRIBS-1:0] urgent_higher;
   logic [TRIBS-1:0] normal_lower;
   logic [TRIBS-1:0] normal_higher;
+  logic urgent_pair;
   logic [TRIBS-1:0] lowest;
   logic [TRIBS-1:0] highest;
   logic [1:0][TRIBS-1:0] pick_next;
@@ -282,11 +323,15 @@ module srs_encapsulator_fetch
       normal_lower[trib] = |(open_normal & below);
       normal_higher[trib] = |(open_normal & above);
     end
+    urgent_pair = |(open_urgent & urgent_lower);
     if (|open_urgent) begin
       lowest = open_urgent & ~urgent_lower;
-      highest = open_urgent & ~urgent_higher;
     end else begin
       lowest = open_normal & ~normal_lower;
+    end
+    if (urgent_pair) begin
+      highest = open_urgent & ~urgent_higher;
+    end else begin
       highest = open_normal & ~normal_higher;
     end
     pick_next[0] = lowest;
@@ -335,7 +380,7 @@ module srs_encapsulator_fetch
         end
         default: begin
           client = body_client[trib];
-          tag = FETCH_TAG_BITS'(write_index[trib]);
+          tag = to_first[trib] ? TAG_ENTRY : FETCH_TAG_BITS'(write_index[trib]);
           last = (body_left[trib] == WORDS_BITS'(1));
         end
       endcase

@@ -16,9 +16,9 @@ module srs_encapsulator_fill
   input  logic [1:0][WORD_BITS-1:0]        word_data,
   output logic [1:0][WORD_BITS-1:0]        fill_data,
   output logic [TRIBS-1:0]                 fill_first,
-  output logic [TRIBS-1:0][BODY_DEPTH-1:0] fill_body,
+  output logic [TRIBS-1:0][BODY_DEPTH:0]   fill_body,
   output logic [TRIBS-1:0]                 fill_first_lane,
-  output logic [TRIBS-1:0][BODY_DEPTH-1:0] fill_body_lane
+  output logic [TRIBS-1:0][BODY_DEPTH:0]   fill_body_lane
 );
 
   localparam logic [FETCH_TAG_BITS-1:0] TAG_FIRST = 3'd4;
@@ -53,7 +53,7 @@ module srs_encapsulator_fill
       end
       fill_first[trib] = |first_hit;
       fill_first_lane[trib] = first_hit[1];
-      for (int index = 0; index < BODY_DEPTH; index++) begin
+      for (int index = 0; index <= BODY_DEPTH; index++) begin
         logic [1:0] body_hit;
         for (int lane = 0; lane < 2; lane++) begin
           body_hit[lane] = return_valid[lane] && return_trib[lane] == ID_BITS'(trib)
