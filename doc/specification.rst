@@ -148,7 +148,7 @@ Consecutive words of one queue visit all eight banks in turn, and the queues of 
 
 A packet is stored as its length word followed by its data words, so a packet of L bytes takes 1 + ceil(L / 16) words.
 A region of r rows carries packets of up to (8r - 1) x 16 bytes.
-A packet is dropped whole, and counted against its client, when its length is below 64 bytes or above the smaller of 1,536 bytes and its region's limit, when it does not fit in the free space of its queue, or when another tributary has a packet open in the same queue.
+A packet is dropped whole, and counted against its client, when its length is below 64 bytes or above the smaller of 1,536 bytes and its region's limit, when it does not fit in the free space of its queue, when another tributary has a packet open in the same queue, or when a bank write queue or the completion queue is nearly full.
 The tail pointer is committed only when every word of the packet is in its bank.
 Free space is counted from a release pointer that advances as words are read out.
 
@@ -162,8 +162,9 @@ The encapsulator fetches the next word of a client by naming it on one of two fe
 The word comes back on one of two return lanes with the same tag (``word_tag``), client and tributary.
 Returns can come in any order, also within one client, because each bank serves its own reads oldest first.
 A fetch takes its address when it is accepted, and the word's space is released then.
-Reads win a bank over writes, and a write waits while a read of its own address is still queued, so a later write to the same place always follows the read.
-Writes wait in a write buffer.
+Reads win a bank over writes, except that a bank whose write queue holds three or more words takes the bank for a write when no queued read waits for that write's address.
+A write waits while a read of its own address is still queued, so a later write to the same place always follows the read.
+Each bank has its own write queue of six words.
 
 Scheduler
 ---------
@@ -196,6 +197,7 @@ Each egress tributary has its own stream, scrambler state, remainder (in three 3
 At each frame boundary of a tributary, the first packet in its next-packet slots starts a frame if that slot is ready, and an idle frame is sent otherwise.
 A slot is ready once the first data word of its packet is held.
 Each tributary holds one first word, for its first slot, apart from a ring of three words for the frame in progress.
+Once a frame has started and the ring is full, the first-word entry takes the frame's next body word, and the next packet's first word is fetched after that word has been read.
 A tributary fetches one packet whole (length word, first word, then the rest) before the next, and fetches a packet's first word only once the frame before it has started, so one client's packets always leave in grant order.
 A data frame is its core header (PLI = length + 4), the type header 0001 with its tHEC, and the client packet, with the payload area scrambled.
 
