@@ -98,6 +98,9 @@ offset         name           access reset        fields
 
 The reset value of REGION c gives each client floor(256 / CLIENTS) rows: base row floor(256 / CLIENTS) x c, last row floor(256 / CLIENTS) x (c + 1) - 1.
 
+DROPS counts every packet of 8 bytes or more that is refused for its length, for lack of room, or because another tributary has a packet open on the same client.
+A frame with a PLI of 5 to 11 carries a packet shorter than 8 bytes, which the ingress discards without a count, as it does control frames.
+
 Counter reads and increments can meet in one cycle.
 The read returns the value before the increment and the counter is left at 1, so no event is lost.
 
