@@ -240,7 +240,7 @@ proc clock_source {inst} {
 proc next_stage {net} {
   set nets [list $net]
   set found {}
-  for {set depth 0} {$depth < 16 && [llength $nets]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
     set next {}
     foreach net $nets {
       foreach bterm [$net getBTerms] {

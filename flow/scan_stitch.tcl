@@ -81,11 +81,13 @@ dict for {domain insts} $flops {
   for {set piece 0} {$piece < $count} {incr piece} {
     set chain [lrange $ordered [expr {$piece * $length}] [expr {($piece + 1) * $length - 1}]]
 
-    # a chain must not end on the first stage of a synchronizer.
-    set last [expr {[llength $chain] - 1}]
-    while {$last > 0 && [string match $::env(SCAN_NO_TAIL) [string map {\\ {}} [[lindex $chain $last] getName]]]} {
-      set chain [lreplace $chain $last-1 $last [lindex $chain $last] [lindex $chain $last-1]]
-      incr last -1
+    # a chain must not end on the first stage of a synchronizer, so its last other flop moves to the end
+    set tail [llength $chain]
+    while {$tail > 0 && [string match $::env(SCAN_NO_TAIL) [string map {\\ {}} [[lindex $chain $tail-1] getName]]]} {
+      incr tail -1
+    }
+    if {$tail > 0 && $tail < [llength $chain]} {
+      set chain [concat [lreplace $chain $tail-1 $tail-1] [list [lindex $chain $tail-1]]]
     }
 
     set previous [[$block findBTerm "scan_in\[$chain_index\]"] getNet]
