@@ -189,6 +189,7 @@ package srs_model;
     bit logging;
     int log_client[$];
     int log_trib[$];
+    int log_record[$];
 
     function new(longint unsigned seed);
       random = new(seed);
@@ -963,6 +964,7 @@ package srs_model;
         if (logging) begin
           log_client.push_back(c);
           log_trib.push_back(t);
+          log_record.push_back(record.index);
         end
         return;
       end

@@ -1536,6 +1536,549 @@ module srs_tb;
     check_counters(1);
   endtask
 
+  // second review of the plan, one directed case after another
+
+  task automatic play_calendar(int requests[$]);
+    calendar_sequence = requests;
+    calendar_position = 0;
+    calendar_mode = PATTERN_SEQUENCE;
+    wait_cycles(requests.size());
+    calendar_mode = PATTERN_OFF;
+  endtask
+
+  task automatic set_region(int c, int base, int last);
+    reg_write(ADDRESS_INGRESS_MAP + 12'(4 * c), 32'(c));
+    reg_write(ADDRESS_REGION + 12'(4 * c), {16'h0, 8'(last), 8'(base)});
+    reg_write(ADDRESS_INGRESS_MAP + 12'(4 * c), 32'h100 | 32'(c));
+  endtask
+
+  function automatic void push_idles(int t, int count);
+    for (int i = 0; i < count; i++) begin
+      push_frame(t, FRAME_IDLE, 0, 0, 0, 0);
+    end
+  endfunction
+
+  // words that carry every scripted byte of a tributary, with one to spare
+  function automatic int scripted_words(int t);
+    int bytes;
+    bytes = model.pending[t].size();
+    foreach (model.script[t][i]) begin
+      bytes += model.script[t][i].kind == FRAME_IDLE ? 4 : 8 + model.script[t][i].length;
+    end
+    return (bytes + 15) / 16 + 1;
+  endfunction
+
+  task automatic send_scripted(int t);
+    ingress_budget[t] = scripted_words(t);
+    ingress_sequence = '{t};
+    ingress_position = 0;
+    ingress_mode = PATTERN_SEQUENCE;
+  endtask
+
+  task automatic review_reset();
+    calendar_mode = PATTERN_OFF;
+    ingress_mode = PATTERN_OFF;
+    wait_cycles(20);
+    assert_line_reset();
+    model.restart_sources();
+    for (int t = 0; t < CLIENTS; t++) begin
+      ingress_budget[t] = -1;
+      model.generate_data[t] = 0;
+      model.length_list[t].delete();
+      model.pace[t] = 0;
+      model.drops_possible[t] = 0;
+      model.reorder_tolerant[t] = 0;
+      model.no_drain[t] = 0;
+    end
+    model.logging = 0;
+    wait_cycles(20);
+    release_line_reset();
+    wait_cycles(RELEASE_CYCLES + 24);
+  endtask
+
+  // bank of the queue word with the next byte of the first packet of client t, which maps to tributary t
+  function automatic int next_bank(int t, int length);
+    return (1 + (length - model.tx_remaining[t]) / 16 + t) % 8;
+  endfunction
+
+  function automatic bit inside_frame(int t, int length, int margin);
+    return model.tx_phase[t] == TX_PAYLOAD && model.tx_remaining[t] <= length && model.tx_remaining[t] >= margin;
+  endfunction
+
+  // case 1: prefetch depth with every frame reading one bank
+  task automatic review_prefetch();
+    int lengths[CLIENTS];
+    int requests[$];
+    int order[$];
+    int extra[CLIENTS];
+    int delivered[CLIENTS];
+    int rounds;
+    bit ready;
+
+    // 13 rows carry 1,536 bytes, and the last client gets the 9 rows left
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (c < CLIENTS - 1) begin
+        set_region(c, 13 * c, 13 * c + 12);
+        lengths[c] = 1536;
+      end else begin
+        set_region(c, 13 * c, 255);
+        lengths[c] = 1120;
+      end
+      delivered[c] = model.delivered_packets[c];
+    end
+
+    // one long packet in every queue, no request yet
+    for (int t = 0; t < CLIENTS; t++) begin
+      push_idles(t, 4);
+      push_frame(t, FRAME_DATA, lengths[t], 0, 0, 0);
+      ingress_budget[t] = scripted_words(t);
+    end
+    set_ingress_round_robin(0, CLIENTS - 1);
+    wait_cycles(100 * CLIENTS + 300);
+    ingress_mode = PATTERN_OFF;
+
+    // start every frame
+    $display("case 1: long packets sent, requests from line cycle %0d", cycle + 1);
+    for (int lead = 0; lead < 10; lead++) begin
+      requests.delete();
+      for (int t = 0; t < CLIENTS; t++) begin
+        requests.push_back(t);
+      end
+      play_calendar(requests);
+      wait_cycles(EGRESS_LATENCY + 4);
+      ready = 1;
+      for (int t = 0; t < CLIENTS; t++) begin
+        if (!inside_frame(t, lengths[t], 16 * 14)) begin
+          ready = 0;
+        end
+      end
+      if (ready) begin
+        break;
+      end
+    end
+    if (!ready) begin
+      fail("case 1: not every tributary started its long frame within ten calendar rounds");
+    end
+
+    // line the next words up on one bank, then every tributary once and half of them again
+    rounds = 0;
+    for (int round = 0; round < 7 && ready; round++) begin
+      requests.delete();
+      for (int t = 0; t < CLIENTS; t++) begin
+        extra[t] = (8 + round - next_bank(t, lengths[t])) % 8;
+      end
+      for (int k = 0; k < 7; k++) begin
+        for (int t = 0; t < CLIENTS; t++) begin
+          if (extra[t] > k) begin
+            requests.push_back(t);
+            requests.push_back(-1);
+          end
+        end
+      end
+      if (requests.size() > 0) begin
+        play_calendar(requests);
+      end
+      wait_cycles(EGRESS_LATENCY + 8);
+      for (int t = 0; t < CLIENTS; t++) begin
+        if (next_bank(t, lengths[t]) != round % 8) begin
+          fail($sformatf("case 1: tributary %0d reads bank %0d next, the bench aimed at bank %0d", t, next_bank(t, lengths[t]), round % 8));
+        end
+      end
+
+      $display("case 1: burst %0d on bank %0d from line cycle %0d", round, round % 8, cycle + 1);
+      order.delete();
+      for (int t = 0; t < CLIENTS; t++) begin
+        order.insert(model.random.below(order.size() + 1), t);
+      end
+      requests = order;
+      for (int i = 0; i < CLIENTS / 2; i++) begin
+        requests.push_back(order[(7 * i + round) % CLIENTS]);
+      end
+      play_calendar(requests);
+      wait_cycles(EGRESS_LATENCY + 8);
+      rounds++;
+      for (int t = 0; t < CLIENTS; t++) begin
+        if (!inside_frame(t, lengths[t], 16 * 12)) begin
+          ready = 0;
+        end
+      end
+    end
+    $display("case 1: %0d bursts inside the long frames", rounds);
+    if (rounds < 5) begin
+      fail($sformatf("case 1: only %0d bursts fitted inside the long frames", rounds));
+    end
+
+    set_calendar_round_robin(0, CLIENTS - 1);
+    finish_traffic(1000);
+    check_counters(0);
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (model.delivered_packets[c] - delivered[c] != 1) begin
+        fail($sformatf("case 1: client %0d delivered %0d long packets, expected 1", c, model.delivered_packets[c] - delivered[c]));
+      end
+    end
+  endtask
+
+  // case 2: lengths stay in queue order when one is read from the queue and the next commits
+  task automatic review_length_order();
+    int client;
+    int requests[$];
+    int lengths[7];
+    int delivered_before;
+    int start;
+    int tries;
+    client = CLIENTS - 1;
+    lengths = '{64, 72, 100, 200, 64, 1000, 80};
+
+    // the rows above the default regions give this client room for all of them
+    set_region(client, 256 / CLIENTS * client, 255);
+    requests = '{client, -1, -1, -1};
+    tries = 0;
+    for (int delay = 40; delay <= 91; delay += 3) begin
+      delivered_before = model.delivered_packets[client];
+
+      // two packets fill the slots of the silent tributary, P1 and P2 the length queue, then P3 arrives
+      push_idles(client, 4);
+      for (int i = 0; i < 5; i++) begin
+        push_frame(client, FRAME_DATA, lengths[i], 0, 0, 0);
+      end
+      push_idles(client, 4);
+      send_scripted(client);
+      wait_cycles(200);
+
+      // P4, then P5, against the first grant that frees the head of the length queue
+      push_frame(client, FRAME_DATA, lengths[5], 0, 0, 0);
+      push_frame(client, FRAME_DATA, lengths[6], 0, 0, 0);
+      push_idles(client, 4);
+      send_scripted(client);
+      wait_cycles(delay);
+      $display("case 2: P4 from line cycle %0d, requests from line cycle %0d", cycle - delay + 1, cycle + 1);
+      calendar_sequence = requests;
+      calendar_position = 0;
+      calendar_mode = PATTERN_SEQUENCE;
+      start = int'(cycle);
+      while (model.undelivered(client) > 0 && cycle - start < 1000) begin
+        wait_cycles(8);
+      end
+      wait_cycles(40);
+      calendar_mode = PATTERN_OFF;
+      ingress_mode = PATTERN_OFF;
+      wait_cycles(EGRESS_LATENCY + 4);
+      tries++;
+      if (model.delivered_packets[client] - delivered_before != 7) begin
+        fail($sformatf("case 2: with P4 sent %0d cycles before the first request, client %0d delivered %0d of 7 packets", delay, client,
+          model.delivered_packets[client] - delivered_before));
+      end
+    end
+    $display("case 2: %0d timings of P4 against the first grant", tries);
+    check_counters(0);
+  endtask
+
+  // case 3: frames in phase on every tributary at the full rate
+  task automatic review_write_buffer();
+    int dropped;
+    for (int t = 0; t < CLIENTS; t++) begin
+      start_stream(t, 64, 64, 0, 0);
+    end
+    set_ingress_round_robin(0, CLIENTS - 1);
+    set_calendar_round_robin(0, CLIENTS - 1);
+    wait_cycles(3000);
+    finish_traffic(1000);
+    check_counters(0);
+    dropped = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      dropped += drops_read[c];
+    end
+    $display("case 3: %0d packets queued, %0d dropped", model.packets_enqueued, dropped);
+  endtask
+
+  // case 4: a remapped client whose first packets wait in the slots of a silent tributary
+  task automatic review_remap_release();
+    int client;
+    int old_trib;
+    int new_trib;
+    int first;
+    int delivered;
+    int last_old;
+    int first_new;
+    int previous_new;
+    int count_old;
+    packet_record record;
+    client = 2;
+    old_trib = 2;
+    new_trib = 9;
+    set_region(client, 24, 31);
+    calendar_sequence = '{new_trib, -1};
+    calendar_position = 0;
+    calendar_mode = PATTERN_SEQUENCE;
+
+    // twelve packets take 60 of the 64 words
+    first = model.records.size();
+    push_idles(old_trib, 4);
+    for (int i = 0; i < 12; i++) begin
+      push_frame(old_trib, FRAME_DATA, 64, 0, 0, 0);
+    end
+    push_idles(old_trib, 4);
+    send_scripted(old_trib);
+    wait_cycles(400);
+    if (model.records.size() - first != 12) begin
+      fail($sformatf("case 4: the model queued %0d packets, expected 12", model.records.size() - first));
+    end
+    delivered = model.delivered_packets[client];
+
+    model.log_client.delete();
+    model.log_trib.delete();
+    model.log_record.delete();
+    model.logging = 1;
+    change_egress_map(client, new_trib);
+    wait_cycles(300);
+
+    // more packets while the queue is full, then with room
+    model.drops_possible[client] = 1;
+    for (int i = 0; i < 6; i++) begin
+      push_frame(old_trib, FRAME_DATA, 64, 0, 0, 0);
+    end
+    push_idles(old_trib, 4);
+    send_scripted(old_trib);
+    wait_cycles(400);
+    if (model.delivered_packets[client] != delivered) begin
+      fail($sformatf("case 4: client %0d sent %0d packets while its old tributary %0d, holding two of its granted packets, was silent",
+        client, model.delivered_packets[client] - delivered, old_trib));
+    end
+    calendar_sequence = '{new_trib, old_trib, new_trib, -1};
+    calendar_position = 0;
+    wait_cycles(800);
+    for (int i = 0; i < 8; i++) begin
+      push_frame(old_trib, FRAME_DATA, 64, 0, 0, 0);
+    end
+    push_idles(old_trib, 4);
+    send_scripted(old_trib);
+    wait_cycles(400);
+    finish_traffic(1500);
+    model.logging = 0;
+    check_counters(0);
+
+    // the two packets in the old slots leave there, and every later one leaves on the new tributary in queue order
+    for (int i = 0; i < 12; i++) begin
+      record = model.records[first + i];
+      if (!record.delivered) begin
+        fail($sformatf("case 4: packet %0d of the twelve queued before the remap (%s) was not delivered", i, model.describe(record.data)));
+      end
+    end
+    last_old = -1;
+    first_new = -1;
+    previous_new = -1;
+    count_old = 0;
+    for (int k = 0; k < model.log_client.size(); k++) begin
+      if (model.log_client[k] != client) begin
+        continue;
+      end
+      if (model.log_trib[k] == old_trib) begin
+        count_old++;
+        if (model.log_record[k] != first + count_old - 1) begin
+          fail($sformatf("case 4: tributary %0d sent queued packet %0d as its packet %0d, expected the packets granted before the remap",
+            old_trib, model.log_record[k] - first, count_old - 1));
+        end
+        last_old = model.log_record[k];
+      end else begin
+        if (first_new < 0) begin
+          first_new = model.log_record[k];
+        end
+        if (model.log_record[k] < previous_new) begin
+          fail($sformatf("case 4: tributary %0d sent queued packet %0d after packet %0d", new_trib, model.log_record[k] - first, previous_new - first));
+        end
+        previous_new = model.log_record[k];
+      end
+    end
+    if (count_old != 2) begin
+      fail($sformatf("case 4: tributary %0d sent %0d packets of client %0d after the remap, expected the 2 in its slots", old_trib, count_old, client));
+    end
+    if (first_new >= 0 && first_new <= last_old) begin
+      fail($sformatf("case 4: tributary %0d sent queued packet %0d, which is not behind the old slots' packet %0d", new_trib, first_new - first,
+        last_old - first));
+    end
+    $display("case 4: %0d packets sent on tributary %0d and %0d on tributary %0d, %0d dropped", count_old, old_trib,
+      model.delivered_packets[client] - delivered - count_old, new_trib, drops_read[client]);
+  endtask
+
+  // case 5: two ingress tributaries on one client
+  task automatic review_shared_client();
+    logic [31:0] value;
+    int shared_drops;
+    int leads[12];
+    int serials[2];
+    int start;
+    int found;
+    bit delivered[2];
+    packet_record record;
+    leads = '{0, 1, -1, 3, -3, 7, -7, 12, -12, 50, -50, 0};
+    for (int t = 4; t < 8; t++) begin
+      start_stream(t, 64, 160, 2, 1);
+    end
+    set_ingress_round_robin(4, 7);
+    set_calendar_round_robin(0, 7);
+    wait_cycles(800);
+
+    // swaps during traffic, two writes each, and back again
+    for (int i = 0; i < 4; i++) begin
+      swap_ingress_maps(5, 6);
+      wait_cycles(300);
+    end
+
+    // a steady double mapping, first with random traffic
+    reg_read(ADDRESS_DROPS + 12'(4 * 5), value);
+    shared_drops = drops_read[5];
+    model.drops_possible[5] = 1;
+    change_ingress_map(6, 5, 1);
+    wait_cycles(400);
+    model.end_ingress_change(6);
+    wait_cycles(1000);
+
+    // then pairs of 128-byte packets, tributary 6 starting a number of idle frames after tributary 5 (before it when negative)
+    model.generate_data[5] = 0;
+    model.generate_data[6] = 0;
+    start = int'(cycle);
+    while ((model.data_pending(5) || model.data_pending(6)) && cycle - start < 2000) begin
+      wait_cycles(16);
+    end
+    serials[0] = model.source_sequence[5];
+    serials[1] = model.source_sequence[6];
+    foreach (leads[k]) begin
+      push_idles(5, leads[k] < 0 ? -leads[k] : 0);
+      push_frame(5, FRAME_DATA, 128, 0, 0, 0);
+      push_idles(5, leads[k] < 0 ? 120 + leads[k] : 120);
+      push_idles(6, leads[k] > 0 ? leads[k] : 0);
+      push_frame(6, FRAME_DATA, 128, 0, 0, 0);
+      push_idles(6, leads[k] > 0 ? 120 - leads[k] : 120);
+    end
+    start = int'(cycle);
+    while ((model.data_pending(5) || model.data_pending(6)) && cycle - start < 5000) begin
+      wait_cycles(16);
+    end
+    wait_cycles(300);
+
+    change_ingress_map(6, 6, 1);
+    wait_cycles(400);
+    model.end_ingress_change(6);
+    reg_read(ADDRESS_DROPS + 12'(4 * 5), value);
+    shared_drops = drops_read[5] - shared_drops;
+    model.generate_data[5] = 1;
+    model.generate_data[6] = 1;
+    wait_cycles(400);
+    model.drops_possible[5] = 0;
+    finish_traffic(1500);
+    check_counters(0);
+
+    // a pair that overlaps loses at least one packet, and a pair far apart loses none
+    foreach (leads[k]) begin
+      for (int side = 0; side < 2; side++) begin
+        delivered[side] = 0;
+        found = 0;
+        foreach (model.records[r]) begin
+          record = model.records[r];
+          if (record.ingress_trib == 5 + side && record.serial == 16'(serials[side] + k)) begin
+            delivered[side] = record.delivered;
+            found++;
+          end
+        end
+        if (found != 1) begin
+          fail($sformatf("case 5: the model holds %0d packets of pair %0d from tributary %0d, expected 1", found, k, 5 + side));
+        end
+      end
+      if (leads[k] > -20 && leads[k] < 20 && delivered[0] && delivered[1]) begin
+        fail($sformatf("case 5: both packets of pair %0d, which overlap in client 5's queue (tributary 6 behind by %0d idle frames), were delivered",
+          k, leads[k]));
+      end
+      if ((leads[k] <= -20 || leads[k] >= 20) && !(delivered[0] && delivered[1])) begin
+        fail($sformatf("case 5: pair %0d, %0d idle frames apart with room in the queue, lost its packet from tributary %0d", k, leads[k],
+          delivered[0] ? 6 : 5));
+      end
+    end
+    $display("case 5: client 5 dropped %0d packets while tributaries 5 and 6 both mapped to it", shared_drops);
+  endtask
+
+  // case 6: a fabric reset during a read, then a write to another register at once
+  task automatic review_fabric_reset();
+    logic [31:0] value;
+    int response;
+    logic [11:0] read_address;
+    logic [11:0] write_address;
+    logic [31:0] data;
+    bit read_ended;
+    read_address = ADDRESS_WEIGHT + 12'h0C;
+    reg_write(read_address, 32'h33);
+    for (int delay = 0; delay < 6; delay++) begin
+      write_address = ADDRESS_WEIGHT + 12'(4 * (4 + delay));
+      data = 32'h40 + 32'(delay);
+
+      // the read's address phase, then the pulse in its data phase
+      @(fabric_tick);
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = read_address;
+      ahb_hwrite = 1'b0;
+      ahb_hsize = 3'd2;
+      while (ahb_hreadyout !== 1'b1) begin
+        @(fabric_tick);
+      end
+      @(fabric_tick);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      read_ended = 0;
+      for (int i = 0; i < delay; i++) begin
+        read_ended |= ahb_hreadyout === 1'b1;
+        @(fabric_tick);
+      end
+      read_ended |= ahb_hreadyout === 1'b1;
+      if (read_ended) begin
+        model.note($sformatf("case 6: the read ended within %0d fabric cycles, before the fabric reset", delay));
+      end
+      rst_fabric_n = 1'b0;
+      @(fabric_tick);
+      rst_fabric_n = 1'b1;
+      ahb_transfer(1, write_address, data, 3'd2, 1, value, response);
+      if (response != RESPONSE_OKAY) begin
+        fail($sformatf("case 6: write of %08h to %03h in the first cycle after a fabric reset %0d cycles into a read ends with response %0d, expected OKAY",
+          data, write_address, delay + 1, response));
+      end else begin
+        shadow_write(write_address, data);
+      end
+      reg_expect(write_address, data, $sformatf("case 6: register written after a fabric reset %0d cycles into a read", delay + 1));
+      reg_expect(read_address, 32'h33, "case 6: register whose read was abandoned");
+      wait_fabric(4);
+    end
+  endtask
+
+  task automatic test_review();
+    string list;
+    int errors;
+    // cases that can stop the run on an assertion in the design go last
+    if (!$value$plusargs("cases=%s", list)) begin
+      list = "634521";
+    end
+    for (int i = 0; i < list.len(); i++) begin
+      int number;
+      number = list[i] - "0";
+      errors = model.errors;
+      case (number)
+        1: review_prefetch();
+        2: review_length_order();
+        3: review_write_buffer();
+        4: review_remap_release();
+        5: review_shared_client();
+        6: review_fabric_reset();
+        default: fail($sformatf("unknown review case %0d", number));
+      endcase
+      if (model.errors == errors) begin
+        $display("REVIEW case %0d: pass", number);
+      end else begin
+        $display("REVIEW case %0d: FAIL with %0d errors", number, model.errors - errors);
+      end
+      if (i + 1 < list.len()) begin
+        review_reset();
+      end
+    end
+  endtask
+
   // watchdog
 
   initial begin
@@ -1562,6 +2105,7 @@ module srs_tb;
       "ahb": test_ahb();
       "resets": test_resets();
       "phase": test_phase();
+      "review": test_review();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);
