@@ -8,39 +8,39 @@ Every input is sampled by a register near its pin and every output comes from a 
 Ports
 -----
 
-================= ===== ====== ============ =============================================================
-port              width dir    clock        function
-================= ===== ====== ============ =============================================================
-``clk_line``      1     in                  line clock, 1062.5 MHz, from the chip PLL
-``clk_fabric``    1     in                  fabric clock, 500 MHz, asynchronous to all others
-``clk_scan``      1     in                  scan shift clock, 100 MHz
-``rst_line_n``    1     in     async        line reset, low active
-``rst_fabric_n``  1     in     async        fabric reset, low active
-``scan_mode``     1     in     static       1 in shift mode
-``scan_en``       1     in     ``clk_scan`` scan shift enable
-``scan_in``       8     in     ``clk_scan`` scan chain inputs
-``scan_out``      8     out    ``clk_scan`` scan chain outputs
-``ing_valid``     1     in     ``clk_line`` ingress word valid
-``ing_trib``      5     in     ``clk_line`` ingress tributary ID
-``ing_data``      128   in     ``clk_line`` ingress word, byte 0 in bits [127:120]
-``egr_req_valid`` 1     in     ``clk_line`` calendar request valid
-``egr_req_trib``  5     in     ``clk_line`` requested tributary ID
-``egr_valid``     1     out    ``clk_line`` egress word valid
-``egr_trib``      5     out    ``clk_line`` egress tributary ID
-``egr_data``      128   out    ``clk_line`` egress word, byte 0 in bits [127:120]
-``ahb_hsel``      1     in     ``clk_fabric`` AHB select
-``ahb_haddr``     12    in     ``clk_fabric`` byte address
-``ahb_htrans``    2     in     ``clk_fabric`` transfer type
-``ahb_hwrite``    1     in     ``clk_fabric`` write
-``ahb_hsize``     3     in     ``clk_fabric`` transfer size, only 2 (32 bits) is accepted
-``ahb_hburst``    3     in     ``clk_fabric`` burst type, not used
-``ahb_hprot``     4     in     ``clk_fabric`` protection, not used
-``ahb_hwdata``    32    in     ``clk_fabric`` write data
-``ahb_hready``    1     in     ``clk_fabric`` previous transfer complete
-``ahb_hreadyout`` 1     out    ``clk_fabric`` transfer complete
-``ahb_hresp``     1     out    ``clk_fabric`` 1 for ERROR
-``ahb_hrdata``    32    out    ``clk_fabric`` read data
-================= ===== ====== ============ =============================================================
+================= ===== === ============== =================================================
+port              width dir clock          function
+================= ===== === ============== =================================================
+``clk_line``      1     in                 line clock, 1062.5 MHz, from the chip PLL
+``clk_fabric``    1     in                 fabric clock, 500 MHz, asynchronous to all others
+``clk_scan``      1     in                 scan shift clock, 100 MHz
+``rst_line_n``    1     in  async          line reset, low active
+``rst_fabric_n``  1     in  async          fabric reset, low active
+``scan_mode``     1     in  static         1 in shift mode
+``scan_en``       1     in  ``clk_scan``   scan shift enable
+``scan_in``       8     in  ``clk_scan``   scan chain inputs
+``scan_out``      8     out ``clk_scan``   scan chain outputs
+``ing_valid``     1     in  ``clk_line``   ingress word valid
+``ing_trib``      5     in  ``clk_line``   ingress tributary ID
+``ing_data``      128   in  ``clk_line``   ingress word, byte 0 in bits [127:120]
+``egr_req_valid`` 1     in  ``clk_line``   calendar request valid
+``egr_req_trib``  5     in  ``clk_line``   requested tributary ID
+``egr_valid``     1     out ``clk_line``   egress word valid
+``egr_trib``      5     out ``clk_line``   egress tributary ID
+``egr_data``      128   out ``clk_line``   egress word, byte 0 in bits [127:120]
+``ahb_hsel``      1     in  ``clk_fabric`` AHB select
+``ahb_haddr``     12    in  ``clk_fabric`` byte address
+``ahb_htrans``    2     in  ``clk_fabric`` transfer type
+``ahb_hwrite``    1     in  ``clk_fabric`` write
+``ahb_hsize``     3     in  ``clk_fabric`` transfer size, only 2 (32 bits) is accepted
+``ahb_hburst``    3     in  ``clk_fabric`` burst type, not used
+``ahb_hprot``     4     in  ``clk_fabric`` protection, not used
+``ahb_hwdata``    32    in  ``clk_fabric`` write data
+``ahb_hready``    1     in  ``clk_fabric`` previous transfer complete
+``ahb_hreadyout`` 1     out ``clk_fabric`` transfer complete
+``ahb_hresp``     1     out ``clk_fabric`` 1 for ERROR
+``ahb_hrdata``    32    out ``clk_fabric`` read data
+================= ===== === ============== =================================================
 
 Ingress
 -------
