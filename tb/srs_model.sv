@@ -727,6 +727,10 @@ package srs_model;
           count++;
         end
       end
+      // a packet under 8 bytes (PLI 5 to 11) is discarded at ingress without a count
+      if (length < 8) begin
+        return;
+      end
       if (length < MIN_PACKET_BYTES || length > packet_limit(first)) begin
         if (count == 1 && !rx_vanish[t]) begin
           predicted_drops[first]++;
