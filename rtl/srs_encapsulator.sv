@@ -460,8 +460,8 @@ module srs_encapsulator
     end
   end
 
-  // A refill is counted from stage 3, a cycle before its entry is read. Its
-  // word returns many cycles after the read.
+  // A refill is counted from stage 3, two cycles before its entry is read.
+  // Its word returns many cycles after the read.
   logic [TRIBS-1:0] s3_consume_trib;
   logic [TRIBS-1:0] s3_consume_first;
   logic [TRIBS-1:0] s3_take_trib;
@@ -469,6 +469,25 @@ module srs_encapsulator
   assign s3_consume_trib = s3_select & {TRIBS{s3_consume && !s3_read_first}};
   assign s3_consume_first = s3_select & {TRIBS{s3_consume && s3_read_first}};
   assign s3_take_trib = s3_select & {TRIBS{s3_take}};
+
+  // The prefetched words are read in stage 5, the latest stage that still
+  // registers the word ahead of the byte gather, to give every refill one
+  // more cycle.
+  logic [TRIBS-1:0][BODY_DEPTH:0] s5_body_select;
+  logic [TRIBS-1:0] s5_first_select;
+  logic s5_body_first;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      s5_body_select <= '0;
+      s5_first_select <= '0;
+      s5_body_first <= 1'b0;
+    end else begin
+      s5_body_select <= s4_body_select;
+      s5_first_select <= s4_first_select;
+      s5_body_first <= s4_body_first;
+    end
+  end
 
   // fetches and grants
   srs_encapsulator_fetch #(
@@ -528,9 +547,9 @@ module srs_encapsulator
     .take_valid   (s3_take),
     .take_trib    (s3_trib),
     .first_valid  (first_valid),
-    .body_select  (s4_body_select),
-    .first_select (s4_first_select),
-    .body_first   (s4_body_first),
+    .body_select  (s5_body_select),
+    .first_select (s5_first_select),
+    .body_first   (s5_body_first),
     .body_word    (body_word),
     .body_hit     (body_hit),
     .first_word   (first_word)
@@ -557,7 +576,7 @@ module srs_encapsulator
     );
   end
 
-  // stage 4: read the prefetched words, the remainder arrives
+  // stage 4: the remainder arrives
   logic s5_valid;
   logic s5_bad;
   logic [ID_BITS-1:0] s5_trib;
@@ -570,8 +589,6 @@ module srs_encapsulator
   logic [4:0] s5_remainder;
   logic [4:0] s5_packet_bytes;
   logic [LENGTH_BITS-1:0] s5_header_length;
-  logic [WORD_BITS-1:0] s5_body_word;
-  logic [WORD_BITS-1:0] s5_first_word;
   logic [WORD_BITS-1:0] s5_memory_word;
   logic [2:0] s5_recent;
 
@@ -620,20 +637,18 @@ module srs_encapsulator
     end
   end
 
-  // A missing body word reads as zero bytes.
   always_ff @(posedge clk) begin
-    s5_body_word <= body_word;
-    s5_first_word <= first_word;
     s5_memory_word <= remainder_read_word[WORD_BITS-1:0];
   end
 
+  // stage 5: read the prefetched words, resolve the remainder and plan the payload bytes
+  // A missing body word reads as zero bytes.
   always_ff @(posedge clk) begin
-    if (!reset && s4_consume) begin
-      assert (body_hit) else $error("encapsulator underrun on tributary %0d", s4_trib);
+    if (!reset && s5_consume) begin
+      assert (body_hit) else $error("encapsulator underrun on tributary %0d", s5_trib);
     end
   end
 
-  // stage 5: resolve the remainder and plan the payload bytes
   logic [WORD_BITS-1:0] s6_old_word;
   logic [WORD_BITS-1:0] s6_body_word;
   logic [WORD_BITS-1:0] s6_first_word;
@@ -749,8 +764,8 @@ module srs_encapsulator
 
   always_ff @(posedge clk) begin
     s6_old_word <= old_word;
-    s6_body_word <= s5_body_word;
-    s6_first_word <= s5_first_word;
+    s6_body_word <= body_word;
+    s6_first_word <= first_word;
     s7_next_word <= s6_next_word;
     s8_next_word <= s7_next_word;
   end

@@ -231,6 +231,7 @@ module srs_encapsulator_fetch
       logic [1:0] body_run;
       logic first_free;
       logic first_spare;
+      logic room;
       // a take on its way to slot_taken already frees the first word entry
       head = (fetch_count[trib] == slot_taken[trib]) && !take[trib];
       words = slot_words[trib][fetch_count[trib][0]];
@@ -239,11 +240,16 @@ module srs_encapsulator_fetch
       free_run = (free > (ALLOC_BITS+1)'(3)) ? 2'd3 : 2'(free);
       first_free = !first_busy[trib] || consume_first[trib];
       first_spare = first_free && !head;
+      // A first word waits until the ring can take the body behind it, up to
+      // the ring's size less one word. Otherwise a frame can start on a held
+      // first word while its body still waits behind the last words of the
+      // frame before.
+      room = (free >= (ALLOC_BITS+1)'(BODY_DEPTH - 1)) || (WORDS_BITS'(free) + WORDS_BITS'(1) >= body);
       case (phase[trib])
         PHASE_LENGTH: begin
           if (fetch_count[trib] == grant_count[trib]) begin
             run[trib] = 2'd0;
-          end else if (!head || !first_free) begin
+          end else if (!head || !first_free || !room) begin
             run[trib] = 2'd1;
           end else if (words > WORDS_BITS'(1) && free_run != 2'd0) begin
             run[trib] = 2'd3;
@@ -255,7 +261,7 @@ module srs_encapsulator_fetch
         PHASE_FIRST: begin
           // the first word entry is free once the packet before has started and its body has left it
           body_run = (body > WORDS_BITS'(1) && free_run > 2'd1) ? 2'd2 : 2'(free_run != 2'd0);
-          if (!head || !first_free) begin
+          if (!head || !first_free || !room) begin
             run[trib] = 2'd0;
           end else if (words > WORDS_BITS'(1)) begin
             run[trib] = 2'd1 + body_run;
