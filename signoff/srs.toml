@@ -32,3 +32,35 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops replace the plain ones after the floorplan and are stitched into chains after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_line_n"]
+modes = ["func"]
+reason = "the line reset is asserted asynchronously and released through the root, queue and scheduler reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fabric_n"]
+modes = ["func"]
+reason = "the fabric reset is asserted asynchronously and released through the fabric reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.bridge_request", "u_clock_reset.line_reset", "u_register_bridge.acknowledge"]
+reason = "the bridge's request and acknowledge levels and the core reset status cross between clk_fabric and clk_line through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.bridge_write", "u_ahb_slave.bridge_wdata", "u_ahb_slave.bridge_address"]
+reason = "held in the fabric domain from before the request rises until the acknowledge is seen, and taken in the line domain only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_bridge.held_error", "u_register_bridge.held_rdata"]
+reason = "held in the line domain while the acknowledge is high, and taken in the fabric domain only on the synchronized acknowledge"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[31:16]"]
+reason = "AHB-Lite signals that a single-transfer slave of 16-bit-wide registers does not need: bursts are taken as single transfers, protection is not checked, and no register holds more than 16 writable bits"
