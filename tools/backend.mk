@@ -1,0 +1,35 @@
+KLAYOUT ?= klayout
+
+# repair on extracted wires uses the router's own command, so the stage's script stands here; it runs at
+# each corner in shift, then the fast corner and last the slow corner in functional mode
+define srs_eco_stage
+$(SRS_BUILD)/$(1)/srs.odb: $(2) tools/eco.tcl flow/setup.tcl constraints/func.sdc
+	@mkdir -p $$(@D)
+	STAGE_IN=$$< STAGE_OUT=$$@ NETLIST=$(SRS_BUILD)/synth/srs.v STAGE_DIR=$$(@D) \
+	  $(PNR_CMD) -log $$(@D)/$(1).log tools/eco.tcl > /dev/null 2>&1 || (tail -30 $$(@D)/$(1).log; exit 1)
+	@if grep -E $(PNR_FATAL_MESSAGES) $$(@D)/$(1).log; then rm -f $$@; exit 1; fi
+endef
+
+$(eval $(call srs_eco_stage,eco_shift,$(SRS_BUILD)/detail_route/srs.odb))
+$(eval $(call srs_eco_stage,eco_shift_slow,$(SRS_BUILD)/eco_shift/srs.odb))
+$(eval $(call srs_eco_stage,eco_fast,$(SRS_BUILD)/eco_shift_slow/srs.odb))
+$(eval $(call srs_eco_stage,eco,$(SRS_BUILD)/eco_fast/srs.odb))
+$(SRS_BUILD)/eco_fast/srs.odb: private export STAGE_LIBS = $(FAST_LIBS)
+$(SRS_BUILD)/eco_shift/srs.odb: private export STAGE_LIBS = $(FAST_LIBS)
+$(SRS_BUILD)/eco_shift/srs.odb: private export STAGE_SDC = $(SHIFT_SDC)
+$(SRS_BUILD)/eco_shift_slow/srs.odb: private export STAGE_SDC = $(SHIFT_SDC)
+
+# gds from the final def, with the kit's cell layouts as instances and the platform's layer map; the
+# technology file names its lefs relative to the def's folder, or the vias of the def are lost
+GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# the fake SRAMs have no layout
+GDS_ALLOW_EMPTY = fake.*
+
+$(SRS_BUILD)/final/srs.gds: $(SRS_BUILD)/final/srs.def tools/backend.mk
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/srs.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(@D) --use-relative-paths
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=srs -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
+	  -rd seal_file="" -rd layer_map="" -rd tech_file=$(@D)/srs.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; rm -f $@; exit 1)
+	@if grep -E "ERROR|\[ERROR" $(@D)/gds.log; then rm -f $@; exit 1; fi
