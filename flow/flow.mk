@@ -93,3 +93,51 @@ srs-floorplan-check: $(SRS_BUILD)/detail_place/srs.odb
 	  || (grep -E "FAULT|FLOORPLAN|Error" $(<D)/floorplan_check.log; exit 1)
 	@if grep -E $(PNR_FATAL_MESSAGES) $(<D)/floorplan_check.log; then exit 1; fi
 	@grep -E "^core|^chain|^scan_en|FLOORPLAN" $(<D)/floorplan_check.log
+
+# clock tree, repair, routing and the final views
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_TRUNK_STEP = 160.0
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 60
+export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_SL
+# extraction puts the queue and scheduler trees later against the line tree than the placement estimate (r11)
+export LINE_WAIT_BIAS = 15
+# in r11 the shift legs reached the bypass muxes about 40 ps before the dividers
+export SHIFT_DELAY_CELL = BUFx2_ASAP7_75t_R
+export SHIFT_DELAY_COUNT = 2
+# in r12 the fabric registers stood 390 ps before the mean of clk_scan in shift, at about 27 ps a buffer
+export FABRIC_SCAN_DELAY_COUNT = 14
+
+$(eval $(call srs_stage,cts,$(SRS_BUILD)/detail_place/srs.odb))
+$(eval $(call srs_stage,cts_repair,$(SRS_BUILD)/cts/srs.odb))
+$(eval $(call srs_stage,fast_hold,$(SRS_BUILD)/cts_repair/srs.odb))
+$(eval $(call srs_stage,shift_hold,$(SRS_BUILD)/fast_hold/srs.odb))
+$(eval $(call srs_stage,global_route,$(SRS_BUILD)/shift_hold/srs.odb))
+$(eval $(call srs_stage,detail_route,$(SRS_BUILD)/global_route/srs.odb))
+$(eval $(call srs_stage,final,$(SRS_BUILD)/eco/srs.odb))
+
+# hold is repaired at the slow corner, and at the fast one in a stage of its own
+FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
+$(SRS_BUILD)/fast_hold/srs.odb: private export STAGE_LIBS = $(FAST_LIBS)
+# and in shift, at the fast corner, where the fabric registers launch before the line tree's
+$(SRS_BUILD)/shift_hold/srs.odb: private export STAGE_LIBS = $(FAST_LIBS)
+$(SRS_BUILD)/shift_hold/srs.odb: private export STAGE_SDC = $(SHIFT_SDC)
+export HOLD_MARGIN = 5
+export FAST_HOLD_MARGIN = 2
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
+# plain fillers: decaps added after routing can break spacing to the wires
+export FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+SRS_BACK_STAGES = cts cts_repair fast_hold shift_hold global_route detail_route eco_shift eco_shift_slow eco_fast eco final
+$(SRS_BUILD)/final/srs.def $(SRS_BUILD)/final/srs.v: $(SRS_BUILD)/final/srs.odb
+	@test -f $@
+
+include tools/backend.mk
+
+.PHONY: srs-cts srs-route srs-final $(addprefix srs-,$(SRS_BACK_STAGES))
+$(foreach stage,$(SRS_BACK_STAGES),$(eval srs-$(stage): $(SRS_BUILD)/$(stage)/srs.odb))
+srs-cts: $(SRS_BUILD)/shift_hold/srs.odb
+srs-route: $(SRS_BUILD)/eco/srs.odb
+srs-final: $(SRS_BUILD)/final/srs.gds

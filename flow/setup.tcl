@@ -10,7 +10,14 @@ if {$::env(STAGE_IN) eq ""} {
     read_lef $lef
   }
 }
-foreach lib $::env(SLOW_LIBS) {
+# a stage that repairs hold at the fast corner reads that corner alone, since with both corners in one
+# session the divided clocks take the slow latency up to their dividers at the fast corner too
+if {[info exists ::env(STAGE_LIBS)] && $::env(STAGE_LIBS) ne ""} {
+  set stage_libs $::env(STAGE_LIBS)
+} else {
+  set stage_libs $::env(SLOW_LIBS)
+}
+foreach lib $stage_libs {
   read_liberty $lib
 }
 
@@ -21,7 +28,12 @@ if {$::env(STAGE_IN) eq ""} {
   read_db $::env(STAGE_IN)
 }
 
-read_sdc $::env(FUNC_SDC)
+# a stage that repairs the shift mode reads its constraints in place of the functional ones
+if {[info exists ::env(STAGE_SDC)] && $::env(STAGE_SDC) ne ""} {
+  read_sdc $::env(STAGE_SDC)
+} else {
+  read_sdc $::env(FUNC_SDC)
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 # the platform gives the supply layers no resistance
@@ -49,6 +61,27 @@ proc check_stage {{supplies 1}} {
   set file [open $report]
   set gaps [string trim [read $file]]
   close $file
+  # once port delays follow the tree, inputs that drive nothing are listed as unconstrained endpoints
+  set unread {}
+  foreach port [get_ports -quiet -filter "direction == input" *] {
+    set net [[[ord::get_db_block] findBTerm [get_name $port]] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      lappend unread [get_name $port]
+    }
+  }
+  set kept {}
+  set dropped 0
+  foreach line [split $gaps "\n"] {
+    if {[lsearch -exact $unread [string trim $line]] >= 0} {
+      incr dropped
+    } elseif {![regexp {^Warning: There are \d+ unconstrained endpoints\.$|^\[WARNING EST-0329\]} $line]} {
+      lappend kept $line
+    }
+  }
+  if {[llength $kept] && $dropped} {
+    set kept [linsert $kept 0 "Warning: unconstrained endpoints, unread inputs aside:"]
+  }
+  set gaps [string trim [join $kept "\n"]]
   if {$gaps ne ""} {
     puts $gaps
     stage_fail "unconstrained endpoints, unclocked registers, loops or unconnected clocks"

@@ -1,0 +1,31 @@
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/setup.tcl
+
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_worst_slack -max
+
+# repair behind the tree
+repair_design
+repair_timing -setup -setup_margin 0
+# hold may use the kit's delay cells, which the dont-use list bars elsewhere as weak cells
+unset_dont_use $::env(HOLD_DELAY_CELLS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# figures of the repaired tree
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 1 -format end
+report_checks -path_delay min -group_path_count 1 -format end
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_failing_paths -format tsv -max_count 200 -file $::env(STAGE_DIR)/failing_paths.tsv
+
+check_stage
+write_db $::env(STAGE_OUT)
