@@ -5,3 +5,6 @@ r03,first full,detail_place,29.6,29.6,71.7,533.4,729.3,0,,0.099,,256814,283005,7
 r08,reworked queue and egress,detail_place,60.1,60.1,188.3,543.6,721.0,0,5.6,0.0995,,133530,147082,598.10 x 119.61,50.9,79,r08-placed.rst
 r09a,write buffer reworked,detail_place,45.6,45.6,113.1,539.6,712.2,0,16.8,0.099,,165537,,642.60 x 128.52,50.7,75,r09-scan-enable-tree.rst
 r09,write buffer reworked,detail_place,52.3,71.2,52.3,538.5,713.2,0,16.7,0.099,,165537,181765,642.60 x 128.52,50.8,75,r09-scan-enable-tree.rst
+r10,write buffer reworked,final,44.2,44.2,95.9,554.9,703.0,0,1.5,0,3,165537,202392,642.60 x 128.52,52.0,305,r10-first-route.rst
+r11,per-bank write queues,final,92.4,92.4,198.0,435.1,744.2,0,-7.6,0,3,156458,189935,645.30 x 129.06,52.0,444,r11-signoff.rst
+r12,per-bank write queues,final,58.1,58.1,177.3,495.0,631.0,0,5.1,0,3,156458,195032,645.30 x 129.06,52.3,335,r12-crossings.rst
