@@ -141,3 +141,7 @@ $(foreach stage,$(SRS_BACK_STAGES),$(eval srs-$(stage): $(SRS_BUILD)/$(stage)/sr
 srs-cts: $(SRS_BUILD)/shift_hold/srs.odb
 srs-route: $(SRS_BUILD)/eco/srs.odb
 srs-final: $(SRS_BUILD)/final/srs.gds
+
+# the README's picture of the routed layout
+doc/layout.png: $(SRS_BUILD)/final/srs.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(SRS_BUILD)/final/picture.log 2>&1

@@ -8,3 +8,4 @@ r09,write buffer reworked,detail_place,52.3,71.2,52.3,538.5,713.2,0,16.7,0.099,,
 r10,write buffer reworked,final,44.2,44.2,95.9,554.9,703.0,0,1.5,0,3,165537,202392,642.60 x 128.52,52.0,305,r10-first-route.rst
 r11,per-bank write queues,final,92.4,92.4,198.0,435.1,744.2,0,-7.6,0,3,156458,189935,645.30 x 129.06,52.0,444,r11-signoff.rst
 r12,per-bank write queues,final,58.1,58.1,177.3,495.0,631.0,0,5.1,0,3,156458,195032,645.30 x 129.06,52.3,335,r12-crossings.rst
+r13,as landed,final,87.7,,,,,0,20.3,0,3,163591,,653.45 x 130.68,52.6,420,r13-head-layout.rst

@@ -1,11 +1,50 @@
 # Salween-SRS
 
 Salween-SRS is one slice of the GFP-F sub-rate packet switch of a packet-optical chip.
-It delineates GFP-F frames of up to 20 ODUflex tributaries arriving one 128-bit word per line cycle at 1.0625 GHz, stores the client packets in 20 client queues held in eight 256x128 SRAM banks, schedules them by weighted fair queuing, and sends them again as GFP-F frames, one 128-bit word for each calendar request, 12 line cycles after the request.
+It delineates the GFP-F frames of up to 20 ODUflex tributaries arriving one 128-bit word per line cycle at 1.0625 GHz, stores the client packets in 20 client queues held in eight 256x128 SRAM banks, schedules them by weighted fair queuing, and sends them again as GFP-F frames, one 128-bit word for each calendar request, 12 line cycles after the request.
 An AHB-Lite slave holds the weights, queue regions, tributary maps and error counts.
 The block is written in SystemVerilog and implemented flat in ASAP7 as one level, `srs`.
 
-STATUS
+![routed layout](doc/layout.png)
+
+The picture is the routed layout of run r13, drawn by `make doc/layout.png` (`flow/picture.tcl`) with the supply mesh hidden: the banks stand in facing pairs at the centre of the strip, ingress on the north edge, egress on the south edge, and the AHB, clock, reset and test pins on the west end.
+
+## Status
+
+The design is **not signed off**.
+The RTL, the testbench, the constraints and the flow from synthesis to GDS are complete at full size, and routed layouts exist with setup and hold met in both modes at both corners (r12) and on the RTL as landed (r13, setup and slow-corner hold).
+Open items stand in `signoff/pending`, each with its figure and cause; the main ones are these.
+
+- Three of twelve bench runs fail on the RTL: `calendar` and `single` because one first word and a ring of three prefetched words per tributary cannot feed one tributary requested back to back (or at three quarters of the line rate) against the queue memory's refill loop, and case 1 of `review` because a queue-manager read channel overflows when every tributary's next word sits in one bank.
+- The zero-delay netlist simulation of the sign-off fails, because the divider flip-flops raise the divided clocks one step after `clk_line` in such a simulation. Power and static IR drop are therefore unmeasured.
+- The synthesized netlist has 163,591 cells against the sign-off bar of 150,000, from a plan of 50,000.
+- Clock insertion delay misses 420 ps by 70 to 105 ps on the three synchronous clocks, and utilization stands at 52.6% against 52%.
+- The floorplan leaves three pairs of banks 20 nm apart, which the router reports as three M4 spacing markers.
+- No whole sign-off run has finished: the one started on r11 was stopped after 73 minutes with DRC and the slow functional corner still unread.
+
+Coverage and mutants cannot be measured until every bench run passes.
+The RTL is not frozen.
+
+## Targets
+
+| target | limit | measured | run |
+|---|---|---|---|
+| setup, slow corner, all clocks | 0 ps | +87.7 ps | r13, final stage's own session |
+| hold, functional, slow and fast | 0 ps | +20.3 ps slow (r13); +14.3 and +5.1 ps (r12) | r13, r12 |
+| hold, shift, slow and fast | 0 ps | +8.4 and +5.1 ps | r12 |
+| setup uncertainty, hold uncertainty, port budgets | 3%, 10 ps, as specified | met in both modes | early sign-off in the landing checks |
+| skew within each domain | 80 ps | line 350 (the two dividers counted), queue 34.0, scheduler 19.5, fabric 0.7 ps | r13 |
+| skew across crossing pairs, both modes | 80 ps | -38.8 to 37.7 ps | r13 |
+| insertion delay | 420 ps, 350 ps on `clk_fabric` | line 524.7, queue 520.7, scheduler 490.7, fabric 85.8 ps | r13 |
+| SLVT share | 35% | 3.6% | r13 |
+| utilization on a 5:1 strip | 52% | 52.6%, core 653.45 x 130.68 um | r13 |
+| static IR drop per rail | 3% | not measured (no power figure) | |
+| egress rate, 64-byte packets on every tributary | 136 Gb/s | 136.000 Gb/s | bench `workload` on the RTL |
+| DRC (router's check) | no marker | 3 M4 spacing markers between back-to-back banks | r13 |
+| planned size | about 50,000 instances | 163,591 cells at `CLIENTS` = 20 | r13 synthesis, see `runs/r02-clients.rst` |
+
+Layout figures come from fresh timing sessions on each run's extracted parasitics and from the project's own checks (`checks/`), not from a sign-off run.
+r13 is the RTL of the commit that adds its record (`runs/r13-head-layout.rst`); r11 and r12 are on the RTL before the last queue-manager and encapsulator fixes. The bench figures are from `make bench` on the same commit.
 
 ## Documents
 
@@ -14,23 +53,25 @@ STATUS
 | `doc/specification.rst` | function of every unit, clocks, resets, floorplan, budgets, scan |
 | `doc/interface.rst` | ports, register map, interface timing and collision rules |
 | `doc/design_review.rst` | the failing cases found in the plan and their fixes |
-| `runs/` | the run table and a record of each run that decided something |
+| `runs/` | the run table (`runs.csv`) and a record of each run that decided something |
 | `tools/README.rst` | the tools, their versions and the step each one runs |
 
 ## Building
 
-The flow needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, Verilator, OpenROAD, KLayout and the sign-off command `signoff`.
+The flow needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, the synthesis, layout, simulation and equivalence tools named in `tools/README.rst`, Verilator, OpenROAD, KLayout and the sign-off command `signoff`, which the project needs and does not contain.
 `build/` holds every result and can be a link to a larger disk.
 
 | command | result |
 |---|---|
 | `make lint` | Verilator lint of the whole RTL |
-| `make bench` | the testbench runs on the RTL through `signoff run signoff/srs.toml --only lock,design,bench` |
+| `make bench` | the twelve testbench runs on the RTL, through `signoff run signoff/srs.toml --only lock,design,bench` |
 | `make srs-synth` | the synthesized netlist in `build/srs/synth/` |
-| `make srs-place` | the placed database with scan chains in `build/srs/detail_place/` |
+| `make srs-place` | the placed database with stitched scan chains in `build/srs/detail_place/` |
+| `make srs-final` | the routed, filled layout, its DEF, netlist and GDS in `build/srs/final/` |
+| `make srs-own-checks CHECK_DB=...` | utilization, SLVT share, clock skew, insertion delay, scan shift and four-state reset |
 | `make ci` | the landing checks (below) |
 | `make signoff` | the whole sign-off run |
 
 The test command is `make ci`.
-It runs, in order: `signoff run signoff/srs.toml --only lock,design,bench`, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check.
+It runs, in order, `signoff run signoff/srs.toml --only lock,design,bench`, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check.
 Its last line counts the steps that passed and failed.
