@@ -68,7 +68,7 @@ if {[llength $banks] != 8 || [llength $extractor_files] != 3 || [llength $encaps
 # bank row: facing pairs with a pin channel, flush with the south edge
 set bank_width [expr {ceil(16.72 / $site_width) * $site_width}]
 set channel [expr {round($::env(BANK_CHANNEL) / $site_width) * $site_width}]
-set row_width [expr {4 * (2 * $bank_width + $channel)}]
+set row_width [expr {4 * (2 * $bank_width + $channel) + 3 * $site_width}]
 set bank_center [expr {$core_lx + $core_width * $::env(BANK_CENTER)}]
 set x [expr {round(($bank_center - $row_width / 2) / $site_width) * $site_width}]
 set bank_west $x
@@ -76,7 +76,8 @@ foreach {left right} $banks {
   place_macro -macro_name $left -location [list $x $core_ly] -orientation MY
   set x [expr {$x + $bank_width + $channel}]
   place_macro -macro_name $right -location [list $x $core_ly] -orientation R0
-  set x [expr {$x + $bank_width}]
+  # back-to-back banks stand one site apart, because their M4 obstructions 20 nm apart break the M4 spacing rule
+  set x [expr {$x + $bank_width + $site_width}]
 }
 set bank_east $x
 set bank_top [expr {$core_ly + 84.0}]
