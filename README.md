@@ -7,19 +7,18 @@ The block is written in SystemVerilog and implemented flat in ASAP7 as one level
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run r13, drawn by `make doc/layout.png` (`flow/picture.tcl`) with the supply mesh hidden: the banks stand in facing pairs at the centre of the strip, ingress on the north edge, egress on the south edge, and the AHB, clock, reset and test pins on the west end.
+The picture is the routed layout of run r14, drawn by `make doc/layout.png` (`flow/picture.tcl`) with the supply mesh hidden: the banks stand in facing pairs at the centre of the strip, ingress on the north edge, egress on the south edge, and the AHB, clock, reset and test pins on the west end.
 
 ## Status
 
 The design is **not signed off**.
-The RTL, the testbench, the constraints and the flow from synthesis to GDS are complete at full size, and routed layouts exist with setup and hold met in both modes at both corners (r12) and on the RTL as landed (r13, setup and slow-corner hold).
+The RTL, the testbench, the constraints and the flow from synthesis to GDS are complete at full size, and routed layouts exist with setup and hold met in both modes at both corners (r12) and on the RTL as landed (r14, setup and slow-corner hold, no router marker).
 Open items stand in `signoff/pending`, each with its figure and cause; the main ones are these.
 
 - Three of twelve bench runs fail on the RTL: `calendar` and `single` because one first word and a ring of three prefetched words per tributary cannot feed one tributary requested back to back (or at three quarters of the line rate) against the queue memory's refill loop, and case 1 of `review` because a queue-manager read channel overflows when every tributary's next word sits in one bank.
 - The zero-delay netlist simulation of the sign-off fails, because the divider flip-flops raise the divided clocks one step after `clk_line` in such a simulation. Power and static IR drop are therefore unmeasured.
 - The synthesized netlist has 163,591 cells against the sign-off bar of 150,000, from a plan of 50,000.
-- Clock insertion delay misses 420 ps by 70 to 105 ps on the three synchronous clocks, and utilization stands at 52.6% against 52%.
-- The floorplan leaves three pairs of banks 20 nm apart, which the router reports as three M4 spacing markers.
+- Clock insertion delay misses 420 ps by 75 to 110 ps on the three synchronous clocks, and utilization stands at 52.2% against 52%.
 - No whole sign-off run has finished: the one started on r11 was stopped after 73 minutes with DRC and the slow functional corner still unread.
 
 Coverage and mutants cannot be measured until every bench run passes.
@@ -29,22 +28,22 @@ The RTL is not frozen.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner, all clocks | 0 ps | +87.7 ps | r13, final stage's own session |
-| hold, functional, slow and fast | 0 ps | +20.3 ps slow (r13); +14.3 and +5.1 ps (r12) | r13, r12 |
+| setup, slow corner, all clocks | 0 ps | +61.6 ps | r14, final stage's own session |
+| hold, functional, slow and fast | 0 ps | +24.4 ps slow (r14); +14.3 and +5.1 ps (r12) | r14, r12 |
 | hold, shift, slow and fast | 0 ps | +8.4 and +5.1 ps | r12 |
 | setup uncertainty, hold uncertainty, port budgets | 3%, 10 ps, as specified | met in both modes | early sign-off in the landing checks |
-| skew within each domain | 80 ps | line 350 (the two dividers counted), queue 34.0, scheduler 19.5, fabric 0.7 ps | r13 |
-| skew across crossing pairs, both modes | 80 ps | -38.8 to 37.7 ps | r13 |
-| insertion delay | 420 ps, 350 ps on `clk_fabric` | line 524.7, queue 520.7, scheduler 490.7, fabric 85.8 ps | r13 |
-| SLVT share | 35% | 3.6% | r13 |
-| utilization on a 5:1 strip | 52% | 52.6%, core 653.45 x 130.68 um | r13 |
+| skew within each domain | 80 ps | line 344 (the two dividers counted), queue 35.8, scheduler 27.8, fabric 0.9 ps | r14 |
+| skew across crossing pairs, both modes | 80 ps | -34.2 to 33.6 ps | r14 |
+| insertion delay | 420 ps, 350 ps on `clk_fabric` | line 524.5, queue 530.1, scheduler 496.6, fabric 86.2 ps | r14 |
+| SLVT share | 35% | 3.2% | r14 |
+| utilization on a 5:1 strip | 52% | 52.2%, core 653.45 x 130.68 um | r14 |
 | static IR drop per rail | 3% | not measured (no power figure) | |
 | egress rate, 64-byte packets on every tributary | 136 Gb/s | 136.000 Gb/s | bench `workload` on the RTL |
-| DRC (router's check) | no marker | 3 M4 spacing markers between back-to-back banks | r13 |
-| planned size | about 50,000 instances | 163,591 cells at `CLIENTS` = 20 | r13 synthesis, see `runs/r02-clients.rst` |
+| DRC (router's check) | no marker | none | r14 |
+| planned size | about 50,000 instances | 163,591 cells at `CLIENTS` = 20 | r14 synthesis, see `runs/r02-clients.rst` |
 
 Layout figures come from fresh timing sessions on each run's extracted parasitics and from the project's own checks (`checks/`), not from a sign-off run.
-r13 is the RTL of the commit that adds its record (`runs/r13-head-layout.rst`); r11 and r12 are on the RTL before the last queue-manager and encapsulator fixes. The bench figures are from `make bench` on the same commit.
+r13 and r14 are on the RTL as landed, r14 with the floorplan as landed (`runs/r14-bank-gap.rst`); r11 and r12 are on the RTL before the last queue-manager and encapsulator fixes. The bench figures are from `make bench` on the same commit.
 
 ## Documents
 
