@@ -17,6 +17,7 @@ Tributaries and clients share that number, so tributary IDs 0 to ``CLIENTS`` - 1
 IDs stay 5 bits wide at every value.
 An ingress word with an ID at or above ``CLIENTS`` is discarded and counted, and a calendar request with such an ID is answered with idle frames at the fixed latency and counted.
 The memories keep their sizes at every value.
+``CLIENTS`` is 20, the smallest accepted value, because synthesis at every value from 20 to 32 stays far above the planned 50,000 cells.
 
 Frame format
 ------------
@@ -232,6 +233,7 @@ Utilization is the area of the standard cells (taps, clock and repair buffers in
 The macros take 11,849 um2 (eight 256x128 banks of 16.72 x 84.0 um and six 32x46 memories of 6.08 x 16.8 um).
 With a cell area A after placement, the core is (A + 11,849) / 0.52, its height is the square root of a fifth of that, and its length five times the height.
 The height is rounded to whole rows of 0.27 um.
+The synthesized netlist at 20 clients has 26,461 um2 of cells with 10% added for taps, clock tree and repair, and scan adds 3,398 um2, so the core is 653.45 x 130.68 um and the die, with a margin of 1.08 um, is 655.61 x 132.84 um.
 
 ====================== ================================================================
 region, west to east   contents
@@ -244,6 +246,7 @@ egress                 scheduler next to the bank row, encapsulator with its thr
 
 A 256x128 bank is 84 um tall, so the banks stand as full-height columns flush with the south core edge and the data flow runs along the strip.
 Each bank has its pins on one vertical edge, so the banks stand in pairs that face one channel: B0 mirrored (MY), channel, B1 unmirrored (R0), then B2 MY, channel, B3 R0, and so on.
+The channels are 24 um wide, and banks that stand back to back are one site (54 nm) apart, because their M4 obstructions must keep the M4 spacing.
 The banks block M1 to M4, and M5 and M7 run north to south, so the crossbar crosses the banks along the strip on M6 alone (1,312 tracks of 64 nm over each bank).
 The write and read buses are chained through the four channels rather than gathered at one point, and M6 over the banks is budgeted at 70%.
 
