@@ -42,3 +42,19 @@ What failed or was not run
 Insertion misses 420 ps by 70 to 105 ps on the three synchronous clocks, and utilization misses 52% by 0.6 point, for the causes given in r11 and r12.
 The three router markers come from the floorplan's bank pitch, which no route can mend.
 No whole sign-off run was made on this layout.
+
+Sign-off timing, in part
+------------------------
+
+``signoff run signoff/srs.toml --only slack,clocks,electrical,parasitics,corners -j 4`` ran on this layout for about 60 minutes and was stopped before its verdict, with three of the four timing sessions written (functional at the slow and fast corner, shift at the slow corner); shift at the fast corner was not reached.
+The worst figures read from its reports, in ps:
+
+==================== ========= ========
+session              setup     hold
+==================== ========= ========
+functional, slow     89.4      20.2
+functional, fast     632.6     6.6
+shift, slow          6,119.5   20.2
+==================== ========= ========
+
+Capacitance is met in all three, but the slow sessions each list 40 pins over the slew limit of 320 ps, the worst at 353 ps on the inputs of repair buffers (``rebuffer2080/A``), which the flow's own reports had not shown; their cause is not yet known.

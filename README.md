@@ -19,7 +19,8 @@ Open items stand in `signoff/pending`, each with its figure and cause; the main 
 - The zero-delay netlist simulation of the sign-off fails, because the divider flip-flops raise the divided clocks one step after `clk_line` in such a simulation. Power and static IR drop are therefore unmeasured.
 - The synthesized netlist has 163,591 cells against the sign-off bar of 150,000, from a plan of 50,000.
 - Clock insertion delay misses 420 ps by 75 to 110 ps on the three synchronous clocks, and utilization stands at 52.2% against 52%.
-- No whole sign-off run has finished: the one started on r11 was stopped after 73 minutes with DRC and the slow functional corner still unread.
+- No whole sign-off run has finished: the one started on r11 was stopped after 73 minutes with DRC and the slow functional corner still unread, and a run of the timing groups on r13 was stopped after three of its four sessions.
+- At the slow corner 40 pins exceed the 320 ps slew limit by up to 33 ps.
 
 Coverage and mutants cannot be measured until every bench run passes.
 The RTL is not frozen.
@@ -42,7 +43,8 @@ The RTL is not frozen.
 | DRC (router's check) | no marker | none | r14 |
 | planned size | about 50,000 instances | 163,591 cells at `CLIENTS` = 20 | r14 synthesis, see `runs/r02-clients.rst` |
 
-Layout figures come from fresh timing sessions on each run's extracted parasitics and from the project's own checks (`checks/`), not from a sign-off run.
+Layout figures come from fresh timing sessions on each run's extracted parasitics and from the project's own checks (`checks/`).
+A sign-off run of the timing groups on r13 (the same RTL, before the bank spacing) was stopped after three of its four sessions: setup +89.4 ps and hold +20.2 ps at the slow corner, hold +6.6 ps at the fast corner, hold +20.2 ps in shift at the slow corner, and 40 pins over the 320 ps slew limit at the slow corner (`runs/r13-head-layout.rst`).
 r13 and r14 are on the RTL as landed, r14 with the floorplan as landed (`runs/r14-bank-gap.rst`); r11 and r12 are on the RTL before the last queue-manager and encapsulator fixes. The bench figures are from `make bench` on the same commit.
 
 ## Documents
