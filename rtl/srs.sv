@@ -116,10 +116,10 @@ module srs
   logic enc_bad_id;
 
   // queue word fetches and returns, two lanes each
-  logic [1:0] enc_fetch_valid;
-  logic [1:0][ID_BITS-1:0] enc_fetch_client;
-  logic [1:0][ID_BITS-1:0] enc_fetch_trib;
-  logic [1:0][FETCH_TAG_BITS-1:0] enc_fetch_tag;
+  logic [3:0] enc_fetch_valid;
+  logic [3:0][ID_BITS-1:0] enc_fetch_client;
+  logic [3:0][ID_BITS-1:0] enc_fetch_trib;
+  logic [3:0][FETCH_TAG_BITS-1:0] enc_fetch_tag;
   logic [1:0] qm_word_valid;
   logic [1:0][ID_BITS-1:0] qm_word_client;
   logic [1:0][ID_BITS-1:0] qm_word_trib;
@@ -243,6 +243,8 @@ module srs
   srs_encapsulator u_encapsulator (
     .clk             (clk_line_root),
     .reset           (line_reset),
+    .queue_phase     (queue_phase),
+    .sched_phase     (sched_phase),
     .scan_en         (scan_en),
     .egress_enable   (cfg_egress_enable),
     .req_valid       (egr_req_valid),

@@ -7,6 +7,8 @@ module srs_encapsulator
 (
   input  logic                            clk,
   input  logic                            reset,
+  input  logic                            queue_phase,
+  input  logic [1:0]                      sched_phase,
   input  logic                            scan_en,
   input  logic                            egress_enable,
   input  logic                            req_valid,
@@ -20,10 +22,10 @@ module srs_encapsulator
   input  logic [LENGTH_BITS-1:0]          grant_length,
   output logic [TRIBS-1:0][1:0]           slot_taken,
   output logic [CLIENTS-1:0][1:0]         packet_fetched,
-  output logic [1:0]                      fetch_valid,
-  output logic [1:0][ID_BITS-1:0]         fetch_client,
-  output logic [1:0][ID_BITS-1:0]         fetch_trib,
-  output logic [1:0][FETCH_TAG_BITS-1:0]  fetch_tag,
+  output logic [3:0]                      fetch_valid,
+  output logic [3:0][ID_BITS-1:0]         fetch_client,
+  output logic [3:0][ID_BITS-1:0]         fetch_trib,
+  output logic [3:0][FETCH_TAG_BITS-1:0]  fetch_tag,
   input  logic [1:0]                      word_valid,
   input  logic [1:0][ID_BITS-1:0]         word_client,
   input  logic [1:0][ID_BITS-1:0]         word_trib,
@@ -75,7 +77,6 @@ module srs_encapsulator
   // scrambler state, oldest bit first
   logic [TRIBS-1:0][STATE_BITS-1:0] scrambler;
 
-  assign slot_taken = taken_count;
 
   // stage 1: request from the pins
   logic s1_valid;
@@ -392,6 +393,19 @@ module srs_encapsulator
     end
   end
 
+  // the scheduler's copy of the slot counts changes only at line edges on
+  // which clk_sched does not rise, and holds there what the line edge before
+  // a scheduler edge writes
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_taken <= '0;
+    end else if (sched_phase != 2'd3) begin
+      for (int trib = 0; trib < TRIBS; trib++) begin
+        slot_taken[trib] <= s3_select[trib] ? s3_taken_next : taken_count[trib];
+      end
+    end
+  end
+
   logic [TRIBS-1:0][BODY_DEPTH:0] s4_body_select;
   logic [TRIBS-1:0] s4_first_select;
   logic s4_body_first;
@@ -496,6 +510,8 @@ module srs_encapsulator
   ) u_fetch (
     .clk            (clk),
     .reset          (reset),
+    .queue_phase    (queue_phase),
+    .sched_phase    (sched_phase),
     .grant_toggle   (grant_toggle),
     .grant_client   (grant_client),
     .grant_trib     (grant_trib),
@@ -1115,5 +1131,14 @@ module srs_encapsulator
     s10_data <= line_word;
     s11_data <= s10_data;
   end
+
+  // what the scheduler and queue domains read changes only between their edges
+  assert property (@(posedge clk) disable iff (reset)
+    sched_phase == 2'd3 |=> $stable(slot_taken) && $stable(packet_fetched))
+    else $error("a count that the scheduler reads changed at a scheduler edge");
+
+  assert property (@(posedge clk) disable iff (reset)
+    !queue_phase |=> $stable(fetch_valid) && $stable(fetch_client) && $stable(fetch_trib) && $stable(fetch_tag))
+    else $error("a fetch changed at a queue edge");
 
 endmodule

@@ -7,6 +7,8 @@ module srs_encapsulator_fetch
 (
   input  logic                                   clk,
   input  logic                                   reset,
+  input  logic                                   queue_phase,
+  input  logic [1:0]                             sched_phase,
   input  logic                                   grant_toggle,
   input  logic [ID_BITS-1:0]                     grant_client,
   input  logic [ID_BITS-1:0]                     grant_trib,
@@ -19,10 +21,10 @@ module srs_encapsulator_fetch
   output logic [TRIBS-1:0][1:0]                  first_sequence,
   output logic [TRIBS-1:0][1:0][LENGTH_BITS-1:0] slot_length,
   output logic [CLIENTS-1:0][1:0]                packet_fetched,
-  output logic [1:0]                             fetch_valid,
-  output logic [1:0][ID_BITS-1:0]                fetch_client,
-  output logic [1:0][ID_BITS-1:0]                fetch_trib,
-  output logic [1:0][FETCH_TAG_BITS-1:0]         fetch_tag
+  output logic [3:0]                             fetch_valid,
+  output logic [3:0][ID_BITS-1:0]                fetch_client,
+  output logic [3:0][ID_BITS-1:0]                fetch_trib,
+  output logic [3:0][FETCH_TAG_BITS-1:0]         fetch_tag
 );
 
   localparam int WORDS_BITS = LENGTH_BITS - 3;
@@ -401,41 +403,76 @@ module srs_encapsulator_fetch
     end
   end
 
-  logic [1:0] fetch_last;
+  // fetches issued, one line cycle each
+  logic [1:0] issue_valid;
+  logic [1:0][ID_BITS-1:0] issue_client;
+  logic [1:0][ID_BITS-1:0] issue_trib;
+  logic [1:0][FETCH_TAG_BITS-1:0] issue_tag;
+  logic [1:0] issue_last;
 
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      issue_valid <= '0;
+      issue_client <= '0;
+      issue_trib <= '0;
+      issue_tag <= '0;
+      issue_last <= '0;
+    end else begin
+      issue_valid <= next_valid;
+      issue_client <= next_client;
+      issue_trib <= next_trib;
+      issue_tag <= next_tag;
+      issue_last <= next_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(issue_valid[0] && issue_valid[1] && issue_client[0] == issue_client[1]))
+        else $error("encapsulator fetched client %0d on both lanes", issue_client[0]);
+    end
+  end
+
+  // the fetches of two line cycles go to the queue manager together, written
+  // at the line edge between two queue edges: lanes 0 and 1 the earlier cycle's,
+  // lanes 2 and 3 the later one's, so that no queue edge meets a change
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_valid <= '0;
       fetch_client <= '0;
       fetch_trib <= '0;
       fetch_tag <= '0;
-      fetch_last <= '0;
-    end else begin
-      fetch_valid <= next_valid;
-      fetch_client <= next_client;
-      fetch_trib <= next_trib;
-      fetch_tag <= next_tag;
-      fetch_last <= next_last;
+    end else if (queue_phase) begin
+      fetch_valid <= {next_valid, issue_valid};
+      fetch_client <= {next_client, issue_client};
+      fetch_trib <= {next_trib, issue_trib};
+      fetch_tag <= {next_tag, issue_tag};
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(fetch_valid[0] && fetch_valid[1] && fetch_client[0] == fetch_client[1]))
-        else $error("encapsulator fetched client %0d on both lanes", fetch_client[0]);
+  // packets whose last word has been fetched; the scheduler's copy changes
+  // only at line edges on which clk_sched does not rise, and holds there the
+  // count that the line edge before a scheduler edge writes
+  logic [CLIENTS-1:0][1:0] fetched_count;
+  logic [CLIENTS-1:0][1:0] fetched_next;
+
+  always_comb begin
+    for (int client = 0; client < CLIENTS; client++) begin
+      logic [1:0] increment;
+      increment = 2'(issue_valid[0] && issue_last[0] && issue_client[0] == ID_BITS'(client))
+                + 2'(issue_valid[1] && issue_last[1] && issue_client[1] == ID_BITS'(client));
+      fetched_next[client] = fetched_count[client] + increment;
     end
   end
 
-  // packets whose last word has been fetched
   always_ff @(posedge clk) begin
     if (reset) begin
+      fetched_count <= '0;
       packet_fetched <= '0;
     end else begin
-      for (int client = 0; client < CLIENTS; client++) begin
-        logic [1:0] increment;
-        increment = 2'(fetch_valid[0] && fetch_last[0] && fetch_client[0] == ID_BITS'(client))
-                  + 2'(fetch_valid[1] && fetch_last[1] && fetch_client[1] == ID_BITS'(client));
-        packet_fetched[client] <= packet_fetched[client] + increment;
+      fetched_count <= fetched_next;
+      if (sched_phase != 2'd3) begin
+        packet_fetched <= fetched_next;
       end
     end
   end

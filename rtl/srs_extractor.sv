@@ -547,6 +547,8 @@ module srs_extractor
   // the two newest results are not yet in the memories, so their matches are found a cycle early
   logic match_write;
   logic match_older;
+  logic plan_valid;
+  logic [ID_BITS-1:0] plan_trib;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -559,9 +561,7 @@ module srs_extractor
   end
 
   // plan stage: the memory word is registered here
-  logic plan_valid;
   logic plan_same;
-  logic [ID_BITS-1:0] plan_trib;
   logic [WORD_BITS-1:0] plan_data;
   logic [REMAINDER_BITS-1:0] plan_remainder;
   logic plan_a_deliver;

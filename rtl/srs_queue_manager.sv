@@ -31,10 +31,12 @@ module srs_queue_manager
   input  logic [ID_BITS-1:0]                    grant_client,
 
   // fetches and returned words
-  input  logic [1:0]                            fetch_valid,
-  input  logic [1:0][ID_BITS-1:0]               fetch_client,
-  input  logic [1:0][ID_BITS-1:0]               fetch_trib,
-  input  logic [1:0][FETCH_TAG_BITS-1:0]        fetch_tag,
+  // fetches of two line cycles (lanes 0 and 1 the first), held by the
+  // encapsulator from the line edge between two queue edges
+  input  logic [3:0]                            fetch_valid,
+  input  logic [3:0][ID_BITS-1:0]               fetch_client,
+  input  logic [3:0][ID_BITS-1:0]               fetch_trib,
+  input  logic [3:0][FETCH_TAG_BITS-1:0]        fetch_tag,
   output logic [1:0]                            word_valid,
   output logic [1:0][ID_BITS-1:0]               word_client,
   output logic [1:0][ID_BITS-1:0]               word_trib,
@@ -51,7 +53,25 @@ module srs_queue_manager
   localparam int COMMIT_LIMIT = 24;
   localparam int CHANNELS = 4;
 
-  // ingress lanes, line side
+  // ingress lanes, line side. A queue edge takes two line cycles of lanes.
+  // Every register that the queue domain reads changes only at a line edge
+  // on which clk_queue does not rise (the end of a cycle with queue_phase
+  // high), so a capture never depends on the order of the two clocks' edges
+  // within one instant: the first cycle's lanes wait in ingress_* and move to
+  // first_*, and the second cycle's lanes go straight to second_*.
+  logic [2:0][LENGTH_BITS-1:0] arriving_value;
+  logic [2:0] arriving_fits;
+  logic [2:0][6:0] arriving_data_words;
+
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      arriving_value[j] = write_data[j][LENGTH_BITS-1:0];
+      arriving_fits[j] = arriving_value[j] >= LENGTH_BITS'(MIN_PACKET_BYTES)
+                         && arriving_value[j] <= LENGTH_BITS'(MAX_PACKET_BYTES);
+      arriving_data_words[j] = arriving_value[j][LENGTH_BITS-1:4] + 7'(arriving_value[j][3:0] != 4'd0);
+    end
+  end
+
   logic [2:0] ingress_valid;
   logic [2:0] ingress_length;
   logic [2:0] ingress_last;
@@ -60,15 +80,24 @@ module srs_queue_manager
   logic [2:0][LENGTH_BITS-1:0] ingress_value;
   logic [2:0] ingress_fits;
   logic [2:0][6:0] ingress_data_words;
-  logic [2:0] held_valid;
-  logic [2:0] held_length;
-  logic [2:0] held_last;
-  logic [ID_BITS-1:0] held_trib;
-  logic [2:0][ID_BITS-1:0] held_client;
-  logic [2:0][LENGTH_BITS-1:0] held_value;
-  logic [2:0] held_fits;
-  logic [2:0][6:0] held_data_words;
+  logic [2:0] first_valid;
+  logic [2:0] first_length;
+  logic [2:0] first_last;
+  logic [ID_BITS-1:0] first_trib;
+  logic [2:0][ID_BITS-1:0] first_client;
+  logic [2:0][LENGTH_BITS-1:0] first_value;
+  logic [2:0] first_fits;
+  logic [2:0][6:0] first_data_words;
+  logic [2:0] second_valid;
+  logic [2:0] second_length;
+  logic [2:0] second_last;
+  logic [ID_BITS-1:0] second_trib;
+  logic [2:0][ID_BITS-1:0] second_client;
+  logic [2:0][LENGTH_BITS-1:0] second_value;
+  logic [2:0] second_fits;
+  logic [2:0][6:0] second_data_words;
 
+  // the first line cycle of a queue cycle, taken at the queue edge
   always_ff @(posedge clk_line) begin
     if (line_reset) begin
       ingress_valid <= '0;
@@ -76,7 +105,7 @@ module srs_queue_manager
       ingress_last <= '0;
       ingress_trib <= '0;
       ingress_client <= '0;
-    end else begin
+    end else if (!queue_phase) begin
       ingress_valid <= write_valid;
       ingress_length <= write_length;
       ingress_last <= write_last;
@@ -86,61 +115,54 @@ module srs_queue_manager
   end
 
   always_ff @(posedge clk_line) begin
-    for (int j = 0; j < 3; j++) begin
-      logic [LENGTH_BITS-1:0] value;
-      value = write_data[j][LENGTH_BITS-1:0];
-      ingress_value[j] <= value;
-      ingress_fits[j] <= value >= LENGTH_BITS'(MIN_PACKET_BYTES) && value <= LENGTH_BITS'(MAX_PACKET_BYTES);
-      ingress_data_words[j] <= value[LENGTH_BITS-1:4] + 7'(value[3:0] != 4'd0);
+    if (!queue_phase) begin
+      ingress_value <= arriving_value;
+      ingress_fits <= arriving_fits;
+      ingress_data_words <= arriving_data_words;
     end
   end
 
-  // the first line cycle of a queue cycle waits here for the second
+  // both line cycles, held from the line edge between two queue edges
   always_ff @(posedge clk_line) begin
     if (line_reset) begin
-      held_valid <= '0;
-      held_length <= '0;
-      held_last <= '0;
-      held_trib <= '0;
-      held_client <= '0;
+      first_valid <= '0;
+      first_length <= '0;
+      first_last <= '0;
+      first_trib <= '0;
+      first_client <= '0;
+      second_valid <= '0;
+      second_length <= '0;
+      second_last <= '0;
+      second_trib <= '0;
+      second_client <= '0;
     end else if (queue_phase) begin
-      held_valid <= ingress_valid;
-      held_length <= ingress_length;
-      held_last <= ingress_last;
-      held_trib <= ingress_trib;
-      held_client <= ingress_client;
+      first_valid <= ingress_valid;
+      first_length <= ingress_length;
+      first_last <= ingress_last;
+      first_trib <= ingress_trib;
+      first_client <= ingress_client;
+      second_valid <= write_valid;
+      second_length <= write_length;
+      second_last <= write_last;
+      second_trib <= write_trib;
+      second_client <= write_client;
     end
   end
 
   always_ff @(posedge clk_line) begin
     if (queue_phase) begin
-      held_value <= ingress_value;
-      held_fits <= ingress_fits;
-      held_data_words <= ingress_data_words;
+      first_value <= ingress_value;
+      first_fits <= ingress_fits;
+      first_data_words <= ingress_data_words;
+      second_value <= arriving_value;
+      second_fits <= arriving_fits;
+      second_data_words <= arriving_data_words;
     end
   end
 
-  // fetches, line side
-  logic [1:0] held_fetch_valid;
-  logic [1:0][ID_BITS-1:0] held_fetch_client;
-  logic [1:0][ID_BITS-1:0] held_fetch_trib;
-  logic [1:0][FETCH_TAG_BITS-1:0] held_fetch_tag;
-
-  always_ff @(posedge clk_line) begin
-    if (line_reset) begin
-      held_fetch_valid <= '0;
-      held_fetch_client <= '0;
-      held_fetch_trib <= '0;
-      held_fetch_tag <= '0;
-    end else if (queue_phase) begin
-      held_fetch_valid <= fetch_valid;
-      held_fetch_client <= fetch_client;
-      held_fetch_trib <= fetch_trib;
-      held_fetch_tag <= fetch_tag;
-    end
-  end
-
-  // grants, line side; a pop is held for two line cycles, so exactly one queue edge takes it
+  // grants, line side; a pop is held for two line cycles, so exactly one queue
+  // edge takes it. The grant toggles at a scheduler edge, which is a queue
+  // edge, so the pop rises and falls only between queue edges.
   logic grant_toggle_line;
   logic grant_toggle_previous;
   logic [CLIENTS-1:0] pop_line;
@@ -195,14 +217,14 @@ module srs_queue_manager
   srs_queue_admit u_admit (
     .clk             (clk_queue),
     .reset           (queue_reset),
-    .line_valid      ({ingress_valid, held_valid}),
-    .line_length     ({ingress_length, held_length}),
-    .line_last       ({ingress_last, held_last}),
-    .line_trib       ({ingress_trib, held_trib}),
-    .line_client     ({ingress_client, held_client}),
-    .line_value      ({ingress_value, held_value}),
-    .line_fits       ({ingress_fits, held_fits}),
-    .line_data_words ({ingress_data_words, held_data_words}),
+    .line_valid      ({second_valid, first_valid}),
+    .line_length     ({second_length, first_length}),
+    .line_last       ({second_last, first_last}),
+    .line_trib       ({second_trib, first_trib}),
+    .line_client     ({second_client, first_client}),
+    .line_value      ({second_value, first_value}),
+    .line_fits       ({second_fits, first_fits}),
+    .line_data_words ({second_data_words, first_data_words}),
     .base            (base),
     .span            (span),
     .release_count   (release_count),
@@ -241,6 +263,7 @@ module srs_queue_manager
     .SEQUENCE_BITS    (SEQUENCE_BITS)
   ) u_write (
     .clk_line         (clk_line),
+    .queue_phase      (queue_phase),
     .clk              (clk_queue),
     .reset            (queue_reset),
     .scan_en          (scan_en),
@@ -286,10 +309,10 @@ module srs_queue_manager
   ) u_read (
     .clk                (clk_queue),
     .reset              (queue_reset),
-    .line_fetch_valid   ({fetch_valid, held_fetch_valid}),
-    .line_fetch_client  ({fetch_client, held_fetch_client}),
-    .line_fetch_trib    ({fetch_trib, held_fetch_trib}),
-    .line_fetch_tag     ({fetch_tag, held_fetch_tag}),
+    .line_fetch_valid   (fetch_valid),
+    .line_fetch_client  (fetch_client),
+    .line_fetch_trib    (fetch_trib),
+    .line_fetch_tag     (fetch_tag),
     .base               (base),
     .last               (last),
     .idle               (idle),
@@ -435,5 +458,11 @@ module srs_queue_manager
       word_data <= {return_data[3], return_data[2]};
     end
   end
+
+  // what the queue domain reads from the line domain changes only between queue edges
+  assert property (@(posedge clk_line) disable iff (line_reset)
+    !queue_phase |=> $stable(pop_line) && $stable(fetch_valid) && $stable(fetch_client)
+                     && $stable(fetch_trib) && $stable(fetch_tag))
+    else $error("a line-domain input of the queue domain changed at a queue edge");
 
 endmodule

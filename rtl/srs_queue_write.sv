@@ -8,6 +8,7 @@ module srs_queue_write
 )
 (
   input  logic                                  clk_line,
+  input  logic                                  queue_phase,
   input  logic                                  clk,
   input  logic                                  reset,
   input  logic                                  scan_en,
@@ -52,6 +53,7 @@ module srs_queue_write
   // stage before, because the kit's flip-flops have only an inverted output
   logic [2:0][WORD_BITS-1:0] ingress_data;
   logic [2:0][WORD_BITS-1:0] held_data_inverted;
+  logic [2:0][WORD_BITS-1:0] second_data_inverted;
   logic [2:0][WORD_BITS-1:0] group_old_data;
   logic [2:0][WORD_BITS-1:0] group_new_data_inverted;
   logic [2:0][WORD_BITS-1:0] stage_old_data_inverted;
@@ -60,14 +62,24 @@ module srs_queue_write
   logic [2:0][WORD_BITS-1:0] word_new_data_inverted;
   logic [5:0][WORD_BITS-1:0] word_data;
 
+  // the first line cycle waits in ingress_data; both move at the line edge
+  // between two queue edges, so nothing that the queue edge takes changes on it
   always_ff @(posedge clk_line) begin
-    ingress_data <= write_data;
-    held_data_inverted <= ~ingress_data;
+    if (!queue_phase) begin
+      ingress_data <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk_line) begin
+    if (queue_phase) begin
+      held_data_inverted <= ~ingress_data;
+      second_data_inverted <= ~write_data;
+    end
   end
 
   always_ff @(posedge clk) begin
     group_old_data <= ~held_data_inverted;
-    group_new_data_inverted <= ~ingress_data;
+    group_new_data_inverted <= second_data_inverted;
     stage_old_data_inverted <= ~group_old_data;
     stage_new_data <= ~group_new_data_inverted;
     word_old_data <= ~stage_old_data_inverted;

@@ -97,6 +97,25 @@ module srs_registers
 
   assign mapped = |group_select;
 
+  // A request is decoded at a line edge on which clk_queue rises, so that the
+  // configuration write one line cycle later falls between two queue edges:
+  // the weights, regions and egress map that the queue and scheduler domains
+  // read then never change at one of their edges. A request that arrives in
+  // the other line cycle waits one cycle here; the bridge holds the address
+  // and data until done.
+  logic request_waiting;
+  logic take;
+
+  assign take = (request || request_waiting) && !queue_phase;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_waiting <= 1'b0;
+    end else begin
+      request_waiting <= (request || request_waiting) && queue_phase;
+    end
+  end
+
   logic decode_valid;
   logic decode_error;
   logic [SELECTS-1:0] decode_read;
@@ -113,10 +132,10 @@ module srs_registers
       decode_entry <= '0;
       decode_data <= '0;
     end else begin
-      decode_valid <= request;
-      decode_error <= request && !mapped;
-      decode_read <= (request && !write) ? group_select : '0;
-      decode_write <= (request && write) ? group_select : '0;
+      decode_valid <= take;
+      decode_error <= take && !mapped;
+      decode_read <= (take && !write) ? group_select : '0;
+      decode_write <= (take && write) ? group_select : '0;
       decode_entry <= 32'd1 << entry;
       decode_data <= write_data[15:0];
     end
@@ -379,7 +398,11 @@ module srs_registers
 
   // the bridge waits for done, so requests never overlap in the pipeline
   assert property (@(posedge clk) disable iff (reset)
-    request |-> !decode_valid && !gather_valid)
+    request |-> !request_waiting && !decode_valid && !gather_valid)
     else $error("register request while another is in the pipeline");
+
+  assert property (@(posedge clk) disable iff (reset)
+    !queue_phase |=> $stable(weight) && $stable(region_base) && $stable(region_last) && $stable(egress_trib))
+    else $error("a configuration word of the queue or scheduler domain changed at a queue edge");
 
 endmodule
