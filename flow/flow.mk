@@ -33,7 +33,7 @@ export PNR_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 export UTILIZATION = 0.52
 export UTILIZATION_TOLERANCE = 0.03
 export ASPECT = 5.0
-export CELL_GROWTH = 0.10
+export CELL_GROWTH = 0.12
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2.0
 export BANK_CHANNEL = 24.0
@@ -51,6 +51,7 @@ export SCAN_EXCLUDE = u_clock_reset/queue_divider* u_clock_reset/sched_divider*
 export SCAN_NO_TAIL = */stage1*
 export SCAN_COLUMN = 10.0
 export MAX_FANOUT = 64
+export MAX_SLEW_PS = 290
 export SCAN_ENABLE_FANOUT = $(MAX_FANOUT)
 
 export SYNTH_THREADS PNR_THREADS SYNTH_EFFORT

@@ -35,6 +35,10 @@ if {[info exists ::env(STAGE_SDC)] && $::env(STAGE_SDC) ne ""} {
   read_sdc $::env(FUNC_SDC)
 }
 
+# signal slew is repaired to a limit below the library's 320 ps, because the sign-off extraction and its
+# net derate read slews up to 10% above the flow's own on long nets
+set_max_transition $::env(MAX_SLEW_PS) [current_design]
+
 source $::env(PLATFORM_DIR)/setRC.tcl
 # the platform gives the supply layers no resistance
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
