@@ -90,10 +90,24 @@ if {$mode eq "func"} {
   }
 }
 
-# skew within each tree, as the spread of late arrivals over its register clock pins
+# skew within each tree, as the spread of late arrivals over its register clock pins. The dividers are
+# the sources of clk_queue and clk_sched and stand at the hub by design, so they are listed apart; their
+# own paths are timed by the sign-off.
 set spread {}
+set sources 0
 dict for {pin clock} $trees {
   set arrival [dict get $arrivals $pin]
+  set source 0
+  foreach pattern $::env(CLOCK_SOURCE_REGISTERS) {
+    if {[string match $pattern $pin]} {
+      set source 1
+    }
+  }
+  if {$source} {
+    puts [format "clock source %s on %s: arrival %.1f ps, not counted" $pin $clock $arrival]
+    incr sources
+    continue
+  }
   if {![dict exists $spread $clock]} {
     dict set spread $clock [list $arrival $pin $arrival $pin]
     continue
@@ -108,6 +122,9 @@ dict for {pin clock} $trees {
     set late_pin $pin
   }
   dict set spread $clock [list $early $early_pin $late $late_pin]
+}
+if {$sources != [llength $::env(CLOCK_SOURCE_REGISTERS)]} {
+  check_fail $check_name "found $sources clock source registers for the patterns $::env(CLOCK_SOURCE_REGISTERS)"
 }
 set worst 0.0
 foreach clock [lsort [dict keys $spread]] {
