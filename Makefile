@@ -10,7 +10,7 @@ SIGNOFF_CONFIG = signoff/srs.toml
 .PHONY: help lint bench mutants coverage early signoff ci ci-bench ci-flow ci-equiv ci-early ci-floorplan
 
 help:
-	@echo "make lint | bench | srs-synth | srs-place | ci | signoff"
+	@echo "make lint | bench | srs-synth | srs-place | srs-final | srs-views | ci | signoff"
 
 # all RTL in one Verilator lint pass
 lint:
@@ -29,8 +29,13 @@ coverage:
 early: $(SRS_BUILD)/detail_place/srs.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
-signoff:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+# the whole level from the checkout to GDS, then the sign-off and the own checks, which run whatever the
+# sign-off's verdict; the target fails when either fails
+signoff: srs-final
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG); verdict=$$?; \
+	$(MAKE) --no-print-directory srs-own-checks CHECK_DB=$(SRS_BUILD)/eco/srs.odb \
+	  CHECK_SPEF=$(SRS_BUILD)/final/srs.spef CHECK_NETLIST=$(SRS_BUILD)/final/srs.v; own=$$?; \
+	test $$verdict -eq 0 -a $$own -eq 0
 
 # landing checks: each step runs even when an earlier one fails, and the last line counts them
 CI_STEPS = ci-bench ci-flow ci-equiv ci-early ci-floorplan

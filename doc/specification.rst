@@ -63,6 +63,9 @@ Events cross between domains in two forms only.
 From a slower to a faster domain an event toggles a register, and the receiver compares the register with its own copy.
 From a faster to a slower domain the sender keeps a small count of events, and the receiver compares the count with the number it has used.
 A multi-bit value that goes with an event is held stable from the toggle until the next event.
+Every line-domain register that a queue or scheduler register reads changes only at a line edge on which that slower clock does not rise.
+Such a capture then takes the same value whichever of the two edges of one instant comes first, which a zero-delay netlist simulation needs, since its divided clocks rise one step after ``clk_line``.
+The queue manager's ingress lanes and data and the encapsulator's fetches are written at the line edge between two queue edges, two line cycles at a time, the configuration words one line cycle after a decode at a queue edge, and the counts for the scheduler once in each of the three line cycles before a scheduler edge.
 
 Resets
 ------
@@ -233,7 +236,7 @@ Utilization is the area of the standard cells (taps, clock and repair buffers in
 The macros take 11,849 um2 (eight 256x128 banks of 16.72 x 84.0 um and six 32x46 memories of 6.08 x 16.8 um).
 With a cell area A after placement, the core is (A + 11,849) / 0.52, its height is the square root of a fifth of that, and its length five times the height.
 The height is rounded to whole rows of 0.27 um.
-The synthesized netlist at 20 clients has 26,461 um2 of cells with 10% added for taps, clock tree and repair, and scan adds 3,398 um2, so the core is 653.45 x 130.68 um and the die, with a margin of 1.08 um, is 655.61 x 132.84 um.
+The synthesized netlist at 20 clients has 26,821 um2 of cells with 12% added for taps, clock tree and repair, and scan adds 3,440 um2, so the core is 661.50 x 132.30 um and the die, with a margin of 1.08 um, is 663.66 x 134.46 um.
 
 ====================== ================================================================
 region, west to east   contents

@@ -146,3 +146,20 @@ srs-final: $(SRS_BUILD)/final/srs.gds
 # the README's picture of the routed layout
 doc/layout.png: $(SRS_BUILD)/final/srs.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(SRS_BUILD)/final/picture.log 2>&1
+
+# hand-off views: abstract, timing models at both corners, netlist, parasitics and constraints
+SRS_VIEWS = $(SRS_BUILD)/views
+$(SRS_VIEWS)/srs_slow.lib: $(SRS_BUILD)/final/srs.odb flow/views.tcl
+	@mkdir -p $(@D)
+	STAGE_IN=$< STAGE_DIR=$(@D) VIEW_CORNER=slow VIEW_SPEF=$(SRS_BUILD)/final/srs.spef \
+	  $(PNR_CMD) -log $(@D)/views_slow.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_slow.log; exit 1)
+$(SRS_VIEWS)/srs_fast.lib: $(SRS_BUILD)/final/srs.odb flow/views.tcl
+	@mkdir -p $(@D)
+	STAGE_IN=$< STAGE_DIR=$(@D) VIEW_CORNER=fast VIEW_SPEF=$(SRS_BUILD)/final/srs.spef STAGE_LIBS="$(FAST_LIBS)" \
+	  $(PNR_CMD) -log $(@D)/views_fast.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_fast.log; exit 1)
+
+.PHONY: srs-views
+srs-views: $(SRS_VIEWS)/srs_slow.lib $(SRS_VIEWS)/srs_fast.lib $(SRS_BUILD)/final/srs.gds
+	cp $(SRS_BUILD)/final/srs.v $(SRS_BUILD)/final/srs.spef $(SRS_BUILD)/final/srs.gds $(SRS_VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(SRS_VIEWS)/
+	@ls $(SRS_VIEWS)
