@@ -62,5 +62,6 @@ reason = "held in the line domain while the acknowledge is high, and taken in th
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]", "ahb_hwdata[31:16]"]
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]",
+         "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "AHB-Lite signals that a single-transfer slave of 16-bit-wide registers does not need: bursts are taken as single transfers, protection is not checked, and no register holds more than 16 writable bits"
