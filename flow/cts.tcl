@@ -107,7 +107,7 @@ foreach inst $trunk_cells {
   $inst setPlacementStatus FIRM
 }
 
-create_ndr -name clock_trunk -width *2 -spacing *2
+create_ndr -name clock_trunk -width *$::env(CLOCK_TRUNK_WIDTH) -spacing *$::env(CLOCK_TRUNK_SPACING)
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

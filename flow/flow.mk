@@ -98,6 +98,8 @@ srs-floorplan-check: $(SRS_BUILD)/detail_place/srs.odb
 # clock tree, repair, routing and the final views
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP = 160.0
+export CLOCK_TRUNK_WIDTH = 2
+export CLOCK_TRUNK_SPACING = 2
 export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 60
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
