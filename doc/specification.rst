@@ -279,6 +279,7 @@ Timing budgets
 
 Timing is signed off at the slow corner (SS, 0.63 V, 100 C) for setup and hold and at the fast corner for hold, with 5% OCV on cells and nets and 10% on the typical-only SRAM views.
 Setup uncertainty is 3% of each period (28.2 ps on ``clk_line``) and hold uncertainty is 10 ps.
+The block is one flat level, so it is timed in one session a corner and mode, and no timing views of lower levels are joined.
 
 Port budgets count from the mean clock arrival at the domain's registers, so the launch latency cancels, and the registers on port paths must be clocked within 30 ps of that mean.
 An ingress or request input therefore has 941 - 400 - 28 = 513 ps to its first register, and an egress output has 941 - 420 - 28 = 493 ps from its register's clock pin to the pin, less that register's offset from the mean.
