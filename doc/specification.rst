@@ -297,3 +297,10 @@ The reset synchronizers and the divider flip-flops stay off the chains.
 Clock gates take ``scan_en`` on their test enable.
 In shift mode (``scan_mode`` and ``scan_en`` high) the root muxes select ``clk_scan`` for the line and fabric trees, and the bypass muxes feed the undivided root, through a delay cell matched to the divider's clock-to-output, to the queue and scheduler trees.
 While ``scan_mode`` is high the dividers are held at their reset state, and the fall of ``scan_mode`` reaches them through a synchronizer on ``clk_line``, so the divided clocks restart aligned without a reset.
+
+RTL freeze
+----------
+
+The RTL is frozen as of the layout of run r15.
+A later change to it must name its reason in the commit: a sign-off or run report, a design review finding or a failing test.
+The three bench runs that fail on the frozen RTL (``calendar``, ``single`` and case 1 of ``review``) are such reasons, and their causes are listed with the open items.

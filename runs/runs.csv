@@ -10,3 +10,4 @@ r11,per-bank write queues,final,92.4,92.4,198.0,435.1,744.2,0,-7.6,0,3,156458,18
 r12,per-bank write queues,final,58.1,58.1,177.3,495.0,631.0,0,5.1,0,3,156458,195032,645.30 x 129.06,52.3,335,r12-crossings.rst
 r13,as landed,final,87.7,,,,,0,20.3,0,3,163591,,653.45 x 130.68,52.6,420,r13-head-layout.rst
 r14,bank gap,final,61.6,,,,,0,24.4,0,0,163591,,653.45 x 130.68,52.2,420,r14-bank-gap.rst
+r15,crossings held,final,26.8,,,,,0,19.2,0,0,166160,207213,661.50 x 132.30,51.5,634,r15-zero-delay-crossings.rst
