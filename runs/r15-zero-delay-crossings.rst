@@ -64,3 +64,59 @@ A trunk rule of four times the default width in place of two reached the divider
 Copies of the clock gates with leaf clusters of 32 sinks gave a latest estimated arrival of 506 ps against 499 ps.
 With the trunk, the dividers and the tree below them as they are, the limit of 420 ps would need the tree below each bypass mux in under 140 ps, against about 250 ps for a tree that spans the bank row at a clock slew of 60 ps.
 Insertion delay stays open with these figures.
+
+Sign-off
+--------
+
+``signoff run signoff/srs.toml -j 6 --record`` ran on this layout from 11:53, with a peak of about 16 GB in the command itself and one timing session at a time (25 to 45 minutes each at the slow corner).
+The groups judged, with the figures of the failing items:
+
+========== ====== ====================================================================================================
+group      result figure or cause
+========== ====== ====================================================================================================
+lock       pass
+design     pass   14 of 14
+size       open   165,900 cells, buffers and ties aside, against 150,000
+structure  pass   7 of 7, 24 unread AHB inputs listed
+bench      open   14 of 17: calendar, single and review fail, as on every run since r11
+coverage   open   needs every bench run to pass
+mutants    open   needs every bench run to pass
+equiv      pass   6 of 6, with scan_en and scan_mode at 0
+rtl        pass   7 of 7
+crossings  pass   7 of 7
+grid       pass   7 of 7
+gatesim    open   18 of 24: the same three runs fail on both netlists, from every start
+lvs        pass   7 of 7, cells traced to their pins (the kit has no LVS deck)
+placement  pass   4 of 4
+drc        pass   3 of 3, on 188 of 938 windows drawn by the command
+macros     pass   11 of 11
+power      fail   162 mW; 4 of 5 items pass, and the fifth fails only because its pending row still stood
+electrical open   35 pins over 320 ps at the slow corner in both modes (scan-enable tree), scan_in[0] unbuffered
+parasitics pass   3 of 3
+slack      fail   shift at the fast corner: hold -2.0 ps on 5 endpoints from scan_in[1], removal -2.8 ps on rst_line_n
+corners    pass   11 of 11
+ir         open   14.7% on VDD and 15.0% on VSS against 3%, at the 32x46 memories
+========== ====== ====================================================================================================
+
+Worst slack by session, in ps, from the command's reports (asynchronous checks included under hold):
+
+======== ===================================================== ===========================
+session  setup                                                 hold
+======== ===================================================== ===========================
+func SS  line +45.6, queue +156.0, sched +521.9, fabric +562.5 +18.9
+func FF  +357.6                                                +2.5
+func TT  +303.1                                                +11.2
+shift SS +5,819.8                                              +8.6
+shift FF +6,258.4                                              -2.8 (removal), -2.0 (hold)
+shift TT +6,099.4                                              +9.7
+======== ===================================================== ===========================
+
+The slew misses are all on the scan-enable tree, for example::
+
+  rebuffer1737/A                          0.320000    0.351251   -0.031251 (VIOLATED)
+  u_queue_manager/u_write/g_bank[5].u_fifo/g_entry[2].u_gate/u_cell/SE    0.320000    0.329428   -0.009428 (VIOLATED)
+
+An INVx1 repair inverter near the hub (``rebuffer1733``) drives 18 to 21 fF of that tree.
+Both SDC files hold ``scan_en`` constant by case analysis, so the flow's timer computes no slew on the tree and its repair leaves it, while the sign-off judges the slew there.
+The IR drop is local: half of all supply pins drop under 4 mV and 98.4% under 3%, and the worst are the supply pins of the extractor's three 32x46 memories (94 to 103 mV) and the encapsulator's (86 mV).
+Their connection to the mesh has not been traced.
