@@ -69,6 +69,7 @@ Sign-off
 --------
 
 ``signoff run signoff/srs.toml -j 6 --record`` ran on this layout from 11:53, with a peak of about 16 GB in the command itself and one timing session at a time (25 to 45 minutes each at the slow corner).
+It had not reached its verdict 4 hours and 44 minutes later, when it was stopped: the groups clocks, sdc, constrained, exceptions, routing, goals, levels, faults and record were still unjudged (the command was auditing the constraints of the shift session at the slow corner), so no verdict and no ``runs/signoff.csv`` exist for this layout.
 The groups judged, with the figures of the failing items:
 
 ========== ====== ====================================================================================================

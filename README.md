@@ -13,7 +13,7 @@ The picture is the routed layout of run r15, drawn by `make doc/layout.png` (`fl
 
 The design is **not signed off**.
 The RTL, the testbench, the constraints and the flow from synthesis to GDS are complete at full size, and the RTL is frozen at the layout of r15: a later change to it needs a reason from a report, a review or a failing test.
-A whole sign-off run (`signoff run signoff/srs.toml --record`) ran on the r15 layout; the groups that it judged and their figures are in `runs/r15-zero-delay-crossings.rst`, and every item that it failed stands in `signoff/pending` with its figure and cause.
+A whole sign-off run (`signoff run signoff/srs.toml --record`) ran on the r15 layout for 4 hours and 44 minutes and was stopped before its verdict, with the clock, constraint, routing and record groups still unjudged; the groups that it judged and their figures are in `runs/r15-zero-delay-crossings.rst`, and every item that it failed stands in `signoff/pending` with its figure and cause.
 
 Closed in r15: the gate-level simulation (every run that passes on the RTL now passes on the synthesized and the final netlist), utilization (51.5%), the within-domain skew, the unread-input list, and the DRC, LVS, equivalence, crossing, grid and placement checks of the sign-off.
 
