@@ -59,9 +59,10 @@ signal              meaning
 ``sched_phase``     number of line cycles since the last rising edge of ``clk_sched`` (0 to 3)
 =================== ============================================================================
 
-Events cross between domains in two forms only.
+Events cross between domains in two forms.
 From a slower to a faster domain an event toggles a register, and the receiver compares the register with its own copy.
 From a faster to a slower domain the sender keeps a small count of events, and the receiver compares the count with the number it has used.
+The queue manager's count of started fetches (``fetch_started``) is the one count that the line domain reads from a slower domain, and it is read directly, because every queue edge is also a line edge.
 A multi-bit value that goes with an event is held stable from the toggle until the next event.
 Every line-domain register that a queue or scheduler register reads changes only at a line edge on which that slower clock does not rise.
 Such a capture then takes the same value whichever of the two edges of one instant comes first, which a zero-delay netlist simulation needs, since its divided clocks rise one step after ``clk_line``.
@@ -166,6 +167,8 @@ The encapsulator fetches the next word of a client by naming it on one of two fe
 The word comes back on one of two return lanes with the same tag (``word_tag``), client and tributary.
 Returns can come in any order, also within one client, because each bank serves its own reads oldest first.
 A fetch takes its address when it is accepted, and the word's space is released then.
+A fetch that cannot read its bank at once waits in the read queue of its channel, one queue of 12 reads for each pair of banks k and k + 4.
+The queue manager counts, modulo 32, the fetches that have left for their banks (``fetch_started``).
 Reads win a bank over writes, except that a bank whose write queue holds three or more words takes the bank for a write when no queued read waits for that write's address.
 A write waits while a read of its own address is still queued, so a later write to the same place always follows the read.
 Each bank has its own write queue of six words.
@@ -206,6 +209,7 @@ A tributary fetches one packet whole (length word, first word, then the rest) be
 A data frame is its core header (PLI = length + 4), the type header 0001 with its tHEC, and the client packet, with the payload area scrambled.
 
 The encapsulator fetches each word before it is needed and issues a fetch only when it has room for the returned word.
+At most 12 of its fetches wait for a bank, counted from their choice until ``fetch_started`` shows them gone, because the fetches of every tributary can aim at one bank.
 An underrun of the prefetched words inside a frame is a design error.
 With the egress disabled, a frame in progress is finished, no slot is taken, and idle frames follow.
 In reset, no slot is taken and ``egr_valid`` stays low.

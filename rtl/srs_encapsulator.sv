@@ -26,6 +26,7 @@ module srs_encapsulator
   output logic [3:0][ID_BITS-1:0]         fetch_client,
   output logic [3:0][ID_BITS-1:0]         fetch_trib,
   output logic [3:0][FETCH_TAG_BITS-1:0]  fetch_tag,
+  input  logic [FETCH_COUNT_BITS-1:0]     fetch_started,
   input  logic [1:0]                      word_valid,
   input  logic [1:0][ID_BITS-1:0]         word_client,
   input  logic [1:0][ID_BITS-1:0]         word_trib,
@@ -527,7 +528,8 @@ module srs_encapsulator
     .fetch_valid    (fetch_valid),
     .fetch_client   (fetch_client),
     .fetch_trib     (fetch_trib),
-    .fetch_tag      (fetch_tag)
+    .fetch_tag      (fetch_tag),
+    .fetch_started  (fetch_started)
   );
 
   // returned words, each written straight into the entry its tag names

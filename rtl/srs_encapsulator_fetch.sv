@@ -24,7 +24,8 @@ module srs_encapsulator_fetch
   output logic [3:0]                             fetch_valid,
   output logic [3:0][ID_BITS-1:0]                fetch_client,
   output logic [3:0][ID_BITS-1:0]                fetch_trib,
-  output logic [3:0][FETCH_TAG_BITS-1:0]         fetch_tag
+  output logic [3:0][FETCH_TAG_BITS-1:0]         fetch_tag,
+  input  logic [FETCH_COUNT_BITS-1:0]            fetch_started
 );
 
   localparam int WORDS_BITS = LENGTH_BITS - 3;
@@ -316,6 +317,7 @@ module srs_encapsulator_fetch
   logic [TRIBS-1:0] lowest;
   logic [TRIBS-1:0] highest;
   logic [1:0][TRIBS-1:0] pick_next;
+  logic [1:0] credit;
 
   always_comb begin
     open = (candidate_two & picked) | (candidate_one & ~picked);
@@ -342,8 +344,37 @@ module srs_encapsulator_fetch
     end else begin
       highest = open_normal & ~normal_higher;
     end
-    pick_next[0] = lowest;
-    pick_next[1] = highest & ~lowest;
+    pick_next[0] = lowest & {TRIBS{credit[0]}};
+    pick_next[1] = highest & ~lowest & {TRIBS{credit[1]}};
+  end
+
+  // fetches not yet started in a bank
+  // Every waiting fetch can aim at one bank, so their number is held to the
+  // depth of one read queue. A pick counts from its register, and the queue
+  // manager counts the starts in its own domain, so both counts run late and
+  // the number here is never below the true one.
+  logic [FETCH_COUNT_BITS-1:0] picked_count;
+  logic [FETCH_COUNT_BITS-1:0] picked_total;
+  logic [FETCH_COUNT_BITS-1:0] waiting;
+
+  assign picked_total = picked_count + FETCH_COUNT_BITS'(|pick[0]) + FETCH_COUNT_BITS'(|pick[1]);
+  assign waiting = picked_total - fetch_started;
+  assign credit[0] = waiting < FETCH_COUNT_BITS'(FETCH_LIMIT);
+  assign credit[1] = waiting < FETCH_COUNT_BITS'(FETCH_LIMIT - 1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      picked_count <= '0;
+    end else begin
+      picked_count <= picked_total;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (waiting <= FETCH_COUNT_BITS'(FETCH_LIMIT))
+        else $error("encapsulator has more than %0d fetches waiting for a bank", FETCH_LIMIT);
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -12,6 +12,10 @@ package srs_pkg;
   localparam int WEIGHT_BITS = 8;
   localparam int FETCH_TAG_BITS = 3;
 
+  // encapsulator fetches not yet started in a bank, at most one read queue's depth
+  localparam int FETCH_LIMIT = 12;
+  localparam int FETCH_COUNT_BITS = $clog2(FETCH_LIMIT) + 1;
+
   // packet and frame limits
   localparam int MIN_PACKET_BYTES = 64;
   localparam int MAX_PACKET_BYTES = 1536;

@@ -37,6 +37,7 @@ module srs_queue_manager
   input  logic [3:0][ID_BITS-1:0]               fetch_client,
   input  logic [3:0][ID_BITS-1:0]               fetch_trib,
   input  logic [3:0][FETCH_TAG_BITS-1:0]        fetch_tag,
+  output logic [FETCH_COUNT_BITS-1:0]           fetch_started,
   output logic [1:0]                            word_valid,
   output logic [1:0][ID_BITS-1:0]               word_client,
   output logic [1:0][ID_BITS-1:0]               word_trib,
@@ -48,7 +49,7 @@ module srs_queue_manager
   localparam int WRITE_LIMIT = 5;
   localparam int WRITE_URGENT = 3;
   localparam int SEQUENCE_BITS = 9;
-  localparam int READ_DEPTH = 8;
+  localparam int READ_DEPTH = FETCH_LIMIT;
   localparam int COMMIT_DEPTH = 32;
   localparam int COMMIT_LIMIT = 24;
   localparam int CHANNELS = 4;
@@ -332,6 +333,7 @@ module srs_queue_manager
     .issue_client       (issue_client),
     .issue_trib         (issue_trib),
     .issue_tag          (issue_tag),
+    .started            (fetch_started),
     .release_count      (release_count)
   );
 

@@ -40,12 +40,13 @@ module srs_queue_read
   output logic [3:0][ID_BITS-1:0]               issue_client,
   output logic [3:0][ID_BITS-1:0]               issue_trib,
   output logic [3:0][FETCH_TAG_BITS-1:0]        issue_tag,
+  output logic [FETCH_COUNT_BITS-1:0]           started,
 
   output logic [CLIENTS-1:0][2:0]               release_count
 );
 
   localparam int INDEX_BITS = $clog2(DEPTH);
-  localparam int POINTER_BITS = INDEX_BITS + 1;
+  localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam int CHANNELS = 4;
 
   // fetches as captured, in age order, with their clients decoded and counted on the way in
@@ -169,8 +170,14 @@ module srs_queue_read
   logic [CHANNELS-1:0][DEPTH-1:0][ID_BITS-1:0] entry_client;
   logic [CHANNELS-1:0][DEPTH-1:0][ID_BITS-1:0] entry_trib;
   logic [CHANNELS-1:0][DEPTH-1:0][FETCH_TAG_BITS-1:0] entry_tag;
-  logic [CHANNELS-1:0][POINTER_BITS-1:0] head;
-  logic [CHANNELS-1:0][POINTER_BITS-1:0] tail;
+  logic [CHANNELS-1:0][INDEX_BITS-1:0] head;
+  logic [CHANNELS-1:0][INDEX_BITS-1:0] tail;
+  logic [CHANNELS-1:0][COUNT_BITS-1:0] held;
+
+  // queue places wrap at DEPTH, which need not be a power of two
+  function automatic logic [INDEX_BITS-1:0] wrap(input logic [INDEX_BITS:0] place);
+    return (place >= (INDEX_BITS+1)'(DEPTH)) ? INDEX_BITS'(place - (INDEX_BITS+1)'(DEPTH)) : INDEX_BITS'(place);
+  endfunction
 
   // the oldest fetch of each channel goes straight to its bank when the queue is empty
   logic [CHANNELS-1:0] queue_empty;
@@ -178,12 +185,12 @@ module srs_queue_read
   logic [CHANNELS-1:0][1:0] direct_slot;
   logic [3:0] push;
   logic [3:0][INDEX_BITS-1:0] push_index;
-  logic [CHANNELS-1:0][POINTER_BITS-1:0] pushed;
+  logic [CHANNELS-1:0][2:0] pushed;
   logic [CHANNELS-1:0] from_queue;
 
   always_comb begin
     for (int q = 0; q < CHANNELS; q++) begin
-      queue_empty[q] = head[q] == tail[q];
+      queue_empty[q] = held[q] == '0;
       direct[q] = 1'b0;
       direct_slot[q] = '0;
       pushed[q] = '0;
@@ -195,15 +202,15 @@ module srs_queue_read
           direct_slot[q] = 2'(k);
         end
       end
-      from_queue[q] = !queue_empty[q] && !write_urgent[{entry_high[q][head[q][INDEX_BITS-1:0]], 2'(q)}];
+      from_queue[q] = !queue_empty[q] && !write_urgent[{entry_high[q][head[q]], 2'(q)}];
     end
     for (int k = 0; k < 4; k++) begin
       logic [1:0] q;
       q = fetch_bank[k][1:0];
       push[k] = fetch_valid[k] && !(direct[q] && direct_slot[q] == 2'(k));
-      push_index[k] = INDEX_BITS'(tail[q] + pushed[q]);
+      push_index[k] = wrap({1'b0, tail[q]} + (INDEX_BITS+1)'(pushed[q]));
       if (push[k]) begin
-        pushed[q] = pushed[q] + POINTER_BITS'(1);
+        pushed[q] = pushed[q] + 3'd1;
       end
     end
   end
@@ -221,7 +228,7 @@ module srs_queue_read
     length_grant = 1'b0;
     for (int q = 0; q < CHANNELS; q++) begin
       logic [INDEX_BITS-1:0] index;
-      index = head[q][INDEX_BITS-1:0];
+      index = head[q];
       next_valid[q] = from_queue[q] || direct[q];
       next_length[q] = 1'b0;
       if (from_queue[q]) begin
@@ -282,18 +289,38 @@ module srs_queue_read
     end
   end
 
+  // fetches that leave for their banks, counted for the encapsulator
+  logic [2:0] leaving;
+
+  always_comb begin
+    leaving = '0;
+    for (int q = 0; q < CHANNELS; q++) begin
+      leaving = leaving + 3'(from_queue[q] || direct[q]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      started <= '0;
+    end else begin
+      started <= started + FETCH_COUNT_BITS'(leaving);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= '0;
       head <= '0;
       tail <= '0;
+      held <= '0;
     end else begin
       for (int q = 0; q < CHANNELS; q++) begin
         if (from_queue[q]) begin
-          entry_valid[q][head[q][INDEX_BITS-1:0]] <= 1'b0;
-          head[q] <= head[q] + POINTER_BITS'(1);
+          entry_valid[q][head[q]] <= 1'b0;
+          head[q] <= wrap({1'b0, head[q]} + (INDEX_BITS+1)'(1));
         end
-        tail[q] <= tail[q] + pushed[q];
+        tail[q] <= wrap({1'b0, tail[q]} + (INDEX_BITS+1)'(pushed[q]));
+        held[q] <= held[q] + COUNT_BITS'(pushed[q]) - COUNT_BITS'(from_queue[q]);
       end
       for (int k = 0; k < 4; k++) begin
         if (push[k]) begin
@@ -318,7 +345,7 @@ module srs_queue_read
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int q = 0; q < CHANNELS; q++) begin
-        assert (int'(POINTER_BITS'(tail[q] - head[q])) + int'(pushed[q]) - int'(from_queue[q]) <= DEPTH)
+        assert (int'(held[q]) + int'(pushed[q]) - int'(from_queue[q]) <= DEPTH)
           else $error("queue: more than %0d reads wait on channel %0d", DEPTH, q);
       end
     end
