@@ -98,7 +98,7 @@ offset         name           access reset        fields
 
 The reset value of REGION c gives each client floor(256 / CLIENTS) rows: base row floor(256 / CLIENTS) x c, last row floor(256 / CLIENTS) x (c + 1) - 1.
 
-DROPS counts every packet of 8 bytes or more that is refused for its length, for lack of room, or because another tributary has a packet open on the same client.
+DROPS counts every packet of 8 bytes or more that is refused for its length, for lack of room, because another tributary has a packet open on the same client, or at a change of its tributary's map entry as given below.
 A frame with a PLI of 5 to 11 carries a packet shorter than 8 bytes, which the ingress discards without a count, as it does control frames.
 
 Counter reads and increments can meet in one cycle.
@@ -109,4 +109,5 @@ Otherwise its queue contents are undefined until it next empties.
 
 Maps can change during traffic.
 A packet belongs to the client that its tributary's map entry names when its type header is checked.
+When that client differs from the client of the tributary's previous packet and the previous packet ends in the same ingress word, the packet is dropped and counted against its client.
 A client remapped to another egress tributary is not granted again until every word of its packets granted to the old tributary has been fetched.

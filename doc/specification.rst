@@ -153,7 +153,7 @@ Consecutive words of one queue visit all eight banks in turn, and the queues of 
 
 A packet is stored as its length word followed by its data words, so a packet of L bytes takes 1 + ceil(L / 16) words.
 A region of r rows carries packets of up to (8r - 1) x 16 bytes.
-A packet is dropped whole, and counted against its client, when its length is below 64 bytes or above the smaller of 1,536 bytes and its region's limit, when it does not fit in the free space of its queue, when another tributary has a packet open in the same queue, or when a bank write queue or the completion queue is nearly full.
+A packet is dropped whole, and counted against its client, when its length is below 64 bytes or above the smaller of 1,536 bytes and its region's limit, when it does not fit in the free space of its queue, when another tributary has a packet open in the same queue, when it starts in the ingress word that ends its tributary's previous packet in another queue, or when a bank write queue or the completion queue is nearly full.
 The tail pointer is committed only when every word of the packet is in its bank.
 Free space is counted from a release pointer that advances as words are read out.
 
@@ -171,7 +171,8 @@ A fetch that cannot read its bank at once waits in the read queue of its channel
 The queue manager counts, modulo 32, the fetches that have left for their banks (``fetch_started``).
 Reads win a bank over writes, except that a bank whose write queue holds three or more words takes the bank for a write when no queued read waits for that write's address.
 A write waits while a read of its own address is still queued, so a later write to the same place always follows the read.
-Each bank has its own write queue of six words.
+Each bank has its own write queue of six words, which takes up to two words in a queue cycle.
+That is enough because a queue cycle takes two ingress words, and the words that one ingress word gives lie in one queue and so in different banks.
 
 Scheduler
 ---------

@@ -381,8 +381,10 @@ module srs_queue_admit
         if (group_valid[g][j]) begin
           if (group_length[g][j]) begin
             stray_length[g] = stray_length[g] | (open && !dropping);
+            // a packet that starts in the line cycle that ends its tributary's previous packet must join the
+            // same queue, since words of two queues in one line cycle can bring a bank three words in a queue cycle
             accept = fits && !busy_stage
-                     && !(busy_open && !(next_commit[g] && next_commit_client[g] == candidate_client));
+                     && (next_commit[g] ? next_commit_client[g] == candidate_client : !busy_open);
             if (candidate_found && candidate_lane == 2'(j) && accept) begin
               open = 1'b1;
               dropping = 1'b0;
