@@ -719,6 +719,7 @@ module srs_tb;
 
   task automatic finish_traffic(int idle_limit);
     longint start;
+    longint last_activity;
     bit busy;
     for (int t = 0; t < CLIENTS; t++) begin
       model.generate_data[t] = 0;
@@ -737,9 +738,16 @@ module srs_tb;
     end
     wait_cycles(4 * CLIENTS);
     ingress_mode = PATTERN_OFF;
+
+    // count idle time from the later of the drain's start and the last delivery, because the last delivery can lie long before the drain
+    // (in a case that begins with a line reset, for example)
     start = cycle;
-    while (model.undelivered_total() > 0 && cycle - model.last_delivery_cycle < idle_limit) begin
+    last_activity = start;
+    while (model.undelivered_total() > 0 && cycle - last_activity < idle_limit) begin
       wait_cycles(8);
+      if (model.last_delivery_cycle > last_activity) begin
+        last_activity = model.last_delivery_cycle;
+      end
     end
     wait_cycles(64);
     $display("traffic ends at line cycle %0d: %0d packets queued, %0d answers, drain took %0d cycles", cycle, model.packets_enqueued, answers, cycle - start);
