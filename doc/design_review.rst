@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan went through two reviews, each working only from the requirements and the plan, by concrete cases worked through it.
+The plan went through two reviews before the RTL and a third after the egress changes of the bench findings, each working only from the requirements and the plan, by concrete cases worked through it.
 Each row below is one such case, with the change it caused and the bench run or layout run that must show the fix.
 The second review's cases were found by reading alone, and each was then turned into a directed case of the ``review`` run.
 The bench runs are named by their ``+test`` argument.
@@ -36,7 +36,7 @@ First review
    * - DR-4
      - One client alone at three quarters of the line rate needs a grant every six line cycles, while the grant and length-read loop takes eight.
      - serious
-     - Two-entry length queue per client and two next-packet slots per egress tributary.
+     - Length queue per client and next-packet slots per egress tributary, sized again by DR-22 and DR-23.
      - ``single``
    * - DR-5
      - A client pauses while its tributary's virtual time moves past half the tag range, and the sign compare then keeps its stale tag.
@@ -104,7 +104,7 @@ Second review
    * - DR-15
      - All tributaries inside long frames with their next words in one bank, requested once each and then sixteen again: sixteen reads queue behind one bank, which serves one every two line cycles, so a frame underruns with two prefetched words.
      - serious
-     - The slots' first words are stored apart from the frame in progress, the frame in progress has a deeper prefetch, and consecutive queues start in different banks.
+     - Consecutive queues start in different banks, at most 12 fetches wait for a bank, and each channel's read queue holds 12 reads. Each tributary's ring holds 12 words (DR-21).
      - ``review`` (case 1), underrun assertion in the encapsulator
    * - DR-16
      - A length queue holds P1 and P2 when P3 commits, and P4 commits while P3's length is still being read. P4's length enters ahead of P3's, and P3 is sent with P4's length.
@@ -131,3 +131,79 @@ Second review
      - serious
      - After a fabric reset the slave holds new accesses in wait states until the bridge reports that the line half has finished the abandoned access.
      - ``review`` (case 6)
+
+Bench findings
+--------------
+
+The first full RTL failed three bench runs on cases that the reviews had not worked through.
+Each row gives the case as the bench showed it, and the change made to the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-21
+     - One tributary requested in every line cycle after a long pause. Its four prefetched words last four requests, and each refill takes about 12 line cycles from the read that frees its place to a usable word, so the frame underruns at the fifth request.
+     - serious
+     - A ring of 12 words per tributary in stream order, read out in stage 7 of the request pipeline, with the fetches of tributaries requested in the last seven cycles chosen first and in turn.
+     - ``calendar``, underrun assertion in the encapsulator
+   * - DR-22
+     - One client at three quarters of the line rate in 64-byte packets. The next packet's first word was fetched only once the frame before it had started, and from a frame start to that word took 20 to 22 line cycles against a frame of six, so the tributary sent one packet in 17 line cycles and the queue overflowed.
+     - serious
+     - Four next-packet slots per egress tributary, and each packet's words fetched as soon as the ring has room, so the next frame's words follow the frame in progress.
+     - ``single``
+   * - DR-23
+     - The same client once its backlog passes its length queue. Lengths then come from length-word reads, one every eight line cycles because each gives the place of the next, the scheduler grants the client every other scheduler cycle, and the backlog never drains.
+     - serious
+     - Six entries per length queue, so that with the four slots a client's lengths come from its completions while it holds up to ten packets.
+     - ``single``
+   * - DR-24
+     - An ingress map change in mid-traffic. A tributary's packet for its old client ends in the same ingress word as the length word of its next packet for the new client, and another tributary's word in the same queue cycle aims at the same bank, so three words reach one bank's write queue in one queue cycle.
+     - serious
+     - A packet that starts in the word where its tributary's previous packet ends is accepted only if both go to the same client, and is otherwise dropped and counted.
+     - ``review`` (case 5) with seed 40, run outside the configured seeds
+
+Third review
+------------
+
+The changed queue manager, scheduler and encapsulator sections were reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-25
+     - One tributary requested in every line cycle with a 1,536-byte frame, taking the plan's text that a word frees its place when it is read out in stage 7. Each place is then busy for 14 cycles, and 12 places underrun.
+     - none
+     - The place is freed in stage 3, when the stream position takes the word, four cycles before it is read out. The text said otherwise and now gives the derivation from stage 3.
+     - ``calendar``
+   * - DR-26
+     - 64-byte packets need a length word and four data words for each 4.5 words of line, 1.11 fetches a line cycle, read as more than the fetch lanes carry.
+     - none
+     - Two fetches leave in each line cycle, four in each queue cycle. The plan now states the rate.
+     - ``workload``
+   * - DR-27
+     - One client at three quarters of the line rate after its egress was disabled for 120 line cycles. Its backlog passes the six lengths and four slots, its lengths then come from reads at one every eight line cycles, and arrivals at one every six keep the backlog from draining, so a quarter of its packets are dropped while the load lasts.
+     - serious
+     - None in this version. The limit is stated in the plan. Holding every length outside the queue memory needs a list of up to 512 entries.
+     - open
+   * - DR-28
+     - A client is remapped while four of its packets sit in the old tributary's slots, and the mapper stops requesting the old tributary. The packets never leave, and the client is never granted again.
+     - serious
+     - The interface states that the old tributary must stay in the calendar until those packets have left.
+     - ``review`` (case 4) with the old tributary requested again
+   * - DR-29
+     - The rings take 30,720 flip-flops, which the floorplan derived from an earlier netlist leaves out.
+     - minor
+     - The core is sized again from the netlist with the rings.
+     - layout run r18

@@ -111,3 +111,4 @@ Maps can change during traffic.
 A packet belongs to the client that its tributary's map entry names when its type header is checked.
 When that client differs from the client of the tributary's previous packet and the previous packet ends in the same ingress word, the packet is dropped and counted against its client.
 A client remapped to another egress tributary is not granted again until every word of its packets granted to the old tributary has been fetched.
+Up to four of its packets can sit in the old tributary's slots, and they leave only on that tributary, so the old tributary must stay in the calendar until they have left.

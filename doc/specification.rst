@@ -157,9 +157,13 @@ A packet is dropped whole, and counted against its client, when its length is be
 The tail pointer is committed only when every word of the packet is in its bank.
 Free space is counted from a release pointer that advances as words are read out.
 
-Each client has a length queue of two entries, the lengths of its next packets in queue order, with a third hidden entry behind them, so that the second entry is refilled at the edge of the pop itself.
+Each client has a length queue of six entries, the lengths of its next packets in queue order.
+The scheduler sees the first two, and the hidden four refill them at the edge of the pop itself.
 A length enters at tail commit when the queue has room and no earlier packet of the client is still waiting for its length.
 Otherwise it is read from the packet's length word once room opens, in queue order.
+These reads follow one another, because each length gives the place of the next, so they deliver about one length every eight line cycles, less than a client at three quarters of the line rate needs (one 64-byte packet every six).
+Six entries and the four next-packet slots keep a client's lengths coming from its completions while it holds up to ten packets besides the frame in progress, which covers one client at that rate.
+A client whose backlog has grown past that, for example while its egress tributary was disabled, is served at one packet every eight line cycles until the backlog is gone, so above about 56% of the line rate in 64-byte packets it drops packets until its arrivals slow down.
 The scheduler reads ``length_count``, ``length_head`` and ``length_next`` and pops the head entry with a grant.
 
 Each client has a read pointer that starts at its region base and moves through its queue word by word, length words included.
@@ -178,7 +182,7 @@ Scheduler
 ---------
 
 ``srs_scheduler`` runs on ``clk_sched``.
-It keeps, for every client, its finish tag with a valid bit, and for every egress tributary a virtual time and a count of filled next-packet slots (0 to 2).
+It keeps, for every client, its finish tag with a valid bit, and for every egress tributary a virtual time and a count of filled next-packet slots (0 to 4).
 
 The cost of a client is floor(4096 / weight) for a weight of 1 to 255.
 A client with weight 0 is never scheduled.
@@ -193,7 +197,7 @@ A client is eligible when its weight is not 0, its length queue is not empty, an
 The tributary's virtual time becomes the granted tag.
 
 A grant toggles ``grant_toggle`` and holds ``grant_client``, ``grant_trib`` and ``grant_length`` until the next grant.
-The encapsulator counts, modulo 4, the slots that it has taken for each tributary (``slot_taken``) and the packets of each client whose last word it has fetched (``packet_fetched``).
+The encapsulator counts, modulo 8, the slots that it has taken for each tributary (``slot_taken``) and the packets of each client whose last word it has fetched (``packet_fetched``).
 
 Encapsulator
 ------------
@@ -202,14 +206,23 @@ Encapsulator
 It answers every calendar request exactly 12 line cycles later: a request in cycle n gives ``egr_valid`` high, with the requested ID and 16 bytes of that tributary's GFP stream, in cycle n + 12.
 Each egress tributary has its own stream, scrambler state, remainder (in three 32x46 two-port memories) and prefetched words.
 
-At each frame boundary of a tributary, the first packet in its next-packet slots starts a frame if that slot is ready, and an idle frame is sent otherwise.
-A slot is ready once the first data word of its packet is held.
-Each tributary holds one first word, for its first slot, apart from a ring of three words for the frame in progress.
-Once a frame has started and the ring is full, the first-word entry takes the frame's next body word, and the next packet's first word is fetched after that word has been read.
-A tributary fetches one packet whole (length word, first word, then the rest) before the next, and fetches a packet's first word only once the frame before it has started, so one client's packets always leave in grant order.
+Each tributary has four next-packet slots, filled by grants in order, and a ring of 12 prefetched words.
+The ring holds the tributary's stream of data words in order: the rest of the frame in progress, then the words of the packets in its slots.
+A tributary fetches its packets in slot order, each as its length word (which is dropped) and then its data words, and fetches a word as soon as the ring has room for it, so the next packet's words follow the frame in progress without a gap.
+At each frame boundary of a tributary, the packet in its first slot starts a frame if its first data word is held, and an idle frame is sent otherwise.
 A data frame is its core header (PLI = length + 4), the type header 0001 with its tHEC, and the client packet, with the payload area scrambled.
 
-The encapsulator fetches each word before it is needed and issues a fetch only when it has room for the returned word.
+The ring's depth follows from one tributary requested in every line cycle.
+A word frees its place in stage 3 of the request pipeline, when the stream position takes it, and the refill into that place is chosen in the next cycle and issued a cycle later.
+The queue manager returns it 7 to 10 line cycles after the issue, and it can be read two cycles after that.
+The word that the refill brings is read out in stage 7 of the request 12 places later, at the earliest 16 cycles after the stage 3 that freed its place, so the refill arrives 2 to 5 cycles early.
+Eight places would leave no margin at a slow bank, and failed with one tributary requested in every cycle.
+A word taken in stage 3 is read out only in stage 7 and can still arrive in between, after its place has been fetched into again.
+Each place therefore has a generation bit that turns over at each fetch into it and travels in the fetch's tag, so that such a late word does not count as the new one.
+
+The encapsulator issues a fetch only when its ring has room for the returned word, and up to two fetches in each line cycle, which covers the 1.11 fetches a line cycle that 64-byte packets need (a length word and four data words for each 4.5 words of line).
+Tributaries requested in the last seven line cycles are served first, because their words have the earliest deadlines, and rings that no request reads wait.
+Among the tributaries served first, or among all when none is requested, lane 0 takes the next one above the tributary that it served last and lane 1 the next one at or below it, so that no tributary waits behind the others.
 At most 12 of its fetches wait for a bank, counted from their choice until ``fetch_started`` shows them gone, because the fetches of every tributary can aim at one bank.
 An underrun of the prefetched words inside a frame is a design error.
 With the egress disabled, a frame in progress is finished, no slot is taken, and idle frames follow.

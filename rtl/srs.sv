@@ -111,8 +111,8 @@ module srs
   logic [LENGTH_BITS-1:0] sch_grant_length;
 
   // encapsulator progress, read by the scheduler
-  logic [TRIBS-1:0][1:0] enc_slot_taken;
-  logic [CLIENTS-1:0][1:0] enc_packet_fetched;
+  logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0] enc_slot_taken;
+  logic [CLIENTS-1:0][SLOT_COUNT_BITS-1:0] enc_packet_fetched;
   logic enc_bad_id;
 
   // queue word fetches and returns, two lanes each

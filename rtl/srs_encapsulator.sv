@@ -1,9 +1,5 @@
 module srs_encapsulator
   import srs_pkg::*;
-#(
-  parameter int BODY_DEPTH = 3,
-  parameter int INDEX_BITS = (BODY_DEPTH > 1) ? $clog2(BODY_DEPTH) : 1
-)
 (
   input  logic                            clk,
   input  logic                            reset,
@@ -20,8 +16,8 @@ module srs_encapsulator
   input  logic [ID_BITS-1:0]              grant_client,
   input  logic [ID_BITS-1:0]              grant_trib,
   input  logic [LENGTH_BITS-1:0]          grant_length,
-  output logic [TRIBS-1:0][1:0]           slot_taken,
-  output logic [CLIENTS-1:0][1:0]         packet_fetched,
+  output logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0] slot_taken,
+  output logic [CLIENTS-1:0][SLOT_COUNT_BITS-1:0] packet_fetched,
   output logic [3:0]                      fetch_valid,
   output logic [3:0][ID_BITS-1:0]         fetch_client,
   output logic [3:0][ID_BITS-1:0]         fetch_trib,
@@ -38,7 +34,7 @@ module srs_encapsulator
   localparam logic [31:0] TYPE_HEADER = {CLIENT_DATA_TYPE, crc16_field(CLIENT_DATA_TYPE)};
   localparam int LEFT_BITS = 12;
   localparam int STATE_BITS = SCRAMBLER_BITS;
-  localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(BODY_DEPTH - 1);
+  localparam int SLOT_BITS = $clog2(SLOTS);
 
   // byte select codes of the compacted payload
   localparam logic [1:0] PAYLOAD_TYPE = 2'd0;
@@ -52,27 +48,27 @@ module srs_encapsulator
   localparam logic [1:0] LINE_IDLE = 2'd3;
 
   // prefetched words and their fetches
-  logic [TRIBS-1:0][1:0][LENGTH_BITS-1:0] slot_length;
-  logic [TRIBS-1:0] first_valid;
+  logic [TRIBS-1:0][SLOTS-1:0][LENGTH_BITS-1:0] slot_length;
+  logic [TRIBS-1:0][RING-1:0] held;
+  logic [TRIBS-1:0][RING-1:0] arrive_entry;
+  logic [TRIBS-1:0][RING-1:0] arrive_generation;
   logic [1:0][WORD_BITS-1:0] fill_data;
-  logic [TRIBS-1:0] fill_first;
-  logic [TRIBS-1:0][BODY_DEPTH:0] fill_body;
-  logic [TRIBS-1:0] fill_first_lane;
-  logic [TRIBS-1:0][BODY_DEPTH:0] fill_body_lane;
-  logic [TRIBS-1:0] first_busy;
-  logic [TRIBS-1:0][1:0] first_sequence;
+  logic [TRIBS-1:0][RING-1:0] fill_entry;
+  logic [TRIBS-1:0][RING-1:0] fill_lane;
+  logic [TRIBS-1:0][RING-1:0] fill_generation;
+  logic [TRIBS-1:0][RING_BITS:0] allocated;
   logic [WORD_BITS-1:0] body_word;
-  logic body_hit;
   logic [WORD_BITS-1:0] first_word;
+  logic body_hit;
+  logic first_hit;
 
   // stream position of each tributary
   logic [TRIBS-1:0][LEFT_BITS-1:0] frame_left;
   logic [TRIBS-1:0] frame_data;
   logic [TRIBS-1:0][2:0] header_pending;
   logic [TRIBS-1:0][4:0] remainder_count;
-  logic [TRIBS-1:0][1:0] taken_count;
-  logic [TRIBS-1:0][INDEX_BITS-1:0] read_index;
-  logic [TRIBS-1:0][1:0] read_sequence;
+  logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0] taken_count;
+  logic [TRIBS-1:0][RING_BITS-1:0] read_index;
   logic [TRIBS-1:0][LENGTH_BITS-1:0] frame_length;
 
   // scrambler state, oldest bit first
@@ -98,6 +94,23 @@ module srs_encapsulator
   assign s1_bad = ({1'b0, s1_trib} >= 6'(CLIENTS));
   assign s1_index = s1_bad ? '0 : s1_trib;
 
+  // The head slot's length is taken from the registered count. A frame is
+  // never shorter than four words, so no take of the tributary is in flight
+  // when its next take is decided.
+  logic [LENGTH_BITS-1:0] s1_head_length;
+
+  assign s1_head_length = slot_length[s1_index][taken_count[s1_index][SLOT_BITS-1:0]];
+
+  // words held at the first four places from the read index
+  logic [3:0] s1_ahead;
+
+  always_comb begin
+    for (int place = 0; place < 4; place++) begin
+      s1_ahead[place] = held[s1_index][ring_step(read_index[s1_index], 2'(place))]
+                     && allocated[s1_index] > (RING_BITS+1)'(place);
+    end
+  end
+
   // stage 2 registers
   logic s2_valid;
   logic s2_bad;
@@ -109,14 +122,12 @@ module srs_encapsulator
   logic s2_data;
   logic [2:0] s2_pending;
   logic [4:0] s2_remainder;
-  logic [1:0] s2_taken;
-  logic [INDEX_BITS-1:0] s2_read_index;
-  logic [1:0] s2_sequence;
+  logic [SLOT_COUNT_BITS-1:0] s2_taken;
+  logic [RING_BITS-1:0] s2_read_index;
   logic [LENGTH_BITS-1:0] s2_length;
-  logic [1:0][LENGTH_BITS-1:0] s2_slot_length;
-  logic s2_ready;
-  logic s2_first_busy;
-  logic [1:0] s2_first_sequence;
+  logic [LENGTH_BITS-1:0] s2_head_length;
+  logic [LEFT_BITS-1:0] s2_head_left;
+  logic [3:0] s2_ahead;
 
   // stage 3 registers, the new stream position among them
   logic s3_valid;
@@ -126,14 +137,12 @@ module srs_encapsulator
   logic s3_data_next;
   logic [2:0] s3_pending_next;
   logic [4:0] s3_remainder_next;
-  logic [1:0] s3_taken_next;
-  logic [INDEX_BITS-1:0] s3_read_index_next;
-  logic [1:0] s3_sequence_next;
+  logic [SLOT_COUNT_BITS-1:0] s3_taken_next;
+  logic [RING_BITS-1:0] s3_read_index_next;
   logic [LENGTH_BITS-1:0] s3_length_next;
-  logic [INDEX_BITS-1:0] s3_read_index;
+  logic [RING_BITS-1:0] s3_read_index;
   logic s3_take;
   logic s3_consume;
-  logic s3_read_first;
   logic s3_boundary;
   logic [3:0] s3_offset;
   logic s3_data;
@@ -151,9 +160,8 @@ module srs_encapsulator
   logic s4_data_next;
   logic [2:0] s4_pending_next;
   logic [4:0] s4_remainder_next;
-  logic [1:0] s4_taken_next;
-  logic [INDEX_BITS-1:0] s4_read_index_next;
-  logic [1:0] s4_sequence_next;
+  logic [SLOT_COUNT_BITS-1:0] s4_taken_next;
+  logic [RING_BITS-1:0] s4_read_index_next;
   logic [LENGTH_BITS-1:0] s4_length_next;
   logic s4_take;
   logic s4_consume;
@@ -178,12 +186,10 @@ module srs_encapsulator
       s2_remainder <= '0;
       s2_taken <= '0;
       s2_read_index <= '0;
-      s2_sequence <= '0;
       s2_length <= '0;
-      s2_slot_length <= '0;
-      s2_ready <= 1'b0;
-      s2_first_busy <= 1'b0;
-      s2_first_sequence <= '0;
+      s2_head_length <= '0;
+      s2_head_left <= '0;
+      s2_ahead <= '0;
       bad_id <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
@@ -198,12 +204,10 @@ module srs_encapsulator
       s2_remainder <= remainder_count[s1_index];
       s2_taken <= taken_count[s1_index];
       s2_read_index <= read_index[s1_index];
-      s2_sequence <= read_sequence[s1_index];
       s2_length <= frame_length[s1_index];
-      s2_slot_length <= slot_length[s1_index];
-      s2_ready <= first_valid[s1_index];
-      s2_first_busy <= first_busy[s1_index];
-      s2_first_sequence <= first_sequence[s1_index];
+      s2_head_length <= s1_head_length;
+      s2_head_left <= LEFT_BITS'(s1_head_length) - LEFT_BITS'(8);
+      s2_ahead <= s1_ahead;
       bad_id <= s1_valid && s1_bad;
     end
   end
@@ -213,10 +217,11 @@ module srs_encapsulator
   logic cur_data;
   logic [2:0] cur_pending;
   logic [4:0] cur_remainder;
-  logic [1:0] cur_taken;
-  logic [INDEX_BITS-1:0] cur_read_index;
-  logic [1:0] cur_sequence;
+  logic [SLOT_COUNT_BITS-1:0] cur_taken;
+  logic [RING_BITS-1:0] cur_read_index;
+  logic [RING_BITS-1:0] behind;
   logic [LENGTH_BITS-1:0] cur_length;
+  logic [RING_BITS:0] first_place;
   logic ready;
   logic boundary;
   logic [3:0] offset;
@@ -229,10 +234,8 @@ module srs_encapsulator
   logic data_next;
   logic [2:0] pending_next;
   logic [4:0] remainder_next;
-  logic [1:0] taken_next;
-  logic [INDEX_BITS-1:0] read_index_next;
-  logic [1:0] sequence_next;
-  logic read_first;
+  logic [SLOT_COUNT_BITS-1:0] taken_next;
+  logic [RING_BITS-1:0] read_index_next;
   logic [LENGTH_BITS-1:0] length_next;
 
   always_comb begin
@@ -243,7 +246,7 @@ module srs_encapsulator
       cur_remainder = s3_remainder_next;
       cur_taken = s3_taken_next;
       cur_read_index = s3_read_index_next;
-      cur_sequence = s3_sequence_next;
+      behind = ring_distance(s3_read_index_next, s2_read_index);
       cur_length = s3_length_next;
     end else if (s2_bypass_older) begin
       cur_left = s4_left_next;
@@ -252,7 +255,7 @@ module srs_encapsulator
       cur_remainder = s4_remainder_next;
       cur_taken = s4_taken_next;
       cur_read_index = s4_read_index_next;
-      cur_sequence = s4_sequence_next;
+      behind = ring_distance(s4_read_index_next, s2_read_index);
       cur_length = s4_length_next;
     end else begin
       cur_left = s2_left;
@@ -261,13 +264,9 @@ module srs_encapsulator
       cur_remainder = s2_remainder;
       cur_taken = s2_taken;
       cur_read_index = s2_read_index;
-      cur_sequence = s2_sequence;
+      behind = '0;
       cur_length = s2_length;
     end
-
-    // The first word of a take in either newer stage is gone, and its
-    // successor is at least ten cycles away.
-    ready = s2_ready && !(s2_bypass && s3_take) && !(s2_bypass_older && s4_take);
 
     // bytes of the current frame in this word
     boundary = (cur_left[LEFT_BITS-1:4] == '0);
@@ -276,12 +275,17 @@ module srs_encapsulator
     packet_bytes = cur_data ? segment_bytes - {2'b00, cur_pending} : 5'd0;
     consume = cur_data && (packet_bytes > cur_remainder);
 
-    // next frame at the boundary
-    head_length = s2_slot_length[cur_taken[0]];
+    // The next frame starts at the boundary once its first word is held. The
+    // word follows the last one of this frame in the ring, and the newer
+    // results in flight have moved the read index past the sampled one. A
+    // frame is never shorter than four words, so no take is in flight here.
+    head_length = s2_head_length;
+    first_place = {1'b0, behind} + (RING_BITS+1)'(consume);
+    ready = (first_place < (RING_BITS+1)'(4)) && s2_ahead[first_place[1:0]];
     take = s2_enable && boundary && ready;
 
     if (take) begin
-      left_next = LEFT_BITS'(head_length) + LEFT_BITS'(offset) - LEFT_BITS'(8);
+      left_next = s2_head_left + LEFT_BITS'(offset);
       data_next = 1'b1;
       pending_next = (offset > 4'd8) ? 3'(offset - 4'd8) : 3'd0;
       remainder_next = (offset < 4'd8) ? 5'd8 + 5'(offset) : 5'd16;
@@ -297,20 +301,10 @@ module srs_encapsulator
       remainder_next = cur_remainder + (consume ? 5'd16 : 5'd0) - packet_bytes;
     end
 
-    taken_next = cur_taken + 2'(take);
+    taken_next = cur_taken + SLOT_COUNT_BITS'(take);
     length_next = take ? head_length : cur_length;
 
-    // The next body word is in the first word entry if that entry holds the
-    // word of this place. A word taken out in a newer stage has an older place.
-    read_first = s2_first_busy && (s2_first_sequence == cur_sequence);
-    sequence_next = cur_sequence + 2'(consume);
-    if (!consume || read_first) begin
-      read_index_next = cur_read_index;
-    end else if (cur_read_index == LAST_INDEX) begin
-      read_index_next = '0;
-    end else begin
-      read_index_next = cur_read_index + 1'b1;
-    end
+    read_index_next = ring_step(cur_read_index, 2'(consume) + 2'(take));
   end
 
   always_ff @(posedge clk) begin
@@ -324,12 +318,10 @@ module srs_encapsulator
       s3_remainder_next <= '0;
       s3_taken_next <= '0;
       s3_read_index_next <= '0;
-      s3_sequence_next <= '0;
       s3_length_next <= '0;
       s3_read_index <= '0;
       s3_take <= 1'b0;
       s3_consume <= 1'b0;
-      s3_read_first <= 1'b0;
       s3_boundary <= 1'b0;
       s3_offset <= '0;
       s3_data <= 1'b0;
@@ -348,12 +340,10 @@ module srs_encapsulator
       s3_remainder_next <= remainder_next;
       s3_taken_next <= taken_next;
       s3_read_index_next <= read_index_next;
-      s3_sequence_next <= sequence_next;
       s3_length_next <= length_next;
       s3_read_index <= cur_read_index;
       s3_take <= s2_go && take;
       s3_consume <= s2_go && consume;
-      s3_read_first <= read_first;
       s3_boundary <= boundary;
       s3_offset <= offset;
       s3_data <= cur_data;
@@ -376,7 +366,6 @@ module srs_encapsulator
       remainder_count <= '0;
       taken_count <= '0;
       read_index <= '0;
-      read_sequence <= '0;
       frame_length <= '0;
     end else begin
       for (int trib = 0; trib < TRIBS; trib++) begin
@@ -387,7 +376,6 @@ module srs_encapsulator
           remainder_count[trib] <= s3_remainder_next;
           taken_count[trib] <= s3_taken_next;
           read_index[trib] <= s3_read_index_next;
-          read_sequence[trib] <= s3_sequence_next;
           frame_length[trib] <= s3_length_next;
         end
       end
@@ -407,9 +395,6 @@ module srs_encapsulator
     end
   end
 
-  logic [TRIBS-1:0][BODY_DEPTH:0] s4_body_select;
-  logic [TRIBS-1:0] s4_first_select;
-  logic s4_body_first;
   logic s4_boundary;
   logic [3:0] s4_offset;
   logic s4_data;
@@ -417,6 +402,9 @@ module srs_encapsulator
   logic [4:0] s4_remainder;
   logic [4:0] s4_packet_bytes;
   logic [LENGTH_BITS-1:0] s4_header_length;
+  logic [TRIBS-1:0] s4_read_trib;
+  logic [RING-1:0] s4_body_entry;
+  logic [RING-1:0] s4_first_entry;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -429,7 +417,6 @@ module srs_encapsulator
       s4_remainder_next <= '0;
       s4_taken_next <= '0;
       s4_read_index_next <= '0;
-      s4_sequence_next <= '0;
       s4_length_next <= '0;
       s4_take <= 1'b0;
       s4_consume <= 1'b0;
@@ -440,9 +427,9 @@ module srs_encapsulator
       s4_remainder <= '0;
       s4_packet_bytes <= '0;
       s4_header_length <= '0;
-      s4_body_select <= '0;
-      s4_first_select <= '0;
-      s4_body_first <= 1'b0;
+      s4_read_trib <= '0;
+      s4_body_entry <= '0;
+      s4_first_entry <= '0;
     end else begin
       s4_valid <= s3_valid;
       s4_bad <= s3_bad;
@@ -453,7 +440,6 @@ module srs_encapsulator
       s4_remainder_next <= s3_remainder_next;
       s4_taken_next <= s3_taken_next;
       s4_read_index_next <= s3_read_index_next;
-      s4_sequence_next <= s3_sequence_next;
       s4_length_next <= s3_length_next;
       s4_take <= s3_take;
       s4_consume <= s3_consume;
@@ -464,51 +450,125 @@ module srs_encapsulator
       s4_remainder <= s3_remainder;
       s4_packet_bytes <= s3_packet_bytes;
       s4_header_length <= s3_header_length;
-      s4_body_first <= s3_consume && s3_read_first;
-      for (int trib = 0; trib < TRIBS; trib++) begin
-        s4_first_select[trib] <= s3_take && s3_select[trib];
-        for (int index = 0; index < BODY_DEPTH; index++) begin
-          s4_body_select[trib][index] <= s3_consume && !s3_read_first && s3_select[trib] && (s3_read_index == INDEX_BITS'(index));
-        end
-        s4_body_select[trib][BODY_DEPTH] <= s3_consume && s3_read_first && s3_select[trib];
-      end
+      s4_read_trib <= s3_select;
+      s4_body_entry <= RING'(1) << s3_read_index;
+      s4_first_entry <= RING'(1) << ring_step(s3_read_index, 2'(s3_consume));
     end
   end
 
-  // A refill is counted from stage 3, two cycles before its entry is read.
-  // Its word returns many cycles after the read.
-  logic [TRIBS-1:0] s3_consume_trib;
-  logic [TRIBS-1:0] s3_consume_first;
-  logic [TRIBS-1:0] s3_take_trib;
+  // words read out of each ring in stage 3, for the refills
+  logic [TRIBS-1:0][1:0] s3_consumed;
 
-  assign s3_consume_trib = s3_select & {TRIBS{s3_consume && !s3_read_first}};
-  assign s3_consume_first = s3_select & {TRIBS{s3_consume && s3_read_first}};
-  assign s3_take_trib = s3_select & {TRIBS{s3_take}};
+  always_comb begin
+    for (int trib = 0; trib < TRIBS; trib++) begin
+      s3_consumed[trib] = s3_select[trib] ? 2'(s3_consume) + 2'(s3_take) : 2'd0;
+    end
+  end
 
-  // The prefetched words are read in stage 5, the latest stage that still
-  // registers the word ahead of the byte gather, to give every refill one
-  // more cycle.
-  logic [TRIBS-1:0][BODY_DEPTH:0] s5_body_select;
-  logic [TRIBS-1:0] s5_first_select;
-  logic s5_body_first;
+  // stages 5 and 6: delay, so that the prefetched words are read as late as
+  // the fixed latency allows and every refill has two more cycles
+  logic s5_valid;
+  logic s5_bad;
+  logic [ID_BITS-1:0] s5_trib;
+  logic s5_take;
+  logic s5_consume;
+  logic s5_boundary;
+  logic [3:0] s5_offset;
+  logic s5_data;
+  logic [2:0] s5_pending;
+  logic [4:0] s5_remainder;
+  logic [4:0] s5_packet_bytes;
+  logic [LENGTH_BITS-1:0] s5_header_length;
+  logic [TRIBS-1:0] s5_read_trib;
+  logic [RING-1:0] s5_body_entry;
+  logic [RING-1:0] s5_first_entry;
+  logic s6_valid;
+  logic s6_bad;
+  logic [ID_BITS-1:0] s6_trib;
+  logic s6_take;
+  logic s6_consume;
+  logic s6_boundary;
+  logic [3:0] s6_offset;
+  logic s6_data;
+  logic [2:0] s6_pending;
+  logic [4:0] s6_remainder;
+  logic [4:0] s6_packet_bytes;
+  logic [LENGTH_BITS-1:0] s6_header_length;
+  logic [TRIBS-1:0] s6_read_trib;
+  logic [RING-1:0] s6_body_entry;
+  logic [RING-1:0] s6_first_entry;
+  logic s5_go;
+
+  assign s5_go = s5_valid && !s5_bad;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s5_body_select <= '0;
-      s5_first_select <= '0;
-      s5_body_first <= 1'b0;
+      s5_valid <= 1'b0;
+      s5_bad <= 1'b0;
+      s5_trib <= '0;
+      s5_take <= 1'b0;
+      s5_consume <= 1'b0;
+      s5_boundary <= 1'b0;
+      s5_offset <= '0;
+      s5_data <= 1'b0;
+      s5_pending <= '0;
+      s5_remainder <= '0;
+      s5_packet_bytes <= '0;
+      s5_header_length <= '0;
+      s5_read_trib <= '0;
+      s5_body_entry <= '0;
+      s5_first_entry <= '0;
+      s6_valid <= 1'b0;
+      s6_bad <= 1'b0;
+      s6_trib <= '0;
+      s6_take <= 1'b0;
+      s6_consume <= 1'b0;
+      s6_boundary <= 1'b0;
+      s6_offset <= '0;
+      s6_data <= 1'b0;
+      s6_pending <= '0;
+      s6_remainder <= '0;
+      s6_packet_bytes <= '0;
+      s6_header_length <= '0;
+      s6_read_trib <= '0;
+      s6_body_entry <= '0;
+      s6_first_entry <= '0;
     end else begin
-      s5_body_select <= s4_body_select;
-      s5_first_select <= s4_first_select;
-      s5_body_first <= s4_body_first;
+      s5_valid <= s4_valid;
+      s5_bad <= s4_bad;
+      s5_trib <= s4_trib;
+      s5_take <= s4_take;
+      s5_consume <= s4_consume;
+      s5_boundary <= s4_boundary;
+      s5_offset <= s4_offset;
+      s5_data <= s4_data;
+      s5_pending <= s4_pending;
+      s5_remainder <= s4_remainder;
+      s5_packet_bytes <= s4_packet_bytes;
+      s5_header_length <= s4_header_length;
+      s5_read_trib <= s4_read_trib;
+      s5_body_entry <= s4_body_entry;
+      s5_first_entry <= s4_first_entry;
+      s6_valid <= s5_valid;
+      s6_bad <= s5_bad;
+      s6_trib <= s5_trib;
+      s6_take <= s5_take;
+      s6_consume <= s5_consume;
+      s6_boundary <= s5_boundary;
+      s6_offset <= s5_offset;
+      s6_data <= s5_data;
+      s6_pending <= s5_pending;
+      s6_remainder <= s5_remainder;
+      s6_packet_bytes <= s5_packet_bytes;
+      s6_header_length <= s5_header_length;
+      s6_read_trib <= s5_read_trib;
+      s6_body_entry <= s5_body_entry;
+      s6_first_entry <= s5_first_entry;
     end
   end
 
   // fetches and grants
-  srs_encapsulator_fetch #(
-    .BODY_DEPTH (BODY_DEPTH),
-    .INDEX_BITS (INDEX_BITS)
-  ) u_fetch (
+  srs_encapsulator_fetch u_fetch (
     .clk            (clk),
     .reset          (reset),
     .queue_phase    (queue_phase),
@@ -517,13 +577,13 @@ module srs_encapsulator
     .grant_client   (grant_client),
     .grant_trib     (grant_trib),
     .grant_length   (grant_length),
-    .slot_taken     (taken_count),
-    .take           (s3_take_trib),
-    .consume        (s3_consume_trib),
-    .consume_first  (s3_consume_first),
-    .first_busy     (first_busy),
-    .first_sequence (first_sequence),
+    .consumed       (s3_consumed),
+    .requested      (s3_select),
+    .filled         (arrive_entry),
+    .filled_generation (arrive_generation),
     .slot_length    (slot_length),
+    .held           (held),
+    .allocated      (allocated),
     .packet_fetched (packet_fetched),
     .fetch_valid    (fetch_valid),
     .fetch_client   (fetch_client),
@@ -533,44 +593,39 @@ module srs_encapsulator
   );
 
   // returned words, each written straight into the entry its tag names
-  srs_encapsulator_fill #(
-    .BODY_DEPTH (BODY_DEPTH)
-  ) u_fill (
-    .clk             (clk),
-    .reset           (reset),
-    .word_valid      (word_valid),
-    .word_client     (word_client),
-    .word_trib       (word_trib),
-    .word_tag        (word_tag),
-    .word_data       (word_data),
-    .fill_data       (fill_data),
-    .fill_first      (fill_first),
-    .fill_body       (fill_body),
-    .fill_first_lane (fill_first_lane),
-    .fill_body_lane  (fill_body_lane)
+  srs_encapsulator_fill u_fill (
+    .clk         (clk),
+    .reset       (reset),
+    .word_valid  (word_valid),
+    .word_client (word_client),
+    .word_trib   (word_trib),
+    .word_tag    (word_tag),
+    .word_data   (word_data),
+    .fill_data   (fill_data),
+    .fill_entry  (fill_entry),
+    .fill_lane   (fill_lane),
+    .fill_generation (fill_generation),
+    .arrive_entry    (arrive_entry),
+    .arrive_generation (arrive_generation)
   );
 
-  // prefetched words
-  srs_encapsulator_store #(
-    .BODY_DEPTH (BODY_DEPTH)
-  ) u_store (
-    .clk          (clk),
-    .reset        (reset),
-    .scan_en      (scan_en),
-    .fill_data    (fill_data),
-    .fill_first   (fill_first),
-    .fill_body    (fill_body),
-    .fill_first_lane (fill_first_lane),
-    .fill_body_lane  (fill_body_lane),
-    .take_valid   (s3_take),
-    .take_trib    (s3_trib),
-    .first_valid  (first_valid),
-    .body_select  (s5_body_select),
-    .first_select (s5_first_select),
-    .body_first   (s5_body_first),
-    .body_word    (body_word),
-    .body_hit     (body_hit),
-    .first_word   (first_word)
+  // prefetched words, read in stage 7
+  srs_encapsulator_store u_store (
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .fill_data   (fill_data),
+    .fill_entry  (fill_entry),
+    .fill_lane   (fill_lane),
+    .read_trib   (s7_read_trib),
+    .body_read   (s7_consume),
+    .body_entry  (s7_body_entry),
+    .first_read  (s7_take),
+    .first_entry (s7_first_entry),
+    .body_word   (body_word),
+    .first_word  (first_word),
+    .body_hit    (body_hit),
+    .first_hit   (first_hit)
   );
 
   // remainders: the last queue word taken by each tributary
@@ -588,93 +643,112 @@ module srs_encapsulator
       .write_enable  (remainder_write),
       .write_address (remainder_write_trib),
       .write_data    (remainder_write_word[46*part +: 46]),
-      .read_enable   (s3_go),
-      .read_address  (s3_trib),
+      .read_enable   (s5_go),
+      .read_address  (s5_trib),
       .read_data     (remainder_read_word[46*part +: 46])
     );
   end
 
-  // stage 4: the remainder arrives
-  logic s5_valid;
-  logic s5_bad;
-  logic [ID_BITS-1:0] s5_trib;
-  logic s5_take;
-  logic s5_consume;
-  logic s5_boundary;
-  logic [3:0] s5_offset;
-  logic s5_data;
-  logic [2:0] s5_pending;
-  logic [4:0] s5_remainder;
-  logic [4:0] s5_packet_bytes;
-  logic [LENGTH_BITS-1:0] s5_header_length;
-  logic [WORD_BITS-1:0] s5_memory_word;
-  logic [2:0] s5_recent;
-
-  // later stages that hold a newer remainder of the same tributary
-  logic s6_valid;
-  logic s6_bad;
-  logic [ID_BITS-1:0] s6_trib;
+  // stage 6: the remainder arrives
   logic s7_valid;
   logic s7_bad;
   logic [ID_BITS-1:0] s7_trib;
+  logic s7_take;
+  logic s7_consume;
+  logic s7_boundary;
+  logic [3:0] s7_offset;
+  logic s7_data;
+  logic [2:0] s7_pending;
+  logic [4:0] s7_remainder;
+  logic [4:0] s7_packet_bytes;
+  logic [LENGTH_BITS-1:0] s7_header_length;
+  logic [WORD_BITS-1:0] s7_memory_word;
+  logic [2:0] s7_recent;
+  logic [TRIBS-1:0] s7_read_trib;
+  logic [RING-1:0] s7_body_entry;
+  logic [RING-1:0] s7_first_entry;
+
+  // later stages that hold a newer remainder of the same tributary
   logic s8_valid;
   logic s8_bad;
   logic [ID_BITS-1:0] s8_trib;
+  logic s9_valid;
+  logic s9_bad;
+  logic [ID_BITS-1:0] s9_trib;
+  logic s10_valid;
+  logic s10_bad;
+  logic [ID_BITS-1:0] s10_trib;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s5_valid <= 1'b0;
-      s5_bad <= 1'b0;
-      s5_trib <= '0;
-      s5_take <= 1'b0;
-      s5_consume <= 1'b0;
-      s5_boundary <= 1'b0;
-      s5_offset <= '0;
-      s5_data <= 1'b0;
-      s5_pending <= '0;
-      s5_remainder <= '0;
-      s5_packet_bytes <= '0;
-      s5_header_length <= '0;
-      s5_recent <= '0;
+      s7_valid <= 1'b0;
+      s7_bad <= 1'b0;
+      s7_trib <= '0;
+      s7_take <= 1'b0;
+      s7_consume <= 1'b0;
+      s7_boundary <= 1'b0;
+      s7_offset <= '0;
+      s7_data <= 1'b0;
+      s7_pending <= '0;
+      s7_remainder <= '0;
+      s7_packet_bytes <= '0;
+      s7_header_length <= '0;
+      s7_recent <= '0;
+      s7_read_trib <= '0;
+      s7_body_entry <= '0;
+      s7_first_entry <= '0;
     end else begin
-      s5_valid <= s4_valid;
-      s5_bad <= s4_bad;
-      s5_trib <= s4_trib;
-      s5_take <= s4_take;
-      s5_consume <= s4_consume;
-      s5_boundary <= s4_boundary;
-      s5_offset <= s4_offset;
-      s5_data <= s4_data;
-      s5_pending <= s4_pending;
-      s5_remainder <= s4_remainder;
-      s5_packet_bytes <= s4_packet_bytes;
-      s5_header_length <= s4_header_length;
-      s5_recent[0] <= s5_valid && !s5_bad && (s5_trib == s4_trib);
-      s5_recent[1] <= s6_valid && !s6_bad && (s6_trib == s4_trib);
-      s5_recent[2] <= s7_valid && !s7_bad && (s7_trib == s4_trib);
+      s7_valid <= s6_valid;
+      s7_bad <= s6_bad;
+      s7_trib <= s6_trib;
+      s7_take <= s6_take;
+      s7_consume <= s6_consume;
+      s7_boundary <= s6_boundary;
+      s7_offset <= s6_offset;
+      s7_data <= s6_data;
+      s7_pending <= s6_pending;
+      s7_remainder <= s6_remainder;
+      s7_packet_bytes <= s6_packet_bytes;
+      s7_header_length <= s6_header_length;
+      s7_read_trib <= s6_read_trib;
+      s7_body_entry <= s6_body_entry;
+      s7_first_entry <= s6_first_entry;
+      s7_recent[0] <= s7_valid && !s7_bad && (s7_trib == s6_trib);
+      s7_recent[1] <= s8_valid && !s8_bad && (s8_trib == s6_trib);
+      s7_recent[2] <= s9_valid && !s9_bad && (s9_trib == s6_trib);
     end
   end
 
   always_ff @(posedge clk) begin
-    s5_memory_word <= remainder_read_word[WORD_BITS-1:0];
+    s7_memory_word <= remainder_read_word[WORD_BITS-1:0];
   end
 
-  // stage 5: read the prefetched words, resolve the remainder and plan the payload bytes
-  // A missing body word reads as zero bytes.
+  // stage 7: read the prefetched words, resolve the remainder and plan the payload bytes
   always_ff @(posedge clk) begin
-    if (!reset && s5_consume) begin
-      assert (body_hit) else $error("encapsulator underrun on tributary %0d", s5_trib);
+    if (!reset && s2_go && take) begin
+      assert (!(s2_bypass && s3_take) && !(s2_bypass_older && s4_take))
+        else $error("encapsulator starts two frames of tributary %0d within three words", s2_trib);
     end
   end
 
-  logic [WORD_BITS-1:0] s6_old_word;
-  logic [WORD_BITS-1:0] s6_body_word;
-  logic [WORD_BITS-1:0] s6_first_word;
-  logic s6_take;
-  logic s6_consume;
-  logic [WORD_BITS-1:0] s6_next_word;
-  logic [WORD_BITS-1:0] s7_next_word;
+  // A missing word reads as zero bytes.
+  always_ff @(posedge clk) begin
+    if (!reset && s7_consume) begin
+      assert (body_hit) else $error("encapsulator underrun on tributary %0d", s7_trib);
+    end
+    if (!reset && s7_take) begin
+      assert (first_hit) else $error("encapsulator starts a frame without its first word on tributary %0d", s7_trib);
+    end
+  end
+
+  logic [WORD_BITS-1:0] s8_old_word;
+  logic [WORD_BITS-1:0] s8_body_word;
+  logic [WORD_BITS-1:0] s8_first_word;
+  logic s8_take;
+  logic s8_consume;
   logic [WORD_BITS-1:0] s8_next_word;
+  logic [WORD_BITS-1:0] s9_next_word;
+  logic [WORD_BITS-1:0] s10_next_word;
   logic [WORD_BITS-1:0] old_word;
   logic [2:0] type_pending;
   logic [1:0] core_pending;
@@ -689,41 +763,41 @@ module srs_encapsulator
   logic [15:0][1:0] payload_type_index;
 
   always_comb begin
-    if (s5_recent[0]) begin
-      old_word = s6_next_word;
-    end else if (s5_recent[1]) begin
-      old_word = s7_next_word;
-    end else if (s5_recent[2]) begin
+    if (s7_recent[0]) begin
       old_word = s8_next_word;
+    end else if (s7_recent[1]) begin
+      old_word = s9_next_word;
+    end else if (s7_recent[2]) begin
+      old_word = s10_next_word;
     end else begin
-      old_word = s5_memory_word;
+      old_word = s7_memory_word;
     end
   end
 
   always_comb begin
-    type_pending = (s5_data && s5_pending > 3'd4) ? 3'd4 : (s5_data ? s5_pending : 3'd0);
-    core_pending = (s5_data && s5_pending > 3'd4) ? 2'(s5_pending - 3'd4) : 2'd0;
-    if (!s5_take || s5_offset >= 4'd12) begin
+    type_pending = (s7_data && s7_pending > 3'd4) ? 3'd4 : (s7_data ? s7_pending : 3'd0);
+    core_pending = (s7_data && s7_pending > 3'd4) ? 2'(s7_pending - 3'd4) : 2'd0;
+    if (!s7_take || s7_offset >= 4'd12) begin
       type_new = 5'd0;
-    end else if (s5_offset <= 4'd8) begin
+    end else if (s7_offset <= 4'd8) begin
       type_new = 5'd4;
     end else begin
-      type_new = 5'd12 - 5'(s5_offset);
+      type_new = 5'd12 - 5'(s7_offset);
     end
-    first_bytes = (s5_take && s5_offset < 4'd8) ? 5'd8 - 5'(s5_offset) : 5'd0;
-    payload_bytes = 5'(type_pending) + s5_packet_bytes + type_new + first_bytes;
-    packet_shift = 5'd16 - s5_remainder - 5'(type_pending);
-    first_shift = 4'(5'(type_pending) + s5_packet_bytes + 5'd4);
+    first_bytes = (s7_take && s7_offset < 4'd8) ? 5'd8 - 5'(s7_offset) : 5'd0;
+    payload_bytes = 5'(type_pending) + s7_packet_bytes + type_new + first_bytes;
+    packet_shift = 5'd16 - s7_remainder - 5'(type_pending);
+    first_shift = 4'(5'(type_pending) + s7_packet_bytes + 5'd4);
     type_shift_old = 2'(type_pending);
-    type_shift_new = 2'(5'(type_pending) + s5_packet_bytes);
+    type_shift_new = 2'(5'(type_pending) + s7_packet_bytes);
     for (int index = 0; index < 16; index++) begin
       if (5'(index) < 5'(type_pending)) begin
         payload_code[index] = PAYLOAD_TYPE;
         payload_type_index[index] = 2'(index) - type_shift_old;
-      end else if (5'(index) < 5'(type_pending) + s5_packet_bytes) begin
+      end else if (5'(index) < 5'(type_pending) + s7_packet_bytes) begin
         payload_code[index] = PAYLOAD_PACKET;
         payload_type_index[index] = 2'd0;
-      end else if (5'(index) < 5'(type_pending) + s5_packet_bytes + type_new) begin
+      end else if (5'(index) < 5'(type_pending) + s7_packet_bytes + type_new) begin
         payload_code[index] = PAYLOAD_TYPE;
         payload_type_index[index] = 2'(index) - type_shift_new;
       end else begin
@@ -733,138 +807,138 @@ module srs_encapsulator
     end
   end
 
-  logic s6_boundary;
-  logic [3:0] s6_offset;
-  logic s6_data;
-  logic [1:0] s6_core_pending;
-  logic [LENGTH_BITS-1:0] s6_header_length;
-  logic [4:0] s6_payload_bytes;
-  logic [4:0] s6_packet_shift;
-  logic [3:0] s6_first_shift;
-  logic [15:0][1:0] s6_payload_code;
-  logic [15:0][1:0] s6_payload_type_index;
+  logic s8_boundary;
+  logic [3:0] s8_offset;
+  logic s8_data;
+  logic [1:0] s8_core_pending;
+  logic [LENGTH_BITS-1:0] s8_header_length;
+  logic [4:0] s8_payload_bytes;
+  logic [4:0] s8_packet_shift;
+  logic [3:0] s8_first_shift;
+  logic [15:0][1:0] s8_payload_code;
+  logic [15:0][1:0] s8_payload_type_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s6_valid <= 1'b0;
-      s6_bad <= 1'b0;
-      s6_trib <= '0;
-      s6_take <= 1'b0;
-      s6_consume <= 1'b0;
-      s6_boundary <= 1'b0;
-      s6_offset <= '0;
-      s6_data <= 1'b0;
-      s6_core_pending <= '0;
-      s6_header_length <= '0;
-      s6_payload_bytes <= '0;
-      s6_packet_shift <= '0;
-      s6_first_shift <= '0;
-      s6_payload_code <= '0;
-      s6_payload_type_index <= '0;
+      s8_valid <= 1'b0;
+      s8_bad <= 1'b0;
+      s8_trib <= '0;
+      s8_take <= 1'b0;
+      s8_consume <= 1'b0;
+      s8_boundary <= 1'b0;
+      s8_offset <= '0;
+      s8_data <= 1'b0;
+      s8_core_pending <= '0;
+      s8_header_length <= '0;
+      s8_payload_bytes <= '0;
+      s8_packet_shift <= '0;
+      s8_first_shift <= '0;
+      s8_payload_code <= '0;
+      s8_payload_type_index <= '0;
     end else begin
-      s6_valid <= s5_valid;
-      s6_bad <= s5_bad;
-      s6_trib <= s5_trib;
-      s6_take <= s5_take;
-      s6_consume <= s5_consume;
-      s6_boundary <= s5_boundary;
-      s6_offset <= s5_offset;
-      s6_data <= s5_data;
-      s6_core_pending <= core_pending;
-      s6_header_length <= s5_header_length;
-      s6_payload_bytes <= payload_bytes;
-      s6_packet_shift <= packet_shift;
-      s6_first_shift <= first_shift;
-      s6_payload_code <= payload_code;
-      s6_payload_type_index <= payload_type_index;
+      s8_valid <= s7_valid;
+      s8_bad <= s7_bad;
+      s8_trib <= s7_trib;
+      s8_take <= s7_take;
+      s8_consume <= s7_consume;
+      s8_boundary <= s7_boundary;
+      s8_offset <= s7_offset;
+      s8_data <= s7_data;
+      s8_core_pending <= core_pending;
+      s8_header_length <= s7_header_length;
+      s8_payload_bytes <= payload_bytes;
+      s8_packet_shift <= packet_shift;
+      s8_first_shift <= first_shift;
+      s8_payload_code <= payload_code;
+      s8_payload_type_index <= payload_type_index;
     end
   end
 
   always_ff @(posedge clk) begin
-    s6_old_word <= old_word;
-    s6_body_word <= body_word;
-    s6_first_word <= first_word;
-    s7_next_word <= s6_next_word;
-    s8_next_word <= s7_next_word;
+    s8_old_word <= old_word;
+    s8_body_word <= body_word;
+    s8_first_word <= first_word;
+    s9_next_word <= s8_next_word;
+    s10_next_word <= s9_next_word;
   end
 
-  // stage 6: write back the remainder and gather the payload bytes
+  // stage 8: write back the remainder and gather the payload bytes
   logic [31:0][7:0] joined_bytes;
   logic [15:0][7:0] first_bytes_in;
   logic [15:0][7:0] payload;
 
   always_comb begin
-    if (s6_take) begin
-      s6_next_word = s6_first_word;
-    end else if (s6_consume) begin
-      s6_next_word = s6_body_word;
+    if (s8_take) begin
+      s8_next_word = s8_first_word;
+    end else if (s8_consume) begin
+      s8_next_word = s8_body_word;
     end else begin
-      s6_next_word = s6_old_word;
+      s8_next_word = s8_old_word;
     end
   end
 
-  assign remainder_write = s6_valid && !s6_bad && (s6_take || s6_consume);
-  assign remainder_write_trib = s6_trib;
-  assign remainder_write_word = {10'd0, s6_next_word};
+  assign remainder_write = s8_valid && !s8_bad && (s8_take || s8_consume);
+  assign remainder_write_trib = s8_trib;
+  assign remainder_write_word = {10'd0, s8_next_word};
 
   always_comb begin
     for (int index = 0; index < 16; index++) begin
-      joined_bytes[31-index] = s6_old_word[WORD_BITS-1-8*index -: 8];
-      joined_bytes[15-index] = s6_body_word[WORD_BITS-1-8*index -: 8];
-      first_bytes_in[15-index] = s6_first_word[WORD_BITS-1-8*index -: 8];
+      joined_bytes[31-index] = s8_old_word[WORD_BITS-1-8*index -: 8];
+      joined_bytes[15-index] = s8_body_word[WORD_BITS-1-8*index -: 8];
+      first_bytes_in[15-index] = s8_first_word[WORD_BITS-1-8*index -: 8];
     end
     for (int index = 0; index < 16; index++) begin
-      case (s6_payload_code[index])
-        PAYLOAD_TYPE: payload[15-index] = TYPE_HEADER[31-8*s6_payload_type_index[index] -: 8];
-        PAYLOAD_PACKET: payload[15-index] = joined_bytes[5'd31 - 5'(5'(index) + s6_packet_shift)];
-        default: payload[15-index] = first_bytes_in[4'd15 - 4'(4'(index) - s6_first_shift)];
+      case (s8_payload_code[index])
+        PAYLOAD_TYPE: payload[15-index] = TYPE_HEADER[31-8*s8_payload_type_index[index] -: 8];
+        PAYLOAD_PACKET: payload[15-index] = joined_bytes[5'd31 - 5'(5'(index) + s8_packet_shift)];
+        default: payload[15-index] = first_bytes_in[4'd15 - 4'(4'(index) - s8_first_shift)];
       endcase
     end
   end
 
-  // stage 7 registers
-  logic [LENGTH_BITS-1:0] s7_header_length;
-  logic [16:0] s7_payload_select;
-  logic [15:0][7:0] s7_payload;
-  logic s7_take;
-  logic s7_boundary;
-  logic [3:0] s7_offset;
-  logic s7_data;
-  logic [1:0] s7_core_pending;
+  // stage 9 registers
+  logic [LENGTH_BITS-1:0] s9_header_length;
+  logic [16:0] s9_payload_select;
+  logic [15:0][7:0] s9_payload;
+  logic s9_take;
+  logic s9_boundary;
+  logic [3:0] s9_offset;
+  logic s9_data;
+  logic [1:0] s9_core_pending;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s7_valid <= 1'b0;
-      s7_bad <= 1'b0;
-      s7_trib <= '0;
-      s7_header_length <= '0;
-      s7_payload_select <= '0;
-      s7_take <= 1'b0;
-      s7_boundary <= 1'b0;
-      s7_offset <= '0;
-      s7_data <= 1'b0;
-      s7_core_pending <= '0;
+      s9_valid <= 1'b0;
+      s9_bad <= 1'b0;
+      s9_trib <= '0;
+      s9_header_length <= '0;
+      s9_payload_select <= '0;
+      s9_take <= 1'b0;
+      s9_boundary <= 1'b0;
+      s9_offset <= '0;
+      s9_data <= 1'b0;
+      s9_core_pending <= '0;
     end else begin
-      s7_valid <= s6_valid;
-      s7_bad <= s6_bad;
-      s7_trib <= s6_trib;
-      s7_header_length <= s6_header_length;
+      s9_valid <= s8_valid;
+      s9_bad <= s8_bad;
+      s9_trib <= s8_trib;
+      s9_header_length <= s8_header_length;
       for (int bytes = 0; bytes <= 16; bytes++) begin
-        s7_payload_select[bytes] <= (s6_payload_bytes == 5'(bytes));
+        s9_payload_select[bytes] <= (s8_payload_bytes == 5'(bytes));
       end
-      s7_take <= s6_take;
-      s7_boundary <= s6_boundary;
-      s7_offset <= s6_offset;
-      s7_data <= s6_data;
-      s7_core_pending <= s6_core_pending;
+      s9_take <= s8_take;
+      s9_boundary <= s8_boundary;
+      s9_offset <= s8_offset;
+      s9_data <= s8_data;
+      s9_core_pending <= s8_core_pending;
     end
   end
 
   always_ff @(posedge clk) begin
-    s7_payload <= payload;
+    s9_payload <= payload;
   end
 
-  // stage 7: scramble against a zero state, read the tributary state, plan the line bytes
+  // stage 9: scramble against a zero state, read the tributary state, plan the line bytes
   logic [127:0] payload_sequence;
   logic [127:0] zero_state_sequence;
   logic [STATE_BITS+127:0] zero_state_extended;
@@ -872,13 +946,13 @@ module srs_encapsulator
   logic [15:0][1:0] line_code;
   logic [15:0][1:0] line_index;
   logic [3:0] new_shift;
-  logic [ID_BITS-1:0] s7_index;
+  logic [ID_BITS-1:0] s9_index;
 
-  assign s7_index = s7_bad ? '0 : s7_trib;
+  assign s9_index = s9_bad ? '0 : s9_trib;
 
   always_comb begin
     for (int bit_index = 0; bit_index < 128; bit_index++) begin
-      payload_sequence[bit_index] = s7_payload[15 - bit_index / 8][7 - bit_index % 8];
+      payload_sequence[bit_index] = s9_payload[15 - bit_index / 8][7 - bit_index % 8];
     end
     for (int bit_index = 0; bit_index < 128; bit_index++) begin
       zero_state_sequence[bit_index] = payload_sequence[bit_index];
@@ -892,91 +966,91 @@ module srs_encapsulator
     zero_state_extended = {zero_state_sequence, {STATE_BITS{1'b0}}};
     zero_state_next = '0;
     for (int bytes = 0; bytes <= 16; bytes++) begin
-      zero_state_next = zero_state_next | ({STATE_BITS{s7_payload_select[bytes]}} & zero_state_extended[8*bytes +: STATE_BITS]);
+      zero_state_next = zero_state_next | ({STATE_BITS{s9_payload_select[bytes]}} & zero_state_extended[8*bytes +: STATE_BITS]);
     end
   end
 
   always_comb begin
-    new_shift = 4'd4 + (s7_data ? 4'(s7_core_pending) : s7_offset);
+    new_shift = 4'd4 + (s9_data ? 4'(s9_core_pending) : s9_offset);
     for (int index = 0; index < 16; index++) begin
-      line_index[index] = 2'(4'(index) - s7_offset);
-      if (s7_bad) begin
+      line_index[index] = 2'(4'(index) - s9_offset);
+      if (s9_bad) begin
         line_code[index] = LINE_IDLE;
         line_index[index] = 2'(index);
-      end else if (!s7_boundary || 4'(index) < s7_offset) begin
-        if (!s7_data) begin
+      end else if (!s9_boundary || 4'(index) < s9_offset) begin
+        if (!s9_data) begin
           line_code[index] = LINE_IDLE;
-        end else if (2'(index) < s7_core_pending && index < 4) begin
+        end else if (2'(index) < s9_core_pending && index < 4) begin
           line_code[index] = LINE_CORE;
-          line_index[index] = 2'(index) - s7_core_pending;
+          line_index[index] = 2'(index) - s9_core_pending;
         end else begin
           line_code[index] = LINE_OLD;
         end
-      end else if (s7_take) begin
-        line_code[index] = (4'(index) - s7_offset < 4'd4) ? LINE_CORE : LINE_NEW;
+      end else if (s9_take) begin
+        line_code[index] = (4'(index) - s9_offset < 4'd4) ? LINE_CORE : LINE_NEW;
       end else begin
         line_code[index] = LINE_IDLE;
       end
     end
   end
 
-  logic s8_bypass;
-  logic s8_bypass_older;
-  logic [LENGTH_BITS-1:0] s8_header_length;
-  logic [16:0] s8_payload_select;
-  logic [127:0] s8_zero_state_sequence;
-  logic [STATE_BITS-1:0] s8_zero_state_next;
-  logic [STATE_BITS-1:0] s8_state;
-  logic [15:0][1:0] s8_line_code;
-  logic [15:0][1:0] s8_line_index;
-  logic [1:0] s8_core_pending;
-  logic [3:0] s8_new_shift;
+  logic s10_bypass;
+  logic s10_bypass_older;
+  logic [LENGTH_BITS-1:0] s10_header_length;
+  logic [16:0] s10_payload_select;
+  logic [127:0] s10_zero_state_sequence;
+  logic [STATE_BITS-1:0] s10_zero_state_next;
+  logic [STATE_BITS-1:0] s10_state;
+  logic [15:0][1:0] s10_line_code;
+  logic [15:0][1:0] s10_line_index;
+  logic [1:0] s10_core_pending;
+  logic [3:0] s10_new_shift;
 
   // scrambler state results
-  logic s9_valid;
-  logic s9_bad;
-  logic [ID_BITS-1:0] s9_trib;
-  logic [STATE_BITS-1:0] s9_state_next;
-  logic [STATE_BITS-1:0] s10_state_next;
+  logic s11_valid;
+  logic s11_bad;
+  logic [ID_BITS-1:0] s11_trib;
+  logic [STATE_BITS-1:0] s11_state_next;
+  logic [STATE_BITS-1:0] s12_state_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s8_valid <= 1'b0;
-      s8_bad <= 1'b0;
-      s8_trib <= '0;
-      s8_bypass <= 1'b0;
-      s8_bypass_older <= 1'b0;
-      s8_header_length <= '0;
-      s8_payload_select <= '0;
-      s8_zero_state_next <= '0;
-      s8_state <= '0;
-      s8_line_code <= '0;
-      s8_line_index <= '0;
-      s8_core_pending <= '0;
-      s8_new_shift <= '0;
+      s10_valid <= 1'b0;
+      s10_bad <= 1'b0;
+      s10_trib <= '0;
+      s10_bypass <= 1'b0;
+      s10_bypass_older <= 1'b0;
+      s10_header_length <= '0;
+      s10_payload_select <= '0;
+      s10_zero_state_next <= '0;
+      s10_state <= '0;
+      s10_line_code <= '0;
+      s10_line_index <= '0;
+      s10_core_pending <= '0;
+      s10_new_shift <= '0;
     end else begin
-      s8_valid <= s7_valid;
-      s8_bad <= s7_bad;
-      s8_trib <= s7_trib;
-      s8_bypass <= s7_valid && s8_valid && !s8_bad && (s7_trib == s8_trib);
-      s8_bypass_older <= s7_valid && s9_valid && !s9_bad && (s7_trib == s9_trib);
-      s8_header_length <= s7_header_length;
-      s8_payload_select <= s7_payload_select;
-      s8_zero_state_next <= zero_state_next;
-      s8_state <= scrambler[s7_index];
-      s8_line_code <= line_code;
-      s8_line_index <= line_index;
-      s8_core_pending <= s7_core_pending;
-      s8_new_shift <= new_shift;
+      s10_valid <= s9_valid;
+      s10_bad <= s9_bad;
+      s10_trib <= s9_trib;
+      s10_bypass <= s9_valid && s10_valid && !s10_bad && (s9_trib == s10_trib);
+      s10_bypass_older <= s9_valid && s11_valid && !s11_bad && (s9_trib == s11_trib);
+      s10_header_length <= s9_header_length;
+      s10_payload_select <= s9_payload_select;
+      s10_zero_state_next <= zero_state_next;
+      s10_state <= scrambler[s9_index];
+      s10_line_code <= line_code;
+      s10_line_index <= line_index;
+      s10_core_pending <= s9_core_pending;
+      s10_new_shift <= new_shift;
     end
   end
 
   always_ff @(posedge clk) begin
-    s8_zero_state_sequence <= zero_state_sequence;
+    s10_zero_state_sequence <= zero_state_sequence;
   end
 
-  // stage 8: apply the tributary state, one cycle with bypasses
-  // The state array is written from the stage 9 register to keep its write
+  // stage 10: apply the tributary state, one cycle with bypasses
+  // The state array is written from the stage 11 register to keep its write
   // decode out of the loop, so two newer results can be in flight.
   logic [STATE_BITS-1:0] state_in;
   logic [STATE_BITS-1:0] state_next;
@@ -986,15 +1060,15 @@ module srs_encapsulator
   logic [31:0] core_header;
 
   always_comb begin
-    if (s8_bypass) begin
-      state_in = s9_state_next;
-    end else if (s8_bypass_older) begin
-      state_in = s10_state_next;
+    if (s10_bypass) begin
+      state_in = s11_state_next;
+    end else if (s10_bypass_older) begin
+      state_in = s12_state_next;
     end else begin
-      state_in = s8_state;
+      state_in = s10_state;
     end
     for (int bit_index = 0; bit_index < 128; bit_index++) begin
-      scrambled_sequence[bit_index] = s8_zero_state_sequence[bit_index] ^ state_in[bit_index % STATE_BITS];
+      scrambled_sequence[bit_index] = s10_zero_state_sequence[bit_index] ^ state_in[bit_index % STATE_BITS];
     end
     // The state moves by 8 bits a payload byte, one of 17 fixed rotations.
     // Each candidate is rotated before the bypass select to shorten the loop.
@@ -1002,74 +1076,74 @@ module srs_encapsulator
     for (int bytes = 0; bytes <= 16; bytes++) begin
       for (int bit_index = 0; bit_index < STATE_BITS; bit_index++) begin
         state_rotated[0][bit_index] = state_rotated[0][bit_index]
-                                    | (s8_payload_select[bytes] & s9_state_next[(8 * bytes + bit_index) % STATE_BITS]);
+                                    | (s10_payload_select[bytes] & s11_state_next[(8 * bytes + bit_index) % STATE_BITS]);
         state_rotated[1][bit_index] = state_rotated[1][bit_index]
-                                    | (s8_payload_select[bytes] & s10_state_next[(8 * bytes + bit_index) % STATE_BITS]);
+                                    | (s10_payload_select[bytes] & s12_state_next[(8 * bytes + bit_index) % STATE_BITS]);
         state_rotated[2][bit_index] = state_rotated[2][bit_index]
-                                    | (s8_payload_select[bytes] & s8_state[(8 * bytes + bit_index) % STATE_BITS]);
+                                    | (s10_payload_select[bytes] & s10_state[(8 * bytes + bit_index) % STATE_BITS]);
       end
     end
-    if (s8_bypass) begin
-      state_next = s8_zero_state_next ^ state_rotated[0];
-    end else if (s8_bypass_older) begin
-      state_next = s8_zero_state_next ^ state_rotated[1];
+    if (s10_bypass) begin
+      state_next = s10_zero_state_next ^ state_rotated[0];
+    end else if (s10_bypass_older) begin
+      state_next = s10_zero_state_next ^ state_rotated[1];
     end else begin
-      state_next = s8_zero_state_next ^ state_rotated[2];
+      state_next = s10_zero_state_next ^ state_rotated[2];
     end
-    pli = 16'(s8_header_length) + 16'd4;
+    pli = 16'(s10_header_length) + 16'd4;
     core_header = {pli, crc16_field(pli)} ^ CORE_HEADER_SCRAMBLE;
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       scrambler <= '0;
-    end else if (s9_valid && !s9_bad) begin
-      scrambler[s9_trib] <= s9_state_next;
+    end else if (s11_valid && !s11_bad) begin
+      scrambler[s11_trib] <= s11_state_next;
     end
   end
 
-  logic [127:0] s9_scrambled_sequence;
-  logic [31:0] s9_core_header;
-  logic [15:0][1:0] s9_line_code;
-  logic [15:0][1:0] s9_line_index;
-  logic [3:0] s9_old_select;
-  logic [15:0] s9_new_select;
+  logic [127:0] s11_scrambled_sequence;
+  logic [31:0] s11_core_header;
+  logic [15:0][1:0] s11_line_code;
+  logic [15:0][1:0] s11_line_index;
+  logic [3:0] s11_old_select;
+  logic [15:0] s11_new_select;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      s9_valid <= 1'b0;
-      s9_bad <= 1'b0;
-      s9_trib <= '0;
-      s9_state_next <= '0;
-      s10_state_next <= '0;
-      s9_core_header <= '0;
-      s9_line_code <= '0;
-      s9_line_index <= '0;
-      s9_old_select <= '0;
-      s9_new_select <= '0;
+      s11_valid <= 1'b0;
+      s11_bad <= 1'b0;
+      s11_trib <= '0;
+      s11_state_next <= '0;
+      s12_state_next <= '0;
+      s11_core_header <= '0;
+      s11_line_code <= '0;
+      s11_line_index <= '0;
+      s11_old_select <= '0;
+      s11_new_select <= '0;
     end else begin
-      s9_valid <= s8_valid;
-      s9_bad <= s8_bad;
-      s9_trib <= s8_trib;
-      s9_state_next <= state_next;
-      s10_state_next <= s9_state_next;
-      s9_core_header <= core_header;
-      s9_line_code <= s8_line_code;
-      s9_line_index <= s8_line_index;
+      s11_valid <= s10_valid;
+      s11_bad <= s10_bad;
+      s11_trib <= s10_trib;
+      s11_state_next <= state_next;
+      s12_state_next <= s11_state_next;
+      s11_core_header <= core_header;
+      s11_line_code <= s10_line_code;
+      s11_line_index <= s10_line_index;
       for (int shift = 0; shift < 4; shift++) begin
-        s9_old_select[shift] <= (s8_core_pending == 2'(shift));
+        s11_old_select[shift] <= (s10_core_pending == 2'(shift));
       end
       for (int shift = 0; shift < 16; shift++) begin
-        s9_new_select[shift] <= (s8_new_shift == 4'(shift));
+        s11_new_select[shift] <= (s10_new_shift == 4'(shift));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    s9_scrambled_sequence <= scrambled_sequence;
+    s11_scrambled_sequence <= scrambled_sequence;
   end
 
-  // stage 9: place payload, core headers and idle frames on the line
+  // stage 11: place payload, core headers and idle frames on the line
   logic [15:0][7:0] scrambled_bytes;
   logic [15:0][7:0] old_bytes;
   logic [15:0][7:0] new_bytes;
@@ -1078,60 +1152,42 @@ module srs_encapsulator
 
   always_comb begin
     for (int bit_index = 0; bit_index < 128; bit_index++) begin
-      scrambled_bytes[15 - bit_index / 8][7 - bit_index % 8] = s9_scrambled_sequence[bit_index];
+      scrambled_bytes[15 - bit_index / 8][7 - bit_index % 8] = s11_scrambled_sequence[bit_index];
     end
     for (int index = 0; index < 16; index++) begin
       old_bytes[15-index] = '0;
       new_bytes[15-index] = '0;
       for (int shift = 0; shift < 4; shift++) begin
-        old_bytes[15-index] = old_bytes[15-index] | ({8{s9_old_select[shift]}} & scrambled_bytes[4'd15 - 4'(index - shift)]);
+        old_bytes[15-index] = old_bytes[15-index] | ({8{s11_old_select[shift]}} & scrambled_bytes[4'd15 - 4'(index - shift)]);
       end
       for (int shift = 0; shift < 16; shift++) begin
-        new_bytes[15-index] = new_bytes[15-index] | ({8{s9_new_select[shift]}} & scrambled_bytes[4'd15 - 4'(index - shift)]);
+        new_bytes[15-index] = new_bytes[15-index] | ({8{s11_new_select[shift]}} & scrambled_bytes[4'd15 - 4'(index - shift)]);
       end
     end
     for (int index = 0; index < 16; index++) begin
-      case (s9_line_code[index])
+      case (s11_line_code[index])
         LINE_OLD: line_bytes[15-index] = old_bytes[15-index];
         LINE_NEW: line_bytes[15-index] = new_bytes[15-index];
-        LINE_CORE: line_bytes[15-index] = s9_core_header[31-8*s9_line_index[index] -: 8];
-        default: line_bytes[15-index] = CORE_HEADER_SCRAMBLE[31-8*s9_line_index[index] -: 8];
+        LINE_CORE: line_bytes[15-index] = s11_core_header[31-8*s11_line_index[index] -: 8];
+        default: line_bytes[15-index] = CORE_HEADER_SCRAMBLE[31-8*s11_line_index[index] -: 8];
       endcase
     end
     line_word = line_bytes;
   end
 
-  // stages 10 and 11: delay to the fixed latency
-  logic s10_valid;
-  logic [ID_BITS-1:0] s10_trib;
-  logic [WORD_BITS-1:0] s10_data;
-  logic s11_valid;
-  logic [ID_BITS-1:0] s11_trib;
-  logic [WORD_BITS-1:0] s11_data;
-
+  // output registers, 12 line cycles after the request
   always_ff @(posedge clk) begin
     if (reset) begin
-      s10_valid <= 1'b0;
-      s10_trib <= '0;
-      s11_valid <= 1'b0;
-      s11_trib <= '0;
       out_valid <= 1'b0;
       out_trib <= '0;
-      out_data <= '0;
     end else begin
-      s10_valid <= s9_valid;
-      s10_trib <= s9_trib;
-      s11_valid <= s10_valid;
-      s11_trib <= s10_trib;
       out_valid <= s11_valid;
       out_trib <= s11_trib;
-      out_data <= s11_valid ? s11_data : '0;
     end
   end
 
   always_ff @(posedge clk) begin
-    s10_data <= line_word;
-    s11_data <= s10_data;
+    out_data <= s11_valid ? line_word : '0;
   end
 
   // what the scheduler and queue domains read changes only between their edges

@@ -1,8 +1,5 @@
 module srs_encapsulator_fill
   import srs_pkg::*;
-#(
-  parameter int BODY_DEPTH = 3
-)
 (
   input  logic                             clk,
   input  logic                             reset,
@@ -15,13 +12,12 @@ module srs_encapsulator_fill
   input  logic [1:0][FETCH_TAG_BITS-1:0]   word_tag,
   input  logic [1:0][WORD_BITS-1:0]        word_data,
   output logic [1:0][WORD_BITS-1:0]        fill_data,
-  output logic [TRIBS-1:0]                 fill_first,
-  output logic [TRIBS-1:0][BODY_DEPTH:0]   fill_body,
-  output logic [TRIBS-1:0]                 fill_first_lane,
-  output logic [TRIBS-1:0][BODY_DEPTH:0]   fill_body_lane
+  output logic [TRIBS-1:0][RING-1:0]       fill_entry,
+  output logic [TRIBS-1:0][RING-1:0]       fill_lane,
+  output logic [TRIBS-1:0][RING-1:0]       fill_generation,
+  output logic [TRIBS-1:0][RING-1:0]       arrive_entry,
+  output logic [TRIBS-1:0][RING-1:0]       arrive_generation
 );
-
-  localparam logic [FETCH_TAG_BITS-1:0] TAG_FIRST = 3'd4;
 
   // returned words as received
   logic [1:0] return_valid;
@@ -45,22 +41,24 @@ module srs_encapsulator_fill
   end
 
   // entry enables and lane selects, one-hot; length words are dropped
+  // The words are written from the registered copy. The entries that they
+  // fill are also decoded as they arrive, for the held flags of the fetches.
   always_comb begin
     for (int trib = 0; trib < TRIBS; trib++) begin
-      logic [1:0] first_hit;
-      for (int lane = 0; lane < 2; lane++) begin
-        first_hit[lane] = return_valid[lane] && return_trib[lane] == ID_BITS'(trib) && return_tag[lane] == TAG_FIRST;
-      end
-      fill_first[trib] = |first_hit;
-      fill_first_lane[trib] = first_hit[1];
-      for (int index = 0; index <= BODY_DEPTH; index++) begin
-        logic [1:0] body_hit;
+      for (int index = 0; index < RING; index++) begin
+        logic [1:0] hit;
+        logic [1:0] arrive_hit;
         for (int lane = 0; lane < 2; lane++) begin
-          body_hit[lane] = return_valid[lane] && return_trib[lane] == ID_BITS'(trib)
-                         && return_tag[lane] == FETCH_TAG_BITS'(index);
+          hit[lane] = return_valid[lane] && return_trib[lane] == ID_BITS'(trib)
+                    && !return_tag[lane][RING_BITS+1] && return_tag[lane][RING_BITS-1:0] == RING_BITS'(index);
+          arrive_hit[lane] = word_valid[lane] && word_trib[lane] == ID_BITS'(trib)
+                           && !word_tag[lane][RING_BITS+1] && word_tag[lane][RING_BITS-1:0] == RING_BITS'(index);
         end
-        fill_body[trib][index] = |body_hit;
-        fill_body_lane[trib][index] = body_hit[1];
+        fill_entry[trib][index] = |hit;
+        fill_lane[trib][index] = hit[1];
+        fill_generation[trib][index] = hit[1] ? return_tag[1][RING_BITS] : return_tag[0][RING_BITS];
+        arrive_entry[trib][index] = |arrive_hit;
+        arrive_generation[trib][index] = arrive_hit[1] ? word_tag[1][RING_BITS] : word_tag[0][RING_BITS];
       end
     end
   end

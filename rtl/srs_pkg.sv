@@ -10,7 +10,13 @@ package srs_pkg;
   localparam int ROW_BITS = 8;
   localparam int BANKS = 8;
   localparam int WEIGHT_BITS = 8;
-  localparam int FETCH_TAG_BITS = 3;
+
+  // egress next-packet slots and prefetched words of each tributary
+  localparam int SLOTS = 4;
+  localparam int SLOT_COUNT_BITS = 3;
+  localparam int RING = 12;
+  localparam int RING_BITS = $clog2(RING);
+  localparam int FETCH_TAG_BITS = RING_BITS + 2;
 
   // encapsulator fetches not yet started in a bank, at most one read queue's depth
   localparam int FETCH_LIMIT = 12;
@@ -34,6 +40,18 @@ package srs_pkg;
   localparam logic [1:0] STATE_HUNT = 2'd0;
   localparam logic [1:0] STATE_PRESYNC = 2'd1;
   localparam logic [1:0] STATE_SYNC = 2'd2;
+
+  // place in a tributary's ring of prefetched words, a few places on
+  function automatic logic [RING_BITS-1:0] ring_step(input logic [RING_BITS-1:0] place, input logic [1:0] count);
+    logic [RING_BITS:0] sum;
+    sum = {1'b0, place} + (RING_BITS+1)'(count);
+    return (sum >= (RING_BITS+1)'(RING)) ? RING_BITS'(sum - (RING_BITS+1)'(RING)) : RING_BITS'(sum);
+  endfunction
+
+  // places from one ring place back to an earlier one
+  function automatic logic [RING_BITS-1:0] ring_distance(input logic [RING_BITS-1:0] later, input logic [RING_BITS-1:0] earlier);
+    return (later >= earlier) ? later - earlier : RING_BITS'((RING_BITS+1)'(later) + (RING_BITS+1)'(RING) - (RING_BITS+1)'(earlier));
+  endfunction
 
   // CRC-16, x^16 + x^12 + x^5 + 1, zero preset, most significant bit first
   function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] data);

@@ -46,6 +46,11 @@ module srs_queue_length
   localparam int SPACE_BITS = OFFSET_BITS + 1;
   localparam int PENDING_BITS = 9;
 
+  // lengths held for each client, two of them shown to the scheduler
+  localparam int LENGTHS = 6;
+  localparam int HIDDEN = LENGTHS - 2;
+  localparam int COUNT_BITS = $clog2(LENGTHS + 1);
+
   function automatic logic [SPACE_BITS-1:0] region_words(input logic [ROW_BITS-1:0] rows_less_one);
     return {({1'b0, rows_less_one} + 9'd1), 3'b000};
   endfunction
@@ -162,9 +167,21 @@ module srs_queue_length
     end
   end
 
-  // per client length queues; a third entry, not shown, refills the second at the pop
-  logic [CLIENTS-1:0][1:0] count;
-  logic [CLIENTS-1:0][LENGTH_BITS-1:0] third;
+  // per client length queues; the entries behind the second, not shown, refill it at the pop
+  // Lengths are read back from the queue one after the other, about one a
+  // length word's read apart, which is slower than the frames of one client at
+  // three quarters of the line rate. The hidden entries keep a client's
+  // lengths coming from its completions while its backlog is small.
+  logic [CLIENTS-1:0][COUNT_BITS-1:0] count;
+  logic [CLIENTS-1:0][HIDDEN-1:0][LENGTH_BITS-1:0] hidden;
+  logic [CLIENTS-1:0] full;
+
+  always_comb begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      full[c] = count[c] == COUNT_BITS'(LENGTHS);
+    end
+  end
+
   logic [CLIENTS-1:0][PENDING_BITS-1:0] pending;
   logic [CLIENTS-1:0][OFFSET_BITS-1:0] length_offset;
   logic [CLIENTS-1:0] reading;
@@ -191,16 +208,16 @@ module srs_queue_length
       count <= '0;
       length_head <= '0;
       length_next <= '0;
-      third <= '0;
+      hidden <= '0;
       pending <= '0;
       length_offset <= '0;
       reading <= '0;
     end else begin
       for (int c = 0; c < CLIENTS; c++) begin
-        logic [1:0] filled;
+        logic [COUNT_BITS-1:0] filled;
         logic [LENGTH_BITS-1:0] head_value;
         logic [LENGTH_BITS-1:0] next_value;
-        logic [LENGTH_BITS-1:0] third_value;
+        logic [HIDDEN-1:0][LENGTH_BITS-1:0] hidden_value;
         logic push;
         logic [LENGTH_BITS-1:0] push_value;
         logic [PENDING_BITS-1:0] waiting;
@@ -211,7 +228,7 @@ module srs_queue_length
         filled = count[c];
         head_value = length_head[c];
         next_value = length_next[c];
-        third_value = third[c];
+        hidden_value = hidden[c];
         waiting = pending[c];
         offset = length_offset[c];
         push = 1'b0;
@@ -231,7 +248,7 @@ module srs_queue_length
         // completions in order, straight in while nothing of the client waits
         for (int k = 0; k < 2; k++) begin
           if (written[k] && written_client[k] == ID_BITS'(c)) begin
-            if (pending[c] == '0 && count[c] != 2'd3) begin
+            if (pending[c] == '0 && !full[c]) begin
               push = 1'b1;
               push_value = written_length[k];
               offset = written_end[k];
@@ -243,17 +260,22 @@ module srs_queue_length
 
         // the push goes in first, so a pop from the line side only picks the shifted entries
         if (push) begin
-          case (filled)
-            2'd0: head_value = push_value;
-            2'd1: next_value = push_value;
-            default: third_value = push_value;
-          endcase
-          filled = filled + 2'd1;
+          if (filled == '0) begin
+            head_value = push_value;
+          end else if (filled == COUNT_BITS'(1)) begin
+            next_value = push_value;
+          end else begin
+            hidden_value[filled - COUNT_BITS'(2)] = push_value;
+          end
+          filled = filled + 1'b1;
         end
         if (pop[c]) begin
           head_value = next_value;
-          next_value = third_value;
-          filled = filled - 2'd1;
+          next_value = hidden_value[0];
+          for (int h = 0; h < HIDDEN - 1; h++) begin
+            hidden_value[h] = hidden_value[h + 1];
+          end
+          filled = filled - 1'b1;
         end
 
         if (length_request && length_grant && length_client == ID_BITS'(c)) begin
@@ -267,7 +289,7 @@ module srs_queue_length
         count[c] <= filled;
         length_head[c] <= head_value;
         length_next[c] <= next_value;
-        third[c] <= third_value;
+        hidden[c] <= hidden_value;
         if (deferred && !returned) begin
           waiting = pending[c] + PENDING_BITS'(1);
         end else if (returned && !deferred) begin
@@ -281,7 +303,7 @@ module srs_queue_length
 
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
-      length_count[c] = (count[c] == 2'd3) ? 2'd2 : count[c];
+      length_count[c] = (count[c] > COUNT_BITS'(2)) ? 2'd2 : 2'(count[c]);
     end
   end
 
@@ -297,7 +319,7 @@ module srs_queue_length
     pick_offset = '0;
     pick_base = '0;
     for (int c = CLIENTS - 1; c >= 0; c--) begin
-      if (pending[c] != '0 && !reading[c] && count[c] != 2'd3
+      if (pending[c] != '0 && !reading[c] && !full[c]
           && !(length_request && length_client == ID_BITS'(c))) begin
         pick_found = 1'b1;
         pick_client = ID_BITS'(c);
@@ -324,7 +346,7 @@ module srs_queue_length
   always_ff @(posedge clk) begin
     if (!reset) begin
       for (int c = 0; c < CLIENTS; c++) begin
-        assert (!(pop[c] && count[c] == 2'd0))
+        assert (!(pop[c] && count[c] == '0))
           else $error("queue: grant for client %0d with an empty length queue", c);
       end
       assert (FIFO_BITS'(fifo_tail - fifo_head) + fifo_pushed <= FIFO_BITS'(DEPTH))

@@ -9,8 +9,8 @@ module srs_scheduler
   input  logic [CLIENTS-1:0][1:0]             length_count,
   input  logic [CLIENTS-1:0][LENGTH_BITS-1:0] length_head,
   input  logic [CLIENTS-1:0][LENGTH_BITS-1:0] length_next,
-  input  logic [TRIBS-1:0][1:0]               slot_taken,
-  input  logic [CLIENTS-1:0][1:0]             packet_fetched,
+  input  logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0] slot_taken,
+  input  logic [CLIENTS-1:0][SLOT_COUNT_BITS-1:0] packet_fetched,
   output logic                                grant_toggle,
   output logic [ID_BITS-1:0]                  grant_client,
   output logic [ID_BITS-1:0]                  grant_trib,
@@ -33,8 +33,8 @@ module srs_scheduler
   logic [CLIENTS-1:0][1:0] count_q;
   logic [CLIENTS-1:0][LENGTH_BITS-1:0] head_q;
   logic [CLIENTS-1:0][LENGTH_BITS-1:0] next_q;
-  logic [TRIBS-1:0][1:0] taken_q;
-  logic [CLIENTS-1:0][1:0] fetched_q;
+  logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0] taken_q;
+  logic [CLIENTS-1:0][SLOT_COUNT_BITS-1:0] fetched_q;
 
   always_ff @(posedge clk) begin
     weight_q <= weight;
@@ -51,11 +51,11 @@ module srs_scheduler
   logic [CLIENTS-1:0][TAG_BITS-1:0] tag;
   logic [CLIENTS-1:0][ID_BITS-1:0] home_trib;
   logic [CLIENTS-1:0][COST_BITS-1:0] cost;
-  logic [CLIENTS-1:0][1:0] client_grants;
+  logic [CLIENTS-1:0][SLOT_COUNT_BITS-1:0] client_grants;
   logic [POP_LAG-2:0][CLIENTS-1:0] recent_winner;
   logic [TRIBS-1:0][TAG_BITS-1:0] virtual_time;
   logic [TRIBS-1:0] virtual_valid;
-  logic [TRIBS-1:0][1:0] trib_grants;
+  logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0] trib_grants;
   logic [TRIBS-1:0] last_trib;
   logic [CLIENTS-1:0] hot;
   logic [CLIENTS-1:0] last_refresh;
@@ -117,7 +117,7 @@ module srs_scheduler
   logic [TRIBS-1:0] trib_free;
   logic [TRIBS-1:0] trib_request;
   logic [TRIBS-1:0] trib_chosen;
-  logic [TRIBS-1:0][1:0] trib_filled;
+  logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0] trib_filled;
 
   always_comb begin
     trib_eligible = '0;
@@ -127,7 +127,7 @@ module srs_scheduler
     end
     for (int trib = 0; trib < TRIBS; trib++) begin
       trib_filled[trib] = trib_grants[trib] - taken_q[trib];
-      trib_free[trib] = !trib_filled[trib][1];
+      trib_free[trib] = trib_filled[trib] < SLOT_COUNT_BITS'(SLOTS);
     end
   end
 
@@ -267,10 +267,10 @@ module srs_scheduler
       trib_grants <= '0;
     end else begin
       for (int client = 0; client < CLIENTS; client++) begin
-        client_grants[client] <= client_grants[client] + 2'(winner[client]);
+        client_grants[client] <= client_grants[client] + SLOT_COUNT_BITS'(winner[client]);
       end
       for (int trib = 0; trib < TRIBS; trib++) begin
-        trib_grants[trib] <= trib_grants[trib] + 2'(trib_chosen[trib] & granting);
+        trib_grants[trib] <= trib_grants[trib] + SLOT_COUNT_BITS'(trib_chosen[trib] & granting);
       end
     end
   end

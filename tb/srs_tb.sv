@@ -1849,7 +1849,7 @@ module srs_tb;
     send_scripted(old_trib);
     wait_cycles(400);
     if (model.delivered_packets[client] != delivered) begin
-      fail($sformatf("case 4: client %0d sent %0d packets while its old tributary %0d, holding two of its granted packets, was silent",
+      fail($sformatf("case 4: client %0d sent %0d packets while its old tributary %0d, holding four of its granted packets, was silent",
         client, model.delivered_packets[client] - delivered, old_trib));
     end
     calendar_sequence = '{new_trib, old_trib, new_trib, -1};
@@ -1865,7 +1865,7 @@ module srs_tb;
     model.logging = 0;
     check_counters(0);
 
-    // the two packets in the old slots leave there, and every later one leaves on the new tributary in queue order
+    // the four packets in the old slots leave there, and every later one leaves on the new tributary in queue order
     for (int i = 0; i < 12; i++) begin
       record = model.records[first + i];
       if (!record.delivered) begin
@@ -1897,8 +1897,8 @@ module srs_tb;
         previous_new = model.log_record[k];
       end
     end
-    if (count_old != 2) begin
-      fail($sformatf("case 4: tributary %0d sent %0d packets of client %0d after the remap, expected the 2 in its slots", old_trib, count_old, client));
+    if (count_old != 4) begin
+      fail($sformatf("case 4: tributary %0d sent %0d packets of client %0d after the remap, expected the 4 in its slots", old_trib, count_old, client));
     end
     if (first_new >= 0 && first_new <= last_old) begin
       fail($sformatf("case 4: tributary %0d sent queued packet %0d, which is not behind the old slots' packet %0d", new_trib, first_new - first,
