@@ -150,7 +150,7 @@ Each row gives the case as the bench showed it, and the change made to the plan.
    * - DR-21
      - One tributary requested in every line cycle after a long pause. Its four prefetched words last four requests, and each refill takes about 12 line cycles from the read that frees its place to a usable word, so the frame underruns at the fifth request.
      - serious
-     - A ring of 12 words per tributary in stream order, read out in stage 7 of the request pipeline, with the fetches of tributaries requested in the last seven cycles chosen first and in turn.
+     - A ring of 12 words per tributary in stream order, read out in stage 7 of the request pipeline, with the fetches of requested tributaries whose rings are less than two thirds full chosen first, then those of rings less than a third full, each class in turn.
      - ``calendar``, underrun assertion in the encapsulator
    * - DR-22
      - One client at three quarters of the line rate in 64-byte packets. The next packet's first word was fetched only once the frame before it had started, and from a frame start to that word took 20 to 22 line cycles against a frame of six, so the tributary sent one packet in 17 line cycles and the queue overflowed.

@@ -221,8 +221,10 @@ A word taken in stage 3 is read out only in stage 7 and can still arrive in betw
 Each place therefore has a generation bit that turns over at each fetch into it and travels in the fetch's tag, so that such a late word does not count as the new one.
 
 The encapsulator issues a fetch only when its ring has room for the returned word, and up to two fetches in each line cycle, which covers the 1.11 fetches a line cycle that 64-byte packets need (a length word and four data words for each 4.5 words of line).
-Tributaries requested in the last seven line cycles are served first, because their words have the earliest deadlines, and rings that no request reads wait.
-Among the tributaries served first, or among all when none is requested, lane 0 takes the next one above the tributary that it served last and lane 1 the next one at or below it, so that no tributary waits behind the others.
+Fetches are served in three classes.
+Tributaries requested in the last seven line cycles whose rings hold fewer than eight words go first, because their words have the earliest deadlines.
+Tributaries whose rings hold fewer than four words come next, so that a tributary that the calendar has left alone can take a burst when it returns, and the others last.
+Within the first class that has a candidate, lane 0 takes the next tributary above the one that it served last and lane 1 the next one at or below it, so that no tributary waits behind the others.
 At most 12 of its fetches wait for a bank, counted from their choice until ``fetch_started`` shows them gone, because the fetches of every tributary can aim at one bank.
 An underrun of the prefetched words inside a frame is a design error.
 With the egress disabled, a frame in progress is finished, no slot is taken, and idle frames follow.

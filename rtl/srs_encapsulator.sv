@@ -609,7 +609,7 @@ module srs_encapsulator
     .arrive_generation (arrive_generation)
   );
 
-  // prefetched words, read in stage 7
+  // prefetched words, copied in stage 6 and read in stage 7
   srs_encapsulator_store u_store (
     .clk         (clk),
     .reset       (reset),
@@ -617,7 +617,7 @@ module srs_encapsulator
     .fill_data   (fill_data),
     .fill_entry  (fill_entry),
     .fill_lane   (fill_lane),
-    .read_trib   (s7_read_trib),
+    .copy_trib   (s6_read_trib),
     .body_read   (s7_consume),
     .body_entry  (s7_body_entry),
     .first_read  (s7_take),
@@ -663,8 +663,7 @@ module srs_encapsulator
   logic [4:0] s7_packet_bytes;
   logic [LENGTH_BITS-1:0] s7_header_length;
   logic [WORD_BITS-1:0] s7_memory_word;
-  logic [2:0] s7_recent;
-  logic [TRIBS-1:0] s7_read_trib;
+  logic [3:0] s7_recent;
   logic [RING-1:0] s7_body_entry;
   logic [RING-1:0] s7_first_entry;
 
@@ -694,7 +693,6 @@ module srs_encapsulator
       s7_packet_bytes <= '0;
       s7_header_length <= '0;
       s7_recent <= '0;
-      s7_read_trib <= '0;
       s7_body_entry <= '0;
       s7_first_entry <= '0;
     end else begin
@@ -710,12 +708,12 @@ module srs_encapsulator
       s7_remainder <= s6_remainder;
       s7_packet_bytes <= s6_packet_bytes;
       s7_header_length <= s6_header_length;
-      s7_read_trib <= s6_read_trib;
       s7_body_entry <= s6_body_entry;
       s7_first_entry <= s6_first_entry;
       s7_recent[0] <= s7_valid && !s7_bad && (s7_trib == s6_trib);
       s7_recent[1] <= s8_valid && !s8_bad && (s8_trib == s6_trib);
       s7_recent[2] <= s9_valid && !s9_bad && (s9_trib == s6_trib);
+      s7_recent[3] <= s10_valid && !s10_bad && (s10_trib == s6_trib);
     end
   end
 
@@ -749,6 +747,7 @@ module srs_encapsulator
   logic [WORD_BITS-1:0] s8_next_word;
   logic [WORD_BITS-1:0] s9_next_word;
   logic [WORD_BITS-1:0] s10_next_word;
+  logic [WORD_BITS-1:0] s11_next_word;
   logic [WORD_BITS-1:0] old_word;
   logic [2:0] type_pending;
   logic [1:0] core_pending;
@@ -769,6 +768,8 @@ module srs_encapsulator
       old_word = s9_next_word;
     end else if (s7_recent[2]) begin
       old_word = s10_next_word;
+    end else if (s7_recent[3]) begin
+      old_word = s11_next_word;
     end else begin
       old_word = s7_memory_word;
     end
@@ -860,6 +861,7 @@ module srs_encapsulator
     s8_first_word <= first_word;
     s9_next_word <= s8_next_word;
     s10_next_word <= s9_next_word;
+    s11_next_word <= s10_next_word;
   end
 
   // stage 8: write back the remainder and gather the payload bytes
@@ -877,9 +879,21 @@ module srs_encapsulator
     end
   end
 
-  assign remainder_write = s8_valid && !s8_bad && (s8_take || s8_consume);
-  assign remainder_write_trib = s8_trib;
-  assign remainder_write_word = {10'd0, s8_next_word};
+  // The remainder is written from stage 9 registers, a cycle after its
+  // choice, because the choice fans out to every bit of three memories. A
+  // request that reads the memory meanwhile takes the word from the stages
+  // above.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      remainder_write <= 1'b0;
+      remainder_write_trib <= '0;
+    end else begin
+      remainder_write <= s8_valid && !s8_bad && (s8_take || s8_consume);
+      remainder_write_trib <= s8_trib;
+    end
+  end
+
+  assign remainder_write_word = {10'd0, s9_next_word};
 
   always_comb begin
     for (int index = 0; index < 16; index++) begin

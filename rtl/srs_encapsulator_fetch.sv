@@ -29,9 +29,14 @@ module srs_encapsulator_fetch
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam logic [FETCH_TAG_BITS-1:0] TAG_LENGTH = FETCH_TAG_BITS'(1) << (RING_BITS + 1);
 
-  // A tributary's fetches go first while the calendar requests it. Its words
-  // have the earliest deadlines, and rings that nobody reads can wait.
+  // Fetches go first for tributaries that the calendar requests and whose
+  // rings are less than two thirds full, because their words have the
+  // earliest deadlines. Rings less than a third full come next, so that a
+  // tributary that the calendar has left alone can take a burst when it
+  // returns, and fuller rings wait.
   localparam int RECENT_CYCLES = 7;
+  localparam int URGENT_KEPT = RING * 2 / 3;
+  localparam int LOW_KEPT = RING / 3;
 
   // grant capture, straight from the scheduler's registers
   logic grant_toggle_sample;
@@ -131,6 +136,7 @@ module srs_encapsulator_fetch
   // fetches that each tributary can take in this cycle, at most two
   logic [TRIBS-1:0][1:0] run;
   logic [TRIBS-1:0] urgent;
+  logic [TRIBS-1:0] low;
   logic [TRIBS-1:0][WORDS_BITS-1:0] packet_words;
   logic [TRIBS-1:0][ID_BITS-1:0] packet_client;
 
@@ -160,22 +166,26 @@ module srs_encapsulator_fetch
       end else begin
         run[trib] = 2'd2;
       end
-      urgent[trib] = recent[trib] != '0 || requested[trib];
+      urgent[trib] = (recent[trib] != '0 || requested[trib]) && kept < HELD_BITS'(URGENT_KEPT);
+      low[trib] = kept < HELD_BITS'(LOW_KEPT);
     end
   end
 
   // Candidates are registered ahead of the picks. The fetch state already
-  // holds the picks of the cycle before, so those are taken off here. While
-  // any tributary is urgent, only urgent ones are candidates.
+  // holds the picks of the cycle before, so those are taken off here. Only
+  // the candidates of the first class that has any are taken.
   logic [TRIBS-1:0] choice;
   logic [TRIBS-1:0] two;
   logic [TRIBS-1:0][1:0] picks_now;
   logic urgent_waiting;
+  logic low_waiting;
 
   always_comb begin
     urgent_waiting = 1'b0;
+    low_waiting = 1'b0;
     for (int trib = 0; trib < TRIBS; trib++) begin
       urgent_waiting = urgent_waiting | (urgent[trib] && run[trib] != 2'd0);
+      low_waiting = low_waiting | (low[trib] && run[trib] != 2'd0);
     end
   end
 
@@ -185,7 +195,8 @@ module srs_encapsulator_fetch
       two <= '0;
     end else begin
       for (int trib = 0; trib < TRIBS; trib++) begin
-        choice[trib] <= run[trib] > picks_now[trib] && (urgent[trib] || !urgent_waiting);
+        choice[trib] <= run[trib] > picks_now[trib]
+                     && (urgent[trib] || (!urgent_waiting && (low[trib] || !low_waiting)));
         two[trib] <= run[trib] > picks_now[trib] + 2'd1;
       end
     end

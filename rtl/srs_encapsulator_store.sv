@@ -7,7 +7,7 @@ module srs_encapsulator_store
   input  logic [1:0][WORD_BITS-1:0]        fill_data,
   input  logic [TRIBS-1:0][RING-1:0]       fill_entry,
   input  logic [TRIBS-1:0][RING-1:0]       fill_lane,
-  input  logic [TRIBS-1:0]                 read_trib,
+  input  logic [TRIBS-1:0]                 copy_trib,
   input  logic                             body_read,
   input  logic [RING-1:0]                  body_entry,
   input  logic                             first_read,
@@ -18,10 +18,47 @@ module srs_encapsulator_store
   output logic                             first_hit
 );
 
-  logic [TRIBS-1:0][RING-1:0] entry_valid;
-  logic [TRIBS-1:0][RING-1:0][WORD_BITS-1:0] entry_selected;
+  localparam int GROUPS = 4;
+  localparam int GROUP_TRIBS = (TRIBS + GROUPS - 1) / GROUPS;
+
+  // Returned words are written a cycle after the fill registers, from a copy
+  // of them for each group of tributaries, so that no register drives every
+  // ring. Each copy loads only when its group is written, which also keeps
+  // the copies apart in synthesis.
+  logic [GROUPS-1:0][1:0][WORD_BITS-1:0] group_data;
+  logic [TRIBS-1:0][RING-1:0] write_entry;
+  logic [TRIBS-1:0][RING-1:0] write_lane;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic load;
+
+    always_comb begin
+      load = 1'b0;
+      for (int trib = group * GROUP_TRIBS; trib < (group + 1) * GROUP_TRIBS && trib < TRIBS; trib++) begin
+        load = load | (|fill_entry[trib]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        group_data[group] <= fill_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_entry <= '0;
+      write_lane <= '0;
+    end else begin
+      write_entry <= fill_entry;
+      write_lane <= fill_lane;
+    end
+  end
 
   // entries, each on its own gated clock
+  logic [TRIBS-1:0][RING-1:0][WORD_BITS-1:0] entry_word;
+
   for (genvar trib = 0; trib < TRIBS; trib++) begin : g_trib
     for (genvar index = 0; index < RING; index++) begin : g_entry
       logic entry_clk;
@@ -29,37 +66,86 @@ module srs_encapsulator_store
 
       srs_clock_gate u_gate (
         .clk         (clk),
-        .enable      (fill_entry[trib][index]),
+        .enable      (write_entry[trib][index]),
         .test_enable (scan_en),
         .gated_clk   (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        word <= fill_lane[trib][index] ? fill_data[1] : fill_data[0];
+        word <= group_data[trib / GROUP_TRIBS][write_lane[trib][index]];
       end
 
-      assign entry_selected[trib][index] = word & {WORD_BITS{read_trib[trib]}};
+      assign entry_word[trib][index] = word;
     end
   end
 
-  // reads: the tributary's ring first, then one entry for each port
-  logic [RING-1:0][WORD_BITS-1:0] ring_words;
-  logic [TRIBS-1:0][RING-1:0] body_clear;
-  logic [TRIBS-1:0][RING-1:0] first_clear;
+  // Copy of one tributary's ring in stage 6, read out in stage 7. A word on
+  // its way in is taken from the fill registers or the group copy, so the copy
+  // holds every word that a read in stage 7 of the entries could see.
+  logic [RING-1:0][WORD_BITS-1:0] ring_copy;
+  logic [RING-1:0][WORD_BITS-1:0] copy_next;
 
   always_comb begin
-    ring_words = '0;
-    for (int trib = 0; trib < TRIBS; trib++) begin
-      for (int index = 0; index < RING; index++) begin
-        ring_words[index] = ring_words[index] | entry_selected[trib][index];
+    for (int index = 0; index < RING; index++) begin
+      logic [WORD_BITS-1:0] stored;
+      logic [WORD_BITS-1:0] arriving;
+      logic [WORD_BITS-1:0] writing;
+      logic arrive_hit;
+      logic write_hit;
+      stored = '0;
+      arriving = '0;
+      writing = '0;
+      arrive_hit = 1'b0;
+      write_hit = 1'b0;
+      for (int trib = 0; trib < TRIBS; trib++) begin
+        stored = stored | (entry_word[trib][index] & {WORD_BITS{copy_trib[trib]}});
+        if (copy_trib[trib] && fill_entry[trib][index]) begin
+          arrive_hit = 1'b1;
+          arriving = fill_data[fill_lane[trib][index]];
+        end
+        if (copy_trib[trib] && write_entry[trib][index]) begin
+          write_hit = 1'b1;
+          writing = group_data[trib / GROUP_TRIBS][write_lane[trib][index]];
+        end
+      end
+      if (arrive_hit) begin
+        copy_next[index] = arriving;
+      end else if (write_hit) begin
+        copy_next[index] = writing;
+      end else begin
+        copy_next[index] = stored;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    ring_copy <= copy_next;
+  end
+
+  always_comb begin
     body_word = '0;
     first_word = '0;
     for (int index = 0; index < RING; index++) begin
-      body_word = body_word | (ring_words[index] & {WORD_BITS{body_read && body_entry[index]}});
-      first_word = first_word | (ring_words[index] & {WORD_BITS{first_read && first_entry[index]}});
+      body_word = body_word | (ring_copy[index] & {WORD_BITS{body_read && body_entry[index]}});
+      first_word = first_word | (ring_copy[index] & {WORD_BITS{first_read && first_entry[index]}});
     end
+  end
+
+  // valid bits, for the underrun check: a word counts from its fill register
+  logic [TRIBS-1:0][RING-1:0] entry_valid;
+  logic [TRIBS-1:0] read_trib;
+  logic [TRIBS-1:0][RING-1:0] body_clear;
+  logic [TRIBS-1:0][RING-1:0] first_clear;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_trib <= '0;
+    end else begin
+      read_trib <= copy_trib;
+    end
+  end
+
+  always_comb begin
     for (int trib = 0; trib < TRIBS; trib++) begin
       body_clear[trib] = {RING{body_read && read_trib[trib]}} & body_entry;
       first_clear[trib] = {RING{first_read && read_trib[trib]}} & first_entry;
@@ -68,7 +154,6 @@ module srs_encapsulator_store
     first_hit = |(first_clear & entry_valid);
   end
 
-  // valid bits, for the underrun check
   always_ff @(posedge clk) begin
     if (reset) begin
       entry_valid <= '0;
