@@ -214,10 +214,11 @@ A data frame is its core header (PLI = length + 4), the type header 0001 with it
 
 The ring's depth follows from one tributary requested in every line cycle.
 A word frees its place in stage 3 of the request pipeline, when the stream position takes it, and the refill into that place is chosen in the next cycle and issued a cycle later.
-The queue manager returns it 7 to 10 line cycles after the issue, and it can be read two cycles after that.
-The word that the refill brings is read out in stage 7 of the request 12 places later, at the earliest 16 cycles after the stage 3 that freed its place, so the refill arrives 2 to 5 cycles early.
+The queue manager returns it 7 to 10 line cycles after the issue, into the fill registers a cycle later, and into the ring a cycle after that, from a copy of the fill registers for each group of five tributaries.
+In stage 6 the requesting tributary's whole ring is copied, taking a word that is still in the fill registers or their group copy in place of its entry, and in stage 7 the two words that the request needs are chosen from the copy.
+The word that the refill brings is needed in stage 6 of the request 12 places later, at the earliest 15 cycles after the stage 3 that freed its place, so the refill arrives 2 to 5 cycles early.
 Eight places would leave no margin at a slow bank, and failed with one tributary requested in every cycle.
-A word taken in stage 3 is read out only in stage 7 and can still arrive in between, after its place has been fetched into again.
+A word taken in stage 3 is copied only in stage 6 and can still arrive in between, after its place has been fetched into again.
 Each place therefore has a generation bit that turns over at each fetch into it and travels in the fetch's tag, so that such a late word does not count as the new one.
 
 The encapsulator issues a fetch only when its ring has room for the returned word, and up to two fetches in each line cycle, which covers the 1.11 fetches a line cycle that 64-byte packets need (a length word and four data words for each 4.5 words of line).

@@ -497,6 +497,10 @@ module srs_encapsulator
   logic [TRIBS-1:0] s6_read_trib;
   logic [RING-1:0] s6_body_entry;
   logic [RING-1:0] s6_first_entry;
+  logic s7_take;
+  logic s7_consume;
+  logic [RING-1:0] s7_body_entry;
+  logic [RING-1:0] s7_first_entry;
   logic s5_go;
 
   assign s5_go = s5_valid && !s5_bad;
@@ -653,8 +657,6 @@ module srs_encapsulator
   logic s7_valid;
   logic s7_bad;
   logic [ID_BITS-1:0] s7_trib;
-  logic s7_take;
-  logic s7_consume;
   logic s7_boundary;
   logic [3:0] s7_offset;
   logic s7_data;
@@ -664,8 +666,6 @@ module srs_encapsulator
   logic [LENGTH_BITS-1:0] s7_header_length;
   logic [WORD_BITS-1:0] s7_memory_word;
   logic [3:0] s7_recent;
-  logic [RING-1:0] s7_body_entry;
-  logic [RING-1:0] s7_first_entry;
 
   // later stages that hold a newer remainder of the same tributary
   logic s8_valid;

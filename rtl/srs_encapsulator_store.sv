@@ -85,35 +85,46 @@ module srs_encapsulator_store
   logic [RING-1:0][WORD_BITS-1:0] ring_copy;
   logic [RING-1:0][WORD_BITS-1:0] copy_next;
 
+  // the tributary's entries, and which of them a word is on its way into
+  logic [RING-1:0][WORD_BITS-1:0] stored;
+  logic [RING-1:0] arrive_hit;
+  logic [RING-1:0] arrive_lane;
+  logic [RING-1:0] write_hit;
+  logic [RING-1:0] write_lane_hit;
+  logic [RING-1:0][GROUPS-1:0] write_group;
+
+  always_comb begin
+    stored = '0;
+    arrive_hit = '0;
+    arrive_lane = '0;
+    write_hit = '0;
+    write_lane_hit = '0;
+    write_group = '0;
+    for (int trib = 0; trib < TRIBS; trib++) begin
+      for (int index = 0; index < RING; index++) begin
+        stored[index] = stored[index] | (entry_word[trib][index] & {WORD_BITS{copy_trib[trib]}});
+        arrive_hit[index] = arrive_hit[index] | (copy_trib[trib] & fill_entry[trib][index]);
+        arrive_lane[index] = arrive_lane[index] | (copy_trib[trib] & fill_entry[trib][index] & fill_lane[trib][index]);
+        write_hit[index] = write_hit[index] | (copy_trib[trib] & write_entry[trib][index]);
+        write_lane_hit[index] = write_lane_hit[index] | (copy_trib[trib] & write_entry[trib][index] & write_lane[trib][index]);
+        write_group[index][trib / GROUP_TRIBS] = write_group[index][trib / GROUP_TRIBS] | (copy_trib[trib] & write_entry[trib][index]);
+      end
+    end
+  end
+
   always_comb begin
     for (int index = 0; index < RING; index++) begin
-      logic [WORD_BITS-1:0] stored;
-      logic [WORD_BITS-1:0] arriving;
       logic [WORD_BITS-1:0] writing;
-      logic arrive_hit;
-      logic write_hit;
-      stored = '0;
-      arriving = '0;
       writing = '0;
-      arrive_hit = 1'b0;
-      write_hit = 1'b0;
-      for (int trib = 0; trib < TRIBS; trib++) begin
-        stored = stored | (entry_word[trib][index] & {WORD_BITS{copy_trib[trib]}});
-        if (copy_trib[trib] && fill_entry[trib][index]) begin
-          arrive_hit = 1'b1;
-          arriving = fill_data[fill_lane[trib][index]];
-        end
-        if (copy_trib[trib] && write_entry[trib][index]) begin
-          write_hit = 1'b1;
-          writing = group_data[trib / GROUP_TRIBS][write_lane[trib][index]];
-        end
+      for (int group = 0; group < GROUPS; group++) begin
+        writing = writing | ({WORD_BITS{write_group[index][group]}} & group_data[group][write_lane_hit[index]]);
       end
-      if (arrive_hit) begin
-        copy_next[index] = arriving;
-      end else if (write_hit) begin
+      if (arrive_hit[index]) begin
+        copy_next[index] = fill_data[arrive_lane[index]];
+      end else if (write_hit[index]) begin
         copy_next[index] = writing;
       end else begin
-        copy_next[index] = stored;
+        copy_next[index] = stored[index];
       end
     end
   end
