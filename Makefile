@@ -7,10 +7,10 @@ include checks/checks.mk
 
 SIGNOFF_CONFIG = signoff/srs.toml
 
-.PHONY: help lint bench mutants coverage early signoff ci ci-bench ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: help lint bench function mutants coverage early signoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 help:
-	@echo "make lint | bench | srs-synth | srs-place | srs-final | srs-views | ci | signoff"
+	@echo "make lint | bench | function | srs-synth | srs-place | srs-final | srs-views | ci | signoff"
 
 # all RTL in one Verilator lint pass
 lint:
@@ -19,6 +19,10 @@ lint:
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# the bench with its coverage and mutants, all from the RTL
+function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 mutants:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants
@@ -38,7 +42,7 @@ signoff: srs-final
 	test $$verdict -eq 0 -a $$own -eq 0
 
 # landing checks: each step runs even when an earlier one fails, and the last line counts them
-CI_STEPS = ci-bench ci-flow ci-equiv ci-early ci-floorplan
+CI_STEPS = ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -48,7 +52,7 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-bench: bench
+ci-function: function
 
 ci-flow: srs-place
 
