@@ -257,7 +257,8 @@ Utilization is the area of the standard cells (taps, clock and repair buffers in
 The macros take 11,849 um2 (eight 256x128 banks of 16.72 x 84.0 um and six 32x46 memories of 6.08 x 16.8 um).
 With a cell area A after placement, the core is (A + 11,849) / 0.52, its height is the square root of a fifth of that, and its length five times the height.
 The height is rounded to whole rows of 0.27 um.
-The synthesized netlist at 20 clients has 26,821 um2 of cells with 14% added for taps, clock tree and repair, and scan adds 3,440 um2, so the core is 664.25 x 132.84 um and the die, with a margin of 1.08 um, is 666.41 x 135.00 um.
+The synthesized netlist at 20 clients has 41,728 um2 of cells with 14% added for taps, clock tree and repair, and scan adds 5,337 um2, so the core is 789.80 x 157.95 um and the die, with a margin of 1.08 um, is 791.96 x 160.11 um.
+Before the egress rings the cells took 26,821 um2 and the core 664.25 x 132.84 um.
 
 ====================== ================================================================
 region, west to east   contents

@@ -69,4 +69,54 @@ The drop analysis, fed over every M9 strap as before, now passes on both rails, 
   VSS  Worstcase IR drop: 1.11e-02 V   Percentage drop  : 1.58 %
 
 The group ir failed only on its stale pending row (``fail pending/*: nothing fails under the pending row srs:ir``).
-Not run on r17: the sign-off's other groups (routing, DRC, LVS, clocks, constraints and the rest), whose last results are r16's.
+
+Whole sign-off
+--------------
+
+``signoff run signoff/srs.toml -j 12 --record`` then ran on r17 from a checkout of commit f401687 (the RTL before the egress rings), from 23:03, with the pending list of that commit.
+Its groups, in the order they finished:
+
+=========== ======= =========================================================================
+group       verdict items and the misses
+=========== ======= =========================================================================
+lock        PASS    2 of 2
+design      PASS    14 of 14
+size        OPEN    1 of 2, 165,900 cells against 150,000 (listed)
+bench       OPEN    14 of 17, calendar, single and review (listed)
+coverage    OPEN    not measured while bench runs fail (listed)
+structure   PASS    7 of 7
+placement   PASS    4 of 4
+grid        PASS    7 of 7
+mutants     OPEN    not measured while bench runs fail (listed)
+equiv       PASS    6 of 6
+crossings   PASS    7 of 7
+gatesim     OPEN    18 of 24, the same three runs on both netlists (listed)
+macros      PASS    11 of 11
+drc         PASS    3 of 3
+rtl         PASS    7 of 7
+electrical  PASS    13 of 13
+parasitics  PASS    3 of 3
+slack       OPEN    47 of 48, hold in shift at the fast corner, -7.3 ps (listed)
+corners     PASS    11 of 11
+power       PASS    4 of 4
+lvs         PASS    7 of 7
+ir          PASS    2 of 2
+exceptions  PASS    3 of 3
+constrained PASS    19 of 19
+clocks      FAIL    11 of 13, clock slew at the typical corner in both modes (not listed)
+sdc         PASS    22 of 22
+=========== ======= =========================================================================
+
+The one miss that no pending row covered is a clock slew at the typical corner, on two clock pins of prefetched-word registers behind their clock gates::
+
+  FAIL  clocks       11 of 13 items passed, 10700 s
+          fail slew/func/TT: 65.789 ps (at most 60), u_encapsulator/u_store/g_trib[4].first[78]$_DFF_P_/CLK; 2 of 47202 pins over
+          fail slew/shift/TT: 65.789 ps (at most 60), u_encapsulator/u_store/g_trib[4].first[78]$_DFF_P_/CLK; 2 of 47202 pins over
+
+The slow corner's clock slew limit is met, and the partial run above had not run this group.
+The routing group, the last to finish, passed 6 of 6 after 13,048 s (3 hours and 37 minutes from the start), and the verdict was::
+
+  SIGNOFF FAIL srs (not signed off): 21 passed; failed: clocks; open: bench, coverage, mutants, gatesim, size, slack
+
+The 17 figures that the run recorded are in ``runs/signoff.csv``: among them setup slack +47.6 ps, hold slack -7.3 ps, 162.2 mW, and a die of 89,965.9 um2.
+
