@@ -15,7 +15,7 @@ r17 was built from the RTL before the egress rings (commit 705fb3a), and the cur
 The design is **not signed off**.
 The RTL, the testbench, the constraints and the flow from synthesis to GDS are complete at full size.
 
-Since the last landing the egress path was rebuilt so that every bench run passes: each egress tributary keeps a ring of 12 prefetched words in stream order and four next-packet slots, each client six lengths, at most 12 fetches wait for a bank, and a packet that shares an ingress word with its tributary's previous packet in another queue is dropped (`doc/design_review.rst`, DR-21 to DR-29, and `runs/r18-egress-rings.rst`).
+Since r17 the egress path was rebuilt so that every bench run passes: each egress tributary keeps a ring of 12 prefetched words in stream order and four next-packet slots, each client six lengths, at most 12 fetches wait for a bank, and a packet that shares an ingress word with its tributary's previous packet in another queue is dropped (`doc/design_review.rst`, DR-21 to DR-29, and `runs/r18-egress-rings.rst`).
 On the current RTL (commit a996658) the twelve bench runs and coverage pass, and mutants stay open at 70% against 85%.
 The rings took synthesis from 166,160 to 252,023 cells.
 The netlist placed with +55.8 ps of setup slack, but after global routing the encapsulator's pipeline missed the line clock by up to 354 ps (r18), so its floorplan and routing are the next work.
@@ -23,7 +23,7 @@ The netlist placed with +55.8 ps of setup slack, but after global routing the en
 The last whole sign-off run (`signoff run signoff/srs.toml -j 12 --record`) ran on r17, the layout of the earlier RTL; its results are in `runs/r17-edge-supply.rst`.
 Every open item stands in `signoff/pending` with its figure and the run behind it.
 
-Closed since the last landing: the bench runs `calendar`, `single` and `review` (and `review` with seed 40), the testbench's drain loop, and coverage.
+Closed since r17: the bench runs `calendar`, `single` and `review` (and `review` with seed 40), the testbench's drain loop, and coverage.
 
 Open:
 
