@@ -85,4 +85,5 @@ setup after global route    +29.4 ps       -353.6 ps
 routed                      yes            no
 =========================== ============== ================
 
-Not run on r18: detailed routing to its end, the own checks and the sign-off's layout groups. Gate-level simulation has not run on either netlist of the current RTL.
+Detailed routing was stopped after 34 minutes, still in its fifth iteration with about 6,000 violations left (r17 had finished in 17 minutes), because the timing after global routing already showed the cause.
+Not run on r18: the rest of detailed routing, the own checks and the sign-off's layout groups. Gate-level simulation has not run on either netlist of the current RTL.
