@@ -144,6 +144,7 @@ module srs_tb;
   longint line_release_cycle;
   longint answers;
   bit fabric_checking;
+  bit fabric_edge_in_reset = 1'b0;
   bit scan_clock_run = 1'b0;
 
   // counters read so far, since the last line reset
@@ -202,10 +203,21 @@ module srs_tb;
     end
   end
 
+  // a fabric edge with rst_fabric_n low and no transfer offered
+  always @(posedge clk_fabric) begin
+    fabric_edge_in_reset <= !rst_fabric_n && !(ahb_hsel && ahb_htrans[1]);
+  end
+
   always @(negedge clk_fabric) begin
     if (bench_ready) begin
       if (fabric_checking && ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp))) begin
         fail("ahb_hreadyout or ahb_hresp is unknown");
+      end
+
+      // an AHB-Lite slave in reset drives hreadyout high and hresp low, and the synchronous reset of the slave acts at the
+      // first fabric edge after rst_fabric_n falls
+      if (fabric_checking && fabric_edge_in_reset && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
+        fail($sformatf("ahb_hreadyout %b and ahb_hresp %b after a fabric edge in reset, expected 1 and 0", ahb_hreadyout, ahb_hresp));
       end
       -> fabric_tick;
     end
