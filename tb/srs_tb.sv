@@ -1127,6 +1127,118 @@ module srs_tb;
     if (drops_read[idle_client] == 0) begin
       fail($sformatf("client %0d with weight 0 dropped nothing", idle_client));
     end
+
+    wfq_small_costs();
+  endtask
+
+  // Three tributaries, each requested every fifth cycle, with paced and backlogged clients. Costs of 16, 20, 32 and 64 make
+  // a cost error of 16 visible, tributary 2 mixes three weights, tributary 18 carries two equal clients whose tags tie,
+  // and tributary 17 carries long packets of two clients.
+  task automatic wfq_small_costs();
+    int clients[7];
+    int weights[7];
+    int tribs[7];
+    int longest[7];
+    int group_tribs[3];
+    int previous;
+    int repeats;
+    int served;
+    real cost_i;
+    real cost_j;
+    real deviation;
+    real limit;
+    clients = '{18, 19, 2, 12, 13, 14, 17};
+    weights = '{255, 255, 64, 128, 200, 1, 1};
+    tribs = '{18, 18, 2, 2, 2, 17, 17};
+    longest = '{64, 64, 64, 64, 64, 400, 400};
+    group_tribs = '{2, 17, 18};
+
+    // smaller regions keep the short-packet backlogs near the length queue
+    for (int i = 0; i < 7; i++) begin
+      if (longest[i] == 64) begin
+        set_region(clients[i], 256 / CLIENTS * clients[i], 256 / CLIENTS * clients[i] + 7);
+      end
+      reg_write(ADDRESS_WEIGHT + 12'(4 * clients[i]), 32'(weights[i]));
+      reg_write(ADDRESS_EGRESS_MAP + 12'(4 * clients[i]), 32'(tribs[i]));
+      start_stream(clients[i], longest[i] == 64 ? 64 : 250, longest[i], 0, 1);
+    end
+    ingress_sequence.delete();
+    foreach (clients[i]) begin
+      ingress_sequence.push_back(clients[i]);
+    end
+    ingress_position = 0;
+    ingress_mode = PATTERN_SEQUENCE;
+    calendar_sequence = '{2, 17, 18, -1, -1};
+    calendar_position = 0;
+    calendar_mode = PATTERN_SEQUENCE;
+    wait_cycles(1500);
+
+    for (int t = 0; t < CLIENTS; t++) begin
+      model.window_idle_frames[t] = 0;
+    end
+    for (int i = 0; i < 7; i++) begin
+      model.window_packets[clients[i]] = 0;
+      model.window_packet_bytes[clients[i]] = 0;
+    end
+    model.log_client.delete();
+    model.log_trib.delete();
+    model.log_record.delete();
+    model.window_open = 1;
+    model.logging = 1;
+    wait_cycles(4000);
+    model.window_open = 0;
+    model.logging = 0;
+
+    // backlogged tributaries send no idle frames
+    foreach (group_tribs[g]) begin
+      $display("tributary %0d: %0d idle frames in the window", group_tribs[g], model.window_idle_frames[group_tribs[g]]);
+      if (model.window_idle_frames[group_tribs[g]] != 0) begin
+        fail($sformatf("tributary %0d with backlogged clients sent %0d idle frames", group_tribs[g], model.window_idle_frames[group_tribs[g]]));
+      end
+    end
+
+    // normalized service of two clients on one tributary, as in the first window
+    for (int i = 0; i < 7; i++) begin
+      $display("client %0d weight %0d on tributary %0d: %0d packets, %0d bytes in the window", clients[i], weights[i], tribs[i],
+        model.window_packets[clients[i]], model.window_packet_bytes[clients[i]]);
+    end
+    for (int i = 0; i < 7; i++) begin
+      for (int j = i + 1; j < 7; j++) begin
+        if (tribs[i] != tribs[j]) begin
+          continue;
+        end
+        cost_i = real'(4096 / weights[i]);
+        cost_j = real'(4096 / weights[j]);
+        deviation = real'(model.window_packet_bytes[clients[i]]) * cost_i - real'(model.window_packet_bytes[clients[j]]) * cost_j;
+        limit = 3.0 * real'(longest[i]) * (cost_i + cost_j);
+        if (deviation > limit || deviation < -limit) begin
+          fail($sformatf("clients %0d and %0d: normalized service differs by %0.0f, limit %0.0f", clients[i], clients[j], deviation, limit));
+        end
+      end
+    end
+
+    // Equal tags tie, and the lower client goes first. Each tag of a backlogged client is its last granted tag plus one
+    // packet's cost, so two equal clients alternate.
+    previous = -1;
+    repeats = 0;
+    served = 0;
+    foreach (model.log_client[k]) begin
+      if (model.log_trib[k] != 18) begin
+        continue;
+      end
+      if (model.log_client[k] == previous) begin
+        repeats++;
+      end
+      previous = model.log_client[k];
+      served++;
+    end
+    $display("tributary 18: %0d packets, %0d of them after one of the same client", served, repeats);
+    if (repeats > 2) begin
+      fail($sformatf("tributary 18 served clients 18 and 19, equal and backlogged, out of turn %0d times in %0d packets", repeats, served));
+    end
+
+    finish_traffic(1500);
+    check_counters(0);
   endtask
 
   // the window opens before the write, since a type header sent earlier can be checked after it
