@@ -1298,6 +1298,53 @@ module srs_tb;
 
     finish_traffic(1500);
     check_counters(0);
+
+    remap_silent_tributary(0, 9);
+    check_counters(0);
+  endtask
+
+  // A client on its own ingress and egress tributary is remapped while four of its granted packets wait in the slots of
+  // its old tributary, which the calendar leaves out. Sixteen data words do not fit in the ring of 12, so the last of
+  // them is not fetched and the client must not be granted on its new tributary until the old one is requested again.
+  task automatic remap_silent_tributary(int client, int new_trib);
+    int delivered;
+    int first;
+    calendar_sequence = '{new_trib, -1};
+    calendar_position = 0;
+    calendar_mode = PATTERN_SEQUENCE;
+    first = model.records.size();
+    push_idles(client, 4);
+    for (int i = 0; i < 10; i++) begin
+      push_frame(client, FRAME_DATA, 64, 0, 0, 0);
+    end
+    push_idles(client, 4);
+    send_scripted(client);
+    wait_cycles(400);
+    if (model.records.size() - first != 10) begin
+      fail($sformatf("the model queued %0d packets of client %0d, expected 10", model.records.size() - first, client));
+    end
+    delivered = model.delivered_packets[client];
+
+    change_egress_map(client, new_trib);
+    wait_cycles(400);
+    if (model.delivered_packets[client] != delivered) begin
+      fail($sformatf("client %0d sent %0d packets after its remap while its old tributary %0d, holding four of its granted packets, was silent",
+        client, model.delivered_packets[client] - delivered, client));
+    end
+
+    calendar_sequence = '{new_trib, client, new_trib, -1};
+    calendar_position = 0;
+    first = int'(cycle);
+    while (model.undelivered(client) > 0 && cycle - first < 2000) begin
+      wait_cycles(16);
+    end
+    wait_cycles(EGRESS_LATENCY + 40);
+    if (model.delivered_packets[client] - delivered != 10) begin
+      fail($sformatf("client %0d delivered %0d of its 10 packets after the remap to tributary %0d", client, model.delivered_packets[client] - delivered,
+        new_trib));
+    end
+    calendar_mode = PATTERN_OFF;
+    ingress_mode = PATTERN_OFF;
   endtask
 
   task automatic test_calendar();
