@@ -950,6 +950,70 @@ module srs_tb;
     end
     finish_traffic(3000);
     check_counters(0);
+
+    lengths_backlog(8, CLIENTS - 1);
+    check_counters(0);
+  endtask
+
+  // Backlogs longer than the length queue wait behind silent tributaries. Packets fill the slots and the length queue,
+  // and the rest take their lengths from their length words once the tributary is requested. The second round requests
+  // one tributary at a time in every cycle, so that a client's length reads follow one another.
+  task automatic lengths_backlog(int first, int last);
+    int counts[2];
+    int delivered[CLIENTS];
+    int start;
+    bit waiting;
+    counts = '{11, 17};
+    calendar_mode = PATTERN_OFF;
+    foreach (counts[k]) begin
+      ingress_sequence.delete();
+      for (int c = first; c <= last; c++) begin
+        delivered[c] = model.delivered_packets[c];
+        push_idles(c, 4);
+        for (int i = 0; i < counts[k]; i++) begin
+          push_frame(c, FRAME_DATA, k == 0 ? 64 + 16 * ((i + c) % 3) : 64, 0, 0, 0);
+        end
+        push_idles(c, 4);
+        ingress_budget[c] = scripted_words(c);
+        ingress_sequence.push_back(c);
+      end
+      ingress_position = 0;
+      ingress_mode = PATTERN_SEQUENCE;
+      wait_cycles(100 * (last - first + 1) + 400);
+      start = int'(cycle);
+      if (k == 0) begin
+        set_calendar_round_robin(first, last);
+        waiting = 1;
+        while (waiting && cycle - start < 4000) begin
+          wait_cycles(16);
+          waiting = 0;
+          for (int c = first; c <= last; c++) begin
+            if (model.undelivered(c) > 0) begin
+              waiting = 1;
+            end
+          end
+        end
+      end else begin
+        for (int c = first; c <= last; c++) begin
+          set_calendar_round_robin(c, c);
+          while (model.undelivered(c) > 0 && cycle - start < 1000 * (c - first + 1)) begin
+            wait_cycles(8);
+          end
+          wait_cycles(EGRESS_LATENCY + 40);
+        end
+      end
+      wait_cycles(EGRESS_LATENCY + 40);
+      calendar_mode = PATTERN_OFF;
+      ingress_mode = PATTERN_OFF;
+      for (int c = first; c <= last; c++) begin
+        ingress_budget[c] = -1;
+        if (model.delivered_packets[c] - delivered[c] != counts[k]) begin
+          fail($sformatf("client %0d delivered %0d of a backlog of %0d packets held behind its silent tributary", c,
+            model.delivered_packets[c] - delivered[c], counts[k]));
+        end
+      end
+      $display("clients %0d to %0d: backlogs of %0d packets delivered from line cycle %0d", first, last, counts[k], start);
+    end
   endtask
 
   task automatic test_drops();
