@@ -37,6 +37,7 @@ configured runs passing         9 of 12                          12 of 12
 Two other orders of the fetch classes were tried and dropped: serving only tributaries requested in the last two cycles first made seven of nine calendar seeds fail in the random phase, and serving any burst first in addition to the chosen classes made eight of nine fail.
 ``signoff run --only lock,design,bench,coverage,mutants`` on commit a7a8955 passed bench and coverage (their only failures were the stale pending rows) and left mutants open at 21 of 30 over all modules (bar 26) and 16 of 20 in control logic (bar 14), in 1,347 s.
 The landing checks on a clean clone with the RTL of commit a996658 gave the same bench, coverage and mutant results, the mutants in 814 s.
+New checks in the wfq, remap, lengths and reset tests then caught six of the nine survivors (the tributary round-robin order, a clock mux select and a delay cell in the clock unit stay uncaught, since nothing at the ports depends on them in simulation), and the mutation check rose to 27 of 30 over all modules and 17 of 20 in control logic.
 
 Synthesis grew from 166,160 cells to 234,768 with the rings (70,065 registers), to 265,539 with the first ring copy, and to 252,023 with the copy's bypass decoded once a place (73,220 registers, 53,230 um2), with the clock met by synthesis's estimate at every step.
 

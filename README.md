@@ -16,19 +16,18 @@ The design is **not signed off**.
 The RTL, the testbench, the constraints and the flow from synthesis to GDS are complete at full size.
 
 Since r17 the egress path was rebuilt so that every bench run passes: each egress tributary keeps a ring of 12 prefetched words in stream order and four next-packet slots, each client six lengths, at most 12 fetches wait for a bank, and a packet that shares an ingress word with its tributary's previous packet in another queue is dropped (`doc/design_review.rst`, DR-21 to DR-29, and `runs/r18-egress-rings.rst`).
-On the current RTL (commit a996658) the twelve bench runs and coverage pass, and mutants stay open at 70% against 85%.
+On the current RTL (commit a996658) the twelve bench runs, coverage and mutants pass: the testbench catches 27 of 30 mutants over all modules and 17 of 20 in control logic.
 The rings took synthesis from 166,160 to 252,023 cells.
 The netlist placed with +55.8 ps of setup slack, but after global routing the encapsulator's pipeline missed the line clock by up to 354 ps (r18), so its floorplan and routing are the next work.
 
 The last whole sign-off run (`signoff run signoff/srs.toml -j 12 --record`) ran on r17, the layout of the earlier RTL; its results are in `runs/r17-edge-supply.rst`.
 Every open item stands in `signoff/pending` with its figure and the run behind it.
 
-Closed since r17: the bench runs `calendar`, `single` and `review` (and `review` with seed 40), the testbench's drain loop, and coverage.
+Closed since r17: the bench runs `calendar`, `single` and `review` (and `review` with seed 40), the testbench's drain loop, coverage and mutants.
 
 Open:
 
 - The current RTL has no routed layout: after global routing of r18 the encapsulator's read of the prefetched words, its output pipeline and the fill of the rings miss the line clock by up to 354 ps (TNS -32.2 ns).
-- Mutants: 21 of 30 over all modules are caught (bar 26); the survivors lie in the scheduler, the length read-back, the synchronizers, the clock unit and the encapsulator's fetch.
 - `calendar` with seeds 2, 3 and 5, outside the configured runs, underruns when one tributary is requested in every cycle while its ring is two thirds full; seeds 1, 4, 6 and 8 pass.
 - A client whose backlog has passed ten packets is served at one 64-byte packet every eight line cycles (DR-27).
 - On r17: hold in shift at the fast corner misses by 7.3 ps at six register-bridge endpoints, clock insertion delay misses 420 ps by 118 to 127 ps, and two clock pins break the 60 ps slew limit at the typical corner.
@@ -54,7 +53,7 @@ Figures marked r17 are from the layout built from commit 705fb3a (the RTL before
 | egress rate, 64-byte packets on every tributary | 136 Gb/s | 136.000 Gb/s | bench `workload`, commit a996658 |
 | bench runs on the RTL | all twelve | 12 of 12 pass | `make function`, commit a996658 |
 | line and branch coverage | 90% | pass | `make function`, commit a996658 |
-| mutants caught | 26 of 30, 14 of 20 in control | 21 of 30, 16 of 20 | `make function`, commit a996658 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make function`, commit a996658 with the testbench of commit 832774f |
 | DRC, routing rules, LVS | no violation | pass on r16; router markers 0 on r17 | r16 sign-off, r17 flow |
 | planned size | about 50,000 instances | 252,023 cells at `CLIENTS` = 20 (166,160 before the rings) | synthesis, see `runs/r02-clients.rst` and `runs/r18-egress-rings.rst` |
 
@@ -92,3 +91,4 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 The test command is `make ci`.
 It runs, in order, `signoff run signoff/srs.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check.
 Its last line counts the steps that passed and failed.
+On a clean clone of commit 35e1e06 it took 58 minutes, 36 of them in the early run's constraint audits of the placed design, against the aim of 20.
