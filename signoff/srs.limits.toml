@@ -1,7 +1,9 @@
 # Salween-SRS, flat block: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 100000
+# planned size after trial synthesis at CLIENTS = 20: 252,023 cells with the egress prefetch rings
+# (first estimated at 50,000 instances)
+cells = 260000
 
 [limits]
 ir_drop_pct = 3.0
@@ -79,3 +81,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_egress_gbps"
 min = 136.0
+
+# outline at RTL freeze: 52% utilization on a 5:1 strip gives a die of about 126,800 um2 for the
+# RTL with the egress prefetch rings; the ceiling leaves 4% for the RTL changes of timing closure
+[[goal]]
+figure = "die_area_um2"
+max = 132000.0
