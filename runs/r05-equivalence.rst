@@ -8,17 +8,13 @@ It was synthesized and placed by the project's own rules into a scratch build fo
 Passing run
 -----------
 
-The rule took 3 min 56 s, of which the proof took 232 s of wall time and 629 s of processor time on 4 threads, in 7.9 GB::
-
-  Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
-  (not paired one to one), assuming inputs held at constants: scan_en=0, scan_mode=0; the run starts from a reset,
-  no tick of any clock counted: rst_line_n=0, rst_fabric_n=0, all at once; the golden powers up in whatever state
-  serves; golden_x: dont_care (an x in the golden may be any value); control_rule: off (glitches on clocks and
-  resets are not looked for); boxes, compared at their pins alone: 14
+The rule took 3 min 56 s, of which the proof took 232 s of wall time and 629 s of processor time on 4 threads, in 7.9 GB.
+The checker proved the two designs equivalent, with registers matched freely rather than by name, ``scan_en`` and ``scan_mode`` held at 0, both resets asserted at the start, the reference's unknown values free to take any value, no check of glitches on clocks and resets, and the 14 macros compared at their pins.
+Its verdict lines are kept with the tool notes in ``tools/``.
 
 It compared 168 outputs and 1,748 pins of the 14 macros, over 49,742 register bits of the RTL and 49,638 of the netlist.
 
-A first try on the synthesized netlist, with ``golden_x: free`` and no reset, ended after 17 minutes with no answer (exit 2).
+A first try on the synthesized netlist, with the reference's unknown values taken as free inputs and no reset, ended after 17 minutes with no answer.
 The reference holds x where a read can pass the end of an array, and without a reset the checker found no relation between the registers.
 Both settings were changed before the run above.
 
@@ -27,11 +23,7 @@ Spoiled netlist
 
 A copy of the placed database was made in which one ``AND2x2`` on a data path of the delineator (``_232708_``, feeding ``exit_offset_q[50]``) became an ``OR2x2``.
 The netlist that the rule wrote from it differs from the good one in that line alone.
-The rule failed on it, but with no answer rather than a difference, when the wall budget of that run ran out (2,400 s, and 3,687 s of processor time)::
-
-  Verdict: INCONCLUSIVE (exit 2): budget-exhausted the wall budget ran out
-  srs-equiv: eqcheck exit 2
-  make: *** [tools/equiv.mk:15: srs-equiv] Error 2
+The rule failed on it, but with no answer rather than a difference, when the wall budget of that run ran out (2,400 s, and 3,687 s of processor time), and make stopped with the checker's exit code 2.
 
 The inner stages of synthesis did not lead the search to an answer on this netlist, and no point of difference was named.
 A fault is therefore reported as a failed rule, and its place has to be found by other means.
