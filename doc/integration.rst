@@ -1,0 +1,257 @@
+Salween-SRS integration notes
+=============================
+
+Salween-SRS is one flat hard block, ``srs``, in ASAP7 with supply pins on M9 and signal routing on M1 to M7.
+It lies as a strip of aspect 5:1 between the ODU demapper on its north edge and the mapper on its south edge, with the AHB, clock, reset and test pins on its west edge.
+This document gives what the chip needs to place, supply and time it.
+The function at the ports is given in the interface specification, and the design in the specification.
+
+The layout is being rebuilt for the current RTL.
+The last routed layout is that of run r17, built from the RTL before the egress prefetch rings (commit 705fb3a), and the current RTL (commit a996658) has been placed and globally routed, but not routed in detail, in run r18.
+Every figure below names its run, and the figures that will change with the new layout stand in tables.
+Figures that rest on the SRAMs' typical-only timing views, their power figures or their abstracts are estimates and are marked so.
+
+Outline
+-------
+
+The core is sized to 52% utilization on a 5:1 strip from the cell area after synthesis (``flow/floorplan.tcl``), with 14% allowed for growth and a margin of 1.08 um from core to die.
+The outline therefore follows the netlist until it is frozen, and the specification's ceiling on the die is 132,000 um2.
+
+========================= ====================== ====================== ==============================
+figure                    r17 (RTL 705fb3a)      r18 (RTL a996658)      source
+========================= ====================== ====================== ==============================
+core                      664.25 x 132.84 um     789.80 x 157.95 um     floorplan stage
+die                       666.41 x 135.00 um     791.96 x 160.11 um     floorplan stage
+die area                  89,965 um2             126,801 um2            r17 sign-off; r18 derived
+utilization               51.6%, routed          49.7%, placed          own check; placement
+bank row, x               218.2 to 448.2 um      281.0 to 511.0 um      derived from the floorplan script
+========================= ====================== ====================== ==============================
+
+The eight 256x128 banks (16.72 x 84.0 um each) stand in facing pairs at the centre of the strip, flush with the south core edge, with 24 um pin channels between the pairs.
+The extractor's three 32x46 memories (6.08 x 16.8 um) stand in a column at the north core edge 24 um west of the bank row, and the encapsulator's three in a column at the south core edge 24 um east of it.
+The block routes signals on M1 to M7 and its supply mesh on M8 and M9, the kit's top layer, and its abstract obstructs every layer that it uses over the whole block, so chip signals pass around it.
+
+Pins
+----
+
+Pins are placed by the pin placer of the layout flow within the spans that ``flow/pins.tcl`` sets, and the placer chooses the order within each span from the placed cells.
+They stand at least two routing tracks apart and 2 um from the corners.
+
+=================== ====== ===== ========= =========================================== ===================
+ports               count  edge  layers    span along the edge, from the west          span on r18's die
+=================== ====== ===== ========= =========================================== ===================
+ingress             134    north M5, M7    5% to 55% of the die width                  39.6 to 435.6 um
+request and egress  140    south M5, M7    45% to 95% of the die width                 356.4 to 752.4 um
+west                116    west  M4, M6    the whole edge                              0 to 160.11 um
+=================== ====== ===== ========= =========================================== ===================
+
+The ingress group is ``ing_*``, the request and egress group ``egr_req_*``, ``egr_valid``, ``egr_trib`` and ``egr_data``, and the west group ``ahb_*``, ``clk_*``, ``rst_*`` and ``scan_*``.
+The spans and the order are to be updated with the new layout.
+The ingress pins will then stand on the north edge over the extractor, and the egress pins on the south edge east of the bank row over the encapsulator, in the order of the output registers.
+Byte 0 of each word is bit [127:120] on both data buses.
+
+Clocks
+------
+
+============== ======================== ============ =============== ================== ===========
+SDC name       source                   period       setup / hold    insertion limit    skew limit
+                                                     uncertainty
+============== ======================== ============ =============== ================== ===========
+``clk_line``   port ``clk_line``        0.941176 ns  28.2 / 10 ps    420 ps             80 ps
+``clk_queue``  divide by 2 of clk_line  1.882353 ns  56.5 / 10 ps    420 ps             80 ps
+``clk_sched``  divide by 4 of clk_line  3.764706 ns  112.9 / 10 ps   420 ps             80 ps
+``clk_fabric`` port ``clk_fabric``      2.0 ns       60 / 10 ps      350 ps             80 ps
+``clk_scan``   port ``clk_scan``, shift 10.0 ns      300 / 10 ps     420 ps             80 ps
+============== ======================== ============ =============== ================== ===========
+
+``clk_line`` enters on the west edge, passes its root scan mux at the west end, and runs on a trunk of ``BUFx16f`` buffers every 160 um on M6 and M7, at twice the default width and spacing, to the hub above the centre of the bank row.
+The hub drives the line tree, the two divider flip-flops and the shift legs of their bypass muxes, so the line, queue and scheduler trees share the trunk.
+``clk_fabric`` passes its own root scan mux and drives a local tree at the west end.
+``clk_fabric`` is asynchronous to the line clock, and every path between them passes the register bridge under a bound of one line period.
+
+Every rising edge of ``clk_queue`` and ``clk_sched`` coincides with a rising edge of ``clk_line``, and every rising edge of ``clk_sched`` with one of ``clk_queue``.
+The dividers are held at zero while the line reset is held and while ``scan_mode`` is high, and both divided clocks rise together at the first edge of ``clk_line`` after the hold ends.
+That is the third rising edge of ``clk_line`` after ``rst_line_n`` rises or ``scan_mode`` falls, or the fourth when the first stage of the synchronizer resolves late.
+No port is on a divided clock, so the chip sees only ``clk_line``, ``clk_fabric`` and ``clk_scan``.
+
+Insertion delay, from the clock port to the latest register clock pin, as last built (own checks ``insertion_delay`` and ``clock_skew`` on r17, slow corner, extracted parasitics):
+
+============== ======== ========================= ============= ==============================
+clock          mode     r17, slow corner          fast corner   current RTL
+============== ======== ========================= ============= ==============================
+``clk_line``   func     546.5 ps (skew 41.8 ps)   not measured  not measured
+``clk_queue``  func     542.5 ps (skew 41.0 ps)   not measured  not measured
+``clk_sched``  func     537.7 ps (skew 43.7 ps)   not measured  not measured
+``clk_fabric`` func     108.9 ps (skew 1.8 ps)    not measured  not measured
+``clk_scan``   shift    556.8 ps                  not measured  not measured
+============== ======== ========================= ============= ==============================
+
+The three synchronous clocks miss the specification's 420 ps by 118 to 127 ps on r17, which stays an open item.
+On r17 the dividers were clocked at 182.1 ps, the registers of the line tree between 504.7 and 546.5 ps, and every crossing register pair between the three synchronous clocks lay within -37.4 to 38.4 ps in both modes.
+The insertion check reads the slow corner alone, so the fast corner's insertion has not been measured on any layout.
+
+Resets
+------
+
+================ ====================================== ======================================================
+port             resets                                 release
+================ ====================================== ======================================================
+``rst_line_n``   line, queue and scheduler domains,     line domain out of reset at the 14th rising edge of
+                 dividers, every register of the map    ``clk_line`` after the rise (15th at worst)
+``rst_fabric_n`` AHB slave, fabric half of the bridge   at the second or third rising edge of ``clk_fabric``
+================ ====================================== ======================================================
+
+Both resets are asserted asynchronously and reach only reset synchronizers, under a bound of 941 ps from the pin with no hold check.
+The block sequences the release of ``rst_line_n``. The dividers restart first, the queue and scheduler domains then see at least two of their own rising edges in reset, and the line domain is released last.
+``clk_line`` and ``clk_fabric`` must run through the release.
+The two resets can be applied in either order and alone.
+
+A line reset alone empties every queue, returns every register of the map to its reset value, ends AHB transfers with ERROR, and leaves the fabric domain as it is.
+A fabric reset alone abandons the AHB transfer in flight and leaves the line domain, its registers and its traffic as they are.
+The interface specification gives the cycle-exact effects at the ports.
+After scan shift both resets must be asserted before functional use.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the block's registers of the port's domain (the SDC's ``at_mean_arrival``), so the block's insertion delay cancels.
+The chip must therefore launch into the block and capture from it with its own registers clocked at the block's mean arrival, that is with its tree balanced to the block's insertion delay.
+The registers at each port are clocked within 30 ps of that mean, which the sign-off's clock checks hold.
+Inputs are driven through ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF in both modes.
+
+============ ================ ============ ============ ======== =========================================================
+ports        clock            input delay  output delay inside   register at the port
+============ ================ ============ ============ ======== =========================================================
+ingress      ``clk_line``     0 to 400 ps               513 ps   ``u_delineator/in_valid_q``, ``in_trib_q``, ``in_data_q``
+request      ``clk_line``     0 to 400 ps               513 ps   ``u_encapsulator/s1_valid``, ``s1_trib``
+egress       ``clk_line``                  0 to 420 ps  493 ps   ``u_encapsulator/out_valid``, ``out_trib``, ``out_data``
+AHB inputs   ``clk_fabric``   0 to 1000 ps              940 ps   ``u_ahb_slave`` state, address phase and held write data
+AHB outputs  ``clk_fabric``                0 to 900 ps  1,040 ps ``u_ahb_slave/hreadyout``, ``hresp``, ``hrdata``
+resets       none             941 ps bound              941 ps   reset synchronizers in ``u_clock_reset``, no hold check
+scan, shift  ``clk_scan``     0 to 3000 ps 0 to 3000 ps 6,700 ps first and last flip-flop of each chain, behind port buffers
+============ ================ ============ ============ ======== =========================================================
+
+The "inside" column is the period less the outside delay and the setup uncertainty, for example 941 - 400 - 28 = 513 ps for an ingress input, and for an output it runs from the register's clock pin, less that register's offset from the mean.
+In functional mode ``scan_in`` is held low by case analysis and ``scan_out`` is bounded to 3 ns, and in shift mode every port is timed against ``clk_scan`` with 3 ns outside.
+``scan_mode`` and ``scan_en`` are static in each mode and are held by case analysis, so the chip must hold them steady and glitch-free.
+
+On r17 the sign-off met every port budget at every corner, and its worst setup slack was +47.6 ps on ``clk_line`` (``runs/signoff.csv``).
+On r18 placement met the clocks with +55.8 ps, and after global routing the worst path missed by 353.6 ps inside the encapsulator, ending at its output register ``out_data`` from its own pipeline, not from a port.
+
+Scan
+----
+
+Scan flip-flops (SDFH) replace the plain ones after the floorplan, and are stitched by location after the first global placement into eight chains.
+Each clock domain gets one chain, the remaining chains go to the domains with the most flip-flops, and a domain's flip-flops are cut into chains of equal length along a serpentine through columns of 10 um from west to east.
+No chain crosses a clock domain or ends on the first stage of a synchronizer, and the dividers and reset synchronizers stay off the chains.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+
+====== ========== ======================= ================================
+chain  domain     r17, flip-flops         r17, output against input
+====== ========== ======================= ================================
+0      fabric     90                      not inverted
+1 to 4 line       6,851, 6,851, 6,851,    inverted
+                  6,849
+5, 6   queue      8,551 each              inverted
+7      scheduler  2,598                   not inverted
+====== ========== ======================= ================================
+
+The lengths come from the own scan shift check on r17, which shifted a pattern through every chain of the routed netlist with no mismatch.
+The chains of the current RTL will be longer, since its synthesis gives 73,220 registers against r17's 47,202, and have not been recorded.
+The scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
+
+In shift, ``scan_mode`` and ``scan_en`` are high, both resets are held high (inactive), ``clk_line`` and ``clk_fabric`` are held low, and ``clk_scan`` runs at up to 100 MHz.
+The root muxes pass ``clk_scan`` to the line and fabric trees, and the bypass muxes pass it to the queue and scheduler trees.
+``scan_in`` changes after the falling edge of ``clk_scan``, each rising edge shifts every chain by one place, and ``scan_out`` is read before the next falling edge.
+The dividers are held through shift and restart aligned when ``scan_mode`` falls.
+Shift is the only test mode, and no capture mode is timed, so a capture cycle with ``scan_en`` low and ``scan_mode`` high is not supported.
+
+Supply
+------
+
+The block has two supply nets, ``VDD`` and ``VSS``, at 0.63 V (SS), 0.70 V (TT) and 0.77 V (FF).
+Its supply pins are the M9 straps of the mesh, which run north to south over the whole core height.
+
+====== ========== ======== ======================== ==============================
+layer  direction  width    pitch of each net        role
+====== ========== ======== ======================== ==============================
+M9     vertical   1.6 um   10.8 um, VDD 3.2 um east block supply pins
+M8     horizontal 1.6 um   10.8 um                  mesh, over every 32x46 memory
+M7     vertical   0.544 um 21.6 um                  straps
+M6     horizontal 0.288 um 10.8 um                  straps
+M5     vertical   0.12 um  5.4 um                   straps, 2.16 um over banks
+M1, M2 rows       0.018 um row pitch 0.54 um        rails
+====== ========== ======== ======================== ==============================
+
+The first M9 strap, one of ``VSS``, is centred 5.0 um east of the core's west edge, and each ``VDD`` strap stands 3.2 um east of a ``VSS`` strap, so r17 had 61 straps of each net (its routed DEF).
+Each 32x46 memory has M5 and M6 straps at 1.08 um and M7 straps at 2.16 um of its own, which reach the M8 straps above it.
+The chip's grid must land on every M9 strap of both nets, because the block's drop was analysed with every M9 strap held at the supply.
+
+IR drop
+-------
+
+The drops of the chip's grid and of the block's grid add, so the chip's budget for a rail at the block's cells is shared between the two levels.
+The block's share is the specification's 3% of the supply per rail, counted from its M9 straps, and the chip's grid from its bumps to those straps must fit within the rest of the chip's budget.
+
+================ =============================== =============== ==================================
+figure           r17 sign-off (typical corner)   limit           current RTL
+================ =============================== =============== ==================================
+drop on VDD      1.70% (11.9 mV), estimate       3%              not measured
+drop on VSS      1.58% (11.1 mV), estimate       3%              not measured
+power            162.2 mW, estimate              none            not measured
+================ =============================== =============== ==================================
+
+The power is that of the bench's sustained workload on the routed netlist of r17 with extracted parasitics, and it counts 5 mW on top of the typical-only view for each 256x128 bank and 1.5 mW for each 32x46 memory, as the specification asks, so the power and both drops are estimates.
+The worst pins lay near the south edge at x = 429 um.
+The drop with the chip's real bump pattern has not been analysed.
+
+SRAM estimates
+--------------
+
+The block holds fourteen SRAM macros of the platform: eight ``fakeram_256x128`` banks and six ``fakeregfile_32x46`` two-port memories.
+They have a typical-only timing view, an abstract (LEF) and no layout, and every figure that rests on them is an estimate:
+
+- timing of every path into or out of an SRAM, with 10% derate on its cells against 5% elsewhere (clock-to-output 218 ps in the typical view, about 240 ps derated)
+- power and IR drop, which add 5 mW per bank and 1.5 mW per 32x46 memory to their views
+- the macros' outline and pins, 16.72 x 84.0 um and 6.08 x 16.8 um, and 11,849 um2 in all, taken from the abstracts
+- the hand-off timing views of the block wherever an arc passes an SRAM
+
+The hand-off GDS holds the SRAMs as empty cells, so their layouts must be merged at the chip level, and DRC and LVS inside them were not run.
+
+Hand-off views
+--------------
+
+``make srs-views`` writes, from the routed database, an abstract LEF, timing models at the slow and the fast corner (each in a session of its own), the netlist, the SPEF, the GDS and both SDC files.
+No run has built them yet, neither on r17 nor on r18, and the views will be built from the new layout.
+The timing models are written with the functional constraints, which drive every input through ``BUFx4_ASAP7_75t_R``, so their input arcs include that driver.
+
+Clients and tributary IDs
+-------------------------
+
+``CLIENTS`` in ``srs_pkg`` is 20, the smallest accepted value, because synthesis at every value from 20 to 32 stays far above the planned size.
+Tributary IDs stay five bits wide, so the chip can present IDs 20 to 31 on both ports.
+
+================================ ==================================================================================
+event                            handling
+================================ ==================================================================================
+ingress word with ID 20 to 31    discarded, and counted in BAD_IDS [15:0] while the ingress is enabled
+request with ID 20 to 31         answered 12 line cycles later with ``egr_valid`` high, the ID on ``egr_trib`` and four idle frames, counted in BAD_IDS [31:16]
+register entry 20 to 31          answered ERROR
+map entry naming 20 to 31        not allowed, and its outcome is not specified
+================================ ==================================================================================
+
+The chip's calendar and demapper must therefore serve the block's twenty tributaries (SIZE reads 20), and the twelve slices carry the chip's 1.6 Tb/s at 136 Gb/s each.
+
+Open items
+----------
+
+The block is not signed off, and every miss stands in ``signoff/pending`` with its figure.
+Those that concern integration:
+
+- The current RTL has no routed layout. After global routing of r18 the encapsulator missed the line clock by up to 353.6 ps, and the floorplan and the pins are being changed.
+- Insertion delay misses 420 ps by 118 to 127 ps on the three synchronous clocks on r17, and the fast corner's insertion has not been measured.
+- On r17, hold in shift at the fast corner misses by 7.3 ps on six register-bridge endpoints, and two clock pins reach 65.8 ps of slew against 60 ps at the typical corner.
+- The synthesized netlist of the current RTL has 252,023 cells, against the planned 50,000.
+- The hand-off views have not been built, and the drop with the chip's bumps has not been analysed.
+- Gate-level simulation has not run on the netlists of the current RTL.
+- A client whose backlog has passed ten packets is served at one 64-byte packet every eight line cycles, and the calendar test underruns with three seeds outside the configured runs.
