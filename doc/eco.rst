@@ -1,0 +1,79 @@
+Salween-SRS engineering changes
+===============================
+
+Timing closure of ``srs`` ends in a scripted repair stage on the routed database, which is part of the flow and runs on every build.
+A change asked for after the design is frozen enters as an engineering change order (ECO) instead, on top of the frozen design and without editing it.
+No ECO has been made, and ``eco/`` holds none.
+
+Repair on the routed database
+-----------------------------
+
+After detailed routing the flow runs four repair rounds, each a stage of its own (``flow/flow.mk`` and ``tools/backend.mk``), with the script and the tool named in the tool notes (``tools/README.rst``).
+Each round extracts the routed wires, repairs hold to a margin of 5 ps and then setup, routes the changed nets again, and takes back a round that leaves the timing worse.
+It then checks antennas and the stage checks of every stage (no unconstrained endpoint, legal macros, every supply pin on its net).
+
+============== ====== ====== ====================================================================
+stage          mode   corner reason
+============== ====== ====== ====================================================================
+eco_shift      shift  fast   hold between the fabric and line registers, which share ``clk_scan``
+eco_shift_slow shift  slow   the same paths at the slow corner
+eco_fast       func   fast   hold left by the repairs on placement estimates
+eco            func   slow   setup last, with ``scan_en`` freed of its case analysis
+============== ====== ====== ====================================================================
+
+Each round reads one corner in a session of its own, because with two corners in one session the divided clocks take the slow corner's latency up to their dividers at the fast corner too.
+The last round frees ``scan_en`` so that the timer sees the slew on the scan-enable tree, which both constraint files otherwise hold constant, and holds it again before its checks.
+The final stage then fills the rows and writes the DEF, the netlist and the SPEF, and the GDS is merged from the DEF.
+
+These rounds are the last timing and hold fixes of closure.
+They change only sizes and buffers, and they run again whenever ``make srs-final`` rebuilds the layout, so they are not an ECO.
+
+Changes after the freeze
+------------------------
+
+A frozen design is a commit from which ``make srs-final`` rebuilds the routed database, and its RTL, constraints and layout scripts are never edited for an ECO.
+An ECO named NAME consists of the following:
+
+- a folder ``eco/NAME/`` with any RTL or testbench change as a patch against the frozen files
+- a layout script in ``eco/NAME/`` that edits the frozen routed database
+- a sign-off configuration ``signoff/srs-NAME.toml``
+- make targets of its own, which build the ECO's database from the frozen one and run its sign-off
+
+Make copies the frozen RTL and testbench into the build folder, applies the patch to the copy, runs the bench on it, and synthesizes the copy as the reference of the equivalence check.
+The layout script reads the frozen routed database, makes the change by database commands (cells added, removed or reconnected), places new cells legally, routes the touched nets again incrementally after their old wires are removed, and writes a database of its own.
+The repair round and the final stage then run on that database as they do in the flow, and the own checks run on the result.
+``make signoff`` rebuilds the frozen design and every ECO on top of it, and runs the sign-off on each.
+
+The floorplan places no spare cells, so a metal-only change can only rewire cells that are already placed, and a change that adds logic is made on all layers.
+
+Sign-off of an ECO
+------------------
+
+The ECO's configuration includes the same locked limits (``signoff/srs.limits.toml``) as the frozen design, names the ECO's files, the patched RTL copy and its synthesized netlist, and adds a ``[frozen]`` table and the ECO's own targets as goals.
+The ``[frozen]`` table names the frozen design's final DEF as its start and lists what must stay unchanged since then, and the sign-off fails when any of it has changed.
+
+================= =====================================================================================================
+item               unchanged since the start
+================= =====================================================================================================
+``ports``          the ports
+``netlist``        every cell and connection
+``clock_tree``     the clock tree's cells, places and sinks
+``logic``          the logic, where only sizes, buffers, inverter pairs, cloned gates and swaps of like pins may differ
+``placement``      every start cell, neither moved nor removed
+``base_layers``    the same cells in the same places, fill included, as a metal-only change needs
+``pins``           the pin shapes
+``pin_order``      the edge and order of the pins
+``outline``        the die and the core
+================= =====================================================================================================
+
+================================ ===================================================================================
+kind of change                   items kept
+================================ ===================================================================================
+timing or hold repair            ``ports``, ``logic``, ``pins``, ``pin_order``, ``outline``
+functional change, all layers    ``ports``, ``pins``, ``pin_order``, ``outline``, and ``clock_tree`` where no register is added
+metal-only change                ``ports``, ``placement``, ``base_layers``, ``pins``, ``pin_order``, ``outline``, with the metal and via layers that may change
+================================ ===================================================================================
+
+Objects that must differ, such as a replaced cell, are listed as exceptions, each with its reason.
+The sign-off reports the cells added, removed, resized and moved and the nets routed again, and the ECO's run record gives these figures, the sign-off verdict and what failed or was not run.
+A miss of the ECO stands in ``signoff/pending`` under the ECO's own name.
