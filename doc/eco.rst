@@ -8,7 +8,7 @@ No ECO has been made, and ``eco/`` holds none.
 Repair on the routed database
 -----------------------------
 
-After detailed routing the flow runs four repair rounds, each a stage of its own (``flow/flow.mk`` and ``tools/backend.mk``), with the script and the tool named in the tool notes (``tools/README.rst``).
+After detailed routing the flow runs four repair rounds, each a stage of its own (``flow/flow.mk`` and ``tools/backend.mk``), with the script and the tool named in the tool notes in ``tools/``.
 Each round extracts the routed wires, repairs hold to a margin of 5 ps and then setup, routes the changed nets again, and takes back a round that leaves the timing worse.
 It then checks antennas and the stage checks of every stage (no unconstrained endpoint, legal macros, every supply pin on its net).
 
