@@ -7,7 +7,9 @@ SRS_MACROS = fakeram_256x128 fakeregfile_32x46
 # The checker refuses paths through links and inputs in its own folder, so it runs in the resolved folder
 # with its inputs one below. Only exit 0 passes: 1 is a difference, 2 no answer.
 .PHONY: srs-equiv
-srs-equiv: $(SRS_BUILD)/detail_place/srs.odb
+# the netlist of the last stage that the landing checks build
+EQUIV_STAGE ?= scan_stitch
+srs-equiv: $(SRS_BUILD)/$(EQUIV_STAGE)/srs.odb
 	@mkdir -p $(SRS_BUILD)/equiv/in
 	@rm -f $(SRS_BUILD)/equiv/in/* $(SRS_BUILD)/equiv/job.yaml $(SRS_BUILD)/equiv/report.json $(SRS_BUILD)/equiv/eqcheck.log
 	$(GATESYN) ref --top srs $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --blackbox ,$(SRS_MACROS)) \
