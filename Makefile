@@ -30,7 +30,8 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
-early: $(SRS_BUILD)/detail_place/srs.def
+# the early run and the landing checks judge the design after global placement, with its scan chains
+early: $(SRS_BUILD)/scan_stitch/srs.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
 # the whole level from the checkout to GDS, then the sign-off and the own checks, which run whatever the
@@ -41,23 +42,35 @@ signoff: srs-final
 	  CHECK_SPEF=$(SRS_BUILD)/final/srs.spef CHECK_NETLIST=$(SRS_BUILD)/final/srs.v; own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0
 
-# landing checks: each step runs even when an earlier one fails, and the last line counts them
+# landing checks: the function checks run beside the flow, and the checks of the placed design beside one
+# another once the flow has passed; every step runs, and the last line counts them
 CI_STEPS = ci-function ci-flow ci-equiv ci-early ci-floorplan
+CI_PLACED_STEPS = ci-equiv ci-early ci-floorplan
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build/ci; rm -f build/ci/*.log build/ci/*.status; \
+	( $(MAKE) --no-print-directory ci-function > build/ci/ci-function.log 2>&1; echo $$? > build/ci/ci-function.status ) & \
+	( $(MAKE) --no-print-directory ci-flow > build/ci/ci-flow.log 2>&1; status=$$?; echo $$status > build/ci/ci-flow.status; \
+	  for step in $(CI_PLACED_STEPS); do \
+	    if [ $$status -ne 0 ]; then echo "not run: the flow failed" > build/ci/$$step.log; echo 1 > build/ci/$$step.status; continue; fi; \
+	    ( $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; echo $$? > build/ci/$$step.status ) & \
+	  done; wait ) & \
+	wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  echo "== $$step"; cat build/ci/$$step.log; \
+	  if [ "$$(cat build/ci/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 ci-function: function
 
-ci-flow: srs-place
+ci-flow: $(SRS_BUILD)/scan_stitch/srs.def
 
 ci-equiv: srs-equiv
 
 ci-early: early
 
-ci-floorplan: srs-floorplan-check
+ci-floorplan:
+	$(MAKE) --no-print-directory srs-floorplan-check FLOORPLAN_CHECK_STAGE=scan_stitch

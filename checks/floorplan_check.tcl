@@ -93,8 +93,10 @@ set columns {}
 foreach entry $files {
   set inst [lindex $entry 1]
   set name [plain [$inst getName]]
-  if {[$inst getOrient] ne "R0"} {
-    fault "register file $name is [$inst getOrient], not R0"
+  # pins towards the unit: the extractor's west of them, the encapsulator's east
+  set wanted [expr {[string match u_encapsulator/* $name] ? "MY" : "R0"}]
+  if {[$inst getOrient] ne $wanted} {
+    fault "register file $name is [$inst getOrient], not $wanted"
   }
   dict lappend columns [lindex [split $name /] 0] [list [[$inst getBBox] yMin] $inst]
 }
@@ -122,11 +124,18 @@ foreach {unit edge side} {u_extractor north west u_encapsulator south east} {
   }
 }
 
-# keep-outs: no cell within the halo of a macro
+# keep-outs: no cell within the halo of a macro, or before legalization no cell's centre
 set halo [expr {round($::env(MACRO_HALO) * $dbu) - 1}]
+set legalized [expr {![info exists ::env(CHECK_GLOBAL)] || !$::env(CHECK_GLOBAL)}]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
+  if {!$legalized} {
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set box [odb::Rect]
+    $box init $x $y $x $y
+  }
   foreach macro $macros {
     set keep [$macro getBBox]
     if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
@@ -190,6 +199,49 @@ foreach bterm [$block getBTerms] {
   if {$edge ne [lindex $wanted 0] || $layer ni [lindex $wanted 1]} {
     fault "port $name is on the $edge edge on $layer, not [lindex $wanted 0] on [join [lindex $wanted 1] /]"
   }
+}
+
+# pin spans: ingress west of the bank row, egress east of it, each bus in order from its highest bit
+proc pin_x {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+    return ""
+  }
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+proc bus_bits {name width} {
+  set bits {}
+  for {set index [expr {$width - 1}]} {$index >= 0} {incr index -1} {
+    lappend bits "$name\[$index\]"
+  }
+  return $bits
+}
+set core_west [$core xMin]
+set core_east [$core xMax]
+foreach {side names first last} [list \
+  ingress [concat ing_valid [bus_bits ing_trib 5] [bus_bits ing_data 128]] $core_west $row_west \
+  egress [concat egr_req_valid [bus_bits egr_req_trib 5] egr_valid [bus_bits egr_trib 5] [bus_bits egr_data 128]] \
+    $row_east $core_east] {
+  set previous ""
+  set low ""
+  set high ""
+  foreach name $names {
+    set x [pin_x $name]
+    if {$x eq ""} continue
+    if {$x < $first || $x > $last} {
+      fault [format "%s pin %s at x = %.2f um lies outside %.2f to %.2f um" $side $name [um $x] [um $first] [um $last]]
+    }
+    if {$previous ne "" && $x <= $previous} {
+      fault "$side pin $name is out of order"
+    }
+    set previous $x
+    if {$low eq ""} {
+      set low $x
+    }
+    set high $x
+  }
+  puts [format "%s pins from %.1f to %.1f um, between %.1f and %.1f um" $side [um $low] [um $high] [um $first] [um $last]]
 }
 
 # routing layers: signals on M2 to M7 and supply up to M9
@@ -333,9 +385,13 @@ while {[llength $nets]} {
   }
   set widest [expr {max($widest, $loads)}]
 }
-puts "scan_en tree: widest net drives $widest pins"
-if {$widest > $::env(SCAN_ENABLE_FANOUT)} {
+# the tree is built by the repair that comes with legalization
+if {!$legalized} {
+  puts "scan_en tree: not judged before legalization (widest net drives $widest pins)"
+} elseif {$widest > $::env(SCAN_ENABLE_FANOUT)} {
   fault "a net of the scan_en tree drives $widest pins"
+} else {
+  puts "scan_en tree: widest net drives $widest pins"
 }
 
 # shift mode: every chain and flop timed against clk_scan

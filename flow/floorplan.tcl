@@ -82,7 +82,8 @@ foreach {left right} $banks {
 set bank_east $x
 set bank_top [expr {$core_ly + 84.0}]
 
-# register files: a column under the ingress edge west of the banks and one over the egress edge east of them
+# register files: a column under the ingress edge west of the banks with its pins towards the extractor, and
+# one over the egress edge just east of the banks, mirrored so that its pins face the encapsulator
 set file_width [expr {ceil(6.08 / $site_width) * $site_width}]
 set file_x [expr {round(($bank_west - $::env(FILE_GAP) - $file_width) / $site_width) * $site_width}]
 # one M4 pitch down, since place_macro moves pins up onto their tracks
@@ -91,16 +92,25 @@ foreach name [lsort -dictionary $extractor_files] {
   place_macro -macro_name $name -location [list $file_x $y] -orientation R0
   set y [expr {$y - 16.8}]
 }
-set file_x [expr {round(($bank_east + $::env(FILE_GAP)) / $site_width) * $site_width}]
+set file_x [expr {round(($bank_east + $::env(EGRESS_FILE_GAP)) / $site_width) * $site_width}]
 set y $core_ly
 foreach name [lsort -dictionary $encapsulator_files] {
-  place_macro -macro_name $name -location [list $file_x $y] -orientation R0
+  place_macro -macro_name $name -location [list $file_x $y] -orientation MY
   set y [expr {$y + 16.8}]
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
+}
+
+# keep-outs: hard placement blockages over the macros' halos, so that global placement already keeps out
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
 # taps

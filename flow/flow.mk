@@ -38,13 +38,22 @@ export CELL_GROWTH = 0.14
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2.0
 export BANK_CHANNEL = 24.0
-export BANK_CENTER = 0.5
+# the bank row stands west of the middle, so that the encapsulator east of it has room at the plan's density
+export BANK_CENTER = 0.46
 export FILE_GAP = 24.0
+# the last bank has no pins on its east edge, so the encapsulator's memories stand close to it
+export EGRESS_FILE_GAP = 4.0
 export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7
 
+# pins: shares of the ingress part of the north edge and of the encapsulator's part of the south edge
+export INGRESS_PIN_SHARE = 0.7
+export EGRESS_PIN_SHARE = 0.8
+
 # placement
 export PLACE_DENSITY = 0.62
+# logic joins the unit of its nearest register over nets of at most this many pins
+export UNIT_TRACE_FANOUT = 24
 export SCAN_CHAINS = 8
 # the dividers stay plain and off the chains
 export SCAN_EXCLUDE = u_clock_reset/queue_divider* u_clock_reset/sched_divider*
@@ -87,14 +96,18 @@ srs-synth: $(SRS_BUILD)/synth/srs.v
 $(foreach stage,$(SRS_STAGES),$(eval srs-$(stage): $(SRS_BUILD)/$(stage)/srs.odb))
 srs-place: $(SRS_BUILD)/detail_place/srs.odb
 # the placed DEF for the early sign-off run comes with the database
+$(SRS_BUILD)/scan_stitch/srs.def: $(SRS_BUILD)/scan_stitch/srs.odb
+	@test -f $@
 $(SRS_BUILD)/detail_place/srs.def: $(SRS_BUILD)/detail_place/srs.odb
 	@test -f $@
 
-srs-floorplan-check: $(SRS_BUILD)/detail_place/srs.odb
-	STAGE_IN=$< STAGE_DIR=$(<D) $(PNR_CMD) -log $(<D)/floorplan_check.log checks/floorplan_check.tcl > /dev/null 2>&1 \
+# before legalization (the landing checks) the keep-outs are judged on cell centres
+FLOORPLAN_CHECK_STAGE ?= detail_place
+srs-floorplan-check: $(SRS_BUILD)/$(FLOORPLAN_CHECK_STAGE)/srs.odb
+	STAGE_IN=$< STAGE_DIR=$(<D) CHECK_GLOBAL=$(if $(filter detail_place,$(FLOORPLAN_CHECK_STAGE)),0,1) $(PNR_CMD) -log $(<D)/floorplan_check.log checks/floorplan_check.tcl > /dev/null 2>&1 \
 	  || (grep -E "FAULT|FLOORPLAN|Error" $(<D)/floorplan_check.log; exit 1)
 	@if grep -E $(PNR_FATAL_MESSAGES) $(<D)/floorplan_check.log; then exit 1; fi
-	@grep -E "^core|^chain|^scan_en|FLOORPLAN" $(<D)/floorplan_check.log
+	@grep -E "^core|^chain|^scan_en|^(ingress|egress) pins|FLOORPLAN" $(<D)/floorplan_check.log
 
 # clock tree, repair, routing and the final views
 export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
@@ -153,9 +166,12 @@ srs-cts: $(SRS_BUILD)/shift_hold/srs.odb
 srs-route: $(SRS_BUILD)/eco/srs.odb
 srs-final: $(SRS_BUILD)/final/srs.gds
 
-# the README's picture of the routed layout
-doc/layout.png: $(SRS_BUILD)/final/srs.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture.tcl > $(SRS_BUILD)/final/picture.log 2>&1
+# the README's picture of the routed layout: cells coloured by unit, macros outlined, routing and fill left out
+doc/layout.png: $(SRS_BUILD)/final/srs.odb flow/picture_cells.tcl flow/units.tcl flow/picture.py
+	STAGE_IN=$< PICTURE_CELLS=$(SRS_BUILD)/final/cells.txt \
+	  $(PNR_CMD) -log $(SRS_BUILD)/final/picture.log flow/picture_cells.tcl > /dev/null 2>&1 \
+	  || (tail -5 $(SRS_BUILD)/final/picture.log; exit 1)
+	python3 flow/picture.py $(SRS_BUILD)/final/cells.txt $@ --scale 1.25
 
 # hand-off views: abstract, timing models at both corners, netlist, parasitics and constraints
 SRS_VIEWS = $(SRS_BUILD)/views

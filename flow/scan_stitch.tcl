@@ -124,3 +124,4 @@ dict for {domain count} $chains {
 
 check_stage
 write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
