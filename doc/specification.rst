@@ -271,9 +271,33 @@ region, west to east   contents
 ====================== ================================================================
 west end               AHB slave, register bridge, fabric domain, clock and reset entry, the two root scan muxes
 ingress                delineator and extractor under the ingress pins, with the extractor's three 32x46 memories
-bank row               eight banks in facing pairs with a pin channel between each pair, queue manager logic in the channels and beside the row, dividers and bypass muxes at the row's centre
-egress                 scheduler next to the bank row, encapsulator with its three 32x46 memories and its prefetched words above the egress pins
+bank row               eight banks in facing pairs with a pin channel between each pair, queue manager logic in the channels and above the row, scheduler above its east end, dividers and bypass muxes at the row's centre
+egress                 encapsulator from the bank row to the east edge, over the egress pins, with its three 32x46 memories at its west end
 ====================== ================================================================
+
+The encapsulator holds 131,619 of the 252,023 cells and 26,004 um2 of the 47,065 um2 of cells after the scan swap, because of its 240 prefetched words.
+Its rings, their copy, the fill registers and the output stages must stand together, since the ring read gathers one word out of 240 and every fill register drives every ring.
+Global placement therefore puts every encapsulator cell into a region of its own that runs from the bank row's east end to the core's east edge over the full height, and keeps every other cell out of it.
+A cell belongs to a unit by its name where it is a register or macro, and otherwise by the nearest register, found breadth first over nets of at most 24 pins.
+The region is removed after global placement, so that repair buffers and legalization are free.
+The bank row's centre stands at 46% of the core's length, so that the region is 309.6 um long (48,893 um2) and the encapsulator fills it to 53% at global placement and about 61% with the planned growth, close to the placement density of 0.62.
+The other units then take 21,061 um2 west of the region, about 30% of the room that is left there.
+At 50%, as before, the region would be 278 um long and the encapsulator would fill it to 69% with the growth.
+
+The encapsulator's three 32x46 memories stand in a column flush with the south edge, 4 um east of the last bank, which has no pins on its east edge.
+They are mirrored (MY), so that their pins face the encapsulator.
+Their reads and writes carry 128 bits each way to the output stages, and with the pins facing the bank row, as in trial r22a, the routes around the column asked for 158% of the routing capacity at its top.
+
+Every macro is surrounded by a hard placement blockage as wide as its halo (2 um), so that global placement already keeps cells out of the halos.
+
+The ingress pins stand on the north edge over the delineator and extractor, west of the bank row, in the order ``ing_valid``, ``ing_trib[4:0]``, ``ing_data[127:0]`` from west to east, the highest bit first.
+They are spread evenly over the middle 70% of the stretch from the core's west edge to the bank row, which leaves the west end to the AHB and clock logic and keeps the pins off the bank row.
+At the present outline that is 38.3 to 212.1 um, 1.31 um apart.
+The egress pins stand on the south edge over the encapsulator, in the order ``egr_req_valid``, ``egr_req_trib[4:0]``, ``egr_valid``, ``egr_trib[4:0]``, ``egr_data[127:0]`` from west to east, the order of the output registers with byte 0 first.
+They are spread evenly over the middle 80% of the encapsulator's stretch, from 510.5 to 759.7 um, 1.79 um apart.
+The output stages take about 1,500 um2 (the 128-bit registers of stages 7 to 11 and their logic), so along the pins they form a band only a few microns deep, and each output register stands within a few microns of its pin, as the port budget needs.
+A span of half the stretch (trial r22d) crowded the pins and the output registers into the middle and gave 2% more of the die over the detailed router's capacity than 80% (trial r22e).
+The floorplan check holds both spans and both orders.
 
 A 256x128 bank is 84 um tall, so the banks stand as full-height columns flush with the south core edge and the data flow runs along the strip.
 Each bank has its pins on one vertical edge, so the banks stand in pairs that face one channel: B0 mirrored (MY), channel, B1 unmirrored (R0), then B2 MY, channel, B3 R0, and so on.
