@@ -1078,6 +1078,67 @@ module srs_tb;
     check_counters(0);
   endtask
 
+  // A backlog of client 0 builds up past its slots and length queue while tributary 0 is not requested, and then drains
+  // with tributary 0 requested in every line cycle. A 64-byte packet takes 4.5 words on the line, so the packets behind
+  // the first ten must leave at one every 4.5 line cycles.
+  task automatic test_drain();
+    int backlog;
+    int skipped;
+    int delivered;
+    longint first_cycle;
+    longint last_cycle;
+    real cycles_per_packet;
+    backlog = 64;
+    skipped = 10;
+
+    // clients 1 to 4 carry nothing and move to single rows, so that client 0 has 60
+    for (int c = 1; c <= 4; c++) begin
+      set_region(c, 239 + c, 239 + c);
+    end
+    set_region(0, 0, 59);
+
+    calendar_mode = PATTERN_OFF;
+    push_idles(0, 4);
+    for (int i = 0; i < backlog; i++) begin
+      push_frame(0, FRAME_DATA, 64, 0, 0, 0);
+    end
+    push_idles(0, 4);
+    send_scripted(0);
+    wait_cycles(5 * backlog + 400);
+    ingress_mode = PATTERN_OFF;
+    if (model.undelivered(0) != backlog) begin
+      fail($sformatf("client 0 holds %0d packets before the drain, expected %0d", model.undelivered(0), backlog));
+    end
+
+    delivered = model.delivered_packets[0];
+    set_calendar_round_robin(0, 0);
+    while (model.delivered_packets[0] - delivered < skipped && model.undelivered(0) > 0 && cycle < 100000) begin
+      wait_cycles(1);
+    end
+    first_cycle = cycle;
+    while (model.undelivered(0) > 0 && cycle - first_cycle < 20 * backlog) begin
+      wait_cycles(1);
+    end
+    last_cycle = cycle;
+    calendar_mode = PATTERN_OFF;
+    ingress_budget[0] = -1;
+
+    if (model.delivered_packets[0] - delivered != backlog) begin
+      fail($sformatf("client 0 delivered %0d of its backlog of %0d packets", model.delivered_packets[0] - delivered, backlog));
+    end
+    cycles_per_packet = real'(last_cycle - first_cycle) / real'(backlog - skipped);
+    $display("client 0: packets %0d to %0d of its backlog left in line cycles %0d to %0d", skipped + 1, backlog, first_cycle, last_cycle);
+    $display("FIGURE backlog_drain_cycles_per_packet %0.3f", cycles_per_packet);
+    $display("FIGURE backlog_drain_packets_per_us %0.1f", 1000.0 / (cycles_per_packet * period_ns));
+
+    // one line cycle of slack for where the window's ends fall within a frame
+    if (real'(last_cycle - first_cycle) > 4.5 * real'(backlog - skipped) + 1.0) begin
+      fail($sformatf("backlog drained at one packet every %0.3f line cycles, slower than the 4.5 of the line rate", cycles_per_packet));
+    end
+    finish_traffic(1000);
+    check_counters(0);
+  endtask
+
   task automatic test_wfq();
     int clients[5];
     int weights[5];
@@ -2342,6 +2403,7 @@ module srs_tb;
       "lengths": test_lengths();
       "drops": test_drops();
       "single": test_single();
+      "drain": test_drain();
       "wfq": test_wfq();
       "remap": test_remap();
       "calendar": test_calendar();
