@@ -1078,10 +1078,24 @@ module srs_tb;
     check_counters(0);
   endtask
 
-  // A backlog of client 0 builds up past its slots and length queue while tributary 0 is not requested, and then drains
-  // with tributary 0 requested in every line cycle. A 64-byte packet takes 4.5 words on the line, so the packets behind
-  // the first ten must leave at one every 4.5 line cycles.
+  // A backlog of client 0 builds up past its slots and length queue while tributary 0 is not requested, and then drains.
+  // A 64-byte packet takes 4.5 words on the line, so the packets behind the first ten must leave at one every 4.5 line
+  // cycles with tributary 0 requested in every cycle, and at one every 6 with it requested in three cycles of four.
   task automatic test_drain();
+
+    // clients 1 to 4 carry nothing and move to single rows, so that client 0 has 60
+    for (int c = 1; c <= 4; c++) begin
+      set_region(c, 239 + c, 239 + c);
+    end
+    set_region(0, 0, 59);
+
+    drain_backlog('{0, 0, 0, -1}, 6.0, "backlog_drain_cycles_per_packet_three_quarters");
+    drain_backlog('{0}, 4.5, "backlog_drain_cycles_per_packet");
+    finish_traffic(1000);
+    check_counters(0);
+  endtask
+
+  task automatic drain_backlog(int requests[$], real bar, string figure);
     int backlog;
     int skipped;
     int delivered;
@@ -1090,12 +1104,6 @@ module srs_tb;
     real cycles_per_packet;
     backlog = 64;
     skipped = 10;
-
-    // clients 1 to 4 carry nothing and move to single rows, so that client 0 has 60
-    for (int c = 1; c <= 4; c++) begin
-      set_region(c, 239 + c, 239 + c);
-    end
-    set_region(0, 0, 59);
 
     calendar_mode = PATTERN_OFF;
     push_idles(0, 4);
@@ -1111,7 +1119,9 @@ module srs_tb;
     end
 
     delivered = model.delivered_packets[0];
-    set_calendar_round_robin(0, 0);
+    calendar_sequence = requests;
+    calendar_position = 0;
+    calendar_mode = PATTERN_SEQUENCE;
     while (model.delivered_packets[0] - delivered < skipped && model.undelivered(0) > 0 && cycle < 100000) begin
       wait_cycles(1);
     end
@@ -1120,6 +1130,7 @@ module srs_tb;
       wait_cycles(1);
     end
     last_cycle = cycle;
+    wait_cycles(EGRESS_LATENCY + 40);
     calendar_mode = PATTERN_OFF;
     ingress_budget[0] = -1;
 
@@ -1128,15 +1139,12 @@ module srs_tb;
     end
     cycles_per_packet = real'(last_cycle - first_cycle) / real'(backlog - skipped);
     $display("client 0: packets %0d to %0d of its backlog left in line cycles %0d to %0d", skipped + 1, backlog, first_cycle, last_cycle);
-    $display("FIGURE backlog_drain_cycles_per_packet %0.3f", cycles_per_packet);
-    $display("FIGURE backlog_drain_packets_per_us %0.1f", 1000.0 / (cycles_per_packet * period_ns));
+    $display("FIGURE %s %0.3f", figure, cycles_per_packet);
 
     // one line cycle of slack for where the window's ends fall within a frame
-    if (real'(last_cycle - first_cycle) > 4.5 * real'(backlog - skipped) + 1.0) begin
-      fail($sformatf("backlog drained at one packet every %0.3f line cycles, slower than the 4.5 of the line rate", cycles_per_packet));
+    if (real'(last_cycle - first_cycle) > bar * real'(backlog - skipped) + 1.0) begin
+      fail($sformatf("backlog drained at one packet every %0.3f line cycles, slower than the %0.1f that the requests carry", cycles_per_packet, bar));
     end
-    finish_traffic(1000);
-    check_counters(0);
   endtask
 
   task automatic test_wfq();
