@@ -34,6 +34,15 @@ module srs_queue_length
   input  logic                                  length_return,
   input  logic [ID_BITS-1:0]                    length_return_client,
   input  logic [LENGTH_BITS-1:0]                length_word,
+  input  logic                                  length_linked,
+  input  logic [LENGTH_BITS-1:0]                length_link,
+
+  // next lengths written into the length words of waiting packets
+  output logic [1:0]                            link_valid,
+  output logic [1:0][2:0]                       link_bank,
+  output logic [1:0][ROW_BITS-1:0]              link_row,
+  output logic [1:0][LENGTH_BITS-1:0]           link_length,
+  output logic [1:0][LENGTH_BITS-1:0]           link_next,
 
   output logic [CLIENTS-1:0][1:0]               length_count,
   output logic [CLIENTS-1:0][LENGTH_BITS-1:0]   length_head,
@@ -66,6 +75,17 @@ module srs_queue_length
     return length[LENGTH_BITS-1:4] + 7'(length[3:0] != 4'd0) + 7'd1;
   endfunction
 
+  function automatic logic [OFFSET_BITS-1:0] unwrap_offset(input logic [OFFSET_BITS-1:0] offset,
+                                                           input logic [6:0] words,
+                                                           input logic [SPACE_BITS-1:0] size);
+    logic [SPACE_BITS-1:0] difference;
+    difference = SPACE_BITS'(offset) - SPACE_BITS'(words);
+    if (difference[SPACE_BITS-1]) begin
+      difference = difference + size;
+    end
+    return difference[OFFSET_BITS-1:0];
+  endfunction
+
   // completions wait until the write buffer head has passed their last word
   logic [DEPTH-1:0][ID_BITS-1:0] fifo_client;
   logic [DEPTH-1:0][LENGTH_BITS-1:0] fifo_length;
@@ -81,6 +101,7 @@ module srs_queue_length
   logic [1:0][ID_BITS-1:0] written_client;
   logic [1:0][LENGTH_BITS-1:0] written_length;
   logic [1:0][LENGTH_BITS-1:0] written_end;
+  logic [1:0][OFFSET_BITS-1:0] written_start;
   logic [FIFO_BITS-1:0] fifo_pushed;
 
   // the two oldest entries are one even and one odd, so each half needs a single read
@@ -151,6 +172,16 @@ module srs_queue_length
     written_client <= leaving_client;
     written_length <= leaving_length;
     written_end <= leaving_end;
+    for (int k = 0; k < 2; k++) begin
+      logic [ROW_BITS-1:0] rows;
+      rows = '0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (leaving_client[k] == ID_BITS'(c)) begin
+          rows = span[c];
+        end
+      end
+      written_start[k] <= unwrap_offset(leaving_end[k], packet_words(leaving_length[k]), region_words(rows));
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -168,17 +199,16 @@ module srs_queue_length
   end
 
   // per client length queues; the entries behind the second, not shown, refill it at the pop
-  // Lengths are read back from the queue one after the other, about one a
-  // length word's read apart, which is slower than the frames of one client at
-  // three quarters of the line rate. The hidden entries keep a client's
-  // lengths coming from its completions while its backlog is small.
   logic [CLIENTS-1:0][COUNT_BITS-1:0] count;
   logic [CLIENTS-1:0][HIDDEN-1:0][LENGTH_BITS-1:0] hidden;
   logic [CLIENTS-1:0] full;
+  logic [CLIENTS-1:0] crowded;
 
+  // a read is started only with room for the two lengths that a linked length word gives
   always_comb begin
     for (int c = 0; c < CLIENTS; c++) begin
       full[c] = count[c] == COUNT_BITS'(LENGTHS);
+      crowded[c] = count[c] > COUNT_BITS'(LENGTHS - 2);
     end
   end
 
@@ -186,21 +216,46 @@ module srs_queue_length
   logic [CLIENTS-1:0][OFFSET_BITS-1:0] length_offset;
   logic [CLIENTS-1:0] reading;
 
+  // start and length of each client's latest completed packet
+  logic [CLIENTS-1:0][OFFSET_BITS-1:0] latest_start;
+  logic [CLIENTS-1:0][LENGTH_BITS-1:0] latest_length;
+
   // offset after a length read back, one adder for all clients
   logic [OFFSET_BITS-1:0] return_offset;
+  logic [ROW_BITS-1:0] return_base;
+  logic chain;
 
   always_comb begin
     logic [OFFSET_BITS-1:0] offset;
     logic [ROW_BITS-1:0] rows;
+    logic [7:0] words;
+    logic [PENDING_BITS-1:0] waiting;
+    logic [COUNT_BITS-1:0] filled;
+    logic popped;
     offset = '0;
     rows = '0;
+    return_base = '0;
+    waiting = '0;
+    filled = '0;
+    popped = 1'b0;
     for (int c = 0; c < CLIENTS; c++) begin
       if (length_return_client == ID_BITS'(c)) begin
         offset = length_offset[c];
         rows = span[c];
+        return_base = base[c];
+        waiting = pending[c];
+        filled = count[c];
+        popped = pop[c];
       end
     end
-    return_offset = wrap_offset(SPACE_BITS'(offset) + SPACE_BITS'(packet_words(length_word)), region_words(rows));
+
+    // the next read of the same client leaves straight from the return, a queue cycle before the pick could take it
+    chain = length_return && waiting > PENDING_BITS'(1) + PENDING_BITS'(length_linked)
+            && filled + COUNT_BITS'(length_linked) <= COUNT_BITS'(LENGTHS - 3) + COUNT_BITS'(popped);
+
+    // both packets lie in the queue at once, so the sum stays below twice the region
+    words = 8'(packet_words(length_word)) + (length_linked ? 8'(packet_words(length_link)) : 8'd0);
+    return_offset = wrap_offset(SPACE_BITS'(offset) + SPACE_BITS'(words), region_words(rows));
   end
 
   always_ff @(posedge clk) begin
@@ -215,33 +270,29 @@ module srs_queue_length
     end else begin
       for (int c = 0; c < CLIENTS; c++) begin
         logic [COUNT_BITS-1:0] filled;
-        logic [LENGTH_BITS-1:0] head_value;
-        logic [LENGTH_BITS-1:0] next_value;
-        logic [HIDDEN-1:0][LENGTH_BITS-1:0] hidden_value;
-        logic push;
-        logic [LENGTH_BITS-1:0] push_value;
+        logic [LENGTHS-1:0][LENGTH_BITS-1:0] entry;
+        logic [1:0] push;
+        logic [1:0][LENGTH_BITS-1:0] push_value;
         logic [PENDING_BITS-1:0] waiting;
         logic [OFFSET_BITS-1:0] offset;
-        logic returned;
+        logic [1:0] returned;
         logic deferred;
 
         filled = count[c];
-        head_value = length_head[c];
-        next_value = length_next[c];
-        hidden_value = hidden[c];
+        entry = {hidden[c], length_next[c], length_head[c]};
         waiting = pending[c];
         offset = length_offset[c];
-        push = 1'b0;
+        push = '0;
         push_value = '0;
-        returned = 1'b0;
+        returned = '0;
         deferred = 1'b0;
 
-        // length word read back
+        // length word read back, with the next packet's length when a link reached it first
         if (length_return && length_return_client == ID_BITS'(c)) begin
-          push = 1'b1;
-          push_value = length_word;
+          push = {length_linked, 1'b1};
+          push_value = {length_link, length_word};
           offset = return_offset;
-          returned = 1'b1;
+          returned = {length_linked, 1'b1};
           reading[c] <= 1'b0;
         end
 
@@ -249,8 +300,8 @@ module srs_queue_length
         for (int k = 0; k < 2; k++) begin
           if (written[k] && written_client[k] == ID_BITS'(c)) begin
             if (pending[c] == '0 && !full[c]) begin
-              push = 1'b1;
-              push_value = written_length[k];
+              push[0] = 1'b1;
+              push_value[0] = written_length[k];
               offset = written_end[k];
             end else begin
               deferred = 1'b1;
@@ -258,22 +309,16 @@ module srs_queue_length
           end
         end
 
-        // the push goes in first, so a pop from the line side only picks the shifted entries
-        if (push) begin
-          if (filled == '0) begin
-            head_value = push_value;
-          end else if (filled == COUNT_BITS'(1)) begin
-            next_value = push_value;
-          end else begin
-            hidden_value[filled - COUNT_BITS'(2)] = push_value;
+        // the pushes go in first, so a pop from the line side only picks the shifted entries
+        for (int j = 0; j < 2; j++) begin
+          if (push[j]) begin
+            entry[filled] = push_value[j];
+            filled = filled + 1'b1;
           end
-          filled = filled + 1'b1;
         end
         if (pop[c]) begin
-          head_value = next_value;
-          next_value = hidden_value[0];
-          for (int h = 0; h < HIDDEN - 1; h++) begin
-            hidden_value[h] = hidden_value[h + 1];
+          for (int e = 0; e < LENGTHS - 1; e++) begin
+            entry[e] = entry[e + 1];
           end
           filled = filled - 1'b1;
         end
@@ -287,17 +332,68 @@ module srs_queue_length
         end
 
         count[c] <= filled;
-        length_head[c] <= head_value;
-        length_next[c] <= next_value;
-        hidden[c] <= hidden_value;
-        if (deferred && !returned) begin
-          waiting = pending[c] + PENDING_BITS'(1);
-        end else if (returned && !deferred) begin
-          waiting = pending[c] - PENDING_BITS'(1);
-        end
+        length_head[c] <= entry[0];
+        length_next[c] <= entry[1];
+        hidden[c] <= entry[LENGTHS-1:2];
+        waiting = waiting + PENDING_BITS'(deferred) - PENDING_BITS'(returned[0]) - PENDING_BITS'(returned[1]);
         pending[c] <= waiting;
         length_offset[c] <= offset;
       end
+    end
+  end
+
+  // A completion that waits behind a waiting packet writes its length into that packet's length word, so one read
+  // gives both lengths. The link enters its bank's write queue behind every earlier write and ahead of any later
+  // write to the same place, and is dropped when the bank queue takes two other words in that cycle.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (written[k]) begin
+        for (int c = 0; c < CLIENTS; c++) begin
+          if (written_client[k] == ID_BITS'(c)) begin
+            latest_start[c] <= written_start[k];
+            latest_length[c] <= written_length[k];
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      link_valid <= '0;
+    end else begin
+      for (int k = 0; k < 2; k++) begin
+        logic linked;
+        linked = 1'b0;
+        for (int c = 0; c < CLIENTS; c++) begin
+          if (written_client[k] == ID_BITS'(c) && pending[c] != '0) begin
+            linked = 1'b1;
+          end
+        end
+        link_valid[k] <= written[k] && linked;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      logic [OFFSET_BITS-1:0] start;
+      logic [ROW_BITS-1:0] row_base;
+      logic [LENGTH_BITS-1:0] length;
+      start = '0;
+      row_base = '0;
+      length = '0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        if (written_client[k] == ID_BITS'(c)) begin
+          start = latest_start[c];
+          row_base = base[c];
+          length = latest_length[c];
+        end
+      end
+      link_bank[k] <= start[2:0] + written_client[k][2:0];
+      link_row[k] <= row_base + start[OFFSET_BITS-1:3];
+      link_length[k] <= length;
+      link_next[k] <= written_length[k];
     end
   end
 
@@ -319,7 +415,7 @@ module srs_queue_length
     pick_offset = '0;
     pick_base = '0;
     for (int c = CLIENTS - 1; c >= 0; c--) begin
-      if (pending[c] != '0 && !reading[c] && !full[c]
+      if (pending[c] != '0 && !reading[c] && !crowded[c]
           && !(length_request && length_client == ID_BITS'(c))) begin
         pick_found = 1'b1;
         pick_client = ID_BITS'(c);
@@ -335,6 +431,11 @@ module srs_queue_length
       length_client <= '0;
       length_bank <= '0;
       length_row <= '0;
+    end else if (chain && (!length_request || length_grant)) begin
+      length_request <= 1'b1;
+      length_client <= length_return_client;
+      length_bank <= return_offset[2:0] + length_return_client[2:0];
+      length_row <= return_base + return_offset[OFFSET_BITS-1:3];
     end else if (!length_request || length_grant) begin
       length_request <= pick_found;
       length_client <= pick_client;
@@ -351,6 +452,8 @@ module srs_queue_length
       end
       assert (FIFO_BITS'(fifo_tail - fifo_head) + fifo_pushed <= FIFO_BITS'(DEPTH))
         else $error("queue: completion queue overflow");
+      assert (!(length_return && length_linked && pending[length_return_client] < PENDING_BITS'(2)))
+        else $error("queue: linked length word for client %0d with fewer than two lengths waiting", length_return_client);
     end
   end
 

@@ -53,6 +53,8 @@ module srs_queue_manager
   localparam int COMMIT_DEPTH = 32;
   localparam int COMMIT_LIMIT = 24;
   localparam int CHANNELS = 4;
+  localparam int LINK_LSB = 32;
+  localparam int LINK_PRESENT = LINK_LSB + LENGTH_BITS;
 
   // ingress lanes, line side. A queue edge takes two line cycles of lanes.
   // Every register that the queue domain reads changes only at a line edge
@@ -256,6 +258,22 @@ module srs_queue_manager
   logic [1:0][LENGTH_BITS-1:0] commit_length;
   logic [1:0][LENGTH_BITS-1:0] commit_end;
   logic [1:0][SEQUENCE_BITS-1:0] commit_pointer;
+  logic [1:0] link_valid;
+  logic [1:0][2:0] link_bank;
+  logic [1:0][ROW_BITS-1:0] link_row;
+  logic [1:0][LENGTH_BITS-1:0] link_length;
+  logic [1:0][LENGTH_BITS-1:0] link_next;
+  logic [1:0][WORD_BITS-1:0] link_data;
+
+  // a linked length word: the packet's length, and the next packet's length with a present bit
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      link_data[k] = '0;
+      link_data[k][LENGTH_BITS-1:0] = link_length[k];
+      link_data[k][LINK_LSB +: LENGTH_BITS] = link_next[k];
+      link_data[k][LINK_PRESENT] = 1'b1;
+    end
+  end
 
   srs_queue_write #(
     .DEPTH            (WRITE_DEPTH),
@@ -272,6 +290,10 @@ module srs_queue_manager
     .lane_valid       (lane_valid),
     .lane_bank        (lane_bank),
     .lane_row         (lane_row),
+    .link_valid       (link_valid),
+    .link_bank        (link_bank),
+    .link_row         (link_row),
+    .link_data        (link_data),
     .complete_valid   (complete_valid),
     .complete_client  (complete_client),
     .complete_length  (complete_length),
@@ -387,16 +409,22 @@ module srs_queue_manager
   logic length_return;
   logic [ID_BITS-1:0] length_return_client;
   logic [LENGTH_BITS-1:0] length_word;
+  logic length_linked;
+  logic [LENGTH_BITS-1:0] length_link;
 
   always_comb begin
     length_return = 1'b0;
     length_return_client = '0;
     length_word = '0;
+    length_linked = 1'b0;
+    length_link = '0;
     for (int q = 0; q < CHANNELS; q++) begin
       if (return_length[q]) begin
         length_return = 1'b1;
         length_return_client = return_client[q];
         length_word = return_data[q][LENGTH_BITS-1:0];
+        length_linked = return_data[q][LINK_PRESENT];
+        length_link = return_data[q][LINK_LSB +: LENGTH_BITS];
       end
     end
   end
@@ -428,6 +456,13 @@ module srs_queue_manager
     .length_return         (length_return),
     .length_return_client  (length_return_client),
     .length_word           (length_word),
+    .length_linked         (length_linked),
+    .length_link           (length_link),
+    .link_valid            (link_valid),
+    .link_bank             (link_bank),
+    .link_row              (link_row),
+    .link_length           (link_length),
+    .link_next             (link_next),
     .length_count          (length_count),
     .length_head           (length_head),
     .length_next           (length_next)

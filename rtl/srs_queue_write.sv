@@ -21,6 +21,12 @@ module srs_queue_write
   input  logic [5:0][2:0]                       lane_bank,
   input  logic [5:0][ROW_BITS-1:0]              lane_row,
 
+  // next lengths for waiting packets, taken only where a bank queue has a free port
+  input  logic [1:0]                            link_valid,
+  input  logic [1:0][2:0]                       link_bank,
+  input  logic [1:0][ROW_BITS-1:0]              link_row,
+  input  logic [1:0][WORD_BITS-1:0]             link_data,
+
   // packets complete at the ingress, passed on with their last word
   input  logic [1:0]                            complete_valid,
   input  logic [1:0][ID_BITS-1:0]               complete_client,
@@ -147,10 +153,28 @@ module srs_queue_write
     end
   end
 
+  // Links follow the six ingress lanes and enter only a bank queue that holds fewer than URGENT words and takes at most
+  // one ingress word in the cycle, so a queue never grows past what two ingress words could have brought it to. A link
+  // carries the number of the last word pushed, so commits behind it wait.
+  logic [7:0] any_valid;
+  logic [7:0][2:0] any_bank;
+  logic [7:0][ROW_BITS-1:0] any_row;
+  logic [7:0][SEQUENCE_BITS-1:0] any_sequence;
+  logic [7:0][WORD_BITS-1:0] any_data;
+
+  always_comb begin
+    any_valid = {link_valid, word_valid};
+    any_bank = {link_bank, word_bank};
+    any_row = {link_row, word_row};
+    any_sequence = {{2{next_sequence + pushed - SEQUENCE_BITS'(1)}}, word_sequence};
+    any_data = {link_data, word_data};
+  end
+
   // bank queues take the first two words of their bank in lane order, each by the parity of its entry
+  logic [BANKS-1:0][COUNT_BITS-1:0] count;
   logic [BANKS-1:0] write_odd;
   logic [BANKS-1:0][1:0] push;
-  logic [BANKS-1:0][1:0][5:0] push_select;
+  logic [BANKS-1:0][1:0][7:0] push_select;
   logic [BANKS-1:0][1:0][ROW_BITS-1:0] push_row;
   logic [BANKS-1:0][1:0][SEQUENCE_BITS-1:0] push_sequence;
   logic [BANKS-1:0][1:0][WORD_BITS-1:0] push_data;
@@ -162,8 +186,8 @@ module srs_queue_write
       seen = '0;
       push_select[b] = '0;
       crowded[b] = 1'b0;
-      for (int lane = 0; lane < 6; lane++) begin
-        if (word_valid[lane] && word_bank[lane] == 3'(b)) begin
+      for (int lane = 0; lane < 8; lane++) begin
+        if (any_valid[lane] && any_bank[lane] == 3'(b) && !(lane >= 6 && (seen[1] || count[b] >= COUNT_BITS'(URGENT)))) begin
           crowded[b] = crowded[b] | seen[1];
           push_select[b][!write_odd[b]][lane] = seen[0] && !seen[1];
           push_select[b][write_odd[b]][lane] = !seen[0];
@@ -175,11 +199,11 @@ module srs_queue_write
         push_row[b][port] = '0;
         push_sequence[b][port] = '0;
         push_data[b][port] = '0;
-        for (int lane = 0; lane < 6; lane++) begin
-          push_row[b][port] = push_row[b][port] | (word_row[lane] & {ROW_BITS{push_select[b][port][lane]}});
+        for (int lane = 0; lane < 8; lane++) begin
+          push_row[b][port] = push_row[b][port] | (any_row[lane] & {ROW_BITS{push_select[b][port][lane]}});
           push_sequence[b][port] = push_sequence[b][port]
-                                   | (word_sequence[lane] & {SEQUENCE_BITS{push_select[b][port][lane]}});
-          push_data[b][port] = push_data[b][port] | (word_data[lane] & {WORD_BITS{push_select[b][port][lane]}});
+                                   | (any_sequence[lane] & {SEQUENCE_BITS{push_select[b][port][lane]}});
+          push_data[b][port] = push_data[b][port] | (any_data[lane] & {WORD_BITS{push_select[b][port][lane]}});
         end
       end
     end
@@ -188,7 +212,6 @@ module srs_queue_write
   logic [BANKS-1:0] head_valid;
   logic [BANKS-1:0][ROW_BITS-1:0] head_row;
   logic [BANKS-1:0][SEQUENCE_BITS-1:0] head_sequence;
-  logic [BANKS-1:0][COUNT_BITS-1:0] count;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     srs_queue_write_fifo #(
