@@ -115,6 +115,18 @@ export SHIFT_DELAY_COUNT = 2
 export FABRIC_SCAN_DELAY_COUNT = 17
 
 $(eval $(call srs_stage,cts,$(SRS_BUILD)/detail_place/srs.odb))
+
+# delay by stage on the latest clock path of each clock, on a tree stage's database at the slow corner or,
+# with CLOCK_CORNER=typical, at the typical corner
+CLOCK_DB ?= $(SRS_BUILD)/cts_repair/srs.odb
+CLOCK_CORNER ?= slow
+TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
+.PHONY: srs-clock-paths
+srs-clock-paths:
+	STAGE_IN=$(CLOCK_DB) STAGE_DIR=$(dir $(CLOCK_DB)) $(if $(filter typical,$(CLOCK_CORNER)),STAGE_LIBS="$(TYPICAL_LIBS)") \
+	  $(PNR_CMD) -log $(dir $(CLOCK_DB))clock_paths_$(CLOCK_CORNER).log flow/clock_paths.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(dir $(CLOCK_DB))clock_paths_$(CLOCK_CORNER).log; exit 1)
+	@sed -n '/^clk_/,$$p' $(dir $(CLOCK_DB))clock_paths_$(CLOCK_CORNER).log
 # the shift stages read the shift constraints too
 $(SRS_BUILD)/shift_hold/srs.odb: constraints/shift.sdc
 $(eval $(call srs_stage,cts_repair,$(SRS_BUILD)/cts/srs.odb))
