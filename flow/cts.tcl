@@ -47,6 +47,29 @@ puts "SRAM clock pins taken off their nets: [llength $sram_pins]"
 # dividers, the shift delay cells and the root of the line tree.
 set ::dividers [concat [cells_matching u_clock_reset/queue_divider*] [cells_matching u_clock_reset/sched_divider*]]
 set dividers $::dividers
+
+# hub position
+# the hub moves along the trunk's row to the middle of the span of the queue and scheduler registers. A hub
+# west of that middle gives the same way from the root to the farthest divided register, and a hub east of
+# it a longer one, so the middle keeps the most of that way on the trunk, which is its fastest part.
+set divided_x {}
+foreach clock {clk_queue clk_sched} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend divided_x [lindex [inst_center [sta::sta_to_db_inst [get_cells -of_objects $pin]]] 0]
+  }
+}
+set hub_target [expr {([tcl::mathfunc::min {*}$divided_x] + [tcl::mathfunc::max {*}$divided_x]) / 2}]
+set shift_x [expr {$hub_target - [lindex [inst_center [lindex $dividers 0]] 0]}]
+foreach clock {queue sched} {
+  foreach inst [concat [cells_matching u_clock_reset/u_${clock}_delay/*] [cells_matching u_clock_reset/${clock}_divider*] \
+    [cells_matching u_clock_reset/u_${clock}_bypass_mux/*]] {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift_x}] $y
+  }
+}
+puts [format "hub moved by %.1f um to the middle of the divided registers" [expr {$shift_x / double($dbu)}]]
+
 set root_net [[[lindex $dividers 0] findITerm CLK] getNet]
 set root_driver [$root_net getFirstOutput]
 set root_mux [$root_driver getInst]
@@ -167,6 +190,34 @@ foreach mux $muxes {
   }
 }
 strengthen [[$fabric_net getFirstOutput] getInst]
+
+# divider logic loads
+# the logic that a divider output feeds stays where placement put it, away from the moved hub, so it hangs
+# behind a buffer beside the divider and the divider drives only its bypass mux inverter.
+set logic_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach divider $dividers {
+  foreach output [$divider getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [lsearch -exact $hub_cells [$iterm getInst]] < 0} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} continue
+    set name [string map {\\ {} / _ $ _} [$divider getName]]_logic
+    set inst [odb::dbInst_create $block $logic_buffer ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    [$inst findITerm A] connect [$output getNet]
+    [$inst findITerm Y] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $inst setLocation {*}[$divider getLocation]
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # shift legs
 # in shift the bypass muxes take the hub through the delay cells, which are faster than the sized dividers,
