@@ -277,6 +277,61 @@ for {set index 0} {$index < $::env(FABRIC_SCAN_DELAY_COUNT)} {incr index} {
   lappend hub_cells $inst
 }
 
+# clock gate copies
+# a gate with more registers than a leaf cluster gets a copy for each cluster of them, split by halves
+# across the longer side and placed at the cluster's centre, so that every gate is the last cell before
+# its registers and no tree is built behind it.
+proc split_cluster {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ranked [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  set clusters [expr {int(ceil([llength $iterms] / double($limit)))}]
+  set first [expr {int(round([llength $iterms] * double($clusters / 2) / $clusters))}]
+  return [concat [split_cluster [lmap entry [lrange $ranked 0 [expr {$first - 1}]] {lindex $entry 1}] $limit] \
+    [split_cluster [lmap entry [lrange $ranked $first end] {lindex $entry 1}] $limit]]
+}
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set output [$gate findITerm GCLK]
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set clusters [split_cluster $sinks $::env(CLOCK_GATE_FANOUT)]
+  set name [string map {\\ {}} [$gate getName]]
+  set index 0
+  foreach cluster $clusters {
+    if {$index == 0} {
+      set inst $gate
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] ${name}_copy_$index]
+      set net [odb::dbNet_create $block ${name}_copy_$index]
+      foreach pin {CLK ENA SE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$inst findITerm GCLK] connect $net
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $cluster {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $cluster]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $cluster {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $cluster]))}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    incr index
+  }
+}
+puts "clock gate copies: $gate_copies"
+
 # the sized cells stay where they are legal, and the tree builder keeps them
 detailed_placement
 foreach inst $hub_cells {
@@ -321,8 +376,10 @@ proc behind_gate {net roots} {
 }
 
 # SRAMs on the register tree
-# each SRAM gets a buffer of its own beside its clock pin, fed from the net above the leaf of the nearest
-# free register of its clock, so that it is clocked with its registers and no leaf takes its load.
+# each SRAM gets a buffer of its own beside its clock pin, fed from the net two levels above the leaf of
+# the nearest free register of its clock, so that it stands in for the two buffers before that register
+# and no leaf takes its load. Fed one level above the leaf, the SRAM pins came 6 to 14 ps after the latest
+# register of their clock.
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -359,7 +416,12 @@ dict for {key iterms} $sram_clock_pins {
   if {$leaf eq ""} {
     stage_fail "no leaf of $clock for [$sram getName]"
   }
-  set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  set parent $leaf
+  for {set level 0} {$level < 2 && [lsearch -exact $roots $parent] < 0} {incr level} {
+    set above [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
+    if {[$above isDoNotTouch]} break
+    set parent $above
+  }
   set name [string map {\\ {} / _ . _ \[ _ \] _} [$sram getName]]_clock
   set buffer [odb::dbInst_create $block $sram_buffer ${name}_buffer]
   set net [odb::dbNet_create $block $name]

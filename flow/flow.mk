@@ -102,9 +102,13 @@ export CLOCK_TRUNK_STEP = 160.0
 export CLOCK_TRUNK_WIDTH = 2
 export CLOCK_TRUNK_SPACING = 2
 export CTS_MAX_SKEW = 30
-export CTS_MAX_SLEW = 60
+# r17 read 65.8 ps of clock slew at the typical corner routed where the tree's estimate at the slow corner
+# was 59.3 ps, so an aim of 40 ps leaves about 15 ps below the typical limit of 60 ps
+export CTS_MAX_SLEW = 40
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_SL
+export SRAM_CLOCK_CELL = BUFx8_ASAP7_75t_SL
+# registers behind one clock gate copy, half the tree builder's largest leaf
+export CLOCK_GATE_FANOUT = 32
 # extraction puts the queue and scheduler trees later against the line tree than the placement estimate (r11)
 export LINE_WAIT_BIAS = 15
 # in r11 the shift legs reached the bypass muxes about 40 ps before the dividers
