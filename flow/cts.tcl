@@ -47,6 +47,29 @@ puts "SRAM clock pins taken off their nets: [llength $sram_pins]"
 # dividers, the shift delay cells and the root of the line tree.
 set ::dividers [concat [cells_matching u_clock_reset/queue_divider*] [cells_matching u_clock_reset/sched_divider*]]
 set dividers $::dividers
+
+# hub position
+# the hub moves along the trunk's row to the middle of the span of the queue and scheduler registers. A hub
+# west of that middle gives the same way from the root to the farthest divided register, and a hub east of
+# it a longer one, so the middle keeps the most of that way on the trunk, which is its fastest part.
+set divided_x {}
+foreach clock {clk_queue clk_sched} {
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend divided_x [lindex [inst_center [sta::sta_to_db_inst [get_cells -of_objects $pin]]] 0]
+  }
+}
+set hub_target [expr {([tcl::mathfunc::min {*}$divided_x] + [tcl::mathfunc::max {*}$divided_x]) / 2}]
+set shift_x [expr {$hub_target - [lindex [inst_center [lindex $dividers 0]] 0]}]
+foreach clock {queue sched} {
+  foreach inst [concat [cells_matching u_clock_reset/u_${clock}_delay/*] [cells_matching u_clock_reset/${clock}_divider*] \
+    [cells_matching u_clock_reset/u_${clock}_bypass_mux/*]] {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x + $shift_x}] $y
+  }
+}
+puts [format "hub moved by %.1f um to the middle of the divided registers" [expr {$shift_x / double($dbu)}]]
+
 set root_net [[[lindex $dividers 0] findITerm CLK] getNet]
 set root_driver [$root_net getFirstOutput]
 set root_mux [$root_driver getInst]
@@ -168,6 +191,34 @@ foreach mux $muxes {
 }
 strengthen [[$fabric_net getFirstOutput] getInst]
 
+# divider logic loads
+# the logic that a divider output feeds stays where placement put it, away from the moved hub, so it hangs
+# behind a buffer beside the divider and the divider drives only its bypass mux inverter.
+set logic_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach divider $dividers {
+  foreach output [$divider getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [lsearch -exact $hub_cells [$iterm getInst]] < 0} {
+        lappend loads $iterm
+      }
+    }
+    if {![llength $loads]} continue
+    set name [string map {\\ {} / _ $ _} [$divider getName]]_logic
+    set inst [odb::dbInst_create $block $logic_buffer ${name}_buffer]
+    set net [odb::dbNet_create $block $name]
+    [$inst findITerm A] connect [$output getNet]
+    [$inst findITerm Y] connect $net
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $inst setLocation {*}[$divider getLocation]
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # shift legs
 # in shift the bypass muxes take the hub through the delay cells, which are faster than the sized dividers,
 # so a chain of buffers behind each delay cell brings its mux input to the time of the divider's.
@@ -226,6 +277,61 @@ for {set index 0} {$index < $::env(FABRIC_SCAN_DELAY_COUNT)} {incr index} {
   lappend hub_cells $inst
 }
 
+# clock gate copies
+# a gate with more registers than a leaf cluster gets a copy for each cluster of them, split by halves
+# across the longer side and placed at the cluster's centre, so that every gate is the last cell before
+# its registers and no tree is built behind it.
+proc split_cluster {iterms limit} {
+  if {[llength $iterms] <= $limit} {
+    return [list $iterms]
+  }
+  set xs [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 0}]
+  set ys [lmap iterm $iterms {lindex [[$iterm getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ranked [lsort -integer -index 0 [lmap iterm $iterms {list [lindex [[$iterm getInst] getLocation] $axis] $iterm}]]
+  set clusters [expr {int(ceil([llength $iterms] / double($limit)))}]
+  set first [expr {int(round([llength $iterms] * double($clusters / 2) / $clusters))}]
+  return [concat [split_cluster [lmap entry [lrange $ranked 0 [expr {$first - 1}]] {lindex $entry 1}] $limit] \
+    [split_cluster [lmap entry [lrange $ranked $first end] {lindex $entry 1}] $limit]]
+}
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set output [$gate findITerm GCLK]
+  set sinks {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  set clusters [split_cluster $sinks $::env(CLOCK_GATE_FANOUT)]
+  set name [string map {\\ {}} [$gate getName]]
+  set index 0
+  foreach cluster $clusters {
+    if {$index == 0} {
+      set inst $gate
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] ${name}_copy_$index]
+      set net [odb::dbNet_create $block ${name}_copy_$index]
+      foreach pin {CLK ENA SE} {
+        [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$inst findITerm GCLK] connect $net
+      foreach iterm $cluster {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr gate_copies
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap iterm $cluster {lindex [[$iterm getInst] getLocation] 0}]] / double([llength $cluster]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap iterm $cluster {lindex [[$iterm getInst] getLocation] 1}]] / double([llength $cluster]))}]
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x $y
+    incr index
+  }
+}
+puts "clock gate copies: $gate_copies"
+
 # the sized cells stay where they are legal, and the tree builder keeps them
 detailed_placement
 foreach inst $hub_cells {
@@ -270,8 +376,10 @@ proc behind_gate {net roots} {
 }
 
 # SRAMs on the register tree
-# each SRAM gets a buffer of its own beside its clock pin, fed from the net above the leaf of the nearest
-# free register of its clock, so that it is clocked with its registers and no leaf takes its load.
+# each SRAM gets a buffer of its own beside its clock pin, fed from the net two levels above the leaf of
+# the nearest free register of its clock, so that it stands in for the two buffers before that register
+# and no leaf takes its load. Fed one level above the leaf, the SRAM pins came 6 to 14 ps after the latest
+# register of their clock.
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -308,7 +416,12 @@ dict for {key iterms} $sram_clock_pins {
   if {$leaf eq ""} {
     stage_fail "no leaf of $clock for [$sram getName]"
   }
-  set parent [[[[$leaf getFirstOutput] getInst] findITerm A] getNet]
+  set parent $leaf
+  for {set level 0} {$level < 2 && [lsearch -exact $roots $parent] < 0} {incr level} {
+    set above [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
+    if {[$above isDoNotTouch]} break
+    set parent $above
+  }
   set name [string map {\\ {} / _ . _ \[ _ \] _} [$sram getName]]_clock
   set buffer [odb::dbInst_create $block $sram_buffer ${name}_buffer]
   set net [odb::dbNet_create $block $name]

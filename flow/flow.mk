@@ -115,9 +115,13 @@ export CLOCK_TRUNK_STEP = 160.0
 export CLOCK_TRUNK_WIDTH = 2
 export CLOCK_TRUNK_SPACING = 2
 export CTS_MAX_SKEW = 30
-export CTS_MAX_SLEW = 60
+# r17 read 65.8 ps of clock slew at the typical corner routed where the tree's estimate at the slow corner
+# was 59.3 ps, so an aim of 40 ps leaves about 15 ps below the typical limit of 60 ps
+export CTS_MAX_SLEW = 40
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
-export SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_SL
+export SRAM_CLOCK_CELL = BUFx8_ASAP7_75t_SL
+# registers behind one clock gate copy, half the tree builder's largest leaf
+export CLOCK_GATE_FANOUT = 32
 # extraction puts the queue and scheduler trees later against the line tree than the placement estimate (r11)
 export LINE_WAIT_BIAS = 15
 # in r11 the shift legs reached the bypass muxes about 40 ps before the dividers
@@ -128,6 +132,18 @@ export SHIFT_DELAY_COUNT = 2
 export FABRIC_SCAN_DELAY_COUNT = 17
 
 $(eval $(call srs_stage,cts,$(SRS_BUILD)/detail_place/srs.odb))
+
+# delay by stage on the latest clock path of each clock, on a tree stage's database at the slow corner or,
+# with CLOCK_CORNER=typical, at the typical corner
+CLOCK_DB ?= $(SRS_BUILD)/cts_repair/srs.odb
+CLOCK_CORNER ?= slow
+TYPICAL_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
+.PHONY: srs-clock-paths
+srs-clock-paths:
+	STAGE_IN=$(CLOCK_DB) STAGE_DIR=$(dir $(CLOCK_DB)) $(if $(filter typical,$(CLOCK_CORNER)),STAGE_LIBS="$(TYPICAL_LIBS)") \
+	  $(PNR_CMD) -log $(dir $(CLOCK_DB))clock_paths_$(CLOCK_CORNER).log flow/clock_paths.tcl > /dev/null 2>&1 \
+	  || (tail -20 $(dir $(CLOCK_DB))clock_paths_$(CLOCK_CORNER).log; exit 1)
+	@sed -n '/^clk_/,$$p' $(dir $(CLOCK_DB))clock_paths_$(CLOCK_CORNER).log
 # the shift stages read the shift constraints too
 $(SRS_BUILD)/shift_hold/srs.odb: constraints/shift.sdc
 $(eval $(call srs_stage,cts_repair,$(SRS_BUILD)/cts/srs.odb))
