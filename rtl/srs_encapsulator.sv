@@ -94,6 +94,16 @@ module srs_encapsulator
   assign s1_bad = ({1'b0, s1_trib} >= 6'(CLIENTS));
   assign s1_index = s1_bad ? '0 : s1_trib;
 
+  // requests in stages 1 and 2, one-hot, for the fetch deadlines
+  logic [TRIBS-1:0] s1_select;
+  logic [TRIBS-1:0] s2_select;
+
+  always_comb begin
+    for (int trib = 0; trib < TRIBS; trib++) begin
+      s1_select[trib] = s1_valid && (s1_trib == ID_BITS'(trib));
+    end
+  end
+
   // The head slot's length is taken from the registered count. A frame is
   // never shorter than four words, so no take of the tributary is in flight
   // when its next take is decided.
@@ -190,6 +200,7 @@ module srs_encapsulator
       s2_head_length <= '0;
       s2_head_left <= '0;
       s2_ahead <= '0;
+      s2_select <= '0;
       bad_id <= 1'b0;
     end else begin
       s2_valid <= s1_valid;
@@ -208,6 +219,7 @@ module srs_encapsulator
       s2_head_length <= s1_head_length;
       s2_head_left <= LEFT_BITS'(s1_head_length) - LEFT_BITS'(8);
       s2_ahead <= s1_ahead;
+      s2_select <= s1_select;
       bad_id <= s1_valid && s1_bad;
     end
   end
@@ -351,9 +363,7 @@ module srs_encapsulator
       s3_remainder <= cur_remainder;
       s3_packet_bytes <= packet_bytes;
       s3_header_length <= length_next;
-      for (int trib = 0; trib < TRIBS; trib++) begin
-        s3_select[trib] <= s2_go && (s2_trib == ID_BITS'(trib));
-      end
+      s3_select <= s2_select;
     end
   end
 
@@ -583,6 +593,7 @@ module srs_encapsulator
     .grant_length   (grant_length),
     .consumed       (s3_consumed),
     .requested      (s3_select),
+    .requested_ahead ({s1_select, s2_select}),
     .filled         (arrive_entry),
     .filled_generation (arrive_generation),
     .slot_length    (slot_length),

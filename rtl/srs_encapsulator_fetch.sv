@@ -11,6 +11,7 @@ module srs_encapsulator_fetch
   input  logic [LENGTH_BITS-1:0]                      grant_length,
   input  logic [TRIBS-1:0][1:0]                       consumed,
   input  logic [TRIBS-1:0]                            requested,
+  input  logic [1:0][TRIBS-1:0]                       requested_ahead,
   input  logic [TRIBS-1:0][RING-1:0]                  filled,
   input  logic [TRIBS-1:0][RING-1:0]                  filled_generation,
   output logic [TRIBS-1:0][SLOTS-1:0][LENGTH_BITS-1:0] slot_length,
@@ -29,14 +30,27 @@ module srs_encapsulator_fetch
   localparam int SLOT_BITS = $clog2(SLOTS);
   localparam logic [FETCH_TAG_BITS-1:0] TAG_LENGTH = FETCH_TAG_BITS'(1) << (RING_BITS + 1);
 
-  // Fetches go first for tributaries that the calendar requests and whose
-  // rings are less than two thirds full, because their words have the
-  // earliest deadlines. Rings less than a third full come next, so that a
-  // tributary that the calendar has left alone can take a burst when it
-  // returns, and fuller rings wait.
+  // Fetches are served earliest deadline first. The deadline of a tributary
+  // that the calendar is requesting is the number of words that its ring
+  // keeps beyond the requests in stages 1 and 2. A tributary without
+  // requests counts DEADLINE_LEAD more, the margin that a ring requested in
+  // every cycle needs, so that it goes first only where such a ring has
+  // words to spare.
   localparam int RECENT_CYCLES = 7;
-  localparam int URGENT_KEPT = RING * 2 / 3;
-  localparam int LOW_KEPT = RING / 3;
+  localparam int DEADLINE_LEAD = 7;
+  localparam int DEADLINE_LEVELS = RING + DEADLINE_LEAD + 1;
+  localparam int DEADLINE_BITS = $clog2(DEADLINE_LEVELS);
+
+  // A tributary can take up to two fetches in a cycle, and the choice for the
+  // next cycle is made before this cycle's picks are known, so the count runs
+  // to four to keep two fetches a cycle going.
+  localparam int RUN_LIMIT = 4;
+
+  // Tributaries that the calendar is not requesting fetch only while fewer
+  // than IDLE_LIMIT fetches wait for a bank. Every waiting fetch can hold a
+  // requested tributary's refill back by a bank cycle, and six keep that
+  // refill within the ring's margin.
+  localparam int IDLE_LIMIT = 6;
 
   // grant capture, straight from the scheduler's registers
   logic grant_toggle_sample;
@@ -133,10 +147,11 @@ module srs_encapsulator_fetch
   logic [TRIBS-1:0][2:0] recent;
   logic [TRIBS-1:0][RING_BITS-1:0] read_pointer;
 
-  // fetches that each tributary can take in this cycle, at most two
-  logic [TRIBS-1:0][1:0] run;
-  logic [TRIBS-1:0] urgent;
-  logic [TRIBS-1:0] low;
+  // fetches that each tributary can take in this cycle and the next
+  logic [TRIBS-1:0][2:0] run;
+  logic [TRIBS-1:0] expect_room;
+  logic [TRIBS-1:0][DEADLINE_BITS-1:0] deadline;
+  logic [TRIBS-1:0] requesting;
   logic [TRIBS-1:0][WORDS_BITS-1:0] packet_words;
   logic [TRIBS-1:0][ID_BITS-1:0] packet_client;
 
@@ -144,76 +159,127 @@ module srs_encapsulator_fetch
     for (int trib = 0; trib < TRIBS; trib++) begin
       logic [HELD_BITS-1:0] free;
       logic [HELD_BITS-1:0] kept;
+      logic [HELD_BITS-1:0] room;
+      logic [1:0] ahead;
+      logic active;
       logic waiting_packet;
       kept = allocated[trib] - HELD_BITS'(consumed[trib]);
       free = HELD_BITS'(RING) - kept;
       waiting_packet = fetch_count[trib] != grant_count[trib];
       packet_words[trib] = in_data[trib] ? words_left[trib] : slot_words[trib][fetch_count[trib][SLOT_BITS-1:0]];
       packet_client[trib] = in_data[trib] ? data_client[trib] : slot_client[trib][fetch_count[trib][SLOT_BITS-1:0]];
+      room = (free < HELD_BITS'(RUN_LIMIT)) ? free : HELD_BITS'(RUN_LIMIT);
+      if ({{(WORDS_BITS-HELD_BITS){1'b0}}, room} > packet_words[trib]) begin
+        room = HELD_BITS'(packet_words[trib]);
+      end
       if (!in_data[trib]) begin
         // the length word needs no room in the ring
         if (!waiting_packet) begin
-          run[trib] = 2'd0;
-        end else if (free != '0) begin
-          run[trib] = 2'd2;
+          run[trib] = 3'd0;
+        end else if (room >= HELD_BITS'(RUN_LIMIT)) begin
+          run[trib] = 3'(RUN_LIMIT);
         end else begin
-          run[trib] = 2'd1;
+          run[trib] = 3'(room) + 3'd1;
         end
-      end else if (free == '0 || words_left[trib] == '0) begin
-        run[trib] = 2'd0;
-      end else if (free == HELD_BITS'(1) || words_left[trib] == WORDS_BITS'(1)) begin
-        run[trib] = 2'd1;
       end else begin
-        run[trib] = 2'd2;
+        run[trib] = 3'(room);
       end
-      urgent[trib] = (recent[trib] != '0 || requested[trib]) && kept < HELD_BITS'(URGENT_KEPT);
-      low[trib] = kept < HELD_BITS'(LOW_KEPT);
+
+      // A request in stage 2 reads a word in the next cycle, most often, so a
+      // ring that is short of room is chosen for the place that the read will
+      // free, and the pick then waits for the read.
+      expect_room[trib] = requested_ahead[0][trib] && (in_data[trib] || waiting_packet)
+                       && free < HELD_BITS'(RUN_LIMIT)
+                       && {{(WORDS_BITS-HELD_BITS){1'b0}}, free} < packet_words[trib];
+
+      // words kept beyond the requests in flight, saturated
+      ahead = 2'(requested_ahead[0][trib]) + 2'(requested_ahead[1][trib]);
+      active = requested[trib] || recent[trib] != '0 || ahead != '0;
+      requesting[trib] = active;
+      if (kept < HELD_BITS'(ahead)) begin
+        deadline[trib] = '0;
+      end else if (active) begin
+        deadline[trib] = DEADLINE_BITS'(kept - HELD_BITS'(ahead));
+      end else begin
+        deadline[trib] = DEADLINE_BITS'(kept) + DEADLINE_BITS'(DEADLINE_LEAD);
+      end
     end
   end
 
   // Candidates are registered ahead of the picks. The fetch state already
-  // holds the picks of the cycle before, so those are taken off here. Only
-  // the candidates of the first class that has any are taken.
+  // holds the picks of the cycle before, so those are taken off here. The
+  // candidates with the earliest deadline are the choice and the others are
+  // spare. The deadlines are compared as thermometer codes: a level is
+  // waiting when some candidate is due by it, and a tributary is earliest
+  // when it is due by every waiting level.
   logic [TRIBS-1:0] choice;
+  logic [TRIBS-1:0] spare;
   logic [TRIBS-1:0] two;
+  logic [TRIBS-1:0] one_sure;
+  logic [TRIBS-1:0] two_sure;
+  logic [TRIBS-1:0] hoped;
   logic [TRIBS-1:0][1:0] picks_now;
-  logic urgent_waiting;
-  logic low_waiting;
+  logic [TRIBS-1:0][DEADLINE_LEVELS-1:0] due;
+  logic [DEADLINE_LEVELS-1:0] level_waiting;
+  logic [TRIBS-1:0] earliest;
 
   always_comb begin
-    urgent_waiting = 1'b0;
-    low_waiting = 1'b0;
+    level_waiting = '0;
     for (int trib = 0; trib < TRIBS; trib++) begin
-      urgent_waiting = urgent_waiting | (urgent[trib] && run[trib] != 2'd0);
-      low_waiting = low_waiting | (low[trib] && run[trib] != 2'd0);
+      for (int level = 0; level < DEADLINE_LEVELS; level++) begin
+        due[trib][level] = deadline[trib] <= DEADLINE_BITS'(level);
+        level_waiting[level] = level_waiting[level] | (due[trib][level] && (run[trib] != 3'd0 || expect_room[trib]));
+      end
+    end
+    for (int trib = 0; trib < TRIBS; trib++) begin
+      earliest[trib] = (level_waiting & ~due[trib]) == '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       choice <= '0;
+      spare <= '0;
       two <= '0;
+      one_sure <= '0;
+      two_sure <= '0;
+      hoped <= '0;
     end else begin
       for (int trib = 0; trib < TRIBS; trib++) begin
-        choice[trib] <= run[trib] > picks_now[trib]
-                     && (urgent[trib] || (!urgent_waiting && (low[trib] || !low_waiting)));
-        two[trib] <= run[trib] > picks_now[trib] + 2'd1;
+        logic one;
+        logic allowed;
+        one = run[trib] > 3'(picks_now[trib]);
+        allowed = requesting[trib] || idle_credit;
+        choice[trib] <= (one || expect_room[trib]) && earliest[trib] && allowed;
+        spare[trib] <= (one || expect_room[trib]) && !earliest[trib] && allowed;
+        two[trib] <= run[trib] > 3'(picks_now[trib]) + 3'd1 || (one && expect_room[trib]);
+        one_sure[trib] <= one;
+        two_sure[trib] <= run[trib] > 3'(picks_now[trib]) + 3'd1;
+        hoped[trib] <= expect_room[trib];
       end
     end
   end
 
   // Lane 0 takes the first candidate above the last tributary served and
   // lane 1 the first at or below it, so that no tributary waits behind the
-  // others. A candidate alone that can take two fetches gets both lanes.
+  // others. A candidate alone that can take two fetches gets both lanes. A
+  // lane that the choice leaves free takes a spare candidate.
   logic [TRIBS-1:0] above;
   logic [TRIBS-1:0] at_or_below;
   logic [TRIBS-1:0] late;
   logic [TRIBS-1:0] early;
   logic [TRIBS-1:0] up_pick;
   logic [TRIBS-1:0] down_pick;
+  logic [TRIBS-1:0] spare_late;
+  logic [TRIBS-1:0] spare_early;
+  logic [TRIBS-1:0] spare_up_pick;
+  logic [TRIBS-1:0] spare_down_pick;
   logic [TRIBS-1:0] lane0_pick;
   logic [TRIBS-1:0] lane1_pick;
+  logic [TRIBS-1:0] one_ready;
+  logic [TRIBS-1:0] two_ready;
   logic [1:0] credit;
+  logic idle_credit;
 
   function automatic logic [TRIBS-1:0] lowest_of(input logic [TRIBS-1:0] set);
     logic [TRIBS-1:0] result;
@@ -241,14 +307,38 @@ module srs_encapsulator_fetch
   assign early = choice & at_or_below;
   assign up_pick = (late != '0) ? lowest_of(late) : lowest_of(choice);
   assign down_pick = (early != '0) ? highest_of(early) : highest_of(choice);
+  assign spare_late = spare & above;
+  assign spare_early = spare & at_or_below;
+  assign spare_up_pick = (spare_late != '0) ? lowest_of(spare_late) : lowest_of(spare);
+  assign spare_down_pick = (spare_early != '0) ? highest_of(spare_early) : highest_of(spare);
 
   always_comb begin
-    lane0_pick = up_pick;
-    if (down_pick != up_pick) begin
-      lane1_pick = down_pick;
+    if (choice != '0) begin
+      lane0_pick = up_pick;
+      if (down_pick != up_pick) begin
+        lane1_pick = down_pick;
+      end else if ((up_pick & two) != '0) begin
+        lane1_pick = up_pick;
+      end else begin
+        lane1_pick = spare_up_pick;
+      end
     end else begin
-      lane1_pick = up_pick & two;
+      lane0_pick = spare_up_pick;
+      if (spare_down_pick != spare_up_pick) begin
+        lane1_pick = spare_down_pick;
+      end else begin
+        lane1_pick = spare_up_pick & two;
+      end
     end
+
+    // a pick that counted on a read in this cycle goes only if the read was made
+    for (int trib = 0; trib < TRIBS; trib++) begin
+      one_ready[trib] = one_sure[trib] || (hoped[trib] && consumed[trib] != 2'd0);
+      two_ready[trib] = two_sure[trib] || (one_sure[trib] && hoped[trib] && consumed[trib] != 2'd0);
+      lane1_pick[trib] = lane1_pick[trib] && (lane0_pick[trib] ? two_ready[trib] : one_ready[trib]);
+      lane0_pick[trib] = lane0_pick[trib] && one_ready[trib];
+    end
+
     if (!credit[0]) begin
       lane0_pick = '0;
       lane1_pick = '0;
@@ -462,6 +552,7 @@ module srs_encapsulator_fetch
   assign waiting = issued_total - fetch_started;
   assign credit[0] = waiting < FETCH_COUNT_BITS'(FETCH_LIMIT);
   assign credit[1] = waiting < FETCH_COUNT_BITS'(FETCH_LIMIT - 1);
+  assign idle_credit = waiting < FETCH_COUNT_BITS'(IDLE_LIMIT);
 
   always_ff @(posedge clk) begin
     if (reset) begin
