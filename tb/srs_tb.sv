@@ -110,6 +110,7 @@ module srs_tb;
   real fabric_offset_ns;
   srs_reference model;
   bit bench_ready = 1'b0;
+  int earlier_errors = 0;
   longint cycle = 0;
   event line_tick;
   event fabric_tick;
@@ -662,18 +663,24 @@ module srs_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 0.941176;
     end
+    cycle = 0;
+    answers = 0;
+    scan_clock_run = 0;
+    line_assert_cycle = -1;
+    line_release_cycle = 0;
+    prepare_seed();
+    bench_ready = 1;
+    apply_resets();
+  endtask
+
+  // a fresh model, the traffic patterns cleared and the pins idle
+  task automatic prepare_seed();
     model = new(longint'(seed));
     void'($value$plusargs("errors=%d", model.print_limit));
     fabric_offset_ns = 0.137 + 0.001 * model.random.below(700);
-    cycle = 0;
-    answers = 0;
-    bench_ready = 0;
     answer_checking = 0;
     fabric_checking = 0;
-    scan_clock_run = 0;
     line_in_reset = 1;
-    line_assert_cycle = -1;
-    line_release_cycle = 0;
     release_word_pending = 0;
     ingress_mode = PATTERN_OFF;
     calendar_mode = PATTERN_OFF;
@@ -715,9 +722,10 @@ module srs_tb;
     ahb_hprot = 4'b0011;
     ahb_hwdata = '0;
     $display("test %s, seed %0d, line period %0.6f ns, CLIENTS %0d", test, seed, period_ns, CLIENTS);
-    bench_ready = 1;
+  endtask
 
-    // both resets from the start, judged once they have acted
+  // both resets from the start, judged once they have acted
+  task automatic apply_resets();
     wait_cycles(6);
     answer_checking = 1;
     wait_cycles(14);
@@ -725,6 +733,19 @@ module srs_tb;
     rst_fabric_n = 1'b1;
     release_line_reset();
     wait_cycles(RELEASE_CYCLES + 24);
+  endtask
+
+  // The next seed of a run starts from both resets with a fresh model. The
+  // errors of the models before it are kept for the verdict.
+  task automatic restart_bench(int next_seed);
+    calendar_mode = PATTERN_OFF;
+    ingress_mode = PATTERN_OFF;
+    wait_cycles(20);
+    earlier_errors += model.errors;
+    seed = next_seed;
+    line_assert_cycle = cycle;
+    prepare_seed();
+    apply_resets();
   endtask
 
   // end of traffic: send what was generated, drain the egress and compare the counters
@@ -1480,7 +1501,21 @@ module srs_tb;
     ingress_mode = PATTERN_OFF;
   endtask
 
+  // Seeds 2, 3 and 5 follow the run's own seed. With each of them the busy
+  // tributary's ring is two thirds full when the back-to-back phase begins.
   task automatic test_calendar();
+    int more[$];
+    more = '{2, 3, 5};
+    calendar_phases();
+    foreach (more[i]) begin
+      if (more[i] != seed) begin
+        restart_bench(more[i]);
+        calendar_phases();
+      end
+    end
+  endtask
+
+  task automatic calendar_phases();
     int busy;
     for (int i = 0; i < 16; i++) begin
       model.shared_lengths.push_back(model.random.range(64, 200));
@@ -2422,8 +2457,9 @@ module srs_tb;
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);
-    $display("%0d line cycles, %0d answers, %0d packets queued, %0d errors", cycle, answers, model.packets_enqueued, model.errors);
-    if (model.errors == 0) begin
+    $display("%0d line cycles, %0d answers, %0d packets queued, %0d errors", cycle, answers, model.packets_enqueued,
+      earlier_errors + model.errors);
+    if (earlier_errors + model.errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL");
