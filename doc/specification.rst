@@ -228,11 +228,30 @@ A word taken in stage 3 is copied only in stage 6 and can still arrive in betwee
 Each place therefore has a generation bit that turns over at each fetch into it and travels in the fetch's tag, so that such a late word does not count as the new one.
 
 The encapsulator issues a fetch only when its ring has room for the returned word, and up to two fetches in each line cycle, which covers the 1.11 fetches a line cycle that 64-byte packets need (a length word and four data words for each 4.5 words of line).
-Fetches are served in three classes.
-Tributaries requested in the last seven line cycles whose rings hold fewer than eight words go first, because their words have the earliest deadlines.
-Tributaries whose rings hold fewer than four words come next, so that a tributary that the calendar has left alone can take a burst when it returns, and the others last.
-Within the first class that has a candidate, lane 0 takes the next tributary above the one that it served last and lane 1 the next one at or below it, so that no tributary waits behind the others.
-At most 12 of its fetches wait for a bank, counted from their choice until ``fetch_started`` shows them gone, because the fetches of every tributary can aim at one bank.
+A tributary can take both fetches in every cycle.
+
+A fetch waits in the read queue of one of the queue manager's four read channels, and each channel serves two banks (b and b + 4) and starts one read a queue cycle, that is every two line cycles.
+A client's words lie in consecutive banks, so the fetches of one tributary take the channels in turn, but the fetches of different tributaries can meet in one channel.
+From the lane that picks a fetch to the word's return to the encapsulator takes 7 to 9 line cycles when no fetch waits, and every read ahead of it in its channel adds two.
+At most 12 fetches wait for a bank, the depth of one read queue, so in the worst case a fetch waits behind 11 others in one channel and arrives 22 line cycles later than at a free channel.
+No ring of 12 words covers that, so the wait of a refill with a deadline is bounded by the fetches that may go ahead of it.
+
+If the tributary is requested in every cycle and its ring keeps k words beyond the read in stage 3 and the requests in stages 1 and 2, the new word is read in stage 3 after the k words and copied in stage 6 three cycles later.
+It must therefore return within k + 5 cycles of its choice, one cycle less for each frame that starts in between, because a frame start reads two words.
+With 9 cycles at a free channel and one frame start, k must be at least 5, which is 7 words kept with the two requests in flight.
+A ring that holds 8 words, two thirds of 12, when the calendar starts to request it in every cycle has k = 5 after its first read, so its refills must be chosen at once and find their channel free.
+A ring that is refilled one word a cycle keeps 11 words, so k = 9, and its refills can wait behind two fetches in their channel.
+
+Fetches are served earliest deadline first.
+The deadline of a tributary that was requested in the last seven line cycles, or that has a request in stage 1 or 2, is k as above.
+Any other tributary counts 7 more, so that an idle ring is filled ahead of a requested one only where the requested ring has 7 words to spare.
+The candidates with the earliest deadline are the choice, and a lane that the choice leaves free takes another candidate.
+Within each group, lane 0 takes the next tributary above the one that it served last and lane 1 the next one at or below it, so that no tributary waits behind the others.
+A request in stage 2 makes its tributary a candidate for the place that its read in stage 3 will free, which starts the refill a cycle earlier, and the fetch goes out only if the read is made.
+Fetches are counted from their choice until ``fetch_started`` shows them gone.
+Tributaries without a request go only while fewer than 6 fetches wait, so that few fetches of idle rings can stand ahead of a requested tributary's refill.
+In run r21 a fetch chosen with no fetch waiting returned in 7 to 9 line cycles, with up to 7 waiting in up to 15, and with 8 to 11 waiting in up to 23.
+
 An underrun of the prefetched words inside a frame is a design error.
 With the egress disabled, a frame in progress is finished, no slot is taken, and idle frames follow.
 In reset, no slot is taken and ``egr_valid`` stays low.
