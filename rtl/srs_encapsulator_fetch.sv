@@ -152,6 +152,7 @@ module srs_encapsulator_fetch
   logic [TRIBS-1:0] expect_room;
   logic [TRIBS-1:0][DEADLINE_BITS-1:0] deadline;
   logic [TRIBS-1:0] requesting;
+  logic idle_credit;
   logic [TRIBS-1:0][WORDS_BITS-1:0] packet_words;
   logic [TRIBS-1:0][ID_BITS-1:0] packet_client;
 
@@ -279,7 +280,6 @@ module srs_encapsulator_fetch
   logic [TRIBS-1:0] one_ready;
   logic [TRIBS-1:0] two_ready;
   logic [1:0] credit;
-  logic idle_credit;
 
   function automatic logic [TRIBS-1:0] lowest_of(input logic [TRIBS-1:0] set);
     logic [TRIBS-1:0] result;
