@@ -207,3 +207,23 @@ The changed queue manager, scheduler and encapsulator sections were reviewed aga
      - minor
      - The core is sized again from the netlist with the rings.
      - layout run r18
+
+Calendar seeds
+--------------
+
+Further seeds of the ``calendar`` run showed a case that the fetch classes of DR-21 did not cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-30
+     - One tributary requested in every line cycle from a ring that holds 8 of its 12 words, while other rings are less than a third full. The ring is outside the first class, so its refills wait behind the other rings' fetches, which also fill the read channels, and a refill that must return within k + 5 cycles of its choice comes late.
+     - serious
+     - Fetches are served earliest deadline first, with the requests in stages 1 and 2 counted. One tributary can take both fetches in every cycle, and tributaries without a request fetch only while fewer than six fetches wait.
+     - ``calendar``, which runs seeds 2, 3 and 5 after its own
