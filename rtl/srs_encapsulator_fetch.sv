@@ -47,9 +47,8 @@ module srs_encapsulator_fetch
   localparam int RUN_LIMIT = 4;
 
   // Tributaries that the calendar is not requesting fetch only while fewer
-  // than IDLE_LIMIT fetches wait for a bank. Every waiting fetch can hold a
-  // requested tributary's refill back by a bank cycle, and six keep that
-  // refill within the ring's margin.
+  // than IDLE_LIMIT fetches wait for a bank, because every waiting fetch can
+  // hold a requested tributary's refill back by a bank cycle.
   localparam int IDLE_LIMIT = 6;
 
   // grant capture, straight from the scheduler's registers
