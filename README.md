@@ -28,7 +28,7 @@ Closed since r17: the bench runs `calendar`, `single` and `review` (and `review`
 Open:
 
 - The current RTL has no routed layout: after global routing of r18 the encapsulator's read of the prefetched words, its output pipeline and the fill of the rings miss the line clock by up to 354 ps (TNS -32.2 ns).
-- `calendar` with seeds 2, 3 and 5, outside the configured runs, underruns when one tributary is requested in every cycle while its ring is two thirds full; seeds 1, 4, 6 and 8 pass.
+- `calendar` runs seeds 2, 3 and 5 after its own and passes with the fetches served by deadline (r21); of 48 seeds probed outside it, 31 and 48 still underrun on tributary 5 when it is requested in every cycle, and 9 and 33 in the random phase.
 - A client whose backlog has passed ten packets is served at one 64-byte packet every eight line cycles (DR-27).
 - On r17: hold in shift at the fast corner misses by 7.3 ps at six register-bridge endpoints, clock insertion delay misses 420 ps by 118 to 127 ps, and two clock pins break the 60 ps slew limit at the typical corner.
 - The synthesized netlist has 252,023 cells against the sign-off bar of 150,000, from a plan of 50,000.
