@@ -8,7 +8,7 @@ Cause
 -----
 
 A probe of the RTL of commit 5613392 with seed 2 follows tributary 5 from its first request in every cycle.
-Its ring held 12 words, but it was requested while it held 8 or more, so it was outside the first fetch class, and the lanes went to the rings of tributaries 8 to 14, which were less than a third full after the phase that had left tributary 5 out.
+Its ring held 12 words when the calendar began to request it in every cycle, and while it held 8 or more it was outside the first fetch class, so the lanes went to the rings of tributaries 8 to 14, which were less than a third full after the phase that had left tributary 5 out.
 From 3,095 to 3,100 ns the ring fell from 11 words to 7 and took one fetch.
 Once in the first class it took two fetches every other cycle, because the candidate registers take off the picks of the cycle before and a tributary could run only two ahead, so it gained no ground and underran at 3,111 ns::
 
@@ -63,7 +63,7 @@ The probe also counted, for calendar seeds 1 to 6 on the new RTL, the line cycle
 Bench, coverage and mutants
 ---------------------------
 
-``signoff run signoff/srs.toml --only lock,design,bench,coverage,mutants --out build/signoff/cal-function`` on commit a554278 passed every bench run but ``drain``, which also fails on commit 5613392 (one packet every 5.981 line cycles there, 5.019 here, against 4.5)::
+``signoff run signoff/srs.toml --only lock,design,bench,coverage,mutants --out build/signoff/cal-function`` on commit a554278, and again on commit 68f1bf9 with the RTL as frozen, passed every bench run but ``drain``, which also fails on commit 5613392 (one packet every 5.981 line cycles there, 5.019 here, against 4.5)::
 
   FAIL  design       13 of 14 items passed, 14 s
           fail bench/runs: 13 runs (at most 12)
