@@ -19,6 +19,7 @@ $(SRS_BUILD)/eco_shift/srs.odb: private export STAGE_LIBS = $(FAST_LIBS)
 $(SRS_BUILD)/eco_shift/srs.odb: private export STAGE_SDC = $(SHIFT_SDC)
 $(SRS_BUILD)/eco_shift_slow/srs.odb: private export STAGE_SDC = $(SHIFT_SDC)
 $(SRS_BUILD)/eco_shift/srs.odb $(SRS_BUILD)/eco_shift_slow/srs.odb: constraints/shift.sdc
+$(SRS_BUILD)/eco_shift/srs.odb: private export ECO_HOLD_GAP = $(SHIFT_HOLD_GAP)
 # the last round sees the scan-enable tree, which case analysis hides from the timer in both modes
 $(SRS_BUILD)/eco/srs.odb: private export ECO_FREE_PORTS = scan_en 0
 

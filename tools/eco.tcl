@@ -6,6 +6,23 @@ foreach {port value} $free_ports {
   unset_case_analysis [get_ports $port]
 }
 
+# endpoints whose hold this extraction reads better than the sign-off's get that gap as hold uncertainty
+# at their clock pins, given as a name pattern and a figure in ps
+if {[info exists ::env(ECO_HOLD_GAP)]} {
+  lassign $::env(ECO_HOLD_GAP) gap_pattern gap
+  set gap_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[string match $gap_pattern [get_full_name $pin]]} {
+      lappend gap_pins $pin
+    }
+  }
+  if {![llength $gap_pins]} {
+    stage_fail "no register clock pin matches $gap_pattern"
+  }
+  set_clock_uncertainty -hold $gap $gap_pins
+  puts "hold gap: $gap ps at [llength $gap_pins] clock pins matching $gap_pattern"
+}
+
 # hold and setup on extracted wires, where the clock arrivals have moved from the estimates; the router
 # follows each round, and a round that loses is taken back
 repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
