@@ -14,3 +14,8 @@ r15,crossings held,final,26.8,,,,,0,19.2,0,0,166160,207213,661.50 x 132.30,51.5,
 r16,memory supply,final,5.8,,,,,0,17.1,0,0,166160,214985,661.50 x 132.30,52.02,913,r16-memory-supply.rst
 r17,edge supply,final,42.4,,,,,0,20.3,0,0,166160,214017,664.25 x 132.84,51.6,1722,r17-edge-supply.rst
 r18,egress rings,global_route,-353.6,,,,,-32218.8,-9.6,0,,252023,,789.80 x 157.95,52,,r18-egress-rings.rst
+r22a,a996658,global_route,-165.7,,,,,-6900,,0,,252023,,789.80 x 157.95,,,r22-encapsulator-region.rst
+r22b,a996658,global_route,-258.7,,,,,-570,,0,,252023,,789.80 x 157.95,,,r22-encapsulator-region.rst
+r22c,a996658,detail_place,-404,,,,,-342000,,,,252023,,789.80 x 157.95,,,r22-encapsulator-region.rst
+r22d,a996658,global_route,21.2,,,,,0,,0,,252023,,789.80 x 157.95,,,r22-encapsulator-region.rst
+r22e,a996658,global_route,29.1,,,,,0,15.0,0,,252023,,789.80 x 157.95,52,,r22-encapsulator-region.rst
