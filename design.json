@@ -84,8 +84,7 @@
       "+test=ahb +seed=9",
       "+test=resets +seed=10",
       "+test=phase +seed=11",
-      "+test=review +seed=12",
-      "+test=drain +seed=13"
+      "+test=review +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -953,6 +953,10 @@ module srs_tb;
 
     lengths_backlog(8, CLIENTS - 1);
     check_counters(0);
+
+    // the drain needs the regions of reset
+    restart_line();
+    lengths_drain();
   endtask
 
   // Backlogs longer than the length queue wait behind silent tributaries. Packets fill the slots and the length queue,
@@ -1081,7 +1085,7 @@ module srs_tb;
   // A backlog of client 0 builds up past its slots and length queue while tributary 0 is not requested, and then drains.
   // A 64-byte packet takes 4.5 words on the line, so the packets behind the first ten must leave at one every 4.5 line
   // cycles with tributary 0 requested in every cycle, and at one every 6 with it requested in three cycles of four.
-  task automatic test_drain();
+  task automatic lengths_drain();
 
     // clients 1 to 4 carry nothing and move to single rows, so that client 0 has 60
     for (int c = 1; c <= 4; c++) begin
@@ -1887,7 +1891,7 @@ module srs_tb;
     ingress_mode = PATTERN_SEQUENCE;
   endtask
 
-  task automatic review_reset();
+  task automatic restart_line();
     calendar_mode = PATTERN_OFF;
     ingress_mode = PATTERN_OFF;
     wait_cycles(20);
@@ -2386,7 +2390,7 @@ module srs_tb;
         $display("REVIEW case %0d: FAIL with %0d errors", number, model.errors - errors);
       end
       if (i + 1 < list.len()) begin
-        review_reset();
+        restart_line();
       end
     end
   endtask
@@ -2411,7 +2415,6 @@ module srs_tb;
       "lengths": test_lengths();
       "drops": test_drops();
       "single": test_single();
-      "drain": test_drain();
       "wfq": test_wfq();
       "remap": test_remap();
       "calendar": test_calendar();
