@@ -163,15 +163,6 @@ A packet is dropped whole, and counted against its client, when its length is be
 The tail pointer is committed only when every word of the packet is in its bank.
 Free space is counted from a release pointer that advances as words are read out.
 
-Each client has a length queue of six entries, the lengths of its next packets in queue order.
-The scheduler sees the first two, and the hidden four refill them at the edge of the pop itself.
-A length enters at tail commit when the queue has room and no earlier packet of the client is still waiting for its length.
-Otherwise it is read from the packet's length word once room opens, in queue order.
-These reads follow one another, because each length gives the place of the next, so they deliver about one length every eight line cycles, less than a client at three quarters of the line rate needs (one 64-byte packet every six).
-Six entries and the four next-packet slots keep a client's lengths coming from its completions while it holds up to ten packets besides the frame in progress, which covers one client at that rate.
-A client whose backlog has grown past that, for example while its egress tributary was disabled, is served at one packet every eight line cycles until the backlog is gone, so above about 56% of the line rate in 64-byte packets it drops packets until its arrivals slow down.
-The scheduler reads ``length_count``, ``length_head`` and ``length_next`` and pops the head entry with a grant.
-
 Each client has a read pointer that starts at its region base and moves through its queue word by word, length words included.
 The encapsulator fetches the next word of a client by naming it on one of two fetch lanes, with a tag of its own choice (``fetch_tag``).
 The word comes back on one of two return lanes with the same tag (``word_tag``), client and tributary.
@@ -183,6 +174,44 @@ Reads win a bank over writes, except that a bank whose write queue holds three o
 A write waits while a read of its own address is still queued, so a later write to the same place always follows the read.
 Each bank has its own write queue of six words, which takes up to two words in a queue cycle.
 That is enough because a queue cycle takes two ingress words, and the words that one ingress word gives lie in one queue and so in different banks.
+
+Length queue
+~~~~~~~~~~~~
+
+Each client has a length queue of six entries, the lengths of its next packets in queue order.
+The scheduler reads the first two (``length_count``, ``length_head`` and ``length_next``) and pops the head entry with a grant, and the hidden four refill them at the edge of the pop itself.
+A packet's length enters at its tail commit when the queue has room and no earlier packet of the client is still waiting for its length.
+Otherwise the packet waits, and its length is read back from the queue memory once room opens, in queue order.
+Six entries and the four next-packet slots keep a client's lengths coming from its completions while it holds up to ten packets besides the frame in progress.
+
+A read gives the place of the next length word, so the reads of one client follow one another.
+To make each read give two lengths, a packet that completes while the previous packet of its client is still waiting writes its own length into that packet's length word as a link.
+A linked length word holds the waiting packet's length in bits [10:0], the next packet's length in bits [42:32] and a set bit 43, and all other bits are zero, the tributary field included, which nothing reads after the queue.
+A length word written by the extractor has bit 43 clear.
+A read of a linked word returns both lengths, and the client's next read is of the length word after the second packet.
+Both packets lie in the region at once, so their words add up to no more than the region, and the offset after them wraps at most once.
+
+A read is started only while the length queue holds four lengths or fewer, so that both lengths of a linked word find room.
+The next read of the same client is requested straight from the returned word, in the queue cycle of the return, when the client has another packet waiting and its length queue will hold four or fewer after the return.
+Otherwise the pick of the next cycle takes it, lowest client first, and one request register serves all clients.
+
+The link is made when the completion reaches the length queue, a queue cycle after it leaves the completion queue, and in the next queue cycle it enters the write queue of the word's bank behind the ingress words of that cycle.
+It enters only a bank queue that holds fewer than three words and takes at most one ingress word in that cycle, so no bank queue grows beyond what two ingress words a cycle could bring it to.
+Otherwise the link is dropped, and the word is read later as one length, which costs one more read.
+A link never reaches a reused place, because its packet is still waiting when the link is made, the place is freed only after that packet's length has been read, the packet granted and its words fetched, and every later write to the place enters the same bank queue behind the link.
+A read that finds the link still queued returns the word without it, which is correct and only slower.
+The link carries the number of the last ingress word pushed before it, so a commit of a later packet waits until the link is written.
+
+A read whose channel is free takes three queue cycles from its request to the next request of the same client: the bank read at the first queue edge, the registered word at the second, and the next request at the third.
+A read waits for its channel while a fetch takes it.
+With a mean wait of w queue cycles, one client's linked reads give two lengths every 3 + w queue cycles, one every 3 + w line cycles.
+The scheduler grants one client at most one packet each scheduler cycle, one every four line cycles, and a tributary requested in every line cycle sends one 64-byte packet every 4.5 line cycles.
+The lengths therefore keep up with the line rate while w stays below 1.5, and with three quarters of the line rate (one packet every six line cycles) while w stays below 3.
+
+The last phase of the bench run ``lengths`` drains a backlog of 64 packets of 64 bytes (run r20).
+With the tributary requested in three cycles of four, the packets behind the first ten leave at one every 6.000 line cycles, and with it requested in every cycle at one every 5.981, against 7.759 and 7.796 before the links.
+In the second case the limit is no longer the lengths but the tributary's four next-packet slots.
+Each slot is held from its grant until its frame has started and the scheduler has seen it taken, and the four together give one packet every six line cycles, which misses the line rate of one every 4.5.
 
 Scheduler
 ---------
