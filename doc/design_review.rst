@@ -195,8 +195,8 @@ The changed queue manager, scheduler and encapsulator sections were reviewed aga
    * - DR-27
      - One client at three quarters of the line rate after its egress was disabled for 120 line cycles. Its backlog passes the six lengths and four slots, its lengths then come from reads at one every eight line cycles, and arrivals at one every six keep the backlog from draining, so a quarter of its packets are dropped while the load lasts.
      - serious
-     - None in this version. The limit is stated in the plan. Holding every length outside the queue memory needs a list of up to 512 entries.
-     - open
+     - A packet that completes while the previous packet of its client is still waiting writes its length into that packet's length word, so one read gives two lengths, and the next read is requested straight from the return. The lengths then keep up with the line rate, and the drain is set by the four next-packet slots at one packet every six line cycles, so such a backlog stops growing but drains only once the arrivals slow down. More slots are left open.
+     - ``lengths`` (its last phase), open at the line rate
    * - DR-28
      - A client is remapped while four of its packets sit in the old tributary's slots, and the mapper stops requesting the old tributary. The packets never leave, and the client is never granted again.
      - serious
