@@ -254,4 +254,5 @@ Those that concern integration:
 - The synthesized netlist of the current RTL has 252,023 cells, against the planned 50,000.
 - The hand-off views have not been built, and the drop with the chip's bumps has not been analysed.
 - Gate-level simulation has not run on the netlists of the current RTL.
-- A client whose backlog has passed ten packets is served at one 64-byte packet every eight line cycles, and the calendar test underruns with three seeds outside the configured runs.
+- A client whose backlog has passed ten packets drains at one 64-byte packet every six line cycles even with its tributary requested in every line cycle, against one every 4.5 at the line rate.
+- The calendar test underruns with three seeds outside the configured runs.

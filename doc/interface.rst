@@ -115,7 +115,7 @@ A weight change reaches the scheduler within 32 scheduler cycles (128 line cycle
 The specification gives the finish tags and the virtual time (section Scheduler).
 
 The block carries one 16-byte word per line cycle in each direction, that is 136 Gb/s with 64-byte packets on every tributary, and one client alone up to three quarters of the line rate in 64-byte packets.
-A client whose backlog has grown beyond ten packets besides the frame in progress is served at about one packet every eight line cycles until the backlog is gone, so above about 56% of the line rate in 64-byte packets it drops packets until its arrivals slow down.
+A client whose backlog has grown beyond ten packets besides the frame in progress is served at the same three quarters of the line rate, one 64-byte packet every six line cycles, even when its tributary is requested in every line cycle, so such a backlog drains only while its arrivals stay below that rate.
 
 AHB-Lite
 --------
