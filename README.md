@@ -16,26 +16,28 @@ The design is **not signed off**.
 The RTL, the testbench, the constraints and the flow from synthesis to GDS are complete at full size.
 
 Since r17 the egress path was rebuilt so that every bench run passes: each egress tributary keeps a ring of 12 prefetched words in stream order and four next-packet slots, each client six lengths, at most 12 fetches wait for a bank, and a packet that shares an ingress word with its tributary's previous packet in another queue is dropped (`doc/design_review.rst`, DR-21 to DR-29, and `runs/r18-egress-rings.rst`).
-On the current RTL (commit a996658) the twelve bench runs, coverage and mutants pass: the testbench catches 27 of 30 mutants over all modules and 17 of 20 in control logic.
+On the RTL of commit a996658 the twelve bench runs, coverage and mutants passed.
+On the current RTL (commit 7f7b7cd), whose length words carry the next packet's length, eleven runs pass and `lengths` fails in its last phase, the drain of a long backlog at the line rate.
+The sign-off cannot run coverage and mutants while a run fails, and on a copy whose drain only prints its miss they pass: 99.67% of lines, 99.32% of branches, 27 of 30 mutants over all modules and 17 of 20 in control logic (r20).
 The rings took synthesis from 166,160 to 252,023 cells.
 The netlist placed with +55.8 ps of setup slack, but after global routing the encapsulator's pipeline missed the line clock by up to 354 ps (r18), so its floorplan and routing are the next work.
 
 The last whole sign-off run (`signoff run signoff/srs.toml -j 12 --record`) ran on r17, the layout of the earlier RTL; its results are in `runs/r17-edge-supply.rst`.
 Every open item stands in `signoff/pending` with its figure and the run behind it.
 
-Closed since r17: the bench runs `calendar`, `single` and `review` (and `review` with seed 40), the testbench's drain loop, coverage and mutants.
+Closed since r17: the bench runs `calendar`, `single` and `review` (and `review` with seed 40) and the testbench's drain loop.
 
 Open:
 
 - The current RTL has no routed layout: after global routing of r18 the encapsulator's read of the prefetched words, its output pipeline and the fill of the rings miss the line clock by up to 354 ps (TNS -32.2 ns).
 - `calendar` with seeds 2, 3 and 5, outside the configured runs, underruns when one tributary is requested in every cycle while its ring is two thirds full; seeds 1, 4, 6 and 8 pass.
-- A client whose backlog has passed ten packets is served at one 64-byte packet every eight line cycles (DR-27).
+- The bench run `lengths` fails in its last phase: a client whose backlog has passed ten packets drains at one 64-byte packet every 5.981 line cycles against the 4.5 of the line rate, set by the four next-packet slots of its tributary (DR-27, r20). Its lengths now keep up, as the same drain with the tributary requested in three cycles of four shows (6.000 against 6). While the run fails, the sign-off runs neither coverage nor mutants.
 - On r17: hold in shift at the fast corner misses by 7.3 ps at six register-bridge endpoints, clock insertion delay misses 420 ps by 118 to 127 ps, and two clock pins break the 60 ps slew limit at the typical corner.
 - The synthesized netlist has 252,023 cells against the sign-off bar of 150,000, from a plan of 50,000.
 
 ## Targets
 
-Figures marked r17 are from the layout built from commit 705fb3a (the RTL before the egress rings) with `make srs-final` on 8 threads, and those marked r18 from commit a996658; bench figures are from commit a996658.
+Figures marked r17 are from the layout built from commit 705fb3a (the RTL before the egress rings) with `make srs-final` on 8 threads, and those marked r18 from commit a996658; bench figures are from the RTL of commit 7f7b7cd with the testbench of commit 1028cf3.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -50,10 +52,10 @@ Figures marked r17 are from the layout built from commit 705fb3a (the RTL before
 | utilization on a 5:1 strip | 52% | 51.6%, core 664.25 x 132.84 um, die 666.41 x 135.00 um (89,965 um2) | r17 own check |
 | static IR drop per rail | 3% | 1.70% VDD, 1.58% VSS | r17 sign-off |
 | power, workload activity | none | 162 mW | r17 sign-off, drop analysis |
-| egress rate, 64-byte packets on every tributary | 136 Gb/s | 136.000 Gb/s | bench `workload`, commit a996658 |
-| bench runs on the RTL | all twelve | 12 of 12 pass | `make function`, commit a996658 |
-| line and branch coverage | 90% | pass | `make function`, commit a996658 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | `make function`, commit a996658 with the testbench of commit 832774f |
+| egress rate, 64-byte packets on every tributary | 136 Gb/s | 136.000 Gb/s | bench `workload`, commit 1028cf3 |
+| bench runs on the RTL | all twelve | 11 of 12 pass, `lengths` fails in its drain phase | `make function`, commit 1028cf3 |
+| line and branch coverage | 90% | not run while `lengths` fails; 99.67% of lines and 99.32% of branches on a copy whose drain only prints its miss | `make function`, commit 1028cf3, and r20 |
+| mutants caught | 26 of 30, 14 of 20 in control | not run while `lengths` fails; 27 of 30 and 17 of 20 on the same copy | `make function`, commit 1028cf3, and r20 |
 | DRC, routing rules, LVS | no violation | pass on r16; router markers 0 on r17 | r16 sign-off, r17 flow |
 | planned size | about 50,000 instances | 252,023 cells at `CLIENTS` = 20 (166,160 before the rings) | synthesis, see `runs/r02-clients.rst` and `runs/r18-egress-rings.rst` |
 
