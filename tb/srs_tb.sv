@@ -954,7 +954,7 @@ module srs_tb;
     lengths_backlog(8, CLIENTS - 1);
     check_counters(0);
 
-    // the drain needs the regions of reset
+    // the drain starts from the regions set by reset
     restart_line();
     lengths_drain();
   endtask
