@@ -33,8 +33,9 @@ export PNR_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 export UTILIZATION = 0.52
 export UTILIZATION_TOLERANCE = 0.03
 export ASPECT = 5.0
-# r16 grew 12.7% from the synthesized cells to the routed database, and reached 52.02%
-export CELL_GROWTH = 0.14
+# r22 grew 16.2% from the synthesized cells to the routed database, with 952 clock gate copies and 392 hold
+# buffers of the repair rounds on the routed database, and reached 52.7% on a core sized for 14%
+export CELL_GROWTH = 0.17
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2.0
 export BANK_CHANNEL = 24.0
