@@ -312,7 +312,7 @@ foreach gate [$block getInsts] {
       set inst $gate
     } else {
       set inst [odb::dbInst_create $block [$gate getMaster] ${name}_copy_$index]
-      set net [odb::dbNet_create $block ${name}_copy_$index]
+      set net [odb::dbNet_create $block ${name}_copy_${index}_clock]
       foreach pin {CLK ENA SE} {
         [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
       }
