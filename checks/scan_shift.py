@@ -45,6 +45,11 @@ def read_netlist(path):
     return instances
 
 
+# the repair rounds on the routed database put up to 17 buffers and delay cells between one flop and the
+# next scan input (r22), so the search goes well beyond that
+BUFFER_DEPTH = 64
+
+
 def trace_chains(instances):
     """Length and inversion parity of each chain from scan_in[i] to scan_out[i]."""
     loads = {}
@@ -57,7 +62,7 @@ def trace_chains(instances):
     def next_stages(net):
         found = []
         frontier = [(net, 0)]
-        for _ in range(16):
+        for _ in range(BUFFER_DEPTH):
             following = []
             for net, inversions in frontier:
                 if re.fullmatch(r"scan_out\[\d+\]", net):
