@@ -207,3 +207,60 @@ The changed queue manager, scheduler and encapsulator sections were reviewed aga
      - minor
      - The core is sized again from the netlist with the rings.
      - layout run r18
+
+Fourth review
+-------------
+
+The specification's length queue section, with the linked length words, was reviewed against the requirements alone, without the RTL or the testbench.
+The review found the arithmetic of the read loop correct, and the findings below concern what the derivation assumes and the cases that the section leaves out.
+None of them has been answered in the RTL, the testbench or the text yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 20 22
+
+   * - id
+     - finding
+     - severity
+     - proposed fix
+     - status
+   * - DR-30
+     - A tributary requested in every line cycle gets one 64-byte packet every six line cycles, against one every 4.5, because each of its four next-packet slots is held about 24 line cycles.
+     - serious
+     - Free a slot when the encapsulator takes its packet, or add slots.
+     - open, ``lengths`` fails in its drain phase
+   * - DR-31
+     - The line rate of a drain needs a mean channel wait below 1.5 queue cycles and nearly every read linked, and neither is derived under full ingress and egress load.
+     - serious
+     - Bound the wait of a length read behind fetches and writes, and drain a backlog under full load in the bench.
+     - open
+   * - DR-32
+     - The section does not say that a link is made only after the second packet's last word has reached its bank, so the second packet might be granted and fetched while one of its words still waits in a bank write queue.
+     - serious
+     - State the order of the link against the tail commit, and test a second packet whose last word is held in a busy bank.
+     - open
+   * - DR-33
+     - The pop of a length at a scheduler grant, and the scheduler's reads of ``length_count``, ``length_head`` and ``length_next``, are not tied to the clocking section's rules for events between the scheduler and queue clocks.
+     - serious
+     - State the queue edge at which a pop takes effect and when the three outputs may change.
+     - open
+   * - DR-34
+     - The order of a commit and the return of the client's last waiting read in one queue cycle is not given, and one reading of the text enters a length twice or never.
+     - serious
+     - State the order and define waiting by one comparison, with a directed test.
+     - open
+   * - DR-35
+     - The single request register has no rule for a direct request meeting the pick, for a read that waits for its channel, or for the clients that the pick may choose.
+     - serious
+     - State the priority, the channel wait and the pick's condition.
+     - open
+   * - DR-36 to DR-44
+     - Minor: the order of a length read and a link write to one word (free, but unstated); the bound on a commit waiting behind its link; the first-in, first-out order of the bank queues that the reuse argument needs; the depth at which a link is dropped; whether a link keeps the tributary bits [20:16]; the ten-packet bound with shared tributary slots; the reset state of the length queue and links; a region write during a drain; a drain rule that can be checked at the ports.
+     - minor
+     - State each in the section, and add directed tests where the order matters.
+     - open
+   * - DR-45, DR-46
+     - Editorial: the start threshold of four is given after the wrap argument instead of with its reason (two lengths into six entries), and run history stands in the specification.
+     - editorial
+     - Reword, and keep figures of runs in the run records.
+     - open

@@ -39,3 +39,46 @@ r22d mirrored the memories so that their pins face east into the region, and kep
 r22e reached +29.1 ps of setup and +15.0 ps of hold after global routing and repair, with 11% of the die above what detailed routing can fill, and became the floorplan of the committed flow, with hard blockages over the macros' halos added afterwards.
 
 No trial was taken through detailed routing to the end: r22e's detailed routing was running (1,022 violations after its fifth iteration) when its machine was shut down.
+
+The layout r22
+--------------
+
+r22 ran ``make srs-final`` on 8 threads from commit e485fa3, the RTL of the linked length words (the queue manager's change of run r20) with the clock tree's hub moved to the middle of the divided registers, clock gate copies for clusters of 32 registers, a tree slew aim of 40 ps and the SRAM clock buffers fed two levels above the leaf.
+It took 42 minutes from the start of synthesis to the GDS, 16 of them in detailed routing.
+
+=================================== ==================== ==================== ===============================
+stage                               setup, slow corner   hold                 other
+=================================== ==================== ==================== ===============================
+synthesis                           +4 ps (estimate)                          256,522 cells, 73,750 registers
+detailed placement                  +30.9 ps             +7.0 ps              62,674 um2 with the macros
+clock tree and repair               +21.3 ps             +12.5 ps             65,045 um2
+global route, before repair         -67.0 ps
+global route, after repair          +38.1 ps             +16.3 ps             no overflow; 12% of the die above what detailed routing fills, 134% at most
+detailed route                                                                0 violations after the last iteration
+repair, shift at the fast corner                         -35.6 ps before      363 hold buffers in two rounds
+repair, shift at the slow corner                         -18.0 ps before      29 hold buffers
+repair, function at the fast corner                      +5.1 ps
+last repair round                   +27.4 ps             +18.9 ps
+final                               +26.4 ps             +18.9 ps             66,454 um2 with the macros
+=================================== ==================== ==================== ===============================
+
+The core is 793.85 x 158.76 um and the die 796.01 x 160.92 um (128,094 um2, within the goal of 132,000).
+The most crowded place after global routing, at 134% of what detailed routing can fill, lay near (223.4, 128.8) um, west of the bank row and outside the encapsulator's region.
+The scan chains hold 90 (fabric), 4 x 13,023 or 13,022 (line), 9,441 and 9,440 (queue) and 2,678 (scheduler) flip-flops.
+
+The own checks ran on the repaired database with the final SPEF and netlist (``make srs-own-checks``):
+
+==================================== ===================================================== ========
+check                                figure                                                verdict
+==================================== ===================================================== ========
+utilization                          52.7% (54,605 um2 of cells, 11,849 um2 of macros)      fail
+SLVT share                           5.8%                                                  pass
+skew within each domain, func        line 64.2, queue 38.6, scheduler 23.1, fabric 2.7 ps  pass
+skew across crossing pairs, func     -24.9 to 28.5 ps over 12,681 pairs                    pass
+skew across crossing pairs, shift    -25.4 to 37.9 ps                                      pass
+insertion delay, func                line 555.9, queue 526.2, scheduler 503.3, fabric 100.3 ps  fail
+insertion delay, shift               clk_scan 560.2 ps                                     fail
+==================================== ===================================================== ========
+
+The cells grew 16.2% from synthesis to the routed database against the 14% that sized the core, so the core was 0.7 points too small; the next run sizes it for 17%.
+The scan shift check first stopped on chain 3, whose next scan input lay 17 buffers and delay cells behind a flop's output, one more than its search went; with the search taken to 64 levels it traced all eight chains.
