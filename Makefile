@@ -30,8 +30,9 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage
 
-# the early run and the landing checks judge the design after global placement, with its scan chains
-early: $(SRS_BUILD)/scan_stitch/srs.def
+# the early run and the landing checks judge the legalized placement with its scan chains, since global
+# placement leaves cell centres inside the macros' keep-outs that legalization then clears (r22)
+early: $(SRS_BUILD)/detail_place/srs.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
 # the whole level from the checkout to GDS, then the sign-off and the own checks, which run whatever the
@@ -66,11 +67,11 @@ ci:
 
 ci-function: function
 
-ci-flow: $(SRS_BUILD)/scan_stitch/srs.def
+ci-flow: $(SRS_BUILD)/detail_place/srs.def
 
 ci-equiv: srs-equiv
 
 ci-early: early
 
 ci-floorplan:
-	$(MAKE) --no-print-directory srs-floorplan-check FLOORPLAN_CHECK_STAGE=scan_stitch
+	$(MAKE) --no-print-directory srs-floorplan-check FLOORPLAN_CHECK_STAGE=detail_place
