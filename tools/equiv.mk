@@ -8,7 +8,7 @@ SRS_MACROS = fakeram_256x128 fakeregfile_32x46
 # with its inputs one below. Only exit 0 passes: 1 is a difference, 2 no answer.
 .PHONY: srs-equiv
 # the netlist of the last stage that the landing checks build
-EQUIV_STAGE ?= scan_stitch
+EQUIV_STAGE ?= detail_place
 srs-equiv: $(SRS_BUILD)/$(EQUIV_STAGE)/srs.odb
 	@mkdir -p $(SRS_BUILD)/equiv/in
 	@rm -f $(SRS_BUILD)/equiv/in/* $(SRS_BUILD)/equiv/job.yaml $(SRS_BUILD)/equiv/report.json $(SRS_BUILD)/equiv/eqcheck.log
