@@ -31,7 +31,9 @@ export PNR_DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 # floorplan
 export UTILIZATION = 0.52
-export UTILIZATION_TOLERANCE = 0.03
+# the landing checks judge the legalized placement, which stood 3.0 points below the routed database in r22
+# (49.7% against 52.7%), before the tree, the repairs and the hold buffers
+export UTILIZATION_TOLERANCE = 0.04
 export ASPECT = 5.0
 # r22 grew 16.2% from the synthesized cells to the routed database, with 952 clock gate copies and 392 hold
 # buffers of the repair rounds on the routed database, and reached 52.7% on a core sized for 14%
