@@ -62,7 +62,8 @@ mutants caught, control logic   14 of 20  17 of 20
 
 No line or branch of the length queue is left uncovered, and no mutant of the queue manager survived.
 The six survivors are the tributary arbiter's round-robin order, the select of a clock mux, a clock delay cell, a constant in the encapsulator's generation bits, the condition that moves the scheduler's refresh order, and the second stage of the scan-mode synchronizer.
-They lie outside the changed RTL and were left without new tests in this run.
+They lie outside the changed RTL, and the same six survived when the check ran again, also outside the project, on commit 832774f, the last testbench with which the sign-off passed mutants.
+They were left without new tests in this run.
 ``signoff/pending`` lists coverage and mutants with these figures while the ``lengths`` run fails.
 
 Not run on the RTL of commit 7f7b7cd: synthesis, layout, equivalence and gate-level simulation.
