@@ -29,10 +29,13 @@ GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 # the fake SRAMs have no layout
 GDS_ALLOW_EMPTY = fake.*
+# the platform's technology file streams the DEF's placement blockages onto 31/0, a layer outside the kit's
+# map, and the keep-outs around the banks reach 0.9 um past the die, so the GDS is streamed without them
 
 $(SRS_BUILD)/final/srs.gds: $(SRS_BUILD)/final/srs.def tools/backend.mk
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(@D)/srs.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --reference-dir $(@D) --use-relative-paths
+	sed -i 's#<produce-placement-blockages>true<#<produce-placement-blockages>false<#' $(@D)/srs.lyt
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=srs -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
 	  -rd seal_file="" -rd layer_map="" -rd tech_file=$(@D)/srs.lyt -rd out_file=$@ \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; rm -f $@; exit 1)
