@@ -33,7 +33,8 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the SRAM views are typical only, so their cells take twice the derate of the kit's corners.
+# the SRAM views are typical only, so their cells take twice the derate of the kit's corners, and the
+# timing of every path into or out of an SRAM is an estimate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_32x46]

@@ -174,7 +174,7 @@ export FILL_CELLS = $(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_R) \
 export REMOVAL_MARGIN = 10
 
 SRS_BACK_STAGES = cts cts_repair fast_hold shift_hold global_route detail_route eco_shift eco_shift_slow eco_fast eco final
-$(SRS_BUILD)/final/srs.def $(SRS_BUILD)/final/srs.v: $(SRS_BUILD)/final/srs.odb
+$(SRS_BUILD)/final/srs.def $(SRS_BUILD)/final/srs.v $(SRS_BUILD)/final/srs.spef: $(SRS_BUILD)/final/srs.odb
 	@test -f $@
 
 include tools/backend.mk
@@ -192,19 +192,52 @@ doc/layout.png: $(SRS_BUILD)/final/srs.odb flow/picture_cells.tcl flow/units.tcl
 	  || (tail -5 $(SRS_BUILD)/final/picture.log; exit 1)
 	python3 flow/picture.py $(SRS_BUILD)/final/cells.txt $@ --scale 1.25
 
-# hand-off views: abstract, timing models at both corners, netlist, parasitics and constraints
+# hand-off views: abstract, timing models at three corners, netlist, parasitics, GDS and both constraint files
 SRS_VIEWS = $(SRS_BUILD)/views
-$(SRS_VIEWS)/srs_slow.lib: $(SRS_BUILD)/final/srs.odb flow/views.tcl
-	@mkdir -p $(@D)
-	STAGE_IN=$< STAGE_DIR=$(@D) VIEW_CORNER=slow VIEW_SPEF=$(SRS_BUILD)/final/srs.spef \
-	  $(PNR_CMD) -log $(@D)/views_slow.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_slow.log; exit 1)
-$(SRS_VIEWS)/srs_fast.lib: $(SRS_BUILD)/final/srs.odb flow/views.tcl
-	@mkdir -p $(@D)
-	STAGE_IN=$< STAGE_DIR=$(@D) VIEW_CORNER=fast VIEW_SPEF=$(SRS_BUILD)/final/srs.spef STAGE_LIBS="$(FAST_LIBS)" \
-	  $(PNR_CMD) -log $(@D)/views_fast.log flow/views.tcl > /dev/null 2>&1 || (tail -20 $(@D)/views_fast.log; exit 1)
+VIEW_CORNERS = slow typical fast
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_typical = $(TYPICAL_LIBS)
+VIEW_LIBS_fast = $(FAST_LIBS)
+OPENROAD ?= openroad
 
+# write_timing_model counts an input's driving cell into every arc of that input, so the models are written
+# from a copy of the functional constraints without it
+$(SRS_VIEWS)/func_model.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+define srs_view_model
+$(SRS_VIEWS)/srs_$(1).lib: $(SRS_BUILD)/final/srs.odb $(SRS_BUILD)/final/srs.spef $(SRS_VIEWS)/func_model.sdc flow/views.tcl flow/setup.tcl
+	STAGE_IN=$$< STAGE_DIR=$$(@D) VIEW_CORNER=$(1) VIEW_SPEF=$(SRS_BUILD)/final/srs.spef STAGE_SDC=$(SRS_VIEWS)/func_model.sdc \
+	  STAGE_LIBS="$$(VIEW_LIBS_$(1))" $(PNR_CMD) -log $$(@D)/views_$(1).log flow/views.tcl > /dev/null 2>&1 \
+	  || (tail -20 $$(@D)/views_$(1).log; rm -f $$@; exit 1)
+	@if grep -E $(PNR_FATAL_MESSAGES) $$(@D)/views_$(1).log; then rm -f $$@; exit 1; fi
+	@sed -n '/^clk_/p; /model: /,$$$$p' $$(@D)/views_$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call srs_view_model,$(corner))))
+
+# the abstract is written in the slow corner's session
+$(SRS_VIEWS)/srs.lef: $(SRS_VIEWS)/srs_slow.lib
+	@test -f $@
+
+$(SRS_VIEWS)/srs.v $(SRS_VIEWS)/srs.spef $(SRS_VIEWS)/srs.gds: $(SRS_VIEWS)/%: $(SRS_BUILD)/final/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(SRS_VIEWS)/func.sdc $(SRS_VIEWS)/shift.sdc: $(SRS_VIEWS)/%: constraints/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+SRS_VIEW_FILES = srs.lef $(foreach corner,$(VIEW_CORNERS),srs_$(corner).lib) srs.v srs.spef srs.gds func.sdc shift.sdc
+
+# every view is read back as the chip reads it: the abstract with each model by the timer under a wrapper,
+# and the GDS by KLayout against the die of the DEF
 .PHONY: srs-views
-srs-views: $(SRS_VIEWS)/srs_slow.lib $(SRS_VIEWS)/srs_fast.lib $(SRS_BUILD)/final/srs.gds
-	cp $(SRS_BUILD)/final/srs.v $(SRS_BUILD)/final/srs.spef $(SRS_BUILD)/final/srs.gds $(SRS_VIEWS)/
-	cp constraints/func.sdc constraints/shift.sdc $(SRS_VIEWS)/
+srs-views: $(addprefix $(SRS_VIEWS)/,$(SRS_VIEW_FILES))
+	@for corner in $(VIEW_CORNERS); do \
+	  VIEW_DIR=$(SRS_VIEWS) VIEW_CORNER=$$corner $(OPENROAD) -exit -no_splash -log $(SRS_VIEWS)/read_$$corner.log \
+	    flow/views_read.tcl > /dev/null 2>&1; status=$$?; \
+	  grep -E "^(read back|VIEWS READ)" $(SRS_VIEWS)/read_$$corner.log; \
+	  test $$status -eq 0 && grep -q "^VIEWS READ PASS$$" $(SRS_VIEWS)/read_$$corner.log || exit 1; \
+	done
+	python3 flow/views_gds.py $(SRS_VIEWS)/srs.gds $(SRS_BUILD)/final/srs.def
 	@ls $(SRS_VIEWS)
