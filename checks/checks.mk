@@ -7,6 +7,10 @@ CHECK_DIR ?= $(SRS_BUILD)/checks
 CHECK_NETLIST ?= $(CHECK_DIR)/srs.v
 CHECK_RTL_NETLIST ?= $(SRS_BUILD)/synth/srs.v
 CHECK_THREADS ?= 4
+# the clock checks read the slow libraries, or with CHECK_CORNER=fast the fast ones
+CHECK_CORNER ?= slow
+CHECK_LIBS_slow = $(SLOW_LIBS)
+CHECK_LIBS_fast = $(FAST_LIBS)
 
 # limits
 UTILIZATION_LIMIT_PCT = 52
@@ -20,26 +24,31 @@ export CHECK_DB CHECK_SPEF CHECK_DIR CHECK_THREADS UTILIZATION_LIMIT_PCT SLVT_LI
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 MACRO_MODELS = $(wildcard tb/models/*.sv)
 
-# the skew check in shift reads the trees and crossings that the functional run wrote, so it runs second
-OWN_CHECKS = check-utilization check-slvt check-skew-func check-skew-shift check-insertion-func \
-  check-insertion-shift check-scan-shift check-reset-x
+# the skew check in shift reads the trees and crossings that the functional run wrote at the same corner,
+# so it runs second
+OWN_CHECKS = check-utilization check-slvt check-skew-func check-skew-shift check-skew-func-fast \
+  check-skew-shift-fast check-insertion-func check-insertion-shift check-scan-shift check-reset-x
+SKEW_RUNS = func_slow func_fast shift_slow shift_fast
 
 .PHONY: srs-own-checks $(OWN_CHECKS)
 
+# the skew runs' crossing reports are joined into crossing_skew.rpt
 srs-own-checks:
-	@passed=0; failed=0; \
+	@rm -f $(CHECK_DIR)/crossing_skew_*.rpt; passed=0; failed=0; \
 	for step in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "own checks: $$step failed"; fi; \
 	done; \
+	cat $(foreach run,$(SKEW_RUNS),$(CHECK_DIR)/crossing_skew_$(run).rpt) > $(CHECK_DIR)/crossing_skew.rpt 2>/dev/null; \
 	echo "own checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# a layout check passes only on exit 0 with its own PASS line in the log
+# a layout check passes only on exit 0 with its own PASS line in the log; the clock checks name a corner
 define layout_check
 @mkdir -p $(CHECK_DIR)
-@CHECK_MODE=$(2) $(PNR_CMD) -log $(CHECK_DIR)/$(1)$(if $(2),_$(2)).log checks/$(1).tcl > /dev/null 2>&1; status=$$?; \
-  grep -v -E "^(read|wrote) |^\[INFO|^generated-by" $(CHECK_DIR)/$(1)$(if $(2),_$(2)).log; \
-  test $$status -eq 0 && grep -q -E "^[A-Z ]+ PASS$$" $(CHECK_DIR)/$(1)$(if $(2),_$(2)).log
+@CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBS="$(CHECK_LIBS_$(or $(3),slow))" \
+  $(PNR_CMD) -log $(CHECK_DIR)/$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log checks/$(1).tcl > /dev/null 2>&1; status=$$?; \
+  grep -v -E "^(read|wrote) |^\[INFO|^generated-by" $(CHECK_DIR)/$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log; \
+  test $$status -eq 0 && grep -q -E "^[A-Z ]+ PASS$$" $(CHECK_DIR)/$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log
 endef
 
 check-utilization:
@@ -49,16 +58,22 @@ check-slvt:
 	$(call layout_check,slvt_share)
 
 check-skew-func:
-	$(call layout_check,clock_skew,func)
+	$(call layout_check,clock_skew,func,$(CHECK_CORNER))
 
 check-skew-shift:
-	$(call layout_check,clock_skew,shift)
+	$(call layout_check,clock_skew,shift,$(CHECK_CORNER))
+
+check-skew-func-fast:
+	$(call layout_check,clock_skew,func,fast)
+
+check-skew-shift-fast:
+	$(call layout_check,clock_skew,shift,fast)
 
 check-insertion-func:
-	$(call layout_check,insertion_delay,func)
+	$(call layout_check,insertion_delay,func,$(CHECK_CORNER))
 
 check-insertion-shift:
-	$(call layout_check,insertion_delay,shift)
+	$(call layout_check,insertion_delay,shift,$(CHECK_CORNER))
 
 $(CHECK_DIR)/srs.v: $(CHECK_DB)
 	@mkdir -p $(@D)

@@ -5,12 +5,13 @@ proc check_fail {name text} {
   exit 1
 }
 
-foreach name {CHECK_DB CHECK_MODE CHECK_DIR FUNC_SDC SHIFT_SDC PLATFORM_DIR} {
+foreach name {CHECK_DB CHECK_MODE CHECK_CORNER CHECK_LIBS CHECK_DIR FUNC_SDC SHIFT_SDC PLATFORM_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     check_fail $check_name "$name is not set"
   }
 }
-foreach lib $::env(SLOW_LIBS) {
+set corner $::env(CHECK_CORNER)
+foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
 }
 if {![file exists $::env(CHECK_DB)]} {
@@ -43,7 +44,7 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
   estimate_parasitics -placement
   set parasitics "placement estimate (no global routes)"
 }
-puts "mode $mode, [file tail $sdc], parasitics: $parasitics"
+puts "mode $mode, $corner corner, [file tail $sdc], parasitics: $parasitics"
 
 # the late rising arrival at every register clock pin, with the one clock that reaches it
 set arrivals {}

@@ -14,9 +14,10 @@ proc register_clock_pin {pin} {
   return [get_full_name [lindex $clock_pins 0]]
 }
 
-# in shift every register is on clk_scan, so the trees and crossings are those found in functional mode
-set domain_file [file join $::env(CHECK_DIR) clock_domains.txt]
-set crossing_file [file join $::env(CHECK_DIR) clock_crossings.txt]
+# in shift every register is on clk_scan, so the trees and crossings are those found in functional mode at
+# the same corner
+set domain_file [file join $::env(CHECK_DIR) clock_domains_$corner.txt]
+set crossing_file [file join $::env(CHECK_DIR) clock_crossings_$corner.txt]
 if {$mode eq "func"} {
   set trees $domains
   set crossings {}
@@ -60,7 +61,7 @@ if {$mode eq "func"} {
 } else {
   foreach path [list $domain_file $crossing_file] {
     if {![file exists $path]} {
-      check_fail $check_name "$path is missing: run the functional mode first"
+      check_fail $check_name "$path is missing: run the functional mode at the $corner corner first"
     }
   }
   set trees {}
@@ -153,10 +154,12 @@ foreach launch $synchronous {
     }
   }
 }
+set report_pairs 5
+set report {}
+set total 0
+set crossing_worst 0.0
 foreach pair [lsort [dict keys $crossings]] {
-  set least ""
-  set most ""
-  set count 0
+  set skews {}
   dict for {capture_pin launches} [dict get $crossings $pair] {
     if {![dict exists $arrivals $capture_pin]} {
       check_fail $check_name "$capture_pin is not clocked in $mode mode"
@@ -166,16 +169,14 @@ foreach pair [lsort [dict keys $crossings]] {
       if {![dict exists $arrivals $launch_pin]} {
         check_fail $check_name "$launch_pin is not clocked in $mode mode"
       }
-      set skew [expr {$capture_arrival - [dict get $arrivals $launch_pin]}]
-      incr count
-      if {$least eq "" || $skew < [lindex $least 0]} {
-        set least [list $skew $launch_pin $capture_pin]
-      }
-      if {$most eq "" || $skew > [lindex $most 0]} {
-        set most [list $skew $launch_pin $capture_pin]
-      }
+      lappend skews [list [expr {$capture_arrival - [dict get $arrivals $launch_pin]}] $launch_pin $capture_pin]
     }
   }
+  set skews [lsort -real -index 0 $skews]
+  set least [lindex $skews 0]
+  set most [lindex $skews end]
+  set count [llength $skews]
+  incr total $count
   lassign $pair launch capture
   puts [format "%s to %s: %d register pairs, skew %.1f to %.1f ps" $launch $capture $count [lindex $least 0] [lindex $most 0]]
   foreach extreme [list $least $most] {
@@ -186,12 +187,43 @@ foreach pair [lsort [dict keys $crossings]] {
       puts [format "  %.1f ps from %s to %s" $skew $launch_pin $capture_pin]
     }
   }
+
+  set crossing_worst [expr {max($crossing_worst, abs([lindex $least 0]), abs([lindex $most 0]))}]
+
+  # the pairs furthest from zero skew, either way
+  set ranked [lsort -real -decreasing -index 0 [lmap entry $skews {linsert $entry 0 [expr {abs([lindex $entry 0])}]}]]
+  dict set report $pair [list $count [lindex $least 0] [lindex $most 0] [lrange $ranked 0 [expr {$report_pairs - 1}]]]
 }
 if {![dict size $crossings]} {
   check_fail $check_name "no register pair crosses between [join $synchronous {, }]"
 }
 
-puts [format "clock skew (%s): worst %.1f ps, limit %.0f ps" $mode $worst $limit]
+# crossing report of this mode and corner
+set file [open [file join $::env(CHECK_DIR) crossing_skew_${mode}_$corner.rpt] w]
+puts $file [format "Crossing skew, %s mode, %s corner: %d register pairs, worst %.1f ps, limit %.0f ps" \
+  $mode $corner $total $crossing_worst $limit]
+puts $file "database $::env(CHECK_DB), parasitics: $parasitics"
+puts $file "skew is the capture clock pin's late arrival less the launch clock pin's"
+puts $file ""
+puts $file [format "%-10s %-10s %8s %10s %10s" launch capture pairs "least ps" "most ps"]
+dict for {pair item} $report {
+  lassign $pair launch capture
+  lassign $item count least most
+  puts $file [format "%-10s %-10s %8d %10.1f %10.1f" $launch $capture $count $least $most]
+}
+dict for {pair item} $report {
+  lassign $pair launch capture
+  puts $file ""
+  puts $file "$launch to $capture, the $report_pairs pairs of largest skew:"
+  foreach entry [lindex $item 3] {
+    lassign $entry size skew launch_pin capture_pin
+    puts $file [format "  %7.1f ps  %s  ->  %s" $skew $launch_pin $capture_pin]
+  }
+}
+puts $file ""
+close $file
+
+puts [format "clock skew (%s, %s corner): worst %.1f ps, limit %.0f ps" $mode $corner $worst $limit]
 if {$faults} {
   puts "CLOCK SKEW FAIL: $faults over the limit"
   exit 1
