@@ -221,9 +221,43 @@ The hand-off GDS holds the SRAMs as empty cells, so their layouts must be merged
 Hand-off views
 --------------
 
-``make srs-views`` writes, from the routed database, an abstract LEF, timing models at the slow and the fast corner (each in a session of its own), the netlist, the SPEF, the GDS and both SDC files.
-No run has built them yet, neither on r17 nor on r18, and the views will be built from the new layout.
-The timing models are written with the functional constraints, which drive every input through ``BUFx4_ASAP7_75t_R``, so their input arcs include that driver.
+``make srs-views`` writes the views below into ``build/srs/views/`` from the final stage's database, DEF, netlist, SPEF and GDS, and then reads each of them back.
+
+============================= ==============================================================================
+file                          contents
+============================= ==============================================================================
+``srs.lef``                   abstract: outline, signal pins, ``VDD`` and ``VSS`` on their M9 straps, and every
+                              layer from M1 to M9 obstructed over the whole block
+``srs_slow.lib``              timing model at SS, 0.63 V, 100 C
+``srs_typical.lib``           timing model at TT, 0.70 V, 25 C
+``srs_fast.lib``              timing model at FF, 0.77 V, 0 C
+``srs.v``                     routed netlist, without fill and decap cells
+``srs.spef``                  parasitics extracted from the routed layout, for every corner
+``srs.gds``                   layout, with the kit's cells as instances and the SRAMs as empty cells
+``func.sdc``, ``shift.sdc``   the block's constraints in functional and shift mode, in ps
+============================= ==============================================================================
+
+Each timing model is one cell, ``srs``, with setup and hold arcs at the inputs, clock-to-output arcs at the outputs, and the minimum period, pulse width and clock tree delays of ``clk_line`` and ``clk_fabric``.
+The models hold the functional mode only, so ``clk_scan`` has no arcs, and shift at the ports is given by the budgets of ``shift.sdc``.
+Each is written in a session that loads its corner's libraries alone, because with several corners loaded the fast model takes the slow clock-to-output and hides hold at the chip level.
+They are written from a copy of ``func.sdc`` without its ``set_driving_cell`` line, since the model would otherwise count that driver into every arc of each input, and the chip's own drivers are timed at the chip level.
+Exceptions given with ``-to`` or ``-through`` are not carried into the models, so ``scan_out`` appears there as a plain output of its chain's clock, without the 3 ns bound and the hold exception that ``func.sdc`` gives it.
+The ``area`` of the cell is the sum of the Liberty areas of its cells, not the outline, which the abstract's ``SIZE`` gives.
+
+The platform has one set of extraction rules for ASAP7, so the final stage extracts once, and the one SPEF serves the slow, typical and fast corners.
+
+Every figure of a model that rests on the SRAMs' typical-only views carries a Liberty comment that begins with ``estimate:``.
+That marks the cell's area, which holds 11,502 um2 of SRAMs, any port with a path that starts or ends at an SRAM, and any clock whose earliest or latest clock pin, or whose worst path behind the minimum period, is an SRAM's.
+The abstract holds no figure from the SRAMs' abstracts, since its obstructions cover every layer over the whole block, and the SDC files mark the SRAM derates as estimates in their comments.
+
+The read-back makes the target fail when a view cannot be used:
+
+- OpenROAD reads the technology LEF, ``srs.lef`` and each model, links them under a wrapper with one instance of ``srs`` whose ports are the abstract's pins, and times it with every port at zero outside delay. Every signal pin must link, and a setup and a hold path must be timed. The slacks it prints test the views, not the block's timing.
+- KLayout opens ``srs.gds``, which must have ``srs`` as its only top cell and a bounding box that lies within the DEF's die and covers its rows.
+
+The views were first built on a copy of the ``cts_repair`` database of the current layout run, which is not routed, with a SPEF estimated from the placement.
+The whole target took 3 min 10 s on 4 threads.
+Every model linked all 390 signal pins, no port arc passed an SRAM, and the GDS box equalled the die, 796.014 x 160.920 um.
 
 Clients and tributary IDs
 -------------------------
@@ -252,6 +286,6 @@ Those that concern integration:
 - Insertion delay misses 420 ps by 118 to 127 ps on the three synchronous clocks on r17, and the fast corner's insertion has not been measured.
 - On r17, hold in shift at the fast corner misses by 7.3 ps on six register-bridge endpoints, and two clock pins reach 65.8 ps of slew against 60 ps at the typical corner.
 - The synthesized netlist of the current RTL has 252,023 cells, against the planned 50,000.
-- The hand-off views have not been built, and the drop with the chip's bumps has not been analysed.
+- The hand-off views have been built only on a database that is not routed, and the drop with the chip's bumps has not been analysed.
 - Gate-level simulation has not run on the netlists of the current RTL.
 - A client whose backlog has passed ten packets is served at one 64-byte packet every eight line cycles, and the calendar test underruns with three seeds outside the configured runs.

@@ -83,10 +83,14 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 | `make srs-synth` | the synthesized netlist in `build/srs/synth/` |
 | `make srs-place` | the placed database with stitched scan chains in `build/srs/detail_place/` |
 | `make srs-final` | the routed, filled layout, its DEF, netlist, SPEF and GDS in `build/srs/final/` |
-| `make srs-views` | the hand-off views in `build/srs/views/`: abstract LEF, timing models at both corners, netlist, SPEF, GDS and both SDC files |
-| `make srs-own-checks CHECK_DB=...` | utilization, SLVT share, clock skew, insertion delay, scan shift and four-state reset |
+| `make srs-views` | the hand-off views in `build/srs/views/`: abstract LEF, timing models at the slow, typical and fast corners, netlist, SPEF, GDS and both SDC files, each read back |
+| `make srs-own-checks CHECK_DB=...` | utilization, SLVT share, clock skew at the slow and fast corners, insertion delay, scan shift and four-state reset |
 | `make ci` | the landing checks (below) |
 | `make signoff` | the level rebuilt to GDS, the whole sign-off run, then the own checks |
+
+`make srs-views` writes each timing model in a session of its own, from the functional constraints without the input driver, and ends by reading the abstract with each model in OpenROAD under a one-instance wrapper and the GDS in KLayout, so that a view that cannot be read fails the target.
+The integration notes describe what each view holds, in their section Hand-off views.
+The own checks write the crossing skew of every register pair between `clk_line`, `clk_queue` and `clk_sched`, for each mode and corner, to `build/srs/checks/crossing_skew.rpt`.
 
 The test command is `make ci`.
 It runs, in order, `signoff run signoff/srs.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check.
