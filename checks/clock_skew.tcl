@@ -206,10 +206,16 @@ puts $file "database $::env(CHECK_DB), parasitics: $parasitics"
 puts $file "skew is the capture clock pin's late arrival less the launch clock pin's"
 puts $file ""
 puts $file [format "%-10s %-10s %8s %10s %10s" launch capture pairs "least ps" "most ps"]
-dict for {pair item} $report {
-  lassign $pair launch capture
-  lassign $item count least most
-  puts $file [format "%-10s %-10s %8d %10.1f %10.1f" $launch $capture $count $least $most]
+foreach launch $synchronous {
+  foreach capture $synchronous {
+    if {$launch eq $capture} continue
+    if {![dict exists $report "$launch $capture"]} {
+      puts $file [format "%-10s %-10s %8d %10s %10s" $launch $capture 0 - -]
+      continue
+    }
+    lassign [dict get $report "$launch $capture"] count least most
+    puts $file [format "%-10s %-10s %8d %10.1f %10.1f" $launch $capture $count $least $most]
+  }
 }
 dict for {pair item} $report {
   lassign $pair launch capture
