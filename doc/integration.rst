@@ -88,6 +88,7 @@ clock          mode     r17, slow corner          fast corner   current RTL
 
 The three synchronous clocks miss the specification's 420 ps by 118 to 127 ps on r17, which stays an open item.
 On r17 the dividers were clocked at 182.1 ps, the registers of the line tree between 504.7 and 546.5 ps, and every crossing register pair between the three synchronous clocks lay within -37.4 to 38.4 ps in both modes.
+On the routed layout of commit e485fa3 the own check found 12,681 crossing register pairs, within -38.7 to 37.9 ps in both modes at the slow and the fast corner.
 The insertion check reads the slow corner alone, so the fast corner's insertion has not been measured on any layout.
 
 Resets
@@ -255,9 +256,10 @@ The read-back makes the target fail when a view cannot be used:
 - OpenROAD reads the technology LEF, ``srs.lef`` and each model, links them under a wrapper with one instance of ``srs`` whose ports are the abstract's pins, and times it with every port at zero outside delay. Every signal pin must link, and a setup and a hold path must be timed. The slacks it prints test the views, not the block's timing.
 - KLayout opens ``srs.gds``, which must have ``srs`` as its only top cell and a bounding box that lies within the DEF's die and covers its rows.
 
-The views were first built on a copy of the ``cts_repair`` database of the current layout run, which is not routed, with a SPEF estimated from the placement.
-The whole target took 3 min 10 s on 4 threads.
-Every model linked all 390 signal pins, no port arc passed an SRAM, and the GDS box equalled the die, 796.014 x 160.920 um.
+The views were built on a copy of the routed and filled layout of commit e485fa3, and before that on a copy of its ``cts_repair`` database with a SPEF estimated from the placement.
+On the routed layout the whole target took 5 min 28 s on 4 threads, every model linked all 390 signal pins, and the GDS box equalled the die, 796.014 x 160.920 um.
+No port arc, clock tree delay or minimum period rested on an SRAM there, so only the area is marked as an estimate.
+The GDS that the final stage had streamed with the DEF's placement blockages reached 0.896 um past the die at the banks and failed the read-back.
 
 Clients and tributary IDs
 -------------------------
@@ -286,6 +288,6 @@ Those that concern integration:
 - Insertion delay misses 420 ps by 118 to 127 ps on the three synchronous clocks on r17, and the fast corner's insertion has not been measured.
 - On r17, hold in shift at the fast corner misses by 7.3 ps on six register-bridge endpoints, and two clock pins reach 65.8 ps of slew against 60 ps at the typical corner.
 - The synthesized netlist of the current RTL has 252,023 cells, against the planned 50,000.
-- The hand-off views have been built only on a database that is not routed, and the drop with the chip's bumps has not been analysed.
+- The hand-off views have only been read back, not yet used in a chip-level run, and the drop with the chip's bumps has not been analysed.
 - Gate-level simulation has not run on the netlists of the current RTL.
 - A client whose backlog has passed ten packets is served at one 64-byte packet every eight line cycles, and the calendar test underruns with three seeds outside the configured runs.
