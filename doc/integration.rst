@@ -248,7 +248,7 @@ The ``area`` of the cell is the sum of the Liberty areas of its cells, not the o
 The platform has one set of extraction rules for ASAP7, so the final stage extracts once, and the one SPEF serves the slow, typical and fast corners.
 
 Every figure of a model that rests on the SRAMs' typical-only views carries a Liberty comment that begins with ``estimate:``.
-That marks the cell's area, which holds 11,502 um2 of SRAMs, any port with a path that starts or ends at an SRAM, and any clock whose earliest or latest clock pin, or whose worst path behind the minimum period, is an SRAM's.
+That marks the cell's area, which holds 11,502 um2 of SRAMs, any port with a path that starts or ends at an SRAM, and any clock whose earliest or latest clock pin is an SRAM's or whose worst path behind the minimum period passes an SRAM.
 The abstract holds no figure from the SRAMs' abstracts, since its obstructions cover every layer over the whole block, and the SDC files mark the SRAM derates as estimates in their comments.
 
 The read-back makes the target fail when a view cannot be used:
