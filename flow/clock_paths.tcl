@@ -33,6 +33,7 @@ proc stage_kind {inst} {
     *bypass_mux/u_cell_inverter { return "inverter" }
     clock_trunk_* { return "trunk" }
     clock_spine_* { return "spine" }
+    clock_tap_* { return "tap" }
     clock_line_tree_buffer { return "hub" }
     clock_line_wait_* { return "line wait" }
     *queue_divider* - *sched_divider* { return "divider" }

@@ -332,6 +332,70 @@ foreach gate [$block getInsts] {
 }
 puts "clock gate copies: $gate_copies"
 
+# spines
+# with CLOCK_SPINE each synchronous clock drives a chain of buffers along the hub's row, with a tap every
+# step as far as its registers reach, and the tree builder builds only the local trees below the taps
+set spine_nets {}
+set spine_cells {}
+set spine_buffer [[ord::get_db] findMaster $::env(CLOCK_SPINE_CELL)]
+proc build_spine {name root_net} {
+  upvar block block dbu dbu hub_x hub_x hub_y hub_y spine_buffer spine_buffer spine_nets spine_nets spine_cells spine_cells
+  set step [expr {round($::env(CLOCK_SPINE_STEP) * $dbu)}]
+  set width [$spine_buffer getWidth]
+  set height [$spine_buffer getHeight]
+  set taps {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    dict lappend taps [expr {round(([lindex [inst_center [$iterm getInst]] 0] - $hub_x) / double($step))}] $iterm
+  }
+  set feeds [dict create 0 $root_net]
+  foreach direction {1 -1} side {east west} {
+    set reach [tcl::mathfunc::max 0 {*}[lmap tap [dict keys $taps] {expr {$tap * $direction}}]]
+    for {set index 1} {$index <= $reach} {incr index} {
+      set inst [odb::dbInst_create $block $spine_buffer clock_spine_${name}_${side}_${index}_buffer]
+      set net [odb::dbNet_create $block clock_spine_${name}_${side}_$index]
+      $net setSigType CLOCK
+      [$inst findITerm A] connect [dict get $feeds [expr {($index - 1) * $direction}]]
+      [$inst findITerm Y] connect $net
+      $inst setLocation [expr {$hub_x + $direction * ($index - 1) * $step - $width / 2}] [expr {$hub_y - $height / 2}]
+      $inst setPlacementStatus PLACED
+      lappend spine_cells $inst
+      lappend spine_nets $net
+      dict set feeds [expr {$index * $direction}] $net
+    }
+  }
+  dict for {tap iterms} $taps {
+    set side [expr {$tap < 0 ? "west" : "east"}]
+    set inst [odb::dbInst_create $block $spine_buffer clock_tap_${name}_${side}_[expr {abs($tap)}]_buffer]
+    set net [odb::dbNet_create $block clock_tap_${name}_${side}_[expr {abs($tap)}]]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [dict get $feeds $tap]
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {$hub_x + $tap * $step - $width / 2}] [expr {$hub_y - $height / 2}]
+    $inst setPlacementStatus PLACED
+    lappend spine_cells $inst
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "$name spine: taps [lsort -integer [dict keys $taps]] steps from the hub, [expr {[dict size $feeds] - 1}] spine buffers"
+}
+if {$::env(CLOCK_SPINE)} {
+  build_spine line $line_tree_net
+  foreach clock {queue sched} mux [lrange $muxes 1 end] {
+    build_spine $clock [[$mux findITerm Y] getNet]
+  }
+  foreach inst $spine_cells {
+    lappend hub_cells $inst
+  }
+  foreach net $spine_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  set_net_routing -layers M6-M7 [lmap net $spine_nets { get_nets [$net getName] }]
+  set_dont_touch [lmap net $spine_nets { get_nets [$net getName] }]
+}
+
 # the sized cells stay where they are legal, and the tree builder keeps them
 detailed_placement
 foreach inst $hub_cells {

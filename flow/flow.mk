@@ -123,6 +123,11 @@ export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 40
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export SRAM_CLOCK_CELL = BUFx8_ASAP7_75t_SL
+# spines along the strip in place of the tree builder's upper levels (1), with taps every step. In r23 they
+# put the latest registers 38 to 64 ps later than the builder's own tree and spread the line tree over 170 ps
+export CLOCK_SPINE = 0
+export CLOCK_SPINE_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_SPINE_STEP = $(CLOCK_TRUNK_STEP)
 # registers behind one clock gate copy, half the tree builder's largest leaf
 export CLOCK_GATE_FANOUT = 32
 # extraction puts the queue and scheduler trees later against the line tree than the placement estimate (r11)
