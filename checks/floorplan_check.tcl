@@ -145,8 +145,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock cells: dividers and bypass muxes over the middle of the bank row, root muxes at the west end
+# clock cells: dividers and bypass muxes over the middle of the bank row, root muxes at the west end, or
+# the line root mux under its ports above the bank row with CLOCK_PORT_HUB
 set row_middle [expr {($row_west + $row_east) / 2}]
+set port_hub [expr {[info exists ::env(CLOCK_PORT_HUB)] && $::env(CLOCK_PORT_HUB)}]
 foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
   set box [$inst getBBox]
@@ -155,7 +157,11 @@ foreach inst [$block getInsts] {
       fault "$name is [format %.1f [um [expr {[$box xMin] - $row_middle}]]] um from the middle of the bank row"
     }
   }
-  if {[regexp {^u_clock_reset/u_(line|fabric)_root_mux/} $name] && [$box xMin] - [$core xMin] > 20 * $dbu} {
+  if {$port_hub && [regexp {^u_clock_reset/u_line_root_mux/} $name]} {
+    if {abs([$box xMin] - $row_middle) > 15 * $dbu} {
+      fault "$name is [format %.1f [um [expr {[$box xMin] - $row_middle}]]] um from the middle of the bank row"
+    }
+  } elseif {[regexp {^u_clock_reset/u_(line|fabric)_root_mux/} $name] && [$box xMin] - [$core xMin] > 20 * $dbu} {
     fault "$name is not at the west end"
   }
 }
@@ -189,7 +195,7 @@ foreach bterm [$block getBTerms] {
   } else {
     set edge east
   }
-  if {[string match ing_* $name]} {
+  if {[string match ing_* $name] || $port_hub && $name in {clk_line clk_scan}} {
     set wanted {north {M5 M7}}
   } elseif {[string match egr_* $name]} {
     set wanted {south {M5 M7}}

@@ -264,6 +264,26 @@ foreach iterm [$fabric_mux getITerms] {
 if {$scan_input eq ""} {
   stage_fail "clk_scan does not reach [$fabric_mux getName]"
 }
+# a port far from the mux reaches the delay chain over trunk buffers, one a trunk step, each inserted
+# next to the mux, so the first stands at the port
+set port_box [[$block findBTerm clk_scan] getBBox]
+lassign [$fabric_mux getLocation] mux_x mux_y
+set scan_steps [expr {int(ceil(abs([$port_box xMin] - $mux_x) / ($::env(CLOCK_TRUNK_STEP) * double($dbu)) - 0.5))}]
+for {set index 0} {$index < $scan_steps} {incr index} {
+  set inst [odb::dbInst_create $block $trunk_buffer clock_scan_trunk_${index}_buffer]
+  set net [odb::dbNet_create $block clock_scan_trunk_$index]
+  set feed [$scan_input getNet]
+  $scan_input disconnect
+  [$inst findITerm A] connect $feed
+  [$inst findITerm Y] connect $net
+  $scan_input connect $net
+  $inst setLocation [expr {round([$port_box xMin] + ($mux_x - [$port_box xMin]) * double($index) / $scan_steps)}] \
+    [expr {round([$port_box yMin] + ($mux_y - [$port_box yMin]) * double($index) / $scan_steps)}]
+  $inst setPlacementStatus PLACED
+  lappend hub_cells $inst
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_net_routing -layers M6-M7 [get_nets [$net getName]]
+}
 for {set index 0} {$index < $::env(FABRIC_SCAN_DELAY_COUNT)} {incr index} {
   set inst [odb::dbInst_create $block $delay_cell clock_fabric_scan_${index}_buffer]
   set net [odb::dbNet_create $block clock_fabric_scan_$index]

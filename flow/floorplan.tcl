@@ -188,7 +188,13 @@ set divider_cells [concat \
   [cells_matching u_clock_reset/u_sched_bypass_mux/*]]
 pin_cells $divider_cells [expr {$bank_center - 4.0}] [expr {$bank_top + 3.3}]
 set middle [expr {($core_ly + $core_uy) / 2}]
-pin_cells [cells_matching u_clock_reset/u_line_root_mux/*] [expr {$core_lx + 4.0}] $middle
+# with CLOCK_PORT_HUB the line and scan clocks enter on the north edge above the dividers, and their root
+# mux stands below the ports
+if {$::env(CLOCK_PORT_HUB)} {
+  pin_cells [cells_matching u_clock_reset/u_line_root_mux/*] [expr {$bank_center - 4.0}] [expr {$core_uy - 4.0}]
+} else {
+  pin_cells [cells_matching u_clock_reset/u_line_root_mux/*] [expr {$core_lx + 4.0}] $middle
+}
 pin_cells [cells_matching u_clock_reset/u_fabric_root_mux/*] [expr {$core_lx + 4.0}] [expr {$middle - 3.0}]
 
 check_stage 0

@@ -46,6 +46,10 @@ export BANK_CENTER = 0.46
 export FILE_GAP = 24.0
 # the last bank has no pins on its east edge, so the encapsulator's memories stand close to it
 export EGRESS_FILE_GAP = 4.0
+# clk_line and clk_scan on the north edge above the dividers (1) or on the west edge (0). Above the hub the
+# trunk took 53 ps in place of 113 and the three synchronous clocks 17 to 49 ps less insertion at the tree's
+# estimate (r23), but the interface notes still place both ports on the west edge
+export CLOCK_PORT_HUB = 0
 export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7
 
@@ -137,7 +141,9 @@ export SHIFT_DELAY_CELL = BUFx2_ASAP7_75t_R
 export SHIFT_DELAY_COUNT = 2
 # in r12 the fabric registers stood 390 ps before the mean of clk_scan in shift, at about 27 ps a buffer, and
 # with 14 buffers in r16 still 60 to 100 ps before the line registers, where the register bridge missed hold
-export FABRIC_SCAN_DELAY_COUNT = 17
+# with the ports above the hub, trunk buffers carry clk_scan to the west end, and 6 delay buffers put the
+# fabric registers 7 to 41 ps before the line registers at 24.7 ps a buffer (r23)
+export FABRIC_SCAN_DELAY_COUNT = $(if $(filter 1,$(CLOCK_PORT_HUB)),7,17)
 
 $(eval $(call srs_stage,cts,$(SRS_BUILD)/detail_place/srs.odb))
 

@@ -67,7 +67,14 @@ set middle [expr {($row_east + $core_east) / 2}]
 spread_pins $egress 0.0 [expr {$middle - $span / 2}] [expr {$middle + $span / 2}] M5
 
 set placed [concat $ingress $egress]
-set west [port_names {ahb_* clk_* rst_* scan_*}]
+if {$::env(CLOCK_PORT_HUB)} {
+  set middle [expr {($row_west + $row_east) / 2}]
+  spread_pins {clk_line clk_scan} $die_top [expr {$middle - 2.0}] [expr {$middle + 2.0}] M5
+  lappend placed clk_line clk_scan
+  set west [port_names {ahb_* clk_fabric rst_* scan_*}]
+} else {
+  set west [port_names {ahb_* clk_* rst_* scan_*}]
+}
 if {[llength $placed] + [llength $west] != [llength [get_ports *]]} {
   stage_fail "some ports have no edge"
 }
