@@ -19,3 +19,7 @@ r22b,a996658,global_route,-258.7,,,,,-570,,0,,252023,,789.80 x 157.95,,,r22-enca
 r22c,a996658,detail_place,-404,,,,,-342000,,,,252023,,789.80 x 157.95,,,r22-encapsulator-region.rst
 r22d,a996658,global_route,21.2,,,,,0,,0,,252023,,789.80 x 157.95,,,r22-encapsulator-region.rst
 r22e,a996658,global_route,29.1,,,,,0,15.0,0,,252023,,789.80 x 157.95,52,,r22-encapsulator-region.rst
+r23a,4e66c4b,cts_repair,21.3,,,,,0,12.5,,,,,793.85 x 158.76,52,,r23-insertion-delay.rst
+r23b,4e66c4b,cts_repair,24.5,,,,,0,12.0,,,,,793.85 x 158.76,52,,r23-insertion-delay.rst
+r23c,4e66c4b,cts_repair,29.6,,,,,0,9.8,,,,,793.85 x 158.76,52,,r23-insertion-delay.rst
+r23d,4e66c4b,cts_repair,19.0,,,,,0,12.6,,,,,793.85 x 158.76,52,,r23-insertion-delay.rst
