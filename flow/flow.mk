@@ -141,8 +141,8 @@ export SHIFT_DELAY_CELL = BUFx2_ASAP7_75t_R
 export SHIFT_DELAY_COUNT = 2
 # in r12 the fabric registers stood 390 ps before the mean of clk_scan in shift, at about 27 ps a buffer, and
 # with 14 buffers in r16 still 60 to 100 ps before the line registers, where the register bridge missed hold
-# with the ports above the hub, trunk buffers carry clk_scan to the west end, and 6 delay buffers put the
-# fabric registers 7 to 41 ps before the line registers at 24.7 ps a buffer (r23)
+# with the ports above the hub, trunk buffers carry clk_scan to the west end, and 7 delay buffers put the
+# fabric registers at 485 to 488 ps in shift among line registers at 469 to 500 ps (r23)
 export FABRIC_SCAN_DELAY_COUNT = $(if $(filter 1,$(CLOCK_PORT_HUB)),7,17)
 
 $(eval $(call srs_stage,cts,$(SRS_BUILD)/detail_place/srs.odb))

@@ -106,7 +106,7 @@ total                 485.8     455.4     451.4
 ===================== ========= ========= =========
 
 The trunk gave up 60 ps, but on this placement the trees below the hub came out 7 to 29 ps deeper and the queue's bypass mux 16 ps slower, so the clocks gained 27.5, 37.7 and 27.1 ps.
-Three more draws of the tree stage on the same placement, which differed only in the scan leg that the functional mode does not time, gave 489.9 / 465.0 / 460.7 ps, 468.8 / 443.8 / 435.4 ps and 489.7 / 464.6 / 461.1 ps, so the tree builder alone moves these figures by up to 21 ps.
+Four more draws of the tree stage on the same placement, which differed only in the scan leg that the functional mode does not time, gave 489.9 / 465.0 / 460.7 ps, 468.8 / 443.8 / 435.4 ps, 489.7 / 464.6 / 461.1 ps and 489.4 / 463.7 / 458.1 ps, so the tree builder alone moves these figures by up to 21 ps.
 The fabric clock's latest register is now its reset synchronizer, placed with the clock unit in the middle, at 176.7 ps against a limit of 350 ps.
 The floorplan check, which follows the variable, passed on this placement.
 
@@ -123,7 +123,7 @@ skew within the trees, func          26.6 / 34.2 / 20.2    170.4 / 75.8 / 64.2  
 crossings, func                      -37.5 to 35.6         -80.0 to 76.8         -39.4 to 40.4         -35.6 to 33.4
 crossings, shift                     -28.4 to 27.4         -89.7 to 86.5         -17.5 to 18.5         -28.4 to 26.2
 clock skew check, func / shift       pass / pass           fail / fail           pass / pass           pass / pass
-insertion, clk_scan in shift         534.3 (fabric)        581.6                 534.3 (fabric)        500.6 (see below)
+insertion, clk_scan in shift         534.3 (fabric)        581.6                 534.3 (fabric)        500.2 (see below)
 slowest clock edge, typical          42.1 (SRAM pin)       42.8 (SRAM pin)       111.5 (divider)       42.1 (SRAM pin)
 slowest register clock edge, typical 31.7                  32.2                  32.2                  34.5
 setup / hold after ``cts_repair``    +21.3 / +12.5         +24.5 / +12.0         +29.6 / +9.8          +19.0 / +12.6
@@ -133,14 +133,14 @@ In (a) and (c) the latest clk_scan pins in shift are the fabric registers, which
 The ``cts_repair`` run of (d) kept the baseline's 17 delay buffers, spread from the port to the mux without trunk buffers, and put the fabric registers at 1,110 ps in shift, so its insertion in shift is not valid.
 With the trunk buffers and 8 delay buffers (tree stage only) the fabric registers stood at 504.5 to 507.1 ps in shift against line registers at 446.5 to 479.7 ps, at 24.7 ps a delay buffer.
 With 6 they stood at 459.6 to 462.3 ps against line registers at 469.1 to 500.6 ps, where the insertion check in shift read 500.6 ps at a line register and the skew check in shift passed at 32.2 ps.
-The flow takes 7 for this variant, which by that step puts the fabric registers near the middle of the line registers, as on r17; 7 has not been run.
+The flow takes 7 for this variant, and with 7 (tree stage only) the fabric registers stood at 484.8 to 487.5 ps against line registers at 469.3 to 500.2 ps, near their middle as on r17, with 500.2 ps of insertion in shift and a worst skew in shift of 30.9 ps.
 
 Result
 ------
 
 No structure reaches 420 ps at the tree's estimate.
 The spines are later and break the skew limit, and the fewer trunk stages break the typical slew limit at the dividers, so neither is kept.
-Only the clock ports above the hub gain in every draw, 17 to 49 ps over four draws (31 ps on average), at the baseline's skew and slew and without damage at ``cts_repair``.
+Only the clock ports above the hub gain in every draw, 17 to 49 ps over five draws (about 30 ps on average), at the baseline's skew and slew and without damage at ``cts_repair``.
 The flow keeps it behind ``CLOCK_PORT_HUB`` (0 by default), because it moves ``clk_line`` and ``clk_scan`` off the west edge, where the interface notes still place them.
 The floorplan check follows the variable.
 The spines stay behind ``CLOCK_SPINE`` (0 by default).
