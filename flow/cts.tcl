@@ -264,6 +264,26 @@ foreach iterm [$fabric_mux getITerms] {
 if {$scan_input eq ""} {
   stage_fail "clk_scan does not reach [$fabric_mux getName]"
 }
+# a port far from the mux reaches the delay chain over trunk buffers, one a trunk step, each inserted
+# next to the mux, so the first stands at the port
+set port_box [[$block findBTerm clk_scan] getBBox]
+lassign [$fabric_mux getLocation] mux_x mux_y
+set scan_steps [expr {int(ceil(abs([$port_box xMin] - $mux_x) / ($::env(CLOCK_TRUNK_STEP) * double($dbu)) - 0.5))}]
+for {set index 0} {$index < $scan_steps} {incr index} {
+  set inst [odb::dbInst_create $block $trunk_buffer clock_scan_trunk_${index}_buffer]
+  set net [odb::dbNet_create $block clock_scan_trunk_$index]
+  set feed [$scan_input getNet]
+  $scan_input disconnect
+  [$inst findITerm A] connect $feed
+  [$inst findITerm Y] connect $net
+  $scan_input connect $net
+  $inst setLocation [expr {round([$port_box xMin] + ($mux_x - [$port_box xMin]) * double($index) / $scan_steps)}] \
+    [expr {round([$port_box yMin] + ($mux_y - [$port_box yMin]) * double($index) / $scan_steps)}]
+  $inst setPlacementStatus PLACED
+  lappend hub_cells $inst
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  set_net_routing -layers M6-M7 [get_nets [$net getName]]
+}
 for {set index 0} {$index < $::env(FABRIC_SCAN_DELAY_COUNT)} {incr index} {
   set inst [odb::dbInst_create $block $delay_cell clock_fabric_scan_${index}_buffer]
   set net [odb::dbNet_create $block clock_fabric_scan_$index]
@@ -331,6 +351,70 @@ foreach gate [$block getInsts] {
   }
 }
 puts "clock gate copies: $gate_copies"
+
+# spines
+# with CLOCK_SPINE each synchronous clock drives a chain of buffers along the hub's row, with a tap every
+# step as far as its registers reach, and the tree builder builds only the local trees below the taps
+set spine_nets {}
+set spine_cells {}
+set spine_buffer [[ord::get_db] findMaster $::env(CLOCK_SPINE_CELL)]
+proc build_spine {name root_net} {
+  upvar block block dbu dbu hub_x hub_x hub_y hub_y spine_buffer spine_buffer spine_nets spine_nets spine_cells spine_cells
+  set step [expr {round($::env(CLOCK_SPINE_STEP) * $dbu)}]
+  set width [$spine_buffer getWidth]
+  set height [$spine_buffer getHeight]
+  set taps {}
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    dict lappend taps [expr {round(([lindex [inst_center [$iterm getInst]] 0] - $hub_x) / double($step))}] $iterm
+  }
+  set feeds [dict create 0 $root_net]
+  foreach direction {1 -1} side {east west} {
+    set reach [tcl::mathfunc::max 0 {*}[lmap tap [dict keys $taps] {expr {$tap * $direction}}]]
+    for {set index 1} {$index <= $reach} {incr index} {
+      set inst [odb::dbInst_create $block $spine_buffer clock_spine_${name}_${side}_${index}_buffer]
+      set net [odb::dbNet_create $block clock_spine_${name}_${side}_$index]
+      $net setSigType CLOCK
+      [$inst findITerm A] connect [dict get $feeds [expr {($index - 1) * $direction}]]
+      [$inst findITerm Y] connect $net
+      $inst setLocation [expr {$hub_x + $direction * ($index - 1) * $step - $width / 2}] [expr {$hub_y - $height / 2}]
+      $inst setPlacementStatus PLACED
+      lappend spine_cells $inst
+      lappend spine_nets $net
+      dict set feeds [expr {$index * $direction}] $net
+    }
+  }
+  dict for {tap iterms} $taps {
+    set side [expr {$tap < 0 ? "west" : "east"}]
+    set inst [odb::dbInst_create $block $spine_buffer clock_tap_${name}_${side}_[expr {abs($tap)}]_buffer]
+    set net [odb::dbNet_create $block clock_tap_${name}_${side}_[expr {abs($tap)}]]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [dict get $feeds $tap]
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {$hub_x + $tap * $step - $width / 2}] [expr {$hub_y - $height / 2}]
+    $inst setPlacementStatus PLACED
+    lappend spine_cells $inst
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  puts "$name spine: taps [lsort -integer [dict keys $taps]] steps from the hub, [expr {[dict size $feeds] - 1}] spine buffers"
+}
+if {$::env(CLOCK_SPINE)} {
+  build_spine line $line_tree_net
+  foreach clock {queue sched} mux [lrange $muxes 1 end] {
+    build_spine $clock [[$mux findITerm Y] getNet]
+  }
+  foreach inst $spine_cells {
+    lappend hub_cells $inst
+  }
+  foreach net $spine_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+  set_net_routing -layers M6-M7 [lmap net $spine_nets { get_nets [$net getName] }]
+  set_dont_touch [lmap net $spine_nets { get_nets [$net getName] }]
+}
 
 # the sized cells stay where they are legal, and the tree builder keeps them
 detailed_placement

@@ -46,6 +46,10 @@ export BANK_CENTER = 0.46
 export FILE_GAP = 24.0
 # the last bank has no pins on its east edge, so the encapsulator's memories stand close to it
 export EGRESS_FILE_GAP = 4.0
+# clk_line and clk_scan on the north edge above the dividers (1) or on the west edge (0). Above the hub the
+# trunk took 53 ps in place of 113 and the three synchronous clocks 17 to 49 ps less insertion at the tree's
+# estimate (r23), but the interface notes still place both ports on the west edge
+export CLOCK_PORT_HUB = 0
 export SIGNAL_LAYERS = M2-M7
 export CLOCK_LAYERS = M4-M7
 
@@ -123,6 +127,11 @@ export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 40
 export CTS_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export SRAM_CLOCK_CELL = BUFx8_ASAP7_75t_SL
+# spines along the strip in place of the tree builder's upper levels (1), with taps every step. In r23 they
+# put the latest registers 38 to 64 ps later than the builder's own tree and spread the line tree over 170 ps
+export CLOCK_SPINE = 0
+export CLOCK_SPINE_CELL = BUFx24_ASAP7_75t_SL
+export CLOCK_SPINE_STEP = $(CLOCK_TRUNK_STEP)
 # registers behind one clock gate copy, half the tree builder's largest leaf
 export CLOCK_GATE_FANOUT = 32
 # extraction puts the queue and scheduler trees later against the line tree than the placement estimate (r11)
@@ -132,7 +141,9 @@ export SHIFT_DELAY_CELL = BUFx2_ASAP7_75t_R
 export SHIFT_DELAY_COUNT = 2
 # in r12 the fabric registers stood 390 ps before the mean of clk_scan in shift, at about 27 ps a buffer, and
 # with 14 buffers in r16 still 60 to 100 ps before the line registers, where the register bridge missed hold
-export FABRIC_SCAN_DELAY_COUNT = 17
+# with the ports above the hub, trunk buffers carry clk_scan to the west end, and 7 delay buffers put the
+# fabric registers at 485 to 488 ps in shift among line registers at 469 to 500 ps (r23)
+export FABRIC_SCAN_DELAY_COUNT = $(if $(filter 1,$(CLOCK_PORT_HUB)),7,17)
 
 $(eval $(call srs_stage,cts,$(SRS_BUILD)/detail_place/srs.odb))
 
