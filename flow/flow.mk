@@ -35,9 +35,9 @@ export UTILIZATION = 0.52
 # (49.7% against 52.7%), before the tree, the repairs and the hold buffers
 export UTILIZATION_TOLERANCE = 0.04
 export ASPECT = 5.0
-# r22 grew 16.2% from the synthesized cells to the routed database, with 952 clock gate copies and 392 hold
-# buffers of the repair rounds on the routed database, and reached 52.7% on a core sized for 14%
-export CELL_GROWTH = 0.17
+# r22 grew 16.2% from the synthesized cells to the routed database and reached 52.7% on a core sized for 14%;
+# r25 grew 15.8% and reached 51.5% on one sized for 17%, with a die of 132,013 um2 against the goal of 132,000
+export CELL_GROWTH = 0.165
 export CORE_MARGIN = 1.08
 export MACRO_HALO = 2.0
 export BANK_CHANNEL = 24.0
