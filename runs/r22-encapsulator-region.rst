@@ -82,3 +82,33 @@ insertion delay, shift               clk_scan 560.2 ps                          
 
 The cells grew 16.2% from synthesis to the routed database against the 14% that sized the core, so the core was 0.7 points too small; the next run sizes it for 17%.
 The scan shift check first stopped on chain 3, whose next scan input lay 17 buffers and delay cells behind a flop's output, one more than its search went; with the search taken to 64 levels it traced all eight chains.
+
+The layouts r24 and r25
+-----------------------
+
+r24 ran from commit 0c56347, with the core sized for 17% of growth and the clock gate copies' nets renamed, since the routed netlist of r22 had a cell and a net of the same name, which the sign-off's netlist reader refused (its equivalence, RTL, structure and crossing checks stopped on it).
+Its core was 801.95 x 160.38 um and its die 804.11 x 162.54 um (130,700 um2).
+It routed with no violation and ended with +31.6 ps of setup and +13.9 ps of hold in the flow's own timing, and the own checks gave 51.9% utilization, 7.6% SLVT, skew within 65.7 ps in both modes at the slow corner and 44.6 ps at the fast corner, and insertion delays of 575.4, 555.4 and 521.6 ps (line, queue, scheduler), worse than r22's on the larger core.
+Its databases were overwritten by a rebuild before its scan shift and reset checks ran, so those two have no result on r24.
+
+r25 ran from commit d588acb, the RTL whose encapsulator serves fetches by deadline (run r21), on the flow of r24.
+Synthesis gave 262,937 cells (54,388 um2), with the deadline logic from ``s3_consume`` to the fetch choice as the latest path, met by 1 ps at synthesis's estimate.
+
+=================================== ==================== ==================== ===============================
+stage                               setup, slow corner   hold                 other
+=================================== ==================== ==================== ===============================
+detailed placement                  +36.6 ps             +16.4 ps             63,864 um2 with the macros
+clock tree and repair               +20.8 ps             +9.2 ps              65,576 um2
+global route, before repair         -74.3 ps
+global route, after repair          +18.7 ps             +12.6 ps             no overflow; 10% of the die above what detailed routing fills, 133% at most, near (491.3, 1.1) um
+detailed route                                                                0 violations, 10 minutes
+repair, shift at the fast corner                         -92.5 ps before      415 hold buffers in two rounds
+repair, shift at the slow corner                         -29.7 ps before      2 hold buffers
+repair, function at the fast corner                      +3.4 ps before       4 hold buffers
+last repair round                   -50.1 ps before                           setup repaired on the routed wires
+final                               +9.4 ps              +15.6 ps             66,912 um2 with the macros
+=================================== ==================== ==================== ===============================
+
+The core was 806.00 x 161.19 um and the die 808.16 x 163.35 um, 132,013 um2, 13 um2 over the goal of 132,000: the cells grew 15.8% from synthesis against the 17% that sized the core, so utilization reached only 51.5%.
+The next run sizes the core for 16.5%.
+The most crowded place after global routing lay at the encapsulator's memories on the south edge (133%).

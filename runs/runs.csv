@@ -24,3 +24,6 @@ r23a,4e66c4b,cts_repair,21.3,,,,,0,12.5,,,,,793.85 x 158.76,52,,r23-insertion-de
 r23b,4e66c4b,cts_repair,24.5,,,,,0,12.0,,,,,793.85 x 158.76,52,,r23-insertion-delay.rst
 r23c,4e66c4b,cts_repair,29.6,,,,,0,9.8,,,,,793.85 x 158.76,52,,r23-insertion-delay.rst
 r23d,4e66c4b,cts_repair,19.0,,,,,0,12.6,,,,,793.85 x 158.76,52,,r23-insertion-delay.rst
+r22,7f7b7cd,final,26.4,,,,,0,18.9,0,0,256522,337119,793.85 x 158.76,52.7,2520,r22-encapsulator-region.rst
+r24,7f7b7cd,final,31.6,,,,,0,13.9,0,0,256522,324434,801.95 x 160.38,51.9,2880,r22-encapsulator-region.rst
+r25,68f1bf9,final,9.4,,,,,0,15.6,0,0,262937,,806.00 x 161.19,51.5,2200,r22-encapsulator-region.rst
