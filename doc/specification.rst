@@ -24,6 +24,7 @@ Trial synthesis at 20 clients gave 252,023 cells (run r18), which the egress rin
 The encapsulator takes 131,619 of them: its 20 rings of 12 words of 128 bits are 30,720 flip-flops, and the ring copy with its 20-to-1 read, the per-group fill copies and the output pipeline take most of the rest.
 The queue manager, with its 128-bit write queues, read queues and bank crossbar, takes 75,475, and the other units 44,929.
 The plan adds 3% to the trial count for the changes of timing closure, and the sign-off's size bar is 1.5 times the plan.
+Synthesis of the current RTL gives 262,937 cells (run r25), 1.1% above the plan: the linked length words added 4,499 cells and the fetches served by deadline 6,415.
 
 Frame format
 ------------
@@ -311,7 +312,8 @@ Utilization is the area of the standard cells (taps, clock and repair buffers in
 The macros take 11,849 um2 (eight 256x128 banks of 16.72 x 84.0 um and six 32x46 memories of 6.08 x 16.8 um).
 With a cell area A after placement, the core is (A + 11,849) / 0.52, its height is the square root of a fifth of that, and its length five times the height.
 The height is rounded to whole rows of 0.27 um.
-The synthesized netlist at 20 clients has 41,728 um2 of cells with 14% added for taps, clock tree and repair, and scan adds 5,337 um2, so the core is 789.80 x 157.95 um and the die, with a margin of 1.08 um, is 791.96 x 160.11 um.
+The synthesized netlist at 20 clients has 42,886 um2 of cells with 16.5% added for taps, clock tree, clock gate copies and repair, and scan adds 5,383 um2, so the core is 804.65 x 160.92 um and the die, with a margin of 1.08 um, is 806.81 x 163.08 um (131,575 um2).
+The growth is taken from the routed layouts, where the cells grew 16.2% (r22) and 15.8% (r25) from synthesis.
 Before the egress rings the cells took 26,821 um2 and the core 664.25 x 132.84 um.
 
 ====================== ================================================================
@@ -323,20 +325,21 @@ bank row               eight banks in facing pairs with a pin channel between ea
 egress                 encapsulator from the bank row to the east edge, over the egress pins, with its three 32x46 memories at its west end
 ====================== ================================================================
 
-The encapsulator holds 131,619 of the 252,023 cells and 26,004 um2 of the 47,065 um2 of cells after the scan swap, because of its 240 prefetched words.
+The encapsulator holds 135,359 of the 262,937 cells and 26,310 um2 of the 48,269 um2 of cells after the scan swap, because of its 240 prefetched words.
 Its rings, their copy, the fill registers and the output stages must stand together, since the ring read gathers one word out of 240 and every fill register drives every ring.
 Global placement therefore puts every encapsulator cell into a region of its own that runs from the bank row's east end to the core's east edge over the full height, and keeps every other cell out of it.
 A cell belongs to a unit by its name where it is a register or macro, and otherwise by the nearest register, found breadth first over nets of at most 24 pins.
 The region is removed after global placement, so that repair buffers and legalization are free.
-The bank row's centre stands at 46% of the core's length, so that the region is 309.6 um long (48,893 um2) and the encapsulator fills it to 53% at global placement and about 61% with the planned growth, close to the placement density of 0.62.
-The other units then take 21,061 um2 west of the region, about 30% of the room that is left there.
-At 50%, as before, the region would be 278 um long and the encapsulator would fill it to 69% with the growth.
+The bank row's centre stands at 46% of the core's length, so that the region is 316.5 um long (51,098 um2) and the encapsulator fills it to 51% at global placement and about 60% with the planned growth, close to the placement density of 0.62.
+The other units then take 21,959 um2 west of the region, about 33% of the room that is left there beside the macros.
+At 50%, as before, the region would be 284 um long and the encapsulator would fill it to 67% with the growth.
 
 The encapsulator's three 32x46 memories stand in a column flush with the south edge, 4 um east of the last bank, which has no pins on its east edge.
 They are mirrored (MY), so that their pins face the encapsulator.
 Their reads and writes carry 128 bits each way to the output stages, and with the pins facing the bank row, as in trial r22a, the routes around the column asked for 158% of the routing capacity at its top.
 
-Every macro is surrounded by a hard placement blockage as wide as its halo (2 um), so that global placement already keeps cells out of the halos.
+Every macro is surrounded by a hard placement blockage as wide as its halo (2 um), so that legalization keeps every cell out of the halos.
+Global placement itself still leaves some cell centres there (131 in r22), so the floorplan check judges the keep-outs on the legalized placement.
 
 The ingress pins stand on the north edge over the delineator and extractor, west of the bank row, in the order ``ing_valid``, ``ing_trib[4:0]``, ``ing_data[127:0]`` from west to east, the highest bit first.
 They are spread evenly over the middle 70% of the stretch from the core's west edge to the bank row, which leaves the west end to the AHB and clock logic and keeps the pins off the bank row.
