@@ -112,3 +112,29 @@ final                               +9.4 ps              +15.6 ps             66
 The core was 806.00 x 161.19 um and the die 808.16 x 163.35 um, 132,013 um2, 13 um2 over the goal of 132,000: the cells grew 15.8% from synthesis against the 17% that sized the core, so utilization reached only 51.5%.
 The next run sizes the core for 16.5%.
 The most crowded place after global routing lay at the encapsulator's memories on the south edge (133%).
+
+The layout r26
+--------------
+
+r26 ran ``make srs-final`` on 8 threads from commit a46393c, the RTL of r25 with the core sized for 16.5% of growth and the tree stage of the four-structure comparison (run r23), whose options stay at the baseline.
+It took 40 minutes from the netlist of r25 to the GDS, 19 of them in detailed routing.
+
+=================================== ==================== ==================== ===============================
+stage                               setup, slow corner   hold                 other
+=================================== ==================== ==================== ===============================
+detailed placement                  +30.9 ps             +16.4 ps             63,848 um2 with the macros
+clock tree and repair               +23.7 ps             +8.8 ps              65,816 um2
+global route, before repair         -21.4 ps             +7.5 ps
+global route, after repair          +17.5 ps             +13.6 ps             no overflow; 10.4% of the die above what detailed routing fills, 133% at most, near (491.3, 2.3) um
+detailed route                                                                0 violations after the ninth iteration
+repair, shift at the fast corner                         -62.6 ps before      1,073 hold buffers in two rounds, 895 endpoints
+repair, shift at the slow corner                         +7.0 ps
+repair, function at the fast corner                      +3.5 ps before       9 hold buffers
+last repair round                   -34.4 ps before      +16.5 ps             setup repaired on the routed wires
+final                               +2.5 ps              +16.6 ps             67,567 um2 with the macros
+=================================== ==================== ==================== ===============================
+
+The core is 804.65 x 160.92 um and the die 806.81 x 163.08 um (131,575 um2, within the goal of 132,000).
+The repair round in shift at the fast corner found 895 scan and register-bridge endpoints short of hold, against 278 in r25 and 319 in r22, and its 1,073 buffers took the cells to 17.4% above synthesis and utilization to 52.2%.
+The three layouts of this RTL and its predecessor grew by 15.8% to 17.4%, so a core sized for a fixed growth cannot hold both 52% and the die goal, which 52% of this netlist leaves less than 0.3 points apart; the spread comes from the scan paths' hold in shift, which only the last repair rounds fix.
+The most crowded place after global routing lay at the encapsulator's memories on the south edge.
