@@ -6,48 +6,48 @@ It lies as a strip of aspect 5:1 between the ODU demapper on its north edge and 
 This document gives what the chip needs to place, supply and time it.
 The function at the ports is given in the interface specification, and the design in the specification.
 
-The layout is being rebuilt for the current RTL.
-The last routed layout is that of run r17, built from the RTL before the egress prefetch rings (commit 705fb3a), and the current RTL (commit a996658) has been placed and globally routed, but not routed in detail, in run r18.
-Every figure below names its run, and the figures that will change with the new layout stand in tables.
+The figures below are those of run r26, the routed layout of the current RTL (commit 68f1bf9) built from commit a46393c, unless another run is named.
+Every figure names its run, and the figures that change with the layout stand in tables.
 Figures that rest on the SRAMs' typical-only timing views, their power figures or their abstracts are estimates and are marked so.
 
 Outline
 -------
 
-The core is sized to 52% utilization on a 5:1 strip from the cell area after synthesis (``flow/floorplan.tcl``), with 14% allowed for growth and a margin of 1.08 um from core to die.
+The core is sized to 52% utilization on a 5:1 strip from the cell area after synthesis (``flow/floorplan.tcl``), with 16.5% allowed for growth and a margin of 1.08 um from core to die.
 The outline therefore follows the netlist until it is frozen, and the specification's ceiling on the die is 132,000 um2.
 
-========================= ====================== ====================== ==============================
-figure                    r17 (RTL 705fb3a)      r18 (RTL a996658)      source
-========================= ====================== ====================== ==============================
-core                      664.25 x 132.84 um     789.80 x 157.95 um     floorplan stage
-die                       666.41 x 135.00 um     791.96 x 160.11 um     floorplan stage
-die area                  89,965 um2             126,801 um2            r17 sign-off; r18 derived
-utilization               51.6%, routed          49.7%, placed          own check; placement
-bank row, x               218.2 to 448.2 um      281.0 to 511.0 um      derived from the floorplan script
-========================= ====================== ====================== ==============================
+========================= ====================== ==============================
+figure                    r26                    source
+========================= ====================== ==============================
+core                      804.65 x 160.92 um     floorplan stage
+die                       806.81 x 163.08 um     floorplan stage
+die area                  131,575 um2            derived
+utilization               52.2%, routed          own check
+bank row, x               256.2 to 486.2 um      routed DEF
+========================= ====================== ==============================
 
 The eight 256x128 banks (16.72 x 84.0 um each) stand in facing pairs at the centre of the strip, flush with the south core edge, with 24 um pin channels between the pairs.
-The extractor's three 32x46 memories (6.08 x 16.8 um) stand in a column at the north core edge 24 um west of the bank row, and the encapsulator's three in a column at the south core edge 24 um east of it.
+The extractor's three 32x46 memories (6.08 x 16.8 um) stand in a column at the north core edge 24 um west of the bank row, and the encapsulator's three, mirrored so that their pins face east, in a column at the south core edge 4 um east of it.
 The block routes signals on M1 to M7 and its supply mesh on M8 and M9, the kit's top layer, and its abstract obstructs every layer that it uses over the whole block, so chip signals pass around it.
 
 Pins
 ----
 
-Pins are placed by the pin placer of the layout flow within the spans that ``flow/pins.tcl`` sets, and the placer chooses the order within each span from the placed cells.
-They stand at least two routing tracks apart and 2 um from the corners.
+The north and south pins are placed by ``flow/pins.tcl`` in a fixed order, evenly spread over a span of their edge, and the west pins by the pin placer of the layout flow, which chooses their order from the placed cells.
 
-=================== ====== ===== ========= =========================================== ===================
-ports               count  edge  layers    span along the edge, from the west          span on r18's die
-=================== ====== ===== ========= =========================================== ===================
-ingress             134    north M5, M7    5% to 55% of the die width                  39.6 to 435.6 um
-request and egress  140    south M5, M7    45% to 95% of the die width                 356.4 to 752.4 um
-west                116    west  M4, M6    the whole edge                              0 to 160.11 um
-=================== ====== ===== ========= =========================================== ===================
+=================== ====== ===== ====== ============================================== =================== ========
+ports               count  edge  layer  span along the edge                            span on r26's die   pitch
+=================== ====== ===== ====== ============================================== =================== ========
+ingress             134    north M5     middle 70% of the core from its west edge to   39.4 to 218.0 um    1.34 um
+                                        the bank row
+request and egress  140    south M5     middle 80% of the core from the bank row to    518.2 to 773.8 um   1.84 um
+                                        its east edge
+west                116    west  M4, M6 the whole edge                                 0 to 163.08 um
+=================== ====== ===== ====== ============================================== =================== ========
 
-The ingress group is ``ing_*``, the request and egress group ``egr_req_*``, ``egr_valid``, ``egr_trib`` and ``egr_data``, and the west group ``ahb_*``, ``clk_*``, ``rst_*`` and ``scan_*``.
-The spans and the order are to be updated with the new layout.
-The ingress pins will then stand on the north edge over the extractor, and the egress pins on the south edge east of the bank row over the encapsulator, in the order of the output registers.
+The ingress group runs from west to east as ``ing_valid``, ``ing_trib[4:0]`` and ``ing_data[127:0]``, each bus from its highest bit, and lies over the delineator and extractor.
+The request and egress group runs from west to east as ``egr_req_valid``, ``egr_req_trib[4:0]``, ``egr_valid``, ``egr_trib[4:0]`` and ``egr_data[127:0]``, each bus from its highest bit, and lies over the encapsulator east of the bank row.
+The west group holds ``ahb_*``, ``clk_*``, ``rst_*`` and ``scan_*``.
 Byte 0 of each word is bit [127:120] on both data buses.
 
 Clocks
@@ -64,7 +64,7 @@ SDC name       source                   period       setup / hold    insertion l
 ``clk_scan``   port ``clk_scan``, shift 10.0 ns      300 / 10 ps     420 ps             80 ps
 ============== ======================== ============ =============== ================== ===========
 
-``clk_line`` enters on the west edge, passes its root scan mux at the west end, and runs on a trunk of ``BUFx16f`` buffers every 160 um on M6 and M7, at twice the default width and spacing, to the hub above the centre of the bank row.
+``clk_line`` enters on the west edge, passes its root scan mux at the west end, and runs on a trunk of ``BUFx16f`` buffers every 160 um on M6 and M7, at twice the default width and spacing, to the hub at the middle of the span of the queue and scheduler registers (x = 326.5 um on r26, over the west half of the bank row).
 The hub drives the line tree, the two divider flip-flops and the shift legs of their bypass muxes, so the line, queue and scheduler trees share the trunk.
 ``clk_fabric`` passes its own root scan mux and drives a local tree at the west end.
 ``clk_fabric`` is asynchronous to the line clock, and every path between them passes the register bridge under a bound of one line period.
@@ -74,22 +74,22 @@ The dividers are held at zero while the line reset is held and while ``scan_mode
 That is the third rising edge of ``clk_line`` after ``rst_line_n`` rises or ``scan_mode`` falls, or the fourth when the first stage of the synchronizer resolves late.
 No port is on a divided clock, so the chip sees only ``clk_line``, ``clk_fabric`` and ``clk_scan``.
 
-Insertion delay, from the clock port to the latest register clock pin, as last built (own checks ``insertion_delay`` and ``clock_skew`` on r17, slow corner, extracted parasitics):
+Insertion delay, from the clock port to the latest register clock pin, on r26 with extracted parasitics (own checks ``insertion_delay`` at the slow corner and ``clock_skew`` at both corners):
 
-============== ======== ========================= ============= ==============================
-clock          mode     r17, slow corner          fast corner   current RTL
-============== ======== ========================= ============= ==============================
-``clk_line``   func     546.5 ps (skew 41.8 ps)   not measured  not measured
-``clk_queue``  func     542.5 ps (skew 41.0 ps)   not measured  not measured
-``clk_sched``  func     537.7 ps (skew 43.7 ps)   not measured  not measured
-``clk_fabric`` func     108.9 ps (skew 1.8 ps)    not measured  not measured
-``clk_scan``   shift    556.8 ps                  not measured  not measured
-============== ======== ========================= ============= ==============================
+============== ======== ========================= ========================== ========
+clock          mode     slow corner               fast corner                limit
+============== ======== ========================= ========================== ========
+``clk_line``   func     608.0 ps (skew 78.3 ps)   424.6 ps (skew 59.8 ps)    420 ps
+``clk_queue``  func     577.2 ps (skew 41.3 ps)   379.4 ps (skew 34.6 ps)    420 ps
+``clk_sched``  func     554.8 ps (skew 24.9 ps)   355.0 ps (skew 13.5 ps)    420 ps
+``clk_fabric`` func     97.3 ps (skew 3.9 ps)     60.7 ps (skew 2.9 ps)      350 ps
+``clk_scan``   shift    612.5 ps                  427.4 ps                   420 ps
+============== ======== ========================= ========================== ========
 
-The three synchronous clocks miss the specification's 420 ps by 118 to 127 ps on r17, which stays an open item.
-On r17 the dividers were clocked at 182.1 ps, the registers of the line tree between 504.7 and 546.5 ps, and every crossing register pair between the three synchronous clocks lay within -37.4 to 38.4 ps in both modes.
-On the routed layout of commit e485fa3 the own check found 12,681 crossing register pairs, within -38.7 to 37.9 ps in both modes at the slow and the fast corner.
-The insertion check reads the slow corner alone, so the fast corner's insertion has not been measured on any layout.
+The fast corner's figures are the latest register arrivals that the skew check reports, since the insertion check reads the slow corner alone.
+The three synchronous clocks miss the specification's 420 ps by 135 to 188 ps at the slow corner, which stays an open item; r22, an earlier layout on a smaller core, read 555.9, 526.2 and 503.3 ps, and four structures of the tree compared before routing (run r23) did not bring the estimate below 450 ps.
+The dividers were clocked at 176.5 ps on r26.
+The own check found 12,979 crossing register pairs between the three synchronous clocks, within -33.2 to 19.4 ps in func and -45.4 to 28.9 ps in shift at the slow corner, and within -43.1 to 34.4 ps in func and -53.1 to 44.4 ps in shift at the fast corner, against 80 ps; the worst pairs of each mode and corner are listed in ``build/srs/checks/crossing_skew.rpt``.
 
 Resets
 ------
@@ -147,18 +147,18 @@ Each clock domain gets one chain, the remaining chains go to the domains with th
 No chain crosses a clock domain or ends on the first stage of a synchronizer, and the dividers and reset synchronizers stay off the chains.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 
-====== ========== ======================= ================================
-chain  domain     r17, flip-flops         r17, output against input
-====== ========== ======================= ================================
-0      fabric     90                      not inverted
-1 to 4 line       6,851, 6,851, 6,851,    inverted
-                  6,849
-5, 6   queue      8,551 each              inverted
-7      scheduler  2,598                   not inverted
-====== ========== ======================= ================================
+====== ========== ================ ==========================
+chain  domain     flip-flops       output against input
+====== ========== ================ ==========================
+0      fabric     90               not inverted
+1 to 3 line       13,048 each      not inverted
+4      line       13,047           inverted
+5      queue      9,441            inverted
+6      queue      9,440            not inverted
+7      scheduler  2,678            not inverted
+====== ========== ================ ==========================
 
-The lengths come from the own scan shift check on r17, which shifted a pattern through every chain of the routed netlist with no mismatch.
-The chains of the current RTL will be longer, since its synthesis gives 73,220 registers against r17's 47,202, and have not been recorded.
+The lengths come from the own scan shift check on r26, which shifted a pattern through every chain of the routed netlist with no mismatch.
 The scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
 
 In shift, ``scan_mode`` and ``scan_en`` are high, both resets are held high (inactive), ``clk_line`` and ``clk_fabric`` are held low, and ``clk_scan`` runs at up to 100 MHz.
@@ -184,7 +184,7 @@ M5     vertical   0.12 um  5.4 um                   straps, 2.16 um over banks
 M1, M2 rows       0.018 um row pitch 0.54 um        rails
 ====== ========== ======== ======================== ==============================
 
-The first M9 strap, one of ``VSS``, is centred 5.0 um east of the core's west edge, and each ``VDD`` strap stands 3.2 um east of a ``VSS`` strap, so r17 had 61 straps of each net (its routed DEF).
+The first M9 strap, one of ``VSS``, is centred 5.0 um east of the core's west edge, and each ``VDD`` strap stands 3.2 um east of a ``VSS`` strap, so r26 has 75 straps of ``VSS`` and 74 of ``VDD`` (its routed DEF).
 Each 32x46 memory has M5 and M6 straps at 1.08 um and M7 straps at 2.16 um of its own, which reach the M8 straps above it.
 The chip's grid must land on every M9 strap of both nets, because the block's drop was analysed with every M9 strap held at the supply.
 
