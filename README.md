@@ -7,17 +7,17 @@ The block is written in SystemVerilog and implemented flat in ASAP7 as one level
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run «RUN», drawn by `make doc/layout.png` with each cell coloured by its unit and the routing, the supply mesh and the fill left out.
+The picture is the routed layout of run r26, drawn by `make doc/layout.png` with each cell coloured by its unit and the routing, the supply mesh and the fill left out.
 From west to east: the AHB, clock, reset and test logic at the west end (brown and black), the delineator (orange) and extractor (yellow) under the ingress pins on the north edge, the queue manager (blue) around the eight banks in facing pairs, the scheduler (pink) above the east end of the bank row, and the encapsulator (green) in its own region over the egress pins on the south edge, with its three 32x46 memories just east of the last bank; the macros are outlined in grey.
 
 ## Status
 
 The design is **not signed off**.
-The RTL, the testbench, the constraints and the flow from synthesis to GDS are complete at full size, and the current RTL (commit 68f1bf9) is routed as run «RUN» from commit «COMMIT» with no routing violation.
+The RTL, the testbench, the constraints and the flow from synthesis to GDS are complete at full size, and the current RTL (commit 68f1bf9) is routed as run r26 from commit a46393c with no routing violation.
 
 Since the last landing:
 
-- The encapsulator got a region of its own beside its pins, its memories face it, and the egress and ingress pins lie over their units in bus order. After global routing its timing went from -353.6 ps (r18) to +18.7 ps, and the current RTL routes clean (`runs/r22-encapsulator-region.rst`).
+- The encapsulator got a region of its own beside its pins, its memories face it, and the egress and ingress pins lie over their units in bus order. After global routing the worst setup slack went from -353.6 ps (r18) to +17.5 ps (r26), and the current RTL routes clean (`runs/r22-encapsulator-region.rst`).
 - A waiting packet's length word carries the next packet's length, so a long backlog drains at one 64-byte packet every 5.0 line cycles instead of 7.8 (`runs/r20-length-drain.rst`).
 - The encapsulator serves its fetches by deadline, and `calendar` runs seeds 2, 3, 5 and 8 and passes; 44 of 48 seeds probed pass, against 14 before (`runs/r21-fetch-deadline.rst`).
 - Four clock tree structures were compared stage by stage (`runs/r23-insertion-delay.rst`); the tree hub stands in the middle of the divided registers, clock gates are copied for every 32 registers, and the tree aims at 40 ps of slew.
@@ -27,13 +27,44 @@ Since the last landing:
 
 Open:
 
-«OPEN»
+- Insertion delay: 608.0, 577.2 and 554.8 ps on the line, queue and scheduler clocks of r26 against 420 ps, after four tree structures were compared (r23).
+- Utilization: 52.2% on r26 against 52%. The cells grow 15.8% to 17.4% from synthesis to routing between runs, mostly by the hold buffers of the shift repair round, and the die goal of 132,000 um2 allows no core on which this netlist stays below 52.0%.
+- The bench run `lengths` fails in its last phase: a backlog drains at one 64-byte packet every 5.019 line cycles against the 4.5 of the line rate, set by the four next-packet slots of its tributary (DR-27, DR-30). While it fails, the sign-off runs neither coverage nor mutants, which pass on a copy whose drain only prints its miss (r20, r21).
+- `calendar` seeds 9, 31, 33 and 48, outside the configured run, still underrun (r21).
+- The review of the length queue section left six serious and eleven minor findings open (DR-30 to DR-46), among them the order of a link against the second packet's tail commit.
+- The whole sign-off run on r26 had not finished at this landing; «SIGNOFF»
+- Gate-level simulation fails the `lengths` run on the synthesized netlist as on the RTL (r22); «GATESIM»
+- Release 1.0 has not been made.
 
 Every open item stands in `signoff/pending` with its figure and the run behind it.
 
 ## Targets
 
-«TARGETS»
+Figures marked r26 are from the layout built from commit a46393c (the RTL of commit 68f1bf9) with `make srs-final` on 8 threads, and those marked r22 from the layout of commit e485fa3 (the RTL before the fetches were served by deadline, commit 7f7b7cd); bench figures are from the RTL of commit 68f1bf9.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| setup, slow corner, all clocks | 0 ps | flow +2.5 ps on r26; «SETUP» | r26 flow, «SETUPRUN» |
+| hold, functional and shift, slow and fast | 0 ps | flow +16.6 ps on r26; «HOLD» | r26 flow, «HOLDRUN» |
+| slew, capacitance, fanout | library limits | «ELEC» | «ELECRUN» |
+| clock slew at the typical corner | 60 ps | «CLKSLEW» | «CLKSLEWRUN» |
+| skew within each domain | 80 ps | slow corner: line 78.3, queue 41.3, scheduler 24.9, fabric 3.9 ps; fast corner: 59.8, 34.6, 13.5, 2.9 ps | r26 own check |
+| skew across crossing pairs, both modes | 80 ps | -53.1 to 44.4 ps over 12,979 register pairs, both modes and corners | r26 own check |
+| insertion delay | 420 ps, 350 ps on `clk_fabric` | line 608.0, queue 577.2, scheduler 554.8, fabric 97.3 ps; `clk_scan` 612.5 ps (miss) | r26 own check |
+| SLVT share | 35% | 6.2% | r26 own check |
+| utilization on a 5:1 strip | 52% | 52.2% (miss), core 804.65 x 160.92 um | r26 own check |
+| die area | at most 132,000 um2 | 131,575 um2, die 806.81 x 163.08 um | r26 floorplan |
+| static IR drop per rail | 3% | «IR» | «IRRUN» |
+| power, workload activity | none | «POWER» | «POWERRUN» |
+| DRC, routing rules, LVS | no violation | router markers 0 on r26; «DRC» | r26 flow, «DRCRUN» |
+| scan shift through every chain | no mismatch | 8 chains of 90 to 13,048 flip-flops, no mismatch | r26 own check |
+| four-state reset | no unknown control | none in the RTL and the netlist | r26 own check |
+| equivalence of the final netlist | proved | «EQUIV» | «EQUIVRUN» |
+| egress rate, 64-byte packets on every tributary | 136 Gb/s | «RATE» | bench `workload`, commit 68f1bf9 |
+| bench runs on the RTL | all twelve | 11 of 12 pass, `lengths` fails in its drain phase at 5.019 line cycles a packet against 4.5 | «BENCHRUN» |
+| line and branch coverage | 90% | not run while `lengths` fails; passes on a copy whose drain only prints its miss | r21 |
+| mutants caught | 26 of 30, 14 of 20 in control | not run while `lengths` fails; 28 of 30 and 17 of 20 on the same copy | r21 |
+| planned size | 260,000 cells, bar 390,000 | 262,937 cells at `CLIENTS` = 20 | synthesis of r25 and r26 |
 
 Layout figures marked "flow" come from the final stage's own timing session on its extracted parasitics, and the own checks (`checks/`) ran on the repaired database with the final SPEF and netlist.
 SRAM paths and the SRAMs' power rest on typical-only views, so those figures are estimates.
