@@ -173,8 +173,8 @@ foreach mux $muxes {
       set source_driver [$source getFirstOutput]
       if {$source_driver eq "NULL" || [lsearch -exact $dividers [$source_driver getInst]] < 0} continue
       # the divider's inverted output also feeds logic, so the mux gets an inverter of its own
-      set own [odb::dbInst_create $block [$inst getMaster] [string map {\\ {}} [$mux getName]]_inverter]
-      set own_net [odb::dbNet_create $block [string map {\\ {}} [$mux getName]]_inverted]
+      set own [odb::dbInst_create $block [$inst getMaster] [$mux getName]_inverter]
+      set own_net [odb::dbNet_create $block [$mux getName]_inverted]
       [$own findITerm A] connect $source
       [$own findITerm Y] connect $own_net
       $iterm disconnect
@@ -325,7 +325,10 @@ foreach gate [$block getInsts] {
     }
   }
   set clusters [split_cluster $sinks $::env(CLOCK_GATE_FANOUT)]
-  set name [string map {\\ {}} [$gate getName]]
+  # the copies take the gate's name as the database holds it, with the escapes of its hierarchy dividers and
+  # brackets: with these stripped (r17 to r27), the copies and their clock nets carried a bare '/' and '[' in
+  # the DEF, the sign-off's timer could not find them in its SPEF, and their parasitics were left out
+  set name [$gate getName]
   set index 0
   foreach cluster $clusters {
     if {$index == 0} {
