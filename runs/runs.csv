@@ -28,3 +28,6 @@ r22,7f7b7cd,final,26.4,,,,,0,18.9,0,0,256522,337119,793.85 x 158.76,52.7,2520,r2
 r24,7f7b7cd,final,31.6,,,,,0,13.9,0,0,256522,324434,801.95 x 160.38,51.9,2880,r22-encapsulator-region.rst
 r25,68f1bf9,final,9.4,,,,,0,15.6,0,0,262937,,806.00 x 161.19,51.5,2200,r22-encapsulator-region.rst
 r26,68f1bf9,final,2.5,,,,,0,16.6,0,0,262937,,804.65 x 160.92,52.2,2400,r22-encapsulator-region.rst
+r27,68f1bf9,final,2.5,,,,,0,16.6,0,0,262937,,804.65 x 160.92,52.2,2280,r27-signoff.rst
+r28,68f1bf9,final,4.6,,,,,0,16.6,0,0,262937,,804.65 x 160.92,,960,r27-signoff.rst
+r29,68f1bf9,final,2.5,,,,,0,16.6,0,0,262937,,804.65 x 160.92,,1980,r27-signoff.rst
