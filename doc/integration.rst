@@ -7,6 +7,7 @@ This document gives what the chip needs to place, supply and time it.
 The function at the ports is given in the interface specification, and the design in the specification.
 
 The figures below are those of run r26, the routed layout of the current RTL (commit 68f1bf9) built from commit a46393c, unless another run is named.
+r27, built from commit d8cc1e0 with the same flow inputs after r26's database was lost, gave the same figures at every stage and own check that was compared, and r29 differs from r27 only in the names of the clock gate copies.
 Every figure names its run, and the figures that change with the layout stand in tables.
 Figures that rest on the SRAMs' typical-only timing views, their power figures or their abstracts are estimates and are marked so.
 
@@ -137,7 +138,7 @@ In functional mode ``scan_in`` is held low by case analysis and ``scan_out`` is 
 ``scan_mode`` and ``scan_en`` are static in each mode and are held by case analysis, so the chip must hold them steady and glitch-free.
 
 On r17 the sign-off met every port budget at every corner, and its worst setup slack was +47.6 ps on ``clk_line`` (``runs/signoff.csv``).
-On r18 placement met the clocks with +55.8 ps, and after global routing the worst path missed by 353.6 ps inside the encapsulator, ending at its output register ``out_data`` from its own pipeline, not from a port.
+On r27 the sign-off's timing sessions that had ended at the landing (functional mode at the fast and typical corners, shift at the fast corner) met setup with +315.9 ps and +217.9 ps, and missed hold by up to 14.5 ps inside the block, on paths launched behind clock gate copies whose wires that timer did not annotate (``runs/r27-signoff.rst``); the slow corner, where the port budgets bind, had not been timed, so the port budgets have no sign-off figure on the current RTL.
 
 Scan
 ----
@@ -285,11 +286,11 @@ Open items
 The block is not signed off, and every miss stands in ``signoff/pending`` with its figure.
 Those that concern integration:
 
-- The current RTL has no routed layout. After global routing of r18 the encapsulator missed the line clock by up to 353.6 ps, and the floorplan and the pins are being changed.
-- Insertion delay misses 420 ps by 118 to 127 ps on the three synchronous clocks on r17, and the fast corner's insertion has not been measured.
-- On r17, hold in shift at the fast corner misses by 7.3 ps on six register-bridge endpoints, and two clock pins reach 65.8 ps of slew against 60 ps at the typical corner.
-- The synthesized netlist of the current RTL has 252,023 cells, against the planned 50,000.
+- The sign-off read hold misses of up to 14.5 ps at the fast corner on r27, on registers launched behind clock gate copies that its timer could not match in its SPEF; the flow names the copies so that it can since r29, which has had no sign-off run yet.
+- Insertion delay misses 420 ps by 135 to 188 ps on the three synchronous clocks on r27 (608.0, 577.2 and 554.8 ps at the slow corner), and ``clk_scan`` reaches 612.5 ps in shift.
+- The clock slew at the typical corner, setup at the slow corner, the port budgets, power and IR drop have no sign-off figure on the current RTL; the figures in this document that name r17 are of the earlier RTL.
+- The synthesized netlist of the current RTL has 262,923 cells, against the planned 260,000.
 - The hand-off views have only been read back, not yet used in a chip-level run, and the drop with the chip's bumps has not been analysed.
-- Gate-level simulation has not run on the netlists of the current RTL.
-- A client whose backlog has passed ten packets drains at one 64-byte packet every six line cycles even with its tributary requested in every line cycle, against one every 4.5 at the line rate.
-- The calendar test underruns with three seeds outside the configured runs.
+- Gate-level simulation fails the ``lengths`` run on both netlists, as on the RTL, and passes the other eleven runs (r27).
+- A client whose backlog has passed ten packets drains at one 64-byte packet every 5.019 line cycles even with its tributary requested in every line cycle, against one every 4.5 at the line rate.
+- The calendar test underruns with four seeds outside the configured runs (9, 31, 33 and 48).
