@@ -257,7 +257,7 @@ The read-back makes the target fail when a view cannot be used:
 - OpenROAD reads the technology LEF, ``srs.lef`` and each model, links them under a wrapper with one instance of ``srs`` whose ports are the abstract's pins, and times it with every port at zero outside delay. Every signal pin must link, and a setup and a hold path must be timed. The slacks it prints test the views, not the block's timing.
 - KLayout opens ``srs.gds``, which must have ``srs`` as its only top cell and a bounding box that lies within the DEF's die and covers its rows.
 
-The views were last built on r26 with ``make srs-views`` on 4 threads, beside the sign-off run, in about 10 minutes.
+The views were last built on r29 (commit 124f60f) with ``make srs-views`` on 4 threads, beside the sign-off run on r27, in about 9 minutes, with the same results as on r26.
 Every model linked all 390 signal pins, the GDS box equalled the die, 806.814 x 163.080 um, and the two SRAM cells were empty.
 No port arc, clock tree delay or minimum period rested on an SRAM there, so only the area is marked as an estimate.
 The read-back's slacks, with every port at zero outside delay, were -323.8 ps of setup and +41.0 ps of hold in the slow model; they test that the views can be used, not the block's timing.
