@@ -1,5 +1,17 @@
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/setup.tcl
+# the constraints are read again on the routed wires, extracted and read back, so that the port budgets that
+# they set from the mean clock arrival follow the routed tree as in the sign-off, which reads its SPEF before
+# the constraints: read before any parasitics, they left the first flop of scan chain 1 10.97 ps short of
+# hold from scan_in[1] in shift at the fast corner (r29)
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(STAGE_DIR)/constraints.spef
+read_spef $::env(STAGE_DIR)/constraints.spef
+if {[info exists ::env(STAGE_SDC)] && $::env(STAGE_SDC) ne ""} {
+  read_sdc $::env(STAGE_SDC)
+} else {
+  read_sdc $::env(FUNC_SDC)
+}
 # ports freed of their case analysis for the repair, as pairs of port and held value
 set free_ports [expr {[info exists ::env(ECO_FREE_PORTS)] ? $::env(ECO_FREE_PORTS) : {}}]
 foreach {port value} $free_ports {
