@@ -22,7 +22,8 @@ eco            func   slow   setup last, with ``scan_en`` freed of its case anal
 ============== ====== ====== ====================================================================
 
 Each round reads one corner in a session of its own, because with two corners in one session the divided clocks take the slow corner's latency up to their dividers at the fast corner too.
-The shift round at the fast corner adds 12 ps of hold uncertainty at the clock pins of the register bridge, because on r17 the sign-off read the hold of the bridge's captures from the AHB slave about 12 ps worse than the round's own extraction.
+The shift round at the fast corner adds 20 ps of hold uncertainty at the clock pins of the register bridge, because on r17 the sign-off read the hold of the bridge's captures from the AHB slave about 12 ps worse than the round's own extraction, and with 12 ps a probe of r29, loaded as the sign-off loads it, still read them up to 1.9 ps short.
+Each round reads the constraints again once the routed wires are extracted and read back, so that the port budgets, which the constraints set from the mean clock arrival, follow the routed tree as in the sign-off, which reads its SPEF before the constraints.
 The last round frees ``scan_en`` so that the timer sees the slew on the scan-enable tree, which both constraint files otherwise hold constant, and holds it again before its checks.
 The final stage then fills the rows and writes the DEF, the netlist and the SPEF, and the GDS is merged from the DEF.
 

@@ -107,11 +107,12 @@ The groups it finished, with the seconds from its start::
   PASS  drc          3 of 3 items passed, 6610 s      276 of 1,377 windows; 225,456 markers in 14 rules that stock blocks break too
 
 Not finished: macros, routing, power, ir and the timing groups.
-Of the timing sessions, three had ended, and their reports were read (``timing/MODE/CORNER/``)::
+Of the timing sessions, four had ended, and their reports were read (``timing/MODE/CORNER/``)::
 
   func  FF   setup +315.9 ps   hold -14.5 ps (10 paths listed)   worst slew 244 ps against 320 ps
   func  TT   setup +217.9 ps   hold  -2.5 ps (5 paths listed)
   shift FF   setup +6197.8 ps  hold -14.5 ps (5 paths listed)
+  shift SS   setup +5896.2 ps  hold  +8.3 ps               (ended at 14:33)
 
 Every listed hold miss starts at a register behind a clock gate copy, for example (functional mode, fast corner)::
 
@@ -137,4 +138,12 @@ The probe of item 4 above, on r29's exported database and fast-corner SPEF from 
 
 The first is the port path into the first flop of chain 1, timed against the port budget that the constraints set from the mean clock arrival; the others are the register bridge's captures from the AHB slave that the shift round pads by 12 ps, which the sign-off's extraction here reads at least 12 ps worse than the flow's (the flow's own read-back timing of r27, the same layout, listed none of them under 10 ps).
 In the functional mode at the fast corner the same probe read a worst hold of +1.69 ps on r29, with no endpoint under 0 ps (5,094 under 10 ps), against -14.5 ps in the sign-off's session on r27.
-These are probes, not sign-off: the next session runs the whole sign-off on r29.
+r30: the constraints read again on the routed wires
+---------------------------------------------------
+
+r30 is r29's routed database run again through the repair rounds with two changes (commit 473dd7d): each round reads the constraints again after extracting the routed wires and reading them back, so that the port budgets, which the constraints set from the mean clock arrival, follow the routed tree as they do in the sign-off, which reads its SPEF first; and the shift round pads the register bridge by 20 ps instead of 12.
+The shift round then added 978 and 51 hold buffers (1,020 and 49 on r29), and the flow's final stage read +2.58 ps of setup and +16.55 ps of hold at the slow corner on 67,564 um2 of cells.
+A probe that extracts r30's final DEF and times it in OpenROAD with the commands that the sign-off's run wrote for r27 and r29 (its cut resistances, its extraction, its copies of the sequential Liberty, the SPEF before the constraints) read a worst hold of +1.69 ps in shift at the fast corner, with no endpoint under 0 ps (5,095 under 10 ps); the register bridge's captures from the AHB slave read +4.2 ps or more, and the port path from ``scan_in[1]`` no longer appears under 10 ps.
+r30 was not probed in the functional mode, and has no own checks and no sign-off run.
+
+These are probes, not sign-off: the next session runs the whole sign-off on the flow of commit 473dd7d.

@@ -31,3 +31,4 @@ r26,68f1bf9,final,2.5,,,,,0,16.6,0,0,262937,,804.65 x 160.92,52.2,2400,r22-encap
 r27,68f1bf9,final,2.5,,,,,0,16.6,0,0,262937,,804.65 x 160.92,52.2,2280,r27-signoff.rst
 r28,68f1bf9,final,4.6,,,,,0,16.6,0,0,262937,,804.65 x 160.92,,960,r27-signoff.rst
 r29,68f1bf9,final,2.5,,,,,0,16.6,0,0,262937,,804.65 x 160.92,,1980,r27-signoff.rst
+r30,68f1bf9,final,2.6,,,,,0,16.6,0,0,262937,,804.65 x 160.92,,1140,r27-signoff.rst

@@ -20,6 +20,7 @@ Layouts behind the figures below:
 - r26: built from commit a46393c; its database was lost with the machine that held it.
 - r27: built from commit d8cc1e0, whose flow inputs are r26's, in 38 minutes on 8 threads; every stage figure that was compared equals r26's (`runs/r27-signoff.rst`). The whole sign-off run started on it (`signoff run signoff/srs.toml -j 10 --record`) had not finished at this landing; the groups it finished are listed below.
 - r29: built from commit 124f60f, r27's placed database run again from the clock tree stage with the clock gate copies named as the database holds them. Its stage figures, cell area and slack equal r27's; only the names of 952 gate copies, their clock nets and two inverters differ. It has no sign-off run of its own yet.
+- r30: built from commit 473dd7d, r29's routed database run again through the repair rounds, which now read the constraints again on the routed wires and pad the register bridge by 20 ps; the flow's figures are within 0.1 ps of r29's. It has no sign-off run or own checks yet.
 
 Since the last landing:
 
@@ -27,13 +28,13 @@ Since the last landing:
 - A waiting packet's length word carries the next packet's length, so a long backlog drains at one 64-byte packet every 5.0 line cycles instead of 7.8 (`runs/r20-length-drain.rst`).
 - The encapsulator serves its fetches by deadline, and `calendar` runs seeds 2, 3, 5 and 8 and passes; 44 of 48 seeds probed pass, against 14 before (`runs/r21-fetch-deadline.rst`).
 - Four clock tree structures were compared stage by stage (`runs/r23-insertion-delay.rst`); the tree hub stands in the middle of the divided registers, clock gates are copied for every 32 registers, and the tree aims at 40 ps of slew.
-- The cause of the hold gap between the flow and the sign-off was found on r27: the clock gate copies were named with the escapes of their names stripped, so the sign-off's timer could not match them or their clock nets in its SPEF and timed their wires as nothing, which put the registers behind them early (worst hold -14.5 ps at the fast corner in both modes on r27). The flow now keeps the escapes (r29).
+- The cause of the hold gap between the flow and the sign-off was found on r27: the clock gate copies were named with the escapes of their names stripped, so the sign-off's timer could not match them or their clock nets in its SPEF and timed their wires as nothing, which put the registers behind them early (worst hold -14.5 ps at the fast corner in both modes on r27). The flow now keeps the escapes (r29), and the repair rounds read the constraints again on the routed wires so that the port budgets follow the routed tree (r30).
 - Hand-off views at three corners that are read back by `make srs-views`, and a crossing skew report at both corners (`doc/integration.rst`).
 - The landing checks run the function checks beside the flow, and the placed-design checks beside one another: about 40 minutes as timed on r27's commit.
 
 Open:
 
-- Hold at the fast corner: the sign-off read -14.5 ps on r27 in both modes, at registers launched behind clock gate copies. On r29, a probe that loads the layout as the sign-off does (its database from the DEF, its SPEF, OpenROAD's timer) read a worst hold of +1.69 ps in the functional mode and 6 misses in shift, all in the register bridge: -10.97 ps at the first flop of chain 1 from `scan_in[1]`, and -1.9 ps or less at its captures from the AHB slave; a sign-off run on r29 is still to come.
+- Hold at the fast corner: the sign-off read -14.5 ps on r27 in both modes, at registers launched behind clock gate copies. On r29, a probe that loads the layout as the sign-off does (its database from the DEF, its SPEF, OpenROAD's timer) read a worst hold of +1.69 ps in the functional mode and 6 misses in shift, all in the register bridge: -10.97 ps at the first flop of chain 1 from `scan_in[1]`, and -1.9 ps or less at its captures from the AHB slave. On r30 a probe with the sign-off's extraction and timer commands read no miss in shift at the fast corner (worst +1.69 ps). A sign-off run on r30 is still to come.
 - Insertion delay: 608.0, 577.2 and 554.8 ps on the line, queue and scheduler clocks of r27 against 420 ps, after four tree structures were compared (r23).
 - Utilization: 52.2% on r27 against 52%. The cells grow 15.8% to 17.4% from synthesis to routing between runs; 24,260 hold buffers take 1.2 points, most of them for registers of the encapsulator, whose routed tree spreads from 538.8 to 608.0 ps (`runs/r27-signoff.rst`).
 - The bench run `lengths` fails in its last phase: a backlog drains at one 64-byte packet every 5.019 line cycles against the 4.5 of the line rate, set by the four next-packet slots of its tributary (DR-27, DR-30). While it fails, the sign-off runs neither coverage nor mutants, which pass on a copy whose drain only prints its miss (r20, r21), and gate-level simulation fails that run on both netlists (22 of 24 items pass, r27).
@@ -50,8 +51,8 @@ Figures marked r27 are from the layout built from commit d8cc1e0 (the RTL of com
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, slow corner, all clocks | 0 ps | flow +2.5 ps; the sign-off's slow corner not reached; +217.9 ps at the typical and +315.9 ps at the fast corner (functional mode) | r27 flow, r27 sign-off |
-| hold, functional and shift, slow and fast | 0 ps | -14.5 ps at the fast corner in both modes (10 and 5 paths listed), -2.5 ps at the typical corner (functional); flow +16.6 ps at the slow corner; on r29, probed as the sign-off loads it at the fast corner: +1.7 ps functional, -11.0 ps in shift at 6 register-bridge endpoints | r27 sign-off, r29 probe |
+| setup, slow corner, all clocks | 0 ps | flow +2.5 ps; the sign-off's functional session at the slow corner not reached, +5,896 ps in shift there; +217.9 ps at the typical and +315.9 ps at the fast corner (functional mode) | r27 flow, r27 sign-off |
+| hold, functional and shift, slow and fast | 0 ps | -14.5 ps at the fast corner in both modes (10 and 5 paths listed), -2.5 ps at the typical corner (functional); flow +16.6 ps at the slow corner; on r29, probed as the sign-off loads it at the fast corner: +1.7 ps functional, -11.0 ps in shift at 6 register-bridge endpoints; on r30 +1.7 ps in shift; +8.3 ps in shift at the slow corner on r27 | r27 sign-off, r29 and r30 probes |
 | slew, capacitance, fanout | library limits | met at the fast and typical corners (functional) and the fast corner (shift): worst slew 244 ps against 320 ps | r27 sign-off |
 | clock slew at the typical corner | 60 ps | no figure: the clocks check runs after every corner | r27 sign-off not finished |
 | skew within each domain | 80 ps | slow corner: line 78.3, queue 41.3, scheduler 24.9, fabric 3.9 ps; fast corner: 59.8, 34.6, 13.5, 2.9 ps | r27 own check |
