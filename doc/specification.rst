@@ -405,6 +405,7 @@ Scan
 ----
 
 Flip-flops are replaced by scan flip-flops (SDFH) after the floorplan and stitched by location after the first global placement into eight chains.
+Once the clock tree is built, each chain keeps its flip-flops but is stitched again leaf by leaf of the tree, because a hop between two leaves loses the early and late derates below their branch point and needs hold cells, while a hop within one leaf does not.
 No chain crosses a clock domain or ends on the first stage of a synchronizer.
 The reset synchronizers and the divider flip-flops stay off the chains.
 Clock gates take ``scan_en`` on their test enable.

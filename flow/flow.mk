@@ -121,7 +121,10 @@ export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_STEP = 160.0
 export CLOCK_TRUNK_WIDTH = 2
 export CLOCK_TRUNK_SPACING = 2
-export CTS_MAX_SKEW = 30
+# the tree builder keeps about 54 ps of the limit back for what cells, legalizing and routing add, so a limit
+# of 30 ps left it nothing (r30); with 63 the latest register came 10 ps earlier and the fast corner's hold
+# repair took 13,395 buffers in place of 16,799 (r31)
+export CTS_MAX_SKEW = 63
 # r17 read 65.8 ps of clock slew at the typical corner routed where the tree's estimate at the slow corner
 # was 59.3 ps, so an aim of 40 ps leaves about 15 ps below the typical limit of 60 ps
 export CTS_MAX_SLEW = 40
@@ -160,7 +163,8 @@ srs-clock-paths:
 	@sed -n '/^clk_/,$$p' $(dir $(CLOCK_DB))clock_paths_$(CLOCK_CORNER).log
 # the shift stages read the shift constraints too
 $(SRS_BUILD)/shift_hold/srs.odb: constraints/shift.sdc
-$(eval $(call srs_stage,cts_repair,$(SRS_BUILD)/cts/srs.odb))
+$(eval $(call srs_stage,scan_order,$(SRS_BUILD)/cts/srs.odb))
+$(eval $(call srs_stage,cts_repair,$(SRS_BUILD)/scan_order/srs.odb))
 $(eval $(call srs_stage,fast_hold,$(SRS_BUILD)/cts_repair/srs.odb))
 $(eval $(call srs_stage,shift_hold,$(SRS_BUILD)/fast_hold/srs.odb))
 $(eval $(call srs_stage,global_route,$(SRS_BUILD)/shift_hold/srs.odb))
@@ -188,7 +192,7 @@ export FILL_CELLS = $(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_R) \
   $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export REMOVAL_MARGIN = 10
 
-SRS_BACK_STAGES = cts cts_repair fast_hold shift_hold global_route detail_route eco_shift eco_shift_slow eco_fast eco final
+SRS_BACK_STAGES = cts scan_order cts_repair fast_hold shift_hold global_route detail_route eco_shift eco_shift_slow eco_fast eco final
 $(SRS_BUILD)/final/srs.def $(SRS_BUILD)/final/srs.v $(SRS_BUILD)/final/srs.spef: $(SRS_BUILD)/final/srs.odb
 	@test -f $@
 
