@@ -1507,9 +1507,11 @@ module srs_tb;
 
   // Seeds 2, 3 and 5 follow the run's own seed. With each of them the busy
   // tributary's ring is two thirds full when the back-to-back phase begins.
+  // The seeds after them underran an egress ring in probes of seeds 1 to 96,
+  // and stay in the run until they pass.
   task automatic test_calendar();
     int more[$];
-    more = '{2, 3, 5};
+    more = '{2, 3, 5, 9, 31, 33, 48, 53, 54, 55, 57, 59, 60, 61, 62, 66, 74, 84, 87, 89, 94, 95};
     calendar_phases();
     foreach (more[i]) begin
       if (more[i] != seed) begin
