@@ -6,8 +6,8 @@ It lies as a strip of aspect 5:1 between the ODU demapper on its north edge and 
 This document gives what the chip needs to place, supply and time it.
 The function at the ports is given in the interface specification, and the design in the specification.
 
-The figures below are those of run r26, the routed layout of the current RTL (commit 68f1bf9) built from commit a46393c, unless another run is named.
-r27, built from commit d8cc1e0 with the same flow inputs after r26's database was lost, gave the same figures at every stage and own check that was compared, and r29 differs from r27 only in the names of the clock gate copies.
+The figures below are those of run r33, the routed layout of the current RTL (commit 68f1bf9) built from commit cb7d90f, unless another run is named.
+Its floorplan, pins and supply grid equal those of r26 and r27; its clock tree was built with a wider skew limit and its scan chains were stitched again after the tree, which took most of the hold buffers out.
 Every figure names its run, and the figures that change with the layout stand in tables.
 Figures that rest on the SRAMs' typical-only timing views, their power figures or their abstracts are estimates and are marked so.
 
@@ -18,12 +18,12 @@ The core is sized to 52% utilization on a 5:1 strip from the cell area after syn
 The outline therefore follows the netlist until it is frozen, and the specification's ceiling on the die is 132,000 um2.
 
 ========================= ====================== ==============================
-figure                    r26                    source
+figure                    r33                    source
 ========================= ====================== ==============================
 core                      804.65 x 160.92 um     floorplan stage
 die                       806.81 x 163.08 um     floorplan stage
 die area                  131,575 um2            derived
-utilization               52.2%, routed          own check
+utilization               50.9%, routed          own check
 bank row, x               256.2 to 486.2 um      routed DEF
 ========================= ====================== ==============================
 
@@ -75,22 +75,22 @@ The dividers are held at zero while the line reset is held and while ``scan_mode
 That is the third rising edge of ``clk_line`` after ``rst_line_n`` rises or ``scan_mode`` falls, or the fourth when the first stage of the synchronizer resolves late.
 No port is on a divided clock, so the chip sees only ``clk_line``, ``clk_fabric`` and ``clk_scan``.
 
-Insertion delay, from the clock port to the latest register clock pin, on r26 with extracted parasitics (own checks ``insertion_delay`` at the slow corner and ``clock_skew`` at both corners):
+Insertion delay, from the clock port to the latest register clock pin, on r33 with extracted parasitics (own checks ``insertion_delay`` at the slow corner and ``clock_skew`` at both corners):
 
 ============== ======== ========================= ========================== ========
 clock          mode     slow corner               fast corner                limit
 ============== ======== ========================= ========================== ========
-``clk_line``   func     608.0 ps (skew 78.3 ps)   424.6 ps (skew 59.8 ps)    420 ps
-``clk_queue``  func     577.2 ps (skew 41.3 ps)   379.4 ps (skew 34.6 ps)    420 ps
-``clk_sched``  func     554.8 ps (skew 24.9 ps)   355.0 ps (skew 13.5 ps)    420 ps
-``clk_fabric`` func     97.3 ps (skew 3.9 ps)     60.7 ps (skew 2.9 ps)      350 ps
-``clk_scan``   shift    612.5 ps                  427.4 ps                   420 ps
+``clk_line``   func     602.0 ps (skew 77.7 ps)   411.3 ps (skew 55.0 ps)    420 ps
+``clk_queue``  func     563.5 ps (skew 48.3 ps)   373.8 ps (skew 36.0 ps)    420 ps
+``clk_sched``  func     531.8 ps (skew 33.6 ps)   339.9 ps (skew 19.9 ps)    420 ps
+``clk_fabric`` func     109.5 ps (skew 1.9 ps)    69.3 ps (skew 1.7 ps)      350 ps
+``clk_scan``   shift    606.6 ps                  414.2 ps                   420 ps
 ============== ======== ========================= ========================== ========
 
 The fast corner's figures are the latest register arrivals that the skew check reports, since the insertion check reads the slow corner alone.
-The three synchronous clocks miss the specification's 420 ps by 135 to 188 ps at the slow corner, which stays an open item; r22, an earlier layout on a smaller core, read 555.9, 526.2 and 503.3 ps, and four structures of the tree compared before routing (run r23) did not bring the estimate below 450 ps.
-The dividers were clocked at 176.5 ps on r26.
-The own check found 12,979 crossing register pairs between the three synchronous clocks, within -33.2 to 19.4 ps in func and -45.4 to 28.9 ps in shift at the slow corner, and within -43.1 to 34.4 ps in func and -53.1 to 44.4 ps in shift at the fast corner, against 80 ps; the worst pairs of each mode and corner are listed in ``build/srs/checks/crossing_skew.rpt``.
+The three synchronous clocks miss the specification's 420 ps by 112 to 182 ps at the slow corner, which stays an open item; r22, an earlier layout on a smaller core, read 555.9, 526.2 and 503.3 ps, and four structures of the tree compared before routing (run r23) did not bring the estimate below 450 ps.
+The dividers were clocked at 175.1 ps on r33.
+The own check found 12,979 crossing register pairs between the three synchronous clocks, within -26.8 to 30.1 ps in func and -24.5 to 39.4 ps in shift at the slow corner, and within -38.1 to 41.8 ps in func and -37.9 to 41.5 ps in shift at the fast corner, against 80 ps; the worst pairs of each mode and corner are listed in ``build/srs/checks/crossing_skew.rpt``.
 
 Resets
 ------
@@ -160,7 +160,7 @@ chain  domain     flip-flops       output against input
 7      scheduler  2,678            not inverted
 ====== ========== ================ ==========================
 
-The lengths come from the own scan shift check on r26, which shifted a pattern through every chain of the routed netlist with no mismatch.
+The lengths come from the own scan shift check on r33, which shifted a pattern through every chain of the routed netlist with no mismatch.
 The scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
 
 In shift, ``scan_mode`` and ``scan_en`` are high, both resets are held high (inactive), ``clk_line`` and ``clk_fabric`` are held low, and ``clk_scan`` runs at up to 100 MHz.
@@ -258,10 +258,10 @@ The read-back makes the target fail when a view cannot be used:
 - OpenROAD reads the technology LEF, ``srs.lef`` and each model, links them under a wrapper with one instance of ``srs`` whose ports are the abstract's pins, and times it with every port at zero outside delay. Every signal pin must link, and a setup and a hold path must be timed. The slacks it prints test the views, not the block's timing.
 - KLayout opens ``srs.gds``, which must have ``srs`` as its only top cell and a bounding box that lies within the DEF's die and covers its rows.
 
-The views were last built on r29 (commit 124f60f) with ``make srs-views`` on 4 threads, beside the sign-off run on r27, in about 9 minutes, with the same results as on r26.
+The views were last built on r33 (commit cb7d90f) with ``make srs-views`` on 4 threads, beside other runs, in under 4 minutes.
 Every model linked all 390 signal pins, the GDS box equalled the die, 806.814 x 163.080 um, and the two SRAM cells were empty.
 No port arc, clock tree delay or minimum period rested on an SRAM there, so only the area is marked as an estimate.
-The read-back's slacks, with every port at zero outside delay, were -323.8 ps of setup and +41.0 ps of hold in the slow model; they test that the views can be used, not the block's timing.
+The read-back's slacks, with every port at zero outside delay, were -260.5 ps of setup and +56.9 ps of hold in the slow model; they test that the views can be used, not the block's timing.
 An earlier GDS that was streamed with the DEF's placement blockages reached 0.896 um past the die at the banks and failed the read-back, so the GDS is streamed without them.
 
 Clients and tributary IDs

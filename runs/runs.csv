@@ -32,3 +32,8 @@ r27,68f1bf9,final,2.5,,,,,0,16.6,0,0,262937,,804.65 x 160.92,52.2,2280,r27-signo
 r28,68f1bf9,final,4.6,,,,,0,16.6,0,0,262937,,804.65 x 160.92,,960,r27-signoff.rst
 r29,68f1bf9,final,2.5,,,,,0,16.6,0,0,262937,,804.65 x 160.92,,1980,r27-signoff.rst
 r30,68f1bf9,final,2.6,,,,,0,16.6,0,0,262937,,804.65 x 160.92,,1140,r27-signoff.rst
+r31,68f1bf9,global_route,11.0,,,,,0,16.4,0,,262937,,804.65 x 160.92,,,r31-scan-order.rst
+r32,68f1bf9,global_route,30.2,,,,,0,16.0,0,,262937,,804.65 x 160.92,,,r31-scan-order.rst
+r33,68f1bf9,final,18.7,,,,,0,18.3,0,0,262937,,804.65 x 160.92,50.9,5640,r31-scan-order.rst
+r34,68f1bf9,global_route,27.3,,,,,0,16.8,0,,262937,,804.65 x 160.92,,,r31-scan-order.rst
+r35,slot loop,synth,-363.8,,,,,-121900.0,,,,261748,,,,,r35-slot-loop.rst
