@@ -115,7 +115,9 @@ A weight change reaches the scheduler within 32 scheduler cycles (128 line cycle
 The specification gives the finish tags and the virtual time (section Scheduler).
 
 The block carries one 16-byte word per line cycle in each direction, that is 136 Gb/s with 64-byte packets on every tributary, and one client alone up to three quarters of the line rate in 64-byte packets.
-A client whose backlog has grown beyond ten packets besides the frame in progress is served at the same three quarters of the line rate, one 64-byte packet every six line cycles, even when its tributary is requested in every line cycle, so such a backlog drains only while its arrivals stay below that rate.
+A client whose backlog has grown beyond ten packets besides the frame in progress is served at that rate or a little above, even when its tributary is requested in every line cycle, so such a backlog drains only while its arrivals stay below it.
+At the ports the bound reads as follows for one client alone in the block with a backlog of 64-byte packets and its tributary requested in three line cycles of four or more.
+From the frame start of the backlog's eleventh packet to that of its last, the client's data frames start at a mean interval of six line cycles or less.
 
 AHB-Lite
 --------

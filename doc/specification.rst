@@ -181,38 +181,56 @@ Length queue
 
 Each client has a length queue of six entries, the lengths of its next packets in queue order.
 The scheduler reads the first two (``length_count``, ``length_head`` and ``length_next``) and pops the head entry with a grant, and the hidden four refill them at the edge of the pop itself.
+The pop is held on the line side for the two line cycles after ``grant_toggle`` changes, so exactly one queue edge takes it, the one in the middle of the scheduler cycle after the grant.
+An entry and a pop of one client at the same queue edge are both made, the entry first.
+The three outputs are queue registers and change only at queue edges.
+The scheduler captures them at its own edges, where they hold the values from before a queue edge of the same instant, so a grant decided in scheduler cycle n shows in the values that the scheduler uses in cycle n + 2, and in cycle n + 1 the scheduler takes the grant off the captured count itself.
+
 A packet's length enters at its tail commit when the queue has room and no earlier packet of the client is still waiting for its length.
+The tail commit is the packet's exit from the completion queue, which waits until the oldest word not yet in its bank is numbered after the packet's last word, and the length reaches the length queue a queue cycle later.
 Otherwise the packet waits, and its length is read back from the queue memory once room opens, in queue order.
-Six entries and the four next-packet slots keep a client's lengths coming from its completions while it holds up to ten packets besides the frame in progress.
+Whether a packet waits is decided by the client's count of waiting packets at the start of the queue cycle, before the returns of that cycle.
+A completion that meets the return of its client's last waiting read therefore waits as well, and its length is read later from its own length word, so every length enters exactly once.
+After reset, and whenever a client's queue is idle (no word held, no packet open and none being admitted), its next length word is at offset 0 of its region.
+Reset also empties the length queues and the completion queue and clears the waiting counts, the request and the links.
+
+A client's lengths come from its completions while it holds no more packets, besides the frame in progress, than six and the number of next-packet slots that hold its packets.
+That is ten for a client alone on its tributary, and fewer for clients that share the four slots of one tributary.
 
 A read gives the place of the next length word, so the reads of one client follow one another.
 To make each read give two lengths, a packet that completes while the previous packet of its client is still waiting writes its own length into that packet's length word as a link.
 A linked length word holds the waiting packet's length in bits [10:0], the next packet's length in bits [42:32] and a set bit 43, and all other bits are zero, the tributary field included, which nothing reads after the queue.
 A length word written by the extractor has bit 43 clear.
 A read of a linked word returns both lengths, and the client's next read is of the length word after the second packet.
+A read is therefore started only while the client's length queue holds four lengths or fewer, which leaves room in the six entries for both.
 Both packets lie in the region at once, so their words add up to no more than the region, and the offset after them wraps at most once.
 
-A read is started only while the length queue holds four lengths or fewer, so that both lengths of a linked word find room.
+One request register serves the length reads of all clients.
 The next read of the same client is requested straight from the returned word, in the queue cycle of the return, when the client has another packet waiting and its length queue will hold four or fewer after the return.
-Otherwise the pick of the next cycle takes it, lowest client first, and one request register serves all clients.
+Otherwise the pick takes the lowest client that has a waiting packet, four lengths or fewer, no read granted but not yet returned, and no request in the register.
+The register is loaded only while it is empty or its request is granted, and the request from a return is then taken ahead of the pick.
+A request that waits for its channel holds the register, and a request from a return that finds it held is not kept, so the pick takes that client once the register is free.
+A read takes its channel only in a queue cycle in which the channel starts no fetch and the read's bank is not taken by a write queue of three or more words.
+Reads address the client's current region, so a REGION write while packets wait moves the next read to other rows.
 
 The link is made when the completion reaches the length queue, a queue cycle after it leaves the completion queue, and in the next queue cycle it enters the write queue of the word's bank behind the ingress words of that cycle.
-It enters only a bank queue that holds fewer than three words and takes at most one ingress word in that cycle, so no bank queue grows beyond what two ingress words a cycle could bring it to.
+Every word of the second packet is therefore in its bank before the link is made.
+The link enters only a bank queue that holds fewer than three words at the start of the cycle and takes at most one other word in that cycle, ingress word or link, so no bank queue grows beyond what two ingress words a cycle could bring it to.
 Otherwise the link is dropped, and the word is read later as one length, which costs one more read.
+A bank write queue writes its words in the order in which they entered, the ingress words of a cycle in lane order and the links after them.
 A link never reaches a reused place, because its packet is still waiting when the link is made, the place is freed only after that packet's length has been read, the packet granted and its words fetched, and every later write to the place enters the same bank queue behind the link.
+A link made in the queue cycle in which its packet's length returns lands on a word that has already been read, which is harmless, because that packet's first grant comes at least two queue cycles after the link has entered its bank queue.
+A length read is not held for a queued write and takes its bank ahead of one, so a read and a link to the same word meet in either order (free).
 A read that finds the link still queued returns the word without it, which is correct and only slower.
 The link carries the number of the last ingress word pushed before it, so a commit of a later packet waits until the link is written.
+A link stands behind at most three words and is written under the same rule as an ingress word, so a commit waits for it no longer than for an ingress word at the same place in that bank queue.
 
 A read whose channel is free takes three queue cycles from its request to the next request of the same client: the bank read at the first queue edge, the registered word at the second, and the next request at the third.
-A read waits for its channel while a fetch takes it.
-With a mean wait of w queue cycles, one client's linked reads give two lengths every 3 + w queue cycles, one every 3 + w line cycles.
+With a mean channel wait of w queue cycles, one client's linked reads give two lengths every 3 + w queue cycles, one every 3 + w line cycles.
 The scheduler grants one client at most one packet each scheduler cycle, one every four line cycles, and a tributary requested in every line cycle sends one 64-byte packet every 4.5 line cycles.
 The lengths therefore keep up with the line rate while w stays below 1.5, and with three quarters of the line rate (one packet every six line cycles) while w stays below 3.
-
-The last phase of the bench run ``lengths`` drains a backlog of 64 packets of 64 bytes (run r20).
-With the tributary requested in three cycles of four, the packets behind the first ten leave at one every 6.000 line cycles, and with it requested in every cycle at one every 5.981, against 7.759 and 7.796 before the links.
-In the second case the limit is no longer the lengths but the tributary's four next-packet slots.
-Each slot is held from its grant until its frame has started and the scheduler has seen it taken, and the four together give one packet every six line cycles, which misses the line rate of one every 4.5.
+A length read has the lowest priority in its channel, so w follows the channel's fetch load and has no bound of its own.
+With the client alone, the lengths keep up, and a backlog's drain is set by the tributary's four next-packet slots, each held from its grant until its frame has started and the scheduler has seen it taken.
 
 Scheduler
 ---------
