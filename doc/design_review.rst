@@ -213,7 +213,7 @@ Fourth review
 
 The specification's length queue section, with the linked length words, was reviewed against the requirements alone, without the RTL or the testbench.
 The review found the arithmetic of the read loop correct, and the findings below concern what the derivation assumes and the cases that the section leaves out.
-None of them has been answered in the RTL, the testbench or the text yet.
+The findings from DR-31 on were then settled against the RTL, and the section now states what the RTL does in each case, with the RTL left as it was.
 
 .. list-table::
    :header-rows: 1
@@ -233,37 +233,77 @@ None of them has been answered in the RTL, the testbench or the text yet.
      - The line rate of a drain needs a mean channel wait below 1.5 queue cycles and nearly every read linked, and neither is derived under full ingress and egress load.
      - serious
      - Bound the wait of a length read behind fetches and writes, and drain a backlog under full load in the bench.
-     - open
+     - open, a length read yields its channel to every fetch and has no bound of its own, and no bench run drains a backlog under full load
    * - DR-32
      - The section does not say that a link is made only after the second packet's last word has reached its bank, so the second packet might be granted and fetched while one of its words still waits in a bank write queue.
      - serious
      - State the order of the link against the tail commit, and test a second packet whose last word is held in a busy bank.
-     - open
+     - closed, specified
    * - DR-33
      - The pop of a length at a scheduler grant, and the scheduler's reads of ``length_count``, ``length_head`` and ``length_next``, are not tied to the clocking section's rules for events between the scheduler and queue clocks.
      - serious
      - State the queue edge at which a pop takes effect and when the three outputs may change.
-     - open
+     - closed, specified
    * - DR-34
      - The order of a commit and the return of the client's last waiting read in one queue cycle is not given, and one reading of the text enters a length twice or never.
      - serious
      - State the order and define waiting by one comparison, with a directed test.
-     - open
+     - closed, specified
    * - DR-35
      - The single request register has no rule for a direct request meeting the pick, for a read that waits for its channel, or for the clients that the pick may choose.
      - serious
      - State the priority, the channel wait and the pick's condition.
-     - open
-   * - DR-36 to DR-44
-     - Minor: the order of a length read and a link write to one word (free, but unstated); the bound on a commit waiting behind its link; the first-in, first-out order of the bank queues that the reuse argument needs; the depth at which a link is dropped; whether a link keeps the tributary bits [20:16]; the ten-packet bound with shared tributary slots; the reset state of the length queue and links; a region write during a drain; a drain rule that can be checked at the ports.
+     - closed, specified
+   * - DR-36
+     - The order of a length read and a link write to one word is free, but not stated.
      - minor
-     - State each in the section, and add directed tests where the order matters.
-     - open
+     - State it in the section, with a directed test where the order matters.
+     - closed, specified
+   * - DR-37
+     - The bound on a commit that waits behind its link is not given.
+     - minor
+     - State it in the section, with a directed test where the order matters.
+     - closed, specified
+   * - DR-38
+     - The reuse argument needs the bank write queues to be first in, first out, which the section does not state.
+     - minor
+     - State it in the section, with a directed test where the order matters.
+     - closed, specified
+   * - DR-39
+     - The depth at which a link is dropped is not given exactly.
+     - minor
+     - State it in the section, with a directed test where the order matters.
+     - closed, specified
+   * - DR-40
+     - Whether a link keeps the tributary bits [20:16] is not stated.
+     - minor
+     - State it in the section, with a directed test where the order matters.
+     - closed, specified
+   * - DR-41
+     - The bound of ten packets assumes four slots of the client's own, and slots are shared by the clients of one tributary.
+     - minor
+     - State it in the section, with a directed test where the order matters.
+     - closed, specified
+   * - DR-42
+     - The reset state of the length queue and the links is not given.
+     - minor
+     - State it in the section, with a directed test where the order matters.
+     - closed, specified
+   * - DR-43
+     - A region write during a drain is not covered.
+     - minor
+     - State it in the section, with a directed test where the order matters.
+     - open, the count of waiting packets is not cleared when a queue empties, so recovery after such a write is unproven
+   * - DR-44
+     - The drain rule cannot be checked at the ports.
+     - minor
+     - State it in the section, with a directed test where the order matters.
+     - closed, specified
    * - DR-45, DR-46
      - Editorial: the start threshold of four is given after the wrap argument instead of with its reason (two lengths into six entries), and run history stands in the specification.
      - editorial
      - Reword, and keep figures of runs in the run records.
-     - open
+     - closed, reworded
 
 Calendar seeds
 --------------
