@@ -323,4 +323,4 @@ Further seeds of the ``calendar`` run showed a case that the fetch classes of DR
      - One tributary requested in every line cycle from a ring that holds 8 of its 12 words, while other rings are less than a third full. The ring is outside the first class, so its refills wait behind the other rings' fetches, which also fill the read channels, and a refill that must return within k + 5 cycles of its choice comes late.
      - serious
      - Fetches are served earliest deadline first, with the requests in stages 1 and 2 counted. One tributary can take both fetches in every cycle, and tributaries without a request fetch only while fewer than six fetches wait.
-     - ``calendar``, which runs seeds 2, 3 and 5 after its own
+     - ``calendar``, which runs seeds 2, 3 and 5 after its own, and since then the 19 seeds of 1 to 96 that still underrun, so it fails at seed 9; open: the read channels serve fetches in arrival order behind fetches for rings that no request drains, which the fetch order alone cannot mend (run r36)
