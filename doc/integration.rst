@@ -138,7 +138,7 @@ In functional mode ``scan_in`` is held low by case analysis and ``scan_out`` is 
 ``scan_mode`` and ``scan_en`` are static in each mode and are held by case analysis, so the chip must hold them steady and glitch-free.
 
 On r17 the sign-off met every port budget at every corner, and its worst setup slack was +47.6 ps on ``clk_line`` (``runs/signoff.csv``).
-On r27 the sign-off's timing sessions that had ended at the landing (functional mode at the fast and typical corners, shift at the fast corner) met setup with +315.9 ps and +217.9 ps, and missed hold by up to 14.5 ps inside the block, on paths launched behind clock gate copies whose wires that timer did not annotate (``runs/r27-signoff.rst``); the slow corner, where the port budgets bind, had not been timed, so the port budgets have no sign-off figure on the current RTL.
+On r30, the sign-off's timing sessions of the functional mode at the slow corner, where the port budgets bind, and of both modes at the other corners that they reached met setup on every path, the port paths among them, with a worst slack of +11.7 ps on ``clk_line`` at the slow corner, and met hold (``runs/r30-signoff.rst``); r33 has had no sign-off run.
 
 Scan
 ----
@@ -287,11 +287,11 @@ Open items
 The block is not signed off, and every miss stands in ``signoff/pending`` with its figure.
 Those that concern integration:
 
-- The sign-off read hold misses of up to 14.5 ps at the fast corner on r27, on registers launched behind clock gate copies that its timer could not match in its SPEF; the flow names the copies so that it can since r29, which has had no sign-off run yet.
-- Insertion delay misses 420 ps by 135 to 188 ps on the three synchronous clocks on r27 (608.0, 577.2 and 554.8 ps at the slow corner), and ``clk_scan`` reaches 612.5 ps in shift.
-- The clock slew at the typical corner, setup at the slow corner, the port budgets, power and IR drop have no sign-off figure on the current RTL; the figures in this document that name r17 are of the earlier RTL.
+- r33, the layout that these notes describe, has had no sign-off run. The sign-off's timing sessions on r30, the layout before the scan chains were stitched again after the tree, met setup and hold in both modes at every corner that they timed, and a probe that loads r33 as the sign-off does met hold at the fast corner by 1.81 ps in shift and 4.41 ps in the functional mode (``runs/r30-signoff.rst``, ``runs/r31-scan-order.rst``).
+- Insertion delay misses 420 ps by 112 to 182 ps on the three synchronous clocks on r33 (602.0, 563.5 and 531.8 ps at the slow corner), and ``clk_scan`` reaches 606.6 ps in shift.
+- The clock slew at the typical corner (42.3 ps at worst on r33, probed), power and IR drop have no sign-off figure on the current RTL; the figures in this document that name r17 are of the earlier RTL.
 - The synthesized netlist of the current RTL has 262,923 cells, against the planned 260,000.
 - The hand-off views have only been read back, not yet used in a chip-level run, and the drop with the chip's bumps has not been analysed.
-- Gate-level simulation fails the ``lengths`` run on both netlists, as on the RTL, and passes the other eleven runs (r27).
+- Gate-level simulation fails the ``lengths`` and ``calendar`` runs on both netlists, as on the RTL.
 - A client whose backlog has passed ten packets drains at one 64-byte packet every 5.019 line cycles even with its tributary requested in every line cycle, against one every 4.5 at the line rate.
-- The calendar test underruns with four seeds outside the configured runs (9, 31, 33 and 48).
+- The calendar test underruns an egress ring with 19 of seeds 1 to 96 and 28 of seeds 97 to 192, most often on a tributary that alone is requested in every line cycle after its queue filled (``runs/r36-calendar-trace.rst``).
