@@ -289,7 +289,7 @@ Those that concern integration:
 
 - r33, the layout that these notes describe, has had no sign-off run. The sign-off's timing sessions on r30, the layout before the scan chains were stitched again after the tree, met setup and hold in both modes at every corner that they timed, and a probe that loads r33 as the sign-off does met hold at the fast corner by 1.81 ps in shift and 4.41 ps in the functional mode (``runs/r30-signoff.rst``, ``runs/r31-scan-order.rst``).
 - Insertion delay misses 420 ps by 112 to 182 ps on the three synchronous clocks on r33 (602.0, 563.5 and 531.8 ps at the slow corner), and ``clk_scan`` reaches 606.6 ps in shift.
-- The clock slew at the typical corner (42.3 ps at worst on r33, probed), power and IR drop have no sign-off figure on the current RTL; the figures in this document that name r17 are of the earlier RTL.
+- The clock slew at the typical corner (42.3 ps at worst on r33, probed) and IR drop have no sign-off figure on the current RTL, and the power group on r30 summed to 138.0 mW on the workload, 47.9 mW of it the SRAMs' stated figures (an estimate); the figures in this document that name r17 are of the earlier RTL.
 - The synthesized netlist of the current RTL has 262,923 cells, against the planned 260,000.
 - The hand-off views have only been read back, not yet used in a chip-level run, and the drop with the chip's bumps has not been analysed.
 - Gate-level simulation fails the ``lengths`` and ``calendar`` runs on both netlists, as on the RTL.

@@ -25,8 +25,12 @@ The groups that had ended at this landing, about five hours after the start, as 
           note: the deck ran on 276 of the die's 1377 windows; --seed draws others
   PASS  placement    4 of 4 items passed, 6937 s
   PASS  crossings    7 of 7 items passed, 14831 s
+  PASS  grid         7 of 7 items passed, 17899 s
+  PASS  power        4 of 4 items passed, 20162 s
+          note: the power of fakeregfile_32x46, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  PASS  macros       11 of 11 items passed, 20169 s
 
-The timing groups (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions), grid, lvs, macros, routing, power, ir and goals had not printed a result: the timing groups wait for all six sessions, of which five had ended, and the layout groups that load the database waited behind them.
+The timing groups (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions), lvs, routing, ir and goals had not printed a result: the timing groups wait for all six sessions, of which five had ended, and the layout groups that load the database waited behind them.
 The run was stopped with the landing, so those groups have no verdict on r30; the session reports below were read from the sessions that had ended.
 
 Timing sessions
@@ -52,3 +56,5 @@ A probe of r30 that loads the layout as the sign-off does (OpenROAD on the final
 
 The clocks check (clock pin slew at the typical corner at most 60 ps) had not run.
 A probe of r33 at the typical corner in the functional mode, loaded the same way, read a worst clock pin slew of 42.3 ps, at an SRAM's clock pin, with none of the 73,864 clock pins of registers and memories above 60 ps; r17 had read 65.8 ps on two pins, and the tree has aimed at 40 ps of slew since.
+
+The power group's per-instance report (``power/instances.tsv``), summed over every instance, gives 138.0 mW on the workload at the typical corner: 100.9 mW internal, 34.6 mW switching and 2.5 mW leakage, of which 47.9 mW are the SRAMs' stated figures, so the total is an estimate (r17, on the earlier RTL, read 162.2 mW).

@@ -18,7 +18,7 @@ Two bench runs fail on it, and its clock insertion delay misses the specificatio
 
 Layouts behind the figures below:
 
-- r30: built from commit 473dd7d, the flow before the changes of this landing. A run of every sign-off group but the function groups (`signoff run signoff/srs.toml --only` with all layout, logic and timing groups, `-j 10`) ran on it on commit dafe22f: lock, design, size, structure, equiv, rtl, drc, placement and crossings passed, and five of its six timing sessions (all but shift at the typical corner) met setup and hold; the timing groups, grid, lvs, macros, routing, power, ir and goals had not printed a result when the run was stopped for this landing, about five hours after its start (`runs/r30-signoff.rst`).
+- r30: built from commit 473dd7d, the flow before the changes of this landing. A run of every sign-off group but the function groups (`signoff run signoff/srs.toml --only` with all layout, logic and timing groups, `-j 10`) ran on it on commit dafe22f: lock, design, size, structure, equiv, rtl, drc, placement, crossings, grid, power and macros passed, and five of its six timing sessions (all but shift at the typical corner) met setup and hold; the timing groups, lvs, routing, ir and goals had not printed a result when the run was stopped for this landing, about five hours after its start (`runs/r30-signoff.rst`).
 - r33: built from commit cb7d90f with `make srs-final` on 8 threads into an empty build folder: the current flow and RTL. Its flow figures, own checks, hand-off views and a probe of its hold at the fast corner are below; it has no sign-off run, since the machine held r30's run.
 
 Since the last landing:
@@ -36,7 +36,7 @@ Open:
 - The bench run `calendar` fails at seed 9, the first of 19 seeds that underrun (DR-47). Serving the refills of requested tributaries first in each read channel is the next step (r36).
 - While the bench fails, the sign-off runs neither coverage nor mutants, which passed on a copy whose drain only printed its miss (r20, r21), and gate-level simulation fails both runs on both netlists.
 - Review findings DR-31 (no bound on a length read's wait for its channel) and DR-43 (recovery after a region write during a drain unproven) stay open.
-- r33, the current layout, has had no sign-off run. r30's run had not reached the verdicts of the timing groups, grid, LVS, macros, routing, power and IR drop when it was stopped, so power and IR drop have no sign-off figure on the current RTL.
+- r33, the current layout, has had no sign-off run. r30's run had not reached the verdicts of the timing groups, LVS, routing and IR drop when it was stopped, so IR drop has no sign-off figure on the current RTL.
 - Release 1.0 has not been made.
 
 Every open item stands in `signoff/pending` with its figure and the run behind it.
@@ -58,7 +58,7 @@ Figures marked r33 are from the layout built from commit cb7d90f (the RTL of com
 | utilization on a 5:1 strip | 52% | 50.9%, core 804.65 x 160.92 um | r33 own check |
 | die area | at most 132,000 um2 | 131,575 um2, die 806.81 x 163.08 um | r33 floorplan |
 | static IR drop per rail | 3% | no figure on the current RTL; 1.70% on VDD and 1.58% on VSS on r17, estimates | r17 sign-off |
-| power, workload activity | none | no figure on the current RTL; 162.2 mW on r17, an estimate | r17 sign-off |
+| power, workload activity | none | 138.0 mW at the typical corner, 47.9 mW of it the SRAMs' stated figures, an estimate (sum of the power group's per-instance report) | r30 sign-off (power) |
 | DRC, routing rules, LVS | no violation | DRC passes (276 of 1,377 windows); LVS and the routing check not reached on r30 (LVS passed on r27); router markers 0 on r33 | r30 sign-off, r33 flow |
 | scan shift through every chain | no mismatch | 8 chains of 90 to 13,048 flip-flops, no mismatch | r33 own check |
 | four-state reset | no unknown control | none in the RTL and the netlist | r33 own check |
@@ -71,7 +71,7 @@ Figures marked r33 are from the layout built from commit cb7d90f (the RTL of com
 
 The own checks (`checks/`) ran on r33's repaired database with the final SPEF and netlist.
 SRAM paths and the SRAMs' power rest on typical-only views, so those figures are estimates.
-Sign-off groups that passed on r30: lock, design, size, structure, equiv, rtl, drc, placement, crossings; not run there, and open on the pending list: bench, coverage, mutants, gatesim; not finished when the run was stopped: the timing groups (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions), grid, lvs, macros, routing, power, ir and goals, whose session reports above were read from the five sessions that had ended.
+Sign-off groups that passed on r30: lock, design, size, structure, equiv, rtl, drc, placement, crossings, grid, power, macros; not run there, and open on the pending list: bench, coverage, mutants, gatesim; not finished when the run was stopped: the timing groups (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions), lvs, routing, ir and goals, whose session reports above were read from the five sessions that had ended.
 
 ## Documents
 
