@@ -6,6 +6,8 @@ include tools/equiv.mk
 include checks/checks.mk
 
 SIGNOFF_CONFIG = signoff/srs.toml
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 
 .PHONY: help lint bench function mutants coverage early signoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan
 
@@ -38,7 +40,7 @@ early: $(SRS_BUILD)/detail_place/srs.def
 # the whole level from the checkout to GDS, then the sign-off and the own checks, which run whatever the
 # sign-off's verdict; the target fails when either fails
 signoff: srs-final
-	@$(SIGNOFF) run $(SIGNOFF_CONFIG); verdict=$$?; \
+	@$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); verdict=$$?; \
 	$(MAKE) --no-print-directory srs-own-checks CHECK_DB=$(SRS_BUILD)/eco/srs.odb \
 	  CHECK_SPEF=$(SRS_BUILD)/final/srs.spef CHECK_NETLIST=$(SRS_BUILD)/final/srs.v; own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0
