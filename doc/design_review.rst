@@ -195,8 +195,8 @@ The changed queue manager, scheduler and encapsulator sections were reviewed aga
    * - DR-27
      - One client at three quarters of the line rate after its egress was disabled for 120 line cycles. Its backlog passes the six lengths and four slots, its lengths then come from reads at one every eight line cycles, and arrivals at one every six keep the backlog from draining, so a quarter of its packets are dropped while the load lasts.
      - serious
-     - A packet that completes while the previous packet of its client is still waiting writes its length into that packet's length word, so one read gives two lengths, and the next read is requested straight from the return. The lengths then keep up with the line rate, and the drain is set by the four next-packet slots at one packet every six line cycles, so such a backlog stops growing but drains only once the arrivals slow down. More slots are left open.
-     - ``lengths`` (its last phase), open at the line rate
+     - A packet that completes while the previous packet of its client is still waiting writes its length into that packet's length word, so one read gives two lengths, and the next read is requested straight from the return. The lengths then keep up with the line rate. At a frame start the slot of the next packet is freed as well once that packet has been fetched whole, with its length kept in a head register, so the four slots turn once every five packets and the backlog drains at the line rate (DR-30).
+     - ``lengths`` (its last phase), 4.500 line cycles a packet against 4.5 (run r39)
    * - DR-28
      - A client is remapped while four of its packets sit in the old tributary's slots, and the mapper stops requesting the old tributary. The packets never leave, and the client is never granted again.
      - serious
@@ -228,7 +228,7 @@ The findings from DR-31 on were then settled against the RTL, and the section no
      - A tributary requested in every line cycle gets one 64-byte packet every six line cycles, against one every 4.5, because each of its four next-packet slots is held about 24 line cycles.
      - serious
      - Free a slot when the encapsulator takes its packet, or add slots.
-     - open, ``lengths`` fails in its drain phase
+     - closed: at a frame start the next packet's slot is freed as well when that packet has been fetched whole, and its length moves to a head register of each tributary (240 flip-flops), so five packets share a slot turn of 19 to 23 line cycles; ``lengths`` drains at 4.500 line cycles a packet, and the ``calendar`` seeds 1 to 96 fail as before (run r39)
    * - DR-31
      - The line rate of a drain needs a mean channel wait below 1.5 queue cycles and nearly every read linked, and neither is derived under full ingress and egress load.
      - serious

@@ -114,10 +114,11 @@ A client with weight 0 is never granted, so its queue fills and further packets 
 A weight change reaches the scheduler within 32 scheduler cycles (128 line cycles), and a weight of 0 takes effect at the next decision.
 The specification gives the finish tags and the virtual time (section Scheduler).
 
-The block carries one 16-byte word per line cycle in each direction, that is 136 Gb/s with 64-byte packets on every tributary, and one client alone up to three quarters of the line rate in 64-byte packets.
-A client whose backlog has grown beyond ten packets besides the frame in progress is served at that rate or a little above, even when its tributary is requested in every line cycle, so such a backlog drains only while its arrivals stay below it.
-At the ports the bound reads as follows for one client alone in the block with a backlog of 64-byte packets and its tributary requested in three line cycles of four or more.
-From the frame start of the backlog's eleventh packet to that of its last, the client's data frames start at a mean interval of six line cycles or less.
+The block carries one 16-byte word per line cycle in each direction, that is 136 Gb/s with 64-byte packets on every tributary, and one client alone up to the line rate of its tributary in 64-byte packets.
+A backlog of one client alone in the block is therefore sent at the rate at which its tributary is requested.
+At the ports this reads as follows for a backlog of 64-byte packets, from the frame start of the backlog's eleventh packet to that of its last.
+With the tributary requested in every line cycle, the client's data frames start at a mean interval of 4.5 line cycles or less.
+With the tributary requested in three line cycles of four, they start at a mean interval of six line cycles or less.
 
 AHB-Lite
 --------
@@ -214,7 +215,7 @@ REGION c write and client c's traffic      allowed only while client c's queue i
 INGRESS_MAP t write and traffic on t       a packet belongs to the client that the entry names when its payload area starts, so a packet near the write can go to either client (free)
 two ingress tributaries on one client      a packet that starts while the other tributary has a packet open on the client is dropped and counted; packets are queued in the order in which they start
 map change within one ingress word         when a packet's client differs from the client of its tributary's previous packet and the previous packet ends in the same ingress word, the packet is dropped and counted against its client
-EGRESS_MAP c write with packets granted    client c is not granted again until every word of its packets granted to the old tributary has been fetched; up to four of its packets can wait in the old tributary's slots and leave only on that tributary, which must stay in the calendar until they have left
+EGRESS_MAP c write with packets granted    client c is not granted again until every word of its packets granted to the old tributary has been fetched; up to five of its packets can wait for the old tributary (four when it has started no frame since they were granted) and leave only on that tributary, which must stay in the calendar until they have left
 WEIGHT write and a decision                the new weight reaches the scheduler within 32 scheduler cycles; which decisions in between use the old weight is free
 CONTROL write and traffic                  the enable acts on whole frames at egress and on whole words at ingress; which word or frame is the first affected is free
 clients of one egress tributary            weighted fair queuing order, ties to the lower client number

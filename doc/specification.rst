@@ -194,8 +194,8 @@ A completion that meets the return of its client's last waiting read therefore w
 After reset, and whenever a client's queue is idle (no word held, no packet open and none being admitted), its next length word is at offset 0 of its region.
 Reset also empties the length queues and the completion queue and clears the waiting counts, the request and the links.
 
-A client's lengths come from its completions while it holds no more packets, besides the frame in progress, than six and the number of next-packet slots that hold its packets.
-That is ten for a client alone on its tributary, and fewer for clients that share the four slots of one tributary.
+A client's lengths come from its completions while it holds no more packets, besides the frame in progress, than six and the number of its packets granted to its tributary and not yet started.
+That is ten for a client alone on a tributary that is not sending, eleven while the tributary holds a packet in its head register, and fewer for clients that share one tributary.
 
 A read gives the place of the next length word, so the reads of one client follow one another.
 To make each read give two lengths, a packet that completes while the previous packet of its client is still waiting writes its own length into that packet's length word as a link.
@@ -230,13 +230,16 @@ With a mean channel wait of w queue cycles, one client's linked reads give two l
 The scheduler grants one client at most one packet each scheduler cycle, one every four line cycles, and a tributary requested in every line cycle sends one 64-byte packet every 4.5 line cycles.
 The lengths therefore keep up with the line rate while w stays below 1.5, and with three quarters of the line rate (one packet every six line cycles) while w stays below 3.
 A length read has the lowest priority in its channel, so w follows the channel's fetch load and has no bound of its own.
-With the client alone, the lengths keep up, and a backlog's drain is set by the tributary's four next-packet slots, each held from its grant until its frame has started and the scheduler has seen it taken.
+
+A backlog drains at the slowest of three rates: the tributary's requests, the length reads above, and the turn of the tributary's next-packet slots (section Encapsulator).
+The slots hold five packets a turn, which covers one 64-byte packet every 4.5 line cycles.
+With the client alone the lengths keep up, so its backlog drains at the line rate when its tributary is requested in every line cycle.
 
 Scheduler
 ---------
 
 ``srs_scheduler`` runs on ``clk_sched``.
-It keeps, for every client, its finish tag with a valid bit, and for every egress tributary a virtual time and a count of filled next-packet slots (0 to 4).
+It keeps, for every client, its finish tag with a valid bit, and for every egress tributary a virtual time and a count of filled next-packet slots (0 to 4), the tributary's grants less the slots that the encapsulator has freed.
 
 The cost of a client is floor(4096 / weight) for a weight of 1 to 255.
 A client with weight 0 is never scheduled.
@@ -251,7 +254,7 @@ A client is eligible when its weight is not 0, its length queue is not empty, an
 The tributary's virtual time becomes the granted tag.
 
 A grant toggles ``grant_toggle`` and holds ``grant_client``, ``grant_trib`` and ``grant_length`` until the next grant.
-The encapsulator counts, modulo 8, the slots that it has taken for each tributary (``slot_taken``) and the packets of each client whose last word it has fetched (``packet_fetched``).
+The encapsulator counts, modulo 8, the slots that it has freed for each tributary (``slot_taken``) and the packets of each client whose last word it has fetched (``packet_fetched``).
 
 Encapsulator
 ------------
@@ -261,10 +264,34 @@ It answers every calendar request exactly 12 line cycles later: a request in cyc
 Each egress tributary has its own stream, scrambler state, remainder (in three 32x46 two-port memories) and prefetched words.
 
 Each tributary has four next-packet slots, filled by grants in order, and a ring of 12 prefetched words.
-The ring holds the tributary's stream of data words in order: the rest of the frame in progress, then the words of the packets in its slots.
+The ring holds the tributary's stream of data words in order: the rest of the frame in progress, then the words of the packets granted after it.
 A tributary fetches its packets in slot order, each as its length word (which is dropped) and then its data words, and fetches a word as soon as the ring has room for it, so the next packet's words follow the frame in progress without a gap.
-At each frame boundary of a tributary, the packet in its first slot starts a frame if its first data word is held, and an idle frame is sent otherwise.
+At each frame boundary of a tributary, its head packet (the oldest granted packet whose frame has not started) starts a frame if its first data word is held, and an idle frame is sent otherwise.
 A data frame is its core header (PLI = length + 4), the type header 0001 with its tHEC, and the client packet, with the payload area scrambled.
+
+A slot is freed when the frame of its packet starts.
+At that frame start the slot of the next packet is freed as well if that packet has been fetched whole, because the fetch reads nothing more from its slot, and the packet's length moves to the tributary's head register, from which its own frame start takes it.
+A tributary therefore holds up to five granted packets besides the frame in progress, four in its slots and one in its head register (240 flip-flops for the 20 tributaries, the length and a valid bit each).
+A slot is freed ahead only at a frame start, so a tributary that has started no frame since its head packet was granted holds four.
+The scheduler can grant into a freed slot once it has seen the count, and the packet granted there can start no earlier than the following turn:
+
+=============================================================== ============
+step                                                            line cycles
+=============================================================== ============
+frame start decided to ``slot_taken`` changed                   2
+``slot_taken`` to the scheduler edge that captures it           0 to 3
+scheduler decision and grant registers                          4
+grant sampled, decoded and written into the slot                3
+length word and first data word picked                          2
+first data word returned (read channels 0 and 1, or 2 and 3)    7 or 8
+frame start decided                                             1
+one turn                                                        19 to 23
+=============================================================== ============
+
+Frames of 64-byte packets take 4.5 words, so on a tributary requested in every line cycle they start 4 or 5 line cycles apart.
+A slot freed only at its own packet's start takes the packet four frames later, 18 line cycles, which no turn meets.
+A slot freed at the start of the frame before takes the packet five frames later, 22 or 23 line cycles, so the turn is covered with no margin at its longest.
+In the drain of the ``lengths`` run a grant reached its slot 9 to 12 line cycles after the frame start that freed it was decided, and the frame start of its packet was decided 10 to 14 line cycles after that.
 
 The ring's depth follows from one tributary requested in every line cycle.
 A word frees its place in stage 3 of the request pipeline, when the stream position takes it, and the refill into that place is chosen in the next cycle and issued a cycle later.
@@ -301,8 +328,8 @@ Tributaries without a request go only while fewer than 6 fetches wait, so that f
 In run r21 a fetch chosen with no fetch waiting returned in 7 to 9 line cycles, with up to 7 waiting in up to 15, and with 8 to 11 waiting in up to 23.
 
 An underrun of the prefetched words inside a frame is a design error.
-With the egress disabled, a frame in progress is finished, no slot is taken, and idle frames follow.
-In reset, no slot is taken and ``egr_valid`` stays low.
+With the egress disabled, a frame in progress is finished, no frame starts and no slot is freed, and idle frames follow.
+In reset, no slot is freed and ``egr_valid`` stays low.
 
 Register block
 --------------

@@ -49,6 +49,7 @@ module srs_encapsulator
 
   // prefetched words and their fetches
   logic [TRIBS-1:0][SLOTS-1:0][LENGTH_BITS-1:0] slot_length;
+  logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0] fetch_count;
   logic [TRIBS-1:0][RING-1:0] held;
   logic [TRIBS-1:0][RING-1:0] arrive_entry;
   logic [TRIBS-1:0][RING-1:0] arrive_generation;
@@ -68,6 +69,8 @@ module srs_encapsulator
   logic [TRIBS-1:0][2:0] header_pending;
   logic [TRIBS-1:0][4:0] remainder_count;
   logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0] taken_count;
+  logic [TRIBS-1:0] head_freed;
+  logic [TRIBS-1:0][LENGTH_BITS-1:0] freed_length;
   logic [TRIBS-1:0][RING_BITS-1:0] read_index;
   logic [TRIBS-1:0][LENGTH_BITS-1:0] frame_length;
 
@@ -104,12 +107,20 @@ module srs_encapsulator
     end
   end
 
-  // The head slot's length is taken from the registered count. A frame is
-  // never shorter than four words, so no take of the tributary is in flight
-  // when its next take is decided.
+  // The head packet's length is taken from the head register once its slot
+  // is freed, and from its slot before. A frame is never shorter than four
+  // words, so no take of the tributary is in flight when its next take is
+  // decided.
+  logic [TRIBS-1:0][LENGTH_BITS-1:0] head_value;
   logic [LENGTH_BITS-1:0] s1_head_length;
 
-  assign s1_head_length = slot_length[s1_index][taken_count[s1_index][SLOT_BITS-1:0]];
+  always_comb begin
+    for (int trib = 0; trib < TRIBS; trib++) begin
+      head_value[trib] = head_freed[trib] ? freed_length[trib] : slot_length[trib][taken_count[trib][SLOT_BITS-1:0]];
+    end
+  end
+
+  assign s1_head_length = head_value[s1_index];
 
   // words held at the first four places from the read index
   logic [3:0] s1_ahead;
@@ -392,6 +403,40 @@ module srs_encapsulator
     end
   end
 
+  // At a frame start the next packet's slot is freed as well when that packet
+  // has been fetched whole, since the fetch reads no more of it, and its length
+  // moves to the head register. A tributary then holds five packets besides the
+  // frame in progress, which the slot loop needs for the line rate.
+  logic [TRIBS-1:0] head_frees;
+  logic [TRIBS-1:0] head_freed_next;
+  logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0] freed_next;
+
+  always_comb begin
+    for (int trib = 0; trib < TRIBS; trib++) begin
+      logic take_now;
+      logic [SLOT_COUNT_BITS-1:0] fetched_ahead;
+      take_now = s3_select[trib] && s3_take;
+      fetched_ahead = fetch_count[trib] - s3_taken_next;
+      head_frees[trib] = take_now && (fetched_ahead != '0) && (fetched_ahead != '1);
+      head_freed_next[trib] = take_now ? head_frees[trib] : head_freed[trib];
+      freed_next[trib] = (s3_select[trib] ? s3_taken_next : taken_count[trib]) + SLOT_COUNT_BITS'(head_freed_next[trib]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_freed <= '0;
+      freed_length <= '0;
+    end else begin
+      head_freed <= head_freed_next;
+      for (int trib = 0; trib < TRIBS; trib++) begin
+        if (head_frees[trib]) begin
+          freed_length[trib] <= slot_length[trib][s3_taken_next[SLOT_BITS-1:0]];
+        end
+      end
+    end
+  end
+
   // the scheduler's copy of the slot counts changes only at line edges on
   // which clk_sched does not rise, and holds there what the line edge before
   // a scheduler edge writes
@@ -399,9 +444,7 @@ module srs_encapsulator
     if (reset) begin
       slot_taken <= '0;
     end else if (sched_phase != 2'd3) begin
-      for (int trib = 0; trib < TRIBS; trib++) begin
-        slot_taken[trib] <= s3_select[trib] ? s3_taken_next : taken_count[trib];
-      end
+      slot_taken <= freed_next;
     end
   end
 
@@ -597,6 +640,7 @@ module srs_encapsulator
     .filled         (arrive_entry),
     .filled_generation (arrive_generation),
     .slot_length    (slot_length),
+    .fetch_count    (fetch_count),
     .held           (held),
     .allocated      (allocated),
     .packet_fetched (packet_fetched),

@@ -15,6 +15,7 @@ module srs_encapsulator_fetch
   input  logic [TRIBS-1:0][RING-1:0]                  filled,
   input  logic [TRIBS-1:0][RING-1:0]                  filled_generation,
   output logic [TRIBS-1:0][SLOTS-1:0][LENGTH_BITS-1:0] slot_length,
+  output logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0]       fetch_count,
   output logic [TRIBS-1:0][RING-1:0]                  held,
   output logic [TRIBS-1:0][RING_BITS:0]               allocated,
   output logic [CLIENTS-1:0][SLOT_COUNT_BITS-1:0]     packet_fetched,
@@ -126,7 +127,6 @@ module srs_encapsulator_fetch
   // then every data word, into a ring of RING words in stream order. The
   // next packet is fetched as soon as it is granted and the ring has room,
   // so a frame can follow the one before it without a gap.
-  logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0] fetch_count;
   logic [TRIBS-1:0] in_data;
   logic [TRIBS-1:0][WORDS_BITS-1:0] words_left;
   logic [TRIBS-1:0][ID_BITS-1:0] data_client;
