@@ -3,13 +3,16 @@ source $::env(FLOW_DIR)/setup.tcl
 set dbu [$block getDbUnitsPerMicron]
 
 # chains as stitched
-# each scan input is followed through buffers from flop to flop; a chain may pass through buffers that the
-# placement repair put on its longer hops, but never through an inverter
+# each scan input is followed from flop to flop through the buffers that the placement repair put on
+# longer hops, and through inverter pairs, since timing repair can move a scan input behind an inverter
+# that the logic already has and add one of its own; an odd count would invert the hop and fails
 proc scan_source {iterm} {
   set net [$iterm getNet]
+  set inverted 0
   for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]]} {
-      return [list port [lindex [$net getBTerms] 0]]
+      set source [list port [lindex [$net getBTerms] 0]]
+      break
     }
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -18,14 +21,23 @@ proc scan_source {iterm} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
-      return [list flop $inst]
+      set source [list flop $inst]
+      break
     }
-    if {![string match BUF* $master]} {
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
       stage_fail "scan path into [[$iterm getInst] getName] passes through $master"
     }
     set net [[$inst findITerm A] getNet]
   }
-  return ""
+  if {![info exists source]} {
+    return ""
+  }
+  if {$inverted} {
+    stage_fail "scan path into [[$iterm getInst] getName] passes through an odd number of inverters"
+  }
+  return $source
 }
 
 set flops {}
@@ -142,7 +154,7 @@ dict for {index chain} $chains {
 }
 
 # restitch
-# the buffers left without a load once the scan inputs are free carried only scan hops, and go
+# the buffers and inverters left without a load once the scan inputs are free carried only scan hops, and go
 set feeds [dict create]
 set kept [dict create]
 dict for {index chain} $chains {
@@ -187,7 +199,7 @@ while {[llength $freed]} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} continue
   set input [[$inst findITerm A] getNet]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
@@ -223,7 +235,7 @@ dict for {index chain} $ordered {
   puts $record [format "%d %d %s %s" $index [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
 close $record
-puts [format "scan order: %d chains, %d flops by clock leaf, %d hop buffers removed, %.0f um of hops" \
+puts [format "scan order: %d chains, %d flops by clock leaf, %d hop buffers and inverters removed, %.0f um of hops" \
   [dict size $ordered] [llength $flops] $removed $length]
 
 check_stage
