@@ -5,11 +5,12 @@ set dbu [$block getDbUnitsPerMicron]
 # chains as stitched
 # each scan input is followed from flop to flop through the buffers that the placement repair put on
 # longer hops, and through inverter pairs, since timing repair can move a scan input behind an inverter
-# that the logic already has and add one of its own; an odd count would invert the hop and fails
+# that the logic already has and add one of its own; an odd count would invert the hop and fails. A hop
+# onto a net of wide fan-out can sit 18 stages deep in its repair tree.
 proc scan_source {iterm} {
   set net [$iterm getNet]
   set inverted 0
-  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]]} {
       set source [list port [lindex [$net getBTerms] 0]]
       break
