@@ -165,17 +165,21 @@ dict for {index chain} $chains {
 }
 
 # the pin that the last flop of each chain drives towards its scan output: the port, or the input of the
-# first buffer on the way to it
+# first buffer or inverter on the way to it
 set sinks [dict create]
 dict for {index chain} $chains {
   set sink [$block findBTerm "scan_out\[$index\]"]
   set net [$sink getNet]
-  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+  set inverted 0
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+    if {$kind eq "INV"} {
+      set inverted [expr {!$inverted}]
+    }
     set sink [[$driver getInst] findITerm A]
     set net [$sink getNet]
   }
-  if {$driver eq "NULL" || [$driver getInst] ne [lindex $chain end]} {
-    stage_fail "scan_out\[$index\] is not driven from the last flop of its chain"
+  if {$driver eq "NULL" || [$driver getInst] ne [lindex $chain end] || $inverted} {
+    stage_fail "scan_out\[$index\] is not driven from the last flop of its chain through buffers and inverter pairs"
   }
   dict set sinks $index $sink
 }
