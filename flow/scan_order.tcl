@@ -164,36 +164,42 @@ dict for {index chain} $chains {
   dict set kept [$net getName] 1
 }
 
-# the pin that the last flop of each chain drives towards its scan output: the port, or the input of the
-# first buffer or inverter on the way to it
-set sinks [dict create]
+# each scan output must be driven from the last flop of its chain, through buffers and inverter pairs
+# only, before the port moves to the new last flop
 dict for {index chain} $chains {
-  set sink [$block findBTerm "scan_out\[$index\]"]
-  set net [$sink getNet]
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set inverted 0
   while {[set driver [$net getFirstOutput]] ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
     if {$kind eq "INV"} {
       set inverted [expr {!$inverted}]
     }
-    set sink [[$driver getInst] findITerm A]
-    set net [$sink getNet]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   if {$driver eq "NULL" || [$driver getInst] ne [lindex $chain end] || $inverted} {
     stage_fail "scan_out\[$index\] is not driven from the last flop of its chain through buffers and inverter pairs"
   }
-  dict set sinks $index $sink
 }
 set freed {}
 foreach inst $flops {
   set iterm [$inst findITerm SI]
-  lappend freed [$iterm getNet]
+  lappend freed [[$iterm getNet] getName]
   $iterm disconnect
+}
+
+# the path to each scan output can share a repair inverter with the logic, so the port leaves it whole
+# and is joined to the new last flop's output directly
+dict for {index chain} $chains {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  lappend freed [[$port getNet] getName]
+  $port disconnect
 }
 set removed 0
 while {[llength $freed]} {
-  set net [lindex $freed end]
+  # by name, since a net can be listed twice and be gone the second time
+  set name [lindex $freed end]
   set freed [lrange $freed 0 end-1]
-  if {[dict exists $kept [$net getName]]} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $kept $name]} continue
   set loads 0
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -208,7 +214,7 @@ while {[llength $freed]} {
   set input [[$inst findITerm A] getNet]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
-  lappend freed $input
+  lappend freed [$input getName]
   incr removed
 }
 
@@ -234,9 +240,7 @@ dict for {index chain} $ordered {
   }
 
   # the scan output moves to the new last flop
-  set sink [dict get $sinks $index]
-  $sink disconnect
-  $sink connect $previous
+  [$block findBTerm "scan_out\[$index\]"] connect $previous
   puts $record [format "%d %d %s %s" $index [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]]
 }
 close $record
