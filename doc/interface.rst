@@ -95,7 +95,7 @@ The one exception is given under Resets.
 
 Each tributary's stream is a continuous sequence of GFP frames, which can start at any byte of a word.
 At each frame boundary the tributary starts a data frame with the next packet that the scheduler has granted to it, if that packet is ready, and sends an idle frame (four bytes, B6AB31E0) otherwise.
-A granted packet is ready once its first data word has been fetched, so idle frames can stand between two packets of a backlogged client.
+A granted packet is ready once its first data word has been fetched and its second has been fetched or is on its way ahead of the fetches for idle tributaries, so idle frames can stand between two packets of a backlogged client.
 The data frame has PLI = L + 4 for a packet of L bytes, the type header 0001 with its tHEC, and the packet, with the payload area scrambled.
 After a line reset every stream starts at a frame boundary with a zero scrambler state.
 

@@ -73,7 +73,7 @@ The queue manager's count of started fetches (``fetch_started``) is the one coun
 A multi-bit value that goes with an event is held stable from the toggle until the next event.
 Every line-domain register that a queue or scheduler register reads changes only at a line edge on which that slower clock does not rise.
 Such a capture then takes the same value whichever of the two edges of one instant comes first, which a zero-delay netlist simulation needs, since its divided clocks rise one step after ``clk_line``.
-The queue manager's ingress lanes and data and the encapsulator's fetches are written at the line edge between two queue edges, two line cycles at a time, the configuration words one line cycle after a decode at a queue edge, and the counts for the scheduler once in each of the three line cycles before a scheduler edge.
+The queue manager's ingress lanes and data and the encapsulator's fetches and urgent set are written at the line edge between two queue edges, two line cycles at a time, the configuration words one line cycle after a decode at a queue edge, and the counts for the scheduler once in each of the three line cycles before a scheduler edge.
 
 Resets
 ------
@@ -167,9 +167,13 @@ Free space is counted from a release pointer that advances as words are read out
 Each client has a read pointer that starts at its region base and moves through its queue word by word, length words included.
 The encapsulator fetches the next word of a client by naming it on one of two fetch lanes, with a tag of its own choice (``fetch_tag``).
 The word comes back on one of two return lanes with the same tag (``word_tag``), client and tributary.
-Returns can come in any order, also within one client, because each bank serves its own reads oldest first.
+Returns can come in any order, also within one client, because each read channel chooses among its waiting reads.
 A fetch takes its address when it is accepted, and the word's space is released then.
 A fetch that cannot read its bank at once waits in the read queue of its channel, one queue of 12 reads for each pair of banks k and k + 4.
+The queue is kept in age order, and the fetches that arrive in a queue cycle are younger than every waiting read.
+In each queue cycle a channel starts the oldest read whose tributary is in the urgent set (``urgent_tribs``), and otherwise its oldest read.
+The set is looked up in every queue cycle, so a read that was queued for an idle ring overtakes the reads of idle rings once its tributary is requested.
+A read whose bank is taken by a write waits, and reads of the other bank of the channel can pass it.
 The queue manager counts, modulo 32, the fetches that have left for their banks (``fetch_started``).
 Reads win a bank over writes, except that a bank whose write queue holds three or more words takes the bank for a write when no queued read waits for that write's address.
 A write waits while a read of its own address is still queued, so a later write to the same place always follows the read.
@@ -263,7 +267,7 @@ Each egress tributary has its own stream, scrambler state, remainder (in three 3
 Each tributary has four next-packet slots, filled by grants in order, and a ring of 12 prefetched words.
 The ring holds the tributary's stream of data words in order: the rest of the frame in progress, then the words of the packets in its slots.
 A tributary fetches its packets in slot order, each as its length word (which is dropped) and then its data words, and fetches a word as soon as the ring has room for it, so the next packet's words follow the frame in progress without a gap.
-At each frame boundary of a tributary, the packet in its first slot starts a frame if its first data word is held, and an idle frame is sent otherwise.
+At each frame boundary of a tributary, the packet in its first slot starts a frame if its first data word is held and its second is held or was fetched while the tributary had a request in stage 3, and an idle frame is sent otherwise.
 A data frame is its core header (PLI = length + 4), the type header 0001 with its tHEC, and the client packet, with the payload area scrambled.
 
 The ring's depth follows from one tributary requested in every line cycle.
@@ -280,15 +284,29 @@ A tributary can take both fetches in every cycle.
 
 A fetch waits in the read queue of one of the queue manager's four read channels, and each channel serves two banks (b and b + 4) and starts one read a queue cycle, that is every two line cycles.
 A client's words lie in consecutive banks, so the fetches of one tributary take the channels in turn, but the fetches of different tributaries can meet in one channel.
-From the lane that picks a fetch to the word's return to the encapsulator takes 7 to 9 line cycles when no fetch waits, and every read ahead of it in its channel adds two.
-At most 12 fetches wait for a bank, the depth of one read queue, so in the worst case a fetch waits behind 11 others in one channel and arrives 22 line cycles later than at a free channel.
-No ring of 12 words covers that, so the wait of a refill with a deadline is bounded by the fetches that may go ahead of it.
+From the lane that picks a fetch to the word's return to the encapsulator takes 7 to 9 line cycles when no fetch waits, and every read that starts ahead of it in its channel adds two.
+At most 12 fetches wait for a bank, the depth of one read queue, so a fetch served in arrival order could wait behind 11 others in one channel and arrive 22 line cycles later than at a free channel.
+No ring of 12 words covers that, so the channels serve the fetches of requested tributaries first.
+
+The urgent set holds the tributaries with a request in stages 1 to 3.
+The encapsulator writes it with the fetch lanes, the queue manager captures it at the next queue edge, and the channels' picks in the queue cycle that follows use it, so a request counts in the picks one or two line cycles after it reaches stage 1.
+A fetch made while its tributary has a request in stage 3 is therefore urgent from its arrival in the queue manager.
+Such a fetch waits only for the older fetches of urgent tributaries in its channel and for the writes that take its bank, and returns within 9 + 2(u + w) line cycles of its pick, with u such fetches and w such writes ahead of it.
+One tributary's consecutive words lie in consecutive banks, so its fetches reach each channel about once a queue cycle, the rate at which the channel starts reads.
+For a tributary requested alone in every cycle, u is therefore 0.
+Other requested tributaries add their own fetches that wait in the same channel.
+A bank whose write queue holds three or more words takes the bank for a write in each queue cycle, and w has no bound of its own, because ingress can keep a write queue at that depth for several queue cycles while reads wait (design review DR-47).
 
 If the tributary is requested in every cycle and its ring keeps k words beyond the read in stage 3 and the requests in stages 1 and 2, the new word is read in stage 3 after the k words and copied in stage 6 three cycles later.
 It must therefore return within k + 5 cycles of its choice, one cycle less for each frame that starts in between, because a frame start reads two words.
 With 9 cycles at a free channel and one frame start, k must be at least 5, which is 7 words kept with the two requests in flight.
 A ring that holds 8 words, two thirds of 12, when the calendar starts to request it in every cycle has k = 5 after its first read, so its refills must be chosen at once and find their channel free.
-A ring that is refilled one word a cycle keeps 11 words, so k = 9, and its refills can wait behind two fetches in their channel.
+A ring that is refilled one word a cycle keeps 11 words, so k = 9, and its refills can wait behind two fetches or writes in their channel.
+
+A new frame needs its second data word one or two requests after its start, so that word must be on time as well.
+A fetch made for an idle ring is not urgent until its tributary is requested, and then still waits for older urgent fetches, so a frame whose second word was fetched that way waits until the word is held.
+A second word fetched under a request in stage 3 returns at the latency above, and the frame starts without it.
+Waiting for the second word in every case would add up to a queue cycle to each turn of a next-packet slot in a drain (DR-30).
 
 Fetches are served earliest deadline first.
 The deadline of a tributary that was requested in the last seven line cycles, or that has a request in stage 1 or 2, is k as above.
@@ -297,7 +315,8 @@ The candidates with the earliest deadline are the choice, and a lane that the ch
 Within each group, lane 0 takes the next tributary above the one that it served last and lane 1 the next one at or below it, so that no tributary waits behind the others.
 A request in stage 2 makes its tributary a candidate for the place that its read in stage 3 will free, which starts the refill a cycle earlier, and the fetch goes out only if the read is made.
 Fetches are counted from their choice until ``fetch_started`` shows them gone.
-Tributaries without a request go only while fewer than 6 fetches wait, so that few fetches of idle rings can stand ahead of a requested tributary's refill.
+Tributaries without a request go only while fewer than 9 fetches wait, which keeps 3 of the 12 for the refills of requested rings.
+Their fetches no longer stand ahead of those refills in the channels, but no refill can be chosen while 12 fetches wait.
 In run r21 a fetch chosen with no fetch waiting returned in 7 to 9 line cycles, with up to 7 waiting in up to 15, and with 8 to 11 waiting in up to 23.
 
 An underrun of the prefetched words inside a frame is a design error.

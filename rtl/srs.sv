@@ -120,6 +120,7 @@ module srs
   logic [3:0][ID_BITS-1:0] enc_fetch_client;
   logic [3:0][ID_BITS-1:0] enc_fetch_trib;
   logic [3:0][FETCH_TAG_BITS-1:0] enc_fetch_tag;
+  logic [TRIBS-1:0] enc_urgent_tribs;
   logic [FETCH_COUNT_BITS-1:0] qm_fetch_started;
   logic [1:0] qm_word_valid;
   logic [1:0][ID_BITS-1:0] qm_word_client;
@@ -217,6 +218,7 @@ module srs
     .fetch_client    (enc_fetch_client),
     .fetch_trib      (enc_fetch_trib),
     .fetch_tag       (enc_fetch_tag),
+    .urgent_tribs    (enc_urgent_tribs),
     .fetch_started   (qm_fetch_started),
     .word_valid      (qm_word_valid),
     .word_client     (qm_word_client),
@@ -264,6 +266,7 @@ module srs
     .fetch_client    (enc_fetch_client),
     .fetch_trib      (enc_fetch_trib),
     .fetch_tag       (enc_fetch_tag),
+    .urgent_tribs    (enc_urgent_tribs),
     .fetch_started   (qm_fetch_started),
     .word_valid      (qm_word_valid),
     .word_client     (qm_word_client),

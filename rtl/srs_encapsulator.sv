@@ -22,6 +22,7 @@ module srs_encapsulator
   output logic [3:0][ID_BITS-1:0]         fetch_client,
   output logic [3:0][ID_BITS-1:0]         fetch_trib,
   output logic [3:0][FETCH_TAG_BITS-1:0]  fetch_tag,
+  output logic [TRIBS-1:0]                urgent_tribs,
   input  logic [FETCH_COUNT_BITS-1:0]     fetch_started,
   input  logic [1:0]                      word_valid,
   input  logic [1:0][ID_BITS-1:0]         word_client,
@@ -50,6 +51,7 @@ module srs_encapsulator
   // prefetched words and their fetches
   logic [TRIBS-1:0][SLOTS-1:0][LENGTH_BITS-1:0] slot_length;
   logic [TRIBS-1:0][RING-1:0] held;
+  logic [TRIBS-1:0][RING-1:0] urgent_fetched;
   logic [TRIBS-1:0][RING-1:0] arrive_entry;
   logic [TRIBS-1:0][RING-1:0] arrive_generation;
   logic [1:0][WORD_BITS-1:0] fill_data;
@@ -111,13 +113,26 @@ module srs_encapsulator
 
   assign s1_head_length = slot_length[s1_index][taken_count[s1_index][SLOT_BITS-1:0]];
 
-  // words held at the first four places from the read index
+  // A frame can start at each of the first four places from the read index
+  // once the word there is held and the next word is held or was fetched
+  // under a request. A fetch made for an idle ring waits in its read channel
+  // behind the fetches of requested rings, so its word can come too late for
+  // a tributary requested in every cycle.
+  logic [4:0] s1_held;
+  logic [4:0] s1_urgent;
   logic [3:0] s1_ahead;
 
   always_comb begin
+    for (int place = 0; place < 5; place++) begin
+      logic [RING_BITS:0] sum;
+      logic [RING_BITS-1:0] index;
+      sum = (RING_BITS+1)'(read_index[s1_index]) + (RING_BITS+1)'(place);
+      index = (sum >= (RING_BITS+1)'(RING)) ? RING_BITS'(sum - (RING_BITS+1)'(RING)) : RING_BITS'(sum);
+      s1_held[place] = held[s1_index][index] && allocated[s1_index] > (RING_BITS+1)'(place);
+      s1_urgent[place] = urgent_fetched[s1_index][index] || allocated[s1_index] <= (RING_BITS+1)'(place);
+    end
     for (int place = 0; place < 4; place++) begin
-      s1_ahead[place] = held[s1_index][ring_step(read_index[s1_index], 2'(place))]
-                     && allocated[s1_index] > (RING_BITS+1)'(place);
+      s1_ahead[place] = s1_held[place] && (s1_held[place + 1] || s1_urgent[place + 1]);
     end
   end
 
@@ -287,10 +302,11 @@ module srs_encapsulator
     packet_bytes = cur_data ? segment_bytes - {2'b00, cur_pending} : 5'd0;
     consume = cur_data && (packet_bytes > cur_remainder);
 
-    // The next frame starts at the boundary once its first word is held. The
-    // word follows the last one of this frame in the ring, and the newer
-    // results in flight have moved the read index past the sampled one. A
-    // frame is never shorter than four words, so no take is in flight here.
+    // The next frame starts at the boundary once its first words are ready as
+    // sampled in stage 1. They follow the last word of this frame in the
+    // ring, and the newer results in flight have moved the read index past
+    // the sampled one. A frame is never shorter than four words, so no take
+    // is in flight here.
     head_length = s2_head_length;
     first_place = {1'b0, behind} + (RING_BITS+1)'(consume);
     ready = (first_place < (RING_BITS+1)'(4)) && s2_ahead[first_place[1:0]];
@@ -598,12 +614,14 @@ module srs_encapsulator
     .filled_generation (arrive_generation),
     .slot_length    (slot_length),
     .held           (held),
+    .urgent_fetched (urgent_fetched),
     .allocated      (allocated),
     .packet_fetched (packet_fetched),
     .fetch_valid    (fetch_valid),
     .fetch_client   (fetch_client),
     .fetch_trib     (fetch_trib),
     .fetch_tag      (fetch_tag),
+    .urgent_tribs   (urgent_tribs),
     .fetch_started  (fetch_started)
   );
 
@@ -1221,7 +1239,8 @@ module srs_encapsulator
     else $error("a count that the scheduler reads changed at a scheduler edge");
 
   assert property (@(posedge clk) disable iff (reset)
-    !queue_phase |=> $stable(fetch_valid) && $stable(fetch_client) && $stable(fetch_trib) && $stable(fetch_tag))
+    !queue_phase |=> $stable(fetch_valid) && $stable(fetch_client) && $stable(fetch_trib) && $stable(fetch_tag)
+                 && $stable(urgent_tribs))
     else $error("a fetch changed at a queue edge");
 
 endmodule

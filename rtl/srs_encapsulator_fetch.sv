@@ -16,12 +16,14 @@ module srs_encapsulator_fetch
   input  logic [TRIBS-1:0][RING-1:0]                  filled_generation,
   output logic [TRIBS-1:0][SLOTS-1:0][LENGTH_BITS-1:0] slot_length,
   output logic [TRIBS-1:0][RING-1:0]                  held,
+  output logic [TRIBS-1:0][RING-1:0]                  urgent_fetched,
   output logic [TRIBS-1:0][RING_BITS:0]               allocated,
   output logic [CLIENTS-1:0][SLOT_COUNT_BITS-1:0]     packet_fetched,
   output logic [3:0]                                  fetch_valid,
   output logic [3:0][ID_BITS-1:0]                     fetch_client,
   output logic [3:0][ID_BITS-1:0]                     fetch_trib,
   output logic [3:0][FETCH_TAG_BITS-1:0]              fetch_tag,
+  output logic [TRIBS-1:0]                            urgent_tribs,
   input  logic [FETCH_COUNT_BITS-1:0]                 fetch_started
 );
 
@@ -47,9 +49,9 @@ module srs_encapsulator_fetch
   localparam int RUN_LIMIT = 4;
 
   // Tributaries that the calendar is not requesting fetch only while fewer
-  // than IDLE_LIMIT fetches wait for a bank, because every waiting fetch can
-  // hold a requested tributary's refill back by a bank cycle.
-  localparam int IDLE_LIMIT = 6;
+  // than IDLE_LIMIT fetches wait for a bank, which keeps three of the
+  // FETCH_LIMIT places for the refills of requested rings.
+  localparam int IDLE_LIMIT = 9;
 
   // grant capture, straight from the scheduler's registers
   logic grant_toggle_sample;
@@ -372,7 +374,9 @@ module srs_encapsulator_fetch
   // An entry's generation turns over at each fetch into it, and a returned
   // word counts as held only with the generation of its fetch. A word that
   // was read out before it came back can then land after its entry has been
-  // fetched into again without showing the new word as held.
+  // fetched into again without showing the new word as held. An entry also
+  // notes whether its tributary had a request in stage 3 at the fetch, since
+  // the read channels then serve that fetch first from its arrival on.
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_count <= '0;
@@ -384,6 +388,7 @@ module srs_encapsulator_fetch
       read_pointer <= '0;
       returned <= '0;
       generation <= '0;
+      urgent_fetched <= '0;
       recent <= '0;
     end else begin
       for (int trib = 0; trib < TRIBS; trib++) begin
@@ -420,6 +425,7 @@ module srs_encapsulator_fetch
                  || (data_picks == 2'd2 && ring_step(write_index[trib], 2'd1) == RING_BITS'(index));
           if (fetched) begin
             generation[trib][index] <= !generation[trib][index];
+            urgent_fetched[trib][index] <= requested[trib];
             returned[trib][index] <= 1'b0;
           end else begin
             returned[trib][index] <= (returned[trib][index] && !gone) || arrived[trib][index];
@@ -535,6 +541,15 @@ module srs_encapsulator_fetch
       fetch_client <= {next_client, issue_client};
       fetch_trib <= {next_trib, issue_trib};
       fetch_tag <= {next_tag, issue_tag};
+    end
+  end
+
+  // tributaries whose fetches the read channels serve first, written with the fetch lanes
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      urgent_tribs <= '0;
+    end else if (queue_phase) begin
+      urgent_tribs <= requested | requested_ahead[0] | requested_ahead[1];
     end
   end
 

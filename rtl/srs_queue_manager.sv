@@ -37,6 +37,7 @@ module srs_queue_manager
   input  logic [3:0][ID_BITS-1:0]               fetch_client,
   input  logic [3:0][ID_BITS-1:0]               fetch_trib,
   input  logic [3:0][FETCH_TAG_BITS-1:0]        fetch_tag,
+  input  logic [TRIBS-1:0]                      urgent_tribs,
   output logic [FETCH_COUNT_BITS-1:0]           fetch_started,
   output logic [1:0]                            word_valid,
   output logic [1:0][ID_BITS-1:0]               word_client,
@@ -336,6 +337,7 @@ module srs_queue_manager
     .line_fetch_client  (fetch_client),
     .line_fetch_trib    (fetch_trib),
     .line_fetch_tag     (fetch_tag),
+    .line_urgent        (urgent_tribs),
     .base               (base),
     .last               (last),
     .idle               (idle),
@@ -499,7 +501,7 @@ module srs_queue_manager
   // what the queue domain reads from the line domain changes only between queue edges
   assert property (@(posedge clk_line) disable iff (line_reset)
     !queue_phase |=> $stable(pop_line) && $stable(fetch_valid) && $stable(fetch_client)
-                     && $stable(fetch_trib) && $stable(fetch_tag))
+                     && $stable(fetch_trib) && $stable(fetch_tag) && $stable(urgent_tribs))
     else $error("a line-domain input of the queue domain changed at a queue edge");
 
 endmodule

@@ -12,6 +12,7 @@ module srs_queue_read
   input  logic [1:0][1:0][ID_BITS-1:0]          line_fetch_client,
   input  logic [1:0][1:0][ID_BITS-1:0]          line_fetch_trib,
   input  logic [1:0][1:0][FETCH_TAG_BITS-1:0]   line_fetch_tag,
+  input  logic [TRIBS-1:0]                      line_urgent,
 
   input  logic [CLIENTS-1:0][ROW_BITS-1:0]      base,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0]      last,
@@ -163,52 +164,90 @@ module srs_queue_read
     end
   end
 
-  // per channel queues of waiting reads; channel k serves banks k and k + 4
+  // per channel queues of waiting reads in age order, channel k for banks k and k + 4
+  logic [CHANNELS-1:0][COUNT_BITS-1:0] held;
   logic [CHANNELS-1:0][DEPTH-1:0] entry_valid;
   logic [CHANNELS-1:0][DEPTH-1:0] entry_high;
   logic [CHANNELS-1:0][DEPTH-1:0][ROW_BITS-1:0] entry_row;
   logic [CHANNELS-1:0][DEPTH-1:0][ID_BITS-1:0] entry_client;
   logic [CHANNELS-1:0][DEPTH-1:0][ID_BITS-1:0] entry_trib;
   logic [CHANNELS-1:0][DEPTH-1:0][FETCH_TAG_BITS-1:0] entry_tag;
-  logic [CHANNELS-1:0][INDEX_BITS-1:0] head;
-  logic [CHANNELS-1:0][INDEX_BITS-1:0] tail;
-  logic [CHANNELS-1:0][COUNT_BITS-1:0] held;
-
-  // queue places wrap at DEPTH, which need not be a power of two
-  function automatic logic [INDEX_BITS-1:0] wrap(input logic [INDEX_BITS:0] place);
-    return (place >= (INDEX_BITS+1)'(DEPTH)) ? INDEX_BITS'(place - (INDEX_BITS+1)'(DEPTH)) : INDEX_BITS'(place);
-  endfunction
-
-  // the oldest fetch of each channel goes straight to its bank when the queue is empty
-  logic [CHANNELS-1:0] queue_empty;
-  logic [CHANNELS-1:0] direct;
-  logic [CHANNELS-1:0][1:0] direct_slot;
-  logic [3:0] push;
-  logic [3:0][INDEX_BITS-1:0] push_index;
-  logic [CHANNELS-1:0][2:0] pushed;
-  logic [CHANNELS-1:0] from_queue;
 
   always_comb begin
     for (int q = 0; q < CHANNELS; q++) begin
-      queue_empty[q] = held[q] == '0;
-      direct[q] = 1'b0;
-      direct_slot[q] = '0;
-      pushed[q] = '0;
-
-      // a nearly full bank write queue takes its bank, and the read waits in its queue
-      for (int k = 3; k >= 0; k--) begin
-        if (fetch_valid[k] && fetch_bank[k][1:0] == 2'(q)) begin
-          direct[q] = queue_empty[q] && !write_urgent[fetch_bank[k]];
-          direct_slot[q] = 2'(k);
-        end
+      for (int e = 0; e < DEPTH; e++) begin
+        entry_valid[q][e] = held[q] > COUNT_BITS'(e);
       end
-      from_queue[q] = !queue_empty[q] && !write_urgent[{entry_high[q][head[q]], 2'(q)}];
     end
+  end
+
+  // tributaries with a request in the encapsulator
+  logic [TRIBS-1:0] urgent;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      urgent <= '0;
+    end else begin
+      urgent <= line_urgent;
+    end
+  end
+
+  // A channel starts the oldest read of a tributary in the urgent set, else
+  // its oldest read. The set is looked up in every cycle, so a fetch made
+  // before its tributary's requests began overtakes the fetches of idle rings
+  // from then on. The arrivals count as younger than every waiting read.
+  localparam int CANDIDATES = DEPTH + 4;
+
+  function automatic logic [CANDIDATES-1:0] first_of(input logic [CANDIDATES-1:0] set);
+    logic [CANDIDATES-1:0] result;
+    logic seen;
+    seen = 1'b0;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      result[c] = set[c] && !seen;
+      seen = seen | set[c];
+    end
+    return result;
+  endfunction
+
+  // A bank whose write queue is nearly full is taken for a write, and the
+  // reads of the other bank of the channel can then pass its reads.
+  logic [CHANNELS-1:0][CANDIDATES-1:0] ready;
+  logic [CHANNELS-1:0][CANDIDATES-1:0] ready_urgent;
+  logic [CHANNELS-1:0][CANDIDATES-1:0] pick;
+  logic [CHANNELS-1:0] from_queue;
+  logic [CHANNELS-1:0] direct;
+  logic [CHANNELS-1:0][DEPTH-1:0] close_gap;
+  logic [3:0] push;
+  logic [3:0][INDEX_BITS-1:0] push_index;
+  logic [CHANNELS-1:0][2:0] pushed;
+
+  always_comb begin
+    for (int q = 0; q < CHANNELS; q++) begin
+      logic gap;
+      for (int e = 0; e < DEPTH; e++) begin
+        ready[q][e] = entry_valid[q][e] && !write_urgent[{entry_high[q][e], 2'(q)}];
+        ready_urgent[q][e] = ready[q][e] && urgent[entry_trib[q][e]];
+      end
+      for (int k = 0; k < 4; k++) begin
+        ready[q][DEPTH+k] = fetch_valid[k] && fetch_bank[k][1:0] == 2'(q) && !write_urgent[fetch_bank[k]];
+        ready_urgent[q][DEPTH+k] = ready[q][DEPTH+k] && urgent[fetch_trib[k]];
+      end
+      pick[q] = (ready_urgent[q] != '0) ? first_of(ready_urgent[q]) : first_of(ready[q]);
+      from_queue[q] = pick[q][DEPTH-1:0] != '0;
+      direct[q] = pick[q][CANDIDATES-1:DEPTH] != '0;
+      gap = 1'b0;
+      for (int e = 0; e < DEPTH; e++) begin
+        gap = gap | pick[q][e];
+        close_gap[q][e] = gap;
+      end
+      pushed[q] = '0;
+    end
+
     for (int k = 0; k < 4; k++) begin
       logic [1:0] q;
       q = fetch_bank[k][1:0];
-      push[k] = fetch_valid[k] && !(direct[q] && direct_slot[q] == 2'(k));
-      push_index[k] = wrap({1'b0, tail[q]} + (INDEX_BITS+1)'(pushed[q]));
+      push[k] = fetch_valid[k] && !pick[q][DEPTH+k];
+      push_index[k] = INDEX_BITS'(held[q] - COUNT_BITS'(from_queue[q]) + COUNT_BITS'(pushed[q]));
       if (push[k]) begin
         pushed[q] = pushed[q] + 3'd1;
       end
@@ -227,22 +266,30 @@ module srs_queue_read
   always_comb begin
     length_grant = 1'b0;
     for (int q = 0; q < CHANNELS; q++) begin
-      logic [INDEX_BITS-1:0] index;
-      index = head[q];
       next_valid[q] = from_queue[q] || direct[q];
       next_length[q] = 1'b0;
-      if (from_queue[q]) begin
-        next_high[q] = entry_high[q][index];
-        next_row[q] = entry_row[q][index];
-        next_client[q] = entry_client[q][index];
-        next_trib[q] = entry_trib[q][index];
-        next_tag[q] = entry_tag[q][index];
-      end else begin
-        next_high[q] = fetch_bank[direct_slot[q]][2];
-        next_row[q] = fetch_row[direct_slot[q]];
-        next_client[q] = fetch_client[direct_slot[q]];
-        next_trib[q] = fetch_trib[direct_slot[q]];
-        next_tag[q] = fetch_tag[direct_slot[q]];
+      next_high[q] = 1'b0;
+      next_row[q] = '0;
+      next_client[q] = '0;
+      next_trib[q] = '0;
+      next_tag[q] = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        if (pick[q][e]) begin
+          next_high[q] = next_high[q] | entry_high[q][e];
+          next_row[q] = next_row[q] | entry_row[q][e];
+          next_client[q] = next_client[q] | entry_client[q][e];
+          next_trib[q] = next_trib[q] | entry_trib[q][e];
+          next_tag[q] = next_tag[q] | entry_tag[q][e];
+        end
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (pick[q][DEPTH+k]) begin
+          next_high[q] = next_high[q] | fetch_bank[k][2];
+          next_row[q] = next_row[q] | fetch_row[k];
+          next_client[q] = next_client[q] | fetch_client[k];
+          next_trib[q] = next_trib[q] | fetch_trib[k];
+          next_tag[q] = next_tag[q] | fetch_tag[k];
+        end
       end
       if (length_request && length_bank[1:0] == 2'(q) && !next_valid[q] && !write_urgent[length_bank]) begin
         length_grant = 1'b1;
@@ -309,28 +356,27 @@ module srs_queue_read
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_valid <= '0;
-      head <= '0;
-      tail <= '0;
       held <= '0;
     end else begin
       for (int q = 0; q < CHANNELS; q++) begin
-        if (from_queue[q]) begin
-          entry_valid[q][head[q]] <= 1'b0;
-          head[q] <= wrap({1'b0, head[q]} + (INDEX_BITS+1)'(1));
-        end
-        tail[q] <= wrap({1'b0, tail[q]} + (INDEX_BITS+1)'(pushed[q]));
         held[q] <= held[q] + COUNT_BITS'(pushed[q]) - COUNT_BITS'(from_queue[q]);
-      end
-      for (int k = 0; k < 4; k++) begin
-        if (push[k]) begin
-          entry_valid[fetch_bank[k][1:0]][push_index[k]] <= 1'b1;
-        end
       end
     end
   end
 
+  // a started read closes its gap, and the arrivals join behind the rest
   always_ff @(posedge clk) begin
+    for (int q = 0; q < CHANNELS; q++) begin
+      for (int e = 0; e + 1 < DEPTH; e++) begin
+        if (close_gap[q][e]) begin
+          entry_high[q][e] <= entry_high[q][e + 1];
+          entry_row[q][e] <= entry_row[q][e + 1];
+          entry_client[q][e] <= entry_client[q][e + 1];
+          entry_trib[q][e] <= entry_trib[q][e + 1];
+          entry_tag[q][e] <= entry_tag[q][e + 1];
+        end
+      end
+    end
     for (int k = 0; k < 4; k++) begin
       if (push[k]) begin
         entry_high[fetch_bank[k][1:0]][push_index[k]] <= fetch_bank[k][2];
