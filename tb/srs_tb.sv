@@ -142,6 +142,7 @@ module srs_tb;
   bit answer_checking;
   bit line_in_reset;
   longint line_assert_cycle;
+  longint seed_start_cycle = 0;
   longint line_release_cycle;
   longint answers;
   bit fabric_checking;
@@ -743,6 +744,7 @@ module srs_tb;
     wait_cycles(20);
     earlier_errors += model.errors;
     seed = next_seed;
+    seed_start_cycle = cycle;
     line_assert_cycle = cycle;
     prepare_seed();
     apply_resets();
@@ -1507,8 +1509,8 @@ module srs_tb;
 
   // Seeds 2, 3 and 5 follow the run's own seed. With each of them the busy
   // tributary's ring is two thirds full when the back-to-back phase begins.
-  // The seeds after them underran an egress ring in probes of seeds 1 to 96,
-  // and stay in the run until they pass.
+  // The seeds after them underran an egress ring in probes of seeds 1 to 96
+  // while the read channels served fetches in arrival order.
   task automatic test_calendar();
     int more[$];
     more = '{2, 3, 5, 9, 31, 33, 48, 53, 54, 55, 57, 59, 60, 61, 62, 66, 74, 84, 87, 89, 94, 95};
@@ -2432,14 +2434,14 @@ module srs_tb;
     end
   endtask
 
-  // watchdog
+  // watchdog, for each seed of a run
 
   initial begin
     int limit_cycles;
     wait (bench_ready);
     limit_cycles = 120000;
-    wait (cycle >= limit_cycles);
-    $display("BENCH ERROR: watchdog after %0d line cycles", cycle);
+    wait (cycle - seed_start_cycle >= limit_cycles);
+    $display("BENCH ERROR: watchdog after %0d line cycles of seed %0d", limit_cycles, seed);
     $display("BENCH FAIL");
     $finish;
   end
