@@ -292,6 +292,6 @@ Those that concern integration:
 - The clock slew at the typical corner (42.3 ps at worst on r33, probed) and IR drop have no sign-off figure on the current RTL, and the power group on r30 summed to 138.0 mW on the workload, 47.9 mW of it the SRAMs' stated figures (an estimate); the figures in this document that name r17 are of the earlier RTL.
 - The synthesized netlist of the current RTL has 262,923 cells, against the planned 260,000.
 - The hand-off views have only been read back, not yet used in a chip-level run, and the drop with the chip's bumps has not been analysed.
-- Gate-level simulation fails the ``lengths`` and ``calendar`` runs on both netlists, as on the RTL.
+- Gate-level simulation fails the ``lengths`` and ``calendar`` runs on both netlists, as on the RTL of r33.
 - A client whose backlog has passed ten packets drains at one 64-byte packet every 5.019 line cycles even with its tributary requested in every line cycle, against one every 4.5 at the line rate.
-- The calendar test underruns an egress ring with 19 of seeds 1 to 96 and 28 of seeds 97 to 192, most often on a tributary that alone is requested in every line cycle after its queue filled (``runs/r36-calendar-trace.rst``).
+- On the RTL of r33 the calendar test underruns an egress ring with 19 of seeds 1 to 96 and 28 of seeds 97 to 192, most often on a tributary that alone is requested in every line cycle after its queue filled (``runs/r36-calendar-trace.rst``). The RTL after it, which has no layout yet, serves the fetches of requested tributaries first in the read channels, and underruns with 4 of seeds 1 to 384 (run r38, requested tributaries first in the read channels).

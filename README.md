@@ -27,14 +27,15 @@ Since the last landing:
 - r30's sign-off sessions met setup and hold in the five of six modes and corners that ended (the escapes kept in the clock gate copies' names, and the repair rounds reading the constraints again on routed wires), where r27 had missed hold by 14.5 ps; a probe that loads a layout as the sign-off does read +1.69 ps on r30 in shift at the fast corner, where the sign-off read +1.7 ps, and on r33 +1.81 ps in shift and +4.41 ps in the functional mode.
 - The `calendar` test ran on seeds 1 to 192 one by one: 19 of seeds 1 to 96 and 28 of seeds 97 to 192 underrun an egress ring. The 19 now follow seeds 2, 3 and 5 in the configured run, which therefore fails (`runs/r35-slot-loop.rst`). A trace found the cause in the read channels, which serve fetches in arrival order behind fetches for rings that no request drains; seven changes to the encapsulator's fetch order each broke seeds that pass now, and none was kept (`runs/r36-calendar-trace.rst`).
 - A shorter slot loop took the backlog drain from 5.019 to 4.981 line cycles a packet against 4.5, and made four more calendar seeds fail; it was not kept (r35).
+- Each read channel now starts the reads of tributaries with a calendar request in flight ahead of all others, and a frame waits for its second data word when that word was fetched before its tributary's requests began. No seed of 1 to 192 underruns, and 4 of 193 to 384 still do, against 19, 28 and 45 before; the drain stays at 5.019 (run r38, requested tributaries first in the read channels). The bench's watchdog now counts each seed of a run, so that the `calendar` run can go through its 23 seeds.
 - The length queue section of the specification now states the order and timing that the RTL has at each meeting the review named; 14 of the findings DR-31 to DR-46 are closed, and two stay open.
 
 Open:
 
 - Insertion delay: 602.0, 563.5 and 531.8 ps on the line, queue and scheduler clocks of r33 against 420 ps, after four tree structures were compared (r23).
 - The bench run `lengths` fails in its last phase: a backlog drains at one 64-byte packet every 5.019 line cycles against the 4.5 of the line rate, set by the four next-packet slots of its tributary (DR-27, DR-30). A register holding the next packet's length for each tributary (about 240 flip-flops) is the next step.
-- The bench run `calendar` fails at seed 9, the first of 19 seeds that underrun (DR-47). Serving the refills of requested tributaries first in each read channel is the next step (r36).
-- While the bench fails, the sign-off runs neither coverage nor mutants, which passed on a copy whose drain only printed its miss (r20, r21), and gate-level simulation fails both runs on both netlists.
+- Seeds 230, 314, 345 and 376 of the `calendar` test still underrun, mostly where a write queue of three words holds a bank while a requested tributary's refill waits for it (DR-47, r38). The new read pick has not been synthesized, so its timing at the queue clock is unknown.
+- While the bench fails, the sign-off runs neither coverage nor mutants, which passed on a copy whose drain only printed its miss (r20, r21), and gate-level simulation fails both runs on both netlists of r33, whose RTL is older than r38.
 - Review findings DR-31 (no bound on a length read's wait for its channel) and DR-43 (recovery after a region write during a drain unproven) stay open.
 - r33, the current layout, has had no sign-off run. r30's run had not reached the verdicts of the timing groups, LVS, routing and IR drop when it was stopped, so IR drop has no sign-off figure on the current RTL.
 - Release 1.0 has not been made.
@@ -64,7 +65,7 @@ Figures marked r33 are from the layout built from commit cb7d90f (the RTL of com
 | four-state reset | no unknown control | none in the RTL and the netlist | r33 own check |
 | equivalence of the final netlist | proved | proved against the synthesized netlist (equiv) and matched to the RTL (rtl: 1,412 of 223,466 points by 20,000 random cycles) | r30 sign-off |
 | egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench `workload`, commit 4333feb |
-| bench runs on the RTL | all twelve | 10 of 12 pass (15 of 17 items): `lengths` fails in its drain phase at 5.019 line cycles a packet against 4.5, and `calendar` at its seed 9 | `make bench`, commit 4333feb |
+| bench runs on the RTL | all twelve | 11 of 12 pass: `lengths` fails in its drain phase at 5.019 line cycles a packet against 4.5 | `make bench`, run r38 |
 | line and branch coverage | 90% | not run while the bench fails; passed on a copy whose drain only printed its miss | r21 |
 | mutants caught | 26 of 30, 14 of 20 in control | not run while the bench fails; 28 of 30 and 17 of 20 on the same copy | r21 |
 | planned size | 260,000 cells, bar 390,000 | 262,923 cells, 261,940 of them buffers and ties aside, at `CLIENTS` = 20 | r30 sign-off (size) |
