@@ -76,4 +76,11 @@ In 376 the idle rings took the fetch lanes for seven cycles after tributary 5's 
 In 314 a burst of six requests started a frame on a new packet whose fourth to sixth words had been fetched in the two cycles after the first request reached stage 1, before the tributary counted in the channels, and the fourth came a cycle late.
 The writes have no bound of their own in the fetch latency, and letting a requested tributary's read keep its bank from a write queue below its limit would change the write queues' margin, which was left as it is.
 
-Not run: synthesis, layout and timing of the new read pick, gate-level simulation, coverage and mutants (the bench still fails in ``lengths``), the four-state reset check and equivalence.
+The four-state reset check (``make check-reset-x``) passed on the RTL, and a build of the committed RTL repeated the probe of seeds 1 to 192 with no underrun:
+
+.. code-block:: text
+
+   rtl: 0 line and 0 fabric cycles with an unknown control, 129 answers
+   RESET X PASS
+
+Not run: synthesis, layout and timing of the new read pick, gate-level simulation, coverage and mutants (the bench still fails in ``lengths``), and equivalence.
