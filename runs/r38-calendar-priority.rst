@@ -74,7 +74,9 @@ Seeds 230, 314, 345 and 376 of 193 to 384 still underrun, against 45 of them on 
 In 230 and 345 a refill of tributary 5, requested in every cycle, waited two to four queue cycles while a write queue of three words held its bank, and the reads of the channel's other bank passed it.
 In 376 the idle rings took the fetch lanes for seven cycles after tributary 5's requests began with a full ring (the deadline lead of 7), and its first refills then met a bank taken by writes.
 In 314 a burst of six requests started a frame on a new packet whose fourth to sixth words had been fetched in the two cycles after the first request reached stage 1, before the tributary counted in the channels, and the fourth came a cycle late.
-The writes have no bound of their own in the fetch latency, and letting a requested tributary's read keep its bank from a write queue below its limit would change the write queues' margin, which was left as it is.
+The writes have no bound of their own in the fetch latency.
+A probe let the reads of urgent tributaries keep their bank from a write queue until it held 4 words (or 5), and reads of idle rings yield at 3 as before: seeds 314 and 376 (or 314 alone) of 193 to 384 still underran, none of 1 to 192 did, and the other bench runs and the drain were unchanged.
+It was not taken, because it spends one (or two) of the three free places that a bank write queue of six still has when it takes its bank at 3 words, which the words of packets already admitted can need, and the specification derives no bound for that.
 
 The four-state reset check (``make check-reset-x``) passed on the RTL, and a build of the committed RTL repeated the probe of seeds 1 to 192 with no underrun:
 
