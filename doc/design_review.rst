@@ -323,4 +323,4 @@ Further seeds of the ``calendar`` run showed a case that the fetch classes of DR
      - One tributary requested in every line cycle from a ring that holds 8 of its 12 words, while other rings are less than a third full. The ring is outside the first class, so its refills wait behind the other rings' fetches, which also fill the read channels, and a refill that must return within k + 5 cycles of its choice comes late.
      - serious
      - Fetches are served earliest deadline first, with the requests in stages 1 and 2 counted, and one tributary can take both fetches in every cycle. Each read channel starts the oldest read of a tributary with a request in stages 1 to 3 ahead of all others, with the set looked up in every queue cycle, so a refill no longer waits behind fetches for rings that no request drains. A frame whose second data word was fetched for an idle ring waits until that word is held, and tributaries without a request fetch only while fewer than nine fetches wait, which keeps three places for refills.
-     - ``calendar``, which runs seeds 2, 3 and 5 after its own and the 19 seeds of 1 to 96 that underran before; seeds 1 to 192 pass one by one (run r38); open: a read still waits while a nearly full bank write queue takes its bank, and 4 of seeds 193 to 384 underrun that way (r38)
+     - ``calendar``, which runs seeds 2, 3 and 5 after its own and the 19 seeds of 1 to 96 that underran before; seeds 1 to 192 pass one by one (run r38); open: 4 of seeds 193 to 384 still underrun, mostly where a write queue of three words holds the bank of a requested tributary's refill (r38)
