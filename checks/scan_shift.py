@@ -32,6 +32,11 @@ def read_netlist(path):
     connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)?\s*\)")
     for text in body.split(";")[1:]:
         text = text.strip()
+        # a scan output joined to a flop's net is written as an assign, and is traced as a buffer
+        alias = re.fullmatch(r"assign\s+(scan_out\[\d+\])\s*=\s*(\\\S+|[\w\[\]]+)", text)
+        if alias:
+            instances.append(("assign", f"assign {alias.group(1)}", {"A": plain(alias.group(2)), "Y": alias.group(1)}))
+            continue
         if not text or text.split()[0] in ("input", "output", "inout", "wire", "assign"):
             if text.startswith("assign"):
                 fail(f"assign statements are not traced: {text[:80]}")
@@ -70,7 +75,7 @@ def trace_chains(instances):
                 for cell, name, pin, nets in loads.get(net, []):
                     if pin == "SI":
                         found.append((name, cell, nets, inversions))
-                    elif pin == "A" and re.match(r"(BUF|INV|HB|CKINV)", cell) and nets.get("Y"):
+                    elif pin == "A" and re.match(r"(BUF|INV|HB|CKINV|assign$)", cell) and nets.get("Y"):
                         following.append((nets["Y"], inversions + ("INV" in cell)))
             frontier = following
         return found
