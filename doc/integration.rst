@@ -130,7 +130,7 @@ egress       ``clk_line``                  0 to 420 ps  493 ps   ``u_encapsulato
 AHB inputs   ``clk_fabric``   0 to 1000 ps              940 ps   ``u_ahb_slave`` state, address phase and held write data
 AHB outputs  ``clk_fabric``                0 to 900 ps  1,040 ps ``u_ahb_slave/hreadyout``, ``hresp``, ``hrdata``
 resets       none             941 ps bound              941 ps   reset synchronizers in ``u_clock_reset``, no hold check
-scan, shift  ``clk_scan``     0 to 3000 ps 0 to 3000 ps 6,700 ps first and last flip-flop of each chain, behind port buffers
+scan, shift  ``clk_scan``     0 to 3000 ps 0 to 3000 ps 6,700 ps first and last flip-flop of each chain
 ============ ================ ============ ============ ======== =========================================================
 
 The "inside" column is the period less the outside delay and the setup uncertainty, for example 941 - 400 - 28 = 513 ps for an ingress input, and for an output it runs from the register's clock pin, less that register's offset from the mean.
@@ -145,7 +145,7 @@ Scan
 
 Scan flip-flops (SDFH) replace the plain ones after the floorplan, and are stitched by location after the first global placement into eight chains.
 Each clock domain gets one chain, the remaining chains go to the domains with the most flip-flops, and a domain's flip-flops are cut into chains of equal length along a serpentine through columns of 10 um from west to east.
-After the clock tree is built, each chain is stitched again with the same flip-flops, leaf by leaf of the tree, so that its hops stay on one clock leaf wherever they can.
+After the clock tree is built, each chain is stitched again with the same flip-flops, leaf by leaf of the tree, so that its hops stay on one clock leaf wherever they can, and each ``scan_out`` is joined to the output net of its chain's new last flip-flop, which also drives that flip-flop's logic.
 No chain crosses a clock domain or ends on the first stage of a synchronizer, and the dividers and reset synchronizers stay off the chains.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 

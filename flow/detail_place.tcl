@@ -18,6 +18,9 @@ foreach port [get_ports {scan_in[*]}] {
 set_max_fanout $::env(MAX_FANOUT) [current_design]
 repair_design -case_ports
 repair_timing -setup -setup_margin 0
+# setup repair can rebuffer a net of the scan_en tree past the fanout bound (r41: 65 pins), and this
+# second repair splits it again
+repair_design -case_ports
 
 detailed_placement
 improve_placement
