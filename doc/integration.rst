@@ -6,8 +6,8 @@ It lies as a strip of aspect 5:1 between the ODU demapper on its north edge and 
 This document gives what the chip needs to place, supply and time it.
 The function at the ports is given in the interface specification, and the design in the specification.
 
-The figures below are those of run r33, the routed layout of the current RTL (commit 68f1bf9) built from commit cb7d90f, unless another run is named.
-Its floorplan, pins and supply grid equal those of r26 and r27; its clock tree was built with a wider skew limit and its scan chains were stitched again after the tree, which took most of the hold buffers out.
+The figures below are those of run r41, the routed layout of the current RTL (commit 119e850), unless another run is named.
+Its pins and supply grid follow the rules of r26 and r27 on a core two rows taller, since the RTL grew, and its clock tree and scan order are those of r33.
 Every figure names its run, and the figures that change with the layout stand in tables.
 Figures that rest on the SRAMs' typical-only timing views, their power figures or their abstracts are estimates and are marked so.
 
@@ -15,16 +15,16 @@ Outline
 -------
 
 The core is sized to 52% utilization on a 5:1 strip from the cell area after synthesis (``flow/floorplan.tcl``), with 16.5% allowed for growth and a margin of 1.08 um from core to die.
-The outline therefore follows the netlist until it is frozen, and the specification's ceiling on the die is 132,000 um2.
+The outline therefore follows the netlist until it is frozen, and the specification's ceiling on the die is 132,000 um2, which r41 exceeds by 453 um2 (an open item).
 
 ========================= ====================== ==============================
-figure                    r33                    source
+figure                    r41                    source
 ========================= ====================== ==============================
-core                      804.65 x 160.92 um     floorplan stage
-die                       806.81 x 163.08 um     floorplan stage
-die area                  131,575 um2            derived
-utilization               50.9%, routed          own check
-bank row, x               256.2 to 486.2 um      routed DEF
+core                      807.35 x 161.46 um     floorplan stage
+die                       809.51 x 163.62 um     floorplan stage
+die area                  132,453 um2            derived
+utilization               51.0%, routed          own check
+bank row, x               257.5 to 487.4 um      routed DEF
 ========================= ====================== ==============================
 
 The eight 256x128 banks (16.72 x 84.0 um each) stand in facing pairs at the centre of the strip, flush with the south core edge, with 24 um pin channels between the pairs.
@@ -75,22 +75,22 @@ The dividers are held at zero while the line reset is held and while ``scan_mode
 That is the third rising edge of ``clk_line`` after ``rst_line_n`` rises or ``scan_mode`` falls, or the fourth when the first stage of the synchronizer resolves late.
 No port is on a divided clock, so the chip sees only ``clk_line``, ``clk_fabric`` and ``clk_scan``.
 
-Insertion delay, from the clock port to the latest register clock pin, on r33 with extracted parasitics (own checks ``insertion_delay`` at the slow corner and ``clock_skew`` at both corners):
+Insertion delay, from the clock port to the latest register clock pin, on r41 with extracted parasitics (own checks ``insertion_delay`` at the slow corner and ``clock_skew`` at both corners):
 
 ============== ======== ========================= ========================== ========
 clock          mode     slow corner               fast corner                limit
 ============== ======== ========================= ========================== ========
-``clk_line``   func     602.0 ps (skew 77.7 ps)   411.3 ps (skew 55.0 ps)    420 ps
-``clk_queue``  func     563.5 ps (skew 48.3 ps)   373.8 ps (skew 36.0 ps)    420 ps
-``clk_sched``  func     531.8 ps (skew 33.6 ps)   339.9 ps (skew 19.9 ps)    420 ps
-``clk_fabric`` func     109.5 ps (skew 1.9 ps)    69.3 ps (skew 1.7 ps)      350 ps
-``clk_scan``   shift    606.6 ps                  414.2 ps                   420 ps
+``clk_line``   func     551.3 ps (skew 68.0 ps)   386.3 ps (skew 47.4 ps)    420 ps
+``clk_queue``  func     546.0 ps (skew 42.4 ps)   353.0 ps (skew 28.0 ps)    420 ps
+``clk_sched``  func     516.8 ps (skew 43.7 ps)   338.6 ps (skew 27.7 ps)    420 ps
+``clk_fabric`` func     80.1 ps (skew 1.8 ps)     50.8 ps (skew 1.6 ps)      350 ps
+``clk_scan``   shift    560.5 ps                  389.3 ps                   420 ps
 ============== ======== ========================= ========================== ========
 
 The fast corner's figures are the latest register arrivals that the skew check reports, since the insertion check reads the slow corner alone.
-The three synchronous clocks miss the specification's 420 ps by 112 to 182 ps at the slow corner, which stays an open item; r22, an earlier layout on a smaller core, read 555.9, 526.2 and 503.3 ps, and four structures of the tree compared before routing (run r23) did not bring the estimate below 450 ps.
-The dividers were clocked at 175.1 ps on r33.
-The own check found 12,979 crossing register pairs between the three synchronous clocks, within -26.8 to 30.1 ps in func and -24.5 to 39.4 ps in shift at the slow corner, and within -38.1 to 41.8 ps in func and -37.9 to 41.5 ps in shift at the fast corner, against 80 ps; the worst pairs of each mode and corner are listed in ``build/srs/checks/crossing_skew.rpt``.
+The three synchronous clocks miss the specification's 420 ps by 97 to 131 ps at the slow corner, which stays an open item; r22, an earlier layout on a smaller core, read 555.9, 526.2 and 503.3 ps, and four structures of the tree compared before routing (run r23) did not bring the estimate below 450 ps.
+The dividers were clocked at 161.3 ps on r41.
+The own check found 14,200 crossing register pairs between the three synchronous clocks, within -40.8 to 38.3 ps in func and -50.3 to 47.8 ps in shift at the slow corner, and within -36.7 to 32.0 ps in func and within 34.1 ps in shift at the fast corner, against 80 ps; the worst pairs of each mode and corner are listed in ``build/srs/checks/crossing_skew.rpt``.
 
 Resets
 ------
@@ -153,14 +153,14 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 chain  domain     flip-flops       output against input
 ====== ========== ================ ==========================
 0      fabric     90               not inverted
-1 to 3 line       13,048 each      not inverted
-4      line       13,047           inverted
-5      queue      9,441            inverted
-6      queue      9,440            not inverted
+1 to 3 line       13,173 each      inverted
+4      line       13,172           not inverted
+5      queue      9,411            inverted
+6      queue      9,410            not inverted
 7      scheduler  2,678            not inverted
 ====== ========== ================ ==========================
 
-The lengths come from the own scan shift check on r33, which shifted a pattern through every chain of the routed netlist with no mismatch.
+The lengths come from the own scan shift check on r41, which shifted a pattern through every chain of the routed netlist with no mismatch.
 The scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
 
 In shift, ``scan_mode`` and ``scan_en`` are high, both resets are held high (inactive), ``clk_line`` and ``clk_fabric`` are held low, and ``clk_scan`` runs at up to 100 MHz.
@@ -258,7 +258,7 @@ The read-back makes the target fail when a view cannot be used:
 - OpenROAD reads the technology LEF, ``srs.lef`` and each model, links them under a wrapper with one instance of ``srs`` whose ports are the abstract's pins, and times it with every port at zero outside delay. Every signal pin must link, and a setup and a hold path must be timed. The slacks it prints test the views, not the block's timing.
 - KLayout opens ``srs.gds``, which must have ``srs`` as its only top cell and a bounding box that lies within the DEF's die and covers its rows.
 
-The views were last built on r33 (commit cb7d90f) with ``make srs-views`` on 4 threads, beside other runs, in under 4 minutes.
+The views were last built on r33 (commit cb7d90f), the layout before r41, with ``make srs-views`` on 4 threads, beside other runs, in under 4 minutes; they have not been built from r41.
 Every model linked all 390 signal pins, the GDS box equalled the die, 806.814 x 163.080 um, and the two SRAM cells were empty.
 No port arc, clock tree delay or minimum period rested on an SRAM there, so only the area is marked as an estimate.
 The read-back's slacks, with every port at zero outside delay, were -260.5 ps of setup and +56.9 ps of hold in the slow model; they test that the views can be used, not the block's timing.
@@ -287,9 +287,7 @@ Open items
 The block is not signed off, and every miss stands in ``signoff/pending`` with its figure.
 Those that concern integration:
 
-- r33, the layout that these notes describe, has had no sign-off run. The sign-off's timing sessions on r30, the layout before the scan chains were stitched again after the tree, met setup and hold in both modes at every corner that they timed, and a probe that loads r33 as the sign-off does met hold at the fast corner by 1.81 ps in shift and 4.41 ps in the functional mode (``runs/r30-signoff.rst``, ``runs/r31-scan-order.rst``).
-- Insertion delay misses 420 ps by 112 to 182 ps on the three synchronous clocks on r33 (602.0, 563.5 and 531.8 ps at the slow corner), and ``clk_scan`` reaches 606.6 ps in shift.
-- The clock slew at the typical corner (42.3 ps at worst on r33, probed) and IR drop have no sign-off figure on the current RTL, and the power group on r30 summed to 138.0 mW on the workload, 47.9 mW of it the SRAMs' stated figures (an estimate); the figures in this document that name r17 are of the earlier RTL.
-- The synthesized netlist of the current RTL has 262,923 cells, against the planned 260,000.
+@@OPEN1@@
+- The synthesized netlist of the current RTL has 264,335 cells, against the planned 260,000.
 - The hand-off views have only been read back, not yet used in a chip-level run, and the drop with the chip's bumps has not been analysed.
-- Gate-level simulation fails the ``lengths`` and ``calendar`` runs on both netlists of r33, whose RTL is older than the fixes of both. The current RTL passes every bench run: a backlog drains at the line rate (``runs/r39-slot-count.rst``), and the read channels start the reads of requested tributaries first (``runs/r38-calendar-priority.rst``).
+@@OPEN2@@

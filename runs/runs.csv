@@ -37,3 +37,9 @@ r32,68f1bf9,global_route,30.2,,,,,0,16.0,0,,262937,,804.65 x 160.92,,,r31-scan-o
 r33,68f1bf9,final,18.7,,,,,0,18.3,0,0,262937,,804.65 x 160.92,50.9,5640,r31-scan-order.rst
 r34,68f1bf9,global_route,27.3,,,,,0,16.8,0,,262937,,804.65 x 160.92,,,r31-scan-order.rst
 r35,slot loop,synth,-363.8,,,,,-121900.0,,,,261748,,,,,r35-slot-loop.rst
+r40,107c993,global_route,18.5,,,,,0,16.1,1,,263198,,806.00 x 161.19,,,r40-scan-outputs.rst
+r41,119e850,global_route,30.2,,,,,0,16.5,1,,264335,,807.35 x 161.46,,,r40-scan-outputs.rst
+r41,119e850,final,8.9,,,,,0,14.7,0,0,264335,,807.35 x 161.46,51.0,3060,r40-scan-outputs.rst
+r43,119e850 at 15.5% growth,global_route,31.1,,,,,0,16.5,1,,264335,,804.65 x 160.92,,,r41-signoff.rst
+r43,119e850 at 15.5% growth,detail_route,,,,,,,,,4839,264335,,804.65 x 160.92,,,r41-signoff.rst
+r44,119e850,global_route,33.8,,,,,0,15.3,1,,264335,,807.35 x 161.46,,,r41-signoff.rst
