@@ -138,7 +138,7 @@ In functional mode ``scan_in`` is held low by case analysis and ``scan_out`` is 
 ``scan_mode`` and ``scan_en`` are static in each mode and are held by case analysis, so the chip must hold them steady and glitch-free.
 
 On r17 the sign-off met every port budget at every corner, and its worst setup slack was +47.6 ps on ``clk_line`` (``runs/signoff.csv``).
-On r30, the sign-off's timing sessions of the functional mode at the slow corner, where the port budgets bind, and of both modes at the other corners that they reached met setup on every path, the port paths among them, with a worst slack of +11.7 ps on ``clk_line`` at the slow corner, and met hold (``runs/r30-signoff.rst``); r33 has had no sign-off run.
+On r41 the sign-off's six timing sessions, both modes at the slow, typical and fast corners, met setup on every path, the port paths among them, with a worst slack of +29.3 ps on ``clk_line`` at the slow corner, and met hold, by +0.9 ps at worst (``ing_data[9]`` in shift at the fast corner, ``runs/r41-signoff.rst``).
 
 Scan
 ----
@@ -287,7 +287,10 @@ Open items
 The block is not signed off, and every miss stands in ``signoff/pending`` with its figure.
 Those that concern integration:
 
-@@OPEN1@@
+- The sign-off of r41 ran in pieces (``runs/r41-signoff.rst``): its timing sessions met setup and hold in both modes at every corner, and the equivalence, gate-level simulation and size groups passed, but the structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS and goals groups and the timing audits (sdc, constrained, exceptions, clocks) have no verdict on r41.
+- Insertion delay misses 420 ps by 97 to 131 ps on the three synchronous clocks on r41 (551.3, 546.0 and 516.8 ps at the slow corner), and ``clk_scan`` reaches 560.5 ps in shift.
+- The die of r41, 132,453 um2, exceeds the ceiling of 132,000 um2, and the next outline below it, two rows smaller, did not route (r43).
+- The block has no IR drop figure on the current RTL: r33's workload failed on its faulty netlist, and the group had not ended on r41; r17 read 1.70% on VDD and 1.58% on VSS, estimates.
 - The synthesized netlist of the current RTL has 264,335 cells, against the planned 260,000.
 - The hand-off views have only been read back, not yet used in a chip-level run, and the drop with the chip's bumps has not been analysed.
-@@OPEN2@@
+- The calendar test underruns an egress ring with 4 of seeds 1 to 384 when each seed runs alone (230, 314, 345 and 376), mostly where a write queue of three words holds a bank while a requested tributary's refill waits for it (``runs/r38-calendar-priority.rst``); the configured run's 23 seeds pass.

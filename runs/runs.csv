@@ -43,3 +43,4 @@ r41,119e850,final,8.9,,,,,0,14.7,0,0,264335,,807.35 x 161.46,51.0,3060,r40-scan-
 r43,119e850 at 15.5% growth,global_route,31.1,,,,,0,16.5,1,,264335,,804.65 x 160.92,,,r41-signoff.rst
 r43,119e850 at 15.5% growth,detail_route,,,,,,,,,4839,264335,,804.65 x 160.92,,,r41-signoff.rst
 r44,119e850,global_route,33.8,,,,,0,15.3,1,,264335,,807.35 x 161.46,,,r41-signoff.rst
+r44,119e850,final,3.8,,,,,0,19.1,0,0,264335,,807.35 x 161.46,,,r41-signoff.rst

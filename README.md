@@ -7,72 +7,72 @@ The block is written in SystemVerilog and implemented flat in ASAP7 as one level
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run r33, drawn by `make doc/layout.png` with each cell coloured by its unit and the routing, the supply mesh and the fill left out.
+The picture is the routed layout of run r41, drawn by `make doc/layout.png` with each cell coloured by its unit and the routing, the supply mesh and the fill left out.
 From west to east: the AHB, clock, reset and test logic at the west end (brown and black), the delineator (orange) and extractor (yellow) under the ingress pins on the north edge, the queue manager (blue) around the eight banks in facing pairs, the scheduler (pink) above the east end of the bank row, and the encapsulator (green) in its own region over the egress pins on the south edge, with its three 32x46 memories just east of the last bank; the macros are outlined in grey.
 
 ## Status
 
 The design is **not signed off**.
-The RTL, the testbench, the constraints and the flow from synthesis to GDS are complete at full size, and the current RTL (commit 68f1bf9) routes with no routing violation.
-One bench run fails on the current RTL, and the clock insertion delay of r33 misses the specification (open items below).
+The RTL passes every bench run, coverage and the mutant bars, and its layout r41 routes with no violation, meets setup and hold in every mode and corner that the sign-off has timed, and passes the equivalence and gate-level simulation groups listed below.
+The clock insertion delay misses the specification on the three synchronous clocks, r41's die is 453 um2 over its goal, and the sign-off groups listed as not run below have no verdict on r41 (open items below).
 
 Layouts behind the figures below:
 
-- r30: built from commit 473dd7d, the flow before the changes of this landing. A run of every sign-off group but the function groups (`signoff run signoff/srs.toml --only` with all layout, logic and timing groups, `-j 10`) ran on it on commit dafe22f: lock, design, size, structure, equiv, rtl, drc, placement, crossings, grid, power and macros passed, and five of its six timing sessions (all but shift at the typical corner) met setup and hold; the timing groups, lvs, routing, ir and goals had not printed a result when the run was stopped for this landing, about five hours after its start (`runs/r30-signoff.rst`).
-- r33: built from commit cb7d90f with `make srs-final` on 8 threads into an empty build folder: the current flow and RTL. Its flow figures, own checks, hand-off views and a probe of its hold at the fast corner are below; it has no sign-off run, since the machine held r30's run.
+- r41: the merged RTL (commit 119e850), built with `make srs-final` on 8 threads into an empty build folder from commit 119e850, whose flow equals that of commit a425d80. Its sign-off ran in pieces on commits a425d80 and 5a30051, whose sign-off inputs are equal, each `signoff run signoff/srs.toml --only ...` with its own `--out` (`runs/r41-signoff.rst`).
+- r44: the same RTL built by the flow of this commit, which repairs the design rules once more after the setup repair at detailed placement (below). It was built from r41's netlist after global placement on 8 threads: +33.77 ps of setup and +15.32 ps of hold at global route, no router violation, and +3.75 ps of setup and +19.11 ps of hold in the final stage's own timing; the landing checks' floorplan check, equivalence proof and early sign-off run passed on its placed database. It has had no sign-off run.
 
 Since the last landing:
 
-- The hold buffers came from scan hops: the chains were stitched by location before the clock tree, so neighbouring flops hung on different clock leaves, and the timer's early and late derates cost each such hop 15 to 25 ps. The chains are now stitched again leaf by leaf after the tree, and the tree builder's skew limit went from 30 to 63 ps, which its own log asked for. The hold buffers fell from about 24,000 to about 3,000, the design area from 67,564 to 65,865 um2, and utilization from 52.2% to 50.9%, which meets the 52% limit; the flow's final setup slack rose from +2.6 to +18.7 ps (`runs/r31-scan-order.rst`).
-- r30's sign-off sessions met setup and hold in the five of six modes and corners that ended (the escapes kept in the clock gate copies' names, and the repair rounds reading the constraints again on routed wires), where r27 had missed hold by 14.5 ps; a probe that loads a layout as the sign-off does read +1.69 ps on r30 in shift at the fast corner, where the sign-off read +1.7 ps, and on r33 +1.81 ps in shift and +4.41 ps in the functional mode.
-- The `calendar` test ran on seeds 1 to 192 one by one: 19 of seeds 1 to 96 and 28 of seeds 97 to 192 underrun an egress ring. The 19 now follow seeds 2, 3 and 5 in the configured run, which therefore fails (`runs/r35-slot-loop.rst`). A trace found the cause in the read channels, which serve fetches in arrival order behind fetches for rings that no request drains; seven changes to the encapsulator's fetch order each broke seeds that pass now, and none was kept (`runs/r36-calendar-trace.rst`).
-- A shorter slot loop took the backlog drain from 5.019 to 4.981 line cycles a packet against 4.5, and made four more calendar seeds fail; it was not kept (r35).
-- At a frame start the next packet's slot is now freed as well when that packet has been fetched whole, with its length in a head register of the tributary (240 flip-flops). A backlog drains at the line rate, 4.500 line cycles a packet, and the `lengths` run passes; the calendar test fails on the same 19 of seeds 1 to 96 as before (`runs/r39-slot-count.rst`). This RTL has not been synthesized or laid out.
-- Each read channel now starts the reads of tributaries with a calendar request in flight ahead of all others, and a frame waits for its second data word when that word was fetched before its tributary's requests began. No seed of 1 to 192 underruns, and 4 of 193 to 384 still do, against 19, 28 and 45 before; the drain stays at 5.019 (run r38, requested tributaries first in the read channels). The bench's watchdog now counts each seed of a run, so that the `calendar` run can go through its 23 seeds.
-- The length queue section of the specification now states the order and timing that the RTL has at each meeting the review named; 14 of the findings DR-31 to DR-46 are closed, and two stay open.
+- At a frame start the next packet's slot is now freed as well when that packet has been fetched whole, with its length in a head register of the tributary (240 flip-flops), and a backlog drains at the line rate, 4.500 line cycles a packet against 4.5 (`runs/r39-slot-count.rst`).
+- Each read channel now starts the reads of tributaries with a calendar request in flight ahead of all others, and a frame waits for its second data word when that word was fetched before its tributary's requests began (`runs/r38-calendar-priority.rst`). On the merged RTL the `calendar` run passes its 23 seeds, and 4 of seeds 1 to 384 (230, 314, 345 and 376) underrun when each runs alone, against 19 of seeds 1 to 96 before.
+- With every bench run passing, coverage reached 99.68% of the lines and 99.34% of the branches, and the mutants 27 of 30 and 18 of 20 in control logic. The five survivors were traced by hand, and none could be caught at the ports within the bench's rules (`runs/r42-mutant-tests.rst`).
+- r33's netlist did not do what its RTL does: the stage that stitches the chains again after the tree moved, with each scan output, the input of a repair buffer that also drove logic. The sign-off's IR drop group found it when its workload run on r33's final netlist failed with 1,167 errors. Each scan output is now joined to its chain's new last flip-flop directly, and the stage follows inverter pairs and deep repair trees (`runs/r40-scan-outputs.rst`). On r41 the equivalence group proves the final netlist equal to the synthesized one, and the workload passes on the final netlist from all four starts.
+- A core two rows smaller (r43, 596 rows, 131,575 um2 of die) left 4,839 violations after detailed routing in the encapsulator east of the bank row, so r41 keeps its 598 rows (`runs/r41-signoff.rst`).
+- On r41 the setup repair at detailed placement had rebuffered one net of the `scan_en` tree to 65 pins against the bound of 64, which the floorplan check of the landing checks failed; the flow now repairs the design rules once more after it.
 
 Open:
 
-- Insertion delay: 602.0, 563.5 and 531.8 ps on the line, queue and scheduler clocks of r33 against 420 ps, after four tree structures were compared (r23).
+- Insertion delay: 551.3, 546.0 and 516.8 ps on the line, queue and scheduler clocks of r41 against 420 ps, and 560.5 ps on `clk_scan`, after four tree structures were compared (r23).
+- Die area: 132,453 um2 on r41 against at most 132,000 um2. A core of 596 rows, the next step down, did not route (r43).
+- Sign-off groups with no verdict on r41: structure, crossings, rtl, placement, macros, grid, routing, power, IR drop, DRC, LVS, goals, and the timing groups sdc, constrained, exceptions and clocks. On r33, the layout before, IR drop could not run because its netlist was faulty, so the block has no IR drop figure on the current RTL.
 - Seeds of the `calendar` test beyond the configured run can still underrun, mostly where a write queue of three words holds a bank while a requested tributary's refill waits for it (DR-47, r38).
-- Gate-level simulation fails both runs on both netlists of r33, whose RTL is older than r38 and r39.
+- Five surviving mutants have no test that catches them (r42).
 - Review findings DR-31 (no bound on a length read's wait for its channel) and DR-43 (recovery after a region write during a drain unproven) stay open.
-- r33, the current layout, has had no sign-off run. r30's run had not reached the verdicts of the timing groups, LVS, routing and IR drop when it was stopped, so IR drop has no sign-off figure on the current RTL.
-- Release 1.0 has not been made.
+- Release 1.0 has not been made: a whole sign-off run on this machine needs about 33 GB for the sign-off's own process and about 12 GB for each of its timing sessions, which run one after another, so one run takes longer than a working session here.
 
 Every open item stands in `signoff/pending` with its figure and the run behind it.
 
 ## Targets
 
-Figures marked r33 are from the layout built from commit cb7d90f (the RTL of commit 68f1bf9) with `make srs-final` on 8 threads, "flow" being the final stage's own timing session on its extracted parasitics; "r30 sign-off" marks the sessions of the sign-off run on r30 (commit 473dd7d, the earlier flow); "probe" marks OpenROAD sessions that load a layout as the sign-off does, which are not sign-off. Bench figures are from the RTL of commit 68f1bf9 (`make bench` on commit 4333feb).
+Figures marked r41 are from the layout built from commit 119e850 (the merged RTL) with `make srs-final` on 8 threads; "r41 sign-off" marks the groups and timing sessions of its sign-off pieces, and "flow" the final stage's own timing session on its extracted parasitics. Bench, coverage and mutant figures are from the merged RTL (`--only lock,design,bench,coverage,mutants` on commit 119e850).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, all clocks, every corner | 0 ps | r30 sign-off: functional +11.7 ps at the slow corner, +218.6 ps at the typical, +316.5 ps at the fast; shift +5,897.9 ps at the slow corner, not reached at the typical, +6,197.4 ps at the fast; r33 flow +18.7 ps at the slow corner | r30 sign-off, r33 flow |
-| hold, both modes, every corner | 0 ps | r30 sign-off: functional +18.3, +9.9 and +1.7 ps at the slow, typical and fast corners; shift +11.2 ps at the slow corner, not reached at the typical, +1.7 ps at the fast; r33 probe at the fast corner +4.41 ps functional, +1.81 ps shift; r33 flow +18.3 ps at the slow corner | r30 sign-off, r33 probe and flow |
-| slew, capacitance, fanout | library limits | r30 sign-off: worst slew 271.8 ps against 320 ps, capacitance 18.1 fF against 23.0 fF | r30 sign-off |
-| clock slew at the typical corner | 60 ps | 42.3 ps at an SRAM clock pin, none of 73,864 clock pins above 60 ps (functional mode); the sign-off's clocks check not reached on r30 | r33 probe |
-| skew within each domain | 80 ps | slow corner: line 77.7, queue 48.3, scheduler 33.6, fabric 1.9 ps; fast corner: 55.0, 36.0, 19.9, 1.7 ps | r33 own check |
-| skew across crossing pairs, both modes | 80 ps | -38.1 to 41.8 ps over 12,979 register pairs, both modes and corners | r33 own check |
-| insertion delay | 420 ps, 350 ps on `clk_fabric` | line 602.0, queue 563.5, scheduler 531.8, fabric 109.5 ps; `clk_scan` 606.6 ps (miss) | r33 own check |
-| SLVT share | 35% | 6.7% | r33 own check |
-| utilization on a 5:1 strip | 52% | 50.9%, core 804.65 x 160.92 um | r33 own check |
-| die area | at most 132,000 um2 | 131,575 um2, die 806.81 x 163.08 um | r33 floorplan |
+| setup, all clocks, every corner | 0 ps | functional +29.3 ps at the slow corner, +228.4 ps at the typical, +282.4 ps at the fast; shift +5,336.9, +5,793.9 and +6,057.2 ps; the slack group passed 48 of 48 items | r41 sign-off |
+| hold, both modes, every corner | 0 ps | functional +16.5, +9.9 and +3.4 ps at the slow, typical and fast corners; shift +7.6, +9.9 and +0.9 ps | r41 sign-off |
+| slew, capacitance, fanout | library limits | worst slew 278.2 ps against 320 ps, capacitance 15.7 fF against 23.0 fF; electrical group passed 13 of 13 items (no fanout limit in Liberty or the SDC) | r41 sign-off |
+| clock slew at the typical corner | 60 ps | no verdict on r41 (the clocks group had not ended); 42.3 ps at worst in a probe of r33 that loads the layout as the sign-off does | r33 probe |
+| skew within each domain | 80 ps | slow corner: line 68.0, queue 42.4, scheduler 43.7, fabric 1.8 ps; fast corner: 47.4, 28.0, 27.7, 1.6 ps | r41 own check |
+| skew across crossing pairs, both modes | 80 ps | -50.3 to 47.8 ps over 14,200 register pairs, both modes and corners | r41 own check |
+| insertion delay | 420 ps, 350 ps on `clk_fabric` | line 551.3, queue 546.0, scheduler 516.8, fabric 80.1 ps; `clk_scan` 560.5 ps (miss) | r41 own check |
+| SLVT share | 35% | 6.7% | r41 own check |
+| utilization on a 5:1 strip | 52% | 51.0%, core 807.35 x 161.46 um | r41 own check |
+| die area | at most 132,000 um2 | 132,453 um2, die 809.51 x 163.62 um (miss) | r41 floorplan |
 | static IR drop per rail | 3% | no figure on the current RTL; 1.70% on VDD and 1.58% on VSS on r17, estimates | r17 sign-off |
-| power, workload activity | none | 138.0 mW at the typical corner, 47.9 mW of it the SRAMs' stated figures, an estimate (sum of the power group's per-instance report) | r30 sign-off (power) |
-| DRC, routing rules, LVS | no violation | DRC passes (276 of 1,377 windows); LVS and the routing check not reached on r30 (LVS passed on r27); router markers 0 on r33 | r30 sign-off, r33 flow |
-| scan shift through every chain | no mismatch | 8 chains of 90 to 13,048 flip-flops, no mismatch | r33 own check |
-| four-state reset | no unknown control | none in the RTL and the netlist | r33 own check |
-| equivalence of the final netlist | proved | proved against the synthesized netlist (equiv) and matched to the RTL (rtl: 1,412 of 223,466 points by 20,000 random cycles) | r30 sign-off |
-| egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench `workload`, commit 4333feb |
-| bench runs on the RTL | all twelve | 12 of 12 pass: `lengths` drains at 4.500 line cycles a packet against 4.5, and `calendar` passes its 23 seeds | bench group, RTL of the merged r38 and r39 |
-| line and branch coverage | 90% | not run while the bench fails; passed on a copy whose drain only printed its miss | r21 |
-| mutants caught | 26 of 30, 14 of 20 in control | not run while the bench fails; 28 of 30 and 17 of 20 on the same copy | r21 |
-| planned size | 260,000 cells, bar 390,000 | 262,923 cells, 261,940 of them buffers and ties aside, at `CLIENTS` = 20 | r30 sign-off (size) |
+| power, workload activity | none | 138.0 mW at the typical corner on r30, the RTL before the merged fixes, 47.9 mW of it the SRAMs' stated figures, an estimate | r30 sign-off (power) |
+| DRC, routing rules, LVS | no violation | router violations 0 on r41; DRC, LVS and the routing check not run on r41 (DRC passed on r30, LVS on r27) | r41 flow |
+| scan shift through every chain | no mismatch | 8 chains of 90 to 13,173 flip-flops, no mismatch | r41 own check |
+| four-state reset | no unknown control | none in the RTL and the netlist | r41 own check |
+| equivalence of the final netlist | proved | proved against the synthesized netlist (equiv); the placed netlist proved against the RTL (`make srs-equiv`) | r41 sign-off, r41 |
+| gate-level simulation | every bench run, both netlists | every run passes on the synthesized and final netlists from all four starts (24 of 24 items) | r41 sign-off |
+| egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench `workload`, merged RTL |
+| bench runs on the RTL | all twelve | 12 of 12 pass (17 of 17 items): `lengths` drains at 4.500 line cycles a packet against 4.5, and `calendar` passes its 23 seeds | bench group, merged RTL |
+| line and branch coverage | 90% | 99.68% of the lines, 99.34% of the branches | coverage group, merged RTL |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30 (90%), 18 of 20 in control (90%) | mutants group, merged RTL |
+| planned size | 260,000 cells, bar 390,000 | 264,321 cells, 263,209 of them buffers and ties aside, at `CLIENTS` = 20 | r41 sign-off (size) |
 
-The own checks (`checks/`) ran on r33's repaired database with the final SPEF and netlist.
+The own checks (`checks/`) ran on r41's repaired database with the final SPEF and netlist.
 SRAM paths and the SRAMs' power rest on typical-only views, so those figures are estimates.
-Sign-off groups that passed on r30: lock, design, size, structure, equiv, rtl, drc, placement, crossings, grid, power, macros; not run there, and open on the pending list: bench, coverage, mutants, gatesim; not finished when the run was stopped: the timing groups (corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions), lvs, routing, ir and goals, whose session reports above were read from the five sessions that had ended.
 
 ## Documents
 
@@ -114,3 +114,4 @@ Its last line counts the steps that passed and failed.
 The function checks run beside the flow, and the equivalence proof, the early run and the floorplan check beside one another after it.
 On a clean clone of commit 553ac25, `.ci/run` passed all five steps in 47 minutes, beside a sign-off run on the same machine, against the aim of 20: the function checks took 6 minutes, the flow through detailed placement 11, the equivalence proof 3, the floorplan check under one, and the early run 36 (on commit d8cc1e0, 29 minutes, all but 70 s in its constraint audits), which sets the time.
 The audits time every endpoint of the placed design in each mode and corner, and no setting of the early run shortens them without leaving a check out.
+On r44, the placed database of this commit's flow, the equivalence proof passed in under 2 minutes, the floorplan check passed, and the early run passed lock, placement, exceptions, constrained and sdc in 26 minutes with 4 cores beside other runs; the whole `.ci/run` was not run on this commit before it landed.
