@@ -27,7 +27,7 @@ MACRO_MODELS = $(wildcard tb/models/*.sv)
 # the skew check in shift reads the trees and crossings that the functional run wrote at the same corner,
 # so it runs second
 OWN_CHECKS = check-utilization check-slvt check-skew-func check-skew-shift check-skew-func-fast \
-  check-skew-shift-fast check-insertion-func check-insertion-shift check-scan-shift check-reset-x
+  check-skew-shift-fast check-insertion-func check-insertion-shift check-scan-shift check-reset-x check-divider-phase
 SKEW_RUNS = func_slow func_fast shift_slow shift_fast
 
 .PHONY: srs-own-checks $(OWN_CHECKS)
@@ -93,3 +93,12 @@ check-reset-x:
 	  --work $(CHECK_DIR)/reset_x --cells $(CELL_MODELS) --models $(MACRO_MODELS) --testbench checks/reset_x_tb.sv \
 	  | tee $(CHECK_DIR)/reset_x.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && grep -q "^RESET X PASS$$" $(CHECK_DIR)/reset_x.log
+
+# the dividers' phase after a reset, after a reset of the line domain alone and after shift, on the RTL and
+# on the netlist under check
+check-divider-phase: $(CHECK_NETLIST)
+	@mkdir -p $(CHECK_DIR)
+	@python3 checks/divider_phase.py --rtl $(SRS_RTL) --netlist $(CHECK_NETLIST) --work $(CHECK_DIR)/divider_phase \
+	  --cells $(CELL_MODELS) --models $(MACRO_MODELS) --testbench checks/divider_phase_tb.sv \
+	  | tee $(CHECK_DIR)/divider_phase.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && grep -q "^DIVIDER PHASE PASS$$" $(CHECK_DIR)/divider_phase.log
