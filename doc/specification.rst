@@ -376,7 +376,7 @@ Utilization is the area of the standard cells (taps, clock and repair buffers in
 The macros take 11,849 um2 (eight 256x128 banks of 16.72 x 84.0 um and six 32x46 memories of 6.08 x 16.8 um).
 With a cell area A after placement, the core is (A + 11,849) / 0.52, its height is the square root of a fifth of that, and its length five times the height.
 The height is rounded to whole rows of 0.27 um.
-The synthesized netlist at 20 clients has 42,886 um2 of cells with 16.5% added for taps, clock tree, clock gate copies and repair, and scan adds 5,383 um2, so the core is 804.65 x 160.92 um and the die, with a margin of 1.08 um, is 806.81 x 163.08 um (131,575 um2).
+The synthesized netlist of the current RTL at 20 clients has 43,190 um2 of cells with 16.5% added for taps, clock tree, clock gate copies and repair, and scan adds 5,415 um2, so the core is 807.35 x 161.46 um and the die, with a margin of 0.54 um that holds only the pins, is 808.43 x 162.54 um (131,403 um2, r46).
 The growth is taken from the routed layouts, where the cells grew 16.2% (r22) and 15.8% (r25) from synthesis.
 Before the egress rings the cells took 26,821 um2 and the core 664.25 x 132.84 um.
 

@@ -38,7 +38,9 @@ export ASPECT = 5.0
 # r22 grew 16.2% from the synthesized cells to the routed database and reached 52.7% on a core sized for 14%;
 # r25 grew 15.8% and reached 51.5% on one sized for 17%, with a die of 132,013 um2 against the goal of 132,000
 export CELL_GROWTH = 0.165
-export CORE_MARGIN = 1.08
+# the margin from core to die holds only the pins' shapes; 1.08 um (four rows) put r41's die 453 um2 over its
+# goal of 132,000 um2 with the core at 51.0%, and 0.54 um takes 1,050 um2 off the die with the core unchanged (r46)
+export CORE_MARGIN = 0.54
 export MACRO_HALO = 2.0
 export BANK_CHANNEL = 24.0
 # the bank row stands west of the middle, so that the encapsulator east of it has room at the plan's density
