@@ -22,6 +22,8 @@ $(SRS_BUILD)/eco_shift/srs.odb $(SRS_BUILD)/eco_shift_slow/srs.odb: constraints/
 $(SRS_BUILD)/eco_shift/srs.odb: private export ECO_HOLD_GAP = $(SHIFT_HOLD_GAP)
 # the last round sees the scan-enable tree, which case analysis hides from the timer in both modes
 $(SRS_BUILD)/eco/srs.odb: private export ECO_FREE_PORTS = scan_en 0
+# and takes every gain (tools/eco.tcl)
+$(SRS_BUILD)/eco/srs.odb: private export ECO_ALL_GAINS = 1
 
 # gds from the final def, with the kit's cell layouts as instances and the platform's layer map; the
 # technology file names its lefs relative to the def's folder, or the vias of the def are lost

@@ -37,7 +37,11 @@ if {[info exists ::env(ECO_HOLD_GAP)]} {
 
 # hold and setup on extracted wires, where the clock arrivals have moved from the estimates; the router
 # follows each round, and a round that loses is taken back
-repair_routed_timing -hold_margin $::env(HOLD_MARGIN) -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+# the last round, in the functional mode at the slow corner, routes a round for any gain: on r46 the rounds
+# stopped at -110.7 ps, with setup too far from its target for new wires to pay, and with every gain taken
+# the first round closed at +1.1 ps
+set gain_flags [expr {[info exists ::env(ECO_ALL_GAINS)] && $::env(ECO_ALL_GAINS) ? {-all_gains} : {}}]
+repair_routed_timing {*}$gain_flags -hold_margin $::env(HOLD_MARGIN) -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
 foreach {port value} $free_ports {
   set_case_analysis $value [get_ports $port]
