@@ -99,9 +99,11 @@ def main():
     command = os.environ.get("PHASE_SIM_CMD", "")
     if not command:
         fail("PHASE_SIM_CMD is not set")
+    # empty.v holds the models of the tap cells, which the final netlist has
     cell_models = sorted(glob.glob(os.path.join(args.cells, "asap7sc7p5t_*.v")))
     if len(cell_models) < 5:
         fail(f"no cell models in {args.cells}")
+    cell_models.append(os.path.join(args.cells, "empty.v"))
     if not os.path.exists(args.netlist):
         fail(f"no netlist {args.netlist}")
 

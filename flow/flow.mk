@@ -64,8 +64,10 @@ export PLACE_DENSITY = 0.62
 # logic joins the unit of its nearest register over nets of at most this many pins
 export UNIT_TRACE_FANOUT = 24
 export SCAN_CHAINS = 8
-# the dividers stay plain and off the chains
-export SCAN_EXCLUDE = u_clock_reset/queue_divider* u_clock_reset/sched_divider*
+# the dividers stay plain and off the chains, and so does the synchronizer of scan_mode, which holds them
+# through shift: on a chain it shifted chain data, and the dividers ran through shift and left it out of
+# phase (divider phase check on r46's final netlist)
+export SCAN_EXCLUDE = u_clock_reset/queue_divider* u_clock_reset/sched_divider* u_clock_reset/u_scan_mode_sync/*
 # no chain ends on the first stage of a synchronizer
 export SCAN_NO_TAIL = */stage1*
 export SCAN_COLUMN = 10.0

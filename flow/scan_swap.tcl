@@ -5,7 +5,7 @@ set kept 0
 set swapped 0
 
 # plain flops become SDFH of the same drive and threshold. Scan flops have no asynchronous reset, so
-# the reset synchronizers stay as they are, and the dividers stay off the chains.
+# the reset synchronizers stay as they are, and the dividers and the synchronizer of scan_mode stay off the chains.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavor]} continue
