@@ -146,7 +146,7 @@ Scan
 Scan flip-flops (SDFH) replace the plain ones after the floorplan, and are stitched by location after the first global placement into eight chains.
 Each clock domain gets one chain, the remaining chains go to the domains with the most flip-flops, and a domain's flip-flops are cut into chains of equal length along a serpentine through columns of 10 um from west to east.
 After the clock tree is built, each chain is stitched again with the same flip-flops, leaf by leaf of the tree, so that its hops stay on one clock leaf wherever they can, and each ``scan_out`` is joined to the output net of its chain's new last flip-flop, which also drives that flip-flop's logic.
-No chain crosses a clock domain or ends on the first stage of a synchronizer, and the dividers and reset synchronizers stay off the chains.
+No chain crosses a clock domain or ends on the first stage of a synchronizer, and the dividers, the synchronizer of ``scan_mode`` that holds them and the reset synchronizers stay off the chains.
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 ====== ========== ================ ==========================

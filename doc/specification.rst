@@ -471,7 +471,7 @@ Scan
 Flip-flops are replaced by scan flip-flops (SDFH) after the floorplan and stitched by location after the first global placement into eight chains.
 Once the clock tree is built, each chain keeps its flip-flops but is stitched again leaf by leaf of the tree, because a hop between two leaves loses the early and late derates below their branch point and needs hold cells, while a hop within one leaf does not.
 No chain crosses a clock domain or ends on the first stage of a synchronizer.
-The reset synchronizers and the divider flip-flops stay off the chains.
+The reset synchronizers, the divider flip-flops and the synchronizer of ``scan_mode`` that holds the dividers stay off the chains, so that the dividers rest through shift and restart aligned when ``scan_mode`` falls.
 Clock gates take ``scan_en`` on their test enable.
 In shift mode (``scan_mode`` and ``scan_en`` high) the root muxes select ``clk_scan`` for the line and fabric trees, and the bypass muxes feed the undivided root, through a delay cell matched to the divider's clock-to-output, to the queue and scheduler trees.
 While ``scan_mode`` is high the dividers are held at their reset state, and the fall of ``scan_mode`` reaches them through a synchronizer on ``clk_line``, so the divided clocks restart aligned without a reset.
