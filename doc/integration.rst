@@ -6,7 +6,7 @@ It lies as a strip of aspect 5:1 between the ODU demapper on its north edge and 
 This document gives what the chip needs to place, supply and time it.
 The function at the ports is given in the interface specification, and the design in the specification.
 
-The figures below are those of run r41, the routed layout of the current RTL (commit 119e850), unless another run is named.
+The figures below are those of run r46, the routed layout of the current RTL (commit 119e850) with the die margin of 0.54 um, unless another run is named; the outline and pins of the current flow are r46's, and its clock and scan figures are r41's where a table says so.
 Its pins and supply grid follow the rules of r26 and r27 on a core two rows taller, since the RTL grew, and its clock tree and scan order are those of r33.
 Every figure names its run, and the figures that change with the layout stand in tables.
 Figures that rest on the SRAMs' typical-only timing views, their power figures or their abstracts are estimates and are marked so.
@@ -14,17 +14,17 @@ Figures that rest on the SRAMs' typical-only timing views, their power figures o
 Outline
 -------
 
-The core is sized to 52% utilization on a 5:1 strip from the cell area after synthesis (``flow/floorplan.tcl``), with 16.5% allowed for growth and a margin of 1.08 um from core to die.
-The outline therefore follows the netlist until it is frozen, and the specification's ceiling on the die is 132,000 um2, which r41 exceeds by 453 um2 (an open item).
+The core is sized to 52% utilization on a 5:1 strip from the cell area after synthesis (``flow/floorplan.tcl``), with 16.5% allowed for growth and a margin of 0.54 um from core to die.
+The outline therefore follows the netlist until it is frozen, and the specification's ceiling on the die is 132,000 um2, which r46 meets with 131,403 um2 (r41, with a margin of 1.08 um, exceeded it by 453 um2).
 
 ========================= ====================== ==============================
-figure                    r41                    source
+figure                    r46                    source
 ========================= ====================== ==============================
 core                      807.35 x 161.46 um     floorplan stage
-die                       809.51 x 163.62 um     floorplan stage
-die area                  132,453 um2            derived
-utilization               51.0%, routed          own check
-bank row, x               257.5 to 487.4 um      routed DEF
+die                       808.43 x 162.54 um     floorplan stage
+die area                  131,403 um2            sign-off goals
+utilization               50.7%, routed          own check
+bank row, x               256.9 to 486.9 um      routed DEF
 ========================= ====================== ==============================
 
 The eight 256x128 banks (16.72 x 84.0 um each) stand in facing pairs at the centre of the strip, flush with the south core edge, with 24 um pin channels between the pairs.
@@ -139,6 +139,7 @@ In functional mode ``scan_in`` is held low by case analysis and ``scan_out`` is 
 
 On r17 the sign-off met every port budget at every corner, and its worst setup slack was +47.6 ps on ``clk_line`` (``runs/signoff.csv``).
 On r41 the sign-off's six timing sessions, both modes at the slow, typical and fast corners, met setup on every path, the port paths among them, with a worst slack of +29.3 ps on ``clk_line`` at the slow corner, and met hold, by +0.9 ps at worst (``ing_data[9]`` in shift at the fast corner, ``runs/r41-signoff.rst``).
+On r46 the five sessions that had ended met setup on every path, with +3.9 ps at worst in func at the slow corner, and met hold but in shift at the fast corner, where the register bridge's request synchronizer misses by 8.9 ps and four of its captures by up to 1.3 ps (``runs/r46-signoff.rst``, an open item).
 
 Scan
 ----
@@ -287,10 +288,9 @@ Open items
 The block is not signed off, and every miss stands in ``signoff/pending`` with its figure.
 Those that concern integration:
 
-- The sign-off of r41 ran in pieces (``runs/r41-signoff.rst``): its timing sessions met setup and hold in both modes at every corner, and the equivalence, gate-level simulation and size groups passed, but the structure, crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS and goals groups and the timing audits (sdc, constrained, exceptions, clocks) have no verdict on r41.
-- Insertion delay misses 420 ps by 97 to 131 ps on the three synchronous clocks on r41 (551.3, 546.0 and 516.8 ps at the slow corner), and ``clk_scan`` reaches 560.5 ps in shift.
-- The die of r41, 132,453 um2, exceeds the ceiling of 132,000 um2, and the next outline below it, two rows smaller, did not route (r43).
-- The block has no IR drop figure on the current RTL: r33's workload failed on its faulty netlist, and the group had not ended on r41; r17 read 1.70% on VDD and 1.58% on VSS, estimates.
+- The sign-off of r46 ran in pieces (``runs/r46-signoff.rst``): structure, crossings, equivalence, RTL match, placement, macros, grid, power and IR drop (1.47%, an estimate) passed; its timing sessions met setup everywhere and hold everywhere but in shift at the fast corner, where five register-bridge captures miss by up to 8.9 ps; gate-level simulation, routing, DRC and LVS had not ended.
+- On r46's final netlist the dividers do not rest through shift, since the ``scan_mode`` synchronizer was on a chain, so after shift the block needs a line reset until a layout of the current flow, which keeps it off the chains, has routed (r47 did not).
+- Insertion delay misses 420 ps by 108 to 166 ps on the three synchronous clocks on r46 (586.2, 554.1 and 527.6 ps at the slow corner), and ``clk_scan`` reaches 590.6 ps in shift.
 - The synthesized netlist of the current RTL has 264,335 cells, against the planned 260,000.
 - The hand-off views have only been read back, not yet used in a chip-level run, and the drop with the chip's bumps has not been analysed.
 - The calendar test underruns an egress ring with 4 of seeds 1 to 384 when each seed runs alone (230, 314, 345 and 376), mostly where a write queue of three words holds a bank while a requested tributary's refill waits for it (``runs/r38-calendar-priority.rst``); the configured run's 23 seeds pass.
