@@ -47,3 +47,5 @@ r44,119e850,final,3.8,,,,,0,19.1,0,0,264335,,807.35 x 161.46,,,r41-signoff.rst
 r45,119e850,global_route,33.8,,,,,0,15.3,1,,264335,,807.35 x 161.46,,,r46-die-margin.rst
 r46,119e850 at 0.54 um margin,global_route,14.1,,,,,0,19.8,1,,264335,,807.35 x 161.46,,,r46-die-margin.rst
 r46,119e850 at 0.54 um margin,final,0.7,,,,,0,20.2,0,0,264335,,807.35 x 161.46,50.7,,r46-die-margin.rst
+r47,119e850,global_route,29.7,,,,,0,16.5,,,264335,,807.35 x 161.46,,,r46-signoff.rst
+r47,119e850,detail_route,,,,,,,,,8339,264335,,807.35 x 161.46,,,r46-signoff.rst

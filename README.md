@@ -109,4 +109,4 @@ Its last line counts the steps that passed and failed.
 The function checks run beside the flow, and the equivalence proof, the early run and the floorplan check beside one another after it.
 On a clean clone of commit 553ac25, `.ci/run` passed all five steps in 47 minutes, beside a sign-off run on the same machine, against the aim of 20: the function checks took 6 minutes, the flow through detailed placement 11, the equivalence proof 3, the floorplan check under one, and the early run 36 (on commit d8cc1e0, 29 minutes, all but 70 s in its constraint audits), which sets the time.
 The audits time every endpoint of the placed design in each mode and corner, and no setting of the early run shortens them without leaving a check out.
-On r46's placed database (the flow of commit 69c69fe) the floorplan check passed in 23 s and the equivalence proof in 3 minutes; the early run and the whole `.ci/run` were not run on this commit before it landed, and the flow of this commit, which keeps the `scan_mode` synchronizer off the chains, has been run through detailed placement only within r47.
+On r46's placed database (the flow of commit 69c69fe) the floorplan check passed in 23 s and the equivalence proof in 3 minutes; the early run and the whole `.ci/run` were not run on this commit before it landed, and on r47's placed database, the flow of this commit, the floorplan check passed with the `scan_mode` synchronizer off the chains.
