@@ -288,7 +288,7 @@ Open items
 The block is not signed off, and every miss stands in ``signoff/pending`` with its figure.
 Those that concern integration:
 
-- The sign-off of r46 ran in pieces (``runs/r46-signoff.rst``): structure, crossings, equivalence, RTL match, placement, macros, grid, power and IR drop (1.47%, an estimate) passed; its timing sessions met setup everywhere and hold everywhere but in shift at the fast corner, where five register-bridge captures miss by up to 8.9 ps; gate-level simulation, routing, DRC and LVS had not ended.
+- The sign-off of r46 ran in pieces (``runs/r46-signoff.rst``): structure, crossings, equivalence, RTL match, placement, macros, grid, power and IR drop (1.47%, an estimate) passed; its timing sessions met setup everywhere and hold everywhere but in shift at the fast corner, where 7 register-bridge endpoints miss by up to 8.9 ps; gate-level simulation, routing, DRC and LVS had not ended.
 - On r46's final netlist the dividers do not rest through shift, since the ``scan_mode`` synchronizer was on a chain, so after shift the block needs a line reset until a layout of the current flow, which keeps it off the chains, has routed (r47 did not).
 - Insertion delay misses 420 ps by 108 to 166 ps on the three synchronous clocks on r46 (586.2, 554.1 and 527.6 ps at the slow corner), and ``clk_scan`` reaches 590.6 ps in shift.
 - The synthesized netlist of the current RTL has 264,335 cells, against the planned 260,000.

@@ -22,10 +22,14 @@ layout (placement, macros, grid, antenna, power, ir,   PASS: placement 4 of 4, g
 goals)                                                 of 2; antenna N/A (the kit has no antenna rules); goals ERROR on
                                                        ``bench_egress_gbps``, which only a piece with the bench measures, and
                                                        die area 131,403 um2 passed against 132,000
-timing (corners, parasitics, slack, clocks,            no verdict: the groups wait for all six sessions; five had ended at this
-electrical, sdc, constrained, exceptions)              landing, and one of them misses hold (below)
+timing (corners, parasitics, slack, clocks,            FAIL: slack 47 of 48 items, hold in shift at the fast corner -8.912 ps
+electrical, sdc, constrained, exceptions)              (7 of 151,329 endpoints, 13.78 ps in total); corners 11 of 11,
+                                                       parasitics 3 of 3 and electrical 13 of 13 passed; the piece ended at
+                                                       about 10:17 UTC, and the verdicts of clocks, sdc, constrained and
+                                                       exceptions were not read before the machine that held the report was
+                                                       replaced
 gatesim                                                no verdict: stopped by the session's memory guard at 2 GB free
-routing, drc, lvs                                      no verdict: started 09:35 UTC, not ended at this landing
+routing, drc, lvs                                      no verdict: started 09:35 UTC, not ended when the machine was replaced
 ====================================================== ========================================================================
 
 Figures of the layout piece: die 808.434 x 162.54 um (131,402.9 um2), core 807.354 x 161.46 um, 310,014 placed cells with 53,919 um2 of cell area and 11,849 um2 of macros, utilization 50.7%; power on the workload 183.6 mW (98.6 internal, 33.6 switching, 2.4 leakage, 96.8 of it the SRAMs' stated figures, so an estimate); static IR drop 1.47% (10.3 mV), with ideal supplies over the M9 pin shapes.
@@ -33,22 +37,22 @@ Figures of the layout piece: die 808.434 x 162.54 um (131,402.9 um2), core 807.3
 Timing sessions
 ---------------
 
-Worst slack of each session that had ended, read from ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``:
+Worst slack of each session, read from ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``:
 
 ====== ======== ============= ================================================================
 mode   corner   setup         hold
 ====== ======== ============= ================================================================
 func   SS       +3.9 ps       +20.3 ps
-func   TT       running       running
+func   TT       +211.2 ps     +9.6 ps
 func   FF       +268.3 ps     +1.6 ps
 shift  SS       +5,431.4 ps   +16.4 ps
 shift  TT       +5,839.3 ps   +11.1 ps
-shift  FF       +6,072.2 ps   -8.9 ps, five endpoints
+shift  FF       +6,072.2 ps   -8.9 ps, 7 endpoints
 ====== ======== ============= ================================================================
 
 The worst setup path of func at SS runs from ``u_clock_reset/line_reset`` to ``u_register_bridge/line_wdata[11]``, through eight hold buffers that the shift repair put on the bridge's captures; the worst ``clk_line`` path inside the encapsulator, ``ring_copy[1043]``, has +24.8 ps, where the flow's own extraction read +0.7 ps.
 
-The hold misses in shift at the fast corner, from the report::
+The five worst hold misses in shift at the fast corner, from the report::
 
   (VIOLATED) -0.0089 u_ahb_slave/bridge_request     -> u_register_bridge/u_request_sync/stage1
   (VIOLATED) -0.0013 u_ahb_slave/bridge_wdata[7]    -> u_register_bridge/line_wdata[7]

@@ -15,7 +15,7 @@ From west to east: the AHB, clock, reset and test logic at the west end (brown a
 The design is **not signed off**, and release 1.0 has not been made.
 The figures below come from the runs r46 and r47 of commits 69c69fe to 94a11dd: layout r46 and its sign-off pieces (`runs/r46-signoff.rst`).
 
-- r46 is the merged RTL (commit 119e850) built with `make srs-final` on 8 threads by the flow of commit 69c69fe, which differs from this commit's flow only in keeping the `scan_mode` synchronizer on a scan chain. Its die is 131,403 um2, under the goal of 132,000, it routes with no violation, and its sign-off pieces passed every group that ended but timing, whose shift session at the fast corner misses hold by 8.9 ps at five register-bridge captures.
+- r46 is the merged RTL (commit 119e850) built with `make srs-final` on 8 threads by the flow of commit 69c69fe, which differs from this commit's flow only in keeping the `scan_mode` synchronizer on a scan chain. Its die is 131,403 um2, under the goal of 132,000, it routes with no violation, and its sign-off pieces passed every group that ended but timing, whose slack group misses hold in shift at the fast corner by 8.9 ps at 7 register-bridge endpoints.
 - r47 is this commit's flow, which keeps the `scan_mode` synchronizer off the chains: its detailed routing ended with 8,339 violations, so the flow of this commit has no routed layout.
 
 Since the last landing:
@@ -28,10 +28,10 @@ Since the last landing:
 
 Open:
 
-- Hold in shift at the fast corner on r46: -8.9 ps at the request synchronizer of the register bridge and -0.7 to -1.3 ps at four of its captures.
+- Hold in shift at the fast corner on r46: -8.9 ps at the request synchronizer of the register bridge and -0.7 to -1.3 ps at its captures, 7 endpoints in all (timing piece: slack 47 of 48 items).
 - Divider phase after shift on the routed netlist: fails on r46 (45 of 142 edges); fixed in the flow, not yet on a routed layout (r47 did not route).
 - Insertion delay: 586.2, 554.1 and 527.6 ps on the line, queue and scheduler clocks of r46 against 420 ps, and 590.6 ps on `clk_scan`, after four tree structures were compared (r23).
-- Sign-off groups with no verdict on r46: gatesim (stopped by the memory guard; it passed 24 of 24 items on r41), routing, DRC and LVS (not ended), and the timing groups, which wait for the last session.
+- Sign-off groups with no verdict on r46: gatesim (stopped by the memory guard; it passed 24 of 24 items on r41), routing, DRC and LVS (not ended when the machine was replaced), and clocks, sdc, constrained and exceptions, whose verdicts in the ended timing piece were lost with that machine before they were read.
 - Seeds of the `calendar` test beyond the configured run can still underrun (4 of seeds 1 to 384, DR-47, r38), five surviving mutants have no catching test (r42), and review findings DR-31 and DR-43 stay open.
 - Release 1.0: a whole sign-off run of this design needs more memory and time than this machine and a working session give, and the items above are open.
 
@@ -43,8 +43,8 @@ Every open item stands in `signoff/pending` with its figure and the run behind i
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, all clocks, every corner | 0 ps | functional +3.9 ps at the slow corner, +268.3 ps at the fast; shift +5,431.4, +5,839.3 and +6,072.2 ps at the slow, typical and fast corners; functional at the typical corner not ended | r46 sign-off |
-| hold, both modes, every corner | 0 ps | functional +20.3 and +1.6 ps at the slow and fast corners; shift +16.4, +11.1 and **-8.9 ps** (miss, five register-bridge endpoints) | r46 sign-off |
+| setup, all clocks, every corner | 0 ps | functional +3.9, +211.2 and +268.3 ps at the slow, typical and fast corners; shift +5,431.4, +5,839.3 and +6,072.2 ps | r46 sign-off |
+| hold, both modes, every corner | 0 ps | functional +20.3, +9.6 and +1.6 ps at the slow, typical and fast corners; shift +16.4, +11.1 and **-8.9 ps** (miss, 7 register-bridge endpoints) | r46 sign-off |
 | skew within each domain | 80 ps | slow corner: line 68.6, queue 75.7, scheduler 36.9, fabric 1.2 ps; fast corner: 46.8, 47.8, 22.3, 1.2 ps | r46 own check |
 | skew across crossing pairs, both modes | 80 ps | -66.4 to +41.4 ps over 14,200 register pairs, both modes and corners | r46 own check |
 | insertion delay | 420 ps, 350 ps on `clk_fabric` | line 586.2, queue 554.1, scheduler 527.6, fabric 73.8 ps; `clk_scan` 590.6 ps (miss) | r46 own check |
