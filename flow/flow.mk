@@ -184,9 +184,12 @@ $(SRS_BUILD)/shift_hold/srs.odb: private export STAGE_SDC = $(SHIFT_SDC)
 export HOLD_MARGIN = 5
 export FAST_HOLD_MARGIN = 2
 # in r17 the sign-off read hold in shift at the fast corner on the register bridge's captures from the AHB
-# slave about 12 ps worse than the repair round's own extraction, so that round pads them by the gap; with
-# 12 ps a probe of r29 loaded as the sign-off loads it still read them up to 1.9 ps short, so the pad is 20 ps
+# slave about 12 ps worse than the repair round's own extraction, so the shift repairs before and after
+# routing pad them by the gap. Until r48 the pad took the place of clk_scan's hold uncertainty of 10 ps in
+# place of adding to it, so that 12 ps added 2 (r29 then read them up to 1.9 ps short) and 20 ps added 10;
+# the pad now adds 20 ps (flow/hold_gap.tcl)
 export SHIFT_HOLD_GAP = u_register_bridge/* 20
+$(SRS_BUILD)/shift_hold/srs.odb: flow/hold_gap.tcl
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # decaps first, then plain fillers: with fillers alone the routed database held 1.4 million of them, and

@@ -5,6 +5,10 @@ source $::env(FLOW_DIR)/setup.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_worst_slack -min
+# the registers that the sign-off reads worse than this extraction get that gap already here, so that their
+# delay cells are placed before routing (flow/hold_gap.tcl)
+source $::env(FLOW_DIR)/hold_gap.tcl
+apply_hold_gap {*}$::env(SHIFT_HOLD_GAP)
 # hold may use the kit's delay cells, which the dont-use list bars elsewhere as weak cells
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(FAST_HOLD_MARGIN)

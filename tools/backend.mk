@@ -3,7 +3,7 @@ KLAYOUT ?= klayout
 # repair on extracted wires uses the router's own command, so the stage's script stands here; it runs at
 # each corner in shift, then the fast corner and last the slow corner in functional mode
 define srs_eco_stage
-$(SRS_BUILD)/$(1)/srs.odb: $(2) tools/eco.tcl flow/setup.tcl constraints/func.sdc
+$(SRS_BUILD)/$(1)/srs.odb: $(2) tools/eco.tcl flow/hold_gap.tcl flow/setup.tcl constraints/func.sdc
 	@mkdir -p $$(@D)
 	STAGE_IN=$$< STAGE_OUT=$$@ NETLIST=$(SRS_BUILD)/synth/srs.v STAGE_DIR=$$(@D) \
 	  $(PNR_CMD) -log $$(@D)/$(1).log tools/eco.tcl > /dev/null 2>&1 || (tail -30 $$(@D)/$(1).log; exit 1)
@@ -22,8 +22,10 @@ $(SRS_BUILD)/eco_shift/srs.odb $(SRS_BUILD)/eco_shift_slow/srs.odb: constraints/
 $(SRS_BUILD)/eco_shift/srs.odb: private export ECO_HOLD_GAP = $(SHIFT_HOLD_GAP)
 # the last round sees the scan-enable tree, which case analysis hides from the timer in both modes
 $(SRS_BUILD)/eco/srs.odb: private export ECO_FREE_PORTS = scan_en 0
-# and takes every gain (tools/eco.tcl)
+# and takes every gain (tools/eco.tcl), but leaves the hold buffers and clock nets of the registers padded
+# in shift as they are (flow/hold_gap.tcl)
 $(SRS_BUILD)/eco/srs.odb: private export ECO_ALL_GAINS = 1
+$(SRS_BUILD)/eco/srs.odb: private export ECO_KEEP_HOLD = $(firstword $(SHIFT_HOLD_GAP))
 
 # gds from the final def, with the kit's cell layouts as instances and the platform's layer map; the
 # technology file names its lefs relative to the def's folder, or the vias of the def are lost

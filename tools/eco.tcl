@@ -18,21 +18,15 @@ foreach {port value} $free_ports {
   unset_case_analysis [get_ports $port]
 }
 
-# endpoints whose hold this extraction reads better than the sign-off's get that gap as hold uncertainty
-# at their clock pins, given as a name pattern and a figure in ps
+# registers whose hold this extraction reads better than the sign-off's get that gap on top of their clock's
+# hold uncertainty, given as a name pattern and a figure in ps (flow/hold_gap.tcl)
+source $::env(FLOW_DIR)/hold_gap.tcl
 if {[info exists ::env(ECO_HOLD_GAP)]} {
-  lassign $::env(ECO_HOLD_GAP) gap_pattern gap
-  set gap_pins {}
-  foreach pin [all_registers -clock_pins] {
-    if {[string match $gap_pattern [get_full_name $pin]]} {
-      lappend gap_pins $pin
-    }
-  }
-  if {![llength $gap_pins]} {
-    stage_fail "no register clock pin matches $gap_pattern"
-  }
-  set_clock_uncertainty -hold $gap $gap_pins
-  puts "hold gap: $gap ps at [llength $gap_pins] clock pins matching $gap_pattern"
+  apply_hold_gap {*}$::env(ECO_HOLD_GAP)
+}
+# registers whose hold buffers and clock nets a round in another mode must leave as they are
+if {[info exists ::env(ECO_KEEP_HOLD)]} {
+  set kept [keep_hold_gap $::env(ECO_KEEP_HOLD)]
 }
 
 # hold and setup on extracted wires, where the clock arrivals have moved from the estimates; the router
@@ -43,6 +37,9 @@ if {[info exists ::env(ECO_HOLD_GAP)]} {
 set gain_flags [expr {[info exists ::env(ECO_ALL_GAINS)] && $::env(ECO_ALL_GAINS) ? {-all_gains} : {}}]
 repair_routed_timing {*}$gain_flags -hold_margin $::env(HOLD_MARGIN) -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
+if {[info exists kept]} {
+  release_hold_gap $kept
+}
 foreach {port value} $free_ports {
   set_case_analysis $value [get_ports $port]
 }
