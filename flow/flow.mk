@@ -61,6 +61,11 @@ export EGRESS_PIN_SHARE = 0.8
 
 # placement
 export PLACE_DENSITY = 0.62
+# tracks that global routing keeps back for detailed routing. With none, global route read one track of
+# overflow while the router then worked on the encapsulator's upper middle (x 600 to 750 um, y 100 to 130 um,
+# 65 to 68% of cell area) and ended r47 with 8,339 violations and r49 at 23,067 after five iterations; with
+# these shares the same placement flow spread its guides, and r51 routed with no violation in 20 minutes
+export GR_LAYER_ADJUSTMENT = M2 0.25 M3 0.15 M4 0.1 M5 0.1 M6 0.1 M7 0.1
 # logic joins the unit of its nearest register over nets of at most this many pins
 export UNIT_TRACE_FANOUT = 24
 export SCAN_CHAINS = 8

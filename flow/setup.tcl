@@ -48,6 +48,13 @@ set_dont_use $::env(PNR_DONT_USE_CELLS)
 if {$::env(STAGE_IN) ne ""} {
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 }
+# tracks that the global router keeps back on each layer, as pairs of layer and share; the routability
+# passes of global placement read them too (flow.mk, GR_LAYER_ADJUSTMENT)
+if {[info exists ::env(GR_LAYER_ADJUSTMENT)]} {
+  foreach {layer share} $::env(GR_LAYER_ADJUSTMENT) {
+    set_global_routing_layer_adjustment $layer $share
+  }
+}
 
 set block [ord::get_db_block]
 

@@ -3,7 +3,8 @@ LAYPNR ?= laypnr
 SIGNOFF ?= signoff
 
 SYNTH_THREADS ?= 8
-PNR_THREADS ?= 8
+# layout runs repeat exactly only at one thread count; r51, the routed layout of record, ran on 7
+PNR_THREADS ?= 7
 SYNTH_EFFORT ?= medium
 
 # synthesis: the script reads its settings from the environment
