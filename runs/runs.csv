@@ -49,3 +49,10 @@ r46,119e850 at 0.54 um margin,global_route,14.1,,,,,0,19.8,1,,264335,,807.35 x 1
 r46,119e850 at 0.54 um margin,final,0.7,,,,,0,20.2,0,0,264335,,807.35 x 161.46,50.7,,r46-die-margin.rst
 r47,119e850,global_route,29.7,,,,,0,16.5,,,264335,,807.35 x 161.46,,,r46-signoff.rst
 r47,119e850,detail_route,,,,,,,,,8339,264335,,807.35 x 161.46,,,r46-signoff.rst
+r48,119e850,global_route,29.7,,,,,0,16.5,1,,264335,,807.35 x 161.46,,,r51-routing-margin.rst
+r49,119e850,global_route,31.8,,,,,0,17.3,1,,264335,,807.35 x 161.46,,,r51-routing-margin.rst
+r49,119e850,detail_route,,,,,,,,,23067,264335,,807.35 x 161.46,,,r51-routing-margin.rst
+r50,119e850 at density 0.56,global_route,27.8,,,,,0,18.1,1,,264335,,807.35 x 161.46,,,r51-routing-margin.rst
+r50,119e850 at density 0.56,detail_route,,,,,,,,,181,264335,,807.35 x 161.46,,,r51-routing-margin.rst
+r51,119e850,global_route,7.2,,,,,0,14.6,2,,264335,,807.35 x 161.46,,,r51-routing-margin.rst
+r51,119e850,final,0.5,,,,,0,15.1,0,0,264335,,807.35 x 161.46,51.0,,r51-routing-margin.rst

@@ -7,31 +7,31 @@ The block is written in SystemVerilog and implemented flat in ASAP7 as one level
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run r46, drawn by `make doc/layout.png` with each cell coloured by its unit and the routing, the supply mesh and the fill left out.
+The picture is the routed layout of run r51, drawn by `make doc/layout.png` with each cell coloured by its unit and the routing, the supply mesh and the fill left out.
 From west to east: the AHB, clock, reset and test logic at the west end (brown and black), the delineator (orange) and extractor (yellow) under the ingress pins on the north edge, the queue manager (blue) around the eight banks in facing pairs, the scheduler (pink) above the east end of the bank row, and the encapsulator (green) in its own region over the egress pins on the south edge, with its three 32x46 memories just east of the last bank; the macros are outlined in grey.
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made.
-The figures below come from the runs r46 and r47 of commits 69c69fe to 94a11dd: layout r46 and its sign-off pieces (`runs/r46-signoff.rst`).
+The figures below come from two layouts of the merged RTL (commit 119e850): r51, built by this commit's flow (commit d2a9d0e) with its own checks (`runs/r51-routing-margin.rst`), and r46, built by the flow of commit 69c69fe, with its sign-off pieces (`runs/r46-signoff.rst`).
 
-- r46 is the merged RTL (commit 119e850) built with `make srs-final` on 8 threads by the flow of commit 69c69fe, which differs from this commit's flow only in keeping the `scan_mode` synchronizer on a scan chain. Its die is 131,403 um2, under the goal of 132,000, it routes with no violation, and its sign-off pieces passed every group that ended but timing, whose slack group misses hold in shift at the fast corner by 8.9 ps at 7 register-bridge endpoints.
-- r47 is this commit's flow, which keeps the `scan_mode` synchronizer off the chains: its detailed routing ended with 8,339 violations, so the flow of this commit has no routed layout.
+- r51 is `make srs-final` from an empty build folder, the layout on 7 threads. It routes with no violation, its final stage reads +0.53 ps of setup and +15.06 ps of hold in the functional mode at the slow corner on the flow's extraction, and its own checks pass utilization (51.0%), SLVT share, crossing skew, scan shift, four-state reset and divider phase, and fail skew within the line and queue domains and insertion delay. The sign-off's timing groups were started on it and had given no verdict at this landing; no other sign-off group has run on r51.
+- r46 has the same die, 131,403 um2, under the goal of 132,000; its sign-off pieces passed every group that ended but timing, whose slack group misses hold in shift at the fast corner by 8.9 ps at 7 register-bridge endpoints.
 
 Since the last landing:
 
-- The margin from core to die is 0.54 um in place of 1.08, which takes the die from 132,453 um2 (r41) to 131,403 um2 with the core unchanged (`runs/r46-die-margin.rst`).
-- The last repair round on the routed database takes every gain: on r46 the rounds had stopped at -110.7 ps of setup in the encapsulator, and closed at +1.1 ps with every gain taken.
-- A divider phase check (`checks/divider_phase.py`) runs among the own checks on the RTL and the netlist under check. It found that on r46's final netlist the dividers run through shift and leave it out of phase, because the `scan_mode` synchronizer that holds them was on a scan chain; the flow now keeps it off the chains, which r47 could not yet route.
+- The register bridge's hold pad in shift adds a real 20 ps: set on a clock pin it had taken the place of the clock's 10 ps of hold uncertainty. The repair before routing pads it too, and the last repair round, which takes every gain in the functional mode, leaves the bridge's hold buffers and clock nets as they are (`flow/hold_gap.tcl`).
+- Global routing keeps a share of each layer's tracks back for detailed routing (M2 0.25, M3 0.15, M4 to M7 0.1): with none, r47 and r49 did not route (8,339 and 23,067 violations) where the encapsulator's upper middle holds 65 to 68% of cell area; r51 routed in 20 minutes. The layout runs on 7 threads.
+- The divider phase check passes on r51's final netlist, with the `scan_mode` synchronizer off the chains (it failed 45 of 142 edges on r46's).
+- The margin from core to die is 0.54 um in place of 1.08, which takes the die from 132,453 um2 (r41) to 131,403 um2 with the core unchanged (`runs/r46-die-margin.rst`); the last repair round on the routed database takes every gain.
 - At a frame start the next packet's slot is freed as well when that packet has been fetched whole, and a backlog drains at 4.500 line cycles a packet against 4.5 (`runs/r39-slot-count.rst`). Each read channel serves tributaries with a calendar request in flight first (`runs/r38-calendar-priority.rst`).
-- r33's netlist did not do what its RTL does (the scan output fault, `runs/r40-scan-outputs.rst`); since r41 the equivalence and RTL groups prove the final netlist.
 
 Open:
 
-- Hold in shift at the fast corner on r46: -8.9 ps at the request synchronizer of the register bridge and -0.7 to -1.3 ps at its captures, 7 endpoints in all (timing piece: slack 47 of 48 items).
-- Divider phase after shift on the routed netlist: fails on r46 (45 of 142 edges); fixed in the flow, not yet on a routed layout (r47 did not route).
-- Insertion delay: 586.2, 554.1 and 527.6 ps on the line, queue and scheduler clocks of r46 against 420 ps, and 590.6 ps on `clk_scan`, after four tree structures were compared (r23).
-- Sign-off groups with no verdict on r46: gatesim (stopped by the memory guard; it passed 24 of 24 items on r41), routing, DRC and LVS (not ended when the machine was replaced), and clocks, sdc, constrained and exceptions, whose verdicts in the ended timing piece were lost with that machine before they were read.
+- Sign-off of r51: no group has given a verdict on it yet. On r46 hold in shift at the fast corner missed by 8.9 ps at the register bridge (7 endpoints); r51 carries the fix, not yet judged by the sign-off.
+- Skew within a domain on r51: the line tree spreads 109.3 ps at the slow corner and 87.3 ps at the fast one, the queue tree 81.8 ps at the slow corner, against 80 ps (r46: 68.6 and 75.7 ps); the spread comes with the routed wires and has not been traced.
+- Insertion delay: 590.0, 569.9 and 542.6 ps on the line, queue and scheduler clocks of r51 against 420 ps, and 594.8 ps on `clk_scan`, after four tree structures were compared (r23).
+- Sign-off groups with no verdict on r46: gatesim (stopped by the memory guard; it passed 24 of 24 items on r41), routing, DRC and LVS, and clocks, sdc, constrained and exceptions, whose verdicts were lost with the machine that held them.
 - Seeds of the `calendar` test beyond the configured run can still underrun (4 of seeds 1 to 384, DR-47, r38), five surviving mutants have no catching test (r42), and review findings DR-31 and DR-43 stay open.
 - Release 1.0: a whole sign-off run of this design needs more memory and time than this machine and a working session give, and the items above are open.
 
@@ -39,24 +39,24 @@ Every open item stands in `signoff/pending` with its figure and the run behind i
 
 ## Targets
 
-"r46 sign-off" marks the groups and timing sessions of r46's sign-off pieces, "r46 own check" the own checks on r46's repaired database with its final SPEF and netlist, and "flow" the final stage's own timing. Bench, coverage and mutant figures are from the function piece on commit 8fea871, whose RTL and bench are r46's.
+"r46 sign-off" marks the groups and timing sessions of r46's sign-off pieces, "r51 own check" the own checks on r51's repaired database with its final SPEF and netlist, and "flow" the final stage's own timing. r46 and r51 are the same RTL laid out by the flows of commits 69c69fe and d2a9d0e; the sign-off figures are r46's until the sign-off of r51 ends. Bench, coverage and mutant figures are from the function piece on commit 8fea871, whose RTL and bench are r46's.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | setup, all clocks, every corner | 0 ps | functional +3.9, +211.2 and +268.3 ps at the slow, typical and fast corners; shift +5,431.4, +5,839.3 and +6,072.2 ps | r46 sign-off |
 | hold, both modes, every corner | 0 ps | functional +20.3, +9.6 and +1.6 ps at the slow, typical and fast corners; shift +16.4, +11.1 and **-8.9 ps** (miss, 7 register-bridge endpoints) | r46 sign-off |
-| skew within each domain | 80 ps | slow corner: line 68.6, queue 75.7, scheduler 36.9, fabric 1.2 ps; fast corner: 46.8, 47.8, 22.3, 1.2 ps | r46 own check |
-| skew across crossing pairs, both modes | 80 ps | -66.4 to +41.4 ps over 14,200 register pairs, both modes and corners | r46 own check |
-| insertion delay | 420 ps, 350 ps on `clk_fabric` | line 586.2, queue 554.1, scheduler 527.6, fabric 73.8 ps; `clk_scan` 590.6 ps (miss) | r46 own check |
-| divider phase after reset and after shift | no mismatch | RTL: 142 edges, none; r46 final netlist: 45 of 142 wrong after shift (miss, fixed in the flow, r47 not routed) | r46 own check |
-| SLVT share | 35% | 7.4% | r46 own check |
-| utilization on a 5:1 strip | 52% | 50.7%, core 807.35 x 161.46 um | r46 own check, sign-off placement |
+| skew within each domain | 80 ps | slow corner: line **109.3** (miss), queue **81.8** (miss), scheduler 43.3, fabric 1.0 ps; fast corner: line **87.3** (miss), 61.5, 25.9, 1.3 ps; both modes alike (r46: line 68.6, queue 75.7 ps) | r51 own check |
+| skew across crossing pairs, both modes | 80 ps | -55.1 to +55.7 ps over 56,800 register pairs, both modes and corners | r51 own check |
+| insertion delay | 420 ps, 350 ps on `clk_fabric` | line 590.0, queue 569.9, scheduler 542.6, fabric 71.8 ps; `clk_scan` 594.8 ps (miss) | r51 own check |
+| divider phase after reset and after shift | no mismatch | 142 edges on the RTL and on r51's final netlist, none (r46's: 45 of 142 wrong after shift) | r51 own check |
+| SLVT share | 35% | 8.6% | r51 own check |
+| utilization on a 5:1 strip | 52% | 51.0% (r46: 50.7% at the sign-off's placement group), core 807.35 x 161.46 um | r51 own check |
 | die area | at most 132,000 um2 | 131,403 um2, die 808.43 x 162.54 um | r46 sign-off (goals) |
 | static IR drop per rail | 3% | 1.47% (10.3 mV), an estimate: the SRAMs' power is their stated figure | r46 sign-off (ir) |
 | power, workload activity | none | 183.6 mW at the typical corner, 96.8 mW of it the SRAMs' stated figures, an estimate | r46 sign-off (power) |
-| DRC, routing rules, LVS | no violation | router violations 0 on r46; the DRC, LVS and routing groups had not ended (DRC passed on r30, LVS on r27) | r46 flow |
-| scan shift through every chain | no mismatch | 8 chains of 90 to 13,173 flip-flops, no mismatch | r46 own check |
-| four-state reset | no unknown control | none in the RTL and the netlist | r46 own check |
+| DRC, routing rules, LVS | no violation | router violations 0 on r46 and on r51; the DRC, LVS and routing groups had not ended on r46 and have not run on r51 (DRC passed on r30, LVS on r27) | r46 flow |
+| scan shift through every chain | no mismatch | 8 chains of 90 to 13,173 flip-flops, no mismatch | r51 own check |
+| four-state reset | no unknown control | none in the RTL and the netlist | r51 own check |
 | equivalence and RTL match of the final netlist | proved | equiv 6 of 6, rtl 7 of 7 (2,656 of 224,786 compare points by 20,000 random cycles) | r46 sign-off |
 | structure, crossings, placement, grid, macros | pass | 7 of 7, 7 of 7, 4 of 4, 7 of 7, 11 of 11 | r46 sign-off |
 | gate-level simulation | every bench run, both netlists | 24 of 24 items on r41; not ended on r46 | r41 sign-off |
@@ -66,7 +66,7 @@ Every open item stands in `signoff/pending` with its figure and the run behind i
 | mutants caught | 26 of 30, 14 of 20 in control | 90% of 30 and 90% of 20 in control (27 and 18) | mutants group, commit 8fea871 |
 | planned size | 260,000 cells, bar 390,000 | 264,321 cells, at `CLIENTS` = 20 | r46 sign-off (size) |
 
-The own checks (`checks/`) ran on r46's repaired database with the final SPEF and netlist, and wrote the crossing skew of every register pair to `build/srs/checks/crossing_skew.rpt`.
+The own checks (`checks/`) ran on r51's repaired database with the final SPEF and netlist, and wrote the crossing skew of every register pair to `build/srs/checks/crossing_skew.rpt`.
 SRAM paths and the SRAMs' power rest on typical-only views, so those figures are estimates.
 
 ## Documents
