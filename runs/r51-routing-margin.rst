@@ -98,4 +98,18 @@ Skew within the line domain is new: r46 read 68.6 ps at the slow corner.
 The latest line register is ``u_encapsulator/u_store/g_trib[16].g_entry[1].word[1]`` at 590.0 ps, the earliest 480.7 ps; the extraction of the last repair round warned that a clock leaf of ``g_trib[16].g_entry[3]`` touched another net's metal before that round's routing, which ended with no violation.
 The tree's figures at placement (``make srs-clock-paths``) are the same on the tree stage's database and on the repaired one, so the spread comes with the routed wires; its cause has not been traced further.
 
-The sign-off's timing groups were started on r51 at 15:31 UTC (``signoff run signoff/srs.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 3``) and had given no verdict at this landing; no other sign-off group has run on r51.
+The sign-off's timing groups were started on r51 at 15:31 UTC (``signoff run signoff/srs.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 3 --out build/signoff/r51-timing``) and had given no verdict at this landing.
+Four of its six sessions had ended; the worst slack of each, read from ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``:
+
+====== ======== ============= =============
+mode   corner   setup         hold
+====== ======== ============= =============
+func   SS       +19.9 ps      +16.8 ps
+func   TT       +201.5 ps     +10.0 ps
+func   FF       +250.1 ps     +1.7 ps
+shift  TT       +6,022.8 ps   +9.1 ps
+shift  SS       running       running
+shift  FF       running       running
+====== ======== ============= =============
+
+Shift at the fast corner, where r46 missed hold at the register bridge, had not ended; no other sign-off group has run on r51.
