@@ -99,7 +99,7 @@ The latest line register is ``u_encapsulator/u_store/g_trib[16].g_entry[1].word[
 The tree's figures at placement (``make srs-clock-paths``) are the same on the tree stage's database and on the repaired one, so the spread comes with the routed wires; its cause has not been traced further.
 
 The sign-off's timing groups were started on r51 at 15:31 UTC (``signoff run signoff/srs.toml --only corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions -j 3 --out build/signoff/r51-timing``) and had given no verdict at this landing.
-Four of its six sessions had ended; the worst slack of each, read from ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``:
+Five of its six sessions had ended; the worst slack of each, read from ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt``:
 
 ====== ======== ============= =============
 mode   corner   setup         hold
@@ -109,7 +109,7 @@ func   TT       +201.5 ps     +10.0 ps
 func   FF       +250.1 ps     +1.7 ps
 shift  TT       +6,022.8 ps   +9.1 ps
 shift  SS       running       running
-shift  FF       running       running
+shift  FF       +6,183.5 ps   +1.7 ps
 ====== ======== ============= =============
 
-Shift at the fast corner, where r46 missed hold at the register bridge, had not ended; no other sign-off group has run on r51.
+Shift at the fast corner, where r46 missed hold by 8.9 ps at the register bridge, meets hold by +1.7 ps at worst (at a reset synchronizer, not at the bridge), so the padded bridge holds at sign-off; the groups' verdicts wait for shift at the slow corner, and no other sign-off group has run on r51.

@@ -15,7 +15,7 @@ From west to east: the AHB, clock, reset and test logic at the west end (brown a
 The design is **not signed off**, and release 1.0 has not been made.
 The figures below come from two layouts of the merged RTL (commit 119e850): r51, built by this commit's flow (commit d2a9d0e) with its own checks (`runs/r51-routing-margin.rst`), and r46, built by the flow of commit 69c69fe, with its sign-off pieces (`runs/r46-signoff.rst`).
 
-- r51 is `make srs-final` from an empty build folder, the layout on 7 threads. It routes with no violation, its final stage reads +0.53 ps of setup and +15.06 ps of hold in the functional mode at the slow corner on the flow's extraction, and its own checks pass utilization (51.0%), SLVT share, crossing skew, scan shift, four-state reset and divider phase, and fail skew within the line and queue domains and insertion delay. The sign-off's timing groups were started on it and had given no verdict at this landing (four of six sessions ended and met setup and hold, `runs/r51-routing-margin.rst`); no other sign-off group has run on r51.
+- r51 is `make srs-final` from an empty build folder, the layout on 7 threads. It routes with no violation, its final stage reads +0.53 ps of setup and +15.06 ps of hold in the functional mode at the slow corner on the flow's extraction, and its own checks pass utilization (51.0%), SLVT share, crossing skew, scan shift, four-state reset and divider phase, and fail skew within the line and queue domains and insertion delay. The sign-off's timing groups were started on it and had given no verdict at this landing (five of six sessions ended and met setup and hold, `runs/r51-routing-margin.rst`); no other sign-off group has run on r51.
 - r46 has the same die, 131,403 um2, under the goal of 132,000; its sign-off pieces passed every group that ended but timing, whose slack group misses hold in shift at the fast corner by 8.9 ps at 7 register-bridge endpoints.
 
 Since the last landing:
@@ -28,7 +28,7 @@ Since the last landing:
 
 Open:
 
-- Sign-off of r51: no group has given a verdict on it yet. Four of its six timing sessions had ended at this landing and met setup and hold (functional +19.9, +201.5 and +250.1 ps of setup and +16.8, +10.0 and +1.7 ps of hold at the slow, typical and fast corners; shift at the typical corner +9.1 ps of hold); shift at the slow and fast corners had not ended. On r46 hold in shift at the fast corner missed by 8.9 ps at the register bridge (7 endpoints); r51 carries the fix, not yet judged by the sign-off.
+- Sign-off of r51: no group has given a verdict on it yet. Five of its six timing sessions had ended at this landing and met setup and hold (functional +19.9, +201.5 and +250.1 ps of setup and +16.8, +10.0 and +1.7 ps of hold at the slow, typical and fast corners; shift +9.1 and +1.7 ps of hold at the typical and fast corners); shift at the slow corner had not ended. On r46 hold in shift at the fast corner missed by 8.9 ps at the register bridge; on r51, with the fix, that session meets hold.
 - Skew within a domain on r51: the line tree spreads 109.3 ps at the slow corner and 87.3 ps at the fast one, the queue tree 81.8 ps at the slow corner, against 80 ps (r46: 68.6 and 75.7 ps); the spread comes with the routed wires and has not been traced.
 - Insertion delay: 590.0, 569.9 and 542.6 ps on the line, queue and scheduler clocks of r51 against 420 ps, and 594.8 ps on `clk_scan`, after four tree structures were compared (r23).
 - Sign-off groups with no verdict on r46: gatesim (stopped by the memory guard; it passed 24 of 24 items on r41), routing, DRC and LVS, and clocks, sdc, constrained and exceptions, whose verdicts were lost with the machine that held them.
