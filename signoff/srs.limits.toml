@@ -1,9 +1,8 @@
 # Salween-SRS, flat block: the specification's limits
 kind = "block"
 kit = "asap7"
-# planned size after trial synthesis at CLIENTS = 20: 252,023 cells with the egress prefetch rings
-# (first estimated at 50,000 instances)
-cells = 260000
+# planned size: the requirements' estimate of about 50,000 placed instances
+cells = 50000
 
 [limits]
 ir_drop_pct = 3.0
