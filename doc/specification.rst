@@ -355,9 +355,11 @@ Register block
 
 ``srs_ahb_slave`` takes 32-bit AHB-Lite accesses on ``clk_fabric``.
 Every access to a core register passes the register bridge, a four-phase level handshake.
-The address, data and direction are held in the fabric domain and are not reset.
+The address, data and direction are loaded in the fabric domain at the edge that raises the request, held until the acknowledge is seen, and not reset.
 The request level crosses to the line domain through a synchronizer, the access is made there, and the acknowledge level returns through another.
 The line half acts only on a request that rises after it has seen the request low since its own reset.
+The line half loads the read data and the error flag when it raises the acknowledge and holds them until its next access, through a line reset as well, because the fabric half can still see an acknowledge for two edges after a line reset has cleared it.
+In reset the slave takes a transfer only when the reset was already in force at the edge before, which is a transfer that the master started after ``rst_fabric_n`` rose while the synchronized reset still holds.
 The slave raises a request only while the synchronized acknowledge is low and the core is out of reset, and inserts wait states until the acknowledge arrives.
 
 ``srs_registers`` holds the configuration and the counters in the line domain.

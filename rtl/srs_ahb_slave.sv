@@ -59,6 +59,17 @@ module srs_ahb_slave (
     end
   end
 
+  // a transfer is taken in reset only when the reset was already in force at
+  // the edge before, so the one on the bus as rst_fabric_n falls is ignored
+  logic reset_seen;
+  logic reset_transfer;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset;
+  end
+
+  assign reset_transfer = transfer && reset_seen;
+
   // transfers taken at the last two edges in reset
   // two, because a metastable first stage of the reset synchronizer can put
   // off the release by one edge
@@ -66,7 +77,7 @@ module srs_ahb_slave (
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      reset_transfers <= {reset_transfers[0], transfer};
+      reset_transfers <= {reset_transfers[0], reset_transfer};
     end else begin
       reset_transfers <= '0;
     end
@@ -93,7 +104,7 @@ module srs_ahb_slave (
     if (reset) begin
       // a transfer taken while the reset is being released waits for decode,
       // one taken before the reset is abandoned
-      if (transfer || reset_transfers != 2'b00) begin
+      if (reset_transfer || reset_transfers != 2'b00) begin
         state <= STATE_DECODE;
         hreadyout <= 1'b0;
       end else begin

@@ -54,8 +54,6 @@ module srs_register_bridge (
       line_write <= 1'b0;
       line_address <= '0;
       line_wdata <= '0;
-      held_error <= 1'b0;
-      held_rdata <= '0;
     end else begin
       line_request <= accept;
 
@@ -77,12 +75,19 @@ module srs_register_bridge (
       // a request that fell during the access was abandoned by a fabric
       // reset, so it gets no acknowledge
       if (line_done) begin
-        held_error <= line_error;
-        held_rdata <= line_rdata;
         acknowledge <= request_line && !armed;
       end else if (!request_line) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // kept through a line reset, because the fabric half can still see the
+  // last acknowledge for two edges after the reset has cleared it
+  always_ff @(posedge clk_line) begin
+    if (line_done) begin
+      held_error <= line_error;
+      held_rdata <= line_rdata;
     end
   end
 

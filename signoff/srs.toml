@@ -53,12 +53,12 @@ reason = "the bridge's request and acknowledge levels and the core reset status 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.bridge_write", "u_ahb_slave.bridge_wdata", "u_ahb_slave.bridge_address"]
-reason = "held in the fabric domain from before the request rises until the acknowledge is seen, and taken in the line domain only on the synchronized request"
+reason = "loaded in the fabric domain at the edge that raises the request and held until the acknowledge is seen, and taken in the line domain only on the synchronized request, two or more line edges after they settle"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_bridge.held_error", "u_register_bridge.held_rdata"]
-reason = "held in the line domain while the acknowledge is high, and taken in the fabric domain only on the synchronized acknowledge"
+reason = "loaded in the line domain at the edge that raises the acknowledge and held, through a line reset as well, until the next access, which starts only after the fabric half has seen the acknowledge and lowered the request; taken in the fabric domain only on the synchronized acknowledge"
 
 [[allow]]
 what = "unread_input"

@@ -205,9 +205,10 @@ module srs_tb;
     end
   end
 
-  // a fabric edge with rst_fabric_n low and no transfer offered
+  // a fabric edge with rst_fabric_n low, where the slave takes no transfer, even one whose address phase was on the bus as the
+  // reset fell
   always @(posedge clk_fabric) begin
-    fabric_edge_in_reset <= !rst_fabric_n && !(ahb_hsel && ahb_htrans[1]);
+    fabric_edge_in_reset <= !rst_fabric_n;
   end
 
   always @(negedge clk_fabric) begin
@@ -1839,6 +1840,112 @@ module srs_tb;
     wait_cycles(2000);
     finish_traffic(1000);
     check_counters(1);
+    resets_fabric_between_reads();
+    resets_line_near_read();
+  endtask
+
+  // Two reads back to back, with rst_fabric_n falling 100 ps after the edge that ends the first read's last wait state, while
+  // the second read's address phase is on the bus. From the first edge in reset the slave must show hreadyout high and hresp low,
+  // which the check at every fabric edge in reset judges.
+  task automatic resets_fabric_between_reads();
+    logic [31:0] value;
+    int waits;
+    for (int delay = 0; delay < 3; delay++) begin
+      @(fabric_tick);
+      ahb_hsel = 1'b1;
+      ahb_htrans = 2'b10;
+      ahb_haddr = ADDRESS_ID;
+      ahb_hwrite = 1'b0;
+      ahb_hsize = 3'd2;
+      @(fabric_tick);
+      ahb_haddr = ADDRESS_CONTROL;
+      waits = 0;
+      while (1) begin
+        @(posedge clk_fabric);
+        #0.1;
+        waits++;
+        if (ahb_hreadyout === 1'b1 || waits > 100) begin
+          break;
+        end
+      end
+      if (waits > 100) begin
+        fail("fabric reset between reads: the first read never ends");
+      end
+      if (ahb_hresp !== 1'b0) begin
+        fail("fabric reset between reads: the read of ID ends with ERROR");
+      end
+      rst_fabric_n = 1'b0;
+      @(fabric_tick);
+      if (ahb_hrdata !== 32'h5352_5331) begin
+        fail($sformatf("fabric reset between reads: the read of ID returns %08h", ahb_hrdata));
+      end
+
+      // the second address phase stays on the bus through the first edge in reset
+      @(fabric_tick);
+      ahb_hsel = 1'b0;
+      ahb_htrans = 2'b00;
+      wait_fabric(2 + delay);
+      rst_fabric_n = 1'b1;
+      reg_expect(ADDRESS_CONTROL, 32'h3, "CONTROL read after a fabric reset between two reads");
+      reg_expect(ADDRESS_ID, 32'h5352_5331, "ID read after a fabric reset between two reads");
+    end
+  endtask
+
+  // A read of WEIGHT c, EGRESS_MAP c or ID, with the line domain entering reset 13 to 16 line cycles after its address phase was
+  // taken and at several phases of the two clocks. It is done and answered OKAY with the register's value, or not done and
+  // answered ERROR.
+  task automatic resets_line_near_read();
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [11:0] address;
+    int response;
+    int client;
+    int okay_reads;
+    okay_reads = 0;
+    calendar_mode = PATTERN_OFF;
+    ingress_mode = PATTERN_OFF;
+    for (int i = 0; i < 36; i++) begin
+      client = (5 * i + 3) % CLIENTS;
+      reg_write(ADDRESS_WEIGHT + 12'(4 * client), 32'h5A);
+      reg_write(ADDRESS_EGRESS_MAP + 12'(4 * client), 32'((client + 1) % CLIENTS));
+      case (i % 3)
+        0: begin
+          address = ADDRESS_WEIGHT + 12'(4 * client);
+          expected = 32'h5A;
+        end
+        1: begin
+          address = ADDRESS_EGRESS_MAP + 12'(4 * client);
+          expected = 32'((client + 1) % CLIENTS);
+        end
+        default: begin
+          address = ADDRESS_ID;
+          expected = 32'h5352_5331;
+        end
+      endcase
+      wait_cycles(i % 7);
+      @(fabric_tick);
+      fork
+        ahb_transfer(0, address, 32'h0, 3'd2, 1, value, response);
+        begin
+          @(posedge clk_fabric iff (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hreadyout === 1'b1));
+          repeat (12 + (i / 3) % 4) @(posedge clk_line);
+          assert_line_reset();
+        end
+      join
+      if (response == RESPONSE_OKAY) begin
+        okay_reads++;
+        if (value !== expected) begin
+          fail($sformatf("read of %03h near a line reset (entered %0d line cycles after its address phase) ends OKAY with %08h, expected %08h or ERROR",
+            address, 13 + (i / 3) % 4, value, expected));
+        end
+      end else if (response != RESPONSE_ERROR) begin
+        fail($sformatf("read of %03h near a line reset did not end", address));
+      end
+      wait_cycles(20);
+      release_line_reset();
+      wait_cycles(RELEASE_CYCLES + 24);
+    end
+    $display("reads near a line reset: %0d of 36 answered OKAY", okay_reads);
   endtask
 
   task automatic test_phase();
