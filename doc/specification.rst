@@ -19,12 +19,11 @@ An ingress word with an ID at or above ``CLIENTS`` is discarded and counted, and
 The memories keep their sizes at every value.
 ``CLIENTS`` is 20, the smallest accepted value, because synthesis at every value from 20 to 32 stays far above the planned 50,000 cells.
 
-The planned size is 260,000 cells.
-Trial synthesis at 20 clients gave 252,023 cells (run r18), which the egress rings set.
-The encapsulator takes 131,619 of them: its 20 rings of 12 words of 128 bits are 30,720 flip-flops, and the ring copy with its 20-to-1 read, the per-group fill copies and the output pipeline take most of the rest.
-The queue manager, with its 128-bit write queues, read queues and bank crossbar, takes 75,475, and the other units 44,929.
-The plan adds 3% to the trial count for the changes of timing closure, and the sign-off's size bar is 1.5 times the plan.
-Synthesis of the current RTL gives 262,937 cells (run r25), 1.1% above the plan: the linked length words added 4,499 cells and the fetches served by deadline 6,415.
+The planned size is the requirements' estimate of about 50,000 instances, and the sign-off's size bar is 1.5 times that, 75,000 cells.
+The design misses it by a factor of five, and the miss stands in the pending list.
+Synthesis of the current RTL gives 264,335 cells (run r51).
+The encapsulator holds about half of them: its 20 rings of 12 words of 128 bits are 30,720 flip-flops, and the ring copy with its 20-to-1 read, the per-group fill copies and the output pipeline take most of the rest (131,619 of 252,023 cells at run r18).
+The queue manager, with its 128-bit write queues, read queues and bank crossbar, takes most of the remainder (75,475 at run r18).
 
 Frame format
 ------------

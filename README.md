@@ -33,6 +33,7 @@ Open:
 - Insertion delay: 590.0, 569.9 and 542.6 ps on the line, queue and scheduler clocks of r51 against 420 ps, and 594.8 ps on `clk_scan`, after four tree structures were compared (r23).
 - Sign-off groups with no verdict on r46: gatesim (stopped by the memory guard; it passed 24 of 24 items on r41), routing, DRC and LVS, and clocks, sdc, constrained and exceptions, whose verdicts were lost with the machine that held them.
 - Seeds of the `calendar` test beyond the configured run can still underrun (4 of seeds 1 to 384, DR-47, r38), five surviving mutants have no catching test (r42), and review findings DR-31 and DR-43 stay open.
+- Size: the synthesized netlist has 264,321 cells against the requirements' estimate of about 50,000 instances (a bar of 75,000), because the encapsulator keeps its 240 prefetched words in flip-flops with their read and copy logic, about half of all cells, and the queue manager's write and read queues take most of the rest.
 - Release 1.0: a whole sign-off run of this design needs more memory and time than this machine and a working session give, and the items above are open.
 
 Every open item stands in `signoff/pending` with its figure and the run behind it.
@@ -64,7 +65,7 @@ Every open item stands in `signoff/pending` with its figure and the run behind i
 | bench runs on the RTL | all twelve | 12 of 12 pass (17 of 17 items) | bench group, commit 8fea871 |
 | line and branch coverage | 90% | 99.68% of the lines, 99.34% of the branches | coverage group, commit 8fea871 |
 | mutants caught | 26 of 30, 14 of 20 in control | 90% of 30 and 90% of 20 in control (27 and 18) | mutants group, commit 8fea871 |
-| planned size | 260,000 cells, bar 390,000 | 264,321 cells, at `CLIENTS` = 20 | r46 sign-off (size) |
+| planned size | about 50,000 instances (the requirements' estimate), bar 75,000 cells | **264,321 cells** (miss), at `CLIENTS` = 20 | r46 sign-off (size) |
 
 The own checks (`checks/`) ran on r51's repaired database with the final SPEF and netlist, and wrote the crossing skew of every register pair to `build/srs/checks/crossing_skew.rpt`.
 SRAM paths and the SRAMs' power rest on typical-only views, so those figures are estimates.
