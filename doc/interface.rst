@@ -68,7 +68,7 @@ A frame delivers no packet in the following cases:
 frame                                               count
 =================================================== ==========================================
 idle frame, control frame (PLI 1 to 3)              none
-PLI 4 to 11 (a packet shorter than 8 bytes)         none
+PLI 4 to 11 (a packet shorter than 8 bytes)         none, the type header is not checked
 tHEC error, or a type other than 0001               THEC_ERRORS of the tributary
 tributary's map entry inactive                      none (a tHEC or type error is still counted)
 packet refused by its queue (below)                 DROPS of the client
@@ -78,10 +78,11 @@ A client's queue refuses a packet whole when any of the following holds:
 
 - its length is below 64 bytes, or above the smaller of 1,536 bytes and (8r - 1) x 16 bytes, where r is the number of rows of the client's region
 - it does not fit in the free space of the queue, counted from the words that have been fetched for egress
-- another tributary has a packet open on the same client
-- it starts in the ingress word that ends its tributary's previous packet, and that packet went to another client
+- another tributary has a packet open on the same client (a refused packet is not open)
+- it starts in the ingress word that ends its tributary's previous packet, and that packet was accepted by another client
 - a write queue of the queue memory is nearly full, which the specification describes (section Queue manager)
 
+A packet starts in the ingress word that completes its type header, and belongs to the client that its tributary's INGRESS_MAP entry names when that word is taken.
 A queue of r rows holds 8r words, and a packet of L bytes takes 1 + ceil(L / 16) of them.
 Packets of one client are queued in the order in which they start.
 
@@ -128,9 +129,10 @@ Only 32-bit transfers (``ahb_hsize`` = 2) to a word-aligned address are accepted
 Any other transfer gets one wait state and then a two-cycle ERROR response, and changes nothing.
 
 Every accepted transfer, to a register or to an unmapped offset, is made in the line domain through the register bridge.
-It passes a two-stage synchronizer in each direction and a line-domain pipeline of seven to ten line cycles, so by the count of these stages it takes eight to eleven wait states, the number varying with the phase of the two clocks.
+It passes a two-stage synchronizer in each direction and a line-domain pipeline of five or six line cycles, so by the count of these stages it takes seven to nine wait states, the number varying with the phase of the two clocks and with whether it follows another transfer without an idle cycle.
+A synchronizer whose first stage resolves late adds a cycle of its clock, which brings the largest count to twelve.
 An unmapped offset then ends with a two-cycle ERROR response and changes nothing.
-While the line domain is in reset, a transfer ends with a two-cycle ERROR response and changes nothing.
+While the line domain is in reset, a transfer ends, after two wait states, with a two-cycle ERROR response and changes nothing.
 The fabric side learns of the line domain's reset through a synchronizer, so a transfer that starts within three fabric cycles of the line domain entering or leaving reset can see either state: it is done and answered OKAY, or it is not done and answered ERROR.
 ``ahb_hrdata`` is valid only in the last cycle of an OKAY read.
 Write data is taken in the data phase, and ``ahb_hwdata`` must stay stable until the transfer ends.
@@ -155,12 +157,13 @@ A line reset alone has the following effects:
 The fabric domain is in reset from the first rising edge of ``clk_fabric`` after ``rst_fabric_n`` falls until the second or third rising edge after it rises.
 From that first edge on, ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 The master must not start a transfer while ``rst_fabric_n`` is low, and can start one in the first fabric cycle after it rises, which is taken and held in wait states until the slave leaves reset.
+A transfer held after a fabric reset sees the line domain's state when its wait ends.
 A fabric reset alone has the following effects:
 
 - the transfer in flight gets no response, and the master must abandon it
 - an abandoned write may or may not take effect, and an abandoned read of an RC register may or may not clear it
 - the registers, counters and traffic of the line domain are not changed
-- new transfers wait at least seven fabric cycles after the reset, and until the line half of the bridge has finished the abandoned transfer
+- new transfers wait until the seventh fabric cycle after the slave leaves reset, by which the line half of the bridge has finished the abandoned transfer, so a transfer started in the first fabric cycle after ``rst_fabric_n`` rises takes 14 to 18 wait states
 
 Leaving shift mode, the state of every flip-flop is that shifted in, so both resets must be asserted before the block is used again.
 The dividers restart at the third rising edge of ``clk_line`` after ``scan_mode`` falls, with the queue and scheduler clocks aligned to it, and need no reset for that.
@@ -198,6 +201,8 @@ A region must have its base row at or below its last row and must not overlap an
 A map entry must name a client or tributary below ``CLIENTS``.
 The register stores whatever is written, and the outcome of a value outside these rules is not specified.
 
+A write acts in the line domain before its OKAY.
+An event is counted within 16 line cycles of its word or request, a refused packet within 16 line cycles of its last word.
 Counter reads and increments can meet in one cycle.
 The read returns the value before the increment and the counter is left at 1, so no event is lost.
 
@@ -212,9 +217,9 @@ requests that meet                         outcome
 ========================================== ==================================================================================
 counter read and counter increment         the read returns the value before the increment, and the counter is left at 1
 REGION c write and client c's traffic      allowed only while client c's queue is empty and no active ingress tributary maps to it; otherwise the queue's contents are undefined until it next empties
-INGRESS_MAP t write and traffic on t       a packet belongs to the client that the entry names when its payload area starts, so a packet near the write can go to either client (free)
-two ingress tributaries on one client      a packet that starts while the other tributary has a packet open on the client is dropped and counted; packets are queued in the order in which they start
-map change within one ingress word         when a packet's client differs from the client of its tributary's previous packet and the previous packet ends in the same ingress word, the packet is dropped and counted against its client
+INGRESS_MAP t write and traffic on t       a packet belongs to the client that the entry names when the word that completes its type header is taken, so a packet near the write can go to either client (free)
+two ingress tributaries on one client      a packet that starts while the other tributary has a packet open on the client (a refused packet is not open) is dropped and counted; packets are queued in the order in which they start
+map change within one ingress word         when the tributary's previous packet was accepted by another client and ends in the ingress word in which the packet starts, the packet is dropped and counted against its client
 EGRESS_MAP c write with packets granted    client c is not granted again until every word of its packets granted to the old tributary has been fetched; up to five of its packets can wait for the old tributary (four when it has started no frame since they were granted) and leave only on that tributary, which must stay in the calendar until they have left
 WEIGHT write and a decision                the new weight reaches the scheduler within 32 scheduler cycles; which decisions in between use the old weight is free
 CONTROL write and traffic                  the enable acts on whole frames at egress and on whole words at ingress; which word or frame is the first affected is free

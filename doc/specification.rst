@@ -92,8 +92,9 @@ For each tributary it keeps the sync state, the byte offset of the next expected
 A core header can start at any of the 16 byte offsets -3 to 12 of a word, so a header that straddles two words is checked when the second word arrives.
 
 In hunt, the 16 candidate headers are checked and the first valid one, at the lowest offset, moves the tributary to presync with the next header expected PLI + 4 bytes later.
-In presync, a valid header at the expected offset moves the tributary to sync, and an invalid one returns it to hunt.
-In sync, a valid header is accepted and an invalid one returns the tributary to hunt, which then starts with the next word of that tributary.
+In presync, a valid header at the expected offset moves the tributary to sync.
+In sync, a valid header is accepted.
+In presync or sync, an invalid header returns the tributary to hunt, which starts with its next word.
 The payload area of every frame whose header is accepted in presync or sync is delivered.
 The payload area of the frame found in hunt is marked in ``out_payload`` without a start, so that it advances the descrambler and the first delivered frame is descrambled with the right state.
 Frames with a PLI of 1 to 11 (control frames and packets shorter than eight bytes) get no start either, so a word never holds two starts and never gives more than three queue words.
@@ -126,10 +127,9 @@ A packet's first byte is byte 0 of its first data word, and the last data word i
 Bytes that do not fill a word wait in the tributary's remainder, held in three 32x46 two-port memories (138 bits for each tributary), read when a word of the tributary arrives and written back later.
 A word of the same tributary in the following cycles takes the remainder from the pipeline.
 
-The client of a packet is the ingress map entry of its tributary when its type header is checked.
+A packet starts in the ingress word that completes its type header, and its client is the one that its tributary's ingress map entry names when that word is taken.
 A tributary whose map entry is inactive delivers nothing.
 A frame with a tHEC error or a type other than 0001 delivers no packet and is counted against the tributary, also while its map entry is inactive.
-The map entry is sampled when the word that starts the payload area enters the extractor.
 
 The length word holds the packet length in bits [10:0], saturated at 2047, and the ingress tributary in bits [20:16].
 All other bits are zero.
@@ -159,7 +159,7 @@ Consecutive words of one queue visit all eight banks in turn, and the queues of 
 
 A packet is stored as its length word followed by its data words, so a packet of L bytes takes 1 + ceil(L / 16) words.
 A region of r rows carries packets of up to (8r - 1) x 16 bytes.
-A packet is dropped whole, and counted against its client, when its length is below 64 bytes or above the smaller of 1,536 bytes and its region's limit, when it does not fit in the free space of its queue, when another tributary has a packet open in the same queue, when it starts in the ingress word that ends its tributary's previous packet in another queue, or when a bank write queue or the completion queue is nearly full.
+A packet is dropped whole, and counted against its client, when its length is below 64 bytes or above the smaller of 1,536 bytes and its region's limit, when it does not fit in the free space of its queue, when another tributary has a packet open in the same queue (a refused packet is not open), when it starts in the ingress word that ends its tributary's previous packet and that packet was accepted by another queue, or when a bank write queue or the completion queue is nearly full.
 The tail pointer is committed only when every word of the packet is in its bank.
 Free space is counted from a release pointer that advances as words are read out.
 
