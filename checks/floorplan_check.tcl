@@ -311,7 +311,7 @@ proc next_stage {net} {
         set inst [$iterm getInst]
         if {[[$iterm getMTerm] getName] eq "SI"} {
           lappend found $inst
-        } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
@@ -385,7 +385,7 @@ while {[llength $nets]} {
     if {![$iterm isInputSignal]} continue
     incr loads
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       lappend nets [[$inst findITerm Y] getNet]
     }
   }

@@ -6,7 +6,18 @@ set dbu [$block getDbUnitsPerMicron]
 # each scan input is followed from flop to flop through the buffers that the placement repair put on
 # longer hops, and through inverter pairs, since timing repair can move a scan input behind an inverter
 # that the logic already has and add one of its own; an odd count would invert the hop and fails. A hop
-# onto a net of wide fan-out can sit 18 stages deep in its repair tree.
+# onto a net of wide fan-out can sit 18 stages deep in its repair tree, where the repair can also pick the
+# clock inverter CKINVDC.
+proc hop_kind {master} {
+  if {[string match INV* $master] || [string match CKINV* $master]} {
+    return INV
+  }
+  if {[string match BUF* $master]} {
+    return BUF
+  }
+  return ""
+}
+
 proc scan_source {iterm} {
   set net [$iterm getNet]
   set inverted 0
@@ -25,9 +36,10 @@ proc scan_source {iterm} {
       set source [list flop $inst]
       break
     }
-    if {[string match INV* $master]} {
+    set kind [hop_kind $master]
+    if {$kind eq "INV"} {
       set inverted [expr {!$inverted}]
-    } elseif {![string match BUF* $master]} {
+    } elseif {$kind ne "BUF"} {
       stage_fail "scan path into [[$iterm getInst] getName] passes through $master"
     }
     set net [[$inst findITerm A] getNet]
@@ -169,7 +181,7 @@ dict for {index chain} $chains {
 dict for {index chain} $chains {
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set inverted 0
-  while {[set driver [$net getFirstOutput]] ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName] -> kind]} {
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [set kind [hop_kind [[[$driver getInst] getMaster] getName]]] ne ""} {
     if {$kind eq "INV"} {
       set inverted [expr {!$inverted}]
     }
@@ -210,7 +222,7 @@ while {[llength $freed]} {
   set driver [$net getFirstOutput]
   if {$driver eq "NULL"} continue
   set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]] && ![string match INV* [[$inst getMaster] getName]]} continue
+  if {[hop_kind [[$inst getMaster] getName]] eq ""} continue
   set input [[$inst findITerm A] getNet]
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $net
