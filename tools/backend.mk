@@ -25,7 +25,7 @@ $(SRS_BUILD)/eco/srs.odb: private export ECO_FREE_PORTS = scan_en 0
 # and takes every gain (tools/eco.tcl), but leaves the hold buffers and clock nets of the registers padded
 # in shift as they are (flow/hold_gap.tcl)
 $(SRS_BUILD)/eco/srs.odb: private export ECO_ALL_GAINS = 1
-$(SRS_BUILD)/eco/srs.odb: private export ECO_KEEP_HOLD = $(firstword $(SHIFT_HOLD_GAP))
+$(SRS_BUILD)/eco/srs.odb: private export ECO_KEEP_HOLD = $(SHIFT_HOLD_GAP)
 
 # gds from the final def, with the kit's cell layouts as instances and the platform's layer map; the
 # technology file names its lefs relative to the def's folder, or the vias of the def are lost

@@ -19,14 +19,20 @@ foreach {port value} $free_ports {
 }
 
 # registers whose hold this extraction reads better than the sign-off's get that gap on top of their clock's
-# hold uncertainty, given as a name pattern and a figure in ps (flow/hold_gap.tcl)
+# hold uncertainty, given as pairs of a name pattern and a figure in ps (flow/hold_gap.tcl)
 source $::env(FLOW_DIR)/hold_gap.tcl
 if {[info exists ::env(ECO_HOLD_GAP)]} {
-  apply_hold_gap {*}$::env(ECO_HOLD_GAP)
+  foreach {pattern gap} $::env(ECO_HOLD_GAP) {
+    apply_hold_gap $pattern $gap
+  }
 }
-# registers whose hold buffers and clock nets a round in another mode must leave as they are
+# registers whose hold buffers and clock nets a round in another mode must leave as they are, given as the
+# same pairs
+set kept {}
 if {[info exists ::env(ECO_KEEP_HOLD)]} {
-  set kept [keep_hold_gap $::env(ECO_KEEP_HOLD)]
+  foreach {pattern gap} $::env(ECO_KEEP_HOLD) {
+    lappend kept [keep_hold_gap $pattern]
+  }
 }
 
 # hold and setup on extracted wires, where the clock arrivals have moved from the estimates; the router
@@ -37,8 +43,8 @@ if {[info exists ::env(ECO_KEEP_HOLD)]} {
 set gain_flags [expr {[info exists ::env(ECO_ALL_GAINS)] && $::env(ECO_ALL_GAINS) ? {-all_gains} : {}}]
 repair_routed_timing {*}$gain_flags -hold_margin $::env(HOLD_MARGIN) -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 check_antennas -report_file $::env(STAGE_DIR)/antenna.rpt
-if {[info exists kept]} {
-  release_hold_gap $kept
+foreach guard $kept {
+  release_hold_gap $guard
 }
 foreach {port value} $free_ports {
   set_case_analysis $value [get_ports $port]
