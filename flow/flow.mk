@@ -192,8 +192,10 @@ export FAST_HOLD_MARGIN = 2
 # slave about 12 ps worse than the repair round's own extraction, so the shift repairs before and after
 # routing pad them by the gap. Until r48 the pad took the place of clk_scan's hold uncertainty of 10 ps in
 # place of adding to it, so that 12 ps added 2 (r29 then read them up to 1.9 ps short) and 20 ps added 10;
-# the pad now adds 20 ps (flow/hold_gap.tcl)
-export SHIFT_HOLD_GAP = u_register_bridge/* 20
+# the pad now adds 20 ps (flow/hold_gap.tcl). The sign-off of r52 read the delineator's captures of ing_data
+# 0.5 to 1.4 ps short in shift at the fast corner where the repair had left 5 ps, so they get 5 ps more.
+# Pairs of a register name pattern and a gap in ps
+export SHIFT_HOLD_GAP = u_register_bridge/* 20 u_delineator/in_* 5
 $(SRS_BUILD)/shift_hold/srs.odb: flow/hold_gap.tcl
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 

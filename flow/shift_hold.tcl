@@ -8,7 +8,9 @@ report_worst_slack -min
 # the registers that the sign-off reads worse than this extraction get that gap already here, so that their
 # delay cells are placed before routing (flow/hold_gap.tcl)
 source $::env(FLOW_DIR)/hold_gap.tcl
-apply_hold_gap {*}$::env(SHIFT_HOLD_GAP)
+foreach {pattern gap} $::env(SHIFT_HOLD_GAP) {
+  apply_hold_gap $pattern $gap
+}
 # hold may use the kit's delay cells, which the dont-use list bars elsewhere as weak cells
 unset_dont_use $::env(HOLD_DELAY_CELLS)
 repair_timing -hold -hold_margin $::env(FAST_HOLD_MARGIN)
