@@ -161,6 +161,7 @@ Consecutive words of one queue visit all eight banks in turn, and the queues of 
 A packet is stored as its length word followed by its data words, so a packet of L bytes takes 1 + ceil(L / 16) words.
 A region of r rows carries packets of up to (8r - 1) x 16 bytes.
 A packet is dropped whole, and counted against its client, when its length is below 64 bytes or above the smaller of 1,536 bytes and its region's limit, when it does not fit in the free space of its queue, when another tributary has a packet open in the same queue, when it starts in the ingress word that ends its tributary's previous packet in another queue, or when a bank write queue or the completion queue is nearly full.
+The refusals of the two ingress words of a queue cycle leave the queue manager as one vector of clients each (``drop``), and the register block counts the first vector in the first line cycle of the queue cycle and the second in the second, so two refusals of one client in one queue cycle are both counted.
 The tail pointer is committed only when every word of the packet is in its bank.
 Free space is counted from a release pointer that advances as words are read out.
 

@@ -99,7 +99,7 @@ module srs
   logic [ID_BITS-1:0] ext_thec_trib;
 
   // queue manager status and length queues
-  logic [CLIENTS-1:0] qm_drop;
+  logic [1:0][CLIENTS-1:0] qm_drop;
   logic [CLIENTS-1:0][1:0] qm_length_count;
   logic [CLIENTS-1:0][LENGTH_BITS-1:0] qm_length_head;
   logic [CLIENTS-1:0][LENGTH_BITS-1:0] qm_length_next;

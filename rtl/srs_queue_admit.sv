@@ -21,7 +21,7 @@ module srs_queue_admit
   input  logic                                        write_room,
 
   output logic [CLIENTS-1:0]                          idle,
-  output logic [CLIENTS-1:0]                          drop,
+  output logic [1:0][CLIENTS-1:0]                     drop,
 
   // accepted words, lanes 0 to 5 in order
   output logic [5:0]                                  lane_valid,
@@ -208,7 +208,7 @@ module srs_queue_admit
   logic [1:0][LENGTH_BITS-1:0] next_commit_length;
   logic [1:0][OFFSET_BITS-1:0] next_commit_start;
   logic [1:0][ROW_BITS-1:0] next_commit_span;
-  logic [CLIENTS-1:0] drop_event;
+  logic [1:0][CLIENTS-1:0] drop_event;
   logic [1:0] final_open;
   logic [1:0] final_drop;
   logic [1:0][ID_BITS-1:0] final_client;
@@ -406,7 +406,7 @@ module srs_queue_admit
             end else begin
               open = 1'b1;
               dropping = 1'b1;
-              drop_event[group_client[g][j]] = 1'b1;
+              drop_event[g][group_client[g][j]] = 1'b1;
             end
             if (group_last[g][j]) begin
               open = 1'b0;

@@ -21,7 +21,7 @@ module srs_queue_manager
   input  logic [2:0][WORD_BITS-1:0]             write_data,
 
   // drops and length queues
-  output logic [CLIENTS-1:0]                    drop,
+  output logic [1:0][CLIENTS-1:0]               drop,
   output logic [CLIENTS-1:0][1:0]               length_count,
   output logic [CLIENTS-1:0][LENGTH_BITS-1:0]   length_head,
   output logic [CLIENTS-1:0][LENGTH_BITS-1:0]   length_next,

@@ -32,7 +32,7 @@ module srs_registers
   input  logic [ID_BITS-1:0]                    thec_trib,
   input  logic                                  ingress_bad_id,
   input  logic                                  egress_bad_id,
-  input  logic [CLIENTS-1:0]                    drop,
+  input  logic [1:0][CLIENTS-1:0]               drop,
   input  logic [TRIBS-1:0][1:0]                 sync_state
 );
 
@@ -187,8 +187,9 @@ module srs_registers
   logic ingress_bad_id_event;
   logic egress_bad_id_event;
 
-  // drop is a queue-domain register that holds for two line cycles, so it is
-  // sampled only in the first of them to count each event once
+  // drop is a queue-domain register that holds for two line cycles, one
+  // vector for each ingress word of the queue cycle, so each line cycle
+  // counts its own
   always_ff @(posedge clk) begin
     if (reset) begin
       chec_event <= '0;
@@ -201,7 +202,7 @@ module srs_registers
         chec_event[index] <= chec_error && chec_trib == ID_BITS'(index);
         thec_event[index] <= thec_error && thec_trib == ID_BITS'(index);
       end
-      drop_event <= queue_phase ? drop : '0;
+      drop_event <= queue_phase ? drop[0] : drop[1];
       ingress_bad_id_event <= ingress_bad_id;
       egress_bad_id_event <= egress_bad_id;
     end

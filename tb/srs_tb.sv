@@ -1077,6 +1077,54 @@ module srs_tb;
       fail($sformatf("client %0d behind the slow tributary dropped nothing", slow));
     end
     $display("client %0d: %0d delivered, %0d dropped", slow, model.delivered_packets[slow], drops_read[slow]);
+    drops_back_to_back();
+  endtask
+
+  // Refusals of one client in both line cycles of a queue cycle. Every word
+  // first holds one frame of an 8-byte packet, and then short packets
+  // alternate with 64-byte packets that a queue of one row has no room for.
+  task automatic drops_back_to_back();
+    logic [31:0] value;
+    int client;
+    int start;
+    client = 8;
+    restart_line();
+    push_idles(client, 4);
+    for (int i = 0; i < 2000; i++) begin
+      push_frame(client, FRAME_DATA, 8, 0, 0, 0);
+    end
+    push_idles(client, 4);
+    send_scripted(client);
+    start = int'(cycle);
+    while (model.data_pending(client) && cycle - start < 4000) begin
+      wait_cycles(16);
+    end
+    wait_cycles(40);
+    reg_read(ADDRESS_DROPS + 12'(4 * client), value);
+    $display("client %0d: %0d of %0d short packets counted in DROPS", client, drops_read[client], model.predicted_drops[client]);
+    if (drops_read[client] != model.predicted_drops[client]) begin
+      fail($sformatf("DROPS %0d counts %0d of %0d refused short packets sent one a line cycle", client, drops_read[client],
+        model.predicted_drops[client]));
+    end
+
+    set_region(client, 256 / CLIENTS * client, 256 / CLIENTS * client);
+    model.drops_possible[client] = 1;
+    push_idles(client, 4);
+    for (int i = 0; i < 500; i++) begin
+      push_frame(client, FRAME_DATA, 8, 0, 0, 0);
+      push_frame(client, FRAME_DATA, 64, 0, 0, 0);
+    end
+    push_idles(client, 4);
+    send_scripted(client);
+    start = int'(cycle);
+    while (model.data_pending(client) && cycle - start < 4000) begin
+      wait_cycles(16);
+    end
+    wait_cycles(40);
+    set_calendar_round_robin(client, client);
+    finish_traffic(1000);
+    check_counters(0);
+    $display("client %0d: %0d packets delivered, %0d counted in DROPS", client, model.delivered_packets[client], drops_read[client]);
   endtask
 
   task automatic test_single();
