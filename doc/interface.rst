@@ -80,7 +80,7 @@ A client's queue refuses a packet whole when any of the following holds:
 - it does not fit in the free space of the queue, counted from the words that have been fetched for egress
 - another tributary has a packet open on the same client
 - it starts in the ingress word that ends its tributary's previous packet, and that packet went to another client
-- a write queue of the queue memory is nearly full, which the specification describes (section Queue manager)
+- the queue manager's completion queue is nearly full, which the specification describes (section Queue manager)
 
 A queue of r rows holds 8r words, and a packet of L bytes takes 1 + ceil(L / 16) of them.
 Packets of one client are queued in the order in which they start.

@@ -160,7 +160,7 @@ Consecutive words of one queue visit all eight banks in turn, and the queues of 
 
 A packet is stored as its length word followed by its data words, so a packet of L bytes takes 1 + ceil(L / 16) words.
 A region of r rows carries packets of up to (8r - 1) x 16 bytes.
-A packet is dropped whole, and counted against its client, when its length is below 64 bytes or above the smaller of 1,536 bytes and its region's limit, when it does not fit in the free space of its queue, when another tributary has a packet open in the same queue, when it starts in the ingress word that ends its tributary's previous packet in another queue, or when a bank write queue or the completion queue is nearly full.
+A packet is dropped whole, and counted against its client, when its length is below 64 bytes or above the smaller of 1,536 bytes and its region's limit, when it does not fit in the free space of its queue, when another tributary has a packet open in the same queue, when it starts in the ingress word that ends its tributary's previous packet in another queue, or when the completion queue is nearly full.
 The refusals of the two ingress words of a queue cycle leave the queue manager as one vector of clients each (``drop``), and the register block counts the first vector in the first line cycle of the queue cycle and the second in the second, so two refusals of one client in one queue cycle are both counted.
 The tail pointer is committed only when every word of the packet is in its bank.
 Free space is counted from a release pointer that advances as words are read out.
@@ -172,14 +172,32 @@ Returns can come in any order, also within one client, because each read channel
 A fetch takes its address when it is accepted, and the word's space is released then.
 A fetch that cannot read its bank at once waits in the read queue of its channel, one queue of 12 reads for each pair of banks k and k + 4.
 The queue is kept in age order, and the fetches that arrive in a queue cycle are younger than every waiting read.
-In each queue cycle a channel starts the oldest read whose tributary is in the urgent set (``urgent_tribs``), and otherwise its oldest read.
+In each queue cycle a channel starts a read that holds up a write of its own place (below) ahead of all others, then the oldest read whose tributary is in the urgent set (``urgent_tribs``), and otherwise its oldest read.
 The set is looked up in every queue cycle, so a read that was queued for an idle ring overtakes the reads of idle rings once its tributary is requested.
 A read whose bank is taken by a write waits, and reads of the other bank of the channel can pass it.
 The queue manager counts, modulo 32, the fetches that have left for their banks (``fetch_started``).
-Reads win a bank over writes, except that a bank whose write queue holds three or more words takes the bank for a write when no queued read waits for that write's address.
-A write waits while a read of its own address is still queued, so a later write to the same place always follows the read.
-Each bank has its own write queue of six words, which takes up to two words in a queue cycle.
-That is enough because a queue cycle takes two ingress words, and the words that one ingress word gives lie in one queue and so in different banks.
+
+Each bank has its own write queue, which takes up to two words in a queue cycle and writes them in the order in which they entered.
+Reads win a bank over its write queue while the queue holds fewer than three words.
+A write queue of three or more words takes its bank in each queue cycle that follows one in which it wrote nothing.
+It therefore writes in at least every other queue cycle, and a read that waits for the bank is held by a write for one queue cycle at a time.
+A write waits while a read of its own place is still queued, so a later write to the same place always follows the read.
+That read is started ahead of the other reads of its channel, so the write waits one queue cycle, or two when both banks of the channel wait for such a read at once.
+
+Write queue depth
+~~~~~~~~~~~~~~~~~
+
+The words that one ingress word gives lie in one queue and so in different banks, so a queue cycle brings a bank at most two words.
+Words of different queues still meet in one bank when the queues are lined up by their contents, and the packets already open can bring a bank two words in each queue cycle for a while.
+Refusing new packets therefore cannot keep a write queue from filling, and the depth is derived from the words that all queues can put into one bank.
+
+A client's words lie in consecutive banks, so once a client has put a word into a bank it writes seven words to other banks before it comes round again.
+The clients can therefore bring one bank at most ``CLIENTS`` words at two a queue cycle, and after that at most one for each eight queue words that the ingress brings, fewer than the write queue writes.
+A write queue of two words can be held there by reads.
+In the queue cycle in which the words begin to arrive it takes two and writes none, so it holds four, and one of the two can be a link, which leaves ``CLIENTS`` - 1 ingress words to come.
+These take m = floor(``CLIENTS`` / 2) queue cycles, in ceil(m / 2) of which the queue writes, so it holds at most 3 + ``CLIENTS`` - ceil(m / 2) words, 18 at 20 clients and 27 at 32.
+Two more words cover the queue cycles in which writes wait for reads of their own places, and the depth is rounded up to an even number for the queue's two ports: 20 words at 20 clients and 30 at 32.
+No packet is refused for the sake of a write queue.
 
 Length queue
 ~~~~~~~~~~~~
@@ -323,7 +341,7 @@ Such a fetch waits only for the older fetches of urgent tributaries in its chann
 One tributary's consecutive words lie in consecutive banks, so its fetches reach each channel about once a queue cycle, the rate at which the channel starts reads.
 For a tributary requested alone in every cycle, u is therefore 0.
 Other requested tributaries add their own fetches that wait in the same channel.
-A bank whose write queue holds three or more words takes the bank for a write in each queue cycle, and w has no bound of its own, because ingress can keep a write queue at that depth for several queue cycles while reads wait (design review DR-47).
+A write queue holds a bank from a waiting read for one queue cycle at a time (section Queue manager), so w is at most u + 1.
 
 If the tributary is requested in every cycle and its ring keeps k words beyond the read in stage 3 and the requests in stages 1 and 2, the new word is read in stage 3 after the k words and copied in stage 6 three cycles later.
 It must therefore return within k + 5 cycles of its choice, one cycle less for each frame that starts in between, because a frame start reads two words.

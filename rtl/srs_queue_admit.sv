@@ -14,11 +14,11 @@ module srs_queue_admit
   input  logic [1:0][2:0]                             line_fits,
   input  logic [1:0][2:0][6:0]                        line_data_words,
 
-  // regions, words released by reads, room in the bank write queues
+  // regions, words released by reads, room in the completion queue
   input  logic [CLIENTS-1:0][ROW_BITS-1:0]            base,
   input  logic [CLIENTS-1:0][ROW_BITS-1:0]            span,
   input  logic [CLIENTS-1:0][2:0]                     release_count,
-  input  logic                                        write_room,
+  input  logic                                        room,
 
   output logic [CLIENTS-1:0]                          idle,
   output logic [1:0][CLIENTS-1:0]                     drop,
@@ -372,7 +372,7 @@ module srs_queue_admit
           busy_stage = 1'b1;
         end
       end
-      fits = write_room && SPACE_BITS'(group_candidate_rest[g]) < candidate_free;
+      fits = room && SPACE_BITS'(group_candidate_rest[g]) < candidate_free;
 
       // lanes in order
       for (int j = 0; j < 3; j++) begin

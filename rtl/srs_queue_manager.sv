@@ -46,9 +46,11 @@ module srs_queue_manager
   output logic [1:0][WORD_BITS-1:0]             word_data
 );
 
-  localparam int WRITE_DEPTH = 6;
-  localparam int WRITE_LIMIT = 5;
+  // A bank write queue holds what the queues of all clients can line up on one bank, with two words to spare for reads
+  // that hold up a write of their own place (specification, Queue manager). The depth is even for the queue's two ports.
   localparam int WRITE_URGENT = 3;
+  localparam int WRITE_PEAK = WRITE_URGENT + CLIENTS - (CLIENTS / 2 + 1) / 2;
+  localparam int WRITE_DEPTH = (WRITE_PEAK + 3) / 2 * 2;
   localparam int SEQUENCE_BITS = 9;
   localparam int READ_DEPTH = FETCH_LIMIT;
   localparam int COMMIT_DEPTH = 32;
@@ -208,7 +210,6 @@ module srs_queue_manager
   // admission
   logic [CLIENTS-1:0] idle;
   logic [CLIENTS-1:0][2:0] release_count;
-  logic write_room;
   logic completion_room;
   logic [5:0] lane_valid;
   logic [5:0][2:0] lane_bank;
@@ -232,7 +233,7 @@ module srs_queue_manager
     .base            (base),
     .span            (span),
     .release_count   (release_count),
-    .write_room      (write_room && completion_room),
+    .room            (completion_room),
     .idle            (idle),
     .drop            (drop),
     .lane_valid      (lane_valid),
@@ -247,9 +248,10 @@ module srs_queue_manager
   // bank write queues
   logic [BANKS-1:0] read_enable;
   logic [BANKS-1:0][ROW_BITS-1:0] read_row;
+  logic [BANKS-1:0] check_valid;
   logic [BANKS-1:0][ROW_BITS-1:0] check_row;
   logic [BANKS-1:0] write_hazard;
-  logic [BANKS-1:0] write_urgent;
+  logic [BANKS-1:0] write_take;
   logic [BANKS-1:0] write_enable;
   logic [BANKS-1:0][ROW_BITS-1:0] write_row;
   logic [BANKS-1:0][WORD_BITS-1:0] write_bus;
@@ -278,7 +280,6 @@ module srs_queue_manager
 
   srs_queue_write #(
     .DEPTH            (WRITE_DEPTH),
-    .LIMIT            (WRITE_LIMIT),
     .URGENT           (WRITE_URGENT),
     .SEQUENCE_BITS    (SEQUENCE_BITS)
   ) u_write (
@@ -305,14 +306,14 @@ module srs_queue_manager
     .commit_end       (commit_end),
     .commit_pointer   (commit_pointer),
     .read_enable      (read_enable),
+    .check_valid      (check_valid),
     .check_row        (check_row),
     .hazard           (write_hazard),
-    .urgent           (write_urgent),
+    .take             (write_take),
     .write_enable     (write_enable),
     .write_row        (write_row),
     .write_data_bank  (write_bus),
-    .head             (write_head),
-    .room             (write_room)
+    .head             (write_head)
   );
 
   // reads
@@ -348,9 +349,10 @@ module srs_queue_manager
     .length_grant       (length_grant),
     .read_enable        (read_enable),
     .read_row           (read_row),
+    .write_check_valid  (check_valid),
     .write_check_row    (check_row),
     .write_hazard       (write_hazard),
-    .write_urgent       (write_urgent),
+    .write_take         (write_take),
     .issue_valid        (issue_valid),
     .issue_length       (issue_length),
     .issue_high         (issue_high),

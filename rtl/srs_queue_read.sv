@@ -29,10 +29,11 @@ module srs_queue_read
   output logic [BANKS-1:0]                      read_enable,
   output logic [BANKS-1:0][ROW_BITS-1:0]        read_row,
 
-  // a write waits while a read of its place waits
+  // a write waits while a read of its place waits, and a write queue can take its bank
+  input  logic [BANKS-1:0]                      write_check_valid,
   input  logic [BANKS-1:0][ROW_BITS-1:0]        write_check_row,
   output logic [BANKS-1:0]                      write_hazard,
-  input  logic [BANKS-1:0]                      write_urgent,
+  input  logic [BANKS-1:0]                      write_take,
 
   // reads issued, one per channel
   output logic [3:0]                            issue_valid,
@@ -209,8 +210,10 @@ module srs_queue_read
     return result;
   endfunction
 
-  // A bank whose write queue is nearly full is taken for a write, and the
-  // reads of the other bank of the channel can then pass its reads.
+  // A bank taken by its write queue lets the reads of the channel's other
+  // bank pass its reads. A read that holds up the write at the head of its
+  // bank's queue is started first, since that write cannot use the bank.
+  logic [CHANNELS-1:0][DEPTH-1:0] blocking;
   logic [CHANNELS-1:0][CANDIDATES-1:0] ready;
   logic [CHANNELS-1:0][CANDIDATES-1:0] ready_urgent;
   logic [CHANNELS-1:0][CANDIDATES-1:0] pick;
@@ -225,14 +228,22 @@ module srs_queue_read
     for (int q = 0; q < CHANNELS; q++) begin
       logic gap;
       for (int e = 0; e < DEPTH; e++) begin
-        ready[q][e] = entry_valid[q][e] && !write_urgent[{entry_high[q][e], 2'(q)}];
+        blocking[q][e] = entry_valid[q][e] && write_check_valid[{entry_high[q][e], 2'(q)}]
+                         && entry_row[q][e] == write_check_row[{entry_high[q][e], 2'(q)}];
+        ready[q][e] = entry_valid[q][e] && !write_take[{entry_high[q][e], 2'(q)}];
         ready_urgent[q][e] = ready[q][e] && urgent[entry_trib[q][e]];
       end
       for (int k = 0; k < 4; k++) begin
-        ready[q][DEPTH+k] = fetch_valid[k] && fetch_bank[k][1:0] == 2'(q) && !write_urgent[fetch_bank[k]];
+        ready[q][DEPTH+k] = fetch_valid[k] && fetch_bank[k][1:0] == 2'(q) && !write_take[fetch_bank[k]];
         ready_urgent[q][DEPTH+k] = ready[q][DEPTH+k] && urgent[fetch_trib[k]];
       end
-      pick[q] = (ready_urgent[q] != '0) ? first_of(ready_urgent[q]) : first_of(ready[q]);
+      if (blocking[q] != '0) begin
+        pick[q] = first_of(CANDIDATES'(blocking[q]));
+      end else if (ready_urgent[q] != '0) begin
+        pick[q] = first_of(ready_urgent[q]);
+      end else begin
+        pick[q] = first_of(ready[q]);
+      end
       from_queue[q] = pick[q][DEPTH-1:0] != '0;
       direct[q] = pick[q][CANDIDATES-1:DEPTH] != '0;
       gap = 1'b0;
@@ -291,7 +302,7 @@ module srs_queue_read
           next_tag[q] = next_tag[q] | fetch_tag[k];
         end
       end
-      if (length_request && length_bank[1:0] == 2'(q) && !next_valid[q] && !write_urgent[length_bank]) begin
+      if (length_request && length_bank[1:0] == 2'(q) && !next_valid[q] && !write_take[length_bank]) begin
         length_grant = 1'b1;
         next_valid[q] = 1'b1;
         next_length[q] = 1'b1;
@@ -310,8 +321,7 @@ module srs_queue_read
     for (int b = 0; b < BANKS; b++) begin
       write_hazard[b] = 1'b0;
       for (int e = 0; e < DEPTH; e++) begin
-        if (entry_valid[b % CHANNELS][e] && entry_high[b % CHANNELS][e] == (b >= CHANNELS)
-            && entry_row[b % CHANNELS][e] == write_check_row[b]) begin
+        if (blocking[b % CHANNELS][e] && entry_high[b % CHANNELS][e] == (b >= CHANNELS)) begin
           write_hazard[b] = 1'b1;
         end
       end

@@ -2,8 +2,7 @@ module srs_queue_write
   import srs_pkg::*;
 #(
   parameter int DEPTH = 6,
-  parameter int LIMIT = 5,
-  parameter int URGENT = 4,
+  parameter int URGENT = 3,
   parameter int SEQUENCE_BITS = 9
 )
 (
@@ -40,17 +39,17 @@ module srs_queue_write
 
   // banks that reads take, and the rows that writes would take
   input  logic [BANKS-1:0]                      read_enable,
+  output logic [BANKS-1:0]                      check_valid,
   output logic [BANKS-1:0][ROW_BITS-1:0]        check_row,
   input  logic [BANKS-1:0]                      hazard,
-  output logic [BANKS-1:0]                      urgent,
+  output logic [BANKS-1:0]                      take,
 
   output logic [BANKS-1:0]                      write_enable,
   output logic [BANKS-1:0][ROW_BITS-1:0]        write_row,
   output logic [BANKS-1:0][WORD_BITS-1:0]       write_data_bank,
 
-  // oldest word not yet in its bank, and room for another packet
-  output logic [SEQUENCE_BITS-1:0]              head,
-  output logic                                  room
+  // oldest word not yet in its bank
+  output logic [SEQUENCE_BITS-1:0]              head
 );
 
   localparam int COUNT_BITS = $clog2(DEPTH) + 1;
@@ -242,6 +241,7 @@ module srs_queue_write
     end
   end
 
+  assign check_valid = head_valid;
   assign check_row = head_row;
   assign write_row = head_row;
 
@@ -273,7 +273,8 @@ module srs_queue_write
     end
   end
 
-  // room while every bank queue will hold LIMIT words or fewer
+  // A bank queue of URGENT words or more takes its bank in the queue cycle after one in which it wrote nothing, so
+  // reads and writes each have the bank at least every other cycle. The reads keep it while the queue is shorter.
   logic [BANKS-1:0][COUNT_BITS-1:0] next_count;
 
   always_comb begin
@@ -284,25 +285,10 @@ module srs_queue_write
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      room <= 1'b0;
-    end else begin
-      room <= 1'b1;
-      for (int b = 0; b < BANKS; b++) begin
-        if (next_count[b] > COUNT_BITS'(LIMIT)) begin
-          room <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // open packets keep pushing after room falls, so a filling bank queue takes its bank from the reads;
-  // a write that waits for a queued read never does, because the read must go first
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      urgent <= '0;
+      take <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        urgent[b] <= next_count[b] >= COUNT_BITS'(URGENT) && !hazard[b];
+        take[b] <= next_count[b] >= COUNT_BITS'(URGENT) && !write_enable[b];
       end
     end
   end

@@ -93,9 +93,17 @@ module srs_queue_write_fifo
   end
 
   assign head_valid = count != '0;
-  assign head_row = entry_row[read_index];
   assign head_sequence = entry_sequence[read_index];
   assign head_data = ~entry_data_inverted[read_index];
+
+  // the head's row is kept in a register of its own, because the reads compare it with their rows
+  always_ff @(posedge clk) begin
+    if (count == COUNT_BITS'(pop)) begin
+      head_row <= push_row[write_odd];
+    end else if (pop) begin
+      head_row <= entry_row[advance(read_index, 2'd1)];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset) begin
@@ -103,6 +111,8 @@ module srs_queue_write_fifo
         else $error("queue: bank write queue overflow");
       assert (!(pop && count == '0))
         else $error("queue: write from an empty bank write queue");
+      assert (count == '0 || head_row == entry_row[read_index])
+        else $error("queue: bank write queue head row out of step");
     end
   end
 

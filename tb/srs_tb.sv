@@ -1569,6 +1569,21 @@ module srs_tb;
         calendar_phases();
       end
     end
+    calendar_write_seeds();
+  endtask
+
+  // Seeds 230 and 345 of 193 to 384, where a refill of the tributary
+  // requested in every cycle waited for writes while a bank write queue of
+  // three or more words held its bank.
+  task automatic calendar_write_seeds();
+    int seeds[$];
+    seeds = '{230, 345};
+    foreach (seeds[i]) begin
+      if (seeds[i] != seed) begin
+        restart_bench(seeds[i]);
+        calendar_phases();
+      end
+    end
   endtask
 
   task automatic calendar_phases();
@@ -2192,6 +2207,134 @@ module srs_tb;
       dropped += drops_read[c];
     end
     $display("case 3: %0d packets queued, %0d dropped", model.packets_enqueued, dropped);
+    review_aligned_banks();
+  endtask
+
+  // Queues lined up on one bank by their contents. A first packet of w words,
+  // w = -c mod 8 raised by 8 below 5, puts every later 112-byte packet of
+  // client c in banks 0 to 7, so the length words of all clients meet in bank 0.
+  task automatic review_aligned_banks();
+    int first_words[CLIENTS];
+    int delivered[CLIENTS];
+    int start;
+    int next;
+    restart_line();
+    for (int c = 0; c < CLIENTS; c++) begin
+      first_words[c] = (8 - c % 8) % 8;
+      if (first_words[c] < 5) begin
+        first_words[c] += 8;
+      end
+      delivered[c] = model.delivered_packets[c];
+      push_idles(c, 4);
+      push_frame(c, FRAME_DATA, 16 * (first_words[c] - 1), 0, 0, 0);
+      for (int i = 0; i < 6; i++) begin
+        push_frame(c, FRAME_DATA, 112, 0, 0, 0);
+      end
+      ingress_budget[c] = scripted_words(c);
+    end
+    set_ingress_round_robin(0, CLIENTS - 1);
+    start = int'(cycle);
+    while (cycle - start < 4000) begin
+      bit pending;
+      wait_cycles(16);
+      pending = 0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        pending |= model.data_pending(c);
+      end
+      if (!pending) begin
+        break;
+      end
+    end
+    ingress_mode = PATTERN_OFF;
+    wait_cycles(1500);
+
+    // each tributary alone for the w words of its first frame, which leaves every stream at a second packet's data
+    for (int t = 0; t < CLIENTS; t++) begin
+      int requests[$];
+      requests.delete();
+      repeat (first_words[t]) begin
+        requests.push_back(t);
+      end
+      play_calendar(requests);
+      wait_cycles(EGRESS_LATENCY + 4);
+      if (model.delivered_packets[t] - delivered[t] != 1) begin
+        fail($sformatf("case 3: tributary %0d sent %0d packets in the %0d words of its first frame", t, model.delivered_packets[t] - delivered[t],
+          first_words[t]));
+      end
+    end
+    $display("case 3: first frames sent, aligned traffic from line cycle %0d", cycle + 1);
+
+    // every tributary in turn both ways, a tributary skipped while its client holds six packets
+    for (int t = 0; t < CLIENTS; t++) begin
+      ingress_budget[t] = -1;
+      model.generate_data[t] = 1;
+      model.length_min[t] = 112;
+      model.length_max[t] = 112;
+      model.idle_min[t] = 0;
+      model.idle_max[t] = 0;
+      model.pace[t] = 0;
+    end
+    set_calendar_round_robin(0, CLIENTS - 1);
+    next = 0;
+    repeat (3000) begin
+      ingress_sequence = '{-1};
+      for (int k = 0; k < CLIENTS; k++) begin
+        if (model.undelivered(next) < 6) begin
+          ingress_sequence = '{next};
+          next = (next + 1) % CLIENTS;
+          break;
+        end
+        next = (next + 1) % CLIENTS;
+      end
+      ingress_position = 0;
+      ingress_mode = PATTERN_SEQUENCE;
+      wait_cycles(1);
+    end
+    set_ingress_round_robin(0, CLIENTS - 1);
+    finish_traffic(1500);
+    check_counters(0);
+    $display("case 3: %0d packets queued with the queues lined up on one bank", model.packets_enqueued);
+    review_aligned_data();
+  endtask
+
+  // The data words of one long packet of every client lined up on one bank. After a lead-in of w + 8 words, tributary
+  // c's next word lies in bank 0, and with the tributaries in turn every round of CLIENTS words fills one bank.
+  task automatic review_aligned_data();
+    int first_words;
+    int long_bytes;
+    int delivered[CLIENTS];
+    restart_line();
+    long_bytes = 16 * (model.capacity_words(0) - 14);
+    if (long_bytes > 1008) begin
+      long_bytes = 1008;
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      first_words = (8 - c % 8) % 8;
+      if (first_words < 5) begin
+        first_words += 8;
+      end
+      delivered[c] = model.delivered_packets[c];
+      push_idles(c, 4);
+      push_frame(c, FRAME_DATA, 16 * (first_words - 1), 0, 0, 0);
+      push_frame(c, FRAME_DATA, long_bytes, 0, 0, 0);
+      push_idles(c, 4);
+      ingress_budget[c] = scripted_words(c);
+      ingress_sequence = '{c};
+      ingress_position = 0;
+      ingress_mode = PATTERN_SEQUENCE;
+      wait_cycles(first_words + 8);
+    end
+    set_ingress_round_robin(0, CLIENTS - 1);
+    set_calendar_round_robin(0, CLIENTS - 1);
+    $display("case 3: long packets lined up on one bank from line cycle %0d", cycle + 1);
+    finish_traffic(1500);
+    check_counters(0);
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (model.delivered_packets[c] - delivered[c] != 2) begin
+        fail($sformatf("case 3: client %0d delivered %0d of its 2 packets with their words lined up on one bank", c,
+          model.delivered_packets[c] - delivered[c]));
+      end
+    end
   endtask
 
   // case 4: a remapped client whose first packets wait in the slots of a silent tributary
