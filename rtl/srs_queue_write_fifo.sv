@@ -50,15 +50,21 @@ module srs_queue_write_fifo
 
   assign write_odd = write_index[0];
 
+  logic [COUNT_BITS-1:0] next_count;
+
+  assign next_count = count + COUNT_BITS'(push[0]) + COUNT_BITS'(push[1]) - COUNT_BITS'(pop);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       read_index <= '0;
       write_index <= '0;
       count <= '0;
+      head_valid <= 1'b0;
     end else begin
       read_index <= advance(read_index, 2'(pop));
       write_index <= advance(write_index, 2'(push[0]) + 2'(push[1]));
-      count <= count + COUNT_BITS'(push[0]) + COUNT_BITS'(push[1]) - COUNT_BITS'(pop);
+      count <= next_count;
+      head_valid <= next_count != '0;
     end
   end
 
@@ -92,7 +98,6 @@ module srs_queue_write_fifo
     assign entry_data_inverted[e] = data_inverted;
   end
 
-  assign head_valid = count != '0;
   assign head_sequence = entry_sequence[read_index];
   assign head_data = ~entry_data_inverted[read_index];
 
@@ -111,8 +116,8 @@ module srs_queue_write_fifo
         else $error("queue: bank write queue overflow");
       assert (!(pop && count == '0))
         else $error("queue: write from an empty bank write queue");
-      assert (count == '0 || head_row == entry_row[read_index])
-        else $error("queue: bank write queue head row out of step");
+      assert (head_valid == (count != '0) && (count == '0 || head_row == entry_row[read_index]))
+        else $error("queue: bank write queue head out of step");
     end
   end
 
