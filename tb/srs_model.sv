@@ -179,6 +179,11 @@ package srs_model;
     longint delivered_bytes[ID_SPACE];
     longint last_delivery_cycle;
 
+    // byte positions on the line (16 a cycle) of each tributary's data frame starts
+    longint egress_position;
+    longint header_position[ID_SPACE];
+    longint frame_starts[ID_SPACE][$];
+
     // measurement
     bit window_open;
     longint window_words;
@@ -307,6 +312,7 @@ package srs_model;
         tx_unchecked[t] = 0;
         idle_frames[t] = 0;
         data_frames[t] = 0;
+        frame_starts[t].delete();
         window_idle_frames[t] = 0;
         window_packet_bytes[t] = 0;
         window_packets[t] = 0;
@@ -771,6 +777,7 @@ package srs_model;
 
     function void egress_word(int t, logic [127:0] word);
       for (int i = 0; i < 16; i++) begin
+        egress_position = 16 * cycle + i;
         egress_byte(t, word[127 - 8 * i -: 8]);
       end
       if (window_open) begin
@@ -789,6 +796,9 @@ package srs_model;
               tx_header_window[t][i] = tx_header_window[t][i + 1];
             end
             tx_header_count[t] = 3;
+          end
+          if (tx_header_count[t] == 0) begin
+            header_position[t] = egress_position;
           end
           tx_header[t][tx_header_count[t]] = value;
           tx_header_window[t][tx_header_count[t]] = window_open;
@@ -827,6 +837,7 @@ package srs_model;
             tx_payload[t].delete();
             tx_phase[t] = TX_PAYLOAD;
             data_frames[t]++;
+            frame_starts[t].push_back(header_position[t]);
           end
         end
         TX_SKIP: begin

@@ -980,6 +980,7 @@ module srs_tb;
     // the drain starts from the regions set by reset
     restart_line();
     lengths_drain();
+    lengths_drain_alone();
   endtask
 
   // Backlogs longer than the length queue wait behind silent tributaries. Packets fill the slots and the length queue,
@@ -1103,6 +1104,29 @@ module srs_tb;
     end
     finish_traffic(1000);
     check_counters(0);
+    single_line_rate();
+  endtask
+
+  // Tributary 7 alone at the line rate both ways: 64-byte frames back to back on ingress and a request in every line
+  // cycle. The egress has no idle frame to spare, so a frame start that it misses leaves a packet for the queue to hold,
+  // and the queue overflows once enough of them have added up.
+  task automatic single_line_rate();
+    int trib;
+    int delivered;
+    trib = 7;
+    restart_line();
+    start_stream(trib, 64, 64, 0, 0);
+    set_ingress_round_robin(trib, trib);
+    set_calendar_round_robin(trib, trib);
+    wait_cycles(40000);
+    finish_traffic(1000);
+    check_counters(0);
+    delivered = model.delivered_packets[trib];
+    $display("tributary %0d at the line rate: %0d packets delivered, %0d dropped", trib, delivered, drops_read[trib]);
+    if (drops_read[trib] != 0) begin
+      fail($sformatf("client %0d alone at the line rate of its tributary dropped %0d of %0d packets", trib, drops_read[trib],
+        delivered + drops_read[trib]));
+    end
   endtask
 
   // A backlog of client 0 builds up past its slots and length queue while tributary 0 is not requested, and then drains.
@@ -1172,6 +1196,88 @@ module srs_tb;
     if (real'(last_cycle - first_cycle) > bar * real'(backlog - skipped) + 1.0) begin
       fail($sformatf("backlog drained at one packet every %0.3f line cycles, slower than the %0.1f that the requests carry", cycles_per_packet, bar));
     end
+  endtask
+
+  // One client alone with nearly every row: its tributary takes 40 frames back to back while it is not requested, and
+  // is then requested in every line cycle. From the eleventh frame start to the fortieth the frames must follow one
+  // another with no idle frame between them, 72 bytes apart, which is 4.5 line cycles a frame. The three queues start in
+  // the same read channel, and each backlog starts its requests in another of the four line cycles of a scheduler cycle,
+  // since the turn of the slots depends on both.
+  task automatic lengths_drain_alone();
+    int clients[3];
+    int next_base;
+    int rows;
+    clients = '{3, 7, 19};
+    foreach (clients[k]) begin
+      restart_line();
+      next_base = 0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        rows = c == clients[k] ? 256 - 2 * (CLIENTS - 1) : 2;
+        set_region(c, next_base, next_base + rows - 1);
+        next_base += rows;
+      end
+      for (int phase = 0; phase < 4; phase++) begin
+        drain_alone(clients[k], phase);
+      end
+      finish_traffic(1000);
+      check_counters(0);
+    end
+  endtask
+
+  task automatic drain_alone(int client, int phase);
+    int backlog;
+    int skipped;
+    int first_frame;
+    longint start;
+    longint span;
+    real interval;
+    backlog = 40;
+    skipped = 10;
+
+    push_idles(client, 4);
+    for (int i = 0; i < backlog; i++) begin
+      push_frame(client, FRAME_DATA, 64, 0, 0, 0);
+    end
+    push_idles(client, 4);
+    send_scripted(client);
+    wait_cycles(5 * backlog + 400);
+    ingress_mode = PATTERN_OFF;
+    if (model.undelivered(client) != backlog) begin
+      fail($sformatf("client %0d holds %0d packets before its drain, expected %0d", client, model.undelivered(client), backlog));
+    end
+
+    // requests from the given line cycle of the four in a scheduler cycle, counted from the end of the line reset
+    while ((cycle - line_release_cycle) % 4 != phase) begin
+      wait_cycles(1);
+    end
+    first_frame = model.frame_starts[client].size();
+    start = cycle;
+    set_calendar_round_robin(client, client);
+    while (model.undelivered(client) > 0 && cycle - start < 20 * backlog) begin
+      wait_cycles(8);
+    end
+    wait_cycles(EGRESS_LATENCY + 40);
+    calendar_mode = PATTERN_OFF;
+
+    if (model.frame_starts[client].size() - first_frame < backlog) begin
+      fail($sformatf("client %0d started %0d of the %0d frames of its backlog", client, model.frame_starts[client].size() - first_frame,
+        backlog));
+      return;
+    end
+    span = model.frame_starts[client][first_frame + backlog - 1] - model.frame_starts[client][first_frame + skipped];
+    interval = real'(span) / 16.0 / real'(backlog - skipped - 1);
+    $display("client %0d alone, requests from phase %0d: frames %0d to %0d of its backlog started %0.3f line cycles apart", client, phase,
+      skipped + 1, backlog, interval);
+    if (span > 72 * (backlog - skipped - 1)) begin
+      fail($sformatf("client %0d alone, requests from phase %0d: frames %0d to %0d of its backlog started %0.3f line cycles apart, %s",
+        client, phase, skipped + 1, backlog, interval, "expected 4.5 or less"));
+    end
+  endtask
+
+  // the drains and the line rate of one client alone, for a bench built with another CLIENTS value
+  task automatic test_alone();
+    lengths_drain_alone();
+    single_line_rate();
   endtask
 
   task automatic test_wfq();
@@ -2461,6 +2567,7 @@ module srs_tb;
       "resets": test_resets();
       "phase": test_phase();
       "review": test_review();
+      "alone": test_alone();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);
