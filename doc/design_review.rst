@@ -228,7 +228,7 @@ The findings from DR-31 on were then settled against the RTL, and the section no
      - A tributary requested in every line cycle gets one 64-byte packet every six line cycles, against one every 4.5, because each of its four next-packet slots is held about 24 line cycles.
      - serious
      - Free a slot when the encapsulator takes its packet, or add slots.
-     - closed: at a frame start the next packet's slot is freed as well when that packet has been fetched whole, and its length moves to a head register of each tributary (240 flip-flops), so five packets share a slot turn of 19 to 23 line cycles; ``lengths`` drains at 4.500 line cycles a packet, and the ``calendar`` seeds 1 to 96 fail as before (run r39)
+     - closed: the slots of the two oldest packets not yet started are freed once those packets have been fetched whole, checked in every line cycle, and their lengths move to two head registers of each tributary, so six packets share a slot turn of 19 to 23 line cycles; ``lengths`` drains clients 3, 7 and 19 alone from each scheduler phase at 4.5 line cycles a packet, and ``single`` carries tributary 7 at the line rate both ways with no drop
    * - DR-31
      - The line rate of a drain needs a mean channel wait below 1.5 queue cycles and nearly every read linked, and neither is derived under full ingress and egress load.
      - serious

@@ -215,7 +215,7 @@ REGION c write and client c's traffic      allowed only while client c's queue i
 INGRESS_MAP t write and traffic on t       a packet belongs to the client that the entry names when its payload area starts, so a packet near the write can go to either client (free)
 two ingress tributaries on one client      a packet that starts while the other tributary has a packet open on the client is dropped and counted; packets are queued in the order in which they start
 map change within one ingress word         when a packet's client differs from the client of its tributary's previous packet and the previous packet ends in the same ingress word, the packet is dropped and counted against its client
-EGRESS_MAP c write with packets granted    client c is not granted again until every word of its packets granted to the old tributary has been fetched; up to five of its packets can wait for the old tributary (four when it has started no frame since they were granted) and leave only on that tributary, which must stay in the calendar until they have left
+EGRESS_MAP c write with packets granted    client c is not granted again until every word of its packets granted to the old tributary has been fetched; up to six of its packets can wait for the old tributary and leave only on that tributary, which must stay in the calendar until they have left
 WEIGHT write and a decision                the new weight reaches the scheduler within 32 scheduler cycles; which decisions in between use the old weight is free
 CONTROL write and traffic                  the enable acts on whole frames at egress and on whole words at ingress; which word or frame is the first affected is free
 clients of one egress tributary            weighted fair queuing order, ties to the lower client number

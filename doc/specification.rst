@@ -199,7 +199,7 @@ After reset, and whenever a client's queue is idle (no word held, no packet open
 Reset also empties the length queues and the completion queue and clears the waiting counts, the request and the links.
 
 A client's lengths come from its completions while it holds no more packets, besides the frame in progress, than six and the number of its packets granted to its tributary and not yet started.
-That is ten for a client alone on a tributary that is not sending, eleven while the tributary holds a packet in its head register, and fewer for clients that share one tributary.
+That is ten for a client alone on its tributary, one more for each packet that the tributary holds in its head registers (up to twelve), and fewer for clients that share one tributary.
 
 A read gives the place of the next length word, so the reads of one client follow one another.
 To make each read give two lengths, a packet that completes while the previous packet of its client is still waiting writes its own length into that packet's length word as a link.
@@ -236,7 +236,7 @@ The lengths therefore keep up with the line rate while w stays below 1.5, and wi
 A length read has the lowest priority in its channel, so w follows the channel's fetch load and has no bound of its own.
 
 A backlog drains at the slowest of three rates: the tributary's requests, the length reads above, and the turn of the tributary's next-packet slots (section Encapsulator).
-The slots hold five packets a turn, which covers one 64-byte packet every 4.5 line cycles.
+The slots and head registers hold six packets a turn, which covers one 64-byte packet every 4.5 line cycles with 4 line cycles to spare.
 With the client alone the lengths keep up, so its backlog drains at the line rate when its tributary is requested in every line cycle.
 
 Scheduler
@@ -273,10 +273,10 @@ A tributary fetches its packets in slot order, each as its length word (which is
 At each frame boundary of a tributary, its head packet (the oldest granted packet whose frame has not started) starts a frame if its first data word is held and its second is held or was fetched while the tributary had a request in stage 3, and an idle frame is sent otherwise.
 A data frame is its core header (PLI = length + 4), the type header 0001 with its tHEC, and the client packet, with the payload area scrambled.
 
-A slot is freed when the frame of its packet starts.
-At that frame start the slot of the next packet is freed as well if that packet has been fetched whole, because the fetch reads nothing more from its slot, and the packet's length moves to the tributary's head register, from which its own frame start takes it.
-A tributary therefore holds up to five granted packets besides the frame in progress, four in its slots and one in its head register (240 flip-flops for the 20 tributaries, the length and a valid bit each).
-A slot is freed ahead only at a frame start, so a tributary that has started no frame since its head packet was granted holds four.
+A slot is freed when the frame of its packet starts, or earlier, once the packet has been fetched whole while it is one of the two oldest packets whose frames have not started.
+The fetch reads nothing more from the slot of such a packet, and the packet's length moves to one of the tributary's two head registers, from which its own frame start takes it.
+The check is made in every line cycle, so a packet whose last word is fetched a few cycles after a frame start is freed as soon as that fetch is made.
+A tributary therefore holds up to six granted packets besides the frame in progress, four in its slots and two in its head registers (480 flip-flops for the 20 tributaries, two lengths and a two-bit count each).
 The scheduler can grant into a freed slot once it has seen the count, and the packet granted there can start no earlier than the following turn:
 
 =============================================================== ============
@@ -293,9 +293,9 @@ one turn                                                        19 to 23
 =============================================================== ============
 
 Frames of 64-byte packets take 4.5 words, so on a tributary requested in every line cycle they start 4 or 5 line cycles apart.
-A slot freed only at its own packet's start takes the packet four frames later, 18 line cycles, which no turn meets.
-A slot freed at the start of the frame before takes the packet five frames later, 22 or 23 line cycles, so the turn is covered with no margin at its longest.
-In the drain of the ``lengths`` run a grant reached its slot 9 to 12 line cycles after the frame start that freed it was decided, and the frame start of its packet was decided 10 to 14 line cycles after that.
+In a drain of 64-byte packets the ring holds the rest of the frame that starts and the next two packets whole, so the slot of the second of them is freed at that frame start.
+The packet granted into that slot starts six frames later, 27 line cycles, which covers the longest turn with 4 line cycles to spare.
+With one head register the packet would start five frames later, 22 or 23 line cycles, which the longest turn does not meet.
 
 The ring's depth follows from one tributary requested in every line cycle.
 A word frees its place in stage 3 of the request pipeline, when the stream position takes it, and the refill into that place is chosen in the next cycle and issued a cycle later.

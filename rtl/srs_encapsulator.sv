@@ -71,8 +71,8 @@ module srs_encapsulator
   logic [TRIBS-1:0][2:0] header_pending;
   logic [TRIBS-1:0][4:0] remainder_count;
   logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0] taken_count;
-  logic [TRIBS-1:0] head_freed;
-  logic [TRIBS-1:0][LENGTH_BITS-1:0] freed_length;
+  logic [TRIBS-1:0][1:0] freed_ahead;
+  logic [TRIBS-1:0][1:0][LENGTH_BITS-1:0] freed_length;
   logic [TRIBS-1:0][RING_BITS-1:0] read_index;
   logic [TRIBS-1:0][LENGTH_BITS-1:0] frame_length;
 
@@ -109,7 +109,7 @@ module srs_encapsulator
     end
   end
 
-  // The head packet's length is taken from the head register once its slot
+  // The head packet's length is taken from its head register once its slot
   // is freed, and from its slot before. A frame is never shorter than four
   // words, so no take of the tributary is in flight when its next take is
   // decided.
@@ -118,7 +118,11 @@ module srs_encapsulator
 
   always_comb begin
     for (int trib = 0; trib < TRIBS; trib++) begin
-      head_value[trib] = head_freed[trib] ? freed_length[trib] : slot_length[trib][taken_count[trib][SLOT_BITS-1:0]];
+      if (freed_ahead[trib] != 2'd0) begin
+        head_value[trib] = freed_length[trib][taken_count[trib][0]];
+      end else begin
+        head_value[trib] = slot_length[trib][taken_count[trib][SLOT_BITS-1:0]];
+      end
     end
   end
 
@@ -419,35 +423,48 @@ module srs_encapsulator
     end
   end
 
-  // At a frame start the next packet's slot is freed as well when that packet
-  // has been fetched whole, since the fetch reads no more of it, and its length
-  // moves to the head register. A tributary then holds five packets besides the
-  // frame in progress, which the slot loop needs for the line rate.
+  // The slots of the two oldest packets whose frames have not started are
+  // freed once those packets have been fetched whole, since the fetch reads
+  // nothing more from them, and their lengths move to two head registers,
+  // one for odd and one for even packet numbers. A tributary then holds six
+  // packets besides the frame in progress, which covers the slot loop at the
+  // line rate. The check runs in every cycle on the registered counts, and a
+  // take moves the packet to check on by one.
   logic [TRIBS-1:0] head_frees;
-  logic [TRIBS-1:0] head_freed_next;
+  logic [TRIBS-1:0][1:0] freed_ahead_next;
+  logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0] free_index;
   logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0] freed_next;
 
   always_comb begin
     for (int trib = 0; trib < TRIBS; trib++) begin
       logic take_now;
       logic [SLOT_COUNT_BITS-1:0] fetched_ahead;
+      logic [2:0] whole;
+      logic [1:0] checked;
+      logic [1:0] kept;
       take_now = s3_select[trib] && s3_take;
-      fetched_ahead = fetch_count[trib] - s3_taken_next;
-      head_frees[trib] = take_now && (fetched_ahead != '0) && (fetched_ahead != '1);
-      head_freed_next[trib] = take_now ? head_frees[trib] : head_freed[trib];
-      freed_next[trib] = (s3_select[trib] ? s3_taken_next : taken_count[trib]) + SLOT_COUNT_BITS'(head_freed_next[trib]);
+      fetched_ahead = fetch_count[trib] - taken_count[trib];
+      for (int k = 0; k < 3; k++) begin
+        whole[k] = (fetched_ahead != '1) && (fetched_ahead > SLOT_COUNT_BITS'(k));
+      end
+      kept = (take_now && freed_ahead[trib] != 2'd0) ? freed_ahead[trib] - 2'd1 : freed_ahead[trib];
+      checked = (take_now && freed_ahead[trib] == 2'd0) ? 2'd1 : freed_ahead[trib];
+      free_index[trib] = taken_count[trib] + SLOT_COUNT_BITS'(checked);
+      head_frees[trib] = s2_enable && whole[checked] && kept != 2'd2;
+      freed_ahead_next[trib] = kept + 2'(head_frees[trib]);
+      freed_next[trib] = (s3_select[trib] ? s3_taken_next : taken_count[trib]) + SLOT_COUNT_BITS'(freed_ahead_next[trib]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_freed <= '0;
+      freed_ahead <= '0;
       freed_length <= '0;
     end else begin
-      head_freed <= head_freed_next;
+      freed_ahead <= freed_ahead_next;
       for (int trib = 0; trib < TRIBS; trib++) begin
         if (head_frees[trib]) begin
-          freed_length[trib] <= slot_length[trib][s3_taken_next[SLOT_BITS-1:0]];
+          freed_length[trib][free_index[trib][0]] <= slot_length[trib][free_index[trib][SLOT_BITS-1:0]];
         end
       end
     end

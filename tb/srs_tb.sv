@@ -1569,9 +1569,10 @@ module srs_tb;
     check_counters(0);
   endtask
 
-  // A client on its own ingress and egress tributary is remapped while four of its granted packets wait in the slots of
-  // its old tributary, which the calendar leaves out. Sixteen data words do not fit in the ring of 12, so the last of
-  // them is not fetched and the client must not be granted on its new tributary until the old one is requested again.
+  // A client on its own ingress and egress tributary is remapped while six of its granted packets wait in the slots and
+  // head registers of its old tributary, which the calendar leaves out. Their 24 data words do not fit in the ring of 12,
+  // so the last of them is not fetched and the client must not be granted on its new tributary until the old one is
+  // requested again.
   task automatic remap_silent_tributary(int client, int new_trib);
     int delivered;
     int first;
@@ -1594,7 +1595,7 @@ module srs_tb;
     change_egress_map(client, new_trib);
     wait_cycles(400);
     if (model.delivered_packets[client] != delivered) begin
-      fail($sformatf("client %0d sent %0d packets after its remap while its old tributary %0d, holding four of its granted packets, was silent",
+      fail($sformatf("client %0d sent %0d packets after its remap while its old tributary %0d, holding six of its granted packets, was silent",
         client, model.delivered_packets[client] - delivered, client));
     end
 
@@ -2302,7 +2303,7 @@ module srs_tb;
     send_scripted(old_trib);
     wait_cycles(400);
     if (model.delivered_packets[client] != delivered) begin
-      fail($sformatf("case 4: client %0d sent %0d packets while its old tributary %0d, holding four of its granted packets, was silent",
+      fail($sformatf("case 4: client %0d sent %0d packets while its old tributary %0d, holding six of its granted packets, was silent",
         client, model.delivered_packets[client] - delivered, old_trib));
     end
     calendar_sequence = '{new_trib, old_trib, new_trib, -1};
@@ -2318,7 +2319,7 @@ module srs_tb;
     model.logging = 0;
     check_counters(0);
 
-    // the four packets in the old slots leave there, and every later one leaves on the new tributary in queue order
+    // the six packets granted to the old tributary leave there, and every later one leaves on the new tributary in queue order
     for (int i = 0; i < 12; i++) begin
       record = model.records[first + i];
       if (!record.delivered) begin
@@ -2350,8 +2351,8 @@ module srs_tb;
         previous_new = model.log_record[k];
       end
     end
-    if (count_old != 4) begin
-      fail($sformatf("case 4: tributary %0d sent %0d packets of client %0d after the remap, expected the 4 in its slots", old_trib, count_old, client));
+    if (count_old != 6) begin
+      fail($sformatf("case 4: tributary %0d sent %0d packets of client %0d after the remap, expected the 6 granted to it", old_trib, count_old, client));
     end
     if (first_new >= 0 && first_new <= last_old) begin
       fail($sformatf("case 4: tributary %0d sent queued packet %0d, which is not behind the old slots' packet %0d", new_trib, first_new - first,
