@@ -252,6 +252,7 @@ A head tag is computed when its packet becomes the head, and the virtual time of
 Tags are 25 bits wide and compared by the sign of their difference, and every pair of clients keeps an order bit set when the later of the two tags is computed, so a tag that has fallen far behind never wraps.
 A client's head tag is marked stale when its length queue empties, when its egress tributary changes and when its weight goes to 0, and it is computed afresh before the client can win.
 Costs are refreshed one client per scheduler cycle, so a weight change reaches the cost within 32 scheduler cycles, and a weight of 0 takes effect at the next decision.
+In reset every cost is written with that of the reset weight, so a backlog that builds up after reset is granted from the first decision.
 
 In each scheduler cycle the scheduler takes the next egress tributary, in round-robin order, that has a free slot and an eligible client, and grants its client with the least finish tag (the lowest client number on a tie).
 A client is eligible when its weight is not 0, its length queue is not empty, and it has no granted packet left whose last word the encapsulator has not fetched for another tributary.

@@ -62,7 +62,6 @@ module srs_scheduler
   logic favor_refresh;
   logic last_granted;
   logic [ID_BITS-1:0] cost_index;
-  logic cost_primed;
 
   // length queues less the pops not yet seen
   logic [CLIENTS-1:0][1:0] pending;
@@ -98,7 +97,7 @@ module srs_scheduler
       moved[client] = home_trib[client] != trib_q[client];
       outstanding[client] = client_grants[client] != fetched_q[client];
       blocked[client] = outstanding[client] & moved[client];
-      need[client] = !ready[client] & backlogged[client] & !weight_zero[client] & !blocked[client] & cost_primed;
+      need[client] = !ready[client] & backlogged[client] & !weight_zero[client] & !blocked[client];
     end
   end
 
@@ -393,21 +392,21 @@ module srs_scheduler
   always_ff @(posedge clk) begin
     if (reset) begin
       cost_index <= '0;
-      cost_primed <= 1'b0;
     end else begin
       cost_index <= (cost_index == ID_BITS'(CLIENTS - 1)) ? '0 : cost_index + 1'b1;
-      if (cost_index == ID_BITS'(CLIENTS - 1)) begin
-        cost_primed <= 1'b1;
-      end
     end
   end
 
+  // Every entry is written in reset, from weight_q of client 0, which holds
+  // the reset weight by the scheduler's second edge in reset, so the costs are
+  // known from the first decision and a backlog that builds up after reset is
+  // granted at once.
   for (genvar client = 0; client < CLIENTS; client++) begin : g_cost
     logic cost_clk;
 
     srs_clock_gate u_gate (
       .clk         (clk),
-      .enable      (cost_index == ID_BITS'(client)),
+      .enable      (reset || cost_index == ID_BITS'(client)),
       .test_enable (scan_en),
       .gated_clk   (cost_clk)
     );
