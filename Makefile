@@ -9,10 +9,10 @@ SIGNOFF_CONFIG = signoff/srs.toml
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: help lint bench function mutants coverage early signoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: help lint bench bench-clients function mutants coverage early signoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 help:
-	@echo "make lint | bench | function | srs-synth | srs-place | srs-final | srs-views | ci | signoff"
+	@echo "make lint | bench | bench-clients | function | srs-synth | srs-place | srs-final | srs-views | ci | signoff"
 
 # all RTL in one Verilator lint pass
 lint:
@@ -21,6 +21,30 @@ lint:
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# The bench cannot set CLIENTS, so this builds it on a copy of the RTL with CLIENTS_TRIAL clients and runs the
+# cases of one client alone at the line rate of its tributary (test alone). The simulation models of the macros and
+# the clock gate cell are those of the bench run.
+CLIENTS_TRIAL ?= 32
+CLIENTS_DIR = build/clients-$(CLIENTS_TRIAL)
+BENCH_MODELS = build/signoff/bench/bench/models.sv
+
+$(BENCH_MODELS):
+	$(MAKE) bench
+
+bench-clients: $(BENCH_MODELS)
+	rm -rf $(CLIENTS_DIR)
+	mkdir -p $(CLIENTS_DIR)/rtl
+	cp $(SRS_RTL) $(CLIENTS_DIR)/rtl/
+	sed -i 's/localparam int CLIENTS = [0-9]*;/localparam int CLIENTS = $(CLIENTS_TRIAL);/' $(CLIENTS_DIR)/rtl/srs_pkg.sv
+	grep -q 'localparam int CLIENTS = $(CLIENTS_TRIAL);' $(CLIENTS_DIR)/rtl/srs_pkg.sv
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(CLIENTS_DIR)/obj --cc --main --exe --prefix Vbench --top-module srs_tb -o bench \
+	  --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -Itb -I$(CLIENTS_DIR)/rtl \
+	  $(BENCH_MODELS) $(addprefix $(CLIENTS_DIR)/,$(SRS_RTL)) tb/srs_model.sv tb/srs_tb.sv > $(CLIENTS_DIR)/build.log 2>&1
+	$(MAKE) -s -C $(CLIENTS_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> $(CLIENTS_DIR)/build.log 2>&1
+	$(CLIENTS_DIR)/obj/bench +verilator+seed+1 +test=alone +seed=13 > $(CLIENTS_DIR)/run.log 2>&1; \
+	grep -E "CLIENTS|alone|line rate|BENCH" $(CLIENTS_DIR)/run.log; grep -qx "BENCH PASS" $(CLIENTS_DIR)/run.log
 
 # the bench with its coverage and mutants, all from the RTL
 function:
