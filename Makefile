@@ -44,7 +44,7 @@ bench-clients: $(BENCH_MODELS)
 	  $(BENCH_MODELS) $(addprefix $(CLIENTS_DIR)/,$(SRS_RTL)) tb/srs_model.sv tb/srs_tb.sv > $(CLIENTS_DIR)/build.log 2>&1
 	$(MAKE) -s -C $(CLIENTS_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> $(CLIENTS_DIR)/build.log 2>&1
 	$(CLIENTS_DIR)/obj/bench +verilator+seed+1 +test=alone +seed=13 > $(CLIENTS_DIR)/run.log 2>&1; \
-	grep -E "CLIENTS|alone|line rate|BENCH" $(CLIENTS_DIR)/run.log; grep -qx "BENCH PASS" $(CLIENTS_DIR)/run.log
+	grep -E "^test |alone, requests|at the line rate:|^BENCH (PASS|FAIL)" $(CLIENTS_DIR)/run.log; grep -qx "BENCH PASS" $(CLIENTS_DIR)/run.log
 
 # the bench with its coverage and mutants, all from the RTL
 function:

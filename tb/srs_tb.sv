@@ -1115,13 +1115,14 @@ module srs_tb;
     int delivered;
     trib = 7;
     restart_line();
+    delivered = model.delivered_packets[trib];
     start_stream(trib, 64, 64, 0, 0);
     set_ingress_round_robin(trib, trib);
     set_calendar_round_robin(trib, trib);
     wait_cycles(40000);
     finish_traffic(1000);
     check_counters(0);
-    delivered = model.delivered_packets[trib];
+    delivered = model.delivered_packets[trib] - delivered;
     $display("tributary %0d at the line rate: %0d packets delivered, %0d dropped", trib, delivered, drops_read[trib]);
     if (drops_read[trib] != 0) begin
       fail($sformatf("client %0d alone at the line rate of its tributary dropped %0d of %0d packets", trib, drops_read[trib],
