@@ -981,6 +981,7 @@ module srs_tb;
     // the drain starts from the regions set by reset
     restart_line();
     lengths_drain();
+    lengths_drain_alone();
   endtask
 
   // Backlogs longer than the length queue wait behind silent tributaries. Packets fill the slots and the length queue,
@@ -1152,6 +1153,30 @@ module srs_tb;
     end
     finish_traffic(1000);
     check_counters(0);
+    single_line_rate();
+  endtask
+
+  // Tributary 7 alone at the line rate both ways: 64-byte frames back to back on ingress and a request in every line
+  // cycle. The egress has no idle frame to spare, so a frame start that it misses leaves a packet for the queue to hold,
+  // and the queue overflows once enough of them have added up.
+  task automatic single_line_rate();
+    int trib;
+    int delivered;
+    trib = 7;
+    restart_line();
+    delivered = model.delivered_packets[trib];
+    start_stream(trib, 64, 64, 0, 0);
+    set_ingress_round_robin(trib, trib);
+    set_calendar_round_robin(trib, trib);
+    wait_cycles(40000);
+    finish_traffic(1000);
+    check_counters(0);
+    delivered = model.delivered_packets[trib] - delivered;
+    $display("tributary %0d at the line rate: %0d packets delivered, %0d dropped", trib, delivered, drops_read[trib]);
+    if (drops_read[trib] != 0) begin
+      fail($sformatf("client %0d alone at the line rate of its tributary dropped %0d of %0d packets", trib, drops_read[trib],
+        delivered + drops_read[trib]));
+    end
   endtask
 
   // A backlog of client 0 builds up past its slots and length queue while tributary 0 is not requested, and then drains.
@@ -1221,6 +1246,88 @@ module srs_tb;
     if (real'(last_cycle - first_cycle) > bar * real'(backlog - skipped) + 1.0) begin
       fail($sformatf("backlog drained at one packet every %0.3f line cycles, slower than the %0.1f that the requests carry", cycles_per_packet, bar));
     end
+  endtask
+
+  // One client alone with nearly every row: its tributary takes 40 frames back to back while it is not requested, and
+  // is then requested in every line cycle. From the eleventh frame start to the fortieth the frames must follow one
+  // another with no idle frame between them, 72 bytes apart, which is 4.5 line cycles a frame. The three queues start in
+  // the same read channel, and each backlog starts its requests in another of the four line cycles of a scheduler cycle,
+  // since the turn of the slots depends on both.
+  task automatic lengths_drain_alone();
+    int clients[3];
+    int next_base;
+    int rows;
+    clients = '{3, 7, 19};
+    foreach (clients[k]) begin
+      restart_line();
+      next_base = 0;
+      for (int c = 0; c < CLIENTS; c++) begin
+        rows = c == clients[k] ? 256 - 2 * (CLIENTS - 1) : 2;
+        set_region(c, next_base, next_base + rows - 1);
+        next_base += rows;
+      end
+      for (int phase = 0; phase < 4; phase++) begin
+        drain_alone(clients[k], phase);
+      end
+      finish_traffic(1000);
+      check_counters(0);
+    end
+  endtask
+
+  task automatic drain_alone(int client, int phase);
+    int backlog;
+    int skipped;
+    int first_frame;
+    longint start;
+    longint span;
+    real interval;
+    backlog = 40;
+    skipped = 10;
+
+    push_idles(client, 4);
+    for (int i = 0; i < backlog; i++) begin
+      push_frame(client, FRAME_DATA, 64, 0, 0, 0);
+    end
+    push_idles(client, 4);
+    send_scripted(client);
+    wait_cycles(5 * backlog + 400);
+    ingress_mode = PATTERN_OFF;
+    if (model.undelivered(client) != backlog) begin
+      fail($sformatf("client %0d holds %0d packets before its drain, expected %0d", client, model.undelivered(client), backlog));
+    end
+
+    // requests from the given line cycle of the four in a scheduler cycle, counted from the end of the line reset
+    while ((cycle - line_release_cycle) % 4 != phase) begin
+      wait_cycles(1);
+    end
+    first_frame = model.frame_starts[client].size();
+    start = cycle;
+    set_calendar_round_robin(client, client);
+    while (model.undelivered(client) > 0 && cycle - start < 20 * backlog) begin
+      wait_cycles(8);
+    end
+    wait_cycles(EGRESS_LATENCY + 40);
+    calendar_mode = PATTERN_OFF;
+
+    if (model.frame_starts[client].size() - first_frame < backlog) begin
+      fail($sformatf("client %0d started %0d of the %0d frames of its backlog", client, model.frame_starts[client].size() - first_frame,
+        backlog));
+      return;
+    end
+    span = model.frame_starts[client][first_frame + backlog - 1] - model.frame_starts[client][first_frame + skipped];
+    interval = real'(span) / 16.0 / real'(backlog - skipped - 1);
+    $display("client %0d alone, requests from phase %0d: frames %0d to %0d of its backlog started %0.3f line cycles apart", client, phase,
+      skipped + 1, backlog, interval);
+    if (span > 72 * (backlog - skipped - 1)) begin
+      fail($sformatf("client %0d alone, requests from phase %0d: frames %0d to %0d of its backlog started %0.3f line cycles apart, %s",
+        client, phase, skipped + 1, backlog, interval, "expected 4.5 or less"));
+    end
+  endtask
+
+  // the drains and the line rate of one client alone, for a bench built with another CLIENTS value
+  task automatic test_alone();
+    lengths_drain_alone();
+    single_line_rate();
   endtask
 
   task automatic test_wfq();
@@ -1512,9 +1619,10 @@ module srs_tb;
     check_counters(0);
   endtask
 
-  // A client on its own ingress and egress tributary is remapped while four of its granted packets wait in the slots of
-  // its old tributary, which the calendar leaves out. Sixteen data words do not fit in the ring of 12, so the last of
-  // them is not fetched and the client must not be granted on its new tributary until the old one is requested again.
+  // A client on its own ingress and egress tributary is remapped while six of its granted packets wait in the slots and
+  // head registers of its old tributary, which the calendar leaves out. Their 24 data words do not fit in the ring of 12,
+  // so the last of them is not fetched and the client must not be granted on its new tributary until the old one is
+  // requested again.
   task automatic remap_silent_tributary(int client, int new_trib);
     int delivered;
     int first;
@@ -1537,7 +1645,7 @@ module srs_tb;
     change_egress_map(client, new_trib);
     wait_cycles(400);
     if (model.delivered_packets[client] != delivered) begin
-      fail($sformatf("client %0d sent %0d packets after its remap while its old tributary %0d, holding four of its granted packets, was silent",
+      fail($sformatf("client %0d sent %0d packets after its remap while its old tributary %0d, holding six of its granted packets, was silent",
         client, model.delivered_packets[client] - delivered, client));
     end
 
@@ -2494,7 +2602,7 @@ module srs_tb;
     send_scripted(old_trib);
     wait_cycles(400);
     if (model.delivered_packets[client] != delivered) begin
-      fail($sformatf("case 4: client %0d sent %0d packets while its old tributary %0d, holding four of its granted packets, was silent",
+      fail($sformatf("case 4: client %0d sent %0d packets while its old tributary %0d, holding six of its granted packets, was silent",
         client, model.delivered_packets[client] - delivered, old_trib));
     end
     calendar_sequence = '{new_trib, old_trib, new_trib, -1};
@@ -2510,7 +2618,7 @@ module srs_tb;
     model.logging = 0;
     check_counters(0);
 
-    // the four packets in the old slots leave there, and every later one leaves on the new tributary in queue order
+    // the six packets granted to the old tributary leave there, and every later one leaves on the new tributary in queue order
     for (int i = 0; i < 12; i++) begin
       record = model.records[first + i];
       if (!record.delivered) begin
@@ -2542,8 +2650,8 @@ module srs_tb;
         previous_new = model.log_record[k];
       end
     end
-    if (count_old != 4) begin
-      fail($sformatf("case 4: tributary %0d sent %0d packets of client %0d after the remap, expected the 4 in its slots", old_trib, count_old, client));
+    if (count_old != 6) begin
+      fail($sformatf("case 4: tributary %0d sent %0d packets of client %0d after the remap, expected the 6 granted to it", old_trib, count_old, client));
     end
     if (first_new >= 0 && first_new <= last_old) begin
       fail($sformatf("case 4: tributary %0d sent queued packet %0d, which is not behind the old slots' packet %0d", new_trib, first_new - first,
@@ -2759,6 +2867,7 @@ module srs_tb;
       "resets": test_resets();
       "phase": test_phase();
       "review": test_review();
+      "alone": test_alone();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);
