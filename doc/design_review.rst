@@ -195,7 +195,7 @@ The changed queue manager, scheduler and encapsulator sections were reviewed aga
    * - DR-27
      - One client at three quarters of the line rate after its egress was disabled for 120 line cycles. Its backlog passes the six lengths and four slots, its lengths then come from reads at one every eight line cycles, and arrivals at one every six keep the backlog from draining, so a quarter of its packets are dropped while the load lasts.
      - serious
-     - A packet that completes while the previous packet of its client is still waiting writes its length into that packet's length word, so one read gives two lengths, and the next read is requested straight from the return. The lengths then keep up with the line rate. At a frame start the slot of the next packet is freed as well once that packet has been fetched whole, with its length kept in a head register, so the four slots turn once every five packets and the backlog drains at the line rate (DR-30).
+     - A packet that completes while the previous packet of its client is still waiting writes its length into that packet's length word, so one read gives two lengths, and the next read is requested straight from the return. The lengths then keep up with the line rate. The slots of the two oldest packets not yet started are freed once those packets have been fetched whole, with their lengths kept in two head registers, so the four slots turn once every six packets and the backlog drains at the line rate (DR-30).
      - ``lengths`` (its last phase), 4.500 line cycles a packet against 4.5 (run r39)
    * - DR-28
      - A client is remapped while four of its packets sit in the old tributary's slots, and the mapper stops requesting the old tributary. The packets never leave, and the client is never granted again.
