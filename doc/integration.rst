@@ -292,6 +292,6 @@ Those that concern integration:
 - On r46's final netlist the dividers do not rest through shift, since the ``scan_mode`` synchronizer was on a chain. r51, laid out by the current flow, keeps it off the chains, and its final netlist passes the divider phase check after reset and after shift (``runs/r51-routing-margin.rst``); the sign-off has not yet given a verdict on r51.
 - Insertion delay misses 420 ps by 108 to 166 ps on the three synchronous clocks on r46 (586.2, 554.1 and 527.6 ps at the slow corner), and ``clk_scan`` reaches 590.6 ps in shift; r51 reads 590.0, 569.9, 542.6 and 594.8 ps.
 - Skew within the line domain is 109.3 ps at the slow corner on r51 against 80 ps (68.6 ps on r46), and within the queue domain 81.8 ps; the crossing pairs stay within -55.1 to +55.7 ps.
-- The synthesized netlist of the current RTL has 264,335 cells, against the requirements' estimate of about 50,000 and a size bar of 75,000, a miss that the encapsulator's prefetched words in flip-flops and the queue manager's buffers set.
+- The synthesized netlist of the current RTL has 292,349 cells, against the requirements' estimate of about 50,000 and a size bar of 75,000, a miss that the encapsulator's prefetched words in flip-flops and the queue manager's buffers set.
 - The hand-off views have only been read back, not yet used in a chip-level run, and the drop with the chip's bumps has not been analysed.
-- The calendar test underruns an egress ring with 4 of seeds 1 to 384 when each seed runs alone (230, 314, 345 and 376), mostly where a write queue of three words holds a bank while a requested tributary's refill waits for it (``runs/r38-calendar-priority.rst``); the configured run's 23 seeds pass.
+- The calendar test underruns an egress ring with 2 of seeds 1 to 384 when each seed runs alone (314 and 376): on seed 314 the requested tributary's reads start as soon as they arrive and the refill is late on the encapsulator's fetch side, and on seed 376 idle rings hold the fetch lanes and the refill waits one queue cycle for a write turn and one behind an older urgent read (``runs/r53-port-fixes.rst``); the configured run's seeds pass.
