@@ -56,3 +56,7 @@ r50,119e850 at density 0.56,global_route,27.8,,,,,0,18.1,1,,264335,,807.35 x 161
 r50,119e850 at density 0.56,detail_route,,,,,,,,,181,264335,,807.35 x 161.46,,,r51-routing-margin.rst
 r51,119e850,global_route,7.2,,,,,0,14.6,2,,264335,,807.35 x 161.46,,,r51-routing-margin.rst
 r51,119e850,final,0.5,,,,,0,15.1,0,0,264335,,807.35 x 161.46,51.0,,r51-routing-margin.rst
+r52,3f711f6,global_route,41.1,,,,,0,18.5,0,,266025,,808.70 x 161.73,,,r53-port-fixes.rst
+r52,3f711f6,final,6.1,,,,,0,18.7,0,0,266025,,808.70 x 161.73,50.7,,r53-port-fixes.rst
+r53,233351b,global_route,6.5,,,,,0,15.4,0,,292349,,857.30 x 171.45,,,r53-port-fixes.rst
+r53,233351b,final,7.8,,,,,0,22.5,0,0,292349,,857.30 x 171.45,51.2,,r53-port-fixes.rst

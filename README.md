@@ -7,67 +7,69 @@ The block is written in SystemVerilog and implemented flat in ASAP7 as one level
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run r51, drawn by `make doc/layout.png` with each cell coloured by its unit and the routing, the supply mesh and the fill left out.
-From west to east: the AHB, clock, reset and test logic at the west end (brown and black), the delineator (orange) and extractor (yellow) under the ingress pins on the north edge, the queue manager (blue) around the eight banks in facing pairs, the scheduler (pink) above the east end of the bank row, and the encapsulator (green) in its own region over the egress pins on the south edge, with its three 32x46 memories just east of the last bank; the macros are outlined in grey.
+The picture is the routed layout of run r53, drawn by `make doc/layout.png` with each cell coloured by its unit and the routing, the supply mesh and the fill left out.
+From west to east: the AHB, clock, reset and test logic at the west end (brown and black), the delineator (orange) and extractor (yellow) under the ingress pins on the north edge, the queue manager (blue) around the eight banks in facing pairs and, with its bank write queues, over the stretch west of the bank row, the scheduler (pink) above the east end of the bank row, and the encapsulator (green) in its own region over the egress pins on the south edge, with its three 32x46 memories just east of the last bank; the macros are outlined in grey.
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made.
-The figures below come from two layouts of the merged RTL (commit 119e850): r51, built by this commit's flow (commit d2a9d0e) with its own checks (`runs/r51-routing-margin.rst`), and r46, built by the flow of commit 69c69fe, with its sign-off pieces (`runs/r46-signoff.rst`).
+The figures below come from run r53, the RTL of commit 233351b laid out by this commit's flow from an empty build folder on 7 threads, with its own checks and the sign-off groups that ended before this landing (`runs/r53-port-fixes.rst`).
+The bench, coverage and mutant figures are from `make function` on commit 233351b, whose RTL and bench are those of this commit.
 
-- r51 is `make srs-final` from an empty build folder, the layout on 7 threads. It routes with no violation, its final stage reads +0.53 ps of setup and +15.06 ps of hold in the functional mode at the slow corner on the flow's extraction, and its own checks pass utilization (51.0%), SLVT share, crossing skew, scan shift, four-state reset and divider phase, and fail skew within the line and queue domains and insertion delay. The sign-off's timing groups were started on it and had given no verdict at this landing (five of six sessions ended and met setup and hold, `runs/r51-routing-margin.rst`); no other sign-off group has run on r51.
-- r46 has the same die, 131,403 um2, under the goal of 132,000; its sign-off pieces passed every group that ended but timing, whose slack group misses hold in shift at the fast corner by 8.9 ps at 7 register-bridge endpoints.
+- r53 routes with no violation, and its final stage reads +7.81 ps of setup and +22.48 ps of hold in the functional mode at the slow corner on the flow's extraction.
+- Its sign-off pieces: LVS (7 of 7), structure (7 of 7), equivalence (6 of 6), crossings (7 of 7) and placement (4 of 4) pass, size is open on its pending row, and the timing sessions that ended meet setup and hold (below); the other groups had not ended at this landing.
+- Its own checks pass utilization (51.2%), SLVT share, crossing skew, scan shift, four-state reset and divider phase, and fail skew within the queue domain at the slow corner and insertion delay.
 
 Since the last landing:
 
-- The register bridge's hold pad in shift adds a real 20 ps: set on a clock pin it had taken the place of the clock's 10 ps of hold uncertainty. The repair before routing pads it too, and the last repair round, which takes every gain in the functional mode, leaves the bridge's hold buffers and clock nets as they are (`flow/hold_gap.tcl`).
-- Global routing keeps a share of each layer's tracks back for detailed routing (M2 0.25, M3 0.15, M4 to M7 0.1): with none, r47 and r49 did not route (8,339 and 23,067 violations) where the encapsulator's upper middle holds 65 to 68% of cell area; r51 routed in 20 minutes. The layout runs on 7 threads.
-- The divider phase check passes on r51's final netlist, with the `scan_mode` synchronizer off the chains (it failed 45 of 142 edges on r46's).
-- The margin from core to die is 0.54 um in place of 1.08, which takes the die from 132,453 um2 (r41) to 131,403 um2 with the core unchanged (`runs/r46-die-margin.rst`); the last repair round on the routed database takes every gain.
-- At a frame start the next packet's slot is freed as well when that packet has been fetched whole, and a backlog drains at 4.500 line cycles a packet against 4.5 (`runs/r39-slot-count.rst`). Each read channel serves tributaries with a calendar request in flight first (`runs/r38-calendar-priority.rst`).
+- Six faults found at the ports are mended, each with a bench case that fails on the RTL before the mend: a client alone now leaves at the line rate of its tributary (the two oldest waiting packets of a tributary free their slots once fetched whole, and the scheduler writes every cost in reset); DROPS counts two refusals of one client in one queue cycle; a bank write queue of three or more words takes its bank only after a queue cycle in which it wrote nothing, so a read under a calendar request waits at most one queue cycle at a time for writes (DR-47); the AHB slave takes no transfer at the first edge of a fabric reset; a read that completes as the line domain enters reset returns its register; the bank write queues hold 20 words in place of 6, what the queues of all clients can line up on one bank, so none overflows.
+- The deeper write queues add 25,853 cells at synthesis, and the die grows from 131,403 um2 (r46) to 148,096 um2, over the goal of 132,000 um2.
+- The size target is the requirements' estimate of about 50,000 instances again, which the design misses.
+- The delineator's captures of the ingress ports get 5 ps more hold in shift, since the sign-off of r52 read 16 of them up to 1.4 ps short at the fast corner; the scan order stage follows a scan hop through the clock inverter CKINVDC.
+- `make bench-clients` runs the cases of one client alone on the bench built with 32 clients.
 
 Open:
 
-- Sign-off of r51: no group has given a verdict on it yet. Five of its six timing sessions had ended at this landing and met setup and hold (functional +19.9, +201.5 and +250.1 ps of setup and +16.8, +10.0 and +1.7 ps of hold at the slow, typical and fast corners; shift +9.1 and +1.7 ps of hold at the typical and fast corners); shift at the slow corner had not ended. On r46 hold in shift at the fast corner missed by 8.9 ps at the register bridge; on r51, with the fix, that session meets hold.
-- Skew within a domain on r51: the line tree spreads 109.3 ps at the slow corner and 87.3 ps at the fast one, the queue tree 81.8 ps at the slow corner, against 80 ps (r46: 68.6 and 75.7 ps); the spread comes with the routed wires and has not been traced.
-- Insertion delay: 590.0, 569.9 and 542.6 ps on the line, queue and scheduler clocks of r51 against 420 ps, and 594.8 ps on `clk_scan`, after four tree structures were compared (r23).
-- Sign-off groups with no verdict on r46: gatesim (stopped by the memory guard; it passed 24 of 24 items on r41), routing, DRC and LVS, and clocks, sdc, constrained and exceptions, whose verdicts were lost with the machine that held them.
-- Seeds of the `calendar` test beyond the configured run can still underrun (4 of seeds 1 to 384, DR-47, r38), five surviving mutants have no catching test (r42), and review findings DR-31 and DR-43 stay open.
-- Size: the synthesized netlist has 264,321 cells against the requirements' estimate of about 50,000 instances (a bar of 75,000), because the encapsulator keeps its 240 prefetched words in flip-flops with their read and copy logic, about half of all cells, and the queue manager's write and read queues take most of the rest.
-- Release 1.0: a whole sign-off run of this design needs more memory and time than this machine and a working session give, and the items above are open.
+- Sign-off of r53: the timing groups, macros, grid, routing, power, IR drop, goals, DRC, the RTL match and gate-level simulation had given no verdict at this landing.
+- Die area: 148,096 um2 against at most 132,000 um2, set by the bank write queues of 20 words (112 more entries of 145 bits); a refusal of an admitted packet whose word finds its write queue full would keep the queues at six words, and was not tried.
+- Skew within the queue domain on r53: 87.7 ps at the slow corner against 80 ps, from a bank's clock pin at 518.5 ps to a bank write queue entry behind its clock gate at 606.3 ps (r52, with queues of six words: 52.2 ps).
+- Insertion delay: 601.6, 606.3 and 550.3 ps on the line, queue and scheduler clocks of r53 against 420 ps, and 617.9 ps on `clk_scan`, after four tree structures were compared (r23).
+- Size: the synthesized netlist has 290,850 cells, buffers and ties aside, against the requirements' estimate of about 50,000 instances (a bar of 75,000), because the encapsulator keeps its 240 prefetched words in flip-flops with their read and copy logic, about half of all cells, and the queue manager's write and read queues take most of the rest.
+- Two seeds of the `calendar` test beyond the configured run still underrun (314 and 376 of seeds 1 to 384, DR-47), five surviving mutants have no catching test (r42), and review findings DR-31 and DR-43 stay open.
+- Release 1.0: the items above are open.
 
 Every open item stands in `signoff/pending` with its figure and the run behind it.
 
 ## Targets
 
-"r46 sign-off" marks the groups and timing sessions of r46's sign-off pieces, "r51 own check" the own checks on r51's repaired database with its final SPEF and netlist, and "flow" the final stage's own timing. r46 and r51 are the same RTL laid out by the flows of commits 69c69fe and d2a9d0e; the sign-off figures are r46's until the sign-off of r51 ends. Bench, coverage and mutant figures are from the function piece on commit 8fea871, whose RTL and bench are r46's.
+"r53 sign-off" marks the sign-off groups and timing sessions that ended on r53, "r53 own check" the own checks on r53's repaired database with its final SPEF and netlist, and "flow" the final stage's own timing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, all clocks, every corner | 0 ps | functional +3.9, +211.2 and +268.3 ps at the slow, typical and fast corners; shift +5,431.4, +5,839.3 and +6,072.2 ps | r46 sign-off |
-| hold, both modes, every corner | 0 ps | functional +20.3, +9.6 and +1.6 ps at the slow, typical and fast corners; shift +16.4, +11.1 and **-8.9 ps** (miss, 7 register-bridge endpoints) | r46 sign-off |
-| skew within each domain | 80 ps | slow corner: line **109.3** (miss), queue **81.8** (miss), scheduler 43.3, fabric 1.0 ps; fast corner: line **87.3** (miss), 61.5, 25.9, 1.3 ps; both modes alike (r46: line 68.6, queue 75.7 ps) | r51 own check |
-| skew across crossing pairs, both modes | 80 ps | -55.1 to +55.7 ps over 56,800 register pairs, both modes and corners | r51 own check |
-| insertion delay | 420 ps, 350 ps on `clk_fabric` | line 590.0, queue 569.9, scheduler 542.6, fabric 71.8 ps; `clk_scan` 594.8 ps (miss) | r51 own check |
-| divider phase after reset and after shift | no mismatch | 142 edges on the RTL and on r51's final netlist, none (r46's: 45 of 142 wrong after shift) | r51 own check |
-| SLVT share | 35% | 8.6% | r51 own check |
-| utilization on a 5:1 strip | 52% | 51.0% (r46: 50.7% at the sign-off's placement group), core 807.35 x 161.46 um | r51 own check |
-| die area | at most 132,000 um2 | 131,403 um2, die 808.43 x 162.54 um | r46 sign-off (goals) |
-| static IR drop per rail | 3% | 1.47% (10.3 mV), an estimate: the SRAMs' power is their stated figure | r46 sign-off (ir) |
-| power, workload activity | none | 183.6 mW at the typical corner, 96.8 mW of it the SRAMs' stated figures, an estimate | r46 sign-off (power) |
-| DRC, routing rules, LVS | no violation | router violations 0 on r46 and on r51; the DRC, LVS and routing groups had not ended on r46 and have not run on r51 (DRC passed on r30, LVS on r27) | r46 flow |
-| scan shift through every chain | no mismatch | 8 chains of 90 to 13,173 flip-flops, no mismatch | r51 own check |
-| four-state reset | no unknown control | none in the RTL and the netlist | r51 own check |
-| equivalence and RTL match of the final netlist | proved | equiv 6 of 6, rtl 7 of 7 (2,656 of 224,786 compare points by 20,000 random cycles) | r46 sign-off |
-| structure, crossings, placement, grid, macros | pass | 7 of 7, 7 of 7, 4 of 4, 7 of 7, 11 of 11 | r46 sign-off |
-| gate-level simulation | every bench run, both netlists | 24 of 24 items on r41; not ended on r46 | r41 sign-off |
-| egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench `workload`, commit 8fea871 |
-| bench runs on the RTL | all twelve | 12 of 12 pass (17 of 17 items) | bench group, commit 8fea871 |
-| line and branch coverage | 90% | 99.68% of the lines, 99.34% of the branches | coverage group, commit 8fea871 |
-| mutants caught | 26 of 30, 14 of 20 in control | 90% of 30 and 90% of 20 in control (27 and 18) | mutants group, commit 8fea871 |
-| planned size | about 50,000 instances (the requirements' estimate), bar 75,000 cells | **264,321 cells** (miss), at `CLIENTS` = 20 | r46 sign-off (size) |
+| setup, all clocks, every corner | 0 ps | functional +12.6, +220.8 and +274.7 ps at the slow, typical and fast corners; shift +5,512.4 ps at the slow corner, the typical and fast corners had not ended | r53 sign-off |
+| hold, both modes, every corner | 0 ps | functional +22.5, +11.7 and +7.0 ps at the slow, typical and fast corners; shift +22.5 ps at the slow corner, the typical and fast corners had not ended | r53 sign-off |
+| skew within each domain | 80 ps | slow corner: line 65.4, queue **87.7** (miss), scheduler 47.7, fabric 1.6 ps; fast corner: 59.9, 51.8, 23.3, 1.7 ps; both modes alike | r53 own check |
+| skew across crossing pairs, both modes | 80 ps | -34.2 to +37.2 ps over the register pairs of both modes and corners | r53 own check |
+| insertion delay | 420 ps, 350 ps on `clk_fabric` | line 601.6, queue 606.3, scheduler 550.3, fabric 94.7 ps; `clk_scan` 617.9 ps (miss) | r53 own check |
+| divider phase after reset and after shift | no mismatch | 142 edges on the RTL and on r53's final netlist, none | r53 own check |
+| SLVT share | 35% | 7.6% | r53 own check |
+| utilization on a 5:1 strip | 52% | 51.2%, core 857.30 x 171.45 um | r53 own check |
+| die area | at most 132,000 um2 | **148,096 um2** (miss), die 858.38 x 172.53 um | r53 floorplan |
+| static IR drop per rail | 3% | not run on r53 (1.47% on r46, an estimate) | r46 sign-off (ir) |
+| power, workload activity | none | not run on r53 (183.6 mW on r46, an estimate) | r46 sign-off (power) |
+| DRC, routing rules, LVS | no violation | router violations 0; LVS 7 of 7; DRC not run on r53 (passed on r30) | r53 sign-off (lvs) |
+| scan shift through every chain | no mismatch | 8 chains, no mismatch | r53 own check |
+| four-state reset | no unknown control | none in the RTL and the netlist | r53 own check |
+| equivalence and RTL match of the final netlist | proved | equiv 6 of 6; the RTL match not run on r53 | r53 sign-off |
+| structure, crossings, placement, grid, macros | pass | 7 of 7, 7 of 7, 4 of 4, grid and macros not run on r53 | r53 sign-off |
+| gate-level simulation | every bench run, both netlists | not run on r53 (24 of 24 items on r41) | r41 sign-off |
+| egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench `workload`, commit 233351b |
+| bench runs on the RTL | all twelve | 12 of 12 pass (17 of 17 items) | bench group, commit 233351b |
+| line and branch coverage | 90% | 99.62% of the lines, 99.21% of the branches | coverage group, commit 233351b |
+| mutants caught | 26 of 30, 14 of 20 in control | 90% of 30 and 90% of 20 in control (27 and 18) | mutants group, commit 233351b |
+| planned size | about 50,000 instances (the requirements' estimate), bar 75,000 cells | **290,850 cells** (miss), buffers and ties aside, at `CLIENTS` = 20 | r53 sign-off (size) |
 
-The own checks (`checks/`) ran on r51's repaired database with the final SPEF and netlist, and wrote the crossing skew of every register pair to `build/srs/checks/crossing_skew.rpt`.
+The own checks (`checks/`) ran on r53's repaired database with the final SPEF and netlist, and wrote the crossing skew of every register pair to `build/srs/checks/crossing_skew.rpt`.
 SRAM paths and the SRAMs' power rest on typical-only views, so those figures are estimates.
 
 ## Documents
@@ -92,6 +94,7 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 | `make lint` | Verilator lint of the whole RTL |
 | `make bench` | the twelve testbench runs on the RTL, through `signoff run signoff/srs.toml --only lock,design,bench` |
 | `make function` | the bench with its coverage and mutants (`--only lock,design,bench,coverage,mutants`) |
+| `make bench-clients` | the cases of one client alone at the line rate of its tributary on the bench built with `CLIENTS_TRIAL` clients (32 unless given), in `build/clients-N/` |
 | `make srs-synth` | the synthesized netlist in `build/srs/synth/` |
 | `make srs-place` | the placed database with stitched scan chains in `build/srs/detail_place/` |
 | `make srs-final` | the routed, filled layout, its DEF, netlist, SPEF and GDS in `build/srs/final/` |
@@ -108,6 +111,5 @@ The test command is `make ci`.
 It runs `signoff run signoff/srs.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check.
 Its last line counts the steps that passed and failed.
 The function checks run beside the flow, and the equivalence proof, the early run and the floorplan check beside one another after it.
-On a clean clone of commit 553ac25, `.ci/run` passed all five steps in 47 minutes, beside a sign-off run on the same machine, against the aim of 20: the function checks took 6 minutes, the flow through detailed placement 11, the equivalence proof 3, the floorplan check under one, and the early run 36 (on commit d8cc1e0, 29 minutes, all but 70 s in its constraint audits), which sets the time.
-The audits time every endpoint of the placed design in each mode and corner, and no setting of the early run shortens them without leaving a check out.
-On r46's placed database (the flow of commit 69c69fe) the floorplan check passed in 23 s and the equivalence proof in 3 minutes; the early run and the whole `.ci/run` were not run on this commit before it landed, and on r47's placed database, the flow of this commit, the floorplan check passed with the `scan_mode` synchronizer off the chains.
+On a clean clone of commit 1cc9924, whose RTL, bench and flow are those of this commit, `.ci/run` passed all five steps in 15.5 minutes, beside the sign-off pieces of r53 on the same machine.
+The early run's audits, which time every endpoint of the placed design in each mode and corner, set that time, and no setting of the early run shortens them without leaving a check out.
