@@ -100,3 +100,38 @@ divider phase                   PASS   142 edges on the RTL and on the final net
 
 The queue tree's latest register is a bank write queue entry (``u_queue_manager/u_write/g_bank[2].u_fifo/g_entry[5].row[0]``, 606.3 ps) behind its entry's clock gate and a leaf buffer, and its earliest clock pin a bank's (518.5 ps).
 On r52, with write queues of six words, the queue tree spread 52.2 ps.
+
+Sign-off of r53
+---------------
+
+The sign-off ran on r53 in pieces, each with its own ``--out``:
+
+====================================================================== ===============================================================
+piece                                                                  result
+====================================================================== ===============================================================
+``--only size,structure,equiv,rtl,crossings -j 2``                     size OPEN (290,850 cells, buffers and ties aside, against 75,000),
+                                                                       structure 7 of 7, equiv 6 of 6, crossings 7 of 7; the rtl group
+                                                                       gave no verdict (the piece was killed, below)
+``--only drc,lvs -j 1``                                                LVS 7 of 7; DRC stopped by hand to free memory
+``--only placement,macros,grid,routing,antenna,power,ir,goals -j 2``   placement 4 of 4, antenna N/A (the kit has no antenna rules);
+                                                                       the rest gave no verdict (killed)
+``--only corners,parasitics,slack,clocks,electrical,sdc,constrained,   the six sessions wrote their reports; every group ended in an
+exceptions -j 4``                                                      error, since one session was killed after its reports
+====================================================================== ===============================================================
+
+Four sign-off pieces, the own checks and a landing check on a clean clone ran side by side at first, and the kernel's out-of-memory killer stopped three processes between 05:56 and 06:04 UTC: the logic piece's parent (16 GB), a timing session of 12 GB and the first layout piece's parent (9.5 GB).
+The timing piece then went on with its other sessions and ended after 5,442 s with ``openroad exited with -9`` for every group.
+The worst slack of each session, read from ``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` of that piece:
+
+====== ======== ============= =============
+mode   corner   setup         hold
+====== ======== ============= =============
+func   SS       +12.6 ps      +22.5 ps
+func   TT       +220.8 ps     +11.7 ps
+func   FF       +274.7 ps     +7.0 ps
+shift  SS       +5,512.4 ps   +22.5 ps
+shift  TT       +5,880.7 ps   +11.7 ps
+shift  FF       +6,059.5 ps   +7.0 ps
+====== ======== ============= =============
+
+Hold in shift at the fast corner, which r52 missed by 1.4 ps at the delineator's captures, is met by 7.0 ps.

@@ -17,7 +17,7 @@ The figures below come from run r53, the RTL of commit 233351b laid out by this 
 The bench, coverage and mutant figures are from `make function` on commit 233351b, whose RTL and bench are those of this commit.
 
 - r53 routes with no violation, and its final stage reads +7.81 ps of setup and +22.48 ps of hold in the functional mode at the slow corner on the flow's extraction.
-- Its sign-off pieces: LVS (7 of 7), structure (7 of 7), equivalence (6 of 6), crossings (7 of 7) and placement (4 of 4) pass, size is open on its pending row, and the timing sessions that ended meet setup and hold (below); the other groups had not ended at this landing.
+- Its sign-off pieces: LVS (7 of 7), structure (7 of 7), equivalence (6 of 6), crossings (7 of 7) and placement (4 of 4) pass, and size is open on its pending row. The six timing sessions of the first timing piece wrote their reports, which meet setup and hold in both modes at every corner (below), but the piece gave no verdict, because the kernel's out-of-memory killer stopped one of its sessions after its reports while other pieces ran beside it; a second timing piece (corners, parasitics, slack, electrical) had not ended at this landing.
 - Its own checks pass utilization (51.2%), SLVT share, crossing skew, scan shift, four-state reset and divider phase, and fail skew within the queue domain at the slow corner and insertion delay.
 
 Since the last landing:
@@ -30,7 +30,7 @@ Since the last landing:
 
 Open:
 
-- Sign-off of r53: the timing groups, macros, grid, routing, power, IR drop, goals, DRC, the RTL match and gate-level simulation had given no verdict at this landing.
+- Sign-off of r53: the timing groups (corners, parasitics, slack, electrical, clocks, sdc, constrained, exceptions), macros, grid, routing, power, IR drop, goals, DRC, the RTL match and gate-level simulation had given no verdict at this landing; the six timing sessions' own reports meet setup and hold.
 - Die area: 148,096 um2 against at most 132,000 um2, set by the bank write queues of 20 words (112 more entries of 145 bits); a refusal of an admitted packet whose word finds its write queue full would keep the queues at six words, and was not tried.
 - Skew within the queue domain on r53: 87.7 ps at the slow corner against 80 ps, from a bank's clock pin at 518.5 ps to a bank write queue entry behind its clock gate at 606.3 ps (r52, with queues of six words: 52.2 ps).
 - Insertion delay: 601.6, 606.3 and 550.3 ps on the line, queue and scheduler clocks of r53 against 420 ps, and 617.9 ps on `clk_scan`, after four tree structures were compared (r23).
@@ -46,8 +46,8 @@ Every open item stands in `signoff/pending` with its figure and the run behind i
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, all clocks, every corner | 0 ps | functional +12.6, +220.8 and +274.7 ps at the slow, typical and fast corners; shift +5,512.4 ps at the slow corner, the typical and fast corners had not ended | r53 sign-off |
-| hold, both modes, every corner | 0 ps | functional +22.5, +11.7 and +7.0 ps at the slow, typical and fast corners; shift +22.5 ps at the slow corner, the typical and fast corners had not ended | r53 sign-off |
+| setup, all clocks, every corner | 0 ps | functional +12.6, +220.8 and +274.7 ps at the slow, typical and fast corners; shift +5,512.4, +5,880.7 and +6,059.5 ps (the sessions' reports; the groups gave no verdict) | r53 sign-off |
+| hold, both modes, every corner | 0 ps | functional +22.5, +11.7 and +7.0 ps at the slow, typical and fast corners; shift +22.5, +11.7 and +7.0 ps (the sessions' reports; r52: shift at the fast corner -1.4 ps) | r53 sign-off |
 | skew within each domain | 80 ps | slow corner: line 65.4, queue **87.7** (miss), scheduler 47.7, fabric 1.6 ps; fast corner: 59.9, 51.8, 23.3, 1.7 ps; both modes alike | r53 own check |
 | skew across crossing pairs, both modes | 80 ps | -34.2 to +37.2 ps over the register pairs of both modes and corners | r53 own check |
 | insertion delay | 420 ps, 350 ps on `clk_fabric` | line 601.6, queue 606.3, scheduler 550.3, fabric 94.7 ps; `clk_scan` 617.9 ps (miss) | r53 own check |
