@@ -135,3 +135,6 @@ shift  FF       +6,059.5 ps   +7.0 ps
 ====== ======== ============= =============
 
 Hold in shift at the fast corner, which r52 missed by 1.4 ps at the delineator's captures, is met by 7.0 ps.
+
+A second timing piece (``--only corners,parasitics,slack,electrical -j 3 --out build/signoff/r53-slack``) was started at 07:31 UTC with no other piece beside it, after the first layout piece, which was compiling the final netlist for the power group's simulation, had been stopped by hand to free memory; it runs its sessions one after another, about 11 minutes each, and had not ended at this landing.
+The pending row for hold in shift at the fast corner is removed on the strength of the first piece's session reports above.

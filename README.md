@@ -17,7 +17,7 @@ The figures below come from run r53, the RTL of commit 233351b laid out by this 
 The bench, coverage and mutant figures are from `make function` on commit 233351b, whose RTL and bench are those of this commit.
 
 - r53 routes with no violation, and its final stage reads +7.81 ps of setup and +22.48 ps of hold in the functional mode at the slow corner on the flow's extraction.
-- Its sign-off pieces: LVS (7 of 7), structure (7 of 7), equivalence (6 of 6), crossings (7 of 7) and placement (4 of 4) pass, and size is open on its pending row. The six timing sessions of the first timing piece wrote their reports, which meet setup and hold in both modes at every corner (below), but the piece gave no verdict, because the kernel's out-of-memory killer stopped one of its sessions after its reports while other pieces ran beside it; a second timing piece (corners, parasitics, slack, electrical) had not ended at this landing.
+- Its sign-off pieces: LVS (7 of 7), structure (7 of 7), equivalence (6 of 6), crossings (7 of 7) and placement (4 of 4) pass, and size is open on its pending row. The six timing sessions of the first timing piece wrote their reports, which meet setup and hold in both modes at every corner (below), but the piece gave no verdict, because the kernel's out-of-memory killer stopped one of its sessions after its reports while other pieces ran beside it; a second timing piece (corners, parasitics, slack, electrical), started alone, had not ended at this landing.
 - Its own checks pass utilization (51.2%), SLVT share, crossing skew, scan shift, four-state reset and divider phase, and fail skew within the queue domain at the slow corner and insertion delay.
 
 Since the last landing:
