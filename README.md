@@ -38,7 +38,7 @@ Open:
 - Two seeds of the `calendar` test beyond the configured run still underrun (314 and 376 of seeds 1 to 384, DR-47), five surviving mutants have no catching test (r42), and review findings DR-31 and DR-43 stay open.
 - Release 1.0: the items above are open.
 
-Every open item stands in `signoff/pending` with its figure and the run behind it.
+Every check that misses its target stands in `signoff/pending` with its figure and the run behind it.
 
 ## Targets
 
