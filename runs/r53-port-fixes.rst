@@ -136,5 +136,7 @@ shift  FF       +6,059.5 ps   +7.0 ps
 
 Hold in shift at the fast corner, which r52 missed by 1.4 ps at the delineator's captures, is met by 7.0 ps.
 
-A second timing piece (``--only corners,parasitics,slack,electrical -j 3 --out build/signoff/r53-slack``) was started at 07:31 UTC with no other piece beside it, after the first layout piece, which was compiling the final netlist for the power group's simulation, had been stopped by hand to free memory; it runs its sessions one after another, about 11 minutes each, and had not ended at this landing.
+A second timing piece (``--only corners,parasitics,slack,electrical -j 3 --out build/signoff/r53-slack``) was started at 07:31 UTC, after the first layout piece, which was compiling the final netlist for the power group's simulation, had been stopped by hand to free memory.
+It runs its sessions one after another, about 11 minutes each, had repeated the functional sessions at the slow and typical corners with the figures above, and had not ended at this landing.
+Beside it, ``--only macros,grid,goals -j 1`` passed grid (7 of 7) and macros (11 of 11); goals gave no verdict, since a piece without the bench and placement groups measures neither of its figures.
 The pending row for hold in shift at the fast corner is removed on the strength of the first piece's session reports above.

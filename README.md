@@ -17,7 +17,7 @@ The figures below come from run r53, the RTL of commit 233351b laid out by this 
 The bench, coverage and mutant figures are from `make function` on commit 233351b, whose RTL and bench are those of this commit.
 
 - r53 routes with no violation, and its final stage reads +7.81 ps of setup and +22.48 ps of hold in the functional mode at the slow corner on the flow's extraction.
-- Its sign-off pieces: LVS (7 of 7), structure (7 of 7), equivalence (6 of 6), crossings (7 of 7) and placement (4 of 4) pass, and size is open on its pending row. The six timing sessions of the first timing piece wrote their reports, which meet setup and hold in both modes at every corner (below), but the piece gave no verdict, because the kernel's out-of-memory killer stopped one of its sessions after its reports while other pieces ran beside it; a second timing piece (corners, parasitics, slack, electrical), started alone, had not ended at this landing.
+- Its sign-off pieces: LVS (7 of 7), structure (7 of 7), equivalence (6 of 6), crossings (7 of 7), placement (4 of 4), grid (7 of 7) and macros (11 of 11) pass, and size is open on its pending row. The six timing sessions of the first timing piece wrote their reports, which meet setup and hold in both modes at every corner (below), but the piece gave no verdict, because the kernel's out-of-memory killer stopped one of its sessions after its reports while other pieces ran beside it; a second timing piece (corners, parasitics, slack, electrical), started alone, had repeated the functional sessions at the slow and typical corners with the same figures and had not ended at this landing.
 - Its own checks pass utilization (51.2%), SLVT share, crossing skew, scan shift, four-state reset and divider phase, and fail skew within the queue domain at the slow corner and insertion delay.
 
 Since the last landing:
@@ -30,7 +30,7 @@ Since the last landing:
 
 Open:
 
-- Sign-off of r53: the timing groups (corners, parasitics, slack, electrical, clocks, sdc, constrained, exceptions), macros, grid, routing, power, IR drop, goals, DRC, the RTL match and gate-level simulation had given no verdict at this landing; the six timing sessions' own reports meet setup and hold.
+- Sign-off of r53: the timing groups (corners, parasitics, slack, electrical, clocks, sdc, constrained, exceptions), routing, power, IR drop, goals (which a piece without the bench and placement groups cannot judge), DRC, the RTL match and gate-level simulation had given no verdict at this landing; the six timing sessions' own reports meet setup and hold.
 - Die area: 148,096 um2 against at most 132,000 um2, set by the bank write queues of 20 words (112 more entries of 145 bits); a refusal of an admitted packet whose word finds its write queue full would keep the queues at six words, and was not tried.
 - Skew within the queue domain on r53: 87.7 ps at the slow corner against 80 ps, from a bank's clock pin at 518.5 ps to a bank write queue entry behind its clock gate at 606.3 ps (r52, with queues of six words: 52.2 ps).
 - Insertion delay: 601.6, 606.3 and 550.3 ps on the line, queue and scheduler clocks of r53 against 420 ps, and 617.9 ps on `clk_scan`, after four tree structures were compared (r23).
@@ -61,7 +61,7 @@ Every check that misses its target stands in `signoff/pending` with its figure a
 | scan shift through every chain | no mismatch | 8 chains, no mismatch | r53 own check |
 | four-state reset | no unknown control | none in the RTL and the netlist | r53 own check |
 | equivalence and RTL match of the final netlist | proved | equiv 6 of 6; the RTL match not run on r53 | r53 sign-off |
-| structure, crossings, placement, grid, macros | pass | 7 of 7, 7 of 7, 4 of 4, grid and macros not run on r53 | r53 sign-off |
+| structure, crossings, placement, grid, macros | pass | 7 of 7, 7 of 7, 4 of 4, 7 of 7, 11 of 11 | r53 sign-off |
 | gate-level simulation | every bench run, both netlists | not run on r53 (24 of 24 items on r41) | r41 sign-off |
 | egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench `workload`, commit 233351b |
 | bench runs on the RTL | all twelve | 12 of 12 pass (17 of 17 items) | bench group, commit 233351b |
