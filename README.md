@@ -57,10 +57,10 @@ Every check that misses its target stands in `signoff/pending` with its figure a
 | die area | at most 132,000 um2 | **148,096 um2** (miss), die 858.38 x 172.53 um | r53 floorplan |
 | static IR drop per rail | 3% | not run on r53 (1.47% on r46, an estimate) | r46 sign-off (ir) |
 | power, workload activity | none | not run on r53 (183.6 mW on r46, an estimate) | r46 sign-off (power) |
-| DRC, routing rules, LVS | no violation | router violations 0; LVS 7 of 7; DRC not run on r53 (passed on r30) | r53 sign-off (lvs) |
+| DRC, routing rules, LVS | no violation | router violations 0; LVS 7 of 7; DRC stopped by hand on r53 before it ended (passed on r30) | r53 sign-off (lvs) |
 | scan shift through every chain | no mismatch | 8 chains, no mismatch | r53 own check |
 | four-state reset | no unknown control | none in the RTL and the netlist | r53 own check |
-| equivalence and RTL match of the final netlist | proved | equiv 6 of 6; the RTL match not run on r53 | r53 sign-off |
+| equivalence and RTL match of the final netlist | proved | equiv 6 of 6; the RTL match gave no verdict on r53 (its piece was killed for memory) | r53 sign-off |
 | structure, crossings, placement, grid, macros | pass | 7 of 7, 7 of 7, 4 of 4, 7 of 7, 11 of 11 | r53 sign-off |
 | gate-level simulation | every bench run, both netlists | not run on r53 (24 of 24 items on r41) | r41 sign-off |
 | egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench `workload`, commit 233351b |
