@@ -111,5 +111,5 @@ The test command is `make ci`.
 It runs `signoff run signoff/srs.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check.
 Its last line counts the steps that passed and failed.
 The function checks run beside the flow, and the equivalence proof, the early run and the floorplan check beside one another after it.
-On a clean clone of commit 1cc9924, whose RTL, bench and flow are those of this commit, `.ci/run` passed all five steps in 15.5 minutes, beside the sign-off pieces of r53 on the same machine.
+On a clean clone of commit 58d082a, which differs from this commit in the README alone, `.ci/run` passed all five steps in 13.6 minutes, beside a sign-off piece of r53 on the same machine (on commit 1cc9924, with the same RTL, bench and flow, in 15.5 minutes).
 The early run's audits, which time every endpoint of the placed design in each mode and corner, set that time, and no setting of the early run shortens them without leaving a check out.
