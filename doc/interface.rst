@@ -119,7 +119,7 @@ The block carries one 16-byte word per line cycle in each direction, that is 136
 A backlog of one client alone in the block is therefore sent at the rate at which its tributary is requested.
 At the ports this reads as follows for a backlog of 64-byte packets, from the frame start of the backlog's eleventh packet to that of its last.
 With the tributary requested in every line cycle, the client's data frames start at a mean interval of 4.5 line cycles or less.
-With the tributary requested in three line cycles of four, they start at a mean interval of six line cycles or less.
+With the tributary requested in three line cycles of four, they start at a mean interval of 4.5 of its requests, about six line cycles.
 
 AHB-Lite
 --------
@@ -163,7 +163,7 @@ A fabric reset alone has the following effects:
 - the transfer in flight gets no response, and the master must abandon it
 - an abandoned write may or may not take effect, and an abandoned read of an RC register may or may not clear it
 - the registers, counters and traffic of the line domain are not changed
-- new transfers wait until the seventh fabric cycle after the slave leaves reset, by which the line half of the bridge has finished the abandoned transfer, so a transfer started in the first fabric cycle after ``rst_fabric_n`` rises takes 14 to 18 wait states
+- new transfers wait until the seventh fabric cycle after the slave leaves reset, by which the line half of the bridge has finished the abandoned transfer, so a transfer whose address phase is taken at the second rising edge of ``clk_fabric`` after ``rst_fabric_n`` rises takes 13 to 17 wait states, and one taken at the first such edge one more
 
 Leaving shift mode, the state of every flip-flop is that shifted in, so both resets must be asserted before the block is used again.
 The dividers restart at the third rising edge of ``clk_line`` after ``scan_mode`` falls, with the queue and scheduler clocks aligned to it, and need no reset for that.
