@@ -100,6 +100,7 @@ module srs
 
   // queue manager status and length queues
   logic [1:0][CLIENTS-1:0] qm_drop;
+  logic [1:0][CLIENTS-1:0] qm_drop_late;
   logic [CLIENTS-1:0][1:0] qm_length_count;
   logic [CLIENTS-1:0][LENGTH_BITS-1:0] qm_length_head;
   logic [CLIENTS-1:0][LENGTH_BITS-1:0] qm_length_next;
@@ -209,6 +210,7 @@ module srs
     .write_client    (ext_client),
     .write_data      (ext_data),
     .drop            (qm_drop),
+    .drop_late       (qm_drop_late),
     .length_count    (qm_length_count),
     .length_head     (qm_length_head),
     .length_next     (qm_length_next),
@@ -360,6 +362,7 @@ module srs
     .ingress_bad_id  (del_bad_id),
     .egress_bad_id   (enc_bad_id),
     .drop            (qm_drop),
+    .drop_late       (qm_drop_late),
     .sync_state      (del_sync_state)
   );
 

@@ -136,6 +136,14 @@ module srs_encapsulator
   logic [4:0] s1_held;
   logic [4:0] s1_urgent;
   logic [3:0] s1_ahead;
+  logic [TRIBS-1:0] settled;
+  logic [TRIBS-1:0] in_frame;
+
+  always_comb begin
+    for (int trib = 0; trib < TRIBS; trib++) begin
+      in_frame[trib] = frame_left[trib] != '0;
+    end
+  end
 
   always_comb begin
     for (int place = 0; place < 5; place++) begin
@@ -147,7 +155,7 @@ module srs_encapsulator
       s1_urgent[place] = urgent_fetched[s1_index][index] || allocated[s1_index] <= (RING_BITS+1)'(place);
     end
     for (int place = 0; place < 4; place++) begin
-      s1_ahead[place] = s1_held[place] && (s1_held[place + 1] || s1_urgent[place + 1]);
+      s1_ahead[place] = s1_held[place] && (s1_held[place + 1] || s1_urgent[place + 1]) && settled[s1_index];
     end
   end
 
@@ -672,6 +680,8 @@ module srs_encapsulator
     .requested_ahead ({s1_select, s2_select}),
     .filled         (arrive_entry),
     .filled_generation (arrive_generation),
+    .in_frame       (in_frame),
+    .settled        (settled),
     .slot_length    (slot_length),
     .fetch_count    (fetch_count),
     .held           (held),

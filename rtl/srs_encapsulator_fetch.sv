@@ -14,6 +14,8 @@ module srs_encapsulator_fetch
   input  logic [1:0][TRIBS-1:0]                       requested_ahead,
   input  logic [TRIBS-1:0][RING-1:0]                  filled,
   input  logic [TRIBS-1:0][RING-1:0]                  filled_generation,
+  input  logic [TRIBS-1:0]                            in_frame,
+  output logic [TRIBS-1:0]                            settled,
   output logic [TRIBS-1:0][SLOTS-1:0][LENGTH_BITS-1:0] slot_length,
   output logic [TRIBS-1:0][SLOT_COUNT_BITS-1:0]       fetch_count,
   output logic [TRIBS-1:0][RING-1:0]                  held,
@@ -34,12 +36,14 @@ module srs_encapsulator_fetch
   localparam logic [FETCH_TAG_BITS-1:0] TAG_LENGTH = FETCH_TAG_BITS'(1) << (RING_BITS + 1);
 
   // Fetches are served earliest deadline first. The deadline of a tributary
-  // that the calendar is requesting is the number of words that its ring
-  // keeps beyond the requests in stages 1 and 2. A tributary without
-  // requests counts DEADLINE_LEAD more, the margin that a ring requested in
-  // every cycle needs, so that it goes first only where such a ring has
-  // words to spare.
-  localparam int RECENT_CYCLES = 7;
+  // with a request in stages 1 to 3 is the number of words that its ring
+  // keeps beyond the requests in stages 1 and 2. Any other tributary counts
+  // DEADLINE_LEAD more, the margin that a ring requested in every cycle
+  // needs, so that it goes first only where such a ring has words to spare;
+  // a ring whose requests have just ended is one of them, so that it does
+  // not keep the lanes from the ring that is requested now. A ring with a
+  // frame in progress may fetch beyond the limit of idle rings, since its
+  // next request reads its next word at once.
   localparam int DEADLINE_LEAD = 7;
   localparam int DEADLINE_LEVELS = RING + DEADLINE_LEAD + 1;
   localparam int DEADLINE_BITS = $clog2(DEADLINE_LEVELS);
@@ -53,6 +57,15 @@ module srs_encapsulator_fetch
   // than IDLE_LIMIT fetches wait for a bank, which keeps three of the
   // FETCH_LIMIT places for the refills of requested rings.
   localparam int IDLE_LIMIT = 9;
+
+  // A frame starts only on a settled ring: one whose allocation has held
+  // SETTLE_KEPT words, or every word granted to it, for SETTLE_CYCLES line
+  // cycles. The words allocated before then have returned or return before
+  // they are read, whatever the reads of other rings ahead of them, and the
+  // words allocated later are read SETTLE_KEPT places on (specification,
+  // Encapsulator).
+  localparam int SETTLE_KEPT = 8;
+  localparam int SETTLE_CYCLES = 6;
 
   // grant capture, straight from the scheduler's registers
   logic grant_toggle_sample;
@@ -145,7 +158,6 @@ module srs_encapsulator_fetch
   end
 
   assign held = returned | arrived;
-  logic [TRIBS-1:0][2:0] recent;
   logic [TRIBS-1:0][RING_BITS-1:0] read_pointer;
 
   // fetches that each tributary can take in this cycle and the next
@@ -156,6 +168,7 @@ module srs_encapsulator_fetch
   logic idle_credit;
   logic [TRIBS-1:0][WORDS_BITS-1:0] packet_words;
   logic [TRIBS-1:0][ID_BITS-1:0] packet_client;
+  logic [TRIBS-1:0] short_ring;
 
   always_comb begin
     for (int trib = 0; trib < TRIBS; trib++) begin
@@ -168,6 +181,7 @@ module srs_encapsulator_fetch
       kept = allocated[trib] - HELD_BITS'(consumed[trib]);
       free = HELD_BITS'(RING) - kept;
       waiting_packet = fetch_count[trib] != grant_count[trib];
+      short_ring[trib] = kept < HELD_BITS'(SETTLE_KEPT) && (in_data[trib] || waiting_packet);
       packet_words[trib] = in_data[trib] ? words_left[trib] : slot_words[trib][fetch_count[trib][SLOT_BITS-1:0]];
       packet_client[trib] = in_data[trib] ? data_client[trib] : slot_client[trib][fetch_count[trib][SLOT_BITS-1:0]];
       room = (free < HELD_BITS'(RUN_LIMIT)) ? free : HELD_BITS'(RUN_LIMIT);
@@ -196,8 +210,9 @@ module srs_encapsulator_fetch
 
       // words kept beyond the requests in flight, saturated
       ahead = 2'(requested_ahead[0][trib]) + 2'(requested_ahead[1][trib]);
-      active = requested[trib] || recent[trib] != '0 || ahead != '0;
-      requesting[trib] = active;
+      // a ring with a frame in progress reads its next word at its next request
+      active = requested[trib] || ahead != '0;
+      requesting[trib] = active || in_frame[trib];
       if (kept < HELD_BITS'(ahead)) begin
         deadline[trib] = '0;
       end else if (active) begin
@@ -205,6 +220,28 @@ module srs_encapsulator_fetch
       end else begin
         deadline[trib] = DEADLINE_BITS'(kept) + DEADLINE_BITS'(DEADLINE_LEAD);
       end
+    end
+  end
+
+  logic [TRIBS-1:0][2:0] settle;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle <= '0;
+    end else begin
+      for (int trib = 0; trib < TRIBS; trib++) begin
+        if (short_ring[trib]) begin
+          settle[trib] <= '0;
+        end else if (settle[trib] != 3'(SETTLE_CYCLES)) begin
+          settle[trib] <= settle[trib] + 3'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int trib = 0; trib < TRIBS; trib++) begin
+      settled[trib] = settle[trib] == 3'(SETTLE_CYCLES);
     end
   end
 
@@ -389,7 +426,6 @@ module srs_encapsulator_fetch
       returned <= '0;
       generation <= '0;
       urgent_fetched <= '0;
-      recent <= '0;
     end else begin
       for (int trib = 0; trib < TRIBS; trib++) begin
         logic [1:0] picks;
@@ -411,11 +447,6 @@ module srs_encapsulator_fetch
         write_index[trib] <= ring_step(write_index[trib], data_picks);
         allocated[trib] <= allocated[trib] + HELD_BITS'(data_picks) - HELD_BITS'(consumed[trib]);
         read_pointer[trib] <= ring_step(read_pointer[trib], consumed[trib]);
-        if (requested[trib]) begin
-          recent[trib] <= 3'(RECENT_CYCLES);
-        end else if (recent[trib] != '0) begin
-          recent[trib] <= recent[trib] - 1'b1;
-        end
         for (int index = 0; index < RING; index++) begin
           logic gone;
           logic fetched;

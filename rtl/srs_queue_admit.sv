@@ -20,8 +20,12 @@ module srs_queue_admit
   input  logic [CLIENTS-1:0][2:0]                     release_count,
   input  logic                                        room,
 
+  // banks whose write queues have room at the push of the words admitted now, for the first group and for both
+  input  logic [1:0][BANKS-1:0]                       spare,
+
   output logic [CLIENTS-1:0]                          idle,
   output logic [1:0][CLIENTS-1:0]                     drop,
+  output logic [1:0][CLIENTS-1:0]                     drop_late,
 
   // accepted words, lanes 0 to 5 in order
   output logic [5:0]                                  lane_valid,
@@ -209,6 +213,15 @@ module srs_queue_admit
   logic [1:0][OFFSET_BITS-1:0] next_commit_start;
   logic [1:0][ROW_BITS-1:0] next_commit_span;
   logic [1:0][CLIENTS-1:0] drop_event;
+  logic [1:0][CLIENTS-1:0] late_event;
+  logic [1:0] abort;
+  logic [1:0][ID_BITS-1:0] abort_client;
+  logic [1:0][OFFSET_BITS-1:0] abort_start;
+  logic [1:0][INDEX_BITS-1:0] abort_words;
+  logic [1:0] given_valid;
+  logic [1:0][ID_BITS-1:0] given_client;
+  logic [1:0][OFFSET_BITS-1:0] given_start;
+  logic [1:0][INDEX_BITS-1:0] given_words;
   logic [1:0] final_open;
   logic [1:0] final_drop;
   logic [1:0][ID_BITS-1:0] final_client;
@@ -238,6 +251,11 @@ module srs_queue_admit
     next_commit_start = '0;
     next_commit_span = '0;
     drop_event = '0;
+    late_event = '0;
+    abort = '0;
+    abort_client = '0;
+    abort_start = '0;
+    abort_words = '0;
     final_open = '0;
     final_drop = '0;
     final_client = '0;
@@ -274,6 +292,12 @@ module srs_queue_admit
       logic [OFFSET_BITS-1:0] candidate_reserve;
       logic [ROW_BITS-1:0] candidate_span;
       logic [ROW_BITS-1:0] candidate_base;
+      logic [2:0] open_bank;
+      logic [2:0] candidate_bank;
+      logic [1:0] open_words;
+      logic open_short;
+      logic candidate_short;
+      logic still;
 
       // tributary state, from the older group when both name it
       if (g == 1 && group_same) begin
@@ -331,6 +355,36 @@ module srs_queue_admit
         end
       end
 
+      // A word of the open packet whose bank's write queue may lack room refuses the packet there: none of its words
+      // in this group is written, the rest are discarded, and its space is given back (specification, Queue manager).
+      open_bank = start[2:0] + index[2:0] + client[2:0];
+      open_words = '0;
+      open_short = 1'b0;
+      still = open && !dropping;
+      for (int j = 0; j < 3; j++) begin
+        if (group_valid[g][j]) begin
+          if (group_length[g][j]) begin
+            still = 1'b0;
+          end else if (still) begin
+            if (remaining > INDEX_BITS'(open_words)) begin
+              open_short = open_short | !spare[g][open_bank + 3'(open_words)];
+              open_words = open_words + 2'd1;
+            end
+            if (group_last[g][j]) begin
+              still = 1'b0;
+            end
+          end
+        end
+      end
+      if (open_short) begin
+        dropping = 1'b1;
+        late_event[g][client] = 1'b1;
+        abort[g] = 1'b1;
+        abort_client[g] = client;
+        abort_start[g] = start;
+        abort_words[g] = packet_words(length);
+      end
+
       taken = '0;
 
       // the one length word of the group that can be accepted, found on the way in
@@ -360,7 +414,8 @@ module srs_queue_admit
       end
       busy_stage = 1'b0;
       for (int s = 0; s < 2; s++) begin
-        if (stage_accept[s] && stage_accept_client[s] == candidate_client) begin
+        if ((stage_accept[s] && stage_accept_client[s] == candidate_client)
+            || (given_valid[s] && given_client[s] == candidate_client)) begin
           busy_stage = 1'b1;
         end
       end
@@ -374,6 +429,16 @@ module srs_queue_admit
       end
       fits = room && SPACE_BITS'(group_candidate_rest[g]) < candidate_free;
 
+      // the words of the new packet in this group, from its length word on, need room in their banks as well
+      candidate_bank = (candidate_idle ? 3'd0 : candidate_reserve[2:0]) + candidate_client[2:0];
+      candidate_short = 1'b0;
+      for (int j = 0; j < 3; j++) begin
+        if (group_valid[g][j] && 2'(j) >= candidate_lane && INDEX_BITS'(2'(j) - candidate_lane) <= group_candidate_rest[g]
+            && (2'(j) == candidate_lane || !group_length[g][j])) begin
+          candidate_short = candidate_short | !spare[g][candidate_bank + 3'(2'(j) - candidate_lane)];
+        end
+      end
+
       // lanes in order
       for (int j = 0; j < 3; j++) begin
         int lane;
@@ -383,7 +448,7 @@ module srs_queue_admit
             stray_length[g] = stray_length[g] | (open && !dropping);
             // a packet that starts in the line cycle that ends its tributary's previous packet must join the
             // same queue, since words of two queues in one line cycle can bring a bank three words in a queue cycle
-            accept = fits && !busy_stage
+            accept = fits && !busy_stage && !candidate_short
                      && (next_commit[g] ? next_commit_client[g] == candidate_client : !busy_open);
             if (candidate_found && candidate_lane == 2'(j) && accept) begin
               open = 1'b1;
@@ -435,6 +500,12 @@ module srs_queue_admit
         end
       end
 
+      // a packet accepted in the first group and refused in the second has taken no space yet
+      if (g == 1 && abort[1] && next_accept[0] && next_accept_client[0] == abort_client[1]) begin
+        next_accept[0] = 1'b0;
+        abort[1] = 1'b0;
+      end
+
       final_open[g] = open;
       final_drop[g] = dropping;
       final_client[g] = client;
@@ -455,6 +526,7 @@ module srs_queue_admit
       late_valid <= '0;
       client_open <= '0;
       drop <= '0;
+      drop_late <= '0;
     end else begin
       for (int g = 0; g < 2; g++) begin
         late_valid[g] <= group_valid[g] != 3'b000;
@@ -467,6 +539,9 @@ module srs_queue_admit
         if (next_commit[g]) begin
           client_open[next_commit_client[g]] <= 1'b0;
         end
+        if (late_event[g] != '0) begin
+          client_open[abort_client[g]] <= 1'b0;
+        end
       end
       for (int g = 0; g < 2; g++) begin
         if (next_accept[g]) begin
@@ -474,6 +549,7 @@ module srs_queue_admit
         end
       end
       drop <= drop_event;
+      drop_late <= late_event;
     end
   end
 
@@ -499,6 +575,21 @@ module srs_queue_admit
         trib_remaining[late_trib[g]] <= late_remaining[g];
       end
     end
+  end
+
+  // a refused open packet gives its space back at the next edge, and its queue takes no new packet until then
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      given_valid <= '0;
+    end else begin
+      given_valid <= abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    given_client <= abort_client;
+    given_start <= abort_start;
+    given_words <= abort_words;
   end
 
   always_ff @(posedge clk) begin
@@ -536,7 +627,8 @@ module srs_queue_admit
       offset = wrap_offset(SPACE_BITS'(stage_start[lane]) + SPACE_BITS'(stage_index[lane]),
                            region_words(stage_span[lane]));
       lane_valid[lane] = stage_write[lane];
-      lane_bank[lane] = offset[2:0] + stage_client[lane][2:0];
+      // regions are whole rows of eight words, so the wrap leaves the low three bits of the offset
+      lane_bank[lane] = stage_start[lane][2:0] + stage_index[lane][2:0] + stage_client[lane][2:0];
       lane_row[lane] = stage_base[lane] + offset[OFFSET_BITS-1:3];
     end
     for (int g = 0; g < 2; g++) begin
@@ -558,7 +650,9 @@ module srs_queue_admit
     end else begin
       for (int c = 0; c < CLIENTS; c++) begin
         logic [SPACE_BITS-1:0] taken;
+        logic [SPACE_BITS-1:0] given;
         taken = '0;
+        given = '0;
         for (int g = 0; g < 2; g++) begin
           if (stage_accept[g] && stage_accept_client[g] == ID_BITS'(c)) begin
             taken = SPACE_BITS'(stage_accept_words[g]);
@@ -567,12 +661,20 @@ module srs_queue_admit
                                              region_words(stage_accept_span[g]));
           end
         end
+        // a refused open packet gives its space back; its admission, if then still in flight, was the one above a
+        // cycle earlier
+        for (int g = 0; g < 2; g++) begin
+          if (given_valid[g] && given_client[g] == ID_BITS'(c)) begin
+            given = SPACE_BITS'(given_words[g]);
+            client_reserve[c] <= given_start[g];
+          end
+        end
         if (idle[c]) begin
           client_free[c] <= region_words(span[c]);
           client_used[c] <= '0;
         end else begin
-          client_free[c] <= client_free[c] - taken + SPACE_BITS'(release_count[c]);
-          client_used[c] <= client_used[c] + taken - SPACE_BITS'(release_count[c]);
+          client_free[c] <= client_free[c] - taken + given + SPACE_BITS'(release_count[c]);
+          client_used[c] <= client_used[c] + taken - given - SPACE_BITS'(release_count[c]);
         end
       end
     end

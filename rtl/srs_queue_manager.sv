@@ -22,6 +22,7 @@ module srs_queue_manager
 
   // drops and length queues
   output logic [1:0][CLIENTS-1:0]               drop,
+  output logic [1:0][CLIENTS-1:0]               drop_late,
   output logic [CLIENTS-1:0][1:0]               length_count,
   output logic [CLIENTS-1:0][LENGTH_BITS-1:0]   length_head,
   output logic [CLIENTS-1:0][LENGTH_BITS-1:0]   length_next,
@@ -46,11 +47,10 @@ module srs_queue_manager
   output logic [1:0][WORD_BITS-1:0]             word_data
 );
 
-  // A bank write queue holds what the queues of all clients can line up on one bank, with two words to spare for reads
-  // that hold up a write of their own place (specification, Queue manager). The depth is even for the queue's two ports.
+  // A bank write queue of six words; a packet whose word may find no room in its bank's queue is refused at that word
+  // (specification, Queue manager). The depth is even for the queue's two ports.
   localparam int WRITE_URGENT = 3;
-  localparam int WRITE_PEAK = WRITE_URGENT + CLIENTS - (CLIENTS / 2 + 1) / 2;
-  localparam int WRITE_DEPTH = (WRITE_PEAK + 3) / 2 * 2;
+  localparam int WRITE_DEPTH = 6;
   localparam int SEQUENCE_BITS = 9;
   localparam int READ_DEPTH = FETCH_LIMIT;
   localparam int COMMIT_DEPTH = 32;
@@ -208,6 +208,7 @@ module srs_queue_manager
   end
 
   // admission
+  logic [1:0][BANKS-1:0] write_spare;
   logic [CLIENTS-1:0] idle;
   logic [CLIENTS-1:0][2:0] release_count;
   logic completion_room;
@@ -235,7 +236,9 @@ module srs_queue_manager
     .release_count   (release_count),
     .room            (completion_room),
     .idle            (idle),
+    .spare           (write_spare),
     .drop            (drop),
+    .drop_late       (drop_late),
     .lane_valid      (lane_valid),
     .lane_bank       (lane_bank),
     .lane_row        (lane_row),
@@ -310,6 +313,7 @@ module srs_queue_manager
     .check_row        (check_row),
     .hazard           (write_hazard),
     .take             (write_take),
+    .spare            (write_spare),
     .write_enable     (write_enable),
     .write_row        (write_row),
     .write_data_bank  (write_bus),

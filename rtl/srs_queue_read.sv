@@ -211,8 +211,10 @@ module srs_queue_read
   endfunction
 
   // A bank taken by its write queue lets the reads of the channel's other
-  // bank pass its reads. A read that holds up the write at the head of its
-  // bank's queue is started first, since that write cannot use the bank.
+  // bank pass its reads, except those of urgent tributaries, which take the
+  // bank from the write queue, so that an urgent read never waits for a
+  // write. A read that holds up the write at the head of its bank's queue is
+  // started first, since that write cannot use the bank.
   logic [CHANNELS-1:0][DEPTH-1:0] blocking;
   logic [CHANNELS-1:0][CANDIDATES-1:0] ready;
   logic [CHANNELS-1:0][CANDIDATES-1:0] ready_urgent;
@@ -231,11 +233,11 @@ module srs_queue_read
         blocking[q][e] = entry_valid[q][e] && write_check_valid[{entry_high[q][e], 2'(q)}]
                          && entry_row[q][e] == write_check_row[{entry_high[q][e], 2'(q)}];
         ready[q][e] = entry_valid[q][e] && !write_take[{entry_high[q][e], 2'(q)}];
-        ready_urgent[q][e] = ready[q][e] && urgent[entry_trib[q][e]];
+        ready_urgent[q][e] = entry_valid[q][e] && urgent[entry_trib[q][e]];
       end
       for (int k = 0; k < 4; k++) begin
         ready[q][DEPTH+k] = fetch_valid[k] && fetch_bank[k][1:0] == 2'(q) && !write_take[fetch_bank[k]];
-        ready_urgent[q][DEPTH+k] = ready[q][DEPTH+k] && urgent[fetch_trib[k]];
+        ready_urgent[q][DEPTH+k] = fetch_valid[k] && fetch_bank[k][1:0] == 2'(q) && urgent[fetch_trib[k]];
       end
       if (blocking[q] != '0) begin
         pick[q] = first_of(CANDIDATES'(blocking[q]));

@@ -3,6 +3,7 @@ module srs_queue_write
 #(
   parameter int DEPTH = 6,
   parameter int URGENT = 3,
+  parameter int TAKE = 1,
   parameter int SEQUENCE_BITS = 9
 )
 (
@@ -47,6 +48,9 @@ module srs_queue_write
   output logic [BANKS-1:0]                      write_enable,
   output logic [BANKS-1:0][ROW_BITS-1:0]        write_row,
   output logic [BANKS-1:0][WORD_BITS-1:0]       write_data_bank,
+
+  // banks whose queues have room at the push of the words admitted in this cycle, for the first ingress word and for both
+  output logic [1:0][BANKS-1:0]                 spare,
 
   // oldest word not yet in its bank
   output logic [SEQUENCE_BITS-1:0]              head
@@ -288,8 +292,28 @@ module srs_queue_write
       take <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        take[b] <= next_count[b] >= COUNT_BITS'(URGENT) && !write_enable[b];
+        take[b] <= next_count[b] >= COUNT_BITS'(TAKE);
       end
+    end
+  end
+
+  // The words admitted in this cycle are pushed two cycles on, after the queue's words at the next edge (next_count,
+  // links included) and the words addressed now (lane_valid), at most two a cycle. Later writes are not counted, so the
+  // bound holds whatever the reads do. A link enters in the next cycle only a queue that then holds fewer than URGENT
+  // words and takes at most one more word, which leaves it at four words or fewer, so it needs no count of its own.
+  // Each ingress word brings a bank at most one word, so the first ingress word of the cycle needs room for one word
+  // (spare[0]) and the second for two (spare[1]).
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [1:0] next_words;
+      logic [COUNT_BITS:0] bound;
+      next_words = '0;
+      for (int lane = 0; lane < 6; lane++) begin
+        next_words = next_words + 2'(lane_valid[lane] && lane_bank[lane] == 3'(b));
+      end
+      bound = (COUNT_BITS + 1)'(next_count[b]) + (COUNT_BITS + 1)'(next_words);
+      spare[0][b] = bound <= (COUNT_BITS + 1)'(DEPTH - 1);
+      spare[1][b] = bound <= (COUNT_BITS + 1)'(DEPTH - 2);
     end
   end
 

@@ -33,6 +33,7 @@ module srs_registers
   input  logic                                  ingress_bad_id,
   input  logic                                  egress_bad_id,
   input  logic [1:0][CLIENTS-1:0]               drop,
+  input  logic [1:0][CLIENTS-1:0]               drop_late,
   input  logic [TRIBS-1:0][1:0]                 sync_state
 );
 
@@ -184,17 +185,20 @@ module srs_registers
   logic [CLIENTS-1:0] chec_event;
   logic [CLIENTS-1:0] thec_event;
   logic [CLIENTS-1:0] drop_event;
+  logic [CLIENTS-1:0] drop_late_event;
   logic ingress_bad_id_event;
   logic egress_bad_id_event;
 
-  // drop is a queue-domain register that holds for two line cycles, one
-  // vector for each ingress word of the queue cycle, so each line cycle
-  // counts its own
+  // drop and drop_late are queue-domain registers that hold for two line
+  // cycles, one vector for each ingress word of the queue cycle, so each
+  // line cycle counts its own; drop_late holds the open packets refused at a
+  // word, which can meet the refusal of a new packet of the same client
   always_ff @(posedge clk) begin
     if (reset) begin
       chec_event <= '0;
       thec_event <= '0;
       drop_event <= '0;
+      drop_late_event <= '0;
       ingress_bad_id_event <= 1'b0;
       egress_bad_id_event <= 1'b0;
     end else begin
@@ -203,6 +207,7 @@ module srs_registers
         thec_event[index] <= thec_error && thec_trib == ID_BITS'(index);
       end
       drop_event <= queue_phase ? drop[0] : drop[1];
+      drop_late_event <= queue_phase ? drop_late[0] : drop_late[1];
       ingress_bad_id_event <= ingress_bad_id;
       egress_bad_id_event <= egress_bad_id;
     end
@@ -216,6 +221,17 @@ module srs_registers
       return count + 16'd1;
     end else begin
       return count;
+    end
+  endfunction
+
+  // a count that can take two events in one cycle
+  function automatic logic [15:0] counter_add(input logic [15:0] count, input logic [1:0] increment, input logic clear);
+    if (clear) begin
+      return {14'd0, increment};
+    end else if (count > 16'hFFFF - 16'(increment)) begin
+      return 16'hFFFF;
+    end else begin
+      return count + 16'(increment);
     end
   endfunction
 
@@ -247,7 +263,8 @@ module srs_registers
       end else begin
         chec_count[index] <= counter_next(chec_count[index], chec_event[index], decode_read[SELECT_CHEC] && decode_entry[index]);
         thec_count[index] <= counter_next(thec_count[index], thec_event[index], decode_read[SELECT_THEC] && decode_entry[index]);
-        drop_count[index] <= counter_next(drop_count[index], drop_event[index], decode_read[SELECT_DROPS] && decode_entry[index]);
+        drop_count[index] <= counter_add(drop_count[index], 2'(drop_event[index]) + 2'(drop_late_event[index]),
+                                         decode_read[SELECT_DROPS] && decode_entry[index]);
       end
     end
   end

@@ -1328,6 +1328,9 @@ module srs_tb;
   task automatic test_alone();
     lengths_drain_alone();
     single_line_rate();
+    // seed 31 underran a ring at 32 clients before the mend
+    restart_bench(31);
+    switch_calendar();
   endtask
 
   task automatic test_wfq();
@@ -1679,20 +1682,65 @@ module srs_tb;
       end
     end
     calendar_write_seeds();
+    // seed 5 underran tributary 13 at 20 clients before the mend
+    restart_bench(5);
+    switch_calendar();
   endtask
 
-  // Seeds 230 and 345 of 193 to 384, where a refill of the tributary
-  // requested in every cycle waited for writes while a bank write queue of
-  // three or more words held its bank.
+  // Seeds 230, 314, 345 and 376 of 193 to 384, where a refill of the
+  // tributary requested in every cycle waited for writes while a bank write
+  // queue of three or more words held its bank.
   task automatic calendar_write_seeds();
     int seeds[$];
-    seeds = '{230, 345};
+    seeds = '{230, 314, 345, 376};
     foreach (seeds[i]) begin
       if (seeds[i] != seed) begin
         restart_bench(seeds[i]);
         calendar_phases();
       end
     end
+  endtask
+
+  // One tributary alone in the calendar at a time, with every client's queue kept at up to 8 packets of 64 to 600
+  // bytes by ingress of up to one word a line cycle on random tributaries: first a calendar that moves to another
+  // tributary after 1 to 60 line cycles, then tributary 7 alone in every line cycle. After a change of tributary the
+  // fetches of the ring whose requests had ended took every fetch lane ahead of the refills of the newly requested ring,
+  // and a refill of a ring requested alone waited a queue cycle for a bank write queue with a frame start in between;
+  // both underran the requested ring inside a frame.
+  task automatic switch_calendar();
+    int ready[$];
+    longint start;
+    for (int t = 0; t < CLIENTS; t++) begin
+      start_stream(t, 64, 600, 0, 1);
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 0) begin
+        set_calendar_random(0, CLIENTS - 1, 100, 60);
+      end else begin
+        set_calendar_round_robin(7, 7);
+      end
+      start = cycle;
+      while (cycle - start < 12000) begin
+        ready.delete();
+        for (int t = 0; t < CLIENTS; t++) begin
+          if (model.undelivered(t) < 8) begin
+            ready.push_back(t);
+          end
+        end
+        ingress_sequence = '{-1};
+        if (ready.size() != 0) begin
+          ingress_sequence = '{ready[model.random.below(ready.size())]};
+        end
+        ingress_position = 0;
+        ingress_mode = PATTERN_SEQUENCE;
+        wait_cycles(1);
+      end
+      $display("switch: phase %0d ends at line cycle %0d, %0d packets queued", phase, cycle, model.packets_enqueued);
+    end
+    set_ingress_round_robin(0, CLIENTS - 1);
+    set_calendar_round_robin(0, CLIENTS - 1);
+    finish_traffic(1500);
+    check_counters(1);
   endtask
 
   task automatic calendar_phases();
@@ -2479,8 +2527,10 @@ module srs_tb;
     end
     $display("case 3: first frames sent, aligned traffic from line cycle %0d", cycle + 1);
 
-    // every tributary in turn both ways, a tributary skipped while its client holds six packets
+    // every tributary in turn both ways, a tributary skipped while its client holds six packets; a packet whose word
+    // finds its bank's write queue without room is refused whole and counted, which check_counters holds to DROPS
     for (int t = 0; t < CLIENTS; t++) begin
+      model.drops_possible[t] = 1;
       ingress_budget[t] = -1;
       model.generate_data[t] = 1;
       model.length_min[t] = 112;
@@ -2518,7 +2568,13 @@ module srs_tb;
     int first_words;
     int long_bytes;
     int delivered[CLIENTS];
+    int refused[CLIENTS];
+    int refused_total;
     restart_line();
+    for (int c = 0; c < CLIENTS; c++) begin
+      model.drops_possible[c] = 1;
+      refused[c] = drops_read[c];
+    end
     long_bytes = 16 * (model.capacity_words(0) - 14);
     if (long_bytes > 1008) begin
       long_bytes = 1008;
@@ -2544,12 +2600,16 @@ module srs_tb;
     $display("case 3: long packets lined up on one bank from line cycle %0d", cycle + 1);
     finish_traffic(1500);
     check_counters(0);
+    refused_total = 0;
     for (int c = 0; c < CLIENTS; c++) begin
-      if (model.delivered_packets[c] - delivered[c] != 2) begin
-        fail($sformatf("case 3: client %0d delivered %0d of its 2 packets with their words lined up on one bank", c,
-          model.delivered_packets[c] - delivered[c]));
+      refused[c] = drops_read[c] - refused[c];
+      refused_total += refused[c];
+      if (model.delivered_packets[c] - delivered[c] + refused[c] != 2) begin
+        fail($sformatf("case 3: client %0d delivered %0d and refused %0d of its 2 packets with their words lined up on one bank", c,
+          model.delivered_packets[c] - delivered[c], refused[c]));
       end
     end
+    $display("case 3: %0d of the %0d packets lined up on one bank refused and counted", refused_total, 2 * CLIENTS);
   endtask
 
   // case 4: a remapped client whose first packets wait in the slots of a silent tributary
@@ -2868,6 +2928,8 @@ module srs_tb;
       "phase": test_phase();
       "review": test_review();
       "alone": test_alone();
+      "switch": switch_calendar();
+      "phases": calendar_phases();
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);
