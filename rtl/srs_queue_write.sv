@@ -277,8 +277,8 @@ module srs_queue_write
     end
   end
 
-  // A bank queue of URGENT words or more takes its bank in the queue cycle after one in which it wrote nothing, so
-  // reads and writes each have the bank at least every other cycle. The reads keep it while the queue is shorter.
+  // A bank queue of TAKE words or more takes its bank from every read but those of urgent tributaries, which never wait
+  // for a write (specification, Queue manager).
   logic [BANKS-1:0][COUNT_BITS-1:0] next_count;
 
   always_comb begin

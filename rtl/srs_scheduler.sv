@@ -421,8 +421,34 @@ module srs_scheduler
   end
 
   // checks
+
+  // the tributary that the round-robin order takes: the first requesting one after the last granted, cyclically, or
+  // the lowest when none was granted yet (specification, Scheduler)
+  function automatic logic [TRIBS-1:0] round_robin(input logic [TRIBS-1:0] request, input logic [TRIBS-1:0] last);
+    int start;
+    logic [TRIBS-1:0] result;
+    logic found;
+    start = 0;
+    for (int trib = 0; trib < TRIBS; trib++) begin
+      if (last[trib]) begin
+        start = trib + 1;
+      end
+    end
+    result = '0;
+    found = 1'b0;
+    for (int step = 0; step < TRIBS; step++) begin
+      if (!found && request[(start + step) % TRIBS]) begin
+        result[(start + step) % TRIBS] = 1'b1;
+        found = 1'b1;
+      end
+    end
+    return result;
+  endfunction
+
   always_ff @(posedge clk) begin
     if (!reset) begin
+      assert (trib_chosen == round_robin(trib_request, last_trib))
+        else $error("scheduler left the round-robin order of the tributaries");
       assert ($onehot0(winner))
         else $error("scheduler granted more than one client");
       assert ((|candidate) == granting)
