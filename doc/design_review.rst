@@ -114,8 +114,8 @@ Second review
    * - DR-17
      - 64-byte packets on all tributaries in phase with equal regions put 32 writes on one bank in 32 line cycles, while reads hold it, so the write buffer needs about 64 words.
      - serious
-     - The bank of word a of client c is (a + c) mod 8, so aligned queues start in different banks, and each bank write queue holds what all queues can still line up on one bank, 20 words at 20 clients (specification, Queue manager).
-     - ``review`` (case 3, also with the length words and with the data words of all queues lined up on one bank), ``workload`` (frames in phase)
+     - The bank of word a of client c is (a + c) mod 8, so aligned queues start in different banks; each bank write queue holds six words, and a packet whose word may find its bank's queue full is refused whole at that word and counted (specification, Queue manager).
+     - ``review`` (case 3, also with the length words and with the data words of all queues lined up on one bank, where refused packets must be counted), ``workload`` (frames in phase)
    * - DR-18
      - A client's first packets wait in the slots of a silent tributary when it is remapped. Packets granted on the new tributary are read, and the release pointer frees the old packets' words.
      - serious
@@ -323,4 +323,4 @@ Further seeds of the ``calendar`` run showed a case that the fetch classes of DR
      - One tributary requested in every line cycle from a ring that holds 8 of its 12 words, while other rings are less than a third full. The ring is outside the first class, so its refills wait behind the other rings' fetches, which also fill the read channels, and a refill that must return within k + 5 cycles of its choice comes late.
      - serious
      - Fetches are served earliest deadline first, with the requests in stages 1 and 2 counted, and one tributary can take both fetches in every cycle. Each read channel starts the oldest read of a tributary with a request in stages 1 to 3 ahead of all others, with the set looked up in every queue cycle, so a refill no longer waits behind fetches for rings that no request drains. A frame whose second data word was fetched for an idle ring waits until that word is held, and tributaries without a request fetch only while fewer than nine fetches wait, which keeps three places for refills.
-     - ``calendar``, which runs seeds 2, 3 and 5 after its own, the 19 seeds of 1 to 96 that underran before, and seeds 230 and 345, where a write queue held the bank of a refill; a write queue now holds a bank from a waiting read for one queue cycle at a time; open: seeds 314 and 376 of 1 to 384 still underrun, where the refills are chosen late in the encapsulator (r38) and in 376 one of them also waits a queue cycle for a write
+     - ``calendar``, which runs seeds 2, 3 and 5 after its own, the 19 seeds of 1 to 96 that underran before, seeds 230, 314, 345 and 376, and ``switch_calendar`` at seed 5; ``alone`` runs ``switch_calendar`` at 32 clients (seed 31). Reads of urgent tributaries take their bank ahead of the write queues, a ring whose requests have ended counts as idle, a frame starts only on a settled ring (8 words allocated for 6 line cycles, or every word granted), and a ring with a frame in progress fetches beyond the idle limit (r54)

@@ -14,7 +14,7 @@ Figures that rest on the SRAMs' typical-only timing views, their power figures o
 Outline
 -------
 
-The core is sized to 52% utilization on a 5:1 strip from the cell area after synthesis (``flow/floorplan.tcl``), with 16.5% allowed for growth and a margin of 0.54 um from core to die.
+The core is sized to 52% utilization on a 5:1 strip from the cell area after synthesis (``flow/floorplan.tcl``), with 15% allowed for growth and a margin of 0.54 um from core to die.
 The outline therefore follows the netlist until it is frozen, and the specification's ceiling on the die is 132,000 um2, which r46 meets with 131,403 um2 (r41, with a margin of 1.08 um, exceeded it by 453 um2).
 
 ========================= ====================== ==============================

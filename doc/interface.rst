@@ -81,6 +81,7 @@ A client's queue refuses a packet whole when any of the following holds:
 - another tributary has a packet open on the same client (a refused packet is not open)
 - it starts in the ingress word that ends its tributary's previous packet, and that packet was accepted by another client
 - the queue manager's completion queue is nearly full, which the specification describes (section Queue manager)
+- one of its words may find the write queue of its memory bank full, which happens only when the words of many clients' queues line up on one bank (specification, Queue manager); the packet is then refused at that word, and none of its words leaves the block
 
 A packet starts in the ingress word that completes its type header, and belongs to the client that its tributary's INGRESS_MAP entry names when that word is taken.
 A queue of r rows holds 8r words, and a packet of L bytes takes 1 + ceil(L / 16) of them.
@@ -202,9 +203,9 @@ A map entry must name a client or tributary below ``CLIENTS``.
 The register stores whatever is written, and the outcome of a value outside these rules is not specified.
 
 A write acts in the line domain before its OKAY.
-An event is counted within 16 line cycles of its word or request, a refused packet within 16 line cycles of its last word.
+An event is counted within 16 line cycles of its word or request, a refused packet within 16 line cycles of its last word, or of the word at which it is refused when that comes first.
 Counter reads and increments can meet in one cycle.
-The read returns the value before the increment and the counter is left at 1, so no event is lost.
+The read returns the value before the increment and the counter is left at the count of that cycle's events, so no event is lost.
 
 Collisions
 ----------
@@ -215,7 +216,7 @@ The outcome is fixed unless the table says that it is free.
 ========================================== ==================================================================================
 requests that meet                         outcome
 ========================================== ==================================================================================
-counter read and counter increment         the read returns the value before the increment, and the counter is left at 1
+counter read and counter increment         the read returns the value before the increment, and the counter is left at the count of that cycle's events
 REGION c write and client c's traffic      allowed only while client c's queue is empty and no active ingress tributary maps to it; otherwise the queue's contents are undefined until it next empties
 INGRESS_MAP t write and traffic on t       a packet belongs to the client that the entry names when the word that completes its type header is taken, so a packet near the write can go to either client (free)
 two ingress tributaries on one client      a packet that starts while the other tributary has a packet open on the client (a refused packet is not open) is dropped and counted; packets are queued in the order in which they start

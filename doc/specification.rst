@@ -21,9 +21,9 @@ The memories keep their sizes at every value.
 
 The planned size is the requirements' estimate of about 50,000 instances, and the sign-off's size bar is 1.5 times that, 75,000 cells.
 The design misses it by a factor of five, and the miss stands in the pending list.
-Synthesis of the current RTL gives 292,349 cells (run r53).
+Synthesis of the current RTL gives 267,485 cells (run r54).
 The encapsulator holds about half of them: its 20 rings of 12 words of 128 bits are 30,720 flip-flops, and the ring copy with its 20-to-1 read, the per-group fill copies and the output pipeline take most of the rest (131,619 of 252,023 cells at run r18).
-The queue manager, with its 128-bit write queues, read queues and bank crossbar, takes most of the remainder (75,475 at run r18, before its bank write queues grew from 6 to 20 words, which added about 26,000 cells).
+The queue manager, with its 128-bit write queues, read queues and bank crossbar, takes most of the remainder (75,475 at run r18).
 
 Frame format
 ------------
@@ -159,8 +159,8 @@ Consecutive words of one queue visit all eight banks in turn, and the queues of 
 
 A packet is stored as its length word followed by its data words, so a packet of L bytes takes 1 + ceil(L / 16) words.
 A region of r rows carries packets of up to (8r - 1) x 16 bytes.
-A packet is dropped whole, and counted against its client, when its length is below 64 bytes or above the smaller of 1,536 bytes and its region's limit, when it does not fit in the free space of its queue, when another tributary has a packet open in the same queue (a refused packet is not open), when it starts in the ingress word that ends its tributary's previous packet and that packet was accepted by another queue, or when the completion queue is nearly full.
-The refusals of the two ingress words of a queue cycle leave the queue manager as one vector of clients each (``drop``), and the register block counts the first vector in the first line cycle of the queue cycle and the second in the second, so two refusals of one client in one queue cycle are both counted.
+A packet is dropped whole, and counted against its client, when its length is below 64 bytes or above the smaller of 1,536 bytes and its region's limit, when it does not fit in the free space of its queue, when another tributary has a packet open in the same queue (a refused packet is not open), when it starts in the ingress word that ends its tributary's previous packet and that packet was accepted by another queue, when the completion queue is nearly full, or when one of its words may find its bank's write queue full (below).
+The refusals of the two ingress words of a queue cycle leave the queue manager as one vector of clients each (``drop``), and those of open packets refused at a word as two more (``drop_late``); the register block counts the first vectors in the first line cycle of the queue cycle and the second in the second, up to two in one line cycle, so every refusal is counted.
 The tail pointer is committed only when every word of the packet is in its bank.
 Free space is counted from a release pointer that advances as words are read out.
 
@@ -176,27 +176,26 @@ The set is looked up in every queue cycle, so a read that was queued for an idle
 A read whose bank is taken by a write waits, and reads of the other bank of the channel can pass it.
 The queue manager counts, modulo 32, the fetches that have left for their banks (``fetch_started``).
 
-Each bank has its own write queue, which takes up to two words in a queue cycle and writes them in the order in which they entered.
-Reads win a bank over its write queue while the queue holds fewer than three words.
-A write queue of three or more words takes its bank in each queue cycle that follows one in which it wrote nothing.
-It therefore writes in at least every other queue cycle, and a read that waits for the bank is held by a write for one queue cycle at a time.
+Each bank has its own write queue of six words, which takes up to two words in a queue cycle and writes them in the order in which they entered.
+The reads of tributaries in the urgent set take the bank ahead of the write queue, so such a read never waits for a write.
+A write queue of one word or more takes its bank from every other read, and the other reads take it while the queue is empty.
 A write waits while a read of its own place is still queued, so a later write to the same place always follows the read.
 That read is started ahead of the other reads of its channel, so the write waits one queue cycle, or two when both banks of the channel wait for such a read at once.
 
-Write queue depth
-~~~~~~~~~~~~~~~~~
+Write queue room
+~~~~~~~~~~~~~~~~
 
 The words that one ingress word gives lie in one queue and so in different banks, so a queue cycle brings a bank at most two words.
-Words of different queues still meet in one bank when the queues are lined up by their contents, and the packets already open can bring a bank two words in each queue cycle for a while.
-Refusing new packets therefore cannot keep a write queue from filling, and the depth is derived from the words that all queues can put into one bank.
-
-A client's words lie in consecutive banks, so once a client has put a word into a bank it writes seven words to other banks before it comes round again.
-The clients can therefore bring one bank at most ``CLIENTS`` words at two a queue cycle, and after that at most one for each eight queue words that the ingress brings, fewer than the write queue writes.
-A write queue of two words can be held there by reads.
-In the queue cycle in which the words begin to arrive it takes two and writes none, so it holds four, and one of the two can be a link, which leaves ``CLIENTS`` - 1 ingress words to come.
-These take m = floor(``CLIENTS`` / 2) queue cycles, in ceil(m / 2) of which the queue writes, so it holds at most 3 + ``CLIENTS`` - ceil(m / 2) words, 18 at 20 clients and 27 at 32.
-Two more words cover the queue cycles in which writes wait for reads of their own places, and the depth is rounded up to an even number for the queue's two ports: 20 words at 20 clients and 30 at 32.
-No packet is refused for the sake of a write queue.
+Words of different queues still meet in one bank when the queues are lined up by their contents, and the packets already open can bring a bank two words in each queue cycle for a while, more than a queue of any depth short of ``CLIENTS`` words absorbs.
+The admission therefore checks the bank of every word that it accepts.
+A word is pushed two queue cycles after its admission, and the bound of its queue at that push is the queue's count at the next edge, writes and links of this cycle included, and the words addressed in this cycle, later writes not counted.
+A link enters the following cycle only a queue that then holds fewer than three words and takes at most one more, which leaves it at four words or fewer, so the bound needs no count for it.
+The first ingress word of a queue cycle needs room for one word on top of the bound, and the second for two.
+A new packet whose words in its first ingress word lack room is refused.
+An open packet whose word lacks room is refused at that word: none of its words in that ingress word is written, its later words are discarded, and its space is given back at the next edge, while its queue takes no new packet.
+A packet accepted in the first ingress word and refused in the second has taken no space yet and gives none back.
+Its words already written stay in their places, which nothing reads, and a later packet's words to the same places enter the same bank queues behind them.
+In the bench, only the review cases that line the queues up on one bank refuse packets this way.
 
 Length queue
 ~~~~~~~~~~~~
@@ -232,7 +231,7 @@ The next read of the same client is requested straight from the returned word, i
 Otherwise the pick takes the lowest client that has a waiting packet, four lengths or fewer, no read granted but not yet returned, and no request in the register.
 The register is loaded only while it is empty or its request is granted, and the request from a return is then taken ahead of the pick.
 A request that waits for its channel holds the register, and a request from a return that finds it held is not kept, so the pick takes that client once the register is free.
-A read takes its channel only in a queue cycle in which the channel starts no fetch and the read's bank is not taken by a write queue of three or more words.
+A read takes its channel only in a queue cycle in which the channel starts no fetch and the read's bank is not taken by a write queue.
 Reads address the client's current region, so a REGION write while packets wait moves the next read to other rows.
 
 The link is made when the completion reaches the length queue, a queue cycle after it leaves the completion queue, and in the next queue cycle it enters the write queue of the word's bank behind the ingress words of that cycle.
@@ -337,17 +336,21 @@ No ring of 12 words covers that, so the channels serve the fetches of requested 
 The urgent set holds the tributaries with a request in stages 1 to 3.
 The encapsulator writes it with the fetch lanes, the queue manager captures it at the next queue edge, and the channels' picks in the queue cycle that follows use it, so a request counts in the picks one or two line cycles after it reaches stage 1.
 A fetch made while its tributary has a request in stage 3 is therefore urgent from its arrival in the queue manager.
-Such a fetch waits only for the older fetches of urgent tributaries in its channel and for the writes that take its bank, and returns within 9 + 2(u + w) line cycles of its pick, with u such fetches and w such writes ahead of it.
+Such a fetch waits only for the older fetches of urgent tributaries in its channel, never for a write (section Queue manager), and returns within 9 + 2u line cycles of its pick, with u such fetches ahead of it.
 One tributary's consecutive words lie in consecutive banks, so its fetches reach each channel about once a queue cycle, the rate at which the channel starts reads.
 For a tributary requested alone in every cycle, u is therefore 0.
 Other requested tributaries add their own fetches that wait in the same channel.
-A write queue holds a bank from a waiting read for one queue cycle at a time (section Queue manager), so w is at most u + 1.
 
 If the tributary is requested in every cycle and its ring keeps k words beyond the read in stage 3 and the requests in stages 1 and 2, the new word is read in stage 3 after the k words and copied in stage 6 three cycles later.
 It must therefore return within k + 5 cycles of its choice, one cycle less for each frame that starts in between, because a frame start reads two words.
 With 9 cycles at a free channel and one frame start, k must be at least 5, which is 7 words kept with the two requests in flight.
 A ring that holds 8 words, two thirds of 12, when the calendar starts to request it in every cycle has k = 5 after its first read, so its refills must be chosen at once and find their channel free.
-A ring that is refilled one word a cycle keeps 11 words, so k = 9, and its refills can wait behind two fetches or writes in their channel.
+A ring that is refilled one word a cycle keeps 11 words, so k = 9, and its refills can wait behind two fetches in their channel.
+
+A ring is not always that full when its requests begin: a packet granted a few cycles before may have only its first words allocated, and between requests a ring competes for the fetch lanes as an idle ring.
+A frame therefore starts only on a settled ring, one whose allocation has held 8 words, or every word granted to it, for the last 6 line cycles.
+The words allocated before then were picked at least 6 cycles before the frame's first read and are read no earlier than 2 cycles after it, and those allocated later lie 8 places on, so each has 8 cycles or more beyond its pick (run r54's bench: no underrun in the calendar seeds, the switch cases at 20 and 32 clients and the drains, which keep their rates).
+A ring with a frame in progress cannot wait that way, since its next request reads its next word, so it may fetch beyond the limit of idle rings below.
 
 A new frame needs its second data word one or two requests after its start, so that word must be on time as well.
 A fetch made for an idle ring is not urgent until its tributary is requested, and then still waits for older urgent fetches, so a frame whose second word was fetched that way waits until the word is held.
@@ -355,13 +358,14 @@ A second word fetched under a request in stage 3 returns at the latency above, a
 Waiting for the second word in every case would add up to a queue cycle to each turn of a next-packet slot in a drain (DR-30).
 
 Fetches are served earliest deadline first.
-The deadline of a tributary that was requested in the last seven line cycles, or that has a request in stage 1 or 2, is k as above.
+The deadline of a tributary with a request in stages 1 to 3 is k as above.
 Any other tributary counts 7 more, so that an idle ring is filled ahead of a requested one only where the requested ring has 7 words to spare.
+A ring whose requests have just ended is one of them, so that after a change of calendar it does not keep the fetch lanes from the ring that is requested now.
 The candidates with the earliest deadline are the choice, and a lane that the choice leaves free takes another candidate.
 Within each group, lane 0 takes the next tributary above the one that it served last and lane 1 the next one at or below it, so that no tributary waits behind the others.
 A request in stage 2 makes its tributary a candidate for the place that its read in stage 3 will free, which starts the refill a cycle earlier, and the fetch goes out only if the read is made.
 Fetches are counted from their choice until ``fetch_started`` shows them gone.
-Tributaries without a request go only while fewer than 9 fetches wait, which keeps 3 of the 12 for the refills of requested rings.
+Tributaries without a request and without a frame in progress go only while fewer than 9 fetches wait, which keeps 3 of the 12 for the refills of requested rings.
 Their fetches no longer stand ahead of those refills in the channels, but no refill can be chosen while 12 fetches wait.
 In run r21 a fetch chosen with no fetch waiting returned in 7 to 9 line cycles, with up to 7 waiting in up to 15, and with 8 to 11 waiting in up to 23.
 
@@ -397,8 +401,8 @@ Utilization is the area of the standard cells (taps, clock and repair buffers in
 The macros take 11,849 um2 (eight 256x128 banks of 16.72 x 84.0 um and six 32x46 memories of 6.08 x 16.8 um).
 With a cell area A after placement, the core is (A + 11,849) / 0.52, its height is the square root of a fifth of that, and its length five times the height.
 The height is rounded to whole rows of 0.27 um.
-The synthesized netlist of the current RTL at 20 clients has 43,190 um2 of cells with 16.5% added for taps, clock tree, clock gate copies and repair, and scan adds 5,415 um2, so the core is 807.35 x 161.46 um and the die, with a margin of 0.54 um that holds only the pins, is 808.43 x 162.54 um (131,403 um2, r46).
-The growth is taken from the routed layouts, where the cells grew 16.2% (r22) and 15.8% (r25) from synthesis.
+The synthesized netlist of the current RTL at 20 clients has 43,617 um2 of cells with 15% added for taps, clock tree, clock gate copies and repair, and scan adds 5,447 um2, so the core is 806.00 x 161.19 um and the die, with a margin of 0.54 um that holds only the pins, is 807.08 x 162.27 um (130,964 um2, r54).
+The growth is taken from the routed layouts, where the cells grew 16.2% (r22), 15.8% (r25) and 13.1% (r52) from synthesis, and r53 reached 51.2% on a core sized for 16.5%.
 Before the egress rings the cells took 26,821 um2 and the core 664.25 x 132.84 um.
 
 ====================== ================================================================

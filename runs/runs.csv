@@ -60,3 +60,5 @@ r52,3f711f6,global_route,41.1,,,,,0,18.5,0,,266025,,808.70 x 161.73,,,r53-port-f
 r52,3f711f6,final,6.1,,,,,0,18.7,0,0,266025,,808.70 x 161.73,50.7,,r53-port-fixes.rst
 r53,233351b,global_route,6.5,,,,,0,15.4,0,,292349,,857.30 x 171.45,,,r53-port-fixes.rst
 r53,233351b,final,7.8,,,,,0,22.5,0,0,292349,,857.30 x 171.45,51.2,,r53-port-fixes.rst
+r54,6e1fa5d,global_route,-93.9,,,,,-2862.7,18.0,0,,267485,,806.00 x 161.19,,,r54-underrun-refusal.rst
+r54,6e1fa5d,final,1.3,,,,,0,16.9,0,0,267485,,806.00 x 161.19,51.8,,r54-underrun-refusal.rst

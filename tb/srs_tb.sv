@@ -1448,6 +1448,56 @@ module srs_tb;
     end
 
     wfq_small_costs();
+    round_robin_order();
+  endtask
+
+  // Tributaries 18 and 19 ask for a grant at one scheduler decision after tributary 17 was granted, each with one
+  // 64-byte packet whose words arrive in turn. The round-robin order takes 18 first (specification, Scheduler), so with
+  // the calendar alternating between the two, 18's frame starts and ends first. The second trial starts the pair one
+  // line cycle later, so that one of the trials puts both last words in one queue cycle.
+  task automatic round_robin_order();
+    for (int trial = 0; trial < 2; trial++) begin
+      longint first[2];
+      int base[2];
+      longint start;
+      restart_line();
+      push_idles(17, 4);
+      push_frame(17, FRAME_DATA, 64, 0, 0, 0);
+      ingress_budget[17] = scripted_words(17);
+      ingress_sequence = '{17};
+      ingress_position = 0;
+      ingress_mode = PATTERN_SEQUENCE;
+      wait_cycles(scripted_words(17) + 40 + trial);
+      for (int k = 0; k < 2; k++) begin
+        push_idles(18 + k, 4);
+        push_frame(18 + k, FRAME_DATA, 64, 0, 0, 0);
+        ingress_budget[18 + k] = scripted_words(18 + k);
+        base[k] = model.delivered_packets[18 + k];
+        first[k] = -1;
+      end
+      ingress_sequence = '{18, 19};
+      ingress_position = 0;
+      ingress_mode = PATTERN_SEQUENCE;
+      set_calendar_round_robin(18, 19);
+      start = cycle;
+      while (cycle - start < 400 && (first[0] < 0 || first[1] < 0)) begin
+        wait_cycles(1);
+        for (int k = 0; k < 2; k++) begin
+          if (first[k] < 0 && model.delivered_packets[18 + k] != base[k]) begin
+            first[k] = cycle;
+          end
+        end
+      end
+      $display("round robin, trial %0d: the packets of tributaries 18 and 19 left at line cycles %0d and %0d", trial, first[0],
+        first[1]);
+      if (first[0] < 0 || first[1] < 0 || first[0] > first[1]) begin
+        fail($sformatf("round robin, trial %0d: tributary 18's packet left at line cycle %0d and tributary 19's at %0d, expected 18 first",
+          trial, first[0], first[1]));
+      end
+      set_calendar_round_robin(0, CLIENTS - 1);
+      finish_traffic(500);
+      check_counters(0);
+    end
   endtask
 
   // Three tributaries, each requested every fifth cycle, with paced and backlogged clients. Costs of 16, 20, 32 and 64 make
