@@ -33,7 +33,7 @@ Open:
 - Hold at the fast corner on r54: -2.8 ps (functional) and -3.1 ps (shift) at 1 and 2 captures of drop_late_event in the register block, from the admission's drop_late; the flow pads the register bridge and the delineator's captures by pattern (hold gap pairs), and these captures need the same, which is not yet in the flow.
 - Insertion delay: 582.2, 577.2 and 526.3 ps on the line, queue and scheduler clocks of r54 against 420 ps, and 591.0 ps on `clk_scan`; the queue clock is 7.3 ps past the 569.9 ps listed on r51, its latest pin a bank write queue entry behind its clock gate.
 - Skew across the line-to-scheduler crossing pairs at the fast corner: -83.6 ps against the own check's 80 ps (skew within each domain passes).
-- Mutants: 25 of 30 caught (83.3%, below 85%) on the draw of 6e1fa5d; the survivors are an inverted position of the scheduler's tributary arbiter (0), a term of the admission's idle test that the client's open bit already covers (3), one bit of the row of a read queue's deepest entry (5), and the clock-structure mutants 21 and 28; the round-robin assertion and the `wfq` round-robin case added since were not yet seen against a mutant run.
+- Mutants: 25 of 30 caught (83.3%, below 85%) on the draw of 6e1fa5d; the survivors are an inverted position of the scheduler's tributary arbiter (0), a term of the admission's idle test that the client's open bit already covers (3), one bit of the row of a read queue's deepest entry (5), and the clock-structure mutants 21 and 28; the round-robin assertion does not reach the mutant runs, which simulate a netlist without the RTL's assertions, and the `wfq` round-robin case added since fails on survivor 0's change made by hand in a private build but has not been run by the mutants group.
 - Size: the synthesized netlist has 266,630 cells, buffers and ties aside, against the requirements' estimate of about 50,000 instances (a bar of 75,000).
 - Sign-off of r54: power, IR drop, DRC, the RTL match, gate-level simulation and the timing audits gave no verdict at this landing; review findings DR-31 and DR-43 stay open.
 - Release 1.0: the items above are open.
@@ -111,5 +111,5 @@ The test command is `make ci`.
 It runs `signoff run signoff/srs.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check.
 Its last line counts the steps that passed and failed.
 The function checks run beside the flow, and the equivalence proof, the early run and the floorplan check beside one another after it.
-`.ci/run` was not run on this commit before the landing; its function step includes the mutants, which read 25 of 30 on the draw of commit 83f7151, below the bar of 85%, so that step is expected to fail unless the new round-robin case catches the arbiter survivor. On commit 58d082a (RTL of r53) it passed all five steps in 13.6 minutes.
+`.ci/run` was not run on this commit before the landing; its function step includes the mutants, which read 25 of 30 on the draw of commit 83f7151, below the bar of 85%, and the `wfq` round-robin case added since fails on a private bench build of the RTL with that survivor's change made by hand (both trials, 19 before 18) and passes on this RTL; the mutants group has not been run with it. On commit 58d082a (RTL of r53) it passed all five steps in 13.6 minutes.
 The early run's audits, which time every endpoint of the placed design in each mode and corner, set that time, and no setting of the early run shortens them without leaving a check out.
