@@ -1451,15 +1451,29 @@ module srs_tb;
     round_robin_order();
   endtask
 
-  // Tributaries 18 and 19 ask for a grant at one scheduler decision after tributary 17 was granted, each with one
-  // 64-byte packet whose words arrive in turn. The round-robin order takes 18 first (specification, Scheduler), so with
-  // the calendar alternating between the two, 18's frame starts and ends first. The second trial starts the pair one
-  // line cycle later, so that one of the trials puts both last words in one queue cycle.
+  // Two tributaries ask for a grant at one scheduler decision after tributary 17 was granted, each with one 64-byte
+  // packet whose words arrive in turn, and the calendar alternates between them. The round-robin order takes the first
+  // tributary after 17 first (specification, Scheduler), so its frame starts and ends first: 18 before 19, where its
+  // words also arrive first, and 19 before 2, where 2's words arrive first and 19 is the only asking tributary after 17.
+  // Each pair runs twice, the second time one line cycle later, so that one of the trials puts both last words in one
+  // queue cycle.
   task automatic round_robin_order();
-    for (int trial = 0; trial < 2; trial++) begin
+    int pairs[2][2];
+    int expected[2];
+    // in the order of their ingress words, and the index of the one that must leave first
+    pairs = '{'{18, 19}, '{2, 19}};
+    expected = '{0, 1};
+    for (int trial = 0; trial < 4; trial++) begin
       longint first[2];
       int base[2];
+      int trib[2];
+      int early;
+      int late;
       longint start;
+      trib[0] = pairs[trial / 2][0];
+      trib[1] = pairs[trial / 2][1];
+      early = expected[trial / 2];
+      late = 1 - early;
       restart_line();
       push_idles(17, 4);
       push_frame(17, FRAME_DATA, 64, 0, 0, 0);
@@ -1467,32 +1481,33 @@ module srs_tb;
       ingress_sequence = '{17};
       ingress_position = 0;
       ingress_mode = PATTERN_SEQUENCE;
-      wait_cycles(scripted_words(17) + 40 + trial);
+      wait_cycles(scripted_words(17) + 40 + trial % 2);
       for (int k = 0; k < 2; k++) begin
-        push_idles(18 + k, 4);
-        push_frame(18 + k, FRAME_DATA, 64, 0, 0, 0);
-        ingress_budget[18 + k] = scripted_words(18 + k);
-        base[k] = model.delivered_packets[18 + k];
+        push_idles(trib[k], 4);
+        push_frame(trib[k], FRAME_DATA, 64, 0, 0, 0);
+        ingress_budget[trib[k]] = scripted_words(trib[k]);
+        base[k] = model.delivered_packets[trib[k]];
         first[k] = -1;
       end
-      ingress_sequence = '{18, 19};
+      ingress_sequence = '{trib[0], trib[1]};
       ingress_position = 0;
       ingress_mode = PATTERN_SEQUENCE;
-      set_calendar_round_robin(18, 19);
+      set_calendar_round_robin(0, -1);
+      calendar_sequence = '{trib[0], trib[1]};
       start = cycle;
       while (cycle - start < 400 && (first[0] < 0 || first[1] < 0)) begin
         wait_cycles(1);
         for (int k = 0; k < 2; k++) begin
-          if (first[k] < 0 && model.delivered_packets[18 + k] != base[k]) begin
+          if (first[k] < 0 && model.delivered_packets[trib[k]] != base[k]) begin
             first[k] = cycle;
           end
         end
       end
-      $display("round robin, trial %0d: the packets of tributaries 18 and 19 left at line cycles %0d and %0d", trial, first[0],
-        first[1]);
-      if (first[0] < 0 || first[1] < 0 || first[0] > first[1]) begin
-        fail($sformatf("round robin, trial %0d: tributary 18's packet left at line cycle %0d and tributary 19's at %0d, expected 18 first",
-          trial, first[0], first[1]));
+      $display("round robin, trial %0d: the packets of tributaries %0d and %0d left at line cycles %0d and %0d", trial, trib[0],
+        trib[1], first[0], first[1]);
+      if (first[0] < 0 || first[1] < 0 || first[early] > first[late]) begin
+        fail($sformatf("round robin, trial %0d: tributary %0d's packet left at line cycle %0d and tributary %0d's at %0d, expected %0d first",
+          trial, trib[0], first[0], trib[1], first[1], trib[early]));
       end
       set_calendar_round_robin(0, CLIENTS - 1);
       finish_traffic(500);
