@@ -27,6 +27,18 @@ $(SRS_BUILD)/eco/srs.odb: private export ECO_FREE_PORTS = scan_en 0
 $(SRS_BUILD)/eco/srs.odb: private export ECO_ALL_GAINS = 1
 $(SRS_BUILD)/eco/srs.odb: private export ECO_KEEP_HOLD = $(SHIFT_HOLD_GAP)
 
+# clock nets that routing left slow are routed again on the upper layers, and their drivers take the strongest
+# clock buffer (tools/clock_eco.tcl; r55 read 178 ps of slew on one gated branch of clk_line and 88 ps of skew)
+export CLOCK_ECO_SLEW_PS = 100
+export CLOCK_ECO_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_ECO_LAYERS = M6-M7
+export CLOCK_ECO_GATE = ICGx4
+$(SRS_BUILD)/clock_eco/srs.odb: $(SRS_BUILD)/eco/srs.odb tools/clock_eco.tcl flow/setup.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	STAGE_IN=$< STAGE_OUT=$@ NETLIST=$(SRS_BUILD)/synth/srs.v STAGE_DIR=$(@D) \
+	  $(PNR_CMD) -log $(@D)/clock_eco.log tools/clock_eco.tcl > /dev/null 2>&1 || (tail -30 $(@D)/clock_eco.log; exit 1)
+	@if grep -E $(PNR_FATAL_MESSAGES) $(@D)/clock_eco.log; then rm -f $@; exit 1; fi
+
 # gds from the final def, with the kit's cell layouts as instances and the platform's layer map; the
 # technology file names its lefs relative to the def's folder, or the vias of the def are lost
 GDS_CELLS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
