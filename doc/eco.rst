@@ -22,12 +22,16 @@ eco            func   slow   setup last, with ``scan_en`` freed of its case anal
 ============== ====== ====== ====================================================================
 
 Each round reads one corner in a session of its own, because with two corners in one session the divided clocks take the slow corner's latency up to their dividers at the fast corner too.
-The shift round at the fast corner adds 20 ps of hold uncertainty at the clock pins of the register bridge, because on r17 the sign-off read the hold of the bridge's captures from the AHB slave about 12 ps worse than the round's own extraction, and with 12 ps a probe of r29, loaded as the sign-off loads it, still read them up to 1.9 ps short.
+The shift round at the fast corner adds hold uncertainty at the clock pins that the flow's pattern pairs name (``SHIFT_HOLD_GAP``: 20 ps at the register bridge, 5 ps at the delineator's ingress captures, 10 ps at the register block's late-drop captures, which r54's sign-off read 2.8 ps short in the functional mode and 3.1 ps in shift): 20 ps at the register bridge because on r17 the sign-off read the hold of the bridge's captures from the AHB slave about 12 ps worse than the round's own extraction, and with 12 ps a probe of r29, loaded as the sign-off loads it, still read them up to 1.9 ps short.
 Each round reads the constraints again once the routed wires are extracted and read back, so that the port budgets, which the constraints set from the mean clock arrival, follow the routed tree as in the sign-off, which reads its SPEF before the constraints.
 The last round frees ``scan_en`` so that the timer sees the slew on the scan-enable tree, which both constraint files otherwise hold constant, and holds it again before its checks.
+After the four rounds the stage ``clock_eco`` (``tools/clock_eco.tcl``) mends clock nets that routing left slow.
+It extracts the routed wires at the slow corner, takes every clock net whose slew at a load passes 100 ps (``CLOCK_ECO_SLEW_PS``), routes it again on M6 and M7, whose resistance per micron is about 60% of that of M4 and M5, gives its driver the strongest clock buffer (BUFx16f) and the clock gate in front of that driver an ICGx4, legalizes these cells with every other cell held, and routes their nets again.
+It fails on any routing violation, and prints each net's slew before and after; skew and insertion delay are judged by the own checks.
+On r55 the first net behind one store entry's clock gate ran 310 um of wire from a BUFx8 and read 178 ps of slew, and put clk_line's skew at 88.0 ps; after the stage the net read 94 ps and the skew 72.5 ps.
 The final stage then fills the rows and writes the DEF, the netlist and the SPEF, and the GDS is merged from the DEF.
 
-These rounds are the last timing and hold fixes of closure.
+These rounds and the clock stage are the last timing, hold and skew fixes of closure.
 They change only sizes and buffers, and they run again whenever ``make srs-final`` rebuilds the layout, so they are not an ECO.
 
 Changes after the freeze
