@@ -8,7 +8,7 @@ No ECO has been made, and ``eco/`` holds none.
 Repair on the routed database
 -----------------------------
 
-After detailed routing the flow runs four repair rounds, each a stage of its own (``flow/flow.mk`` and ``tools/backend.mk``), with the script and the tool named in the tool notes in ``tools/``.
+After detailed routing and the clock stage below, the flow runs four repair rounds, each a stage of its own (``flow/flow.mk`` and ``tools/backend.mk``), with the script and the tool named in the tool notes in ``tools/``.
 Each round extracts the routed wires, repairs hold to a margin of 5 ps and then setup, routes the changed nets again, and takes back a round that leaves the timing worse.
 It then checks antennas and the stage checks of every stage (no unconstrained endpoint, legal macros, every supply pin on its net).
 
@@ -25,10 +25,11 @@ Each round reads one corner in a session of its own, because with two corners in
 The shift round at the fast corner adds hold uncertainty at the clock pins that the flow's pattern pairs name (``SHIFT_HOLD_GAP``: 20 ps at the register bridge, 5 ps at the delineator's ingress captures, 10 ps at the register block's late-drop captures, which r54's sign-off read 2.8 ps short in the functional mode and 3.1 ps in shift): 20 ps at the register bridge because on r17 the sign-off read the hold of the bridge's captures from the AHB slave about 12 ps worse than the round's own extraction, and with 12 ps a probe of r29, loaded as the sign-off loads it, still read them up to 1.9 ps short.
 Each round reads the constraints again once the routed wires are extracted and read back, so that the port budgets, which the constraints set from the mean clock arrival, follow the routed tree as in the sign-off, which reads its SPEF before the constraints.
 The last round frees ``scan_en`` so that the timer sees the slew on the scan-enable tree, which both constraint files otherwise hold constant, and holds it again before its checks.
-After the four rounds the stage ``clock_eco`` (``tools/clock_eco.tcl``) mends clock nets that routing left slow.
+Before the four rounds the stage ``clock_eco`` (``tools/clock_eco.tcl``) mends clock nets that routing left slow, so that the rounds repair hold on the clocks as they end.
 It extracts the routed wires at the slow corner, takes every clock net whose slew at a load passes 100 ps (``CLOCK_ECO_SLEW_PS``), routes it again on M6 and M7, whose resistance per micron is about 60% of that of M4 and M5, gives its driver the strongest clock buffer (BUFx16f) and the clock gate in front of that driver an ICGx4, legalizes these cells with every other cell held, and routes their nets again.
 It fails on any routing violation, and prints each net's slew before and after; skew and insertion delay are judged by the own checks.
 On r55 the first net behind one store entry's clock gate ran 310 um of wire from a BUFx8 and read 178 ps of slew, and put clk_line's skew at 88.0 ps; after the stage the net read 94 ps and the skew 72.5 ps.
+On r55 the stage first ran after the rounds; the branches it made earlier launched scan hops into other store entries, and the sign-off then read hold in shift at the fast corner 17.7 ps short, so it now runs first.
 The final stage then fills the rows and writes the DEF, the netlist and the SPEF, and the GDS is merged from the DEF.
 
 These rounds and the clock stage are the last timing, hold and skew fixes of closure.

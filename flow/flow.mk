@@ -180,7 +180,7 @@ $(eval $(call srs_stage,fast_hold,$(SRS_BUILD)/cts_repair/srs.odb))
 $(eval $(call srs_stage,shift_hold,$(SRS_BUILD)/fast_hold/srs.odb))
 $(eval $(call srs_stage,global_route,$(SRS_BUILD)/shift_hold/srs.odb))
 $(eval $(call srs_stage,detail_route,$(SRS_BUILD)/global_route/srs.odb))
-$(eval $(call srs_stage,final,$(SRS_BUILD)/clock_eco/srs.odb))
+$(eval $(call srs_stage,final,$(SRS_BUILD)/eco/srs.odb))
 
 # hold is repaired at the slow corner, and at the fast one in a stage of its own
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
@@ -211,7 +211,7 @@ export FILL_CELLS = $(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_R) \
   $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export REMOVAL_MARGIN = 10
 
-SRS_BACK_STAGES = cts scan_order cts_repair fast_hold shift_hold global_route detail_route eco_shift eco_shift_slow eco_fast eco clock_eco final
+SRS_BACK_STAGES = cts scan_order cts_repair fast_hold shift_hold global_route detail_route clock_eco eco_shift eco_shift_slow eco_fast eco final
 $(SRS_BUILD)/final/srs.def $(SRS_BUILD)/final/srs.v $(SRS_BUILD)/final/srs.spef: $(SRS_BUILD)/final/srs.odb
 	@test -f $@
 
@@ -220,7 +220,7 @@ include tools/backend.mk
 .PHONY: srs-cts srs-route srs-final $(addprefix srs-,$(SRS_BACK_STAGES))
 $(foreach stage,$(SRS_BACK_STAGES),$(eval srs-$(stage): $(SRS_BUILD)/$(stage)/srs.odb))
 srs-cts: $(SRS_BUILD)/shift_hold/srs.odb
-srs-route: $(SRS_BUILD)/clock_eco/srs.odb
+srs-route: $(SRS_BUILD)/eco/srs.odb
 srs-final: $(SRS_BUILD)/final/srs.gds
 
 # the README's picture of the routed layout: cells coloured by unit, macros outlined, routing and fill left out

@@ -10,7 +10,7 @@ $(SRS_BUILD)/$(1)/srs.odb: $(2) tools/eco.tcl flow/hold_gap.tcl flow/setup.tcl c
 	@if grep -E $(PNR_FATAL_MESSAGES) $$(@D)/$(1).log; then rm -f $$@; exit 1; fi
 endef
 
-$(eval $(call srs_eco_stage,eco_shift,$(SRS_BUILD)/detail_route/srs.odb))
+$(eval $(call srs_eco_stage,eco_shift,$(SRS_BUILD)/clock_eco/srs.odb))
 $(eval $(call srs_eco_stage,eco_shift_slow,$(SRS_BUILD)/eco_shift/srs.odb))
 $(eval $(call srs_eco_stage,eco_fast,$(SRS_BUILD)/eco_shift_slow/srs.odb))
 $(eval $(call srs_eco_stage,eco,$(SRS_BUILD)/eco_fast/srs.odb))
@@ -28,12 +28,15 @@ $(SRS_BUILD)/eco/srs.odb: private export ECO_ALL_GAINS = 1
 $(SRS_BUILD)/eco/srs.odb: private export ECO_KEEP_HOLD = $(SHIFT_HOLD_GAP)
 
 # clock nets that routing left slow are routed again on the upper layers, and their drivers take the strongest
-# clock buffer (tools/clock_eco.tcl; r55 read 178 ps of slew on one gated branch of clk_line and 88 ps of skew)
+# clock buffer (tools/clock_eco.tcl; r55 read 178 ps of slew on one gated branch of clk_line and 88 ps of skew).
+# It runs before the timing rounds, which then repair hold on the clocks as they end: run after them on r55, it
+# made launching branches up to 40 ps earlier, and the sign-off read hold in shift at the fast corner 17.7 ps
+# short on scan hops between store entries
 export CLOCK_ECO_SLEW_PS = 100
 export CLOCK_ECO_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_ECO_LAYERS = M6-M7
 export CLOCK_ECO_GATE = ICGx4
-$(SRS_BUILD)/clock_eco/srs.odb: $(SRS_BUILD)/eco/srs.odb tools/clock_eco.tcl flow/setup.tcl constraints/func.sdc
+$(SRS_BUILD)/clock_eco/srs.odb: $(SRS_BUILD)/detail_route/srs.odb tools/clock_eco.tcl flow/setup.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	STAGE_IN=$< STAGE_OUT=$@ NETLIST=$(SRS_BUILD)/synth/srs.v STAGE_DIR=$(@D) \
 	  $(PNR_CMD) -log $(@D)/clock_eco.log tools/clock_eco.tcl > /dev/null 2>&1 || (tail -30 $(@D)/clock_eco.log; exit 1)
