@@ -64,3 +64,4 @@ r54,6e1fa5d,global_route,-93.9,,,,,-2862.7,18.0,0,,267485,,806.00 x 161.19,,,r54
 r54,6e1fa5d,final,1.3,,,,,0,16.9,0,0,267485,,806.00 x 161.19,51.8,,r54-underrun-refusal.rst
 r55,83f7151,global_route,-144.9,,,,,-2257.5,16.1,0,,267485,,806.00 x 161.19,,,r55-clock-eco.rst
 r55,83f7151,final,0.9,,,,,0,18.2,0,0,267485,,806.00 x 161.19,51.8,,r55-clock-eco.rst
+r56,83f7151,final,1.0,,,,,0,18.2,0,0,267485,,806.00 x 161.19,51.8,,r55-clock-eco.rst
