@@ -23,6 +23,10 @@ The RTL has not changed since; the bench, coverage and mutant figures are from `
 
 Since the last landing:
 
+- Underruns inside a frame (DR-47) are mended at their causes: a read of a requested tributary takes its bank ahead of the bank's write queue, so it never waits for a write; a ring whose requests have ended no longer keeps the short deadline of a requested ring; a frame starts only on a settled ring, whose allocation has held 8 words, or every word granted to it, for 6 line cycles; and a ring with a frame in progress fetches beyond the limit of idle rings. The bench gains `switch_calendar` (one tributary alone at a time, moving on after 1 to 60 line cycles, then tributary 7 alone) at 20 clients in `calendar` and at 32 clients in `make bench-clients`, and `calendar` gains seeds 314 and 376; each underran on the RTL of 299082a.
+- Each bank write queue holds 6 words again (20 before). The admission checks every word against a bound of its bank's queue at its push; a new packet whose words lack room is refused, and an open packet whose word lacks room is refused at that word, its space given back, and counted in DROPS, which now counts up to two refusals of one client in a line cycle. In the bench only the review case that lines the queues up on one bank refuses packets this way (7 of its 40 aligned long packets).
+- The core is sized for 15% growth (16.5% before), from the growth of r52 and r53; the die is 130,964 um2.
+- The interface names the edge of the first transfer after a fabric reset (13 to 17 wait states at the second rising edge of `clk_fabric`) and gives the mean frame interval at three requests in four as 4.5 requests.
 - The flow pads the register block's captures of the late drops (`drop_late_event`) by 10 ps of hold in its shift repairs, as it pads the register bridge and the delineator's ingress captures; r54's sign-off had read them 2.8 ps (functional) and 3.1 ps (shift) short at the fast corner.
 - A clock stage on the routed database (`clock_eco`, between detailed routing and the timing rounds) routes clock nets whose extracted slew passes 100 ps again on M6 and M7, with a BUFx16f driver and an ICGx4 gate in front of it. On r55 one net behind a store entry's clock gate ran 310 um of wire and read 178 ps of slew, which put clk_line's skew at 88.0 ps; the stage mended 57 nets and took the skew to 72.5 ps and clk_queue's latest register from 575.4 to 566.9 ps, under the 569.9 ps that r51 had before the deeper write queues. Run after the timing rounds on r55, it left hold in shift at the fast corner 17.7 ps short on scan hops between store entries (sign-off), so it now runs before them (r56).
 - The `wfq` round-robin case adds a pair (2 and 19 after 17, with 2's words first); on the draw of this RTL it catches control mutant 108, not survivor 0.
