@@ -136,4 +136,4 @@ The timing piece's session in shift at the fast corner wrote, in its table of sl
   worst    max    6.071398
   worst    min    0.001621
 
-in ns; its worst hold endpoints are the delineator's ingress captures (``u_delineator/in_data_q[126]``, +1.6 ps), and the late-drop captures read +6.8 ps. Its other five sessions, the RTL match and the routing group had not ended at this landing; power, IR drop, DRC, gate-level simulation and the four audits were not run.
+in ns; its worst hold endpoints are the delineator's ingress captures (``u_delineator/in_data_q[126]``, +1.6 ps), and the late-drop captures read +6.8 ps. The session in the functional mode at the typical corner then wrote ``worst max 0.181903`` and ``worst min 0.011148``. Its other four sessions, the RTL match and the routing group had not ended at this landing; power, IR drop, DRC, gate-level simulation and the four audits were not run.

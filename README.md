@@ -17,7 +17,7 @@ The figures below come from run r56, the RTL of commit 83f7151 (the logic of 6e1
 The RTL has not changed since; the bench, coverage and mutant figures are from `make function` on this commit's bench.
 
 - r56 routes with no violation, and its final stage reads +1.04 ps of setup and +18.16 ps of hold in the functional mode at the slow corner on the flow's extraction; the die is 807.08 x 162.27 um, 130,964 um2.
-- Its sign-off pieces: structure (7 of 7), equivalence (6 of 6), crossings (7 of 7), placement (4 of 4), grid (7 of 7) and macros (11 of 11) pass; goals measure the die at 130,966 um2; size is open on its pending row. LVS passes (7 of 7). The timing piece (corners, parasitics, slack, electrical) had ended one of its six sessions at this landing, shift at the fast corner: setup +6,071.4 ps and hold +1.6 ps, the worst at the delineator's ingress captures, with the register block's late-drop captures at +6.8 ps (r54: -3.1 ps); its other sessions had not ended, so those four groups gave no verdict.
+- Its sign-off pieces: structure (7 of 7), equivalence (6 of 6), crossings (7 of 7), placement (4 of 4), grid (7 of 7) and macros (11 of 11) pass; goals measure the die at 130,966 um2; size is open on its pending row. LVS passes (7 of 7). The timing piece (corners, parasitics, slack, electrical) had ended two of its six sessions at this landing: shift at the fast corner, setup +6,071.4 ps and hold +1.6 ps, the worst at the delineator's ingress captures, with the register block's late-drop captures at +6.8 ps (r54: -3.1 ps); and the functional mode at the typical corner, setup +181.9 ps and hold +11.1 ps. Its other sessions had not ended, so those four groups gave no verdict.
 - Its own checks pass utilization (51.8%), SLVT share (9.7%), skew within each domain and across the crossing register pairs at both corners (worst 71.6 ps within clk_line at the slow corner, 75.3 ps on the line-to-scheduler pairs at the fast corner), scan shift, four-state reset and divider phase, and fail insertion delay (588.8, 566.9 and 523.8 ps on the line, queue and scheduler clocks, 593.0 ps on `clk_scan`, against 420 ps).
 - `make function` on this commit: the bench (17 of 17 items) and coverage (99.54% of the lines, 98.99% of the branches) pass; mutants catch 25 of 30 (83.3%, below 85%) and 19 of 20 in control, and stand open on a pending row that gives the reason for each survivor, so the run reads OPEN and the landing checks pass on it.
 
@@ -37,7 +37,7 @@ Open:
 - Mutants: 25 of 30 (83.3%, bar 26). Survivor 0 (the scheduler arbiter's after-last bit at tributary 18) changes the grant order only where a client waits on a tributary with full slots, behind three granted packets, and reaches no output in any case tried; survivor 5 (a bit of the row of a read queue's twelfth entry) needs twelve waiting reads in one channel, and a private probe of the bench found at most ten over the aligned, reversed, repeated and random calendars tried; survivor 3 is equivalent (an accept sets the client's open bit at the same edge) but its proof did not end in the tool's minute; survivors 21 and 28 change only the queue clock's duty cycle in the functional mode, or its edge in scan mode, which a simulation without delays cannot see.
 - Hold in the functional mode at the fast corner: r54 read -2.8 ps at the late-drop captures, which the flow now pads; r56's session at that corner had not ended at this landing.
 - Size: the synthesized netlist has 266,630 cells, buffers and ties aside, against the requirements' estimate of about 50,000 instances (a bar of 75,000).
-- Sign-off of r56: the timing piece's five other sessions (the functional mode at every corner, shift at the slow and typical corners) and the RTL match had not ended at this landing, and power, IR drop, DRC, gate-level simulation and the clocks, sdc, constrained and exceptions audits were not run on r56; review findings DR-31 and DR-43 stay open.
+- Sign-off of r56: the timing piece's four other sessions (the functional mode at the slow and fast corners, shift at the slow and typical corners) and the RTL match had not ended at this landing, and power, IR drop, DRC, gate-level simulation and the clocks, sdc, constrained and exceptions audits were not run on r56; review findings DR-31 and DR-43 stay open.
 - Release 1.0: the items above are open.
 
 Every check that misses its target stands in `signoff/pending` with its figure and the run behind it.
@@ -48,8 +48,8 @@ Every check that misses its target stands in `signoff/pending` with its figure a
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, all clocks, every corner | 0 ps | shift at the fast corner +6,071.4 ps; the other five sessions had not ended at this landing | r56 sign-off (slack) |
-| hold, both modes, every corner | 0 ps | shift at the fast corner +1.6 ps (the late-drop captures +6.8 ps, which r54 read at -3.1 ps); the other five sessions had not ended at this landing, among them the functional mode at the fast corner, where r54 read -2.8 ps | r56 sign-off (slack) |
+| setup, all clocks, every corner | 0 ps | functional +181.9 ps at the typical corner; shift +6,071.4 ps at the fast corner; the other four sessions had not ended at this landing | r56 sign-off (slack) |
+| hold, both modes, every corner | 0 ps | functional +11.1 ps at the typical corner; shift +1.6 ps at the fast corner (the late-drop captures +6.8 ps, which r54 read at -3.1 ps); the other four sessions had not ended at this landing, among them the functional mode at the fast corner, where r54 read -2.8 ps | r56 sign-off (slack) |
 | skew within each domain | 80 ps | slow corner: line 71.6, queue 58.5, scheduler 25.7, fabric 9.6 ps; fast corner: 56.2, 39.2, 15.9, 7.6 ps | r56 own check |
 | skew across crossing pairs, both modes | 80 ps | slow corner -61.5 to +52.7 ps; fast corner -75.3 to +65.8 ps | r56 own check |
 | insertion delay | 420 ps, 350 ps on `clk_fabric` | line 588.8, queue 566.9, scheduler 523.8, fabric 160.5 ps; `clk_scan` 593.0 ps (miss) | r56 own check |
