@@ -6,8 +6,8 @@ It lies as a strip of aspect 5:1 between the ODU demapper on its north edge and 
 This document gives what the chip needs to place, supply and time it.
 The function at the ports is given in the interface specification, and the design in the specification.
 
-The figures below are those of run r46, the routed layout of the current RTL (commit 119e850) with the die margin of 0.54 um, unless another run is named; the outline and pins of the current flow are r46's, and its clock and scan figures are r41's where a table says so.
-Its pins and supply grid follow the rules of r26 and r27 on a core two rows taller, since the RTL grew, and its clock tree and scan order are those of r33.
+The figures below are those of run r56, the routed layout of the current RTL (commit 83f7151, the logic of 6e1fa5d) with the die margin of 0.54 um, unless another run is named (``runs/r55-clock-eco.rst``).
+Its pins and supply grid follow the rules of r26 and r27 on a core sized from the current netlist, its clock tree and scan order are built as on r33, and a clock stage after detailed routing routes the slowest clock nets again on M6 and M7.
 Every figure names its run, and the figures that change with the layout stand in tables.
 Figures that rest on the SRAMs' typical-only timing views, their power figures or their abstracts are estimates and are marked so.
 
@@ -15,16 +15,16 @@ Outline
 -------
 
 The core is sized to 52% utilization on a 5:1 strip from the cell area after synthesis (``flow/floorplan.tcl``), with 15% allowed for growth and a margin of 0.54 um from core to die.
-The outline therefore follows the netlist until it is frozen, and the specification's ceiling on the die is 132,000 um2, which r46 meets with 131,403 um2 (r41, with a margin of 1.08 um, exceeded it by 453 um2).
+The outline therefore follows the netlist until it is frozen, and the specification's ceiling on the die is 132,000 um2, which r56 meets with 130,966 um2.
 
 ========================= ====================== ==============================
-figure                    r46                    source
+figure                    r56                    source
 ========================= ====================== ==============================
-core                      807.35 x 161.46 um     floorplan stage
-die                       808.43 x 162.54 um     floorplan stage
-die area                  131,403 um2            sign-off goals
-utilization               50.7%, routed          own check
-bank row, x               256.9 to 486.9 um      routed DEF
+core                      806.00 x 161.19 um     floorplan stage
+die                       807.08 x 162.27 um     floorplan stage
+die area                  130,966 um2            sign-off goals
+utilization               51.8%, routed          own check
+bank row, x               256.3 to 486.3 um      routed DEF
 ========================= ====================== ==============================
 
 The eight 256x128 banks (16.72 x 84.0 um each) stand in facing pairs at the centre of the strip, flush with the south core edge, with 24 um pin channels between the pairs.
@@ -75,22 +75,22 @@ The dividers are held at zero while the line reset is held and while ``scan_mode
 That is the third rising edge of ``clk_line`` after ``rst_line_n`` rises or ``scan_mode`` falls, or the fourth when the first stage of the synchronizer resolves late.
 No port is on a divided clock, so the chip sees only ``clk_line``, ``clk_fabric`` and ``clk_scan``.
 
-Insertion delay, from the clock port to the latest register clock pin, on r41 with extracted parasitics (own checks ``insertion_delay`` at the slow corner and ``clock_skew`` at both corners):
+Insertion delay, from the clock port to the latest register clock pin, on r56 with extracted parasitics (own checks ``insertion_delay`` at the slow corner and ``clock_skew`` at both corners):
 
 ============== ======== ========================= ========================== ========
 clock          mode     slow corner               fast corner                limit
 ============== ======== ========================= ========================== ========
-``clk_line``   func     551.3 ps (skew 68.0 ps)   386.3 ps (skew 47.4 ps)    420 ps
-``clk_queue``  func     546.0 ps (skew 42.4 ps)   353.0 ps (skew 28.0 ps)    420 ps
-``clk_sched``  func     516.8 ps (skew 43.7 ps)   338.6 ps (skew 27.7 ps)    420 ps
-``clk_fabric`` func     80.1 ps (skew 1.8 ps)     50.8 ps (skew 1.6 ps)      350 ps
-``clk_scan``   shift    560.5 ps                  389.3 ps                   420 ps
+``clk_line``   func     588.8 ps (skew 71.6 ps)   416.6 ps (skew 56.2 ps)    420 ps
+``clk_queue``  func     566.9 ps (skew 58.5 ps)   372.9 ps (skew 39.2 ps)    420 ps
+``clk_sched``  func     523.8 ps (skew 25.7 ps)   337.9 ps (skew 15.9 ps)    420 ps
+``clk_fabric`` func     160.5 ps (skew 9.6 ps)    110.0 ps (skew 7.6 ps)     350 ps
+``clk_scan``   shift    593.0 ps                  419.3 ps                   420 ps
 ============== ======== ========================= ========================== ========
 
 The fast corner's figures are the latest register arrivals that the skew check reports, since the insertion check reads the slow corner alone.
-The three synchronous clocks miss the specification's 420 ps by 97 to 131 ps at the slow corner, which stays an open item; r22, an earlier layout on a smaller core, read 555.9, 526.2 and 503.3 ps, and four structures of the tree compared before routing (run r23) did not bring the estimate below 450 ps.
-The dividers were clocked at 161.3 ps on r41.
-The own check found 14,200 crossing register pairs between the three synchronous clocks, within -40.8 to 38.3 ps in func and -50.3 to 47.8 ps in shift at the slow corner, and within -36.7 to 32.0 ps in func and within 34.1 ps in shift at the fast corner, against 80 ps; the worst pairs of each mode and corner are listed in ``build/srs/checks/crossing_skew.rpt``.
+The three synchronous clocks miss the specification's 420 ps by 104 to 169 ps at the slow corner, which stays an open item; r22, an earlier layout on a smaller core, read 555.9, 526.2 and 503.3 ps, and four structures of the tree compared before routing (run r23) did not bring the estimate below 450 ps.
+The dividers were clocked at 140.5 ps on r56 (the slow model's session of ``make srs-views``, on the flow's extraction).
+The own check found 14,259 crossing register pairs between the three synchronous clocks on r56, within -61.5 to 52.7 ps in func and -52.9 to 44.0 ps in shift at the slow corner, and within -75.3 to 65.8 ps in func and -75.0 to 65.5 ps in shift at the fast corner, against 80 ps; the worst pairs of each mode and corner are listed in ``build/srs/checks/crossing_skew.rpt``.
 
 Resets
 ------
@@ -118,7 +118,7 @@ Port budgets
 
 Port delays count from the mean clock arrival at the block's registers of the port's domain (the SDC's ``at_mean_arrival``), so the block's insertion delay cancels.
 The chip must therefore launch into the block and capture from it with its own registers clocked at the block's mean arrival, that is with its tree balanced to the block's insertion delay.
-The registers at each port are clocked within 30 ps of that mean, which the sign-off's clock checks hold.
+The registers at each port are to be clocked within 30 ps of that mean, which the sign-off's clocks check judges; that check gave no verdict on r56.
 Inputs are driven through ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF in both modes.
 
 ============ ================ ============ ============ ======== =========================================================
@@ -137,9 +137,7 @@ The "inside" column is the period less the outside delay and the setup uncertain
 In functional mode ``scan_in`` is held low by case analysis and ``scan_out`` is bounded to 3 ns, and in shift mode every port is timed against ``clk_scan`` with 3 ns outside.
 ``scan_mode`` and ``scan_en`` are static in each mode and are held by case analysis, so the chip must hold them steady and glitch-free.
 
-On r17 the sign-off met every port budget at every corner, and its worst setup slack was +47.6 ps on ``clk_line`` (``runs/signoff.csv``).
-On r41 the sign-off's six timing sessions, both modes at the slow, typical and fast corners, met setup on every path, the port paths among them, with a worst slack of +29.3 ps on ``clk_line`` at the slow corner, and met hold, by +0.9 ps at worst (``ing_data[9]`` in shift at the fast corner, ``runs/r41-signoff.rst``).
-On r46 the five sessions that had ended met setup on every path, with +3.9 ps at worst in func at the slow corner, and met hold but in shift at the fast corner, where the register bridge's request synchronizer misses by 8.9 ps and four of its captures by up to 1.3 ps (``runs/r46-signoff.rst``, an open item).
+On r56 the sign-off's six timing sessions, both modes at the slow, typical and fast corners, met setup on every path, the port paths among them, with a worst slack of +6.1 ps on ``clk_line`` in func at the slow corner, and met hold, by +1.6 ps at worst (``ing_data[126]`` into ``u_delineator/in_data_q[126]`` in shift at the fast corner).
 
 Scan
 ----
@@ -153,15 +151,14 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 ====== ========== ================ ==========================
 chain  domain     flip-flops       output against input
 ====== ========== ================ ==========================
-0      fabric     90               not inverted
-1 to 3 line       13,173 each      inverted
-4      line       13,172           not inverted
-5      queue      9,411            inverted
-6      queue      9,410            not inverted
-7      scheduler  2,678            not inverted
+0      fabric     91               inverted
+1 to 3 line       13,238 each      not inverted
+4      line       13,235           inverted
+5, 6   queue      9,500 each       not inverted
+7      scheduler  2,677            inverted
 ====== ========== ================ ==========================
 
-The lengths come from the own scan shift check on r41, which shifted a pattern through every chain of the routed netlist with no mismatch.
+The lengths come from the own scan shift check on r56, which shifted a pattern through every chain of the routed netlist with no mismatch.
 The scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
 
 In shift, ``scan_mode`` and ``scan_en`` are high, both resets are held high (inactive), ``clk_line`` and ``clk_fabric`` are held low, and ``clk_scan`` runs at up to 100 MHz.
@@ -187,7 +184,7 @@ M5     vertical   0.12 um  5.4 um                   straps, 2.16 um over banks
 M1, M2 rows       0.018 um row pitch 0.54 um        rails
 ====== ========== ======== ======================== ==============================
 
-The first M9 strap, one of ``VSS``, is centred 5.0 um east of the core's west edge, and each ``VDD`` strap stands 3.2 um east of a ``VSS`` strap, so r26 has 75 straps of ``VSS`` and 74 of ``VDD`` (its routed DEF).
+The first M9 strap, one of ``VSS``, is centred 5.0 um east of the core's west edge, and each ``VDD`` strap stands 3.2 um east of a ``VSS`` strap, so r56 has 75 straps of ``VSS`` and 74 of ``VDD`` (its sign-off's IR group).
 Each 32x46 memory has M5 and M6 straps at 1.08 um and M7 straps at 2.16 um of its own, which reach the M8 straps above it.
 The chip's grid must land on every M9 strap of both nets, because the block's drop was analysed with every M9 strap held at the supply.
 
@@ -197,16 +194,16 @@ IR drop
 The drops of the chip's grid and of the block's grid add, so the chip's budget for a rail at the block's cells is shared between the two levels.
 The block's share is the specification's 3% of the supply per rail, counted from its M9 straps, and the chip's grid from its bumps to those straps must fit within the rest of the chip's budget.
 
-================ =============================== =============== ==================================
-figure           r17 sign-off (typical corner)   limit           current RTL
-================ =============================== =============== ==================================
-drop on VDD      1.70% (11.9 mV), estimate       3%              not measured
-drop on VSS      1.58% (11.1 mV), estimate       3%              not measured
-power            162.2 mW, estimate              none            not measured
-================ =============================== =============== ==================================
+================ =============================== ===============
+figure           r56 sign-off (typical corner)   limit
+================ =============================== ===============
+drop on VDD      2.07% (14.5 mV), estimate       3%
+drop on VSS      1.40% (9.8 mV), estimate        3%
+power            187.7 mW, estimate              none
+================ =============================== ===============
 
-The power is that of the bench's sustained workload on the routed netlist of r17 with extracted parasitics, and it counts 5 mW on top of the typical-only view for each 256x128 bank and 1.5 mW for each 32x46 memory, as the specification asks, so the power and both drops are estimates.
-The worst pins lay near the south edge at x = 429 um.
+The power is that of the bench's sustained workload on the routed netlist of r56 with extracted parasitics, and it counts 5 mW on top of the typical-only view for each 256x128 bank and 1.5 mW for each 32x46 memory, as the specification asks, so the power and both drops are estimates.
+The worst pins lie at the extractor's 32x46 memories at the north core edge, x = 224 to 229 um.
 The drop with the chip's real bump pattern has not been analysed.
 
 SRAM estimates
@@ -259,10 +256,10 @@ The read-back makes the target fail when a view cannot be used:
 - OpenROAD reads the technology LEF, ``srs.lef`` and each model, links them under a wrapper with one instance of ``srs`` whose ports are the abstract's pins, and times it with every port at zero outside delay. Every signal pin must link, and a setup and a hold path must be timed. The slacks it prints test the views, not the block's timing.
 - KLayout opens ``srs.gds``, which must have ``srs`` as its only top cell and a bounding box that lies within the DEF's die and covers its rows.
 
-The views were last built on r33 (commit cb7d90f), the layout before r41, with ``make srs-views`` on 4 threads, beside other runs, in under 4 minutes; they have not been built from r41.
-Every model linked all 390 signal pins, the GDS box equalled the die, 806.814 x 163.080 um, and the two SRAM cells were empty.
+The views were last built from the final database of r56 with ``make srs-views``, beside the sign-off's timing audit, in 1.4 minutes.
+Every model linked all 390 signal pins, the GDS box equalled the die, 807.084 x 162.270 um, and the two SRAM cells were empty.
 No port arc, clock tree delay or minimum period rested on an SRAM there, so only the area is marked as an estimate.
-The read-back's slacks, with every port at zero outside delay, were -260.5 ps of setup and +56.9 ps of hold in the slow model; they test that the views can be used, not the block's timing.
+The read-back's slacks, with every port at zero outside delay, were -191.7 ps of setup and +108.3 ps of hold in the slow model; they test that the views can be used, not the block's timing.
 An earlier GDS that was streamed with the DEF's placement blockages reached 0.896 um past the die at the banks and failed the read-back, so the GDS is streamed without them.
 
 Clients and tributary IDs
@@ -288,10 +285,8 @@ Open items
 The block is not signed off, and every miss stands in ``signoff/pending`` with its figure.
 Those that concern integration:
 
-- The sign-off of r46 ran in pieces (``runs/r46-signoff.rst``): structure, crossings, equivalence, RTL match, placement, macros, grid, power and IR drop (1.47%, an estimate) passed; its timing sessions met setup everywhere and hold everywhere but in shift at the fast corner, where 7 register-bridge endpoints miss by up to 8.9 ps; gate-level simulation, routing, DRC and LVS had not ended.
-- On r46's final netlist the dividers do not rest through shift, since the ``scan_mode`` synchronizer was on a chain. r51, laid out by the current flow, keeps it off the chains, and its final netlist passes the divider phase check after reset and after shift (``runs/r51-routing-margin.rst``); the sign-off has not yet given a verdict on r51.
-- Insertion delay misses 420 ps by 108 to 166 ps on the three synchronous clocks on r46 (586.2, 554.1 and 527.6 ps at the slow corner), and ``clk_scan`` reaches 590.6 ps in shift; r51 reads 590.0, 569.9, 542.6 and 594.8 ps.
-- Skew within the line domain is 109.3 ps at the slow corner on r51 against 80 ps (68.6 ps on r46), and within the queue domain 81.8 ps; the crossing pairs stay within -55.1 to +55.7 ps.
-- The synthesized netlist of the current RTL has 292,349 cells, against the requirements' estimate of about 50,000 and a size bar of 75,000, a miss that the encapsulator's prefetched words in flip-flops and the queue manager's buffers set.
+- The sign-off of r56, the layout of the current RTL, ran in pieces (``runs/r55-clock-eco.rst``): every timing session met setup and hold (worst +6.1 ps of setup, functional at the slow corner, and +1.6 ps of hold, shift at the fast corner), and structure, crossings, equivalence, RTL match, placement, macros, grid, routing, DRC (on a draw of windows), LVS, gate-level simulation, electrical, power and IR drop (2.07%, an estimate) passed; the clocks, sdc, constrained and exceptions audits gave no verdict on r56.
+- r56's final netlist passes the own divider phase check after reset and after shift, with the ``scan_mode`` synchronizer off the chains.
+- Insertion delay misses 420 ps on the three synchronous clocks of r56 (588.8, 566.9 and 523.8 ps at the slow corner), and ``clk_scan`` reaches 593.0 ps in shift. Skew within each domain meets 80 ps (71.6 ps within the line domain at the slow corner), and the crossing pairs stay within -75.3 to +65.8 ps.
+- The synthesized netlist of the current RTL has 266,630 cells at 20 clients, buffers and ties aside, against the requirements' estimate of about 50,000 and a size bar of 75,000, a miss that the encapsulator's prefetched words in flip-flops and the queue manager's buffers set.
 - The hand-off views have only been read back, not yet used in a chip-level run, and the drop with the chip's bumps has not been analysed.
-- The calendar test underruns an egress ring with 2 of seeds 1 to 384 when each seed runs alone (314 and 376): on seed 314 the requested tributary's reads start as soon as they arrive and the refill is late on the encapsulator's fetch side, and on seed 376 idle rings hold the fetch lanes and the refill waits one queue cycle for a write turn and one behind an older urgent read (``runs/r53-port-fixes.rst``); the configured run's seeds pass.

@@ -62,7 +62,7 @@ moved by less than 1 ps (clk_queue 508.5 against 509.2 ps, clk_line 536.9 agains
 would have taken the utilization past its 52%.
 
 Sign-off of r55, and the clock stage moved before the timing rounds (r56)
-------------------------------------------------------------------------
+-------------------------------------------------------------------------
 
 The sign-off's timing piece on r55 (``--only corners,parasitics,slack,electrical``) ended three of its six sessions before
 it was stopped for r56: functional at the typical corner (setup +182.2 ps, hold -0.6 ps), shift at the slow corner
@@ -106,34 +106,74 @@ Insertion delay fails: 588.8, 566.9 and 523.8 ps on the line, queue and schedule
 r55's own checks, on the clock stage's database, read the same to within 1 ps (line skew 72.5 ps, latest 589.6 ps).
 
 
-Sign-off of r56 at this landing
--------------------------------
+Sign-off of r56
+---------------
 
-Excerpts of the sign-off's output (``signoff run signoff/srs.toml --only ...``), as printed:
+The sign-off ran in pieces, each ``signoff run signoff/srs.toml --only GROUPS -j N --out build/signoff/PIECE``, on the
+database, GDS and netlists of r56 and on commits b0af853 and later, whose sign-off inputs (``signoff/``,
+``constraints/``, ``rtl/``, ``tb/``, ``design.json``) are equal but for the pending list; the layout groups, LVS and the
+function groups before the last landing, the rest after it. Excerpts of the output, as printed:
 
 ::
 
-  [layout groups, -j 2] OPEN  size         1 of 2 items passed, 59 s
-  [layout groups, -j 2] PASS  structure    7 of 7 items passed, 110 s
-  [layout groups, -j 2] PASS  equiv        6 of 6 items passed, 194 s
-  [layout groups, -j 2] PASS  placement    4 of 4 items passed, 237 s
-  [layout groups, -j 2] PASS  crossings    7 of 7 items passed, 688 s
-  [layout groups, -j 2] PASS  grid         7 of 7 items passed, 798 s
-  [layout groups, -j 2] PASS  macros       11 of 11 items passed, 809 s
-  [layout groups, -j 2] ERROR goals        1 of 2 items passed, 0 s
-  [lvs, routing, rtl]   PASS  lvs          7 of 7 items passed, 881 s
-  [make function]       PASS  lock         2 of 2 items passed, 0 s
-  [make function]       PASS  design       14 of 14 items passed, 66 s
-  [make function]       PASS  bench        17 of 17 items passed, 159 s
-  [make function]       PASS  coverage     3 of 3 items passed, 205 s
-  [make function]       OPEN  mutants      1 of 2 items passed, 608 s
+  [layout groups, -j 2]   OPEN  size         1 of 2 items passed, 59 s
+  [layout groups, -j 2]   PASS  structure    7 of 7 items passed, 110 s
+  [layout groups, -j 2]   PASS  equiv        6 of 6 items passed, 194 s
+  [layout groups, -j 2]   PASS  placement    4 of 4 items passed, 237 s
+  [layout groups, -j 2]   PASS  crossings    7 of 7 items passed, 688 s
+  [layout groups, -j 2]   PASS  grid         7 of 7 items passed, 798 s
+  [layout groups, -j 2]   PASS  macros       11 of 11 items passed, 809 s
+  [layout groups, -j 2]   ERROR goals        1 of 2 items passed, 0 s
+  [lvs, routing, rtl]     PASS  lvs          7 of 7 items passed, 881 s
+  [make function]         PASS  lock         2 of 2 items passed, 0 s
+  [make function]         PASS  design       14 of 14 items passed, 66 s
+  [make function]         PASS  bench        17 of 17 items passed, 159 s
+  [make function]         PASS  coverage     3 of 3 items passed, 205 s
+  [make function]         OPEN  mutants      1 of 2 items passed, 608 s
+  [routing, rtl, antenna] N/A   antenna      the kit has no antenna rules
+  [routing, rtl, antenna] PASS  rtl          7 of 7 items passed, 2349 s
+          note: compared only with scan_en = 0, scan_mode = 0
+          note: not a full proof: 3615 of 226103 compare points rest on 20000 random cycles (...)
+  [routing, rtl, antenna] PASS  routing      6 of 6 items passed, 3643 s
+          note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+  [gatesim, -j 6]         PASS  gatesim      24 of 24 items passed, 4382 s
+  [drc, -j 4]             PASS  drc          3 of 3 items passed, 2966 s
+          note: the deck ran on 276 of the die's 1377 windows; --seed draws others
+          note: 236782 markers lie in 17 rules that stock blocks break too, and are not judged
+  [timing, -j 3]          PASS  electrical   13 of 13 items passed, 8216 s
+  [timing, -j 3]          PASS  parasitics   3 of 3 items passed, 8240 s
+  [timing, -j 3]          FAIL  slack        48 of 49 items passed, 8251 s
+          fail pending/hold/func/FF: nothing fails under the pending row srs:slack:hold/func/FF: remove the row
+  [timing, -j 3]          PASS  corners      11 of 11 items passed, 8251 s
+  [power, ir, -j 4]       PASS  power        4 of 4 items passed, 2517 s
+          note: activity comes from a run without cell delays, so glitch power is left out
+          note: the power of fakeregfile_32x46, fakeram_256x128 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  [power, ir, -j 4]       PASS  ir           2 of 2 items passed, 3398 s
+          note: static, with ideal supplies: VDD over its 74 pin shapes on M9; VSS over its 75 pin shapes on M9
+  figures: power_mw=187.67
 
 The goals group read no egress figure in a run without the bench (its die item passed: 130,966 um2 against 132,000).
-The timing piece's session in shift at the fast corner wrote, in its table of slacks (``sta.tsv``):
+The slack group failed only on the pending row of hold in the functional mode at the fast corner, under which nothing
+failed any more; the row is removed. Worst slack of each timing session, from its table of slacks (``sta.tsv``), in ps:
 
-::
+============== ========== ========== =============================================================================
+session        setup      hold       worst hold endpoint
+============== ========== ========== =============================================================================
+func, SS       +6.1       +18.0      (setup: ``u_encapsulator/u_fetch/spare[15]`` from ``s3_consume``)
+func, TT       +181.9     +11.1
+func, FF       +233.0     +3.1       ``u_queue_manager/u_write/g_bank[2].u_fifo/g_entry[0].number[3]``, scan input
+                                     from entry 2; the late-drop captures ``u_registers/drop_late_event`` +7.3
+shift, SS      +5,496.0   +17.9
+shift, TT      +5,860.0   +11.1
+shift, FF      +6,071.4   +1.6       ``u_delineator/in_data_q[126]``; the late-drop captures +6.8
+============== ========== ========== =============================================================================
 
-  worst    max    6.071398
-  worst    min    0.001621
+The DRC group runs the kit's deck on a draw of 276 of the die's 1,377 windows, not on the whole die; the RTL match
+proves all but 3,615 of 226,103 compare points (the bank macros' address inputs among them), which rest on 20,000
+random cycles. Power and IR drop ran beside the timing piece's
+audit session: 187.7 mW on the workload at the typical corner (the per-instance table sums to 138.7 mW, 100.2 internal,
+35.9 switching and 2.6 leakage, 47.9 of it the SRAMs' stated figures), and a static drop of 2.07% (14.5 mV) on VDD and
+1.40% (9.8 mV) on VSS. The timing piece also holds the clocks, sdc, constrained and exceptions audits; its audit session
+of the functional mode at the slow corner started after the six timing sessions and had not ended at this landing, so
+those four groups gave no verdict.
 
-in ns; its worst hold endpoints are the delineator's ingress captures (``u_delineator/in_data_q[126]``, +1.6 ps), and the late-drop captures read +6.8 ps. The session in the functional mode at the typical corner then wrote ``worst max 0.181903`` and ``worst min 0.011148``. Its other four sessions, the RTL match and the routing group had not ended at this landing; power, IR drop, DRC, gate-level simulation and the four audits were not run.

@@ -13,43 +13,38 @@ From west to east: the AHB, clock, reset and test logic at the west end (brown a
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made.
-The figures below come from run r56, the RTL of commit 83f7151 (the logic of 6e1fa5d) laid out by this commit's flow on 7 threads: r55 from an empty build folder up to detailed routing, then this commit's last stages (the clock stage, the four timing rounds and the final stage), with its own checks and the sign-off pieces that ended before this landing (`runs/r55-clock-eco.rst`).
+The figures below come from run r56, the RTL of commit 83f7151 (the logic of 6e1fa5d) laid out by this commit's flow on 7 threads: r55 from an empty build folder up to detailed routing, then this commit's last stages (the clock stage, the four timing rounds and the final stage), with its own checks and its sign-off, run in pieces (`runs/r55-clock-eco.rst`).
 The RTL has not changed since; the bench, coverage and mutant figures are from `make function` on this commit's bench.
 
 - r56 routes with no violation, and its final stage reads +1.04 ps of setup and +18.16 ps of hold in the functional mode at the slow corner on the flow's extraction; the die is 807.08 x 162.27 um, 130,964 um2.
-- Its sign-off pieces: structure (7 of 7), equivalence (6 of 6), crossings (7 of 7), placement (4 of 4), grid (7 of 7) and macros (11 of 11) pass; goals measure the die at 130,966 um2; size is open on its pending row. LVS passes (7 of 7). The timing piece (corners, parasitics, slack, electrical) had ended two of its six sessions at this landing: shift at the fast corner, setup +6,071.4 ps and hold +1.6 ps, the worst at the delineator's ingress captures, with the register block's late-drop captures at +6.8 ps (r54: -3.1 ps); and the functional mode at the typical corner, setup +181.9 ps and hold +11.1 ps. Its other sessions had not ended, so those four groups gave no verdict.
+- Its sign-off pieces: structure (7 of 7), equivalence (6 of 6), RTL match (7 of 7), crossings (7 of 7), placement (4 of 4), grid (7 of 7), macros (11 of 11), routing (6 of 6), LVS (7 of 7), DRC (3 of 3, on a draw of 276 of the die's 1,377 windows), gate-level simulation (24 of 24) and the timing groups corners (11 of 11), parasitics (3 of 3), electrical (13 of 13) and slack (48 of 49, whose one failed item was the pending row of hold in the functional mode at the fast corner, under which nothing failed any more; the row is gone) pass. Every timing session meets setup and hold: the worst setup is +6.1 ps (functional, slow corner), the worst hold +1.6 ps (shift, fast corner, at the delineator's ingress captures) and +3.1 ps in the functional mode at the fast corner, where the late-drop captures read +7.3 ps (r54: -2.8 ps). Goals measure the die at 130,966 um2; size is open on its pending row. Power (4 of 4) and IR drop (2 of 2) pass: 187.7 mW on the workload and a static drop of 2.07% on VDD and 1.40% on VSS, estimates, since the SRAMs' power is only their stated figures. The four timing audits (clocks, sdc, constrained, exceptions) were still running at this landing, so they gave no verdict.
 - Its own checks pass utilization (51.8%), SLVT share (9.7%), skew within each domain and across the crossing register pairs at both corners (worst 71.6 ps within clk_line at the slow corner, 75.3 ps on the line-to-scheduler pairs at the fast corner), scan shift, four-state reset and divider phase, and fail insertion delay (588.8, 566.9 and 523.8 ps on the line, queue and scheduler clocks, 593.0 ps on `clk_scan`, against 420 ps).
 - `make function` on this commit: the bench (17 of 17 items) and coverage (99.54% of the lines, 98.99% of the branches) pass; mutants catch 25 of 30 (83.3%, below 85%) and 19 of 20 in control, and stand open on a pending row that gives the reason for each survivor, so the run reads OPEN and the landing checks pass on it.
 
 Since the last landing:
 
-- Underruns inside a frame (DR-47) are mended at their causes: a read of a requested tributary takes its bank ahead of the bank's write queue, so it never waits for a write; a ring whose requests have ended no longer keeps the short deadline of a requested ring; a frame starts only on a settled ring, whose allocation has held 8 words, or every word granted to it, for 6 line cycles; and a ring with a frame in progress fetches beyond the limit of idle rings. The bench gains `switch_calendar` (one tributary alone at a time, moving on after 1 to 60 line cycles, then tributary 7 alone) at 20 clients in `calendar` and at 32 clients in `make bench-clients`, and `calendar` gains seeds 314 and 376; each underran on the RTL of 299082a.
-- Each bank write queue holds 6 words again (20 before). The admission checks every word against a bound of its bank's queue at its push; a new packet whose words lack room is refused, and an open packet whose word lacks room is refused at that word, its space given back, and counted in DROPS, which now counts up to two refusals of one client in a line cycle. In the bench only the review case that lines the queues up on one bank refuses packets this way (7 of its 40 aligned long packets).
-- The core is sized for 15% growth (16.5% before), from the growth of r52 and r53; the die is 130,964 um2.
-- The interface names the edge of the first transfer after a fabric reset (13 to 17 wait states at the second rising edge of `clk_fabric`) and gives the mean frame interval at three requests in four as 4.5 requests.
-- The flow pads the register block's captures of the late drops (`drop_late_event`) by 10 ps of hold in its shift repairs, as it pads the register bridge and the delineator's ingress captures; r54's sign-off had read them 2.8 ps (functional) and 3.1 ps (shift) short at the fast corner.
-- A clock stage on the routed database (`clock_eco`, between detailed routing and the timing rounds) routes clock nets whose extracted slew passes 100 ps again on M6 and M7, with a BUFx16f driver and an ICGx4 gate in front of it. On r55 one net behind a store entry's clock gate ran 310 um of wire and read 178 ps of slew, which put clk_line's skew at 88.0 ps; the stage mended 57 nets and took the skew to 72.5 ps and clk_queue's latest register from 575.4 to 566.9 ps, under the 569.9 ps that r51 had before the deeper write queues. Run after the timing rounds on r55, it left hold in shift at the fast corner 17.7 ps short on scan hops between store entries (sign-off), so it now runs before them (r56).
-- The `wfq` round-robin case adds a pair (2 and 19 after 17, with 2's words first); on the draw of this RTL it catches control mutant 108, not survivor 0.
+- The sign-off of r56 ran its remaining pieces: the four timing sessions that had not ended (all meet setup and hold), the RTL match, routing, DRC and gate-level simulation, which pass, and power and IR drop, which pass; the four timing audits had not ended at this landing.
+- The pending row of hold in the functional mode at the fast corner is removed: the session at that corner reads +3.1 ps, and the sign-off failed the row itself because nothing failed under it.
+- The integration notes give r56's outline, clock, timing, scan, power and drop figures and its open items, and the hand-off views were built again from r56 (every model links its 390 signal pins; the GDS box equals the die).
 
 Open:
 
 - Insertion delay: 588.8, 566.9 and 523.8 ps on the line, queue and scheduler clocks of r56 against 420 ps, and 593.0 ps on `clk_scan`.
 - Mutants: 25 of 30 (83.3%, bar 26). Survivor 0 (the scheduler arbiter's after-last bit at tributary 18) changes the grant order only where a client waits on a tributary with full slots, behind three granted packets, and reaches no output in any case tried; survivor 5 (a bit of the row of a read queue's twelfth entry) needs twelve waiting reads in one channel, and a private probe of the bench found at most ten over the aligned, reversed, repeated and random calendars tried; survivor 3 is equivalent (an accept sets the client's open bit at the same edge) but its proof did not end in the tool's minute; survivors 21 and 28 change only the queue clock's duty cycle in the functional mode, or its edge in scan mode, which a simulation without delays cannot see.
-- Hold in the functional mode at the fast corner: r54 read -2.8 ps at the late-drop captures, which the flow now pads; r56's session at that corner had not ended at this landing.
 - Size: the synthesized netlist has 266,630 cells, buffers and ties aside, against the requirements' estimate of about 50,000 instances (a bar of 75,000).
-- Sign-off of r56: the timing piece's four other sessions (the functional mode at the slow and fast corners, shift at the slow and typical corners) and the RTL match had not ended at this landing, and power, IR drop, DRC, gate-level simulation and the clocks, sdc, constrained and exceptions audits were not run on r56; review findings DR-31 and DR-43 stay open.
+- Sign-off of r56: the clocks, sdc, constrained and exceptions audits had not ended at this landing (the timing piece's audit session of the functional mode had run 80 minutes); review findings DR-31 and DR-43 stay open.
 - Release 1.0: the items above are open.
 
 Every check that misses its target stands in `signoff/pending` with its figure and the run behind it.
 
 ## Targets
 
-"r56 sign-off" marks the sign-off groups and timing sessions that ended on r56, "r56 own check" the own checks on r56's last timing round's database with its final SPEF and netlist, and "flow" the final stage's own timing.
+"r56 sign-off" marks the sign-off groups and timing sessions run on r56, "r56 own check" the own checks on r56's last timing round's database with its final SPEF and netlist, and "flow" the final stage's own timing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, all clocks, every corner | 0 ps | functional +181.9 ps at the typical corner; shift +6,071.4 ps at the fast corner; the other four sessions had not ended at this landing | r56 sign-off (slack) |
-| hold, both modes, every corner | 0 ps | functional +11.1 ps at the typical corner; shift +1.6 ps at the fast corner (the late-drop captures +6.8 ps, which r54 read at -3.1 ps); the other four sessions had not ended at this landing, among them the functional mode at the fast corner, where r54 read -2.8 ps | r56 sign-off (slack) |
+| setup, all clocks, every corner | 0 ps | functional +6.1, +181.9 and +233.0 ps at the slow, typical and fast corners; shift +5,496.0, +5,860.0 and +6,071.4 ps | r56 sign-off (slack) |
+| hold, both modes, every corner | 0 ps | functional +18.0, +11.1 and +3.1 ps at the slow, typical and fast corners (the late-drop captures +7.3 ps at the fast corner, where r54 read -2.8 ps); shift +17.9, +11.1 and +1.6 ps | r56 sign-off (slack) |
 | skew within each domain | 80 ps | slow corner: line 71.6, queue 58.5, scheduler 25.7, fabric 9.6 ps; fast corner: 56.2, 39.2, 15.9, 7.6 ps | r56 own check |
 | skew across crossing pairs, both modes | 80 ps | slow corner -61.5 to +52.7 ps; fast corner -75.3 to +65.8 ps | r56 own check |
 | insertion delay | 420 ps, 350 ps on `clk_fabric` | line 588.8, queue 566.9, scheduler 523.8, fabric 160.5 ps; `clk_scan` 593.0 ps (miss) | r56 own check |
@@ -57,14 +52,14 @@ Every check that misses its target stands in `signoff/pending` with its figure a
 | SLVT share | 35% | 9.7% | r56 own check |
 | utilization on a 5:1 strip | 52% | 51.8%, core 806.00 x 161.19 um | r56 own check |
 | die area | at most 132,000 um2 | 130,966 um2, die 807.08 x 162.27 um | r56 sign-off (goals) |
-| static IR drop per rail | 3% | not run on r56 (1.47% on r46, an estimate) | r46 sign-off (ir) |
-| power, workload activity | none | not run on r56 (183.6 mW on r46, an estimate) | r46 sign-off (power) |
-| DRC, routing rules, LVS | no violation | router violations 0 (detailed route and clock stage); LVS 7 of 7; DRC not run on r56 (passed on r30) | r56 sign-off (lvs) |
+| static IR drop per rail | 3% | VDD 2.07% (14.5 mV), VSS 1.40% (9.8 mV), an estimate | r56 sign-off (ir) |
+| power, workload activity | none | 187.7 mW, an estimate (the SRAMs' power is their stated figures) | r56 sign-off (power) |
+| DRC, routing rules, LVS | no violation | DRC 3 of 3 (the deck on a draw of 276 of the die's 1,377 windows); routing 6 of 6; LVS 7 of 7; router violations 0 | r56 sign-off (drc, routing, lvs) |
 | scan shift through every chain | no mismatch | 8 chains, no mismatch | r56 own check |
 | four-state reset | no unknown control | none in the RTL and the netlist | r56 own check |
-| equivalence and RTL match of the final netlist | proved | equiv 6 of 6; the RTL match had not ended at this landing | r56 sign-off |
-| structure, crossings, placement, grid, macros, electrical, corners, parasitics | pass | 7 of 7, 7 of 7, 4 of 4, 7 of 7, 11 of 11, electrical, corners and parasitics had not ended at this landing | r56 sign-off |
-| gate-level simulation | every bench run, both netlists | not run on r56 (24 of 24 items on r41) | r41 sign-off |
+| equivalence and RTL match of the final netlist | proved | equiv 6 of 6; RTL match 7 of 7, with 3,615 of 226,103 compare points on 20,000 random cycles and the rest proved | r56 sign-off |
+| structure, crossings, placement, grid, macros, electrical, corners, parasitics | pass | 7 of 7, 7 of 7, 4 of 4, 7 of 7, 11 of 11, 13 of 13, 11 of 11, 3 of 3 | r56 sign-off |
+| gate-level simulation | every bench run, both netlists | 24 of 24 items (both netlists, three random starts and all ones) | r56 sign-off (gatesim) |
 | egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench group, this commit |
 | bench runs on the RTL | all twelve | 12 of 12 pass (17 of 17 items) | bench group, this commit |
 | line and branch coverage | 90% | 99.54% of the lines, 98.99% of the branches | coverage group, this commit |
