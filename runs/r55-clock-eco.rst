@@ -173,7 +173,7 @@ proves all but 3,615 of 226,103 compare points (the bank macros' address inputs 
 random cycles. Power and IR drop ran beside the timing piece's
 audit session: 187.7 mW on the workload at the typical corner (the per-instance table sums to 138.7 mW, 100.2 internal,
 35.9 switching and 2.6 leakage, 47.9 of it the SRAMs' stated figures), and a static drop of 2.07% (14.5 mV) on VDD and
-1.40% (9.8 mV) on VSS. The timing piece also holds the clocks, sdc, constrained and exceptions audits; its audit session
-of the functional mode at the slow corner started after the six timing sessions and had not ended at this landing, so
-those four groups gave no verdict.
+1.40% (9.8 mV) on VSS. The timing piece also holds the clocks, sdc, constrained and exceptions audits, in one audit
+session a mode at the slow corner after the six timing sessions: the functional one ran from 02:46 to 04:31 UTC, beside
+the power and IR piece, and the shift one had not ended at this landing, so those four groups gave no verdict.
 

@@ -32,7 +32,7 @@ Open:
 - Insertion delay: 588.8, 566.9 and 523.8 ps on the line, queue and scheduler clocks of r56 against 420 ps, and 593.0 ps on `clk_scan`.
 - Mutants: 25 of 30 (83.3%, bar 26). Survivor 0 (the scheduler arbiter's after-last bit at tributary 18) changes the grant order only where a client waits on a tributary with full slots, behind three granted packets, and reaches no output in any case tried; survivor 5 (a bit of the row of a read queue's twelfth entry) needs twelve waiting reads in one channel, and a private probe of the bench found at most ten over the aligned, reversed, repeated and random calendars tried; survivor 3 is equivalent (an accept sets the client's open bit at the same edge) but its proof did not end in the tool's minute; survivors 21 and 28 change only the queue clock's duty cycle in the functional mode, or its edge in scan mode, which a simulation without delays cannot see.
 - Size: the synthesized netlist has 266,630 cells, buffers and ties aside, against the requirements' estimate of about 50,000 instances (a bar of 75,000).
-- Sign-off of r56: the clocks, sdc, constrained and exceptions audits had not ended at this landing (the timing piece's audit session of the functional mode had run 80 minutes); review findings DR-31 and DR-43 stay open.
+- Sign-off of r56: the clocks, sdc, constrained and exceptions audits had not ended at this landing (the timing piece runs one audit session a mode after its six timing sessions: the functional one took 105 minutes, and the shift one had started); review findings DR-31 and DR-43 stay open.
 - Release 1.0: the items above are open.
 
 Every check that misses its target stands in `signoff/pending` with its figure and the run behind it.
@@ -108,5 +108,5 @@ The test command is `make ci`.
 It runs `signoff run signoff/srs.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check.
 Its last line counts the steps that passed and failed.
 The function checks run beside the flow, and the equivalence proof, the early run and the floorplan check beside one another after it.
-`.ci/run` ran on a clean clone of commit 41c2cb9, which has this landing's RTL, bench, pending list and flow up to detailed placement: all five steps passed in 22.8 minutes, the function step reading OPEN on the mutants' pending row.
+`.ci/run` ran on a clean clone of commit a15b592, which has this landing's RTL, bench, pending list and flow: all five steps passed in 23.0 minutes, the function step reading OPEN on the mutants' pending row.
 The early run's audits, which time every endpoint of the placed design in each mode and corner, set that time, and no setting of the early run shortens them without leaving a check out.
