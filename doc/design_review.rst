@@ -114,8 +114,8 @@ Second review
    * - DR-17
      - 64-byte packets on all tributaries in phase with equal regions put 32 writes on one bank in 32 line cycles, while reads hold it, so the write buffer needs about 64 words.
      - serious
-     - The bank of word a of client c is (a + c) mod 8, so aligned queues start in different banks; each bank write queue holds six words, and a packet whose word may find its bank's queue full is refused whole at that word and counted (specification, Queue manager).
-     - ``review`` (case 3, also with the length words and with the data words of all queues lined up on one bank, where refused packets must be counted), ``workload`` (frames in phase)
+     - The bank of word a of client c is (a + c) mod 8, so aligned queues start in different banks; each bank write queue holds eight words, and a packet whose word may find its bank's queue full is refused whole at that word and counted (specification, Queue manager).
+     - ``review`` (case 3, also with the length words and with the data words of all queues lined up on one bank, where refused packets must be counted), ``workload`` (frames in phase), ``drops`` and ``alone`` (the write room case: paced random lengths with the tributaries in turn and a random calendar, where no packet may be refused)
    * - DR-18
      - A client's first packets wait in the slots of a silent tributary when it is remapped. Packets granted on the new tributary are read, and the release pointer frees the old packets' words.
      - serious

@@ -159,7 +159,7 @@ Consecutive words of one queue visit all eight banks in turn, and the queues of 
 
 A packet is stored as its length word followed by its data words, so a packet of L bytes takes 1 + ceil(L / 16) words.
 A region of r rows carries packets of up to (8r - 1) x 16 bytes.
-A packet is dropped whole, and counted against its client, when its length is below 64 bytes or above the smaller of 1,536 bytes and its region's limit, when it does not fit in the free space of its queue, when another tributary has a packet open in the same queue (a refused packet is not open), when it starts in the ingress word that ends its tributary's previous packet and that packet was accepted by another queue, when the completion queue is nearly full, or when one of its words may find its bank's write queue full (below).
+A packet is dropped whole, and counted against its client, when its length is below 64 bytes or above the smaller of 1,536 bytes and its region's limit, when it does not fit in the free space of its queue, when another tributary has a packet open in the same queue (a refused packet is not open), when it starts in the ingress word that ends its tributary's previous packet and that packet was accepted by another queue, when the completion queue is nearly full, when one of its words may find its bank's write queue full, or when a packet of its client was refused at a word earlier in the same queue cycle or in the queue cycle before (below).
 The refusals of the two ingress words of a queue cycle leave the queue manager as one vector of clients each (``drop``), and those of open packets refused at a word as two more (``drop_late``); the register block counts the first vectors in the first line cycle of the queue cycle and the second in the second, up to two in one line cycle, so every refusal is counted.
 The tail pointer is committed only when every word of the packet is in its bank.
 Free space is counted from a release pointer that advances as words are read out.
@@ -176,7 +176,7 @@ The set is looked up in every queue cycle, so a read that was queued for an idle
 A read whose bank is taken by a write waits, and reads of the other bank of the channel can pass it.
 The queue manager counts, modulo 32, the fetches that have left for their banks (``fetch_started``).
 
-Each bank has its own write queue of six words, which takes up to two words in a queue cycle and writes them in the order in which they entered.
+Each bank has its own write queue of eight words, which takes up to two words in a queue cycle and writes them in the order in which they entered.
 The reads of tributaries in the urgent set take the bank ahead of the write queue, so such a read never waits for a write.
 A write queue of one word or more takes its bank from every other read, and the other reads take it while the queue is empty.
 A write waits while a read of its own place is still queued, so a later write to the same place always follows the read.
@@ -187,15 +187,20 @@ Write queue room
 
 The words that one ingress word gives lie in one queue and so in different banks, so a queue cycle brings a bank at most two words.
 Words of different queues still meet in one bank when the queues are lined up by their contents, and the packets already open can bring a bank two words in each queue cycle for a while, more than a queue of any depth short of ``CLIENTS`` words absorbs.
+With the tributaries taken in turn, the words of neighbouring clients in the turn meet in one bank while their queues' tails stand one word apart in the order of the turn, and keep meeting there for as long as those tails advance together, so packets of random lengths also bring a bank two words a queue cycle for a few queue cycles at a time.
+A write queue loses its bank's turn only to a read of a requested tributary or to a read that holds up its head write, and such reads can take the bank in most of a few queue cycles in a row.
 The admission therefore checks the bank of every word that it accepts.
 A word is pushed two queue cycles after its admission, and the bound of its queue at that push is the queue's count at the next edge, writes and links of this cycle included, and the words addressed in this cycle, later writes not counted.
 A link enters the following cycle only a queue that then holds fewer than three words and takes at most one more, which leaves it at four words or fewer, so the bound needs no count for it.
-The first ingress word of a queue cycle needs room for one word on top of the bound, and the second for two.
+The first ingress word of a queue cycle needs room for one word on top of the bound, and the second for two, so a word of the first is refused when the bound reaches eight and a word of the second when it reaches seven.
+Counted from the last queue cycle that found the write queue empty, the bound is the number of words that the ingress words and links have brought the bank, those of this cycle's admissions left out, less the number of queue cycles in which the bank was written; the bank is written in every queue cycle in which its write queue holds a word and neither a read of a requested tributary nor a read of the head write's place takes it.
+A word is therefore refused only where the ingress has brought its bank at least seven words more than the queue cycles in which the bank was free of those reads, since its write queue was last empty.
 A new packet whose words in its first ingress word lack room is refused.
-An open packet whose word lacks room is refused at that word: none of its words in that ingress word is written, its later words are discarded, and its space is given back at the next edge, while its queue takes no new packet.
+An open packet whose word lacks room is refused at that word: none of its words in that ingress word is written, its later words are discarded, and its space is given back at the next edge.
+A new packet of the same client is refused in the rest of that queue cycle, while the refused packet still counts as open, and in the next queue cycle, while its space is given back.
 A packet accepted in the first ingress word and refused in the second has taken no space yet and gives none back.
 Its words already written stay in their places, which nothing reads, and a later packet's words to the same places enter the same bank queues behind them.
-In the bench, only the review cases that line the queues up on one bank refuse packets this way.
+With six words, ordinary traffic of paced random lengths, with the tributaries in turn and a random calendar, refused packets at 20 and 32 clients; with eight, the bench's write room cases store and send every packet (run r57).
 
 Length queue
 ~~~~~~~~~~~~

@@ -38,8 +38,10 @@ export ASPECT = 5.0
 # r22 grew 16.2% from the synthesized cells to the routed database and reached 52.7% on a core sized for 14%;
 # r25 grew 15.8% and reached 51.5% on one sized for 17%, with a die of 132,013 um2 against the goal of 132,000;
 # r52 grew 13.1% (43,371 um2 at synthesis and 5,415 um2 of scan to 54,462 um2 routed) and reached 50.7% on a core
-# sized for 16.5%, and r53 reached 51.2% on the same sizing, so the core is sized for 15%
-export CELL_GROWTH = 0.15
+# sized for 16.5%, and r53 reached 51.2% on the same sizing; r54 reached 51.8% on a core sized for 15%. The bank
+# write queues of eight words (r57) add 812 um2 at synthesis, which on that sizing puts the die at 133,159 um2, over
+# its goal of 132,000, so the core is sized for 13%
+export CELL_GROWTH = 0.13
 # the margin from core to die holds only the pins' shapes; 1.08 um (four rows) put r41's die 453 um2 over its
 # goal of 132,000 um2 with the core at 51.0%, and 0.54 um takes 1,050 um2 off the die with the core unchanged (r46)
 export CORE_MARGIN = 0.54

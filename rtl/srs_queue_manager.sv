@@ -47,10 +47,10 @@ module srs_queue_manager
   output logic [1:0][WORD_BITS-1:0]             word_data
 );
 
-  // A bank write queue of six words; a packet whose word may find no room in its bank's queue is refused at that word
+  // A bank write queue of eight words; a packet whose word may find no room in its bank's queue is refused at that word
   // (specification, Queue manager). The depth is even for the queue's two ports.
   localparam int WRITE_URGENT = 3;
-  localparam int WRITE_DEPTH = 6;
+  localparam int WRITE_DEPTH = 8;
   localparam int SEQUENCE_BITS = 9;
   localparam int READ_DEPTH = FETCH_LIMIT;
   localparam int COMMIT_DEPTH = 32;

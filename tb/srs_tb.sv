@@ -1080,6 +1080,28 @@ module srs_tb;
     end
     $display("client %0d: %0d delivered, %0d dropped", slow, model.delivered_packets[slow], drops_read[slow]);
     drops_back_to_back();
+    restart_bench(3);
+    drops_write_room();
+  endtask
+
+  // Ordinary traffic that fits its queues: data frames of 64 to 200 bytes with about a third of the frames idle on
+  // every tributary, paced to the queue's room, and a calendar that requests a random tributary in every line cycle.
+  // The ingress takes a random tributary in half the line cycles for 12,000 cycles, and then the tributaries in turn,
+  // one word a line cycle. No queue refuses a packet here: with the tributaries in turn the words of a few
+  // neighbouring clients meet in one bank while the requested rings' reads hold it, which filled the bank write queues
+  // of six words and refused packets at 20 and 32 clients (seeds 3 and 4).
+  task automatic drops_write_room();
+    for (int t = 0; t < CLIENTS; t++) begin
+      start_stream(t, 64, 200, 1, 1);
+    end
+    set_ingress_random(0, CLIENTS - 1, 50, 1);
+    set_calendar_random(0, CLIENTS - 1, 100, 1);
+    wait_cycles(12000);
+    set_ingress_round_robin(0, CLIENTS - 1);
+    wait_cycles(6000);
+    finish_traffic(1500);
+    check_counters(1);
+    $display("write room: %0d packets queued", model.packets_enqueued);
   endtask
 
   // Refusals of one client in both line cycles of a queue cycle. Every word
@@ -1331,6 +1353,8 @@ module srs_tb;
     // seed 31 underran a ring at 32 clients before the mend
     restart_bench(31);
     switch_calendar();
+    restart_bench(4);
+    drops_write_room();
   endtask
 
   task automatic test_wfq();
