@@ -65,3 +65,5 @@ r54,6e1fa5d,final,1.3,,,,,0,16.9,0,0,267485,,806.00 x 161.19,51.8,,r54-underrun-
 r55,83f7151,global_route,-144.9,,,,,-2257.5,16.1,0,,267485,,806.00 x 161.19,,,r55-clock-eco.rst
 r55,83f7151,final,0.9,,,,,0,18.2,0,0,267485,,806.00 x 161.19,51.8,,r55-clock-eco.rst
 r56,83f7151,final,1.0,,,,,0,18.2,0,0,267485,,806.00 x 161.19,51.8,,r55-clock-eco.rst
+r57,8d036f3,global_route,-192.4,,,,,,2.0,0,,270749,,807.35 x 161.46,,,r57-write-room.rst
+r57,8d036f3,final,9.4,,,,,0,15.6,0,0,270749,,807.35 x 161.46,52.6,3220,r57-write-room.rst

@@ -7,39 +7,31 @@ The block is written in SystemVerilog and implemented flat in ASAP7 as one level
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run r56, drawn by `make doc/layout.png` with each cell coloured by its unit and the routing, the supply mesh and the fill left out.
+The picture is the routed layout of run r57, drawn by `make doc/layout.png` with each cell coloured by its unit and the routing, the supply mesh and the fill left out.
 From west to east: the AHB, clock, reset and test logic at the west end (brown and black), the delineator (orange) and extractor (yellow) under the ingress pins on the north edge, the queue manager (blue) around the eight banks in facing pairs and over the stretch west of the bank row, the scheduler (pink) above the east end of the bank row, and the encapsulator (green) in its own region over the egress pins on the south edge, with its three 32x46 memories just east of the last bank; the macros are outlined in grey.
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made.
-The figures below come from run r56, the RTL of commit 83f7151 (the logic of 6e1fa5d) laid out by this commit's flow on 7 threads: r55 from an empty build folder up to detailed routing, then this commit's last stages (the clock stage, the four timing rounds and the final stage), with its own checks and its sign-off, run in pieces (`runs/r55-clock-eco.rst`).
-The RTL has not changed since; the bench, coverage and mutant figures are from `make function` on this commit's bench.
+The current RTL (commit 8d036f3) gives each bank write queue eight words, so that packets that fit their queues are no longer refused at a word in ordinary traffic (`runs/r57-write-room.rst`).
+Its layout, run r57, was made by this commit's flow from an empty build folder on 7 threads; it mends the function but misses layout figures that the previous layout, r56, met, so the work on it is open.
 
-- r56 routes with no violation, and its final stage reads +1.04 ps of setup and +18.16 ps of hold in the functional mode at the slow corner on the flow's extraction; the die is 807.08 x 162.27 um, 130,964 um2.
-- Its sign-off pieces: structure (7 of 7), equivalence (6 of 6), RTL match (7 of 7), crossings (7 of 7), placement (4 of 4), grid (7 of 7), macros (11 of 11), routing (6 of 6), LVS (7 of 7), DRC (3 of 3, on a draw of 276 of the die's 1,377 windows), gate-level simulation (24 of 24) and the timing groups corners (11 of 11), parasitics (3 of 3), electrical (13 of 13) and slack (48 of 49, whose one failed item was the pending row of hold in the functional mode at the fast corner, under which nothing failed any more; the row is gone) pass. Every timing session meets setup and hold: the worst setup is +6.1 ps (functional, slow corner), the worst hold +1.6 ps (shift, fast corner, at the delineator's ingress captures) and +3.1 ps in the functional mode at the fast corner, where the late-drop captures read +7.3 ps (r54: -2.8 ps). Goals measure the die at 130,966 um2; size is open on its pending row. Power (4 of 4) and IR drop (2 of 2) pass: 187.7 mW on the workload and a static drop of 2.07% on VDD and 1.40% on VSS, estimates, since the SRAMs' power is only their stated figures. The four timing audits (clocks, sdc, constrained, exceptions) were still running at this landing, so they gave no verdict.
-- Its own checks pass utilization (51.8%), SLVT share (9.7%), skew within each domain and across the crossing register pairs at both corners (worst 71.6 ps within clk_line at the slow corner, 75.3 ps on the line-to-scheduler pairs at the fast corner), scan shift, four-state reset and divider phase, and fail insertion delay (588.8, 566.9 and 523.8 ps on the line, queue and scheduler clocks, 593.0 ps on `clk_scan`, against 420 ps).
-- `make function` on this commit: the bench (17 of 17 items) and coverage (99.54% of the lines, 98.99% of the branches) pass; mutants catch 25 of 30 (83.3%, below 85%) and 19 of 20 in control, and stand open on a pending row that gives the reason for each survivor, so the run reads OPEN and the landing checks pass on it.
-
-Since the last landing:
-
-- The sign-off of r56 ran its remaining pieces: the four timing sessions that had not ended (all meet setup and hold), the RTL match, routing, DRC and gate-level simulation, which pass, and power and IR drop, which pass; the four timing audits had not ended at this landing.
-- The pending row of hold in the functional mode at the fast corner is removed: the session at that corner reads +3.1 ps, and the sign-off failed the row itself because nothing failed under it.
-- The integration notes give r56's outline, clock, timing, scan, power and drop figures and its open items, and the hand-off views were built again from r56 (every model links its 390 signal pins; the GDS box equals the die).
+- r57 routes with no violation; its final stage reads +9.36 ps of setup and +15.55 ps of hold on the flow's extraction; the die is 808.43 x 162.54 um, 131,402 um2 (goal 132,000), on a core sized for 13% growth (15% would give 133,159 um2).
+- Own checks on r57 (6 passed, 5 failed): utilization **52.6%** against 52% (fail); skew at the slow corner **95.7 ps** within clk_line and **86.4 ps** within clk_queue against 80 ps (fail; r56: 71.6 and 58.5 ps), every domain passes at the fast corner (worst 65.2 ps) and the crossing pairs pass; insertion delay **600.4, 585.4 and 540.6 ps** on the line, queue and scheduler clocks and **604.3 ps** on `clk_scan` (fail, and later than r56's 588.8, 566.9, 523.8 and 593.0 ps); SLVT share, scan shift, four-state reset and divider phase pass.
+- Sign-off pieces on r57 that ended: structure (7 of 7), equivalence (6 of 6), placement (4 of 4), grid (7 of 7), macros (11 of 11), crossings (7 of 7), gate-level simulation (24 of 24), DRC (3 of 3, on a draw of windows), power (4 of 4, 186.7 mW, an estimate) and IR drop (2 of 2); size open on its pending row (269,960 cells). Timing sessions read from their tables: functional setup +21.5, +172.1 and +230.3 ps and hold +18.1, +10.5 and **-1.7 ps** at the slow, typical and fast corners (the fast-corner misses are queue manager `word_data` captures from `return_data`); shift setup +5,400.3 and +5,826.2 ps and hold +8.1 and +10.4 ps at the slow and typical corners. Not ended at this landing: the shift session at the fast corner and with it the slack, corners, parasitics and electrical groups; routing and RTL match; not run on r57: LVS and the four timing audits.
+- `make function` on this commit: bench 17 of 17 items, coverage 99.54% of the lines and 98.99% of the branches, mutants 25 of 30 (83.3%, open on its pending row) and 19 of 20 in control. `make bench-clients` (32 clients) passes, the write room case included.
 
 Open:
 
-- Insertion delay: 588.8, 566.9 and 523.8 ps on the line, queue and scheduler clocks of r56 against 420 ps, and 593.0 ps on `clk_scan`.
-- Mutants: 25 of 30 (83.3%, bar 26). Survivor 0 (the scheduler arbiter's after-last bit at tributary 18) changes the grant order only where a client waits on a tributary with full slots, behind three granted packets, and reaches no output in any case tried; survivor 5 (a bit of the row of a read queue's twelfth entry) needs twelve waiting reads in one channel, and a private probe of the bench found at most ten over the aligned, reversed, repeated and random calendars tried; survivor 3 is equivalent (an accept sets the client's open bit at the same edge) but its proof did not end in the tool's minute; survivors 21 and 28 change only the queue clock's duty cycle in the functional mode, or its edge in scan mode, which a simulation without delays cannot see.
-- Size: the synthesized netlist has 266,630 cells, buffers and ties aside, against the requirements' estimate of about 50,000 instances (a bar of 75,000).
-- Sign-off of r56: the clocks, sdc, constrained and exceptions audits had not ended at this landing (the timing piece runs one audit session a mode after its six timing sessions: the functional one took 105 minutes, and the shift one had started); review findings DR-31 and DR-43 stay open.
-- Release 1.0: the items above are open.
+- r57's layout figures: skew within clk_line and clk_queue, utilization, insertion delay no worse than r56's, and functional hold at the fast corner (-1.7 ps); the die goal and 52% utilization leave about 470 um2 of cells over r56, and the added write queue entries take 812 um2.
+- Insertion delay against 420 ps, mutants 25 of 30, size (269,960 cells against a bar of 75,000), review findings DR-31 and DR-43, release 1.0.
+- `.ci/run` was not run on a clean clone of this landing before it; the last such run passed on a15b592.
 
-Every check that misses its target stands in `signoff/pending` with its figure and the run behind it.
+Every check that misses its target and has a pending row stands in `signoff/pending` with its figure and the run behind it; the r57 layout misses above have no pending row yet.
 
 ## Targets
 
-"r56 sign-off" marks the sign-off groups and timing sessions run on r56, "r56 own check" the own checks on r56's last timing round's database with its final SPEF and netlist, and "flow" the final stage's own timing.
+The table below gives r56, the layout of the RTL before 8d036f3; r57's figures are those above. "r56 sign-off" marks the sign-off groups and timing sessions run on r56, "r56 own check" the own checks on r56's last timing round's database with its final SPEF and netlist, and "flow" the final stage's own timing.
 
 | target | limit | measured | run |
 |---|---|---|---|
