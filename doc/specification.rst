@@ -200,7 +200,6 @@ An open packet whose word lacks room is refused at that word: none of its words 
 A new packet of the same client is refused in the rest of that queue cycle, while the refused packet still counts as open, and in the next queue cycle, while its space is given back.
 A packet accepted in the first ingress word and refused in the second has taken no space yet and gives none back.
 Its words already written stay in their places, which nothing reads, and a later packet's words to the same places enter the same bank queues behind them.
-With six words, ordinary traffic of paced random lengths, with the tributaries in turn and a random calendar, refused packets at 20 and 32 clients; with eight, the bench's write room cases store and send every packet (run r57).
 
 Length queue
 ~~~~~~~~~~~~
