@@ -324,3 +324,8 @@ Further seeds of the ``calendar`` run showed a case that the fetch classes of DR
      - serious
      - Fetches are served earliest deadline first, with the requests in stages 1 and 2 counted, and one tributary can take both fetches in every cycle. Each read channel starts the oldest read of a tributary with a request in stages 1 to 3 ahead of all others, with the set looked up in every queue cycle, so a refill no longer waits behind fetches for rings that no request drains. A frame whose second data word was fetched for an idle ring waits until that word is held, and tributaries without a request fetch only while fewer than nine fetches wait, which keeps three places for refills.
      - ``calendar``, which runs seeds 2, 3 and 5 after its own, the 19 seeds of 1 to 96 that underran before, seeds 230, 314, 345 and 376, and ``switch_calendar`` at seed 5; ``alone`` runs ``switch_calendar`` at 32 clients (seed 31). Reads of urgent tributaries take their bank ahead of the write queues, a ring whose requests have ended counts as idle, a frame starts only on a settled ring (8 words allocated for 6 line cycles, or every word granted), and a ring with a frame in progress fetches beyond the idle limit (r54)
+   * - DR-48
+     - A calendar that requests one tributary alone for 1 to 60 line cycles and then another, with every client kept backlogged by packets of 64 to 259 bytes. A ring counts as settled once it has held 8 words for 6 line cycles, but a word fetched for it before its requests began is not urgent: it waits in its read channel behind the urgent reads of other tributaries and in every queue cycle in which its bank's write queue takes the bank, and turns urgent only one or two line cycles after the tributary's first request reaches stage 1. The frame starts on the settled ring and its third word comes a cycle after stage 6 needs it.
+     - serious
+     - A ring entry's urgent note lasts only while its tributary keeps a request in stages 1 to 3, and a frame starts only while none of the first 6 words from the read index waits on a fetch without the note. A word fetched while a tributary with a frame in progress has no request in stages 1 to 3 still has no bound of its own on its return; this case is open.
+     - ``calendar``: ``switch_short_frames`` runs the ``switch_calendar`` traffic with packets of 64 to 259 bytes at seeds 7 and 19, which underran tributaries 12 and 15 before the fix

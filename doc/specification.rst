@@ -352,8 +352,13 @@ A ring that holds 8 words, two thirds of 12, when the calendar starts to request
 A ring that is refilled one word a cycle keeps 11 words, so k = 9, and its refills can wait behind two fetches in their channel.
 
 A ring is not always that full when its requests begin: a packet granted a few cycles before may have only its first words allocated, and between requests a ring competes for the fetch lanes as an idle ring.
-A frame therefore starts only on a settled ring, one whose allocation has held 8 words, or every word granted to it, for the last 6 line cycles.
-The words allocated before then were picked at least 6 cycles before the frame's first read and are read no earlier than 2 cycles after it, and those allocated later lie 8 places on, so each has 8 cycles or more beyond its pick (run r54's bench: no underrun in the calendar seeds, the switch cases at 20 and 32 clients and the drains, which keep their rates).
+A frame therefore starts only on a settled ring, one whose allocation has held 8 words, or every word granted to it, for the last 6 line cycles, and only while none of the first 6 words from the read index waits on a fetch without an urgent note.
+A ring entry notes a fetch made while its tributary has a request in stage 3, and keeps the note while the tributary keeps a request in stages 1 to 3; once none is left, the channels no longer serve the tributary's fetches first, and the notes of its entries are cleared.
+A fetch without a note, one made for an idle ring or one that outlived the requests under which it was made, waits behind every urgent read of its channel and in every queue cycle in which its bank's write queue takes the bank, for any number of queue cycles, so a frame never counts on it in the first 6 places and waits until its word is held.
+Within those places every word is therefore held or was fetched under the tributary's present requests, and returns within the bound of the urgent set above.
+A word in a later place is read no earlier than 6 requests after the frame's first read, in stage 6 of that request; its fetch is urgent from one or two line cycles after the tributary's first request reached stage 1, and for a tributary requested in every cycle that leaves at least 4 line cycles, two queue cycles, to start its read, which returns 5 line cycles after it starts, so it comes late only behind two or more urgent fetches in its channel.
+Words allocated after the frame starts lie 8 places on and are fetched under its requests, at the latency and with the k above.
+This bound rests on the urgent set: where the requests of a tributary with a frame in progress pause, its fetches leave the urgent set until they resume, and a word fetched then has the cycles until its read without a bound of its own.
 A ring with a frame in progress cannot wait that way, since its next request reads its next word, so it may fetch beyond the limit of idle rings below.
 
 A new frame needs its second data word one or two requests after its start, so that word must be on time as well.

@@ -132,9 +132,15 @@ module srs_encapsulator
   // once the word there is held and the next word is held or was fetched
   // under a request. A fetch made for an idle ring waits in its read channel
   // behind the fetches of requested rings, so its word can come too late for
-  // a tributary requested in every cycle.
+  // a tributary requested in every cycle. No frame starts either while a word
+  // in the first NEAR places waits on a fetch that is not noted as urgent:
+  // such a fetch can wait behind urgent reads and bank writes for any number
+  // of queue cycles, while a noted one returns within the bound of the
+  // urgent set (specification, Encapsulator).
+  localparam int NEAR = 6;
   logic [4:0] s1_held;
   logic [4:0] s1_urgent;
+  logic [NEAR-1:0] s1_doubtful;
   logic [3:0] s1_ahead;
   logic [TRIBS-1:0] settled;
   logic [TRIBS-1:0] in_frame;
@@ -154,8 +160,17 @@ module srs_encapsulator
       s1_held[place] = held[s1_index][index] && allocated[s1_index] > (RING_BITS+1)'(place);
       s1_urgent[place] = urgent_fetched[s1_index][index] || allocated[s1_index] <= (RING_BITS+1)'(place);
     end
+    for (int place = 0; place < NEAR; place++) begin
+      logic [RING_BITS:0] sum;
+      logic [RING_BITS-1:0] index;
+      sum = (RING_BITS+1)'(read_index[s1_index]) + (RING_BITS+1)'(place);
+      index = (sum >= (RING_BITS+1)'(RING)) ? RING_BITS'(sum - (RING_BITS+1)'(RING)) : RING_BITS'(sum);
+      s1_doubtful[place] = allocated[s1_index] > (RING_BITS+1)'(place) && !held[s1_index][index]
+                        && !urgent_fetched[s1_index][index];
+    end
     for (int place = 0; place < 4; place++) begin
-      s1_ahead[place] = s1_held[place] && (s1_held[place + 1] || s1_urgent[place + 1]) && settled[s1_index];
+      s1_ahead[place] = s1_held[place] && (s1_held[place + 1] || s1_urgent[place + 1]) && settled[s1_index]
+                     && s1_doubtful == '0;
     end
   end
 

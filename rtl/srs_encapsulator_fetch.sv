@@ -60,10 +60,10 @@ module srs_encapsulator_fetch
 
   // A frame starts only on a settled ring: one whose allocation has held
   // SETTLE_KEPT words, or every word granted to it, for SETTLE_CYCLES line
-  // cycles. The words allocated before then have returned or return before
-  // they are read, whatever the reads of other rings ahead of them, and the
-  // words allocated later are read SETTLE_KEPT places on (specification,
-  // Encapsulator).
+  // cycles, so that the words allocated later are read SETTLE_KEPT places
+  // on. The encapsulator also holds a frame back while one of its first
+  // words waits on a fetch that the read channels do not serve first
+  // (urgent_fetched below; specification, Encapsulator).
   localparam int SETTLE_KEPT = 8;
   localparam int SETTLE_CYCLES = 6;
 
@@ -413,7 +413,18 @@ module srs_encapsulator_fetch
   // was read out before it came back can then land after its entry has been
   // fetched into again without showing the new word as held. An entry also
   // notes whether its tributary had a request in stage 3 at the fetch, since
-  // the read channels then serve that fetch first from its arrival on.
+  // the read channels then serve that fetch first from its arrival on. The
+  // note lasts while the tributary keeps a request in stages 1 to 3: once
+  // none is left, the read channels no longer serve its fetches first, and
+  // a fetch still waiting then has no bound on its return.
+  logic [TRIBS-1:0] run_on;
+
+  always_comb begin
+    for (int trib = 0; trib < TRIBS; trib++) begin
+      run_on[trib] = requested[trib] || requested_ahead[0][trib] || requested_ahead[1][trib];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_count <= '0;
@@ -459,6 +470,7 @@ module srs_encapsulator_fetch
             urgent_fetched[trib][index] <= requested[trib];
             returned[trib][index] <= 1'b0;
           end else begin
+            urgent_fetched[trib][index] <= urgent_fetched[trib][index] && run_on[trib];
             returned[trib][index] <= (returned[trib][index] && !gone) || arrived[trib][index];
           end
         end

@@ -1774,6 +1774,20 @@ module srs_tb;
     // seed 5 underran tributary 13 at 20 clients before the mend
     restart_bench(5);
     switch_calendar();
+    switch_short_frames();
+  endtask
+
+  // The calendar of switch_calendar with packets of 64 to 259 bytes and up to one idle frame after each. At seeds 7
+  // and 19 at 20 clients, a frame started on a ring whose next words waited on fetches made before the tributary's
+  // requests began, which its read channel served behind urgent reads and bank writes, and the encapsulator underran
+  // inside the frame (tributaries 12 and 15).
+  task automatic switch_short_frames();
+    int seeds[$];
+    seeds = '{7, 19};
+    foreach (seeds[i]) begin
+      restart_bench(seeds[i]);
+      switch_calendar(259, 1, 1);
+    end
   endtask
 
   // Seeds 230, 314, 345 and 376 of 193 to 384, where a refill of the
@@ -1796,13 +1810,13 @@ module srs_tb;
   // fetches of the ring whose requests had ended took every fetch lane ahead of the refills of the newly requested ring,
   // and a refill of a ring requested alone waited a queue cycle for a bank write queue with a frame start in between;
   // both underran the requested ring inside a frame.
-  task automatic switch_calendar();
+  task automatic switch_calendar(int length_max = 600, int idle_max = 0, int phases = 2);
     int ready[$];
     longint start;
     for (int t = 0; t < CLIENTS; t++) begin
-      start_stream(t, 64, 600, 0, 1);
+      start_stream(t, 64, length_max, idle_max, 1);
     end
-    for (int phase = 0; phase < 2; phase++) begin
+    for (int phase = 0; phase < phases; phase++) begin
       if (phase == 0) begin
         set_calendar_random(0, CLIENTS - 1, 100, 60);
       end else begin
@@ -3018,6 +3032,7 @@ module srs_tb;
       "review": test_review();
       "alone": test_alone();
       "switch": switch_calendar();
+      "switch_short": switch_calendar(259, 1, 1);
       "phases": calendar_phases();
       default: fail($sformatf("unknown test %s", test));
     endcase
