@@ -23,6 +23,7 @@ eco            func   slow   setup last, with ``scan_en`` freed of its case anal
 
 Each round reads one corner in a session of its own, because with two corners in one session the divided clocks take the slow corner's latency up to their dividers at the fast corner too.
 The shift round at the fast corner adds hold uncertainty at the clock pins that the flow's pattern pairs name (``SHIFT_HOLD_GAP``: 20 ps at the register bridge, 5 ps at the delineator's ingress captures, 10 ps at the register block's late-drop captures, which r54's sign-off read 2.8 ps short in the functional mode and 3.1 ps in shift): 20 ps at the register bridge because on r17 the sign-off read the hold of the bridge's captures from the AHB slave about 12 ps worse than the round's own extraction, and with 12 ps a probe of r29, loaded as the sign-off loads it, still read them up to 1.9 ps short.
+The functional round at the fast corner adds 10 ps in the same way at the queue manager's captures of the returned words (``FAST_HOLD_GAP``, ``word_data`` from ``return_data``), which r57's sign-off read 1.7 ps short in the functional mode at the fast corner where that round had left its margin of 5 ps, and the last round keeps that padding as it keeps the shift round's.
 Each round reads the constraints again once the routed wires are extracted and read back, so that the port budgets, which the constraints set from the mean clock arrival, follow the routed tree as in the sign-off, which reads its SPEF before the constraints.
 The last round frees ``scan_en`` so that the timer sees the slew on the scan-enable tree, which both constraint files otherwise hold constant, and holds it again before its checks.
 Before the four rounds the stage ``clock_eco`` (``tools/clock_eco.tcl``) mends clock nets that routing left slow, so that the rounds repair hold on the clocks as they end.
@@ -30,6 +31,10 @@ It extracts the routed wires at the slow corner, takes every clock net whose sle
 It fails on any routing violation, and prints each net's slew before and after; skew and insertion delay are judged by the own checks.
 On r55 the first net behind one store entry's clock gate ran 310 um of wire from a BUFx8 and read 178 ps of slew, and put clk_line's skew at 88.0 ps; after the stage the net read 94 ps and the skew 72.5 ps.
 On r55 the stage first ran after the rounds; the branches it made earlier launched scan hops into other store entries, and the sign-off then read hold in shift at the fast corner 17.7 ps short, so it now runs first.
+After it the stage ``clock_balance`` (``tools/clock_balance.tcl``) makes early leaves of the trees later: it extracts the routed wires at the slow corner, and every leaf net of ``clk_line``, ``clk_queue`` or ``clk_sched`` that drives a register clock pin more than 72 ps (``CLOCK_BALANCE_SPREAD_PS``) before the latest pin of its clock, the dividers aside, gets a chain of BUFx4 in front of its loads, one for each 22 ps that its earliest pin lacks, placed at the net's driver and legalized with every other cell held; the split nets are routed again, and the stage fails on any routing violation.
+A net is left, and named, where the chain would take its latest pin past the latest of its clock, or where a register on it launches a path whose setup slack would not keep 5 ps after the chain (``CLOCK_BALANCE_SLACK_PS``).
+On the layout of the eight-word write queues at a placement density of 0.62 only 467 of clk_line's 52,961 registers arrived more than 80 ps before the latest, and the clk_queue tree's spread of 86.4 ps came from the clock pins of two banks; there the stage put a buffer before 178 leaf nets and left spreads of 71.8 and 69.0 ps, and without the slack rule the fetch lanes' choice registers on an early leaf launched the fetch tags 20.2 ps short after the rounds.
+The rounds that follow repair the hold that the later leaves move.
 The final stage then fills the rows and writes the DEF, the netlist and the SPEF, and the GDS is merged from the DEF.
 
 These rounds and the clock stage are the last timing, hold and skew fixes of closure.

@@ -40,8 +40,9 @@ export ASPECT = 5.0
 # r52 grew 13.1% (43,371 um2 at synthesis and 5,415 um2 of scan to 54,462 um2 routed) and reached 50.7% on a core
 # sized for 16.5%, and r53 reached 51.2% on the same sizing; r54 reached 51.8% on a core sized for 15%. The bank
 # write queues of eight words (r57) add 812 um2 at synthesis, which on that sizing puts the die at 133,159 um2, over
-# its goal of 132,000, so the core is sized for 13%
-export CELL_GROWTH = 0.13
+# its goal of 132,000, so the core is sized for 13.5%, which gives a die of 809.78 x 162.81 um (131,840 um2); a row
+# more would put it at 132,271 um2
+export CELL_GROWTH = 0.135
 # the margin from core to die holds only the pins' shapes; 1.08 um (four rows) put r41's die 453 um2 over its
 # goal of 132,000 um2 with the core at 51.0%, and 0.54 um takes 1,050 um2 off the die with the core unchanged (r46)
 export CORE_MARGIN = 0.54
@@ -64,7 +65,10 @@ export INGRESS_PIN_SHARE = 0.7
 export EGRESS_PIN_SHARE = 0.8
 
 # placement
-export PLACE_DENSITY = 0.62
+# r58 at 0.62 left 82 violations after detailed routing in one spot on the south edge (x 350 to 450 um, about twenty
+# nets, end-of-line keep-outs on M6), which three further calls of the router with those nets' wires torn up did not
+# clear; the router named a lower density first among its cures, and at 0.60 the same netlist routed with none
+export PLACE_DENSITY = 0.60
 # tracks that global routing keeps back for detailed routing. With none, global route read one track of
 # overflow while the router then worked on the encapsulator's upper middle (x 600 to 750 um, y 100 to 130 um,
 # 65 to 68% of cell area) and ended r47 with 8,339 violations and r49 at 23,067 after five iterations; with
@@ -182,6 +186,8 @@ $(eval $(call srs_stage,fast_hold,$(SRS_BUILD)/cts_repair/srs.odb))
 $(eval $(call srs_stage,shift_hold,$(SRS_BUILD)/fast_hold/srs.odb))
 $(eval $(call srs_stage,global_route,$(SRS_BUILD)/shift_hold/srs.odb))
 $(eval $(call srs_stage,detail_route,$(SRS_BUILD)/global_route/srs.odb))
+$(eval $(call srs_stage,route_close,$(SRS_BUILD)/detail_route/srs.odb))
+export ROUTE_CLOSE_CALLS = 3
 $(eval $(call srs_stage,final,$(SRS_BUILD)/eco/srs.odb))
 
 # hold is repaired at the slow corner, and at the fast one in a stage of its own
@@ -203,6 +209,10 @@ export FAST_HOLD_MARGIN = 2
 # cells on their data paths serve both modes.
 # Pairs of a register name pattern and a gap in ps
 export SHIFT_HOLD_GAP = u_register_bridge/* 20 u_delineator/in_* 5 u_registers/drop_late_event* 10
+# The sign-off of r57 read the queue manager's captures of the returned words (word_data from return_data) 1.7 ps
+# short of hold in the functional mode at the fast corner, where the functional round at that corner had left its
+# margin of 5 ps, so the round at the fast corner pads them by 10 ps, and the last round keeps that padding.
+export FAST_HOLD_GAP = u_queue_manager/word_data* 10
 $(SRS_BUILD)/shift_hold/srs.odb: flow/hold_gap.tcl
 export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
@@ -213,7 +223,7 @@ export FILL_CELLS = $(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_R) \
   $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export REMOVAL_MARGIN = 10
 
-SRS_BACK_STAGES = cts scan_order cts_repair fast_hold shift_hold global_route detail_route clock_eco eco_shift eco_shift_slow eco_fast eco final
+SRS_BACK_STAGES = cts scan_order cts_repair fast_hold shift_hold global_route detail_route route_close clock_eco clock_balance eco_shift eco_shift_slow eco_fast eco final
 $(SRS_BUILD)/final/srs.def $(SRS_BUILD)/final/srs.v $(SRS_BUILD)/final/srs.spef: $(SRS_BUILD)/final/srs.odb
 	@test -f $@
 

@@ -10,7 +10,7 @@ $(SRS_BUILD)/$(1)/srs.odb: $(2) tools/eco.tcl flow/hold_gap.tcl flow/setup.tcl c
 	@if grep -E $(PNR_FATAL_MESSAGES) $$(@D)/$(1).log; then rm -f $$@; exit 1; fi
 endef
 
-$(eval $(call srs_eco_stage,eco_shift,$(SRS_BUILD)/clock_eco/srs.odb))
+$(eval $(call srs_eco_stage,eco_shift,$(SRS_BUILD)/clock_balance/srs.odb))
 $(eval $(call srs_eco_stage,eco_shift_slow,$(SRS_BUILD)/eco_shift/srs.odb))
 $(eval $(call srs_eco_stage,eco_fast,$(SRS_BUILD)/eco_shift_slow/srs.odb))
 $(eval $(call srs_eco_stage,eco,$(SRS_BUILD)/eco_fast/srs.odb))
@@ -20,12 +20,13 @@ $(SRS_BUILD)/eco_shift/srs.odb: private export STAGE_SDC = $(SHIFT_SDC)
 $(SRS_BUILD)/eco_shift_slow/srs.odb: private export STAGE_SDC = $(SHIFT_SDC)
 $(SRS_BUILD)/eco_shift/srs.odb $(SRS_BUILD)/eco_shift_slow/srs.odb: constraints/shift.sdc
 $(SRS_BUILD)/eco_shift/srs.odb: private export ECO_HOLD_GAP = $(SHIFT_HOLD_GAP)
+$(SRS_BUILD)/eco_fast/srs.odb: private export ECO_HOLD_GAP = $(FAST_HOLD_GAP)
 # the last round sees the scan-enable tree, which case analysis hides from the timer in both modes
 $(SRS_BUILD)/eco/srs.odb: private export ECO_FREE_PORTS = scan_en 0
 # and takes every gain (tools/eco.tcl), but leaves the hold buffers and clock nets of the registers padded
 # in shift as they are (flow/hold_gap.tcl)
 $(SRS_BUILD)/eco/srs.odb: private export ECO_ALL_GAINS = 1
-$(SRS_BUILD)/eco/srs.odb: private export ECO_KEEP_HOLD = $(SHIFT_HOLD_GAP)
+$(SRS_BUILD)/eco/srs.odb: private export ECO_KEEP_HOLD = $(SHIFT_HOLD_GAP) $(FAST_HOLD_GAP)
 
 # clock nets that routing left slow are routed again on the upper layers, and their drivers take the strongest
 # clock buffer (tools/clock_eco.tcl; r55 read 178 ps of slew on one gated branch of clk_line and 88 ps of skew).
@@ -36,11 +37,28 @@ export CLOCK_ECO_SLEW_PS = 100
 export CLOCK_ECO_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_ECO_LAYERS = M6-M7
 export CLOCK_ECO_GATE = ICGx4
-$(SRS_BUILD)/clock_eco/srs.odb: $(SRS_BUILD)/detail_route/srs.odb tools/clock_eco.tcl flow/setup.tcl constraints/func.sdc
+$(SRS_BUILD)/clock_eco/srs.odb: $(SRS_BUILD)/route_close/srs.odb tools/clock_eco.tcl flow/setup.tcl constraints/func.sdc
 	@mkdir -p $(@D)
 	STAGE_IN=$< STAGE_OUT=$@ NETLIST=$(SRS_BUILD)/synth/srs.v STAGE_DIR=$(@D) \
 	  $(PNR_CMD) -log $(@D)/clock_eco.log tools/clock_eco.tcl > /dev/null 2>&1 || (tail -30 $(@D)/clock_eco.log; exit 1)
 	@if grep -E $(PNR_FATAL_MESSAGES) $(@D)/clock_eco.log; then rm -f $@; exit 1; fi
+
+# early leaf nets of the routed trees get a chain of buffers before their loads (tools/clock_balance.tcl; r57 read
+# 95.7 ps of skew within clk_line, where only 467 of its 52,961 registers arrived more than 80 ps before the latest).
+# The spread leaves 8 ps of the 80 ps limit for the timing rounds that follow, and a step is the delay of one
+# buffer before a leaf's load at the slow corner: a trial of the stage on r57's routed database put one BUFx4 before
+# each of 178 leaf nets, which took the earliest clk_line pin from 504.7 to 528.7 ps and the clk_queue tree's
+# banks from 498.9 to 516.4 ps, for a spread of 71.8 and 69.0 ps.
+export CLOCK_BALANCE_CLOCKS = clk_line clk_queue clk_sched
+export CLOCK_BALANCE_SPREAD_PS = 72
+export CLOCK_BALANCE_STEP_PS = 22
+export CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_SL
+export CLOCK_BALANCE_SLACK_PS = 5
+$(SRS_BUILD)/clock_balance/srs.odb: $(SRS_BUILD)/clock_eco/srs.odb tools/clock_balance.tcl flow/setup.tcl constraints/func.sdc
+	@mkdir -p $(@D)
+	STAGE_IN=$< STAGE_OUT=$@ NETLIST=$(SRS_BUILD)/synth/srs.v STAGE_DIR=$(@D) CLOCK_SOURCE_REGISTERS="$(CLOCK_SOURCE_REGISTERS)" \
+	  $(PNR_CMD) -log $(@D)/clock_balance.log tools/clock_balance.tcl > /dev/null 2>&1 || (tail -30 $(@D)/clock_balance.log; exit 1)
+	@if grep -E $(PNR_FATAL_MESSAGES) $(@D)/clock_balance.log; then rm -f $@; exit 1; fi
 
 # gds from the final def, with the kit's cell layouts as instances and the platform's layer map; the
 # technology file names its lefs relative to the def's folder, or the vias of the def are lost
