@@ -7,7 +7,7 @@ This document gives what the chip needs to place, supply and time it.
 The function at the ports is given in the interface specification, and the design in the specification.
 
 The figures below are those of run r56, the routed layout of the RTL of commit 83f7151 (the logic of 6e1fa5d) with the die margin of 0.54 um, unless another run is named (``runs/r55-clock-eco.rst``).
-The current RTL (commit 8d036f3) has bank write queues of eight words in place of six; its layout, run r57, is not yet fit for hand-off, and its figures that differ stand under Open items (``runs/r57-write-room.rst``).
+The current RTL (commit cd5ad1a) has bank write queues of eight words in place of six and holds a frame back while one of its first six words waits on a fetch that is not served first; its layout, run r58, has the figures under Open items where they differ, and the views and the figures in the sections below have not been rebuilt from it (``runs/r58-frame-start.rst``).
 Its pins and supply grid follow the rules of r26 and r27 on a core sized from the current netlist, its clock tree and scan order are built as on r33, and a clock stage after detailed routing routes the slowest clock nets again on M6 and M7.
 Every figure names its run, and the figures that change with the layout stand in tables.
 Figures that rest on the SRAMs' typical-only timing views, their power figures or their abstracts are estimates and are marked so.
@@ -286,9 +286,9 @@ Open items
 The block is not signed off, and every miss stands in ``signoff/pending`` with its figure.
 Those that concern integration:
 
-- r57, the layout of the current RTL: die 808.43 x 162.54 um (131,402 um2), core 807.35 x 161.46 um at 52.6% utilization, over the 52% of the plan; skew at the slow corner 95.7 ps within the line domain and 86.4 ps within the queue domain, over 80 ps; insertion delays 600.4, 585.4 and 540.6 ps on the line, queue and scheduler clocks and 604.3 ps on ``clk_scan``, later than r56's. The views and the figures above have not been built from r57.
+- r58, the layout of the current RTL: die 809.78 x 162.81 um (131,840 um2), core 808.70 x 161.73 um at 52.1% utilization, over the 52% of the plan; skew at the slow corner 54.6 ps within the line domain and 40.5 ps within the queue domain; insertion delays 553.8, 528.9 and 501.9 ps on the line, queue and scheduler clocks and 557.9 ps on ``clk_scan``, over the 420 ps target and under r56's. The views have not been built from r58.
 - The sign-off of r56, the layout of the RTL before the write queues of eight words, ran in pieces (``runs/r55-clock-eco.rst``): every timing session met setup and hold (worst +6.1 ps of setup, functional at the slow corner, and +1.6 ps of hold, shift at the fast corner), and structure, crossings, equivalence, RTL match, placement, macros, grid, routing, DRC (on a draw of windows), LVS, gate-level simulation, electrical, power and IR drop (2.07%, an estimate) passed; the clocks, sdc, constrained and exceptions audits gave no verdict on r56.
 - r56's final netlist passes the own divider phase check after reset and after shift, with the ``scan_mode`` synchronizer off the chains.
 - Insertion delay misses 420 ps on the three synchronous clocks of r56 (588.8, 566.9 and 523.8 ps at the slow corner), and ``clk_scan`` reaches 593.0 ps in shift. Skew within each domain meets 80 ps (71.6 ps within the line domain at the slow corner), and the crossing pairs stay within -75.3 to +65.8 ps.
-- The synthesized netlist of the current RTL has 269,960 cells at 20 clients, buffers and ties aside, against the requirements' estimate of about 50,000 and a size bar of 75,000, a miss that the encapsulator's prefetched words in flip-flops and the queue manager's buffers set.
+- The synthesized netlist of the current RTL has 269,926 cells at 20 clients, buffers and ties aside, against the requirements' estimate of about 50,000 and a size bar of 75,000, a miss that the encapsulator's prefetched words in flip-flops and the queue manager's buffers set.
 - The hand-off views have only been read back, not yet used in a chip-level run, and the drop with the chip's bumps has not been analysed.

@@ -21,7 +21,7 @@ The memories keep their sizes at every value.
 
 The planned size is the requirements' estimate of about 50,000 instances, and the sign-off's size bar is 1.5 times that, 75,000 cells.
 The design misses it by a factor of five, and the miss stands in the pending list.
-Synthesis of the current RTL gives 270,749 cells (run r57).
+Synthesis of the current RTL gives 270,856 cells (run r58, sign-off size group).
 The encapsulator holds about half of them: its 20 rings of 12 words of 128 bits are 30,720 flip-flops, and the ring copy with its 20-to-1 read, the per-group fill copies and the output pipeline take most of the rest (131,619 of 252,023 cells at run r18).
 The queue manager, with its 128-bit write queues, read queues and bank crossbar, takes most of the remainder (75,475 at run r18).
 

@@ -67,3 +67,5 @@ r55,83f7151,final,0.9,,,,,0,18.2,0,0,267485,,806.00 x 161.19,51.8,,r55-clock-eco
 r56,83f7151,final,1.0,,,,,0,18.2,0,0,267485,,806.00 x 161.19,51.8,,r55-clock-eco.rst
 r57,8d036f3,global_route,-192.4,,,,,,2.0,0,,270749,,807.35 x 161.46,,,r57-write-room.rst
 r57,8d036f3,final,9.4,,,,,0,15.6,0,0,270749,,807.35 x 161.46,52.6,3220,r57-write-room.rst
+r58,cd5ad1a,global_route,13.6,,,,,,16.0,31,,270856,,808.70 x 161.73,,,r58-frame-start.rst
+r58,cd5ad1a,final,0.8,,,,,0,18.7,31,0,270856,,808.70 x 161.73,52.1,,r58-frame-start.rst
