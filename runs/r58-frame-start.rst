@@ -104,3 +104,45 @@ passed, 3 failed.
 - Utilization 52.1% against 52% (fail): 56,314 um2 of standard cells and 11,849 um2 of macros on a core of 130,792 um2;
   52% would leave 56,163 um2 of cells, 151 um2 less.
 - SLVT share, scan shift, four-state reset and divider phase pass.
+
+Sign-off on r58
+---------------
+
+Pieces of ``signoff run signoff/srs.toml``, each with its own ``--out``, on r58's final DEF and GDS:
+
+================================================================= ====================================================
+piece                                                             result
+================================================================= ====================================================
+``--only goals,placement,size,macros,grid,structure,crossings,    structure 7 of 7, equiv 6 of 6, placement 4 of 4,
+equiv -j 2``                                                      crossings 7 of 7, grid 7 of 7, macros 11 of 11; size
+                                                                  OPEN (269,926 cells, pending row); goals ERROR only
+                                                                  on the bench figure, which this piece does not run
+                                                                  (die 131,840.9 um2 passes)
+``--only lvs``                                                    PASS, 7 of 7 (698 s)
+``--only drc -j 4``                                               PASS, 3 of 3, the deck on 276 of the die's 1,377
+                                                                  windows (3,578 s)
+``--only corners,parasitics,slack,electrical -j 3``               sessions ended at this record: functional at the
+                                                                  slow, typical and fast corners (below); the shift
+                                                                  sessions and the group verdicts had not ended
+``--only routing,rtl,antenna -j 4``                               not ended at this record (running 110 minutes)
+``--only gatesim``                                                stopped after a few minutes to leave memory for LVS;
+                                                                  not run
+power and IR drop                                                 not run
+================================================================= ====================================================
+
+Timing sessions, read from their tables (``sta.tsv``, worst slack in ps):
+
+============ ======== ======= ==================================================================================
+session      setup    hold    worst hold end
+============ ======== ======= ==================================================================================
+func, SS     +9.6     +18.6   scan-in hop in the fetch lanes (``issue_tag[7]`` from ``allocated[45]``)
+func, TT     +252.2   +10.5   scan-in hop in the fetch lanes (``spare[17]`` from ``above[17]``)
+func, FF     +335.4   +3.2    scan-in hops between store entries; ``word_data`` from ``return_data`` +10.9
+============ ======== ======= ==================================================================================
+
+Excerpt of the LVS and DRC pieces::
+
+  PASS  lvs          7 of 7 items passed, 698 s
+          note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+  PASS  drc          3 of 3 items passed, 3578 s
+          note: the deck ran on 276 of the die's 1377 windows; --seed draws others

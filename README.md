@@ -7,60 +7,61 @@ The block is written in SystemVerilog and implemented flat in ASAP7 as one level
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run r57, drawn by `make doc/layout.png` with each cell coloured by its unit and the routing, the supply mesh and the fill left out.
+The picture is the routed layout of run r58, drawn by `make doc/layout.png` with each cell coloured by its unit and the routing, the supply mesh and the fill left out.
 From west to east: the AHB, clock, reset and test logic at the west end (brown and black), the delineator (orange) and extractor (yellow) under the ingress pins on the north edge, the queue manager (blue) around the eight banks in facing pairs and over the stretch west of the bank row, the scheduler (pink) above the east end of the bank row, and the encapsulator (green) in its own region over the egress pins on the south edge, with its three 32x46 memories just east of the last bank; the macros are outlined in grey.
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made.
-The current RTL (commit 8d036f3) gives each bank write queue eight words, so that packets that fit their queues are no longer refused at a word in ordinary traffic (`runs/r57-write-room.rst`).
-Its layout, run r57, was made by this commit's flow from an empty build folder on 7 threads; it mends the function but misses layout figures that the previous layout, r56, met, so the work on it is open.
+The current RTL (commit cd5ad1a) holds a frame back while one of its first six words waits on a fetch that the read channels do not serve first, which mends an underrun inside a frame after a change of calendar, and keeps the bank write queues of eight words of 8d036f3 (`runs/r58-frame-start.rst`, `runs/r57-write-room.rst`).
+Its layout, run r58, was made by the flow of commit 4d6fab2 on 7 threads (placement density 0.60, a clock balance stage, a stage that closes routing violations, and hold padding at the queue manager's returned-word captures); the figures below are r58's unless another run is named.
 
-- r57 routes with no violation; its final stage reads +9.36 ps of setup and +15.55 ps of hold on the flow's extraction; the die is 808.43 x 162.54 um, 131,402 um2 (goal 132,000), on a core sized for 13% growth (15% would give 133,159 um2).
-- Own checks on r57 (6 passed, 5 failed): utilization **52.6%** against 52% (fail); skew at the slow corner **95.7 ps** within clk_line and **86.4 ps** within clk_queue against 80 ps (fail; r56: 71.6 and 58.5 ps), every domain passes at the fast corner (worst 65.2 ps) and the crossing pairs pass; insertion delay **600.4, 585.4 and 540.6 ps** on the line, queue and scheduler clocks and **604.3 ps** on `clk_scan` (fail, and later than r56's 588.8, 566.9, 523.8 and 593.0 ps); SLVT share, scan shift, four-state reset and divider phase pass.
-- Sign-off pieces on r57 that ended: structure (7 of 7), equivalence (6 of 6), placement (4 of 4), grid (7 of 7), macros (11 of 11), crossings (7 of 7), gate-level simulation (24 of 24), DRC (3 of 3, on a draw of windows), power (4 of 4, 186.7 mW, an estimate) and IR drop (2 of 2); size open on its pending row (269,960 cells). Timing sessions read from their tables: functional setup +21.5, +172.1 and +230.3 ps and hold +18.1, +10.5 and **-1.7 ps** at the slow, typical and fast corners (the fast-corner misses are queue manager `word_data` captures from `return_data`); shift setup +5,400.3 and +5,826.2 ps and hold +8.1 and +10.4 ps at the slow and typical corners. Not ended at this landing: the shift session at the fast corner and with it the slack, corners, parasitics and electrical groups; routing and RTL match; not run on r57: LVS and the four timing audits.
-- `make function` on this commit: bench 17 of 17 items, coverage 99.54% of the lines and 98.99% of the branches, mutants 25 of 30 (83.3%, open on its pending row) and 19 of 20 in control. `make bench-clients` (32 clients) passes, the write room case included.
+- r58 routes with no violation; its final stage reads +0.80 ps of setup and +18.66 ps of hold on the flow's extraction; the die is 809.78 x 162.81 um, 131,840 um2 (goal 132,000, sign-off goals group).
+- Own checks on r58 (8 passed, 3 failed): skew at the slow corner 54.6, 40.5, 20.8 and 1.5 ps within the line, queue, scheduler and fabric domains, 50.0, 27.8, 17.0 and 2.0 ps at the fast corner, crossing pairs within -30.0 to +25.5 ps (slow) and -38.1 to +38.9 ps (fast), all against 80 ps; insertion delay 553.8, 528.9 and 501.9 ps on the line, queue and scheduler clocks and 557.9 ps on `clk_scan`, under r56's and over the 420 ps target (fail, pending row); utilization **52.1%** against 52% (fail: 151 um2 of cells over); SLVT share (9.3%), scan shift, four-state reset and divider phase pass.
+- Sign-off pieces on r58: LVS (7 of 7), DRC (3 of 3, the deck on a draw of 276 of the die's 1,377 windows), structure (7 of 7), equivalence (6 of 6), placement (4 of 4), crossings (7 of 7), grid (7 of 7), macros (11 of 11), goals (die 131,841 um2; the bench figure comes from the function run) and size open on its pending row (269,926 cells). Timing sessions read from their tables: functional setup +9.6, +252.2 and +335.4 ps and hold +18.6, +10.5 and +3.2 ps at the slow, typical and fast corners; the queue manager's `word_data` captures, -1.7 ps on r57, read +10.9 ps at the fast corner.
+- `make function` on cd5ad1a: bench 17 of 17 items, coverage 99.54% of the lines and 98.99% of the branches, mutants 25 of 30 (83.3%, open on its pending row) and 19 of 20 in control. `make bench-clients` (32 clients) passes.
 
 Open:
 
-- r57's layout figures: skew within clk_line and clk_queue, utilization, insertion delay no worse than r56's, and functional hold at the fast corner (-1.7 ps); the die goal and 52% utilization leave about 470 um2 of cells over r56, and the added write queue entries take 812 um2.
-- Insertion delay against 420 ps, mutants 25 of 30, size (269,960 cells against a bar of 75,000), review findings DR-31 and DR-43, release 1.0.
-- `.ci/run` was not run on a clean clone of this landing before it; the last such run passed on a15b592.
+- Utilization 52.1% against 52% on r58: the sixteen write queue entries of 8d036f3 add 812 um2 at synthesis, and the die goal leaves no larger core (a row more gives 132,271 um2); r56 read 51.8%. Trials that took cells out (a clustered scan-enable tree, setup repair that gives slack back for area) did not lower the area at global routing (run record r58). No pending row stands for it.
+- Not ended or not run on r58 at this landing: the three shift-mode timing sessions and with them the slack, corners, parasitics and electrical verdicts; routing and RTL match (running for 110 minutes at this landing); gate-level simulation, power and IR drop (not run; r57, with the same grid, passed power at 186.7 mW and IR drop); the four timing audits (clocks, sdc, constrained, exceptions); the hand-off views (`make srs-views`) have not been rebuilt from r58.
+- A tributary with a frame in progress whose requests pause leaves the urgent set, and a word fetched for it then has no bound of its own on its return (specification, Encapsulator; design review DR-48); no bench case covers it.
+- Insertion delay against 420 ps, mutants 25 of 30, size (269,926 cells against a bar of 75,000), review findings DR-31 and DR-43, release 1.0.
 
-Every check that misses its target and has a pending row stands in `signoff/pending` with its figure and the run behind it; the r57 layout misses above have no pending row yet.
+Every check that misses its target and has a pending row stands in `signoff/pending` with its figure and the run behind it.
 
 ## Targets
 
-The table below gives r56, the layout of the RTL before 8d036f3; r57's figures are those above. "r56 sign-off" marks the sign-off groups and timing sessions run on r56, "r56 own check" the own checks on r56's last timing round's database with its final SPEF and netlist, and "flow" the final stage's own timing.
+"r58 sign-off" marks the sign-off groups and timing sessions run on r58, "r58 own check" the own checks on r58's last timing round's database with its final SPEF and netlist, and "r56" the figures of the last layout whose sign-off ended in full, where r58's piece did not end.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, all clocks, every corner | 0 ps | functional +6.1, +181.9 and +233.0 ps at the slow, typical and fast corners; shift +5,496.0, +5,860.0 and +6,071.4 ps | r56 sign-off (slack) |
-| hold, both modes, every corner | 0 ps | functional +18.0, +11.1 and +3.1 ps at the slow, typical and fast corners (the late-drop captures +7.3 ps at the fast corner, where r54 read -2.8 ps); shift +17.9, +11.1 and +1.6 ps | r56 sign-off (slack) |
-| skew within each domain | 80 ps | slow corner: line 71.6, queue 58.5, scheduler 25.7, fabric 9.6 ps; fast corner: 56.2, 39.2, 15.9, 7.6 ps | r56 own check |
-| skew across crossing pairs, both modes | 80 ps | slow corner -61.5 to +52.7 ps; fast corner -75.3 to +65.8 ps | r56 own check |
-| insertion delay | 420 ps, 350 ps on `clk_fabric` | line 588.8, queue 566.9, scheduler 523.8, fabric 160.5 ps; `clk_scan` 593.0 ps (miss) | r56 own check |
-| divider phase after reset and after shift | no mismatch | 142 edges, none | r56 own check |
-| SLVT share | 35% | 9.7% | r56 own check |
-| utilization on a 5:1 strip | 52% | 51.8%, core 806.00 x 161.19 um | r56 own check |
-| die area | at most 132,000 um2 | 130,966 um2, die 807.08 x 162.27 um | r56 sign-off (goals) |
-| static IR drop per rail | 3% | VDD 2.07% (14.5 mV), VSS 1.40% (9.8 mV), an estimate | r56 sign-off (ir) |
-| power, workload activity | none | 187.7 mW, an estimate (the SRAMs' power is their stated figures) | r56 sign-off (power) |
-| DRC, routing rules, LVS | no violation | DRC 3 of 3 (the deck on a draw of 276 of the die's 1,377 windows); routing 6 of 6; LVS 7 of 7; router violations 0 | r56 sign-off (drc, routing, lvs) |
-| scan shift through every chain | no mismatch | 8 chains, no mismatch | r56 own check |
-| four-state reset | no unknown control | none in the RTL and the netlist | r56 own check |
-| equivalence and RTL match of the final netlist | proved | equiv 6 of 6; RTL match 7 of 7, with 3,615 of 226,103 compare points on 20,000 random cycles and the rest proved | r56 sign-off |
-| structure, crossings, placement, grid, macros, electrical, corners, parasitics | pass | 7 of 7, 7 of 7, 4 of 4, 7 of 7, 11 of 11, 13 of 13, 11 of 11, 3 of 3 | r56 sign-off |
-| gate-level simulation | every bench run, both netlists | 24 of 24 items (both netlists, three random starts and all ones) | r56 sign-off (gatesim) |
-| egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench group, this commit |
-| bench runs on the RTL | all twelve | 12 of 12 pass (17 of 17 items) | bench group, this commit |
-| line and branch coverage | 90% | 99.54% of the lines, 98.99% of the branches | coverage group, this commit |
-| mutants caught | 85% of 30, 70% of 20 in control | **83.3%** (25 of 30, open) and 95% (19 of 20) | mutants group, this commit |
-| planned size | about 50,000 instances (the requirements' estimate), bar 75,000 cells | **266,630 cells** (miss), buffers and ties aside, at `CLIENTS` = 20 | r56 sign-off (size) |
+| setup, all clocks, every corner | 0 ps | functional +9.6, +252.2 and +335.4 ps at the slow, typical and fast corners; shift not ended on r58 (r56: +5,496.0, +5,860.0 and +6,071.4 ps) | r58 sign-off (timing sessions, tables) |
+| hold, both modes, every corner | 0 ps | functional +18.6, +10.5 and +3.2 ps at the slow, typical and fast corners (`word_data` captures +10.9 ps at the fast corner); shift not ended on r58 (r56: +17.9, +11.1 and +1.6 ps) | r58 sign-off (timing sessions, tables) |
+| skew within each domain | 80 ps | slow corner: line 54.6, queue 40.5, scheduler 20.8, fabric 1.5 ps; fast corner: 50.0, 27.8, 17.0, 2.0 ps | r58 own check |
+| skew across crossing pairs, both modes | 80 ps | slow corner -30.0 to +25.5 ps; fast corner -38.1 to +38.9 ps | r58 own check |
+| insertion delay | 420 ps, 350 ps on `clk_fabric` | line 553.8, queue 528.9, scheduler 501.9, fabric 100.8 ps; `clk_scan` 557.9 ps (miss) | r58 own check |
+| divider phase after reset and after shift | no mismatch | 142 edges, none | r58 own check |
+| SLVT share | 35% | 9.3% | r58 own check |
+| utilization on a 5:1 strip | 52% | **52.1%** (miss), core 808.70 x 161.73 um | r58 own check |
+| die area | at most 132,000 um2 | 131,841 um2, die 809.78 x 162.81 um | r58 sign-off (goals) |
+| static IR drop per rail | 3% | not run on r58; r56: VDD 2.07% (14.5 mV), VSS 1.40% (9.8 mV), an estimate | r56 sign-off (ir) |
+| power, workload activity | none | not run on r58; r57: 186.7 mW, an estimate (the SRAMs' power is their stated figures) | r57 sign-off (power) |
+| DRC, routing rules, LVS | no violation | DRC 3 of 3 (the deck on a draw of 276 of the die's 1,377 windows); LVS 7 of 7; router violations 0; routing rules not ended on r58 (r56: 6 of 6) | r58 sign-off (drc, lvs, routing) |
+| scan shift through every chain | no mismatch | 8 chains, no mismatch | r58 own check |
+| four-state reset | no unknown control | none in the RTL and the netlist | r58 own check |
+| equivalence and RTL match of the final netlist | proved | equiv 6 of 6; RTL match not ended on r58 (r56: 7 of 7) | r58 sign-off |
+| structure, crossings, placement, grid, macros, electrical, corners, parasitics | pass | 7 of 7, 7 of 7, 4 of 4, 7 of 7, 11 of 11 on r58; electrical, corners and parasitics not ended on r58 (r56: 13 of 13, 11 of 11, 3 of 3) | r58 sign-off, r56 sign-off |
+| gate-level simulation | every bench run, both netlists | not run on r58 (stopped to leave memory for LVS); r57: 24 of 24 items | r57 sign-off (gatesim) |
+| egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench group, cd5ad1a |
+| bench runs on the RTL | all twelve | 12 of 12 pass (17 of 17 items) | bench group, cd5ad1a |
+| line and branch coverage | 90% | 99.54% of the lines, 98.99% of the branches | coverage group, cd5ad1a |
+| mutants caught | 85% of 30, 70% of 20 in control | **83.3%** (25 of 30, open) and 95% (19 of 20) | mutants group, cd5ad1a |
+| planned size | about 50,000 instances (the requirements' estimate), bar 75,000 cells | **269,926 cells** (miss), buffers and ties aside, at `CLIENTS` = 20 | r58 sign-off (size) |
 
-The own checks (`checks/`) ran on r56's last timing round's database with the final SPEF and netlist, and wrote the crossing skew of every register pair to `build/srs/checks/crossing_skew.rpt`.
+The own checks (`checks/`) ran on r58's last timing round's database with the final SPEF and netlist, and wrote the crossing skew of every register pair to `build/srs/checks/crossing_skew.rpt`.
 SRAM paths and the SRAMs' power rest on typical-only views, so those figures are estimates.
-
+Short excerpts of r58's sign-off reports stand in its run record (`runs/r58-frame-start.rst`).
 ## Documents
 
 | document | contents |
@@ -100,5 +101,5 @@ The test command is `make ci`.
 It runs `signoff run signoff/srs.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check.
 Its last line counts the steps that passed and failed.
 The function checks run beside the flow, and the equivalence proof, the early run and the floorplan check beside one another after it.
-`.ci/run` ran on a clean clone of commit a15b592, which has this landing's RTL, bench, pending list and flow: all five steps passed in 23.0 minutes, the function step reading OPEN on the mutants' pending row.
+`.ci/run` ran on a clean clone of commit ac02e3e, which has this landing's RTL, bench, pending list and flow: all five steps passed in 26.5 minutes, the function step reading OPEN on the mutants' pending row.
 The early run's audits, which time every endpoint of the placed design in each mode and corner, set that time, and no setting of the early run shortens them without leaving a check out.
