@@ -91,6 +91,10 @@ module srs_tb;
   localparam int RESPONSE_ERROR = 1;
   localparam int RESPONSE_ABANDONED = 2;
 
+  // an accepted transfer passes the bridge's two synchronizers and the line-domain pipeline, so it is answered OKAY after
+  // no fewer than seven wait states (Interface, AHB-Lite)
+  localparam int BRIDGE_WAITS_MIN = 7;
+
   localparam int PATTERN_OFF = 0;
   localparam int PATTERN_SEQUENCE = 1;
   localparam int PATTERN_RANDOM = 2;
@@ -494,6 +498,7 @@ module srs_tb;
                               output logic [31:0] read_data, output int response);
     int waits;
     bit previous_error;
+    string kind;
     read_data = '0;
     if (!immediate) begin
       @(fabric_tick);
@@ -551,6 +556,11 @@ module srs_tb;
       end
       response = RESPONSE_OKAY;
       read_data = ahb_hrdata;
+      if (waits < BRIDGE_WAITS_MIN) begin
+        kind = write ? "write" : "read";
+        fail($sformatf("AHB %s of %03h ends OKAY after %0d wait states, fewer than the bridge's %0d", kind, address, waits,
+          BRIDGE_WAITS_MIN));
+      end
       if (!write && $isunknown(ahb_hrdata)) begin
         fail($sformatf("AHB read of %03h returns unknown bits", address));
       end
@@ -2163,7 +2173,8 @@ module srs_tb;
     finish_traffic(1000);
     check_counters(1);
     resets_fabric_between_reads();
-    resets_line_near_read();
+    resets_line_near_read(12, 4, 36);
+    resets_line_near_read(2, 10, 60);
   endtask
 
   // Two reads back to back, with rst_fabric_n falling 100 ps after the edge that ends the first read's last wait state, while
@@ -2213,10 +2224,12 @@ module srs_tb;
     end
   endtask
 
-  // A read of WEIGHT c, EGRESS_MAP c or ID, with the line domain entering reset 13 to 16 line cycles after its address phase was
-  // taken and at several phases of the two clocks. It is done and answered OKAY with the register's value, or not done and
-  // answered ERROR.
-  task automatic resets_line_near_read();
+  // Reads of WEIGHT c, EGRESS_MAP c or ID, with the line domain entering reset first + 1 to first + spread line cycles after
+  // the read's address phase was taken and at several phases of the two clocks. Each read is done and answered OKAY with the
+  // register's value, or not done and answered ERROR. The read before it returns another value, so an OKAY that carries the
+  // earlier read's word fails. With first = 2 the reset mostly reaches the line domain before the access there has ended, so
+  // an acknowledge raised before the read data is loaded shows; with first = 12 it mostly comes as the acknowledge crosses back.
+  task automatic resets_line_near_read(int first, int spread, int trials);
     logic [31:0] value;
     logic [31:0] expected;
     logic [11:0] address;
@@ -2226,7 +2239,7 @@ module srs_tb;
     okay_reads = 0;
     calendar_mode = PATTERN_OFF;
     ingress_mode = PATTERN_OFF;
-    for (int i = 0; i < 36; i++) begin
+    for (int i = 0; i < trials; i++) begin
       client = (5 * i + 3) % CLIENTS;
       reg_write(ADDRESS_WEIGHT + 12'(4 * client), 32'h5A);
       reg_write(ADDRESS_EGRESS_MAP + 12'(4 * client), 32'((client + 1) % CLIENTS));
@@ -2244,13 +2257,14 @@ module srs_tb;
           expected = 32'h5352_5331;
         end
       endcase
+      reg_read(i % 3 == 2 ? ADDRESS_WEIGHT + 12'(4 * client) : ADDRESS_ID, value);
       wait_cycles(i % 7);
       @(fabric_tick);
       fork
         ahb_transfer(0, address, 32'h0, 3'd2, 1, value, response);
         begin
           @(posedge clk_fabric iff (ahb_hsel === 1'b1 && ahb_htrans[1] === 1'b1 && ahb_hreadyout === 1'b1));
-          repeat (12 + (i / 3) % 4) @(posedge clk_line);
+          repeat (first + (i / 3) % spread) @(posedge clk_line);
           assert_line_reset();
         end
       join
@@ -2258,7 +2272,7 @@ module srs_tb;
         okay_reads++;
         if (value !== expected) begin
           fail($sformatf("read of %03h near a line reset (entered %0d line cycles after its address phase) ends OKAY with %08h, expected %08h or ERROR",
-            address, 13 + (i / 3) % 4, value, expected));
+            address, first + 1 + (i / 3) % spread, value, expected));
         end
       end else if (response != RESPONSE_ERROR) begin
         fail($sformatf("read of %03h near a line reset did not end", address));
@@ -2267,7 +2281,8 @@ module srs_tb;
       release_line_reset();
       wait_cycles(RELEASE_CYCLES + 24);
     end
-    $display("reads near a line reset: %0d of 36 answered OKAY", okay_reads);
+    $display("reads near a line reset, entered %0d to %0d line cycles after the address phase: %0d of %0d answered OKAY",
+      first + 1, first + spread, okay_reads, trials);
   endtask
 
   task automatic test_phase();
