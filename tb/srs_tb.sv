@@ -92,7 +92,7 @@ module srs_tb;
   localparam int RESPONSE_ABANDONED = 2;
 
   // an accepted transfer passes the bridge's two synchronizers and the line-domain pipeline, so it is answered OKAY after
-  // no fewer than seven wait states (Interface, AHB-Lite)
+  // no fewer than seven wait states (Salween-SRS interface, AHB-Lite)
   localparam int BRIDGE_WAITS_MIN = 7;
 
   localparam int PATTERN_OFF = 0;

@@ -19,7 +19,8 @@ Its layout, run r58, was made by the flow of commit 4d6fab2 on 7 threads (placem
 - r58 routes with no violation; its final stage reads +0.80 ps of setup and +18.66 ps of hold on the flow's extraction; the die is 809.78 x 162.81 um, 131,840 um2 (goal 132,000, sign-off goals group).
 - Own checks on r58 (8 passed, 3 failed): skew at the slow corner 54.6, 40.5, 20.8 and 1.5 ps within the line, queue, scheduler and fabric domains, 50.0, 27.8, 17.0 and 2.0 ps at the fast corner, crossing pairs within -30.0 to +25.5 ps (slow) and -38.1 to +38.9 ps (fast), all against 80 ps; insertion delay 553.8, 528.9 and 501.9 ps on the line, queue and scheduler clocks and 557.9 ps on `clk_scan`, under r56's and over the 420 ps target (fail, pending row); utilization **52.1%** against 52% (fail: 151 um2 of cells over); SLVT share (9.3%), scan shift, four-state reset and divider phase pass.
 - Sign-off pieces on r58: LVS (7 of 7), DRC (3 of 3, the deck on a draw of 276 of the die's 1,377 windows), structure (7 of 7), equivalence (6 of 6), placement (4 of 4), crossings (7 of 7), grid (7 of 7), macros (11 of 11), goals (die 131,841 um2; the bench figure comes from the function run) and size open on its pending row (269,926 cells). Timing sessions read from their tables: functional setup +9.6, +252.2 and +335.4 ps and hold +18.6, +10.5 and +3.2 ps at the slow, typical and fast corners; the queue manager's `word_data` captures, -1.7 ps on r57, read +10.9 ps at the fast corner.
-- `make function` on cd5ad1a: bench 17 of 17 items, coverage 99.54% of the lines and 98.99% of the branches, mutants 25 of 30 (83.3%, open on its pending row) and 19 of 20 in control. `make bench-clients` (32 clients) passes.
+- The bench (commit e5bc1f3) fails a transfer answered OKAY after fewer than the seven wait states that a transfer through the register bridge takes, and reads registers with the line reset entered 3 to 12 line cycles after the address phase as well as 13 to 16, each after a read that returns another value; a bridge whose acknowledge rises before its access ends, which passed the earlier bench, now fails it (`runs/r59-bridge-acknowledge.rst`).
+- `make function` on e5bc1f3 (cd5ad1a's RTL): bench 17 of 17 items, coverage 99.54% of the lines and 98.99% of the branches, mutants 25 of 30 (83.3%, open on its pending row) and 19 of 20 in control. `make bench-clients` (32 clients) passes with this landing's bench; the gate-level simulation has not run with its new checks.
 
 Open:
 
@@ -53,10 +54,10 @@ Every check that misses its target and has a pending row stands in `signoff/pend
 | equivalence and RTL match of the final netlist | proved | equiv 6 of 6; RTL match not ended on r58 (r56: 7 of 7) | r58 sign-off |
 | structure, crossings, placement, grid, macros, electrical, corners, parasitics | pass | 7 of 7, 7 of 7, 4 of 4, 7 of 7, 11 of 11 on r58; electrical, corners and parasitics not ended on r58 (r56: 13 of 13, 11 of 11, 3 of 3) | r58 sign-off, r56 sign-off |
 | gate-level simulation | every bench run, both netlists | not run on r58 (stopped to leave memory for LVS); r57: 24 of 24 items | r57 sign-off (gatesim) |
-| egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench group, cd5ad1a |
-| bench runs on the RTL | all twelve | 12 of 12 pass (17 of 17 items) | bench group, cd5ad1a |
-| line and branch coverage | 90% | 99.54% of the lines, 98.99% of the branches | coverage group, cd5ad1a |
-| mutants caught | 85% of 30, 70% of 20 in control | **83.3%** (25 of 30, open) and 95% (19 of 20) | mutants group, cd5ad1a |
+| egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench group, e5bc1f3 (cd5ad1a's RTL) |
+| bench runs on the RTL | all twelve | 12 of 12 pass (17 of 17 items) | bench group, e5bc1f3 (cd5ad1a's RTL) |
+| line and branch coverage | 90% | 99.54% of the lines, 98.99% of the branches | coverage group, e5bc1f3 (cd5ad1a's RTL) |
+| mutants caught | 85% of 30, 70% of 20 in control | **83.3%** (25 of 30, open) and 95% (19 of 20) | mutants group, e5bc1f3 (cd5ad1a's RTL) |
 | planned size | about 50,000 instances (the requirements' estimate), bar 75,000 cells | **269,926 cells** (miss), buffers and ties aside, at `CLIENTS` = 20 | r58 sign-off (size) |
 
 The own checks (`checks/`) ran on r58's last timing round's database with the final SPEF and netlist, and wrote the crossing skew of every register pair to `build/srs/checks/crossing_skew.rpt`.
@@ -101,5 +102,5 @@ The test command is `make ci`.
 It runs `signoff run signoff/srs.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check.
 Its last line counts the steps that passed and failed.
 The function checks run beside the flow, and the equivalence proof, the early run and the floorplan check beside one another after it.
-`.ci/run` ran on a clean clone of commit ac02e3e, which has this landing's RTL, bench, pending list and flow: all five steps passed in 26.5 minutes, the function step reading OPEN on the mutants' pending row.
+`.ci/run` ran on a clean clone of commit e5bc1f3, which has this landing's RTL, bench, pending list and flow (the landing changes one comment of the bench and the documents): all five steps passed in 32.1 minutes, beside other runs on the machine, the function step reading OPEN on the mutants' pending row.
 The early run's audits, which time every endpoint of the placed design in each mode and corner, set that time, and no setting of the early run shortens them without leaving a check out.
