@@ -77,7 +77,7 @@ packet refused by its queue (below)                 DROPS of the client
 A client's queue refuses a packet whole when any of the following holds:
 
 - its length is below 64 bytes, or above the smaller of 1,536 bytes and (8r - 1) x 16 bytes, where r is the number of rows of the client's region
-- it does not fit in the free space of the queue, counted from the words that have been fetched for egress
+- it does not fit in the free space of the queue, counted from the words that have been fetched for egress up to seven line cycles after the ingress word that completes its type header, or up to eight, by the phase of the queue clock
 - another tributary has a packet open on the same client (a refused packet is not open)
 - it starts in the ingress word that ends its tributary's previous packet, and that packet was accepted by another client
 - the queue manager's completion queue is nearly full, which the specification describes (section Queue manager)
