@@ -9,10 +9,10 @@ SIGNOFF_CONFIG = signoff/srs.toml
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: help lint bench bench-clients function mutants coverage early signoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: help lint bench bench-clients bench-misses function mutants coverage early signoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 help:
-	@echo "make lint | bench | bench-clients | function | srs-synth | srs-place | srs-final | srs-views | ci | signoff"
+	@echo "make lint | bench | bench-clients | bench-misses | function | srs-synth | srs-place | srs-final | srs-views | ci | signoff"
 
 # all RTL in one Verilator lint pass
 lint:
@@ -45,6 +45,19 @@ bench-clients: $(BENCH_MODELS)
 	$(MAKE) -s -C $(CLIENTS_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> $(CLIENTS_DIR)/build.log 2>&1
 	$(CLIENTS_DIR)/obj/bench +verilator+seed+1 +test=alone +seed=13 > $(CLIENTS_DIR)/run.log 2>&1; \
 	grep -E "^test |alone, requests|at the line rate:|^BENCH (PASS|FAIL)" $(CLIENTS_DIR)/run.log; grep -qx "BENCH PASS" $(CLIENTS_DIR)/run.log
+
+# Seeds of the room case whose traffic still fills a bank write queue and refuses a packet at a word on the current RTL.
+# They are listed misses, so this target fails while any of them does; it runs them on the bench that make bench builds.
+ROOM_MISSES = 1295 1435
+BENCH_BINARY = build/signoff/bench/bench/obj/bench
+
+bench-misses: bench
+	@mkdir -p build/misses; failed=0; \
+	for seed in $(ROOM_MISSES); do \
+	  $(BENCH_BINARY) +verilator+seed+1 +test=room +seed=$$seed > build/misses/room.$$seed.log 2>&1; \
+	  if grep -qx "BENCH PASS" build/misses/room.$$seed.log; then echo "room seed $$seed: pass"; \
+	  else echo "room seed $$seed: FAIL, $$(grep -m1 'BENCH ERROR' build/misses/room.$$seed.log | cut -c1-160)"; failed=1; fi; \
+	done; test $$failed -eq 0
 
 # the bench with its coverage and mutants, all from the RTL
 function:

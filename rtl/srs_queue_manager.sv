@@ -255,6 +255,7 @@ module srs_queue_manager
   logic [BANKS-1:0][ROW_BITS-1:0] check_row;
   logic [BANKS-1:0] write_hazard;
   logic [BANKS-1:0] write_take;
+  logic [BANKS-1:0] write_take_all;
   logic [BANKS-1:0] write_enable;
   logic [BANKS-1:0][ROW_BITS-1:0] write_row;
   logic [BANKS-1:0][WORD_BITS-1:0] write_bus;
@@ -313,6 +314,7 @@ module srs_queue_manager
     .check_row        (check_row),
     .hazard           (write_hazard),
     .take             (write_take),
+    .take_all         (write_take_all),
     .spare            (write_spare),
     .write_enable     (write_enable),
     .write_row        (write_row),
@@ -357,6 +359,7 @@ module srs_queue_manager
     .write_check_row    (check_row),
     .write_hazard       (write_hazard),
     .write_take         (write_take),
+    .write_take_all     (write_take_all),
     .issue_valid        (issue_valid),
     .issue_length       (issue_length),
     .issue_high         (issue_high),

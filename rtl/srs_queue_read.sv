@@ -34,6 +34,7 @@ module srs_queue_read
   input  logic [BANKS-1:0][ROW_BITS-1:0]        write_check_row,
   output logic [BANKS-1:0]                      write_hazard,
   input  logic [BANKS-1:0]                      write_take,
+  input  logic [BANKS-1:0]                      write_take_all,
 
   // reads issued, one per channel
   output logic [3:0]                            issue_valid,
@@ -211,10 +212,11 @@ module srs_queue_read
   endfunction
 
   // A bank taken by its write queue lets the reads of the channel's other
-  // bank pass its reads, except those of urgent tributaries, which take the
-  // bank from the write queue, so that an urgent read never waits for a
-  // write. A read that holds up the write at the head of its bank's queue is
-  // started first, since that write cannot use the bank.
+  // bank pass its reads. Urgent reads take the bank from the write queue,
+  // except in a cycle in which a fuller queue takes it from them too, which
+  // is never two cycles in a row. A read that holds up the write at the head
+  // of its bank's queue is started first, since that write cannot use the
+  // bank.
   logic [CHANNELS-1:0][DEPTH-1:0] blocking;
   logic [CHANNELS-1:0][CANDIDATES-1:0] ready;
   logic [CHANNELS-1:0][CANDIDATES-1:0] ready_urgent;
@@ -233,11 +235,12 @@ module srs_queue_read
         blocking[q][e] = entry_valid[q][e] && write_check_valid[{entry_high[q][e], 2'(q)}]
                          && entry_row[q][e] == write_check_row[{entry_high[q][e], 2'(q)}];
         ready[q][e] = entry_valid[q][e] && !write_take[{entry_high[q][e], 2'(q)}];
-        ready_urgent[q][e] = entry_valid[q][e] && urgent[entry_trib[q][e]];
+        ready_urgent[q][e] = entry_valid[q][e] && urgent[entry_trib[q][e]] && !write_take_all[{entry_high[q][e], 2'(q)}];
       end
       for (int k = 0; k < 4; k++) begin
         ready[q][DEPTH+k] = fetch_valid[k] && fetch_bank[k][1:0] == 2'(q) && !write_take[fetch_bank[k]];
-        ready_urgent[q][DEPTH+k] = fetch_valid[k] && fetch_bank[k][1:0] == 2'(q) && urgent[fetch_trib[k]];
+        ready_urgent[q][DEPTH+k] = fetch_valid[k] && fetch_bank[k][1:0] == 2'(q) && urgent[fetch_trib[k]]
+                                   && !write_take_all[fetch_bank[k]];
       end
       if (blocking[q] != '0) begin
         pick[q] = first_of(CANDIDATES'(blocking[q]));

@@ -4,6 +4,7 @@ module srs_queue_write
   parameter int DEPTH = 6,
   parameter int URGENT = 3,
   parameter int TAKE = 1,
+  parameter int TAKE_ALL = 3,
   parameter int SEQUENCE_BITS = 9
 )
 (
@@ -44,6 +45,7 @@ module srs_queue_write
   output logic [BANKS-1:0][ROW_BITS-1:0]        check_row,
   input  logic [BANKS-1:0]                      hazard,
   output logic [BANKS-1:0]                      take,
+  output logic [BANKS-1:0]                      take_all,
 
   output logic [BANKS-1:0]                      write_enable,
   output logic [BANKS-1:0][ROW_BITS-1:0]        write_row,
@@ -277,8 +279,8 @@ module srs_queue_write
     end
   end
 
-  // A bank queue of TAKE words or more takes its bank from every read but those of urgent tributaries, which never wait
-  // for a write (specification, Queue manager).
+  // A bank queue of TAKE words or more takes its bank from every read but those of urgent tributaries (specification,
+  // Queue manager).
   logic [BANKS-1:0][COUNT_BITS-1:0] next_count;
 
   always_comb begin
@@ -293,6 +295,19 @@ module srs_queue_write
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         take[b] <= next_count[b] >= COUNT_BITS'(TAKE);
+      end
+    end
+  end
+
+  // A queue of TAKE_ALL words or more that was not written in this cycle takes its bank from the urgent reads as well in
+  // the next, so it writes at least every other cycle while it stays that full, and an urgent read waits for a write
+  // at most one cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      take_all <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        take_all[b] <= next_count[b] >= COUNT_BITS'(TAKE_ALL) && !write_enable[b];
       end
     end
   end

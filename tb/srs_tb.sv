@@ -95,6 +95,9 @@ module srs_tb;
   // no fewer than seven wait states (Salween-SRS interface, AHB-Lite)
   localparam int BRIDGE_WAITS_MIN = 7;
 
+  // write room seeds of the drops run, at 20 clients
+  localparam int ROOM_SEEDS[3] = '{391, 1035, 1061};
+
   localparam int PATTERN_OFF = 0;
   localparam int PATTERN_SEQUENCE = 1;
   localparam int PATTERN_RANDOM = 2;
@@ -1092,14 +1095,19 @@ module srs_tb;
     drops_back_to_back();
     restart_bench(3);
     drops_write_room();
+    // seeds whose traffic refused a packet at a word while reads of requested tributaries held its bank
+    foreach (ROOM_SEEDS[i]) begin
+      restart_bench(ROOM_SEEDS[i]);
+      drops_write_room();
+    end
   endtask
 
   // Ordinary traffic that fits its queues: data frames of 64 to 200 bytes with about a third of the frames idle on
   // every tributary, paced to the queue's room, and a calendar that requests a random tributary in every line cycle.
   // The ingress takes a random tributary in half the line cycles for 12,000 cycles, and then the tributaries in turn,
-  // one word a line cycle. No queue refuses a packet here: with the tributaries in turn the words of a few
-  // neighbouring clients meet in one bank while the requested rings' reads hold it, which filled the bank write queues
-  // of six words and refused packets at 20 and 32 clients (seeds 3 and 4).
+  // one word a line cycle. No queue should refuse a packet here, but with the tributaries in turn the words of a few
+  // neighbouring clients meet in one bank while the requested rings' reads hold it, and at seeds 1295 and 1435 (the
+  // room run) a write queue still fills and refuses a packet at a word.
   task automatic drops_write_room();
     for (int t = 0; t < CLIENTS; t++) begin
       start_stream(t, 64, 200, 1, 1);
@@ -1112,6 +1120,41 @@ module srs_tb;
     finish_traffic(1500);
     check_counters(1);
     $display("write room: %0d packets queued", model.packets_enqueued);
+  endtask
+
+  // Every client kept backlogged by data frames of 64 bytes up to a bound of its own, or of one fixed length, paced to
+  // the queue's room. In every line cycle the ingress takes a random tributary, or none where that tributary's client
+  // holds eight packets. The calendar waits until the queues are full, and then requests a random tributary in most
+  // line cycles, or a few tributaries in turn. No queue refuses a packet here.
+  task automatic drops_backlog_room(int fixed_length, int calendar_tribs, int cycles);
+    for (int t = 0; t < CLIENTS; t++) begin
+      if (fixed_length > 0) begin
+        start_stream(t, fixed_length, fixed_length, 0, 1);
+      end else begin
+        start_stream(t, 64, 64 + model.random.below(400), 0, 1);
+      end
+    end
+    calendar_mode = PATTERN_OFF;
+    for (int i = 0; i < cycles; i++) begin
+      int t;
+      if (i == 2000) begin
+        if (calendar_tribs > 0) begin
+          set_calendar_round_robin(0, calendar_tribs - 1);
+        end else begin
+          set_calendar_random(0, CLIENTS - 1, 90, 1);
+        end
+      end
+      t = model.random.below(CLIENTS);
+      ingress_sequence = '{model.undelivered(t) < 8 ? t : -1};
+      ingress_position = 0;
+      ingress_mode = PATTERN_SEQUENCE;
+      wait_cycles(1);
+    end
+    set_calendar_round_robin(0, CLIENTS - 1);
+    set_ingress_round_robin(0, CLIENTS - 1);
+    finish_traffic(1500);
+    check_counters(1);
+    $display("backlog room: %0d packets queued", model.packets_enqueued);
   endtask
 
   // Refusals of one client in both line cycles of a queue cycle. Every word
@@ -1365,6 +1408,8 @@ module srs_tb;
     switch_calendar();
     restart_bench(4);
     drops_write_room();
+    restart_bench(5);
+    drops_backlog_room(0, 0, 10000);
   endtask
 
   task automatic test_wfq();
@@ -3049,6 +3094,10 @@ module srs_tb;
       "switch": switch_calendar();
       "switch_short": switch_calendar(259, 1, 1);
       "phases": calendar_phases();
+      "room": drops_write_room();
+      "backlog": drops_backlog_room(0, 0, 10000);
+      "backlog_fixed": drops_backlog_room(112, 0, 10000);
+      "backlog_turn": drops_backlog_room(112, 4, 10000);
       default: fail($sformatf("unknown test %s", test));
     endcase
     wait_cycles(20);
