@@ -27,6 +27,12 @@ set site_width 0.054
 set core_height [expr {ceil(sqrt($core_area / $::env(ASPECT)) / $row_height) * $row_height}]
 set core_width [expr {ceil($core_height * $::env(ASPECT) / $site_width) * $site_width}]
 set margin $::env(CORE_MARGIN)
+
+# the strip takes what is left of the die goal in width, since a row more would pass it
+set goal_width [expr {floor(($::env(DIE_AREA_GOAL) / ($core_height + 2 * $margin) - 2 * $margin) / $site_width) * $site_width}]
+if {$goal_width > $core_width} {
+  set core_width $goal_width
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "floorplan: cells %.0f um2, scan %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \

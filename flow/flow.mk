@@ -43,6 +43,8 @@ export ASPECT = 5.0
 # its goal of 132,000, so the core is sized for 13.5%, which gives a die of 809.78 x 162.81 um (131,840 um2); a row
 # more would put it at 132,271 um2
 export CELL_GROWTH = 0.135
+# r58 stood 151 um2 of cells over 52% on that core, so the core is widened to the die goal (flow/floorplan.tcl)
+export DIE_AREA_GOAL = 131999
 # the margin from core to die holds only the pins' shapes; 1.08 um (four rows) put r41's die 453 um2 over its
 # goal of 132,000 um2 with the core at 51.0%, and 0.54 um takes 1,050 um2 off the die with the core unchanged (r46)
 export CORE_MARGIN = 0.54
