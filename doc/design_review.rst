@@ -329,3 +329,44 @@ Further seeds of the ``calendar`` run showed a case that the fetch classes of DR
      - serious
      - A ring entry's urgent note lasts only while its tributary keeps a request in stages 1 to 3, and a frame starts only while none of the first 6 words from the read index waits on a fetch without the note. A word fetched while a tributary with a frame in progress has no request in stages 1 to 3 still has no bound of its own on its return; this case is open.
      - ``calendar``: ``switch_short_frames`` runs the ``switch_calendar`` traffic with packets of 64 to 259 bytes at seeds 7 and 19, which underran tributaries 12 and 15 before the fix
+
+Write queue takes
+-----------------
+
+Packets that fit their queues were refused at a word in traffic of random lengths with the tributaries in turn, where reads of requested tributaries held a bank while the ingress brought it words (DR-49).
+The change that followed, write queues of three words or more taking the bank from those reads in every other queue cycle, was then reviewed from the requirements and the changed specification alone (DR-50 to DR-53).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-49
+     - 20 clients, paced streams of 64 to 200 bytes, the ingress at one word a line cycle with the tributaries in turn, a random tributary requested in every line cycle. Neighbouring clients' tails meet in one bank, reads of requested tributaries take it in three of seven queue cycles, and the admission's bound of its write queue reaches seven for a word of the second ingress word of a queue cycle, which refuses an open packet that fits its queue.
+     - serious
+     - A write queue that was left unwritten in a queue cycle and holds three words or more takes its bank from the urgent reads as well in the next queue cycle. Seeds that still refuse are listed as misses.
+     - ``drops`` (the write room case at seeds 3, 391, 1035 and 1061); seeds 1295 and 1435 of the ``room`` run still refuse (``make bench-misses``)
+   * - DR-50
+     - A ring that holds 8 words when its tributary starts to be requested in every line cycle has k = 5, so its first refills must start at once. Another tributary's urgent read leaves a write queue of three words unwritten in one queue cycle, the queue takes the bank in the next, and the refill for that bank starts a queue cycle late and returns 11 line cycles after its pick against the 10 that k = 5 allows.
+     - serious
+     - None in this RTL. The specification states the case (Encapsulator). Settling rings at 10 words would give k = 7 and cover one take.
+     - open; ``switch_short`` showed no underrun at seeds 1 to 400, at 20 and at 32 clients
+   * - DR-51
+     - A read that holds up a write of its own place is started first, so a write queue of three words can stay unwritten in two queue cycles in a row, and with both banks of a channel holding such reads a refill of a requested ring waits three queue cycles.
+     - serious
+     - The specification now counts these reads in the urgent set's bound and states the exception to "written at least every other queue cycle". Releasing a word's space when its read starts would remove these reads, and is not done.
+     - open
+   * - DR-52
+     - Two words a queue cycle into one bank for five queue cycles, with urgent reads in two of them, bring the admission's bound to seven although the queue would peak at eight words. The bound takes no credit for the write that the takes guarantee before the push.
+     - serious
+     - None: a read of the head's place can hold that write up (DR-51), so the credit is not safe. The specification and the interface say that packets of random lengths can still be refused at a word.
+     - ``make bench-misses``
+   * - DR-53
+     - Editorial: the edge at which three words are counted, a length read said to take its bank ahead of a write queue, the mean length-read wait named w like the new term, and the slot turn's spare with one take.
+     - editorial
+     - Reworded: the count is taken at the edge that ends the unwritten cycle, a length read waits for a write queue like any other read, the length-read wait is v, and the turn keeps 2 line cycles with one take.
+     - closed, reworded

@@ -177,8 +177,9 @@ A read whose bank is taken by a write waits, and reads of the other bank of the 
 The queue manager counts, modulo 32, the fetches that have left for their banks (``fetch_started``).
 
 Each bank has its own write queue of eight words, which takes up to two words in a queue cycle and writes them in the order in which they entered.
-The reads of tributaries in the urgent set take the bank ahead of the write queue, so such a read never waits for a write.
-A write queue of one word or more takes its bank from every other read, and the other reads take it while the queue is empty.
+A write queue of one word or more takes its bank from every read but those of tributaries in the urgent set, and the other reads take it while the queue is empty.
+A write queue that was not written in a queue cycle and holds three words or more at the edge that ends it, the words pushed at that edge counted, takes its bank from the urgent reads as well in the next queue cycle.
+Such a queue is therefore written at least every other queue cycle, unless a read of its head's place holds the write up (below), and an urgent read never waits for a write in two queue cycles in a row.
 A write waits while a read of its own place is still queued, so a later write to the same place always follows the read.
 That read is started ahead of the other reads of its channel, so the write waits one queue cycle, or two when both banks of the channel wait for such a read at once.
 
@@ -188,13 +189,17 @@ Write queue room
 The words that one ingress word gives lie in one queue and so in different banks, so a queue cycle brings a bank at most two words.
 Words of different queues still meet in one bank when the queues are lined up by their contents, and the packets already open can bring a bank two words in each queue cycle for a while, more than a queue of any depth short of ``CLIENTS`` words absorbs.
 With the tributaries taken in turn, the words of neighbouring clients in the turn meet in one bank while their queues' tails stand one word apart in the order of the turn, and keep meeting there for as long as those tails advance together, so packets of random lengths also bring a bank two words a queue cycle for a few queue cycles at a time.
-A write queue loses its bank's turn only to a read of a requested tributary or to a read that holds up its head write, and such reads can take the bank in most of a few queue cycles in a row.
+A write queue loses its bank's turn only to a read of a requested tributary or to a read that holds up its head write.
+Reads of requested tributaries can take the bank in most of a few queue cycles in a row while the queue holds fewer than three words, and in at most every other queue cycle from three words on.
 The admission therefore checks the bank of every word that it accepts.
 A word is pushed two queue cycles after its admission, and the bound of its queue at that push is the queue's count at the next edge, writes and links of this cycle included, and the words addressed in this cycle, later writes not counted.
 A link enters the following cycle only a queue that then holds fewer than three words and takes at most one more, which leaves it at four words or fewer, so the bound needs no count for it.
 The first ingress word of a queue cycle needs room for one word on top of the bound, and the second for two, so a word of the first is refused when the bound reaches eight and a word of the second when it reaches seven.
 Counted from the last queue cycle that found the write queue empty, the bound is the number of words that the ingress words and links have brought the bank, those of this cycle's admissions left out, less the number of queue cycles in which the bank was written; the bank is written in every queue cycle in which its write queue holds a word and neither a read of a requested tributary nor a read of the head write's place takes it.
 A word is therefore refused only where the ingress has brought its bank at least seven words more than the queue cycles in which the bank was free of those reads, since its write queue was last empty.
+From three words on the bank is written at least every other queue cycle, so a refusal needs the ingress to bring the bank more than one word in every two queue cycles for several queue cycles while reads of requested tributaries take the bank in the others, as queues lined up on one bank by their contents do.
+With the tributaries in turn, packets of random lengths can do that too for a few queue cycles at a time, so a packet of such traffic is still refused at a word at times.
+The bound takes no credit for the write that the urgent reads must leave the queue before the push, because a read of the head's place can hold that write up.
 A new packet whose words in its first ingress word lack room is refused.
 An open packet whose word lacks room is refused at that word: none of its words in that ingress word is written, its later words are discarded, and its space is given back at the next edge.
 A new packet of the same client is refused in the rest of that queue cycle, while the refused packet still counts as open, and in the next queue cycle, while its space is given back.
@@ -245,19 +250,19 @@ Otherwise the link is dropped, and the word is read later as one length, which c
 A bank write queue writes its words in the order in which they entered, the ingress words of a cycle in lane order and the links after them.
 A link never reaches a reused place, because its packet is still waiting when the link is made, the place is freed only after that packet's length has been read, the packet granted and its words fetched, and every later write to the place enters the same bank queue behind the link.
 A link made in the queue cycle in which its packet's length returns lands on a word that has already been read, which is harmless, because that packet's first grant comes at least two queue cycles after the link has entered its bank queue.
-A length read is not held for a queued write and takes its bank ahead of one, so a read and a link to the same word meet in either order (free).
+A length read is not held for a queued write to its own word, so a read and a link to the same word meet in either order (free).
 A read that finds the link still queued returns the word without it, which is correct and only slower.
 The link carries the number of the last ingress word pushed before it, so a commit of a later packet waits until the link is written.
 A link stands behind at most three words and is written under the same rule as an ingress word, so a commit waits for it no longer than for an ingress word at the same place in that bank queue.
 
 A read whose channel is free takes three queue cycles from its request to the next request of the same client: the bank read at the first queue edge, the registered word at the second, and the next request at the third.
-With a mean channel wait of w queue cycles, one client's linked reads give two lengths every 3 + w queue cycles, one every 3 + w line cycles.
+With a mean channel wait of v queue cycles, one client's linked reads give two lengths every 3 + v queue cycles, one every 3 + v line cycles.
 The scheduler grants one client at most one packet each scheduler cycle, one every four line cycles, and a tributary requested in every line cycle sends one 64-byte packet every 4.5 line cycles.
-The lengths therefore keep up with the line rate while w stays below 1.5, and with three quarters of the line rate (one packet every six line cycles) while w stays below 3.
-A length read has the lowest priority in its channel, so w follows the channel's fetch load and has no bound of its own.
+The lengths therefore keep up with the line rate while v stays below 1.5, and with three quarters of the line rate (one packet every six line cycles) while v stays below 3.
+A length read has the lowest priority in its channel, so v follows the channel's fetch load and has no bound of its own.
 
 A backlog drains at the slowest of three rates: the tributary's requests, the length reads above, and the turn of the tributary's next-packet slots (section Encapsulator).
-The slots and head registers hold six packets a turn, which covers one 64-byte packet every 4.5 line cycles with 4 line cycles to spare.
+The slots and head registers hold six packets a turn, which covers one 64-byte packet every 4.5 line cycles with 4 line cycles to spare, or 2 when a write queue takes the bank of the first data word for a queue cycle.
 With the client alone the lengths keep up, so its backlog drains at the line rate when its tributary is requested in every line cycle.
 
 Scheduler
@@ -316,7 +321,7 @@ one turn                                                        19 to 23
 
 Frames of 64-byte packets take 4.5 words, so on a tributary requested in every line cycle they start 4 or 5 line cycles apart.
 In a drain of 64-byte packets the ring holds the rest of the frame that starts and the next two packets whole, so the slot of the second of them is freed at that frame start.
-The packet granted into that slot starts six frames later, 27 line cycles, which covers the longest turn with 4 line cycles to spare.
+The packet granted into that slot starts six frames later, 27 line cycles, which covers the longest turn with 4 line cycles to spare, or 2 when a write queue takes the bank of the first data word for a queue cycle.
 With one head register the packet would start five frames later, 22 or 23 line cycles, which the longest turn does not meet.
 
 The ring's depth follows from one tributary requested in every line cycle.
@@ -340,23 +345,25 @@ No ring of 12 words covers that, so the channels serve the fetches of requested 
 The urgent set holds the tributaries with a request in stages 1 to 3.
 The encapsulator writes it with the fetch lanes, the queue manager captures it at the next queue edge, and the channels' picks in the queue cycle that follows use it, so a request counts in the picks one or two line cycles after it reaches stage 1.
 A fetch made while its tributary has a request in stage 3 is therefore urgent from its arrival in the queue manager.
-Such a fetch waits only for the older fetches of urgent tributaries in its channel, never for a write (section Queue manager), and returns within 9 + 2u line cycles of its pick, with u such fetches ahead of it.
+Such a fetch waits for the older fetches of urgent tributaries in its channel, for a write only in a queue cycle in which a write queue of three words or more takes its bank (section Queue manager), and for a read that holds up a write of its channel's banks.
+It returns within 9 + 2u + 2w line cycles of its pick, with u such fetches ahead of it and w the queue cycles in which a write queue or a read that holds up a write takes its bank or channel.
 One tributary's consecutive words lie in consecutive banks, so its fetches reach each channel about once a queue cycle, the rate at which the channel starts reads.
-For a tributary requested alone in every cycle, u is therefore 0.
+For a tributary requested alone in every cycle, u is therefore 0, and w is 0 unless a write queue of its bank holds three words or more after a queue cycle in which another read left it unwritten, or a read holds up a write.
 Other requested tributaries add their own fetches that wait in the same channel.
 
 If the tributary is requested in every cycle and its ring keeps k words beyond the read in stage 3 and the requests in stages 1 and 2, the new word is read in stage 3 after the k words and copied in stage 6 three cycles later.
 It must therefore return within k + 5 cycles of its choice, one cycle less for each frame that starts in between, because a frame start reads two words.
 With 9 cycles at a free channel and one frame start, k must be at least 5, which is 7 words kept with the two requests in flight.
-A ring that holds 8 words, two thirds of 12, when the calendar starts to request it in every cycle has k = 5 after its first read, so its refills must be chosen at once and find their channel free.
-A ring that is refilled one word a cycle keeps 11 words, so k = 9, and its refills can wait behind two fetches in their channel.
+A ring that holds 8 words, two thirds of 12, when the calendar starts to request it in every cycle has k = 5 after its first read, so its refills must be chosen at once and find their channel and bank free.
+A write queue that takes such a refill's bank in its first queue cycle makes it one line cycle late, and no rule of the encapsulator prevents that (DR-50).
+A ring that is refilled one word a cycle keeps 11 words, so k = 9, and its refills can wait behind two fetches or write queue takes together.
 
 A ring is not always that full when its requests begin: a packet granted a few cycles before may have only its first words allocated, and between requests a ring competes for the fetch lanes as an idle ring.
 A frame therefore starts only on a settled ring, one whose allocation has held 8 words, or every word granted to it, for the last 6 line cycles, and only while none of the first 6 words from the read index waits on a fetch without an urgent note.
 A ring entry notes a fetch made while its tributary has a request in stage 3, and keeps the note while the tributary keeps a request in stages 1 to 3; once none is left, the channels no longer serve the tributary's fetches first, and the notes of its entries are cleared.
 A fetch without a note, one made for an idle ring or one that outlived the requests under which it was made, waits behind every urgent read of its channel and in every queue cycle in which its bank's write queue takes the bank, for any number of queue cycles, so a frame never counts on it in the first 6 places and waits until its word is held.
 Within those places every word is therefore held or was fetched under the tributary's present requests, and returns within the bound of the urgent set above.
-A word in a later place is read no earlier than 6 requests after the frame's first read, in stage 6 of that request; its fetch is urgent from one or two line cycles after the tributary's first request reached stage 1, and for a tributary requested in every cycle that leaves at least 4 line cycles, two queue cycles, to start its read, which returns 5 line cycles after it starts, so it comes late only behind two or more urgent fetches in its channel.
+A word in a later place is read no earlier than 6 requests after the frame's first read, in stage 6 of that request; its fetch is urgent from one or two line cycles after the tributary's first request reached stage 1, and for a tributary requested in every cycle that leaves at least 4 line cycles, two queue cycles, to start its read, which returns 5 line cycles after it starts, so it comes late only behind two or more urgent fetches in its channel or write queue takes of its bank.
 Words allocated after the frame starts lie 8 places on and are fetched under its requests, at the latency and with the k above.
 This bound rests on the urgent set: where the requests of a tributary with a frame in progress pause, its fetches leave the urgent set until they resume, and a word fetched then has the cycles until its read without a bound of its own.
 A ring with a frame in progress cannot wait that way, since its next request reads its next word, so it may fetch beyond the limit of idle rings below.
