@@ -69,3 +69,5 @@ r57,8d036f3,global_route,-192.4,,,,,,2.0,0,,270749,,807.35 x 161.46,,,r57-write-
 r57,8d036f3,final,9.4,,,,,0,15.6,0,0,270749,,807.35 x 161.46,52.6,3220,r57-write-room.rst
 r58,cd5ad1a,global_route,13.6,,,,,,16.0,31,,270856,,808.70 x 161.73,,,r58-frame-start.rst
 r58,cd5ad1a,final,0.8,,,,,0,18.7,31,0,270856,,808.70 x 161.73,52.1,,r58-frame-start.rst
+r60,71c4890,global_route,8.6,,,,,,18.1,0,,271096,,809.62 x 161.73,,,r60-write-queue-takes.rst
+r60,71c4890,final,1.5,,,,,0,17.4,0,0,271096,,809.62 x 161.73,52.0,2640,r60-write-queue-takes.rst
