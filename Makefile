@@ -9,10 +9,10 @@ SIGNOFF_CONFIG = signoff/srs.toml
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 
-.PHONY: help lint bench bench-clients bench-misses function mutants coverage early signoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan
+.PHONY: help lint bench bench-clients bench-misses bench-clients-misses function mutants coverage early signoff ci ci-function ci-flow ci-equiv ci-early ci-floorplan
 
 help:
-	@echo "make lint | bench | bench-clients | bench-misses | function | srs-synth | srs-place | srs-final | srs-views | ci | signoff"
+	@echo "make lint | bench | bench-clients | bench-misses | bench-clients-misses | function | srs-synth | srs-place | srs-final | srs-views | ci | signoff"
 
 # all RTL in one Verilator lint pass
 lint:
@@ -57,6 +57,18 @@ bench-misses: bench
 	  $(BENCH_BINARY) +verilator+seed+1 +test=room +seed=$$seed > build/misses/room.$$seed.log 2>&1; \
 	  if grep -qx "BENCH PASS" build/misses/room.$$seed.log; then echo "room seed $$seed: pass"; \
 	  else echo "room seed $$seed: FAIL, $$(grep -m1 'BENCH ERROR' build/misses/room.$$seed.log | cut -c1-160)"; failed=1; fi; \
+	done; test $$failed -eq 0
+
+# The same for the bench that make bench-clients builds: a backlogged case at 32 clients that still refuses a packet.
+CLIENTS_MISSES = backlog:310
+
+bench-clients-misses: bench-clients
+	@mkdir -p build/misses; failed=0; \
+	for miss in $(CLIENTS_MISSES); do \
+	  test=$${miss%%:*}; seed=$${miss##*:}; \
+	  $(CLIENTS_DIR)/obj/bench +verilator+seed+1 +test=$$test +seed=$$seed > build/misses/clients.$$test.$$seed.log 2>&1; \
+	  if grep -qx "BENCH PASS" build/misses/clients.$$test.$$seed.log; then echo "$$test seed $$seed: pass"; \
+	  else echo "$$test seed $$seed: FAIL, $$(grep -m1 'BENCH ERROR' build/misses/clients.$$test.$$seed.log | cut -c1-160)"; failed=1; fi; \
 	done; test $$failed -eq 0
 
 # the bench with its coverage and mutants, all from the RTL
