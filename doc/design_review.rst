@@ -364,7 +364,7 @@ The change that followed, write queues of three words or more taking the bank fr
      - Two words a queue cycle into one bank for five queue cycles, with urgent reads in two of them, bring the admission's bound to seven although the queue would peak at eight words. The bound takes no credit for the write that the takes guarantee before the push.
      - serious
      - None: a read of the head's place can hold that write up (DR-51), so the credit is not safe. The specification and the interface say that packets of random lengths can still be refused at a word.
-     - ``make bench-misses``
+     - ``make bench-misses`` (20 clients) and ``make bench-clients-misses`` (a backlogged case at 32 clients)
    * - DR-53
      - Editorial: the edge at which three words are counted, a length read said to take its bank ahead of a write queue, the mean length-read wait named w like the new term, and the slot turn's spare with one take.
      - editorial

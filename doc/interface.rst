@@ -81,7 +81,7 @@ A client's queue refuses a packet whole when any of the following holds:
 - another tributary has a packet open on the same client (a refused packet is not open)
 - it starts in the ingress word that ends its tributary's previous packet, and that packet was accepted by another client
 - the queue manager's completion queue is nearly full, which the specification describes (section Queue manager)
-- one of its words may find the write queue of its memory bank full; the packet is then refused at that word, and none of its words leaves the block. Word a of client c's queue lies in bank (a + c) mod 8 (specification, Queue manager), each bank's write queue holds eight words, and it writes one word in every queue cycle (two line cycles) in which neither a read for a requested tributary nor a read of the place of its oldest word takes the bank. From three words on, reads for requested tributaries take the bank in at most every other queue cycle. A word is refused only where, since that write queue was last empty, the ingress words have brought its bank at least seven words more than the queue cycles in which the bank was free of those reads; the exact bound is given in the specification (Queue manager, Write queue room). This needs the ingress to bring one bank more than one word in every two queue cycles for several queue cycles, as the queues of clients that follow one another in the ingress order do when their contents put their tails on one bank. With the tributaries in turn, packets of random lengths put a few such tails on one bank at times, so traffic that fits its queues can still lose a packet this way
+- one of its words may find the write queue of its memory bank full; the packet is then refused at that word, and none of its words leaves the block. Word a of client c's queue lies in bank (a + c) mod 8 (specification, Queue manager), each bank's write queue holds eight words, and it writes one word in every queue cycle (two line cycles) in which neither a read for a requested tributary nor a read of the place of its oldest word takes the bank. From three words on, reads for requested tributaries take the bank in at most every other queue cycle. A word is refused only where, since that write queue was last empty, the ingress words have brought its bank at least seven words more than the queue cycles in which the bank was free of those reads; the exact bound is given in the specification (Queue manager, Write queue room). This needs the ingress to bring one bank more than one word in every two queue cycles for several queue cycles, as the queues of clients that follow one another in the ingress order do when their contents put their tails on one bank. Packets of random lengths put a few such tails on one bank at times, with the tributaries in turn and also with tributaries taken at random while every client is backlogged, so traffic that fits its queues can still lose a packet this way
 - a packet of the same client was refused at a word in the same line cycle or in one of the three line cycles before (two before, when the refused word was the second of its queue cycle): the queue takes no new packet until the refused packet's space is given back, at the end of the next queue cycle
 
 A packet starts in the ingress word that completes its type header, and belongs to the client that its tributary's INGRESS_MAP entry names when that word is taken.

@@ -198,7 +198,7 @@ The first ingress word of a queue cycle needs room for one word on top of the bo
 Counted from the last queue cycle that found the write queue empty, the bound is the number of words that the ingress words and links have brought the bank, those of this cycle's admissions left out, less the number of queue cycles in which the bank was written; the bank is written in every queue cycle in which its write queue holds a word and neither a read of a requested tributary nor a read of the head write's place takes it.
 A word is therefore refused only where the ingress has brought its bank at least seven words more than the queue cycles in which the bank was free of those reads, since its write queue was last empty.
 From three words on the bank is written at least every other queue cycle, so a refusal needs the ingress to bring the bank more than one word in every two queue cycles for several queue cycles while reads of requested tributaries take the bank in the others, as queues lined up on one bank by their contents do.
-With the tributaries in turn, packets of random lengths can do that too for a few queue cycles at a time, so a packet of such traffic is still refused at a word at times.
+Packets of random lengths can do that too for a few queue cycles at a time, with the tributaries in turn and with random tributaries while every client is backlogged, so a packet of such traffic is still refused at a word at times.
 The bound takes no credit for the write that the urgent reads must leave the queue before the push, because a read of the head's place can hold that write up.
 A new packet whose words in its first ingress word lack room is refused.
 An open packet whose word lacks room is refused at that word: none of its words in that ingress word is written, its later words are discarded, and its space is given back at the next edge.
