@@ -6,8 +6,7 @@ It lies as a strip of aspect 5:1 between the ODU demapper on its north edge and 
 This document gives what the chip needs to place, supply and time it.
 The function at the ports is given in the interface specification, and the design in the specification.
 
-The figures below are those of run r56, the routed layout of the RTL of commit 83f7151 (the logic of 6e1fa5d) with the die margin of 0.54 um, unless another run is named (``runs/r55-clock-eco.rst``).
-The current RTL (commit cd5ad1a) has bank write queues of eight words in place of six and holds a frame back while one of its first six words waits on a fetch that is not served first; its layout, run r58, has the figures under Open items where they differ, and the views and the figures in the sections below have not been rebuilt from it (``runs/r58-frame-start.rst``).
+The figures below are those of run r60, the routed layout of the RTL of commit 71c4890 with the flow of commit fc51a58, unless another run is named (``runs/r60-write-queue-takes.rst``).
 Its pins and supply grid follow the rules of r26 and r27 on a core sized from the current netlist, its clock tree and scan order are built as on r33, and a clock stage after detailed routing routes the slowest clock nets again on M6 and M7.
 Every figure names its run, and the figures that change with the layout stand in tables.
 Figures that rest on the SRAMs' typical-only timing views, their power figures or their abstracts are estimates and are marked so.
@@ -15,17 +14,17 @@ Figures that rest on the SRAMs' typical-only timing views, their power figures o
 Outline
 -------
 
-The core is sized to 52% utilization on a 5:1 strip from the cell area after synthesis (``flow/floorplan.tcl``), with 15% allowed for growth and a margin of 0.54 um from core to die.
-The outline therefore follows the netlist until it is frozen, and the specification's ceiling on the die is 132,000 um2, which r56 meets with 130,966 um2.
+The core is sized to 52% utilization on a 5:1 strip from the cell area after synthesis (``flow/floorplan.tcl``), with 13.5% allowed for growth and a margin of 0.54 um from core to die, and is then widened to the largest width whose die stays within 131,999 um2.
+The outline therefore follows the netlist until it is frozen, and the specification's ceiling on the die is 132,000 um2, which r60 meets with 131,990 um2.
 
 ========================= ====================== ==============================
-figure                    r56                    source
+figure                    r60                    source
 ========================= ====================== ==============================
-core                      806.00 x 161.19 um     floorplan stage
-die                       807.08 x 162.27 um     floorplan stage
-die area                  130,966 um2            sign-off goals
-utilization               51.8%, routed          own check
-bank row, x               256.3 to 486.3 um      routed DEF
+core                      809.62 x 161.73 um     floorplan stage
+die                       810.70 x 162.81 um     floorplan stage
+die area                  131,990 um2            sign-off goals
+utilization               52.0%, routed          own check
+bank row, x               258.0 to 487.9 um      routed DEF
 ========================= ====================== ==============================
 
 The eight 256x128 banks (16.72 x 84.0 um each) stand in facing pairs at the centre of the strip, flush with the south core edge, with 24 um pin channels between the pairs.
@@ -76,22 +75,22 @@ The dividers are held at zero while the line reset is held and while ``scan_mode
 That is the third rising edge of ``clk_line`` after ``rst_line_n`` rises or ``scan_mode`` falls, or the fourth when the first stage of the synchronizer resolves late.
 No port is on a divided clock, so the chip sees only ``clk_line``, ``clk_fabric`` and ``clk_scan``.
 
-Insertion delay, from the clock port to the latest register clock pin, on r56 with extracted parasitics (own checks ``insertion_delay`` at the slow corner and ``clock_skew`` at both corners):
+Insertion delay, from the clock port to the latest register clock pin, on r60 with extracted parasitics (own checks ``insertion_delay`` at the slow corner and ``clock_skew`` at both corners):
 
 ============== ======== ========================= ========================== ========
 clock          mode     slow corner               fast corner                limit
 ============== ======== ========================= ========================== ========
-``clk_line``   func     588.8 ps (skew 71.6 ps)   416.6 ps (skew 56.2 ps)    420 ps
-``clk_queue``  func     566.9 ps (skew 58.5 ps)   372.9 ps (skew 39.2 ps)    420 ps
-``clk_sched``  func     523.8 ps (skew 25.7 ps)   337.9 ps (skew 15.9 ps)    420 ps
-``clk_fabric`` func     160.5 ps (skew 9.6 ps)    110.0 ps (skew 7.6 ps)     350 ps
-``clk_scan``   shift    593.0 ps                  419.3 ps                   420 ps
+``clk_line``   func     584.3 ps (skew 69.3 ps)   411.7 ps (skew 54.6 ps)    420 ps
+``clk_queue``  func     574.1 ps (skew 70.6 ps)   382.3 ps (skew 46.3 ps)    420 ps
+``clk_sched``  func     520.4 ps (skew 31.5 ps)   340.3 ps (skew 18.7 ps)    420 ps
+``clk_fabric`` func     125.7 ps (skew 1.2 ps)    82.7 ps (skew 1.0 ps)      350 ps
+``clk_scan``   shift    588.3 ps                  414.3 ps                   420 ps
 ============== ======== ========================= ========================== ========
 
 The fast corner's figures are the latest register arrivals that the skew check reports, since the insertion check reads the slow corner alone.
-The three synchronous clocks miss the specification's 420 ps by 104 to 169 ps at the slow corner, which stays an open item; r22, an earlier layout on a smaller core, read 555.9, 526.2 and 503.3 ps, and four structures of the tree compared before routing (run r23) did not bring the estimate below 450 ps.
-The dividers were clocked at 140.5 ps on r56 (the slow model's session of ``make srs-views``, on the flow's extraction).
-The own check found 14,259 crossing register pairs between the three synchronous clocks on r56, within -61.5 to 52.7 ps in func and -52.9 to 44.0 ps in shift at the slow corner, and within -75.3 to 65.8 ps in func and -75.0 to 65.5 ps in shift at the fast corner, against 80 ps; the worst pairs of each mode and corner are listed in ``build/srs/checks/crossing_skew.rpt``.
+The three synchronous clocks miss the specification's 420 ps by 100 to 164 ps at the slow corner, which stays an open item; r58, the layout before, read 553.8, 528.9 and 501.9 ps, and four structures of the tree compared before routing (run r23) did not bring the estimate below 450 ps.
+The dividers were clocked at 142.7 ps on r60 (the slow model's session of ``make srs-views``, on the flow's extraction).
+The own check found 14,263 crossing register pairs between the three synchronous clocks on r60, within -44.8 to 33.5 ps in func and -53.9 to 42.9 ps in shift at the slow corner, and within -43.4 to 35.7 ps in func and -43.6 to 35.9 ps in shift at the fast corner, against 80 ps; the worst pairs of each mode and corner are listed in ``build/srs/checks/crossing_skew.rpt``.
 
 Resets
 ------
@@ -119,7 +118,7 @@ Port budgets
 
 Port delays count from the mean clock arrival at the block's registers of the port's domain (the SDC's ``at_mean_arrival``), so the block's insertion delay cancels.
 The chip must therefore launch into the block and capture from it with its own registers clocked at the block's mean arrival, that is with its tree balanced to the block's insertion delay.
-The registers at each port are to be clocked within 30 ps of that mean, which the sign-off's clocks check judges; that check gave no verdict on r56.
+The registers at each port are to be clocked within 30 ps of that mean, which the sign-off's clocks check judges; that check has not run on r60.
 Inputs are driven through ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF in both modes.
 
 ============ ================ ============ ============ ======== =========================================================
@@ -138,7 +137,8 @@ The "inside" column is the period less the outside delay and the setup uncertain
 In functional mode ``scan_in`` is held low by case analysis and ``scan_out`` is bounded to 3 ns, and in shift mode every port is timed against ``clk_scan`` with 3 ns outside.
 ``scan_mode`` and ``scan_en`` are static in each mode and are held by case analysis, so the chip must hold them steady and glitch-free.
 
-On r56 the sign-off's six timing sessions, both modes at the slow, typical and fast corners, met setup on every path, the port paths among them, with a worst slack of +6.1 ps on ``clk_line`` in func at the slow corner, and met hold, by +1.6 ps at worst (``ing_data[126]`` into ``u_delineator/in_data_q[126]`` in shift at the fast corner).
+On r60 the sign-off's six timing sessions, both modes at the slow, typical and fast corners, met setup on every path, the port paths among them, with a worst slack of +22.3 ps in func at the slow corner (``u_encapsulator/u_fetch/choice[19]``), and met hold, by +3.7 ps at worst (a scan-in hop between store entries of the encapsulator at the fast corner); the worst port hold was +10.1 ps, ``ahb_haddr[7]`` in shift at the slow corner.
+One pin breaks the slew limit at the slow corner (below).
 
 Scan
 ----
@@ -155,11 +155,11 @@ chain  domain     flip-flops       output against input
 0      fabric     91               inverted
 1 to 3 line       13,238 each      not inverted
 4      line       13,235           inverted
-5, 6   queue      9,500 each       not inverted
+5, 6   queue      10,664 each      not inverted
 7      scheduler  2,677            inverted
 ====== ========== ================ ==========================
 
-The lengths come from the own scan shift check on r56, which shifted a pattern through every chain of the routed netlist with no mismatch.
+The lengths come from the own scan shift check on r60, which shifted a pattern through every chain of the routed netlist with no mismatch.
 The scan flip-flops have only an inverted output, so a chain inverts when it holds an odd number of them.
 
 In shift, ``scan_mode`` and ``scan_en`` are high, both resets are held high (inactive), ``clk_line`` and ``clk_fabric`` are held low, and ``clk_scan`` runs at up to 100 MHz.
@@ -185,7 +185,7 @@ M5     vertical   0.12 um  5.4 um                   straps, 2.16 um over banks
 M1, M2 rows       0.018 um row pitch 0.54 um        rails
 ====== ========== ======== ======================== ==============================
 
-The first M9 strap, one of ``VSS``, is centred 5.0 um east of the core's west edge, and each ``VDD`` strap stands 3.2 um east of a ``VSS`` strap, so r56 has 75 straps of ``VSS`` and 74 of ``VDD`` (its sign-off's IR group).
+The first M9 strap, one of ``VSS``, is centred 5.0 um east of the core's west edge, and each ``VDD`` strap stands 3.2 um east of a ``VSS`` strap, so r60 has 75 straps of each net (its sign-off's IR group).
 Each 32x46 memory has M5 and M6 straps at 1.08 um and M7 straps at 2.16 um of its own, which reach the M8 straps above it.
 The chip's grid must land on every M9 strap of both nets, because the block's drop was analysed with every M9 strap held at the supply.
 
@@ -196,15 +196,15 @@ The drops of the chip's grid and of the block's grid add, so the chip's budget f
 The block's share is the specification's 3% of the supply per rail, counted from its M9 straps, and the chip's grid from its bumps to those straps must fit within the rest of the chip's budget.
 
 ================ =============================== ===============
-figure           r56 sign-off (typical corner)   limit
+figure           r60 sign-off (typical corner)   limit
 ================ =============================== ===============
-drop on VDD      2.07% (14.5 mV), estimate       3%
-drop on VSS      1.40% (9.8 mV), estimate        3%
-power            187.7 mW, estimate              none
+drop on VDD      1.88% (13.2 mV), estimate       3%
+drop on VSS      1.56% (10.9 mV), estimate       3%
+power            185.0 mW, estimate              none
 ================ =============================== ===============
 
-The power is that of the bench's sustained workload on the routed netlist of r56 with extracted parasitics, and it counts 5 mW on top of the typical-only view for each 256x128 bank and 1.5 mW for each 32x46 memory, as the specification asks, so the power and both drops are estimates.
-The worst pins lie at the extractor's 32x46 memories at the north core edge, x = 224 to 229 um.
+The power is that of the bench's sustained workload on the routed netlist of r60 with extracted parasitics, and it counts 5 mW on top of the typical-only view for each 256x128 bank and 1.5 mW for each 32x46 memory, as the specification asks, so the power and both drops are estimates.
+The worst pins lie near the south core edge, at x = 392 um under the bank row on ``VDD`` and at the encapsulator's 32x46 memories, x = 501 um, on ``VSS``.
 The drop with the chip's real bump pattern has not been analysed.
 
 SRAM estimates
@@ -257,10 +257,10 @@ The read-back makes the target fail when a view cannot be used:
 - OpenROAD reads the technology LEF, ``srs.lef`` and each model, links them under a wrapper with one instance of ``srs`` whose ports are the abstract's pins, and times it with every port at zero outside delay. Every signal pin must link, and a setup and a hold path must be timed. The slacks it prints test the views, not the block's timing.
 - KLayout opens ``srs.gds``, which must have ``srs`` as its only top cell and a bounding box that lies within the DEF's die and covers its rows.
 
-The views were last built from the final database of r56 with ``make srs-views``, beside the sign-off's timing audit, in 1.4 minutes.
-Every model linked all 390 signal pins, the GDS box equalled the die, 807.084 x 162.270 um, and the two SRAM cells were empty.
+The views were last built from the final database of r60 with ``make srs-views``.
+Every model linked all 390 signal pins, the GDS box equalled the die, 810.702 x 162.810 um, and the two SRAM cells were empty.
 No port arc, clock tree delay or minimum period rested on an SRAM there, so only the area is marked as an estimate.
-The read-back's slacks, with every port at zero outside delay, were -191.7 ps of setup and +108.3 ps of hold in the slow model; they test that the views can be used, not the block's timing.
+The read-back's slacks, with every port at zero outside delay, were -223.1 ps of setup and +65.9 ps of hold in the slow model; they test that the views can be used, not the block's timing.
 An earlier GDS that was streamed with the DEF's placement blockages reached 0.896 um past the die at the banks and failed the read-back, so the GDS is streamed without them.
 
 Clients and tributary IDs
@@ -286,9 +286,8 @@ Open items
 The block is not signed off, and every miss stands in ``signoff/pending`` with its figure.
 Those that concern integration:
 
-- r58, the layout of the current RTL: die 809.78 x 162.81 um (131,840 um2), core 808.70 x 161.73 um at 52.1% utilization, over the 52% of the plan; skew at the slow corner 54.6 ps within the line domain and 40.5 ps within the queue domain; insertion delays 553.8, 528.9 and 501.9 ps on the line, queue and scheduler clocks and 557.9 ps on ``clk_scan``, over the 420 ps target and under r56's. The views have not been built from r58.
-- The sign-off of r56, the layout of the RTL before the write queues of eight words, ran in pieces (``runs/r55-clock-eco.rst``): every timing session met setup and hold (worst +6.1 ps of setup, functional at the slow corner, and +1.6 ps of hold, shift at the fast corner), and structure, crossings, equivalence, RTL match, placement, macros, grid, routing, DRC (on a draw of windows), LVS, gate-level simulation, electrical, power and IR drop (2.07%, an estimate) passed; the clocks, sdc, constrained and exceptions audits gave no verdict on r56.
-- r56's final netlist passes the own divider phase check after reset and after shift, with the ``scan_mode`` synchronizer off the chains.
-- Insertion delay misses 420 ps on the three synchronous clocks of r56 (588.8, 566.9 and 523.8 ps at the slow corner), and ``clk_scan`` reaches 593.0 ps in shift. Skew within each domain meets 80 ps (71.6 ps within the line domain at the slow corner), and the crossing pairs stay within -75.3 to +65.8 ps.
-- The synthesized netlist of the current RTL has 269,926 cells at 20 clients, buffers and ties aside, against the requirements' estimate of about 50,000 and a size bar of 75,000, a miss that the encapsulator's prefetched words in flip-flops and the queue manager's buffers set.
+- Insertion delay misses 420 ps on the three synchronous clocks of r60 (584.3, 574.1 and 520.4 ps at the slow corner), and ``clk_scan`` reaches 588.3 ps in shift; these are also 18.5 to 45.2 ps over r58's. Skew within each domain meets 80 ps (70.6 ps within the queue domain at the slow corner), and the crossing pairs stay within -53.9 to +42.9 ps.
+- Packets that fit their queues can still be refused at a word in traffic of random lengths with the tributaries in turn, which the interface specification states (Ingress); two seeds of the bench's write room case show it.
+- The sign-off of r60 ran in pieces (``runs/r60-write-queue-takes.rst``). Timing, LVS, DRC (on a draw of windows), structure, crossings, equivalence, placement, macros, grid, power and IR drop passed; electrical fails on one pin, the D pin of the ``scan_mode`` synchronizer's first stage, at 332.1 ps of slew against 320 ps at the slow corner. The RTL match, the routing rules and the clocks, sdc, constrained and exceptions audits did not end or were not run on r60, and the gate-level simulation had not ended (every run that had ended passed).
+- The synthesized netlist of the current RTL has 270,204 cells at 20 clients, buffers and ties aside, against the requirements' estimate of about 50,000 and a size bar of 75,000, a miss that the encapsulator's prefetched words in flip-flops and the queue manager's buffers set.
 - The hand-off views have only been read back, not yet used in a chip-level run, and the drop with the chip's bumps has not been analysed.

@@ -7,62 +7,67 @@ The block is written in SystemVerilog and implemented flat in ASAP7 as one level
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout of run r58, drawn by `make doc/layout.png` with each cell coloured by its unit and the routing, the supply mesh and the fill left out.
+The picture is the routed layout of run r60, drawn by `make doc/layout.png` with each cell coloured by its unit and the routing, the supply mesh and the fill left out.
 From west to east: the AHB, clock, reset and test logic at the west end (brown and black), the delineator (orange) and extractor (yellow) under the ingress pins on the north edge, the queue manager (blue) around the eight banks in facing pairs and over the stretch west of the bank row, the scheduler (pink) above the east end of the bank row, and the encapsulator (green) in its own region over the egress pins on the south edge, with its three 32x46 memories just east of the last bank; the macros are outlined in grey.
 
 ## Status
 
 The design is **not signed off**, and release 1.0 has not been made.
-The current RTL (commit cd5ad1a) holds a frame back while one of its first six words waits on a fetch that the read channels do not serve first, which mends an underrun inside a frame after a change of calendar, and keeps the bank write queues of eight words of 8d036f3 (`runs/r58-frame-start.rst`, `runs/r57-write-room.rst`).
-Its layout, run r58, was made by the flow of commit 4d6fab2 on 7 threads (placement density 0.60, a clock balance stage, a stage that closes routing violations, and hold padding at the queue manager's returned-word captures); the figures below are r58's unless another run is named.
+The current RTL (commit 71c4890) lets a bank write queue that holds three words after a queue cycle without a write take its bank from the reads of requested tributaries in the next queue cycle. That removes most refusals of packets that fit their queues in ordinary traffic at the line rate, and some remain (below; `runs/r60-write-queue-takes.rst`).
+Its layout, run r60, was made from an empty build folder by `make srs-final` on 7 threads with the flow of commit fc51a58, which widens the core to the die goal; the figures below are r60's unless another run is named.
+The README's figures come from runs on commits 71c4890 (RTL and bench) and fc51a58 (flow), which the landing's later commits change only in documents, run records, the pending list and one Makefile target (`bench-clients-misses`).
 
-- r58 routes with no violation; its final stage reads +0.80 ps of setup and +18.66 ps of hold on the flow's extraction; the die is 809.78 x 162.81 um, 131,840 um2 (goal 132,000, sign-off goals group).
-- Own checks on r58 (8 passed, 3 failed): skew at the slow corner 54.6, 40.5, 20.8 and 1.5 ps within the line, queue, scheduler and fabric domains, 50.0, 27.8, 17.0 and 2.0 ps at the fast corner, crossing pairs within -30.0 to +25.5 ps (slow) and -38.1 to +38.9 ps (fast), all against 80 ps; insertion delay 553.8, 528.9 and 501.9 ps on the line, queue and scheduler clocks and 557.9 ps on `clk_scan`, under r56's and over the 420 ps target (fail, pending row); utilization **52.1%** against 52% (fail: 151 um2 of cells over); SLVT share (9.3%), scan shift, four-state reset and divider phase pass.
-- Sign-off pieces on r58: LVS (7 of 7), DRC (3 of 3, the deck on a draw of 276 of the die's 1,377 windows), structure (7 of 7), equivalence (6 of 6), placement (4 of 4), crossings (7 of 7), grid (7 of 7), macros (11 of 11), goals (die 131,841 um2; the bench figure comes from the function run) and size open on its pending row (269,926 cells). Timing sessions read from their tables: functional setup +9.6, +252.2 and +335.4 ps and hold +18.6, +10.5 and +3.2 ps at the slow, typical and fast corners; the queue manager's `word_data` captures, -1.7 ps on r57, read +10.9 ps at the fast corner.
-- The bench (commit e5bc1f3) fails a transfer answered OKAY after fewer than the seven wait states that a transfer through the register bridge takes, and reads registers with the line reset entered 3 to 12 line cycles after the address phase as well as 13 to 16, each after a read that returns another value; a bridge whose acknowledge rises before its access ends, which passed the earlier bench, now fails it (`runs/r59-bridge-acknowledge.rst`).
-- `make function` on e5bc1f3 (cd5ad1a's RTL): bench 17 of 17 items, coverage 99.54% of the lines and 98.99% of the branches, mutants 25 of 30 (83.3%, open on its pending row) and 19 of 20 in control. `make bench-clients` (32 clients) passes with this landing's bench; the gate-level simulation has not run with its new checks.
+- r60 routes with no violation; its final stage reads +1.54 ps of setup and +17.37 ps of hold on the flow's extraction; the die is 810.70 x 162.81 um, 131,990 um2 (goal 132,000), and utilization 52.0% (51.97% in the sign-off's placement group).
+- Own checks on r60 (9 passed, 2 failed): skew at the slow corner 69.3, 70.6, 31.5 and 1.2 ps within the line, queue, scheduler and fabric domains, 54.6, 46.3, 18.7 and 1.0 ps at the fast corner, crossing pairs within -53.9 to +42.9 ps, all against 80 ps; SLVT share (9.4%), scan shift, four-state reset and divider phase pass; insertion delay fails (below).
+- Sign-off pieces on r60: LVS (7 of 7), structure (7 of 7), equivalence (6 of 6), placement (4 of 4), crossings (7 of 7), grid (7 of 7), macros (11 of 11), goals (die 131,990 um2; the bench figure comes from the function run), size open on its pending row (270,204 cells), DRC (3 of 3, the deck on a draw of 279 of the die's 1,394 windows), the timing sessions of both modes at the slow, typical and fast corners with slack (48 of 48), corners (11 of 11) and parasitics (3 of 3), power (185.0 mW) and IR drop (1.88% on VDD), and the hand-off views built by `make srs-views` from r60 and read back. Electrical fails (below).
+- The bench (commit 71c4890) repeats the write room case of the `drops` run at seeds 391, 1035 and 1061, which refuse a packet that fits its queue on the RTL of a8bcfde (r58's logic) and pass on 71c4890, and runs a backlogged case at 32 clients in the `alone` run, which passes on a private build of the 32-client bench with the flags of `make bench-clients`. `make function` on 71c4890: bench 17 of 17 items, coverage 99.54% of the lines and 98.99% of the branches, mutants 25 of 30 (83.3%, open on its pending row, the same five survivors as on cd5ad1a) and 19 of 20 in control.
 
-Open:
+Open, each a listed miss:
 
-- Utilization 52.1% against 52% on r58: the sixteen write queue entries of 8d036f3 add 812 um2 at synthesis, and the die goal leaves no larger core (a row more gives 132,271 um2); r56 read 51.8%. Trials that took cells out (a clustered scan-enable tree, setup repair that gives slack back for area) did not lower the area at global routing (run record r58). No pending row stands for it.
-- Not ended or not run on r58 at this landing: the three shift-mode timing sessions and with them the slack, corners, parasitics and electrical verdicts; routing and RTL match (running for 110 minutes at this landing); gate-level simulation, power and IR drop (not run; r57, with the same grid, passed power at 186.7 mW and IR drop); the four timing audits (clocks, sdc, constrained, exceptions); the hand-off views (`make srs-views`) have not been rebuilt from r58.
+- Refusals remain: at seeds 1295 and 1435 of the write room case (`+test=room`, 20 clients) a packet that fits its queue is still refused at a word, since the take slows a write queue's growth but cannot stop it where the ingress brings one bank more than a word in every two queue cycles for several queue cycles. At 32 clients, seed 310 of the backlogged case (`+test=backlog`) loses client 29's 66-byte packet on this RTL as on r58's (1 of 1,200 backlogged runs, against 2 on r58's logic). `make bench-misses` and `make bench-clients-misses` run these seeds and fail while any refuses.
+- Insertion delay on r60 is 584.3, 574.1 and 520.4 ps on the line, queue and scheduler clocks and 588.3 ps on `clk_scan`, over the 420 ps target and over r58's 553.8, 528.9, 501.9 and 557.9 ps by 30.5, 45.2, 18.5 and 30.4 ps, the figures that this layout was to keep. Every register arrives later than on r58, the earliest by 7.7 to 15.8 ps, so the whole of each tree is slower; the cause above the leaves was not traced, and no second layout was run.
+- Design review DR-50 and DR-51: with a take, a refill of a ring that holds exactly 8 words when its requests begin can come one line cycle late, and reads that hold up a write of their own place can keep a write queue unwritten for two queue cycles. No seed showed an underrun (`switch_short` seeds 1 to 400 at 20 and at 32 clients), and no bench case reaches them.
 - A tributary with a frame in progress whose requests pause leaves the urgent set, and a word fetched for it then has no bound of its own on its return (specification, Encapsulator; design review DR-48); no bench case covers it.
-- Insertion delay against 420 ps, mutants 25 of 30, size (269,926 cells against a bar of 75,000), review findings DR-31 and DR-43, release 1.0.
+- Electrical fails on r60: the D pin of the `scan_mode` synchronizer's first stage sees 332.1 ps of slew at the slow corner in both modes, against 320 ps. Its net runs from a slew repair buffer (BUFx3) to that flip-flop and to the select inverters of the queue and scheduler bypass muxes; the flow, on its own extraction, held it, and the sign-off's fresh extraction reads 12.1 ps over. An ECO that resizes or splits that driver was not run.
+- Not ended or not run on r60 at this landing: the RTL match and the routing rules (each stopped for memory beside the timing sessions, the routing check after it passed 20 GB; r56 passed both); the four timing audits on the routed layout (clocks, sdc, constrained, exceptions; the landing checks' early run passed sdc, constrained and exceptions on the placed layout of this RTL); and the gate-level simulation with this bench, not ended: all 48 runs of the synthesized netlist and 40 of the final netlist's 48 had ended, each with BENCH PASS, and the four starts each of `calendar` and `review` on the final netlist (about 13 times slower than on the synthesized one) were still running, so the group has no verdict (r57: 24 of 24 items).
+- Mutants (pending row), size (270,204 cells against a bar of 75,000), review findings DR-31 and DR-43, release 1.0.
 
 Every check that misses its target and has a pending row stands in `signoff/pending` with its figure and the run behind it.
 
 ## Targets
 
-"r58 sign-off" marks the sign-off groups and timing sessions run on r58, "r58 own check" the own checks on r58's last timing round's database with its final SPEF and netlist, and "r56" the figures of the last layout whose sign-off ended in full, where r58's piece did not end.
+"r60 sign-off" marks the sign-off groups and timing sessions run on r60, and "r60 own check" the own checks on r60's last timing round's database with its final SPEF and netlist.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup, all clocks, every corner | 0 ps | functional +9.6, +252.2 and +335.4 ps at the slow, typical and fast corners; shift not ended on r58 (r56: +5,496.0, +5,860.0 and +6,071.4 ps) | r58 sign-off (timing sessions, tables) |
-| hold, both modes, every corner | 0 ps | functional +18.6, +10.5 and +3.2 ps at the slow, typical and fast corners (`word_data` captures +10.9 ps at the fast corner); shift not ended on r58 (r56: +17.9, +11.1 and +1.6 ps) | r58 sign-off (timing sessions, tables) |
-| skew within each domain | 80 ps | slow corner: line 54.6, queue 40.5, scheduler 20.8, fabric 1.5 ps; fast corner: 50.0, 27.8, 17.0, 2.0 ps | r58 own check |
-| skew across crossing pairs, both modes | 80 ps | slow corner -30.0 to +25.5 ps; fast corner -38.1 to +38.9 ps | r58 own check |
-| insertion delay | 420 ps, 350 ps on `clk_fabric` | line 553.8, queue 528.9, scheduler 501.9, fabric 100.8 ps; `clk_scan` 557.9 ps (miss) | r58 own check |
-| divider phase after reset and after shift | no mismatch | 142 edges, none | r58 own check |
-| SLVT share | 35% | 9.3% | r58 own check |
-| utilization on a 5:1 strip | 52% | **52.1%** (miss), core 808.70 x 161.73 um | r58 own check |
-| die area | at most 132,000 um2 | 131,841 um2, die 809.78 x 162.81 um | r58 sign-off (goals) |
-| static IR drop per rail | 3% | not run on r58; r56: VDD 2.07% (14.5 mV), VSS 1.40% (9.8 mV), an estimate | r56 sign-off (ir) |
-| power, workload activity | none | not run on r58; r57: 186.7 mW, an estimate (the SRAMs' power is their stated figures) | r57 sign-off (power) |
-| DRC, routing rules, LVS | no violation | DRC 3 of 3 (the deck on a draw of 276 of the die's 1,377 windows); LVS 7 of 7; router violations 0; routing rules not ended on r58 (r56: 6 of 6) | r58 sign-off (drc, lvs, routing) |
-| scan shift through every chain | no mismatch | 8 chains, no mismatch | r58 own check |
-| four-state reset | no unknown control | none in the RTL and the netlist | r58 own check |
-| equivalence and RTL match of the final netlist | proved | equiv 6 of 6; RTL match not ended on r58 (r56: 7 of 7) | r58 sign-off |
-| structure, crossings, placement, grid, macros, electrical, corners, parasitics | pass | 7 of 7, 7 of 7, 4 of 4, 7 of 7, 11 of 11 on r58; electrical, corners and parasitics not ended on r58 (r56: 13 of 13, 11 of 11, 3 of 3) | r58 sign-off, r56 sign-off |
-| gate-level simulation | every bench run, both netlists | not run on r58 (stopped to leave memory for LVS); r57: 24 of 24 items | r57 sign-off (gatesim) |
-| egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench group, e5bc1f3 (cd5ad1a's RTL) |
-| bench runs on the RTL | all twelve | 12 of 12 pass (17 of 17 items) | bench group, e5bc1f3 (cd5ad1a's RTL) |
-| line and branch coverage | 90% | 99.54% of the lines, 98.99% of the branches | coverage group, e5bc1f3 (cd5ad1a's RTL) |
-| mutants caught | 85% of 30, 70% of 20 in control | **83.3%** (25 of 30, open) and 95% (19 of 20) | mutants group, e5bc1f3 (cd5ad1a's RTL) |
-| planned size | about 50,000 instances (the requirements' estimate), bar 75,000 cells | **269,926 cells** (miss), buffers and ties aside, at `CLIENTS` = 20 | r58 sign-off (size) |
+| setup, all clocks, every corner | 0 ps | functional +22.3, +202.0 and +239.1 ps, shift +5,434.9, +5,838.2 and +6,071.9 ps at the slow, typical and fast corners (slack group 48 of 48) | r60 sign-off (timing sessions) |
+| hold, both modes, every corner | 0 ps | functional +16.7, +10.7 and +3.7 ps, shift +10.1, +10.7 and +3.7 ps at the slow, typical and fast corners | r60 sign-off (timing sessions) |
+| skew within each domain | 80 ps | slow corner: line 69.3, queue 70.6, scheduler 31.5, fabric 1.2 ps; fast corner: 54.6, 46.3, 18.7, 1.0 ps | r60 own check |
+| skew across crossing pairs, both modes | 80 ps | slow corner -53.9 to +42.9 ps; fast corner -43.6 to +35.9 ps | r60 own check |
+| insertion delay | 420 ps, 350 ps on `clk_fabric`; not over r58's 553.8, 528.9, 501.9 and 557.9 ps | line 584.3, queue 574.1, scheduler 520.4, fabric 125.7 ps; `clk_scan` 588.3 ps (**miss**, over the target and over r58's figures) | r60 own check |
+| divider phase after reset and after shift | no mismatch | 142 edges, none | r60 own check |
+| SLVT share | 35% | 9.4% | r60 own check |
+| utilization on a 5:1 strip | 52% | 52.0% (51.97%), core 809.62 x 161.73 um | r60 own check, r60 sign-off (placement) |
+| die area | at most 132,000 um2 | 131,990 um2, die 810.70 x 162.81 um | r60 sign-off (goals) |
+| static IR drop per rail | 3% | VDD 1.88% (13.2 mV), VSS 1.56% (10.9 mV), an estimate | r60 sign-off (ir) |
+| power, workload activity | none | 185.0 mW, an estimate (the SRAMs' power is their stated figures) | r60 sign-off (power) |
+| DRC, routing rules, LVS | no violation | DRC 3 of 3 (the deck on a draw of 279 of the die's 1,394 windows); LVS 7 of 7; router violations 0; routing rules not ended on r60 (its check grew past 20 GB and was killed for memory beside the timing sessions; r56: 6 of 6) | r60 sign-off (drc, lvs, routing) |
+| scan shift through every chain | no mismatch | 8 chains, no mismatch | r60 own check |
+| four-state reset | no unknown control | none in the RTL and the netlist | r60 own check |
+| equivalence and RTL match of the final netlist | proved | equiv 6 of 6; RTL match not run on r60 (stopped twice to leave memory for the timing sessions; r56: 7 of 7) | r60 sign-off |
+| structure, crossings, placement, grid, macros, electrical, corners, parasitics | pass | 7 of 7, 7 of 7, 4 of 4, 7 of 7, 11 of 11; corners 11 of 11, parasitics 3 of 3; electrical **FAIL** (11 of 13: one pin at 332.1 ps of slew against 320 ps at the slow corner, in both modes) | r60 sign-off |
+| gate-level simulation | every bench run, both netlists | not ended at this landing: all 48 runs of the synthesized netlist and 40 of the final netlist's 48 had ended, each with BENCH PASS, and the four starts each of `calendar` and `review` on the final netlist (about 13 times slower than on the synthesized one) were still running, so the group has no verdict (r57: 24 of 24 items) | r60 sign-off (gatesim) |
+| egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench group, 71c4890 |
+| bench runs on the RTL | all twelve | 12 of 12 pass (17 of 17 items) | bench group, 71c4890 |
+| line and branch coverage | 90% | 99.54% of the lines (3,252 of 3,267), 98.99% of the branches (785 of 793) | coverage group, 71c4890 |
+| mutants caught | 85% of 30, 70% of 20 in control | **83.3%** (25 of 30, open) and 95% (19 of 20) | mutants group, 71c4890 |
+| planned size | about 50,000 instances (the requirements' estimate), bar 75,000 cells | **270,204 cells** (miss), buffers and ties aside, at `CLIENTS` = 20 | r60 sign-off (size) |
+| packets that fit their queues, ordinary traffic at the line rate | none refused | refused at seeds 1295 and 1435 of the write room case at 20 clients, and at seed 310 of the backlogged case at 32 clients (**miss**) | `make bench-misses` and `make bench-clients-misses`, 71c4890 |
 
-The own checks (`checks/`) ran on r58's last timing round's database with the final SPEF and netlist, and wrote the crossing skew of every register pair to `build/srs/checks/crossing_skew.rpt`.
+The own checks (`checks/`) ran on r60's last timing round's database with the final SPEF and netlist, and wrote the crossing skew of every register pair to `build/srs/checks/crossing_skew.rpt`.
 SRAM paths and the SRAMs' power rest on typical-only views, so those figures are estimates.
-Short excerpts of r58's sign-off reports stand in its run record (`runs/r58-frame-start.rst`).
+Short excerpts of r60's sign-off reports stand in its run record (`runs/r60-write-queue-takes.rst`).
+
 ## Documents
 
 | document | contents |
@@ -85,6 +90,8 @@ The flow needs the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, the 
 | `make lint` | Verilator lint of the whole RTL |
 | `make bench` | the twelve testbench runs on the RTL, through `signoff run signoff/srs.toml --only lock,design,bench` |
 | `make function` | the bench with its coverage and mutants (`--only lock,design,bench,coverage,mutants`) |
+| `make bench-misses` | the listed misses: seeds 1295 and 1435 of the write room case on the bench of `make bench`; it fails while either refuses a packet |
+| `make bench-clients-misses` | the listed miss at 32 clients: seed 310 of the backlogged case on the bench of `make bench-clients`; it fails while it refuses a packet |
 | `make bench-clients` | the cases of one client alone at the line rate of its tributary on the bench built with `CLIENTS_TRIAL` clients (32 unless given), in `build/clients-N/` |
 | `make srs-synth` | the synthesized netlist in `build/srs/synth/` |
 | `make srs-place` | the placed database with stitched scan chains in `build/srs/detail_place/` |
@@ -102,5 +109,5 @@ The test command is `make ci`.
 It runs `signoff run signoff/srs.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check.
 Its last line counts the steps that passed and failed.
 The function checks run beside the flow, and the equivalence proof, the early run and the floorplan check beside one another after it.
-`.ci/run` ran on a clean clone of commit e5bc1f3, which has this landing's RTL, bench, pending list and flow (the landing changes one comment of the bench and the documents): all five steps passed in 32.1 minutes, beside other runs on the machine, the function step reading OPEN on the mutants' pending row.
+`.ci/run` did not run on a clean clone for this landing. Its steps ran on the build of r60 (commits 71c4890 and fc51a58): the function step read OPEN on the mutants' pending row as before, the flow to detailed placement is part of `make srs-final`, and the equivalence proof (EQUIVALENT), the early run (lock, placement, exceptions, constrained and sdc pass) and the floorplan check passed. The last clean-clone run, on commit e5bc1f3, passed its five steps in 32.1 minutes.
 The early run's audits, which time every endpoint of the placed design in each mode and corner, set that time, and no setting of the early run shortens them without leaving a check out.
