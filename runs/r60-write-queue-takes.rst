@@ -246,5 +246,5 @@ timing.
 
 The landing checks' own steps ran on this build: the equivalence proof of the placed netlist against the RTL
 (EQUIVALENT), the floorplan check (pass), and ``make early`` on the placed DEF (lock, placement, exceptions,
-constrained and sdc pass). The function step is the ``make function`` run above. ``.ci/run`` itself did not run on a
-clean clone for this landing.
+constrained and sdc pass). The function step is the ``make function`` run above. ``.ci/run`` then ran on a clean clone
+of commit 5afa29f and passed its five steps in 40.4 minutes (``ci: 5 passed, 0 failed``).

@@ -109,5 +109,5 @@ The test command is `make ci`.
 It runs `signoff run signoff/srs.toml --only lock,design,bench,coverage,mutants`, the flow through detailed placement (which stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), the equivalence proof of the placed netlist against the RTL, `signoff run --early` on the placed DEF, and the floorplan and scan check.
 Its last line counts the steps that passed and failed.
 The function checks run beside the flow, and the equivalence proof, the early run and the floorplan check beside one another after it.
-`.ci/run` did not run on a clean clone for this landing. Its steps ran on the build of r60 (commits 71c4890 and fc51a58): the function step read OPEN on the mutants' pending row as before, the flow to detailed placement is part of `make srs-final`, and the equivalence proof (EQUIVALENT), the early run (lock, placement, exceptions, constrained and sdc pass) and the floorplan check passed. The last clean-clone run, on commit e5bc1f3, passed its five steps in 32.1 minutes.
+`.ci/run` ran on a clean clone of commit 5afa29f, which has this landing's RTL, bench, flow and Makefile (the landing's last commit changes this sentence and the run record): all five steps passed in 40.4 minutes, beside the gate-level simulation of r60, the function step reading OPEN on the mutants' pending row.
 The early run's audits, which time every endpoint of the placed design in each mode and corner, set that time, and no setting of the early run shortens them without leaving a check out.
