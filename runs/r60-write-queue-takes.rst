@@ -178,9 +178,9 @@ piece                                                             result
                                                                   estimates. A first attempt was stopped by a kill
                                                                   meant for another compile
 ``--only gatesim -j 12``                                          not ended at this record: the synthesized netlist's 48
-                                                                  runs and 40 of the final netlist's 48 had ended,
+                                                                  runs and 44 of the final netlist's 48 had ended,
                                                                   each with BENCH PASS (read from their logs); the
-                                                                  final netlist's ``calendar`` and ``review`` runs,
+                                                                  final netlist's four ``calendar`` runs,
                                                                   about 13 times slower than on the synthesized
                                                                   one, were still running. A first attempt at -j 2
                                                                   was stopped to restart at -j 12

@@ -29,7 +29,7 @@ Open, each a listed miss:
 - Design review DR-50 and DR-51: with a take, a refill of a ring that holds exactly 8 words when its requests begin can come one line cycle late, and reads that hold up a write of their own place can keep a write queue unwritten for two queue cycles. No seed showed an underrun (`switch_short` seeds 1 to 400 at 20 and at 32 clients), and no bench case reaches them.
 - A tributary with a frame in progress whose requests pause leaves the urgent set, and a word fetched for it then has no bound of its own on its return (specification, Encapsulator; design review DR-48); no bench case covers it.
 - Electrical fails on r60: the D pin of the `scan_mode` synchronizer's first stage sees 332.1 ps of slew at the slow corner in both modes, against 320 ps. Its net runs from a slew repair buffer (BUFx3) to that flip-flop and to the select inverters of the queue and scheduler bypass muxes; the flow, on its own extraction, held it, and the sign-off's fresh extraction reads 12.1 ps over. An ECO that resizes or splits that driver was not run.
-- Not ended or not run on r60 at this landing: the RTL match and the routing rules (each stopped for memory beside the timing sessions, the routing check after it passed 20 GB; r56 passed both); the four timing audits on the routed layout (clocks, sdc, constrained, exceptions; the landing checks' early run passed sdc, constrained and exceptions on the placed layout of this RTL); and the gate-level simulation with this bench, not ended: all 48 runs of the synthesized netlist and 40 of the final netlist's 48 had ended, each with BENCH PASS, and the four starts each of `calendar` and `review` on the final netlist (about 13 times slower than on the synthesized one) were still running, so the group has no verdict (r57: 24 of 24 items).
+- Not ended or not run on r60 at this landing: the RTL match and the routing rules (each stopped for memory beside the timing sessions, the routing check after it passed 20 GB; r56 passed both); the four timing audits on the routed layout (clocks, sdc, constrained, exceptions; the landing checks' early run passed sdc, constrained and exceptions on the placed layout of this RTL); and the gate-level simulation with this bench, not ended: all 48 runs of the synthesized netlist and 44 of the final netlist's 48 had ended, each with BENCH PASS, and the four starts of `calendar` on the final netlist (about 13 times slower than on the synthesized one) were still running, so the group has no verdict (r57: 24 of 24 items).
 - Mutants (pending row), size (270,204 cells against a bar of 75,000), review findings DR-31 and DR-43, release 1.0.
 
 Every check that misses its target and has a pending row stands in `signoff/pending` with its figure and the run behind it.
@@ -56,7 +56,7 @@ Every check that misses its target and has a pending row stands in `signoff/pend
 | four-state reset | no unknown control | none in the RTL and the netlist | r60 own check |
 | equivalence and RTL match of the final netlist | proved | equiv 6 of 6; RTL match not run on r60 (stopped twice to leave memory for the timing sessions; r56: 7 of 7) | r60 sign-off |
 | structure, crossings, placement, grid, macros, electrical, corners, parasitics | pass | 7 of 7, 7 of 7, 4 of 4, 7 of 7, 11 of 11; corners 11 of 11, parasitics 3 of 3; electrical **FAIL** (11 of 13: one pin at 332.1 ps of slew against 320 ps at the slow corner, in both modes) | r60 sign-off |
-| gate-level simulation | every bench run, both netlists | not ended at this landing: all 48 runs of the synthesized netlist and 40 of the final netlist's 48 had ended, each with BENCH PASS, and the four starts each of `calendar` and `review` on the final netlist (about 13 times slower than on the synthesized one) were still running, so the group has no verdict (r57: 24 of 24 items) | r60 sign-off (gatesim) |
+| gate-level simulation | every bench run, both netlists | not ended at this landing: all 48 runs of the synthesized netlist and 44 of the final netlist's 48 had ended, each with BENCH PASS, and the four starts of `calendar` on the final netlist (about 13 times slower than on the synthesized one) were still running, so the group has no verdict (r57: 24 of 24 items) | r60 sign-off (gatesim) |
 | egress rate, 64-byte packets on every tributary | 136 Gb/s | 136 Gb/s | bench group, 71c4890 |
 | bench runs on the RTL | all twelve | 12 of 12 pass (17 of 17 items) | bench group, 71c4890 |
 | line and branch coverage | 90% | 99.54% of the lines (3,252 of 3,267), 98.99% of the branches (785 of 793) | coverage group, 71c4890 |
