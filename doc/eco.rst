@@ -35,9 +35,12 @@ After it the stage ``clock_balance`` (``tools/clock_balance.tcl``) makes early l
 A net is left, and named, where the chain would take its latest pin past the latest of its clock, or where a register on it launches a path whose setup slack would not keep 5 ps after the chain (``CLOCK_BALANCE_SLACK_PS``).
 On the layout of the eight-word write queues at a placement density of 0.62 only 467 of clk_line's 52,961 registers arrived more than 80 ps before the latest, and the clk_queue tree's spread of 86.4 ps came from the clock pins of two banks; there the stage put a buffer before 178 leaf nets and left spreads of 71.8 and 69.0 ps, and without the slack rule the fetch lanes' choice registers on an early leaf launched the fetch tags 20.2 ps short after the rounds.
 The rounds that follow repair the hold that the later leaves move.
+After the last round the stage ``case_slew`` (``flow/case_slew.tcl``) repairs slew and load on the nets behind ``scan_mode``, which both constraint files hold constant, so the timer gives those nets no slew and no round repairs them.
+It extracts the routed wires at the slow corner, frees the ports of ``CASE_SLEW_PORTS`` of their case analysis, repairs the nets over the flow's limit of 290 ps, legalizes the new and resized cells with every other cell held, routes their nets again, and fails on any routing violation.
+On r60 the sign-off read 332.1 ps against 320 ps on the D pin of the ``scan_mode`` synchronizer's first stage, behind a BUFx3 that also drives the select inverters of the queue and scheduler bypass muxes; the flow's extraction read 377.4 ps there with the case analysis lifted, and the stage resized one cell and added one buffer (r61).
 The final stage then fills the rows and writes the DEF, the netlist and the SPEF, and the GDS is merged from the DEF.
 
-These rounds and the clock stage are the last timing, hold and skew fixes of closure.
+These rounds, the clock stages and the slew stage are the last timing, hold, skew and slew fixes of closure.
 They change only sizes and buffers, and they run again whenever ``make srs-final`` rebuilds the layout, so they are not an ECO.
 
 Changes after the freeze

@@ -190,7 +190,11 @@ $(eval $(call srs_stage,global_route,$(SRS_BUILD)/shift_hold/srs.odb))
 $(eval $(call srs_stage,detail_route,$(SRS_BUILD)/global_route/srs.odb))
 $(eval $(call srs_stage,route_close,$(SRS_BUILD)/detail_route/srs.odb))
 export ROUTE_CLOSE_CALLS = 3
-$(eval $(call srs_stage,final,$(SRS_BUILD)/eco/srs.odb))
+# nets behind ports that both modes hold constant get no slew from the timer, and so no repair in the rounds
+# (flow/case_slew.tcl; the sign-off of r60 read 332.1 ps against 320 on the scan_mode synchronizer's input)
+export CASE_SLEW_PORTS = scan_mode 0
+$(eval $(call srs_stage,case_slew,$(SRS_BUILD)/eco/srs.odb))
+$(eval $(call srs_stage,final,$(SRS_BUILD)/case_slew/srs.odb))
 
 # hold is repaired at the slow corner, and at the fast one in a stage of its own
 FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
@@ -225,7 +229,7 @@ export FILL_CELLS = $(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_R) \
   $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export REMOVAL_MARGIN = 10
 
-SRS_BACK_STAGES = cts scan_order cts_repair fast_hold shift_hold global_route detail_route route_close clock_eco clock_balance eco_shift eco_shift_slow eco_fast eco final
+SRS_BACK_STAGES = cts scan_order cts_repair fast_hold shift_hold global_route detail_route route_close clock_eco clock_balance eco_shift eco_shift_slow eco_fast eco case_slew final
 $(SRS_BUILD)/final/srs.def $(SRS_BUILD)/final/srs.v $(SRS_BUILD)/final/srs.spef: $(SRS_BUILD)/final/srs.odb
 	@test -f $@
 
