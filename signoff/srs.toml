@@ -1,6 +1,8 @@
 include = "signoff/srs.limits.toml"
 design = "design.json"
-patience = 3
+# the calendar run on the routed netlist takes about 13 times as long as on the synthesized one (1.8 hours alone,
+# r60), and the time-outs at 3 stopped it after 20 minutes
+patience = 30
 
 [files]
 synth = "build/srs/synth/srs.v"
