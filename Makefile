@@ -90,7 +90,7 @@ early: $(SRS_BUILD)/detail_place/srs.def
 # sign-off's verdict; the target fails when either fails
 signoff: srs-final
 	@$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS); verdict=$$?; \
-	$(MAKE) --no-print-directory srs-own-checks CHECK_DB=$(SRS_BUILD)/eco/srs.odb \
+	$(MAKE) --no-print-directory srs-own-checks CHECK_DB=$(SRS_BUILD)/case_slew/srs.odb \
 	  CHECK_SPEF=$(SRS_BUILD)/final/srs.spef CHECK_NETLIST=$(SRS_BUILD)/final/srs.v; own=$$?; \
 	test $$verdict -eq 0 -a $$own -eq 0
 
