@@ -6,7 +6,7 @@ It lies as a strip of aspect 5:1 between the ODU demapper on its north edge and 
 This document gives what the chip needs to place, supply and time it.
 The function at the ports is given in the interface specification, and the design in the specification.
 
-The figures below are those of run r60, the routed layout of the RTL of commit 71c4890 with the flow of commit fc51a58, unless another run is named (``runs/r60-write-queue-takes.rst``).
+The figures below are those of run r61, the routed layout of the RTL of commit 71c4890 (r60's routed database, flow of commit fc51a58, taken on by the slew stage of commit 210c7aa), unless another run is named (``runs/r61-case-slew.rst``, ``runs/r60-write-queue-takes.rst``). r61 keeps r60's cells but one resized cell and one buffer behind ``scan_mode``, so its trees, skew, die and grid are r60's.
 Its pins and supply grid follow the rules of r26 and r27 on a core sized from the current netlist, its clock tree and scan order are built as on r33, and a clock stage after detailed routing routes the slowest clock nets again on M6 and M7.
 Every figure names its run, and the figures that change with the layout stand in tables.
 Figures that rest on the SRAMs' typical-only timing views, their power figures or their abstracts are estimates and are marked so.
@@ -118,7 +118,7 @@ Port budgets
 
 Port delays count from the mean clock arrival at the block's registers of the port's domain (the SDC's ``at_mean_arrival``), so the block's insertion delay cancels.
 The chip must therefore launch into the block and capture from it with its own registers clocked at the block's mean arrival, that is with its tree balanced to the block's insertion delay.
-The registers at each port are to be clocked within 30 ps of that mean, which the sign-off's clocks check judges; that check has not run on r60.
+The registers at each port are to be clocked within 30 ps of that mean, which the sign-off's clocks check judges; that check has not ended on a routed layout of this RTL.
 Inputs are driven through ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF in both modes.
 
 ============ ================ ============ ============ ======== =========================================================
@@ -138,7 +138,7 @@ In functional mode ``scan_in`` is held low by case analysis and ``scan_out`` is 
 ``scan_mode`` and ``scan_en`` are static in each mode and are held by case analysis, so the chip must hold them steady and glitch-free.
 
 On r60 the sign-off's six timing sessions, both modes at the slow, typical and fast corners, met setup on every path, the port paths among them, with a worst slack of +22.3 ps in func at the slow corner (``u_encapsulator/u_fetch/choice[19]``), and met hold, by +3.7 ps at worst (a scan-in hop between store entries of the encapsulator at the fast corner); the worst port hold was +10.1 ps, ``ahb_haddr[7]`` in shift at the slow corner.
-One pin breaks the slew limit at the slow corner (below).
+One pin broke the slew limit at the slow corner on r60, the D pin of the ``scan_mode`` synchronizer's first stage (332.1 ps against 320 ps). r61 repairs it in the flow, and its own timing sessions have no verdict (below); the five that ended on r61 read the same worst slacks as r60 within 1.2 ps.
 
 Scan
 ----
@@ -257,7 +257,7 @@ The read-back makes the target fail when a view cannot be used:
 - OpenROAD reads the technology LEF, ``srs.lef`` and each model, links them under a wrapper with one instance of ``srs`` whose ports are the abstract's pins, and times it with every port at zero outside delay. Every signal pin must link, and a setup and a hold path must be timed. The slacks it prints test the views, not the block's timing.
 - KLayout opens ``srs.gds``, which must have ``srs`` as its only top cell and a bounding box that lies within the DEF's die and covers its rows.
 
-The views were last built from the final database of r60 with ``make srs-views``.
+The views were last built from the final database of r61 with ``make srs-views``.
 Every model linked all 390 signal pins, the GDS box equalled the die, 810.702 x 162.810 um, and the two SRAM cells were empty.
 No port arc, clock tree delay or minimum period rested on an SRAM there, so only the area is marked as an estimate.
 The read-back's slacks, with every port at zero outside delay, were -223.1 ps of setup and +65.9 ps of hold in the slow model; they test that the views can be used, not the block's timing.
@@ -286,8 +286,8 @@ Open items
 The block is not signed off, and every miss stands in ``signoff/pending`` with its figure.
 Those that concern integration:
 
-- Insertion delay misses 420 ps on the three synchronous clocks of r60 (584.3, 574.1 and 520.4 ps at the slow corner), and ``clk_scan`` reaches 588.3 ps in shift; these are also 18.5 to 45.2 ps over r58's. Skew within each domain meets 80 ps (70.6 ps within the queue domain at the slow corner), and the crossing pairs stay within -53.9 to +42.9 ps.
-- Packets that fit their queues can still be refused at a word in traffic of random lengths with the tributaries in turn, which the interface specification states (Ingress); two seeds of the bench's write room case show it.
-- The sign-off of r60 ran in pieces (``runs/r60-write-queue-takes.rst``). Timing, LVS, DRC (on a draw of windows), structure, crossings, equivalence, placement, macros, grid, power and IR drop passed; electrical fails on one pin, the D pin of the ``scan_mode`` synchronizer's first stage, at 332.1 ps of slew against 320 ps at the slow corner. The RTL match, the routing rules and the clocks, sdc, constrained and exceptions audits did not end or were not run on r60, and the gate-level simulation had not ended (every run that had ended passed).
+- Insertion delay misses 420 ps on the three synchronous clocks of r61, whose trees are r60's (584.3, 574.1 and 520.4 ps at the slow corner), and ``clk_scan`` reaches 588.3 ps in shift; these are also 18.5 to 45.2 ps over r58's. Skew within each domain meets 80 ps (70.6 ps within the queue domain at the slow corner), and the crossing pairs stay within -53.9 to +42.9 ps.
+- Packets that fit their queues can still be refused at a word in traffic of random lengths, which the interface specification states (Ingress); two seeds of the bench's write room case at 20 clients and one backlogged seed at 32 clients show it.
+- The sign-off of r61 ran in pieces (``runs/r61-case-slew.rst``). Gate-level simulation, LVS, DRC (on a draw of windows), routing rules, RTL match, structure, crossings, equivalence, placement, macros and grid passed. The timing groups have no verdict on r61, since the functional session at the slow corner was killed for memory; the five other sessions met setup and hold. The slew miss of r60 at the ``scan_mode`` synchronizer is repaired by the flow and has no sign-off reading yet. Power and IR drop were read on r60 (185.0 mW, 1.88%), and the clocks, sdc, constrained and exceptions audits had not ended on the routed layout of r61 at this record.
 - The synthesized netlist of the current RTL has 270,204 cells at 20 clients, buffers and ties aside, against the requirements' estimate of about 50,000 and a size bar of 75,000, a miss that the encapsulator's prefetched words in flip-flops and the queue manager's buffers set.
 - The hand-off views have only been read back, not yet used in a chip-level run, and the drop with the chip's bumps has not been analysed.

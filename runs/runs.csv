@@ -71,3 +71,4 @@ r58,cd5ad1a,global_route,13.6,,,,,,16.0,31,,270856,,808.70 x 161.73,,,r58-frame-
 r58,cd5ad1a,final,0.8,,,,,0,18.7,31,0,270856,,808.70 x 161.73,52.1,,r58-frame-start.rst
 r60,71c4890,global_route,8.6,,,,,,18.1,0,,271096,,809.62 x 161.73,,,r60-write-queue-takes.rst
 r60,71c4890,final,1.5,,,,,0,17.4,0,0,271096,,809.62 x 161.73,52.0,2640,r60-write-queue-takes.rst
+r61,71c4890,final,1.5,,,,,0,17.4,0,0,271096,,809.62 x 161.73,52.0,,r61-case-slew.rst
